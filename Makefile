@@ -1,0 +1,98 @@
+# Bowsaw-RTU
+
+LEVELS := rtu_lane rtu_queue rtu_top
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad -no_init -no_splash -exit
+CI_OUT := build/signoff-ci
+level_results = build/$(1)/results/asap7/$(1)/base
+
+ci: ci-design ci-place ci-early ci-floorplan ci-tests
+
+include flow/flow.mk
+
+# lock, design description and bench of every level
+ci-design: $(foreach level,$(LEVELS),ci-design-$(level))
+
+ci-design-%:
+	@echo "== signoff lock, design and bench: $*"
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$*
+
+# mutants of the top, once its bench passes
+ci-mutants:
+	@echo "== signoff mutants: rtu_top"
+	$(SIGNOFF) run signoff/rtu_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_top.mutants
+
+# the lane through placement, held to its constraints in every mode
+PLACED_LANE := $(call level_results,rtu_lane)/3_place.odb
+CHECK_SDC := func shift bist flow
+
+ci-place: place-rtu_lane
+	@for mode in $(CHECK_SDC); do \
+	  echo "== check_placed: rtu_lane, $$mode.sdc"; \
+	  PLACED_ODB=$(PLACED_LANE) PLACED_SDC=constraints/rtu_lane/$$mode.sdc PROJECT_ROOT=$(CURDIR) \
+	    $(OPENROAD) scripts/check_placed.tcl > build/rtu_lane/check_placed_$$mode.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FAIL|  |check_placed)' build/rtu_lane/check_placed_$$mode.log; \
+	  if [ $$status -ne 0 ]; then exit 1; fi; \
+	done
+
+# constraints and taps before routing: the placed lane, the synthesized queue and top
+ci-early: ci-early-rtu_lane ci-early-rtu_queue ci-early-rtu_top
+
+ci-early-rtu_lane: place-rtu_lane
+	@echo "== signoff early: rtu_lane on its placed database"
+	$(SIGNOFF) run signoff/rtu_lane.toml --early $(PLACED_LANE) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_lane.early
+
+ci-early-rtu_queue: synth-rtu_queue
+	@echo "== signoff early: rtu_queue on its synthesized netlist"
+	$(SIGNOFF) run signoff/rtu_queue.toml --early $(call level_results,rtu_queue)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_queue.early
+
+ci-early-rtu_top: synth-rtu_top
+	@echo "== signoff early: rtu_top on its synthesized netlist"
+	$(SIGNOFF) run signoff/rtu_top.toml --early $(call level_results,rtu_top)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_top.early
+
+# floorplan and scan targets on the placed lane, and the check's own failing cases
+ci-floorplan: place-rtu_lane
+	@echo "== check_floorplan: rtu_lane"
+	mkdir -p build/checks
+	$(PYTHON) scripts/check_floorplan.py rtu_lane --odb $(PLACED_LANE) --keep-dump build/checks/rtu_lane_place.json
+	tests/checks/run.sh
+
+# the project's own unit benches and the model's tests
+UNIT_TESTS := $(filter-out tests/checks/run.sh,$(wildcard tests/*/run.sh))
+
+ci-tests:
+	@for test in $(UNIT_TESTS); do \
+	  echo "== $$test"; \
+	  $$test || exit 1; \
+	done
+	@echo "== pytest tests/model"
+	$(PYTHON) -m pytest -q tests/model
+
+# every level to GDS and sign-off, partitions first, then the project's own scripts
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== $$level: flow to GDS"; \
+	  $(MAKE) --no-print-directory final-$$level || { status=1; continue; }; \
+	  if [ $$level = rtu_top ] && grep -q '^sources\.VDD = \[\]' signoff/rtu_top.toml; then \
+	    echo "FAIL: signoff/rtu_top.toml has no power feed points yet"; status=1; continue; \
+	  fi; \
+	  echo "== $$level: signoff"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	exit $$status
+
+SIGNOFF_SCRIPTS := $(foreach level,$(LEVELS),floorplan-final-$(level))
+
+signoff-scripts: $(SIGNOFF_SCRIPTS)
+
+floorplan-final-%:
+	@echo "== check_floorplan: $* on its routed database"
+	$(PYTHON) scripts/check_floorplan.py $* --routed --odb $(call level_results,$*)/6_final.odb
+
+.PHONY: ci ci-design ci-mutants ci-place ci-early ci-floorplan ci-tests signoff signoff-scripts
+.PHONY: $(foreach level,$(LEVELS),ci-design-$(level) ci-early-$(level) floorplan-final-$(level))

@@ -1,0 +1,11 @@
+# rtu_lane memory BIST mode
+
+set clk_period 1066.7
+
+# Hold scan_en low, as in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold mbist_en high, so that the engine drives every collar and the functional SRAM inputs are cut off. Those are timed in func.
+set_case_analysis 1 [get_ports mbist_en]
+
+source [file join [file dirname [info script]] common.sdc]

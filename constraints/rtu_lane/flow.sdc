@@ -1,0 +1,9 @@
+# rtu_lane constraints for the flow
+
+set clk_period 1066.7
+
+# Leave scan_en and mbist_en free, so that repair sees the shift and BIST paths as well as the functional ones. Sign-off holds them per mode.
+
+# Read the shared part from the checkout, because the flow reads a copy of this file in its results folder.
+set constraints_root [expr {[info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : [pwd]}]
+source [file join $constraints_root constraints rtu_lane common.sdc]

@@ -1,0 +1,11 @@
+# rtu_top functional mode
+
+set clk_period 1066.7
+
+# Hold scan_en low, so that every scan flop captures its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold mbist_en low, so that every collar passes functional SRAM accesses. The BIST paths are timed in bist.
+set_case_analysis 0 [get_ports mbist_en]
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,156 @@
+=========================
+Bowsaw-RTU design review
+=========================
+
+The plan of Bowsaw-RTU was reviewed before design work by reviewers who had no part in it and
+worked only from the statement of work and the plan. They worked concrete cases through the plan
+and reported the faults that they could show. This table is the project's own record of the
+result. Each finding is fixed in *Bowsaw-RTU specification* and names the test or run that covers
+it. Findings R11 to R14 came up while the reference model was written, against the traversal and
+box-test rules as first drafted.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Only ray 511 is queued on treelet 127. Lane 0 is granted (127, 1), and two cycles later the
+       stale pick grants lane 1 the same treelet, so ray 511 is popped, appended and freed twice.
+     - high
+     - The pick is a hint. The grant reads the live count, grants nothing at zero, subtracts in
+       the grant cycle and masks the treelet until its stream ends.
+     - testbench run of scene ``one_entry`` with back-to-back requests from all lanes, with the
+       check that every live ray ID is in exactly one place
+   * - R2
+     - Treelet 9 holds ray 20. The pop drains it while ray 41 appends, both write row 9 and ray
+       41 is lost.
+     - high
+     - Link writes forward into the pop's next-pointer read, an append to a fully granted list
+       takes the empty-list path and a draining pop never writes the head.
+     - directed run of appends in each cycle of a draining pop, with the ray-ID check
+   * - R3
+     - The write-back waits on a busy state bank while the ray is appended, granted and read
+       again, so it re-enters with its old stack and misses subtree (12, 7).
+     - high
+     - One ``exit_`` transfer, a pending-write flag set at acceptance, and a dispatch read that
+       waits for the write (D1).
+     - stress run with hits saturating one state bank and immediate re-dispatch, results against
+       the model
+   * - R4
+     - Ray 0's last leaf request waits in lane 3 while its done report reaches the top with count
+       0, so the ray finishes, ID 0 is reused and the old response hits the new ray.
+     - high
+     - Leaf requests are counted at acceptance, a lane holds exit and done behind its leaf
+       requests, a hit lowers the count only when written, the finish read waits behind writes
+       and the ID is freed at finish acceptance (D2).
+     - run with a triangle unit of long random latency and back-pressure on ``leaf_`` and
+       immediate reuse of freed IDs
+   * - R5
+     - A dispatch read plus a read-modify-write per exit is 3 accesses a visit, 2.33 a cycle at 3
+       steps a visit, against 2 for the state pair.
+     - high
+     - The exit writes the whole word, and merges only after a hit since dispatch. The access
+       budget is in the timing plan, with 5.36 steps a visit on the workload.
+     - workload run reporting steps per kilocycle and steps per visit
+   * - R6
+     - A 320-bit slot held only four local-stack entries, and a ray hitting all four children at
+       three inner levels pushes nine.
+     - high
+     - Reduced-precision origin and inverse in the slot, a ten-entry local stack with spills to
+       the short stack, five node levels at most (with R11).
+     - scene ``deep`` against the model
+   * - R7
+     - One lane's back-pressure stops dispatch to every lane, and a lane that asks only when empty
+       idles for the grant and the load.
+     - medium
+     - The request carries the free-slot count, the grant is at most the free slots, and a lane
+       asks with a free half and 32 free slots.
+     - workload throughput run (``FIGURE node_steps_per_kcycle``)
+   * - R8
+     - A 2% IR-drop share for the top is below what point feeds reach.
+     - high
+     - 2.5% for the top and 0.5% in each partition, fed along the M9 straps under each bump.
+     - ``signoff ir`` at each level and the check that the levels' drops add to at most 3%
+   * - R9
+     - The first outlines hold only at the bottom of the cell-area range.
+     - medium
+     - Outlines from the synthesized scan netlist plus tree, repair and hold-buffer growth.
+     - first synthesis and placement per level, with the utilization script
+   * - R10
+     - The top's per-ray counts, flags, free-ID map and port registers exceed its 12,000 cells.
+     - medium
+     - 3-bit outstanding counts with a stall at 7, no top register on partition paths unless the
+       wire needs it, register inventory at first synthesis.
+     - first synthesis cell count of each level, recorded in runs/
+   * - R11
+     - A full 4-wide branch to level 3 with two level-3 nodes of four inner children: spilling
+       the new entry puts three entries of the current treelet on the short stack, one is dropped
+       and K = T + 1 never brings it back. The odd rays of scene ``deep`` lose their hit.
+     - high
+     - A push onto a full local stack moves the oldest entry to the short stack, which keeps the
+       walk a stack and bounds the pending nodes at 12.
+     - ``test_deep_scene_catches_both_walk_hazards``, ``test_same_treelet_entries_never_dropped``
+       and the testbench run of scene ``deep``
+   * - R12
+     - A spill drops link D while two entries are held, the spilled entry returns and a later
+       link of the same treelet numbered above D is inserted and walked. The ray runs dry above D,
+       and a descent from T + 1 skips D. The even rays of scene ``deep`` lose their hit.
+     - high
+     - In normal mode K records the smallest dropped treelet (0 for none), a descent starts at K
+       or at T + 1 when K is 0, and K is cleared when a descent hands over to normal mode.
+     - ``test_deep_scene_catches_both_walk_hazards`` and the testbench run of scene ``deep``
+   * - R13
+     - A ray that runs dry at treelet 127 with R set computes K = 128, which wraps to 0 in 7 bits,
+       and it walks the tree again without end.
+     - medium
+     - Running dry at treelet 127 with nothing recorded in K ends the traversal.
+     - ``test_restart_key_after_last_treelet``
+   * - R14
+     - A denormal direction component has an infinite inverse, so a box beyond t = 2^122 on that
+       axis can be missed when t_max is above 2^122.
+     - low
+     - None. The box test's conservative property is stated for t_max up to 2^122.
+     - ``test_denormal_direction_limit``
+
+Second review of the fixed plan
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - ID
+     - Case
+     - Disposition in the current design
+   * - D1
+     - A dispatch that takes the queued state word loses the closest hit of a merging write.
+     - Fixed. A dispatch read always waits until the exit write, including any read-modify-write,
+       has completed.
+   * - D2
+     - A done report can overtake a leaf request that the top has accepted but not yet counted.
+     - Fixed. The top holds each lane's exits and done reports until every earlier leaf request
+       from that lane has been counted, and applies the limit of 7 there.
+   * - D3
+     - A ray that waits long in a short queue keeps its sequence number while the counter wraps
+       and reuses it.
+     - Fixed. Launches stall on entering a half of the sequence range until every ray of that
+       half's previous use has finished.
+   * - D4
+     - Triangle responses from before a reset reach rays launched after it.
+     - Fixed. ``rst_n`` must also reset the triangle unit and the L1 port, which discard their
+       pending responses, and the minimum reset length of 32 cycles covers it.
+   * - D5
+     - Hits at equal distance depend on the order of responses.
+     - Fixed. Box tests and the triangle unit use the closed interval t_min <= t <= t_max, and
+       the hit update breaks ties on the lower prim. Scene ``equal_t`` covers it.
+
+Also noted, with no fix needed: the mode table, synchronous resets and per-partition scan chains
+meet the sign-off rules, provided each scan chain stays on one clock.

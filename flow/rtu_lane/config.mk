@@ -1,0 +1,21 @@
+# Lane partition
+
+export DESIGN_NAME = rtu_lane
+FLOW_MACROS = fakeram7_64x256 fakeregfile_64x64
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# Outline and its derivation: runs/outlines.rst
+export DIE_AREA = 0 0 172.26 133.38
+export CORE_AREA = 1.08 1.08 171.18 132.30
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# scan
+export SCAN_CHAINS = clk:LANE_CHAINS
+
+# placement
+export PLACE_DENSITY = 0.62

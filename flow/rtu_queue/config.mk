@@ -1,0 +1,21 @@
+# Queue partition
+
+export DESIGN_NAME = rtu_queue
+FLOW_MACROS = fakeram7_256x32 fakeregfile_128x64
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# Outline and its derivation: runs/outlines.rst
+export DIE_AREA = 0 0 80.892 80.46
+export CORE_AREA = 1.08 1.08 79.812 79.38
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# scan
+export SCAN_CHAINS = clk:QUEUE_CHAINS
+
+# placement
+export PLACE_DENSITY = 0.62

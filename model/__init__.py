@@ -1,0 +1,1 @@
+"""Bowsaw-RTU reference model."""

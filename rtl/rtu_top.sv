@@ -1,0 +1,797 @@
+// Bowsaw-RTU top level
+
+module rtu_top
+  import rtu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   csr_clk,
+  input  logic                   rst_n,
+  input  logic                   csr_rst_n,
+
+  // shader
+  input  logic                   launch_valid,
+  output logic                   launch_ready,
+  input  logic [LAUNCH_W-1:0]    launch_data,
+  output logic                   finish_valid,
+  input  logic                   finish_ready,
+  output logic [FINISH_W-1:0]    finish_data,
+
+  // triangle unit
+  output logic                   leaf_valid,
+  input  logic                   leaf_ready,
+  output logic [LEAF_W-1:0]      leaf_data,
+  input  logic                   hit_valid,
+  output logic                   hit_ready,
+  input  logic [HIT_W-1:0]       hit_data,
+
+  // treelet reads
+  output logic                   axi0_arvalid,
+  input  logic                   axi0_arready,
+  output logic [AXI_ADDR_W-1:0]  axi0_araddr,
+  output logic [7:0]             axi0_arlen,
+  output logic [2:0]             axi0_arsize,
+  output logic [1:0]             axi0_arburst,
+  output logic [AXI_ID_W-1:0]    axi0_arid,
+  input  logic                   axi0_rvalid,
+  output logic                   axi0_rready,
+  input  logic [255:0]           axi0_rdata,
+  input  logic [1:0]             axi0_rresp,
+  input  logic                   axi0_rlast,
+  input  logic [AXI_ID_W-1:0]    axi0_rid,
+  output logic                   axi1_arvalid,
+  input  logic                   axi1_arready,
+  output logic [AXI_ADDR_W-1:0]  axi1_araddr,
+  output logic [7:0]             axi1_arlen,
+  output logic [2:0]             axi1_arsize,
+  output logic [1:0]             axi1_arburst,
+  output logic [AXI_ID_W-1:0]    axi1_arid,
+  input  logic                   axi1_rvalid,
+  output logic                   axi1_rready,
+  input  logic [255:0]           axi1_rdata,
+  input  logic [1:0]             axi1_rresp,
+  input  logic                   axi1_rlast,
+  input  logic [AXI_ID_W-1:0]    axi1_rid,
+  output logic                   axi2_arvalid,
+  input  logic                   axi2_arready,
+  output logic [AXI_ADDR_W-1:0]  axi2_araddr,
+  output logic [7:0]             axi2_arlen,
+  output logic [2:0]             axi2_arsize,
+  output logic [1:0]             axi2_arburst,
+  output logic [AXI_ID_W-1:0]    axi2_arid,
+  input  logic                   axi2_rvalid,
+  output logic                   axi2_rready,
+  input  logic [255:0]           axi2_rdata,
+  input  logic [1:0]             axi2_rresp,
+  input  logic                   axi2_rlast,
+  input  logic [AXI_ID_W-1:0]    axi2_rid,
+  output logic                   axi3_arvalid,
+  input  logic                   axi3_arready,
+  output logic [AXI_ADDR_W-1:0]  axi3_araddr,
+  output logic [7:0]             axi3_arlen,
+  output logic [2:0]             axi3_arsize,
+  output logic [1:0]             axi3_arburst,
+  output logic [AXI_ID_W-1:0]    axi3_arid,
+  input  logic                   axi3_rvalid,
+  output logic                   axi3_rready,
+  input  logic [255:0]           axi3_rdata,
+  input  logic [1:0]             axi3_rresp,
+  input  logic                   axi3_rlast,
+  input  logic [AXI_ID_W-1:0]    axi3_rid,
+
+  // register port
+  input  logic                   csr_req,
+  output logic                   csr_ack,
+  input  logic                   csr_write,
+  input  logic [7:0]             csr_addr,
+  input  logic [31:0]            csr_wdata,
+  output logic [31:0]            csr_rdata,
+
+  // test
+  input  logic                   scan_en,
+  input  logic [CHIP_CHAINS-1:0] scan_in,
+  output logic [CHIP_CHAINS-1:0] scan_out,
+  input  logic                   mbist_en,
+  output logic                   mbist_done,
+  output logic                   mbist_fail
+);
+
+  // Scan pins: the top's clk chains, its csr_clk chain, the queue's chains, then each lane's
+  localparam int QUEUE_SCAN_LSB = TOP_CHAINS + TOP_CSR_CHAINS;
+  localparam int LANE_SCAN_LSB = QUEUE_SCAN_LSB + QUEUE_CHAINS;
+
+  // Resets
+
+  // Minimum reset lengths
+  // rst_n: the pin is sampled by two flops with no asynchronous path, so a low pulse of two clk
+  // cycles gives at least one clean sample, and every stage behind the synchronizer then sees at
+  // least one asserted cycle: rst_core and the partition copies one cycle later, the partitions'
+  // own registers one more. One asserted cycle clears the top, because every valid, state and
+  // count flop has a synchronous reset and no top pipeline or handshake has to drain: reads and
+  // writes in flight carry no valid after it, and the register-port request held on the csr_clk
+  // side is served again after the reset. The top alone therefore needs 2 clk cycles; the
+  // partitions add their own terms, and the specification takes the largest.
+  // csr_rst_n: two csr_clk cycles reach the csr_clk flops as for rst_n. The request flop then falls,
+  // and the clk side has to finish any access that it already saw and drop its acknowledge, which
+  // takes at most 6 clk cycles (less than one csr_clk cycle at the functional clocks), after which
+  // the acknowledge needs 2 csr_clk cycles through its synchronizer. The csr_clk side must stay in
+  // reset until then, so csr_rst_n needs 4 csr_clk cycles.
+  logic reset_sync;
+  logic rst_core;
+  logic rst_queue;
+  logic [LANES-1:0] rst_lane;
+  logic csr_reset_sync;
+  logic rst_csr;
+
+  rtu_reset_sync u_reset_sync (
+    .clk,
+    .rst_n,
+    .rst(reset_sync)
+  );
+
+  rtu_reset_sync u_csr_reset_sync (
+    .clk(csr_clk),
+    .rst_n(csr_rst_n),
+    .rst(csr_reset_sync)
+  );
+
+  // Register the reset for the top and for each partition, which registers it again
+  // Ready flops take the synchronizer output itself (one cycle early), so that they are low in
+  // every cycle in which the logic behind them is in reset.
+  always_ff @(posedge clk) begin
+    rst_core <= reset_sync;
+    rst_queue <= reset_sync;
+    rst_lane <= {LANES{reset_sync}};
+  end
+
+  always_ff @(posedge csr_clk) begin
+    rst_csr <= csr_reset_sync;
+  end
+
+  // Partitions
+
+  logic [28:0] treelet_base;
+  logic [LANES-1:0] request_valid;
+  logic [SLOT_COUNT_W-1:0] request_free [LANES];
+  logic [LANES-1:0] grant_valid;
+  logic [TREELET_W-1:0] grant_treelet [LANES];
+  logic [SLOT_COUNT_W-1:0] grant_count [LANES];
+  logic [LANES-1:0] ray_valid;
+  ray_record_t ray_data;
+  logic [LANES-1:0] exit_valid;
+  logic [LANES-1:0] exit_ready;
+  exit_record_t exit_data [LANES];
+  logic [LANES-1:0] lane_leaf_valid;
+  logic [LANES-1:0] lane_leaf_ready;
+  leaf_request_t lane_leaf_data [LANES];
+  logic [LANES-1:0] done_valid;
+  logic [LANES-1:0] done_ready;
+  done_record_t done_data [LANES];
+  logic [LANES-1:0] append_valid;
+  logic [LANES-1:0] append_ready;
+  append_t append_data [LANES];
+  logic root_valid;
+  logic root_ready;
+  logic [RAY_ID_W-1:0] root_ray;
+  logic disp_valid;
+  logic disp_ready;
+  dispatch_t disp_data;
+  logic [LANES-1:0] lane_bist_start;
+  logic [LANES-1:0] lane_bist_done;
+  logic [LANE_MACROS-1:0] lane_bist_fail [LANES];
+  logic queue_bist_start;
+  logic queue_bist_done;
+  logic [QUEUE_MACROS-1:0] queue_bist_fail;
+
+  rtu_queue u_queue (
+    .clk,
+    .rst(rst_queue),
+    .append0_valid(append_valid[0]),
+    .append0_ready(append_ready[0]),
+    .append0_data(append_data[0]),
+    .append1_valid(append_valid[1]),
+    .append1_ready(append_ready[1]),
+    .append1_data(append_data[1]),
+    .append2_valid(append_valid[2]),
+    .append2_ready(append_ready[2]),
+    .append2_data(append_data[2]),
+    .append3_valid(append_valid[3]),
+    .append3_ready(append_ready[3]),
+    .append3_data(append_data[3]),
+    .launch_valid(root_valid),
+    .launch_ready(root_ready),
+    .launch_ray(root_ray),
+    .request0_valid(request_valid[0]),
+    .request0_free(request_free[0]),
+    .request1_valid(request_valid[1]),
+    .request1_free(request_free[1]),
+    .request2_valid(request_valid[2]),
+    .request2_free(request_free[2]),
+    .request3_valid(request_valid[3]),
+    .request3_free(request_free[3]),
+    .grant0_valid(grant_valid[0]),
+    .grant0_treelet(grant_treelet[0]),
+    .grant0_count(grant_count[0]),
+    .grant1_valid(grant_valid[1]),
+    .grant1_treelet(grant_treelet[1]),
+    .grant1_count(grant_count[1]),
+    .grant2_valid(grant_valid[2]),
+    .grant2_treelet(grant_treelet[2]),
+    .grant2_count(grant_count[2]),
+    .grant3_valid(grant_valid[3]),
+    .grant3_treelet(grant_treelet[3]),
+    .grant3_count(grant_count[3]),
+    .disp_valid,
+    .disp_ready,
+    .disp_data,
+    .mbist_en,
+    .mbist_start(queue_bist_start),
+    .mbist_done(queue_bist_done),
+    .mbist_fail(queue_bist_fail),
+    .scan_en,
+    .scan_in(scan_in[QUEUE_SCAN_LSB +: QUEUE_CHAINS]),
+    .scan_out(scan_out[QUEUE_SCAN_LSB +: QUEUE_CHAINS])
+  );
+
+  // AXI4 read ports pass straight to the pins; each lane registers its own
+  logic [LANES-1:0] axi_arvalid;
+  logic [LANES-1:0] axi_arready;
+  logic [AXI_ADDR_W-1:0] axi_araddr [LANES];
+  logic [7:0] axi_arlen [LANES];
+  logic [2:0] axi_arsize [LANES];
+  logic [1:0] axi_arburst [LANES];
+  logic [AXI_ID_W-1:0] axi_arid [LANES];
+  logic [LANES-1:0] axi_rvalid;
+  logic [LANES-1:0] axi_rready;
+  logic [255:0] axi_rdata [LANES];
+  logic [1:0] axi_rresp [LANES];
+  logic [LANES-1:0] axi_rlast;
+  logic [AXI_ID_W-1:0] axi_rid [LANES];
+
+  assign axi0_arvalid = axi_arvalid[0];
+  assign axi0_araddr = axi_araddr[0];
+  assign axi0_arlen = axi_arlen[0];
+  assign axi0_arsize = axi_arsize[0];
+  assign axi0_arburst = axi_arburst[0];
+  assign axi0_arid = axi_arid[0];
+  assign axi0_rready = axi_rready[0];
+  assign axi_arready[0] = axi0_arready;
+  assign axi_rvalid[0] = axi0_rvalid;
+  assign axi_rdata[0] = axi0_rdata;
+  assign axi_rresp[0] = axi0_rresp;
+  assign axi_rlast[0] = axi0_rlast;
+  assign axi_rid[0] = axi0_rid;
+
+  assign axi1_arvalid = axi_arvalid[1];
+  assign axi1_araddr = axi_araddr[1];
+  assign axi1_arlen = axi_arlen[1];
+  assign axi1_arsize = axi_arsize[1];
+  assign axi1_arburst = axi_arburst[1];
+  assign axi1_arid = axi_arid[1];
+  assign axi1_rready = axi_rready[1];
+  assign axi_arready[1] = axi1_arready;
+  assign axi_rvalid[1] = axi1_rvalid;
+  assign axi_rdata[1] = axi1_rdata;
+  assign axi_rresp[1] = axi1_rresp;
+  assign axi_rlast[1] = axi1_rlast;
+  assign axi_rid[1] = axi1_rid;
+
+  assign axi2_arvalid = axi_arvalid[2];
+  assign axi2_araddr = axi_araddr[2];
+  assign axi2_arlen = axi_arlen[2];
+  assign axi2_arsize = axi_arsize[2];
+  assign axi2_arburst = axi_arburst[2];
+  assign axi2_arid = axi_arid[2];
+  assign axi2_rready = axi_rready[2];
+  assign axi_arready[2] = axi2_arready;
+  assign axi_rvalid[2] = axi2_rvalid;
+  assign axi_rdata[2] = axi2_rdata;
+  assign axi_rresp[2] = axi2_rresp;
+  assign axi_rlast[2] = axi2_rlast;
+  assign axi_rid[2] = axi2_rid;
+
+  assign axi3_arvalid = axi_arvalid[3];
+  assign axi3_araddr = axi_araddr[3];
+  assign axi3_arlen = axi_arlen[3];
+  assign axi3_arsize = axi_arsize[3];
+  assign axi3_arburst = axi_arburst[3];
+  assign axi3_arid = axi_arid[3];
+  assign axi3_rready = axi_rready[3];
+  assign axi_arready[3] = axi3_arready;
+  assign axi_rvalid[3] = axi3_rvalid;
+  assign axi_rdata[3] = axi3_rdata;
+  assign axi_rresp[3] = axi3_rresp;
+  assign axi_rlast[3] = axi3_rlast;
+  assign axi_rid[3] = axi3_rid;
+
+  // Request and grant run between each lane and the queue as plain wires
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+    rtu_lane u_lane (
+      .clk,
+      .rst(rst_lane[n]),
+      .cfg_treelet_base(treelet_base),
+      .request_valid(request_valid[n]),
+      .request_free(request_free[n]),
+      .grant_valid(grant_valid[n]),
+      .grant_treelet(grant_treelet[n]),
+      .grant_count(grant_count[n]),
+      .ray_valid(ray_valid[n]),
+      .ray_data,
+      .exit_valid(exit_valid[n]),
+      .exit_ready(exit_ready[n]),
+      .exit_data(exit_data[n]),
+      .leaf_valid(lane_leaf_valid[n]),
+      .leaf_ready(lane_leaf_ready[n]),
+      .leaf_data(lane_leaf_data[n]),
+      .done_valid(done_valid[n]),
+      .done_ready(done_ready[n]),
+      .done_data(done_data[n]),
+      .axi_arvalid(axi_arvalid[n]),
+      .axi_arready(axi_arready[n]),
+      .axi_araddr(axi_araddr[n]),
+      .axi_arlen(axi_arlen[n]),
+      .axi_arsize(axi_arsize[n]),
+      .axi_arburst(axi_arburst[n]),
+      .axi_arid(axi_arid[n]),
+      .axi_rvalid(axi_rvalid[n]),
+      .axi_rready(axi_rready[n]),
+      .axi_rdata(axi_rdata[n]),
+      .axi_rresp(axi_rresp[n]),
+      .axi_rlast(axi_rlast[n]),
+      .axi_rid(axi_rid[n]),
+      .mbist_en,
+      .mbist_start(lane_bist_start[n]),
+      .mbist_done(lane_bist_done[n]),
+      .mbist_fail(lane_bist_fail[n]),
+      .scan_en,
+      .scan_in(scan_in[LANE_SCAN_LSB + LANE_CHAINS*n +: LANE_CHAINS]),
+      .scan_out(scan_out[LANE_SCAN_LSB + LANE_CHAINS*n +: LANE_CHAINS])
+    );
+  end
+
+  // The top's own chains are stitched at scan insertion
+  assign scan_out[0 +: TOP_CHAINS + TOP_CSR_CHAINS] = '0;
+
+  // Lane ports
+
+  logic [LANES-1:0] write_valid;
+  logic [RAY_ID_W-1:0] write_ray [LANES];
+  logic [STATE_W-1:0] write_state [LANES];
+  logic [LANES-1:0] write_done [2];
+  logic [LANES-1:0] leaf_request_valid;
+  leaf_request_t leaf_request_data [LANES];
+  logic [LANES-1:0] leaf_request_take;
+  logic [LANES-1:0] report_valid;
+  done_record_t report_data [LANES];
+  logic [LANES-1:0] report_take;
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_port
+    rtu_top_lane_port u_port (
+      .clk,
+      .rst(rst_core),
+      .rst_early(reset_sync),
+      .exit_valid(exit_valid[n]),
+      .exit_ready(exit_ready[n]),
+      .exit_data(exit_data[n]),
+      .leaf_valid(lane_leaf_valid[n]),
+      .leaf_ready(lane_leaf_ready[n]),
+      .leaf_data(lane_leaf_data[n]),
+      .done_valid(done_valid[n]),
+      .done_ready(done_ready[n]),
+      .done_data(done_data[n]),
+      .append_valid(append_valid[n]),
+      .append_ready(append_ready[n]),
+      .append_data(append_data[n]),
+      .write_valid(write_valid[n]),
+      .write_ray(write_ray[n]),
+      .write_state(write_state[n]),
+      .write_take(write_done[0][n] | write_done[1][n]),
+      .request_valid(leaf_request_valid[n]),
+      .request_data(leaf_request_data[n]),
+      .request_take(leaf_request_take[n]),
+      .report_valid(report_valid[n]),
+      .report_data(report_data[n]),
+      .report_take(report_take[n])
+    );
+  end
+
+  // Ray table
+  logic free_found;
+  logic [RAY_ID_W-1:0] free_lowest;
+  logic alloc_valid;
+  logic [RAY_ID_W-1:0] alloc_ray;
+  logic freed_valid;
+  logic [RAY_ID_W-1:0] freed_ray;
+  logic freed_half;
+  logic [1:0] recent_valid;
+  logic [RAY_ID_W-1:0] recent_ray [2];
+  logic done_set;
+  logic [RAY_ID_W-1:0] done_ray;
+  logic done_error;
+  logic finish_hold_off;
+  logic candidate_found;
+  logic [RAY_ID_W-1:0] candidate_ray;
+  logic candidate_error;
+  logic [1:0] hit_since_write;
+  logic [7:0] hit_since_address [2];
+  logic [1:0] hit_since_value;
+  logic [7:0] hit_since_read_address [2];
+  logic [1:0] hit_since_bit;
+  logic [RAY_ID_W-1:0] count_ray;
+  logic [2:0] count;
+  logic count_up;
+  logic [1:0] write_back_valid;
+  logic [7:0] write_back_address [2];
+  logic [1:0] release_valid;
+  logic [7:0] release_address [2];
+  logic response_valid;
+  logic [RAY_ID_W-1:0] response_ray;
+
+  rtu_top_ray_table u_table (
+    .clk,
+    .rst(rst_core),
+    .alloc_valid,
+    .alloc_ray,
+    .free_valid(freed_valid),
+    .free_ray(freed_ray),
+    .free_found,
+    .free_lowest,
+    .done_valid(done_set),
+    .done_ray,
+    .done_error,
+    .finish_hold_off,
+    .finish_found(candidate_found),
+    .finish_ray(candidate_ray),
+    .finish_error(candidate_error),
+    .hit_since_write,
+    .hit_since_address,
+    .hit_since_value,
+    .hit_since_read_address,
+    .hit_since_read(hit_since_bit),
+    .count_ray,
+    .count_read(count),
+    .count_up,
+    .release_valid,
+    .release_address,
+    .response_valid,
+    .response_ray
+  );
+
+  // Launch
+  logic [RAY_ID_W:0] rays_in_flight;
+  logic launch_request;
+  logic [RAY_ID_W-1:0] launch_ray;
+  logic [ORIGIN_WORD_W-1:0] launch_origin;
+  logic [STATE_W-1:0] launch_state;
+  logic [1:0] launch_grant;
+  logic invalid_valid;
+  logic [RAY_ID_W-1:0] invalid_ray;
+  logic invalid_take;
+  logic invalid_seen;
+
+  rtu_top_launch u_launch (
+    .clk,
+    .rst(rst_core),
+    .rst_early(reset_sync),
+    .launch_valid,
+    .launch_ready,
+    .launch_data,
+    .free_found,
+    .free_lowest,
+    .recent_valid,
+    .recent_ray,
+    .finished_valid(freed_valid),
+    .finished_half(freed_half),
+    .alloc_valid,
+    .alloc_ray,
+    .rays_in_flight,
+    .write_request(launch_request),
+    .write_ray(launch_ray),
+    .write_origin(launch_origin),
+    .write_state(launch_state),
+    .write_grant(|launch_grant),
+    .root_valid,
+    .root_ready,
+    .root_ray,
+    .invalid_valid,
+    .invalid_ray,
+    .invalid_take,
+    .invalid_seen
+  );
+
+  // Done reports
+  logic axi_error;
+  logic [TREELET_W-1:0] axi_error_treelet;
+
+  rtu_top_done u_done (
+    .clk,
+    .rst(rst_core),
+    .report_valid,
+    .report_data,
+    .report_take,
+    .invalid_valid,
+    .invalid_ray,
+    .invalid_take,
+    .done_valid(done_set),
+    .done_ray,
+    .done_error,
+    .axi_error,
+    .axi_error_treelet
+  );
+
+  // Ray store: macros, bank controllers and their clients
+  logic [1:0] origin_ce;
+  logic [1:0] origin_we;
+  logic [7:0] origin_address [2];
+  logic [ORIGIN_WORD_W-1:0] origin_rdata [2];
+  logic [1:0] state_ce;
+  logic [1:0] state_we;
+  logic [7:0] state_address [2];
+  logic [STATE_W-1:0] state_wdata [2];
+  logic [STATE_W-1:0] state_rdata [2];
+  logic [1:0] dispatch_request;
+  logic [7:0] dispatch_address;
+  logic [1:0] dispatch_grant;
+  logic [1:0] leaf_bank_request;
+  logic [7:0] leaf_address;
+  logic [1:0] leaf_grant;
+  logic [1:0] finish_request;
+  logic [7:0] finish_address;
+  logic [1:0] finish_grant;
+  logic [1:0] hit_free;
+  logic [1:0] hit_load;
+  logic [7:0] hit_address;
+  logic [31:0] hit_t;
+  logic [31:0] hit_prim;
+  logic bist_ce;
+  logic bist_we;
+  logic [7:0] bist_addr;
+  logic bist_data;
+  logic bist_compare;
+  logic bist_expect;
+  logic bist_clear;
+  logic top_bist_start;
+  logic top_bist_done;
+  logic [TOP_MACROS-1:0] top_bist_fail;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [LANES-1:0] bank_write_valid;
+    logic [7:0] bank_write_address [LANES];
+
+    for (genvar n = 0; n < LANES; n++) begin : g_write
+      assign bank_write_valid[n] = write_valid[n] & (write_ray[n][0] == 1'(b));
+      assign bank_write_address[n] = write_ray[n][RAY_ID_W-1:1];
+    end
+
+    rtu_top_bank u_bank (
+      .clk,
+      .rst(rst_core),
+      .write_valid(bank_write_valid),
+      .write_address(bank_write_address),
+      .write_state,
+      .write_done(write_done[b]),
+      .hit_since_read_address(hit_since_read_address[b]),
+      .hit_since_bit(hit_since_bit[b]),
+      .hit_since_write(hit_since_write[b]),
+      .hit_since_address(hit_since_address[b]),
+      .hit_since_value(hit_since_value[b]),
+      .hit_load(hit_load[b]),
+      .hit_address,
+      .hit_t,
+      .hit_prim,
+      .hit_free(hit_free[b]),
+      .release_valid(write_back_valid[b]),
+      .release_address(write_back_address[b]),
+      .dispatch_request(dispatch_request[b]),
+      .dispatch_address,
+      .dispatch_grant(dispatch_grant[b]),
+      .leaf_request(leaf_bank_request[b]),
+      .leaf_address,
+      .leaf_grant(leaf_grant[b]),
+      .finish_request(finish_request[b]),
+      .finish_address,
+      .finish_grant(finish_grant[b]),
+      .launch_request(launch_request & (launch_ray[0] == 1'(b))),
+      .launch_address(launch_ray[RAY_ID_W-1:1]),
+      .launch_state,
+      .launch_grant(launch_grant[b]),
+      .origin_ce(origin_ce[b]),
+      .origin_we(origin_we[b]),
+      .origin_address(origin_address[b]),
+      .state_ce(state_ce[b]),
+      .state_we(state_we[b]),
+      .state_address(state_address[b]),
+      .state_wdata(state_wdata[b]),
+      .state_rdata(state_rdata[b])
+    );
+
+    // Origin words hold origin, inverse direction, t_min and sequence number; only launches write them
+    rtu_sram_256x256 u_origin (
+      .clk,
+      .ce(origin_ce[b]),
+      .we(origin_we[b]),
+      .addr(origin_address[b]),
+      .wdata(launch_origin),
+      .rdata(origin_rdata[b]),
+      .bist_en(mbist_en),
+      .bist_ce,
+      .bist_we,
+      .bist_addr,
+      .bist_data,
+      .bist_compare,
+      .bist_expect,
+      .bist_clear,
+      .bist_fail(top_bist_fail[b])
+    );
+
+    rtu_sram_256x128 u_state (
+      .clk,
+      .ce(state_ce[b]),
+      .we(state_we[b]),
+      .addr(state_address[b]),
+      .wdata(state_wdata[b]),
+      .rdata(state_rdata[b]),
+      .bist_en(mbist_en),
+      .bist_ce,
+      .bist_we,
+      .bist_addr,
+      .bist_data,
+      .bist_compare,
+      .bist_expect,
+      .bist_clear,
+      .bist_fail(top_bist_fail[2 + b])
+    );
+  end
+
+  rtu_mbist #(.DEPTH_BITS(8)) u_mbist (
+    .clk,
+    .rst(rst_core),
+    .start(top_bist_start),
+    .busy(),
+    .done(top_bist_done),
+    .bist_ce,
+    .bist_we,
+    .bist_addr,
+    .bist_data,
+    .bist_compare,
+    .bist_expect,
+    .bist_clear
+  );
+
+  rtu_top_dispatch u_dispatch (
+    .clk,
+    .rst(rst_core),
+    .rst_early(reset_sync),
+    .disp_valid,
+    .disp_ready,
+    .disp_data,
+    .request(dispatch_request),
+    .address(dispatch_address),
+    .grant(dispatch_grant),
+    .origin_rdata,
+    .state_rdata,
+    .ray_valid,
+    .ray_data
+  );
+
+  rtu_top_leaf u_leaf (
+    .clk,
+    .rst(rst_core),
+    .request_valid(leaf_request_valid),
+    .request_data(leaf_request_data),
+    .request_take(leaf_request_take),
+    .count_ray,
+    .count,
+    .count_up,
+    .bank_request(leaf_bank_request),
+    .address(leaf_address),
+    .grant(leaf_grant),
+    .origin_rdata,
+    .leaf_valid,
+    .leaf_ready,
+    .leaf_data
+  );
+
+  rtu_top_hit u_hit (
+    .clk,
+    .rst(rst_core),
+    .rst_early(reset_sync),
+    .hit_valid,
+    .hit_ready,
+    .hit_data,
+    .write_back_valid,
+    .write_back_address,
+    .release_valid,
+    .release_address,
+    .bank_free(hit_free),
+    .bank_load(hit_load),
+    .address(hit_address),
+    .t(hit_t),
+    .prim(hit_prim),
+    .response_valid,
+    .response_ray
+  );
+
+  rtu_top_finish u_finish (
+    .clk,
+    .rst(rst_core),
+    .candidate_found,
+    .candidate_ray,
+    .candidate_error,
+    .hold_off(finish_hold_off),
+    .bank_request(finish_request),
+    .address(finish_address),
+    .grant(finish_grant),
+    .origin_rdata,
+    .state_rdata,
+    .finish_valid,
+    .finish_ready,
+    .finish_data,
+    .freed_valid,
+    .freed_ray,
+    .freed_half,
+    .recent_valid,
+    .recent_ray
+  );
+
+  // Register port
+
+  // csr_rst_n alone: the csr_clk side drops an access in flight without acknowledging it. A write
+  // that the clk side already saw takes effect once; the next access waits until the clk side has
+  // dropped its acknowledge. The registers keep their values.
+  // rst_n alone: the registers return to their reset values. An access in flight stays requested on
+  // the csr_clk side and is served after the reset, against the reset values; a write served just
+  // before the reset is then applied again. An access served before the reset can be acknowledged
+  // up to two csr_clk cycles into it.
+  logic cross_request;
+  logic cross_write;
+  logic [7:0] cross_address;
+  logic [31:0] cross_wdata;
+  logic cross_acknowledge;
+  logic [31:0] cross_rdata;
+
+  rtu_top_csr_port u_csr_port (
+    .csr_clk,
+    .rst(rst_csr),
+    .rst_early(csr_reset_sync),
+    .csr_req,
+    .csr_ack,
+    .csr_write,
+    .csr_addr,
+    .csr_wdata,
+    .csr_rdata,
+    .cross_request,
+    .cross_write,
+    .cross_address,
+    .cross_wdata,
+    .cross_acknowledge,
+    .cross_rdata
+  );
+
+  rtu_top_registers u_registers (
+    .clk,
+    .rst(rst_core),
+    .cross_request,
+    .cross_write,
+    .cross_address,
+    .cross_wdata,
+    .cross_acknowledge,
+    .cross_rdata,
+    .treelet_base,
+    .axi_error,
+    .axi_error_treelet,
+    .invalid_seen,
+    .rays_in_flight,
+    .lane_start(lane_bist_start),
+    .queue_start(queue_bist_start),
+    .top_start(top_bist_start),
+    .lane_done(lane_bist_done),
+    .lane_fail(lane_bist_fail),
+    .queue_done(queue_bist_done),
+    .queue_fail(queue_bist_fail),
+    .top_done(top_bist_done),
+    .top_fail(top_bist_fail),
+    .mbist_done,
+    .mbist_fail
+  );
+
+endmodule

@@ -1,0 +1,325 @@
+// Ray store bank controller
+
+module rtu_top_bank
+  import rtu_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // exit writes waiting in the lane acceptance registers of this bank
+  input  logic [LANES-1:0]    write_valid,
+  input  logic [7:0]          write_address [LANES],
+  input  logic [STATE_W-1:0]  write_state [LANES],
+  output logic [LANES-1:0]    write_done,
+  output logic [7:0]          hit_since_read_address,
+  input  logic                hit_since_bit,
+  output logic                hit_since_write,
+  output logic [7:0]          hit_since_address,
+  output logic                hit_since_value,
+
+  // hit updates
+  input  logic                hit_load,
+  input  logic [7:0]          hit_address,
+  input  logic [31:0]         hit_t,
+  input  logic [31:0]         hit_prim,
+  output logic                hit_free,
+  output logic                release_valid,
+  output logic [7:0]          release_address,
+
+  // reads and launch writes
+  input  logic                dispatch_request,
+  input  logic [7:0]          dispatch_address,
+  output logic                dispatch_grant,
+  input  logic                leaf_request,
+  input  logic [7:0]          leaf_address,
+  output logic                leaf_grant,
+  input  logic                finish_request,
+  input  logic [7:0]          finish_address,
+  output logic                finish_grant,
+  input  logic                launch_request,
+  input  logic [7:0]          launch_address,
+  input  logic [STATE_W-1:0]  launch_state,
+  output logic                launch_grant,
+
+  // macros
+  output logic                origin_ce,
+  output logic                origin_we,
+  output logic [7:0]          origin_address,
+  output logic                state_ce,
+  output logic                state_we,
+  output logic [7:0]          state_address,
+  output logic [STATE_W-1:0]  state_wdata,
+  input  logic [STATE_W-1:0]  state_rdata
+);
+
+  typedef enum logic [2:0] {
+    EXIT_EMPTY,
+    EXIT_LOAD,
+    EXIT_READY,
+    EXIT_READ,
+    EXIT_MERGE
+  } exit_state_e;
+
+  typedef enum logic [1:0] {
+    HIT_EMPTY,
+    HIT_READY,
+    HIT_READ,
+    HIT_MERGE
+  } hit_state_e;
+
+  exit_state_e exit_state;
+  logic [1:0] exit_lane;
+  logic [7:0] exit_address;
+  logic [STATE_W-1:0] exit_word;
+  logic [LANES-1:0] waiting;
+  logic exit_modify;
+  hit_state_e hit_state;
+  logic [7:0] hit_held_address;
+  logic [31:0] hit_held_t;
+  logic [31:0] hit_held_prim;
+
+  logic [1:0] pointer;
+  logic [1:0] chosen;
+  logic any_write;
+  logic exit_free;
+  logic exit_request;
+  logic exit_grant;
+  logic hit_request;
+  logic hit_grant;
+  logic write_back;
+  logic [STATE_W-1:0] merged;
+  logic replace;
+  logic [31:0] new_key;
+  logic [31:0] stored_key;
+  logic dispatch_blocked;
+  logic hit_blocked;
+  logic [3:0] taken_state;
+  logic [2:0] taken_origin;
+
+  // Order FP32 values as unsigned keys, with -0 equal to +0
+  function automatic logic [31:0] float_key(input logic [31:0] value);
+    if (value[30:0] == '0) begin
+      float_key = 32'h8000_0000;
+    end else if (value[31]) begin
+      float_key = {1'b0, ~value[30:0]};
+    end else begin
+      float_key = {1'b1, value[30:0]};
+    end
+  endfunction
+
+  // Pick the next lane exit for this bank, round robin
+  // The exit stage keeps only the lane number; the word stays in the lane register until written.
+  always_comb begin
+    waiting = write_valid;
+    if (exit_state != EXIT_EMPTY) begin
+      waiting[exit_lane] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    chosen = pointer;
+    any_write = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      if (waiting[2'(pointer + 2'(step))]) begin
+        chosen = 2'(pointer + 2'(step));
+        any_write = 1'b1;
+      end
+    end
+  end
+
+  assign exit_free = (exit_state == EXIT_EMPTY)
+                   | ((exit_state == EXIT_READY) & exit_grant & ~exit_modify)
+                   | (exit_state == EXIT_MERGE);
+
+  always_comb begin
+    write_done = '0;
+    write_done[exit_lane] = ((exit_state == EXIT_READY) & exit_grant & ~exit_modify) | (exit_state == EXIT_MERGE);
+  end
+
+  assign exit_word = write_state[exit_lane];
+  assign hit_since_read_address = exit_address;
+  assign hit_free = (hit_state == HIT_EMPTY) | (hit_state == HIT_MERGE);
+
+  // Keep every access to a word behind an exit write or a read-modify-write of it
+  // An exit write is pending while its word sits in a lane register, which it leaves only when written.
+  // A hit read in flight also blocks, because its write-back would overwrite a word written or read meanwhile.
+  always_comb begin
+    dispatch_blocked = (hit_state == HIT_READ) & (hit_held_address == dispatch_address);
+    hit_blocked = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      dispatch_blocked = dispatch_blocked | (write_valid[n] & (write_address[n] == dispatch_address));
+      hit_blocked = hit_blocked | (write_valid[n] & (write_address[n] == hit_held_address));
+    end
+  end
+
+  assign exit_request = (exit_state == EXIT_READY)
+                      & ~((hit_state == HIT_READ) & (hit_held_address == exit_address));
+  assign hit_request = (hit_state == HIT_READY) & ~hit_blocked;
+
+  // Grant the state and origin macros
+  // Priority on the state macro: write-back, launch, exit, dispatch, hit, finish.
+  // Priority on the origin macro: launch, dispatch, leaf, finish.
+  assign write_back = (exit_state == EXIT_MERGE) | (hit_state == HIT_MERGE);
+  assign launch_grant = launch_request & ~write_back;
+  assign taken_state[0] = write_back | launch_grant;
+  assign exit_grant = exit_request & ~taken_state[0];
+  assign taken_state[1] = taken_state[0] | exit_grant;
+  assign taken_origin[0] = launch_grant;
+  assign dispatch_grant = dispatch_request & ~dispatch_blocked & ~taken_state[1] & ~taken_origin[0];
+  assign taken_state[2] = taken_state[1] | dispatch_grant;
+  assign taken_origin[1] = taken_origin[0] | dispatch_grant;
+  assign hit_grant = hit_request & ~taken_state[2];
+  assign taken_state[3] = taken_state[2] | hit_grant;
+  assign leaf_grant = leaf_request & ~taken_origin[1];
+  assign taken_origin[2] = taken_origin[1] | leaf_grant;
+  assign finish_grant = finish_request & ~taken_state[3] & ~taken_origin[2];
+
+  // Set hit-since-dispatch with a hit update and clear it with a dispatch read; both need the state macro
+  assign hit_since_write = hit_grant | dispatch_grant;
+  assign hit_since_address = hit_grant ? hit_held_address : dispatch_address;
+  assign hit_since_value = hit_grant;
+
+  // Merge the word read two cycles ago
+  // A hit replaces the result when it is closer, or equally close with a lower primitive ID.
+  assign new_key = float_key(hit_held_t);
+  assign stored_key = float_key(state_rdata[STATE_TMAX_LSB +: 32]);
+
+  always_comb begin
+    if (state_rdata[STATE_HIT_BIT]) begin
+      replace = (new_key < stored_key)
+              | ((new_key == stored_key) & (hit_held_prim < state_rdata[STATE_PRIM_LSB +: 32]));
+    end else begin
+      replace = new_key <= stored_key;
+    end
+  end
+
+  always_comb begin
+    merged = state_rdata;
+    if (exit_state == EXIT_MERGE) begin
+      merged[STATE_W-1:STATE_HIT_BIT+1] = exit_word[STATE_W-1:STATE_HIT_BIT+1];
+    end else if (replace) begin
+      merged[STATE_TMAX_LSB +: 32] = hit_held_t;
+      merged[STATE_PRIM_LSB +: 32] = hit_held_prim;
+      merged[STATE_HIT_BIT] = 1'b1;
+    end
+  end
+
+  // Exit stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      exit_state <= EXIT_EMPTY;
+      pointer <= '0;
+    end else begin
+      if (any_write & exit_free) begin
+        exit_state <= EXIT_LOAD;
+        pointer <= chosen;
+      end else begin
+        case (exit_state)
+          EXIT_LOAD: exit_state <= EXIT_READY;
+          EXIT_READY: begin
+            if (exit_grant) begin
+              exit_state <= exit_modify ? EXIT_READ : EXIT_EMPTY;
+            end
+          end
+          EXIT_READ: exit_state <= EXIT_MERGE;
+          EXIT_MERGE: exit_state <= EXIT_EMPTY;
+          default: exit_state <= EXIT_EMPTY;
+        endcase
+      end
+    end
+  end
+
+  // Choose a plain write unless a hit was applied since the dispatch read
+  always_ff @(posedge clk) begin
+    if (any_write & exit_free) begin
+      exit_lane <= chosen;
+      exit_address <= write_address[chosen];
+    end
+    if (exit_state == EXIT_LOAD) begin
+      exit_modify <= hit_since_bit;
+    end
+  end
+
+  // Hit stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit_state <= HIT_EMPTY;
+    end else begin
+      if (hit_load) begin
+        hit_state <= HIT_READY;
+      end else begin
+        case (hit_state)
+          HIT_READY: begin
+            if (hit_grant) begin
+              hit_state <= HIT_READ;
+            end
+          end
+          HIT_READ: hit_state <= HIT_MERGE;
+          default: hit_state <= HIT_EMPTY;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_load) begin
+      hit_held_address <= hit_address;
+      hit_held_t <= hit_t;
+      hit_held_prim <= hit_prim;
+    end
+  end
+
+  // Command registers in front of the macros
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      origin_ce <= 1'b0;
+      state_ce <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      origin_ce <= taken_origin[2] | finish_grant;
+      state_ce <= taken_state[3] | finish_grant;
+      release_valid <= hit_state == HIT_MERGE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    origin_we <= launch_grant;
+    state_we <= write_back | launch_grant | (exit_grant & ~exit_modify);
+    if (launch_grant) begin
+      origin_address <= launch_address;
+    end else if (dispatch_grant) begin
+      origin_address <= dispatch_address;
+    end else if (leaf_grant) begin
+      origin_address <= leaf_address;
+    end else begin
+      origin_address <= finish_address;
+    end
+    if (write_back) begin
+      state_address <= (hit_state == HIT_MERGE) ? hit_held_address : exit_address;
+      state_wdata <= merged;
+    end else if (launch_grant) begin
+      state_address <= launch_address;
+      state_wdata <= launch_state;
+    end else if (exit_grant) begin
+      state_address <= exit_address;
+      state_wdata <= exit_word;
+    end else if (dispatch_grant) begin
+      state_address <= dispatch_address;
+    end else if (hit_grant) begin
+      state_address <= hit_held_address;
+    end else begin
+      state_address <= finish_address;
+    end
+  end
+
+  assign release_address = state_address;
+
+  // Check the read-modify-write pipeline
+  one_write_back: assert property (@(posedge clk) disable iff (rst)
+    !((exit_state == EXIT_MERGE) & (hit_state == HIT_MERGE)));
+  no_dispatch_read_behind_lane_write: assert property (@(posedge clk) disable iff (rst)
+    !(dispatch_grant & |(write_valid & {write_address[3] == dispatch_address, write_address[2] == dispatch_address,
+                                        write_address[1] == dispatch_address, write_address[0] == dispatch_address})));
+  hit_load_when_free: assert property (@(posedge clk) disable iff (rst) !(hit_load & ~hit_free));
+
+endmodule

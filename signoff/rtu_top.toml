@@ -1,0 +1,121 @@
+# Bowsaw-RTU top level
+
+include = "signoff/rtu_top.limits.toml"
+design = "design.json"
+
+# the flow's results; -D NAME=FOLDER judges another build
+[vars]
+results = "build/rtu_top/results/asap7/rtu_top/base"
+lane = "build/rtu_lane/results/asap7/rtu_lane/base"
+queue = "build/rtu_queue/results/asap7/rtu_queue/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rtu_top/bist.sdc"]
+
+# hardened partitions, with the views of their own builds
+[[macro]]
+name = "rtu_lane"
+lef = "$lane/rtu_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/rtu_lane_slow.lib", typical = "$lane/rtu_lane_typ.lib", fast = "$lane/rtu_lane_fast.lib" }
+
+[[macro]]
+name = "rtu_queue"
+lef = "$queue/rtu_queue.lef"
+gds = "$queue/6_final.gds"
+lib = { slow = "$queue/rtu_queue_slow.lib", typical = "$queue/rtu_queue_typ.lib", fast = "$queue/rtu_queue_fast.lib" }
+
+# SRAMs of every level, with the project's own simulation models
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sram/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sram/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
+# crossings in scan shift
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "csr_rst_n", "u_csr_port.cross_request", "u_registers.cross_acknowledge", "u_csr_port.cross_write", "u_csr_port.cross_address", "u_csr_port.cross_wdata", "u_registers.cross_rdata"]
+reason = "in shift every second stage and capture register takes its scan input, and each chain stays on one clock, so nothing crosses as data"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "csr_rst_n"]
+reason = "outside pins, each sampled by a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+modes = ["bist"]
+from = ["rst_n", "csr_rst_n"]
+reason = "outside pins, each sampled by a two-flop synchronizer of its own clock; BIST holds scan_en low, so the synchronizers are as in func"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.cross_request"]
+reason = "the request of the four-phase handshake, from csr_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.cross_acknowledge"]
+reason = "the acknowledge of the four-phase handshake, from clk into csr_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.cross_write", "u_csr_port.cross_address", "u_csr_port.cross_wdata"]
+reason = "held from before the request rises until the acknowledge is seen, and used in clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.cross_rdata"]
+reason = "held from before the acknowledge rises until the next request, and captured in csr_clk only when the synchronized acknowledge is seen"
+
+[power]
+workload = "test=workload,scene=workload,rays=2048"
+# Feed points on the M9 straps under the bump pads, as layer, x and y in um.
+# These lists are placeholders until the power grid script gives the bump positions, and make signoff refuses to run the top while they are empty.
+sources.VDD = []
+sources.VSS = []

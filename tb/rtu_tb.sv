@@ -1,0 +1,883 @@
+// Bowsaw-RTU top-level testbench
+
+`timescale 1ns / 1ps
+
+module rtu_tb;
+
+  import rtu_pkg::*;
+  import rtu_tb_pkg::*;
+
+  localparam int WATCHDOG_IDLE = 20000;
+  localparam int ERROR_LIMIT = 10;
+  localparam int READY_TIMEOUT = 200;
+
+  // clocks and resets
+  real period_ns = 1.0667;
+  real csr_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic csr_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic csr_rst_n = 1'b0;
+
+  // shader and triangle ports
+  logic launch_valid;
+  logic launch_ready;
+  logic [LAUNCH_W-1:0] launch_data;
+  logic finish_valid;
+  logic finish_ready;
+  logic [FINISH_W-1:0] finish_data;
+  logic leaf_valid;
+  logic leaf_ready;
+  logic [LEAF_W-1:0] leaf_data;
+  logic hit_valid;
+  logic hit_ready;
+  logic [HIT_W-1:0] hit_data;
+
+  // treelet reads
+  logic axi_arvalid [LANES];
+  logic axi_arready [LANES];
+  logic [AXI_ADDR_W-1:0] axi_araddr [LANES];
+  logic [7:0] axi_arlen [LANES];
+  logic [2:0] axi_arsize [LANES];
+  logic [1:0] axi_arburst [LANES];
+  logic [AXI_ID_W-1:0] axi_arid [LANES];
+  logic axi_rvalid [LANES];
+  logic axi_rready [LANES];
+  logic [255:0] axi_rdata [LANES];
+  logic [1:0] axi_rresp [LANES];
+  logic axi_rlast [LANES];
+  logic [AXI_ID_W-1:0] axi_rid [LANES];
+  int axi_loads [LANES];
+
+  // register port, scan and BIST
+  logic csr_req;
+  logic csr_ack;
+  logic csr_write;
+  logic [7:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic [31:0] csr_rdata;
+  logic scan_en = 1'b0;
+  logic [CHIP_CHAINS-1:0] scan_in = '0;
+  logic [CHIP_CHAINS-1:0] scan_out;
+  logic mbist_en = 1'b0;
+  logic mbist_done;
+  logic mbist_fail;
+
+  // bench state
+  int presented_index;
+  int triangle_pending;
+  int reset_low = 0;
+  longint last_progress = 0;
+  bit invalid_seen = 0;
+  int window_state = 0;
+  longint window_start = 0;
+  longint window_end = 0;
+  realtime window_start_ns = 0;
+  realtime window_end_ns = 0;
+  int window_finished = 0;
+  int max_live = 0;
+  longint max_cycles = 300000;
+
+  //--------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(3.1);
+    forever begin
+      #(csr_period_ns / 2.0) csr_clk = ~csr_clk;
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  //--------------------------------------------------------------------------
+  // Design and bench components
+
+  rtu_top dut (
+    .clk(clk),
+    .csr_clk(csr_clk),
+    .rst_n(rst_n),
+    .csr_rst_n(csr_rst_n),
+    .launch_valid(launch_valid),
+    .launch_ready(launch_ready),
+    .launch_data(launch_data),
+    .finish_valid(finish_valid),
+    .finish_ready(finish_ready),
+    .finish_data(finish_data),
+    .leaf_valid(leaf_valid),
+    .leaf_ready(leaf_ready),
+    .leaf_data(leaf_data),
+    .hit_valid(hit_valid),
+    .hit_ready(hit_ready),
+    .hit_data(hit_data),
+    .axi0_arvalid(axi_arvalid[0]),
+    .axi0_arready(axi_arready[0]),
+    .axi0_araddr(axi_araddr[0]),
+    .axi0_arlen(axi_arlen[0]),
+    .axi0_arsize(axi_arsize[0]),
+    .axi0_arburst(axi_arburst[0]),
+    .axi0_arid(axi_arid[0]),
+    .axi0_rvalid(axi_rvalid[0]),
+    .axi0_rready(axi_rready[0]),
+    .axi0_rdata(axi_rdata[0]),
+    .axi0_rresp(axi_rresp[0]),
+    .axi0_rlast(axi_rlast[0]),
+    .axi0_rid(axi_rid[0]),
+    .axi1_arvalid(axi_arvalid[1]),
+    .axi1_arready(axi_arready[1]),
+    .axi1_araddr(axi_araddr[1]),
+    .axi1_arlen(axi_arlen[1]),
+    .axi1_arsize(axi_arsize[1]),
+    .axi1_arburst(axi_arburst[1]),
+    .axi1_arid(axi_arid[1]),
+    .axi1_rvalid(axi_rvalid[1]),
+    .axi1_rready(axi_rready[1]),
+    .axi1_rdata(axi_rdata[1]),
+    .axi1_rresp(axi_rresp[1]),
+    .axi1_rlast(axi_rlast[1]),
+    .axi1_rid(axi_rid[1]),
+    .axi2_arvalid(axi_arvalid[2]),
+    .axi2_arready(axi_arready[2]),
+    .axi2_araddr(axi_araddr[2]),
+    .axi2_arlen(axi_arlen[2]),
+    .axi2_arsize(axi_arsize[2]),
+    .axi2_arburst(axi_arburst[2]),
+    .axi2_arid(axi_arid[2]),
+    .axi2_rvalid(axi_rvalid[2]),
+    .axi2_rready(axi_rready[2]),
+    .axi2_rdata(axi_rdata[2]),
+    .axi2_rresp(axi_rresp[2]),
+    .axi2_rlast(axi_rlast[2]),
+    .axi2_rid(axi_rid[2]),
+    .axi3_arvalid(axi_arvalid[3]),
+    .axi3_arready(axi_arready[3]),
+    .axi3_araddr(axi_araddr[3]),
+    .axi3_arlen(axi_arlen[3]),
+    .axi3_arsize(axi_arsize[3]),
+    .axi3_arburst(axi_arburst[3]),
+    .axi3_arid(axi_arid[3]),
+    .axi3_rvalid(axi_rvalid[3]),
+    .axi3_rready(axi_rready[3]),
+    .axi3_rdata(axi_rdata[3]),
+    .axi3_rresp(axi_rresp[3]),
+    .axi3_rlast(axi_rlast[3]),
+    .axi3_rid(axi_rid[3]),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(mbist_en),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  rtu_tb_shader u_shader (
+    .clk(clk),
+    .rst_n(rst_n),
+    .launch_valid(launch_valid),
+    .launch_ready(launch_ready),
+    .launch_data(launch_data),
+    .finish_valid(finish_valid),
+    .finish_ready(finish_ready),
+    .presented_index(presented_index)
+  );
+
+  rtu_tb_triangle u_triangle (
+    .clk(clk),
+    .rst_n(rst_n),
+    .leaf_valid(leaf_valid),
+    .leaf_ready(leaf_ready),
+    .leaf_data(leaf_data),
+    .hit_valid(hit_valid),
+    .hit_ready(hit_ready),
+    .hit_data(hit_data),
+    .pending(triangle_pending)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_memory
+    rtu_tb_axi_slave u_memory (
+      .clk(clk),
+      .rst_n(rst_n),
+      .lane(2'(lane)),
+      .arvalid(axi_arvalid[lane]),
+      .arready(axi_arready[lane]),
+      .araddr(axi_araddr[lane]),
+      .arlen(axi_arlen[lane]),
+      .arsize(axi_arsize[lane]),
+      .arburst(axi_arburst[lane]),
+      .arid(axi_arid[lane]),
+      .rvalid(axi_rvalid[lane]),
+      .rready(axi_rready[lane]),
+      .rdata(axi_rdata[lane]),
+      .rresp(axi_rresp[lane]),
+      .rlast(axi_rlast[lane]),
+      .rid(axi_rid[lane]),
+      .loads(axi_loads[lane])
+    );
+  end
+
+  rtu_tb_csr u_csr (
+    .csr_clk(csr_clk),
+    .csr_rst_n(csr_rst_n),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata)
+  );
+
+  //--------------------------------------------------------------------------
+  // Port monitor: every transfer of a cycle is checked here, in a fixed order
+
+  always @(posedge clk) begin
+    bit busy;
+    int id;
+
+    if (!rst_n) begin
+      if (reset_low == 0) begin
+        board_clear();
+        invalid_seen = 0;
+        error_treelets.delete();
+        error_cycles.delete();
+      end
+      reset_low++;
+
+      // Nothing may move once the reset has reached the ports
+      if (reset_low > RESET_ENTRY) begin
+        busy = launch_ready || hit_ready || finish_valid || leaf_valid;
+        for (int lane = 0; lane < LANES; lane++) begin
+          busy = busy || axi_arvalid[lane] || axi_rready[lane];
+        end
+        if (busy) begin
+          fail($sformatf("ready or valid asserted %0d cycles into rst_n: launch_ready %0d hit_ready %0d finish_valid %0d leaf_valid %0d",
+                         reset_low, launch_ready, hit_ready, finish_valid, leaf_valid));
+        end
+      end
+    end else begin
+      if (reset_low > 0) begin
+        board_clear();
+      end
+      reset_low = 0;
+
+      // Finish before hits, so that a hit accepted in the finish cycle counts as outstanding
+      if (finish_valid && finish_ready) begin
+        id = int'(finish_data[FINISH_RAY_LSB +: RAY_ID_W]);
+        board_finish(finish_data, leaf_valid && leaf_data[LEAF_RAY_LSB +: RAY_ID_W] == RAY_ID_W'(id), cycle);
+        last_progress = cycle;
+      end
+      if (hit_valid && hit_ready) begin
+        board_hit(hit_data);
+        last_progress = cycle;
+      end
+      if (leaf_valid && leaf_ready) begin
+        board_leaf(leaf_data);
+        last_progress = cycle;
+      end
+
+      // Launch takes the lowest free ID
+      if (launch_ready && lowest_free(cycle) < 0) begin
+        fail("launch_ready is high while every ray ID is in flight");
+      end
+      if (launch_valid && launch_ready) begin
+        board_launch(presented_index, cycle);
+        if (scene_expected[presented_index][71:68] != 0) begin
+          invalid_seen = 1;
+        end
+        last_progress = cycle;
+      end
+      if (live_count > max_live) begin
+        max_live = live_count;
+      end
+
+      // Sustained window: all IDs in flight until the last launch
+      if (window_state == 0 && live_count >= RAYS) begin
+        window_state = 1;
+        window_start = cycle;
+        window_start_ns = $realtime;
+        window_finished = finished;
+      end
+      if (window_state == 1 && launch_taken == launch_order.size()) begin
+        window_state = 2;
+        window_end = cycle;
+        window_end_ns = $realtime;
+        window_finished = finished - window_finished;
+      end
+    end
+
+    // Watchdogs
+    if (live_count == 0 && !launch_valid) begin
+      last_progress = cycle;
+    end
+    if (cycle - last_progress > WATCHDOG_IDLE) begin
+      fail($sformatf("watchdog: %0d rays in flight, launch_valid %0d, and no transfer for %0d cycles", live_count,
+                     launch_valid, WATCHDOG_IDLE));
+      end_run();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run exceeds %0d cycles", max_cycles));
+      end_run();
+    end
+    if (error_count >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", error_count);
+      end_run();
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Run helpers
+
+  function automatic void end_run();
+    $display("launched %0d, finished %0d (%0d with error, %0d by AXI error), lost to reset %0d, leaf records %0d, hit responses %0d, most in flight %0d",
+             launched, finished, finished_error, finished_axi_error, lost_to_reset, leaf_records, hit_responses, max_live);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic csr_cycles(int count);
+    repeat (count) @(posedge csr_clk);
+  endtask
+
+  // Resets change at falling edges, half a cycle away from the design's sampling edge
+
+  task automatic hold_rst(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(cycles);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic hold_csr_rst(int cycles);
+    @(negedge csr_clk);
+    csr_rst_n = 1'b0;
+    csr_cycles(cycles);
+    @(negedge csr_clk);
+    csr_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_rst();
+    hold_rst(RESET_CYCLES);
+  endtask
+
+  task automatic pulse_csr_rst();
+    hold_csr_rst(CSR_RESET_CYCLES);
+  endtask
+
+  // Assert both resets from time zero, each for its minimum length
+  task automatic power_up();
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    fork
+      begin
+        clk_cycles(RESET_CYCLES);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        csr_cycles(CSR_RESET_CYCLES);
+        @(negedge csr_clk);
+        csr_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Launch port opens after reset, with every output idle
+  task automatic expect_idle_after_reset(bit functional);
+    int count;
+    count = 0;
+    @(posedge clk);
+    while (functional && !launch_ready && count < READY_TIMEOUT) begin
+      @(posedge clk);
+      count++;
+    end
+    if (functional && !launch_ready) begin
+      fail($sformatf("launch_ready still low %0d cycles after reset", READY_TIMEOUT));
+    end
+    if (finish_valid || leaf_valid || csr_ack || mbist_done || mbist_fail) begin
+      fail($sformatf("outputs not idle after reset: finish_valid %0d leaf_valid %0d csr_ack %0d mbist_done %0d mbist_fail %0d",
+                     finish_valid, leaf_valid, csr_ack, mbist_done, mbist_fail));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (axi_arvalid[lane]) begin
+        fail($sformatf("lane %0d arvalid high after reset with no ray launched", lane));
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int limit, string phase);
+    longint start;
+    start = cycle;
+    @(posedge clk);
+    while (!(launch_taken == launch_order.size() && live_count == 0) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (live_count != 0 || launch_taken != launch_order.size()) begin
+      fail($sformatf("%s: %0d rays in flight and %0d not launched after %0d cycles", phase, live_count,
+                     launch_order.size() - launch_taken, limit));
+    end
+    $display("%s: drained at cycle %0d, %0d launched, %0d finished", phase, cycle, launched, finished);
+  endtask
+
+  task automatic wait_live(int count, int limit);
+    longint start;
+    start = cycle;
+    while (live_count < count && cycle - start < limit) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic void order_rays(int count, int first);
+    for (int i = 0; i < count; i++) begin
+      launch_order.push_back((first + i) % ray_count);
+    end
+  endfunction
+
+  // CAPABILITY and the treelet base
+  task automatic check_capability();
+    logic [31:0] value;
+    u_csr.read(REG_CAPABILITY, value);
+    if (value[31:16] != CAPABILITY_ID || value[15:8] != 8'(SLOTS) || value[7:4] != 4'(LANES) ||
+        value[3:0] != 4'(BOX_UNITS)) begin
+      fail($sformatf("CAPABILITY reads %h", value));
+    end
+  endtask
+
+  task automatic program_base(bit random_base);
+    logic [39:0] base;
+    logic [31:0] low;
+    base = '0;
+    if (random_base) begin
+      base = {8'($urandom_range(254)), 32'($urandom)};
+      base[10:0] = '0;
+    end
+    low = base[31:0] | 32'($urandom_range(2047));
+    u_csr.write(REG_BASE_LO, low);
+    u_csr.write(REG_BASE_HI, {24'h0, base[39:32]});
+    u_csr.expect_value(REG_BASE_LO, 32'hFFFF_FFFF, base[31:0], "TREELET_BASE_LO");
+    u_csr.expect_value(REG_BASE_HI, 32'h0000_00FF, {24'h0, base[39:32]}, "TREELET_BASE_HI");
+    treelet_base = base;
+  endtask
+
+  // Sticky error flags, then clear them
+  task automatic check_error_status(bit expect_axi, bit expect_invalid);
+    logic [31:0] value;
+    u_csr.read(REG_ERROR_STATUS, value);
+    if (value[0] != expect_axi || value[1] != expect_invalid) begin
+      fail($sformatf("ERROR_STATUS reads %h, expected AXI error %0d and invalid launch %0d", value, expect_axi,
+                     expect_invalid));
+    end
+    if (expect_axi && error_treelets.size() > 0 && value[14:8] != 7'(error_treelets[0])) begin
+      fail($sformatf("ERROR_STATUS holds treelet %0d, the first failing load was treelet %0d", value[14:8],
+                     error_treelets[0]));
+    end
+    u_csr.write(REG_ERROR_STATUS, 32'h0000_0003);
+    u_csr.expect_value(REG_ERROR_STATUS, 32'h0000_0003, 32'h0, "ERROR_STATUS after clearing");
+  endtask
+
+  task automatic check_in_flight(int expected);
+    u_csr.expect_value(REG_RAYS_IN_FLIGHT, 32'h0000_03FF, 32'(expected), "RAYS_IN_FLIGHT");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+
+  task automatic set_stalls();
+    launch_gap_pct = 30;
+    finish_ready_pct = 50;
+    leaf_ready_pct = 50;
+    hit_gap_pct = 30;
+    hit_latency_min = 0;
+    hit_latency_max = 60;
+    ar_ready_pct = 40;
+    axi_latency_min = 0;
+    axi_latency_max = 80;
+    beat_gap_pct = 30;
+  endtask
+
+  task automatic set_moderate();
+    launch_gap_pct = 10;
+    finish_ready_pct = 80;
+    leaf_ready_pct = 80;
+    hit_gap_pct = 10;
+    hit_latency_min = 0;
+    hit_latency_max = 20;
+    ar_ready_pct = 70;
+    axi_latency_min = 2;
+    axi_latency_max = 24;
+    beat_gap_pct = 10;
+  endtask
+
+  task automatic test_workload(int count);
+    logic [31:0] capability;
+    real steps;
+    real rate;
+    u_csr.read(REG_CAPABILITY, capability);
+    $display("FIGURE box_units %0d", capability[3:0]);
+    order_rays(count, 0);
+    wait_drained(max_cycles, "workload");
+    if (window_state != 2 || window_end <= window_start) begin
+      fail($sformatf("no sustained window: at most %0d rays were in flight", max_live));
+      return;
+    end
+    if (step_count == 0 || visit_count == 0) begin
+      fail("counts.hex gives no ray-node step or visit count, so the throughput cannot be measured");
+      return;
+    end
+    steps = real'(window_finished) * real'(step_count) / real'(ray_count);
+    rate = 1000.0 * steps / real'(window_end - window_start);
+    $display("sustained window: cycles %0d to %0d, %0d rays finished, %0.0f ray-node steps (scene average %0.2f steps a ray)",
+             window_start, window_end, window_finished, steps, real'(step_count) / real'(ray_count));
+    $display("FIGURE node_steps_per_kcycle %0d", int'(rate));
+    $display("FIGURE steps_per_visit %0.2f", real'(step_count) / real'(visit_count));
+    $display("FIGURE sustained_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE sustained_end_ns %0d", longint'(window_end_ns));
+    $display("FIGURE treelet_loads %0d", load_count);
+  endtask
+
+  task automatic test_one_entry(int count);
+    int third;
+    third = count / 3;
+    axi_latency_min = 0;
+    axi_latency_max = 2;
+    hit_latency_min = 0;
+    hit_latency_max = 3;
+
+    // One ray at a time, so every queue holds a single entry while idle lanes request
+    in_flight_cap = 1;
+    order_rays(third, 0);
+    wait_drained(max_cycles, "one ray in flight");
+
+    // Trickled launches appending to the root queue while it drains
+    in_flight_cap = 4;
+    launch_gap_pct = 80;
+    order_rays(third, third);
+    wait_drained(max_cycles, "trickled launches");
+
+    // Bursts from an empty design
+    in_flight_cap = RAYS;
+    launch_gap_pct = 0;
+    for (int burst = 0; burst < 8; burst++) begin
+      order_rays(1 + burst % 3, 2 * third + 3 * burst);
+      wait_drained(max_cycles, $sformatf("burst %0d", burst));
+      clk_cycles(burst * 3);
+    end
+  endtask
+
+  task automatic test_all512(int count);
+    finish_hold = 1;
+    order_rays(count, 0);
+    wait_live(RAYS, 100000);
+    if (live_count != RAYS) begin
+      fail($sformatf("only %0d rays in flight with finishes held", live_count));
+    end
+
+    // Every ID taken: launch stays closed while finishes are held
+    clk_cycles(300);
+    check_in_flight(RAYS);
+    finish_hold = 0;
+    finish_ready_pct = 60;
+    wait_drained(max_cycles, "all512");
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] value;
+    int count;
+    bit busy_seen;
+    u_csr.expect_value(REG_BIST_STATUS, 32'h7, 32'h0, "BIST_STATUS before start");
+    u_csr.write(REG_BIST_CONTROL, 32'h1);
+    u_csr.expect_value(REG_BIST_CONTROL, 32'h1, 32'h0, "BIST_CONTROL start bit");
+    count = 0;
+    value = '0;
+    busy_seen = 0;
+    while (!value[0] && count < 200) begin
+      u_csr.read(REG_BIST_STATUS, value);
+      busy_seen = busy_seen || value[2];
+      count++;
+    end
+    if (!busy_seen) begin
+      fail("BIST_STATUS never showed busy during the run");
+    end
+    if (!value[0]) begin
+      fail($sformatf("BIST_STATUS reads %h after %0d polls", value, count));
+      return;
+    end
+    $display("BIST done after %0d status reads, cycle %0d", count, cycle);
+    if (value[2:1] != 2'b00) begin
+      fail($sformatf("BIST_STATUS reads %h: fail or busy with every macro good", value));
+    end
+    u_csr.expect_value(REG_BIST_FAIL_LANES, 32'h0FFF_FFFF, 32'h0, "BIST_FAIL_LANES");
+    u_csr.expect_value(REG_BIST_FAIL_OTHER, 32'h0000_007F, 32'h0, "BIST_FAIL_OTHER");
+    if (!mbist_done || mbist_fail) begin
+      fail($sformatf("mbist_done %0d mbist_fail %0d after a passing run", mbist_done, mbist_fail));
+    end
+  endtask
+
+  // Read CAPABILITY starting in this csr_clk cycle; call at a falling edge
+  task automatic expect_capability(string what);
+    logic [31:0] value;
+    bit ok;
+    u_csr.access(0, REG_CAPABILITY, '0, value, ok);
+    if (!ok || value != {CAPABILITY_ID, 8'(SLOTS), 4'(LANES), 4'(BOX_UNITS)}) begin
+      fail($sformatf("%s: ok %0d, CAPABILITY %h", what, ok, value));
+    end
+  endtask
+
+  task automatic test_resets(int count);
+    logic [31:0] value;
+    bit ok;
+    int handshake_clk;
+    int handshake_csr;
+    longint start;
+    int chunk;
+    chunk = count / 8;
+    launch_in_reset = 1;
+    set_moderate();
+
+    // Core reset alone in mid-traffic; the launch stays offered, so it meets the first cycle after
+    order_rays(4 * chunk, 0);
+    wait_live(64, 20000);
+    clk_cycles($urandom_range(200, 20));
+    $display("rst_n alone at cycle %0d with %0d rays in flight", cycle, live_count);
+    fork
+      pulse_rst();
+      begin
+        @(posedge rst_n);
+        @(negedge csr_clk);
+        expect_capability("read in the first csr_clk cycle after rst_n");
+      end
+    join
+
+    // Register reset alone in mid-traffic, during a read
+    wait_live(32, 20000);
+    $display("csr_rst_n alone at cycle %0d with %0d rays in flight", cycle, live_count);
+    @(negedge csr_clk);
+    fork
+      u_csr.access(0, REG_RAYS_IN_FLIGHT, '0, value, ok);
+      begin
+        csr_cycles($urandom_range(3, 1));
+        pulse_csr_rst();
+      end
+    join
+    expect_capability("read in the first cycle after csr_rst_n");
+
+    // Both together in mid-traffic
+    wait_live(32, 20000);
+    $display("both resets at cycle %0d with %0d rays in flight", cycle, live_count);
+    @(negedge csr_clk);
+    fork
+      pulse_rst();
+      begin
+        pulse_csr_rst();
+        expect_capability("read in the first cycle after both resets");
+      end
+    join
+
+    // Measure one undisturbed register transfer
+    @(negedge csr_clk);
+    start = cycle;
+    u_csr.access(0, REG_CAPABILITY, '0, value, ok);
+    handshake_clk = int'(cycle - start) + 2;
+    handshake_csr = u_csr.last_transfer_cycles + 1;
+    $display("register transfer: %0d clk cycles, %0d csr_clk cycles", handshake_clk, handshake_csr);
+
+    // Core reset in each clk cycle of a register transfer, with light traffic
+    in_flight_cap = 4;
+    order_rays(chunk, 4 * chunk);
+    for (int offset = 0; offset <= handshake_clk; offset++) begin
+      @(negedge csr_clk);
+      fork
+        begin
+          u_csr.access(0, REG_CAPABILITY, '0, value, ok);
+          if (!ok || value[31:16] != CAPABILITY_ID) begin
+            fail($sformatf("read with rst_n at clk cycle %0d of the transfer: ok %0d data %h", offset, ok, value));
+          end
+        end
+        begin
+          clk_cycles(offset);
+          pulse_rst();
+        end
+      join
+    end
+
+    // Register reset in each csr_clk cycle of a transfer
+    for (int offset = 0; offset <= handshake_csr; offset++) begin
+      @(negedge csr_clk);
+      fork
+        u_csr.access(0, REG_CAPABILITY, '0, value, ok);
+        begin
+          csr_cycles(offset);
+          pulse_csr_rst();
+        end
+      join
+      expect_capability($sformatf("read after csr_rst_n at csr_clk cycle %0d of a transfer", offset));
+    end
+
+    // Both resets in each csr_clk cycle of a transfer
+    for (int offset = 0; offset <= handshake_csr; offset++) begin
+      @(negedge csr_clk);
+      fork
+        u_csr.access(0, REG_CAPABILITY, '0, value, ok);
+        begin
+          csr_cycles(offset);
+          fork
+            pulse_rst();
+            pulse_csr_rst();
+          join
+        end
+      join
+      expect_capability($sformatf("read after both resets at csr_clk cycle %0d of a transfer", offset));
+    end
+
+    // Remaining rays run to the end undisturbed
+    in_flight_cap = RAYS;
+    order_rays(count - 5 * chunk, 5 * chunk);
+    wait_drained(max_cycles, "after resets");
+    if (lost_to_reset == 0) begin
+      fail("no ray was in flight at any reset");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    string scene;
+    string cases;
+    int seed;
+    int count;
+    bit functional;
+
+    scene = "";
+    cases = "tests/cases";
+    seed = 1;
+    count = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("scene=%s", scene));
+    void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rays=%d", count));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    $display("test %s, scene %s, seed %0d, clk period %0.4f ns", test_name, scene, seed, period_ns);
+
+    functional = test_name != "bist";
+    mbist_en = !functional;
+    if (scene != "") begin
+      void'(load_scene({cases, "/", scene}));
+    end
+    if (functional && !scene_loaded) begin
+      fail("this test needs a scene (+scene=NAME)");
+      end_run();
+    end
+    if (count == 0) begin
+      count = ray_count;
+    end
+
+    // Power up and check the idle state
+    power_up();
+    $display("reset released at cycle %0d", cycle);
+    expect_idle_after_reset(functional);
+    @(negedge csr_clk);
+    check_capability();
+    program_base(test_name != "resets");
+
+    case (test_name)
+      "workload": begin
+        test_workload(count);
+      end
+      "stalls": begin
+        set_stalls();
+        order_rays(count, 0);
+        wait_drained(max_cycles, "stalls");
+      end
+      "resets": begin
+        test_resets(count);
+      end
+      "axi_error": begin
+        set_moderate();
+        error_loads = '{2, 6};
+        axi_error_allowed = 1;
+        order_rays(count, 0);
+        wait_drained(max_cycles, "axi_error");
+        if (finished_axi_error < 1 || finished_axi_error > 64 * error_loads.size()) begin
+          fail($sformatf("%0d rays finished with the AXI error flag after %0d failing loads", finished_axi_error,
+                         error_treelets.size()));
+        end
+        check_error_status(error_treelets.size() > 0, invalid_seen);
+      end
+      "bist": begin
+        test_bist();
+
+        // Functional traffic after the test, back in functional mode
+        if (scene_loaded) begin
+          mbist_en = 1'b0;
+          pulse_rst();
+          expect_idle_after_reset(1);
+          @(negedge csr_clk);
+          program_base(1);
+          order_rays(count, 0);
+          wait_drained(max_cycles, "after BIST");
+        end
+      end
+      "one_entry": begin
+        test_one_entry(count);
+      end
+      "hitstorm": begin
+        hit_latency_min = 0;
+        hit_latency_max = 1;
+        odd_latency_min = 1500;
+        odd_latency_max = 3000;
+        order_rays(count, 0);
+        wait_drained(max_cycles, "hitstorm");
+      end
+      "all512": begin
+        test_all512(count);
+      end
+      "equal_t", "deep", "shortstack", "invalid": begin
+        set_moderate();
+        order_rays(count, 0);
+        wait_drained(max_cycles, test_name);
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    // Nothing left in flight, and the sticky flags match what was launched
+    if (functional) begin
+      check_in_flight(0);
+      if (test_name != "axi_error" && test_name != "resets") begin
+        check_error_status(0, invalid_seen);
+      end
+      if (test_name == "invalid" && !invalid_seen) begin
+        fail("the invalid scene launched no invalid ray");
+      end
+    end
+    end_run();
+  end
+
+endmodule
