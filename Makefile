@@ -8,14 +8,14 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 CI_OUT := build/signoff-ci
 level_results = build/$(1)/results/asap7/$(1)/base
 
-ci: ci-design ci-place ci-early ci-floorplan ci-tests
+ci: ci-design ci-place ci-early ci-floorplan ci-checks ci-tests
 
 include flow/flow.mk
 
 # lock, design description and bench of every level
 ci-design: $(foreach level,$(LEVELS),ci-design-$(level))
 
-ci-design-%:
+$(foreach level,$(LEVELS),ci-design-$(level)): ci-design-%:
 	@echo "== signoff lock, design and bench: $*"
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$*
 
@@ -28,15 +28,15 @@ ci-mutants:
 PLACED_LANE := $(call level_results,rtu_lane)/3_place.odb
 CHECK_SDC := func shift bist flow
 
-ci-place: place-rtu_lane
-	@for mode in $(CHECK_SDC); do \
-	  echo "== check_placed: rtu_lane, $$mode.sdc"; \
-	  PLACED_ODB=$(PLACED_LANE) PLACED_SDC=constraints/rtu_lane/$$mode.sdc PROJECT_ROOT=$(CURDIR) \
-	    $(OPENROAD) scripts/check_placed.tcl > build/rtu_lane/check_placed_$$mode.log 2>&1; \
+ci-place: $(foreach mode,$(CHECK_SDC),ci-place-$(mode))
+
+$(foreach mode,$(CHECK_SDC),ci-place-$(mode)): ci-place-%: place-rtu_lane
+	@echo "== check_placed: rtu_lane with $*.sdc"
+	@PLACED_ODB=$(PLACED_LANE) PLACED_SDC=constraints/rtu_lane/$*.sdc PROJECT_ROOT=$(CURDIR) \
+	  $(OPENROAD) scripts/check_placed.tcl > build/rtu_lane/check_placed_$*.log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(FAIL|  |check_placed)' build/rtu_lane/check_placed_$$mode.log; \
-	  if [ $$status -ne 0 ]; then exit 1; fi; \
-	done
+	  grep -E '^(FAIL|  |check_placed)' build/rtu_lane/check_placed_$*.log; \
+	  exit $$status
 
 # constraints and taps before routing: the placed lane, the synthesized queue and top
 ci-early: ci-early-rtu_lane ci-early-rtu_queue ci-early-rtu_top
@@ -53,11 +53,14 @@ ci-early-rtu_top: synth-rtu_top
 	@echo "== signoff early: rtu_top on its synthesized netlist"
 	$(SIGNOFF) run signoff/rtu_top.toml --early $(call level_results,rtu_top)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_top.early
 
-# floorplan and scan targets on the placed lane, and the check's own failing cases
+# floorplan and scan targets on the placed lane
 ci-floorplan: place-rtu_lane
 	@echo "== check_floorplan: rtu_lane"
 	mkdir -p build/checks
 	$(PYTHON) scripts/check_floorplan.py rtu_lane --odb $(PLACED_LANE) --keep-dump build/checks/rtu_lane_place.json
+
+# the failing cases of both layout checks, once each passes on the clean lane
+ci-checks: ci-place ci-floorplan
 	tests/checks/run.sh
 
 # the project's own unit benches and the model's tests
@@ -70,6 +73,10 @@ ci-tests:
 	done
 	@echo "== pytest tests/model"
 	$(PYTHON) -m pytest -q tests/model
+
+# RTL file lists of the design descriptions, after RTL files are added or removed
+design-files:
+	$(PYTHON) scripts/design_files.py
 
 # every level to GDS and sign-off, partitions first, then the project's own scripts
 signoff:
@@ -86,13 +93,15 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	exit $$status
 
+# own checks of the routed levels
 SIGNOFF_SCRIPTS := $(foreach level,$(LEVELS),floorplan-final-$(level))
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 
-floorplan-final-%:
+$(SIGNOFF_SCRIPTS): floorplan-final-%:
 	@echo "== check_floorplan: $* on its routed database"
 	$(PYTHON) scripts/check_floorplan.py $* --routed --odb $(call level_results,$*)/6_final.odb
 
-.PHONY: ci ci-design ci-mutants ci-place ci-early ci-floorplan ci-tests signoff signoff-scripts
+.PHONY: ci ci-design ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests design-files signoff signoff-scripts
 .PHONY: $(foreach level,$(LEVELS),ci-design-$(level) ci-early-$(level) floorplan-final-$(level))
+.PHONY: $(foreach mode,$(CHECK_SDC),ci-place-$(mode))

@@ -29,7 +29,6 @@
     "rtl/rtu_top.sv",
     "rtl/rtu_top_bank.sv",
     "rtl/rtu_top_csr_port.sv",
-    "rtl/rtu_top_decoder.sv",
     "rtl/rtu_top_dispatch.sv",
     "rtl/rtu_top_done.sv",
     "rtl/rtu_top_finish.sv",
@@ -38,7 +37,6 @@
     "rtl/rtu_top_launch.sv",
     "rtl/rtu_top_leaf.sv",
     "rtl/rtu_top_lowest.sv",
-    "rtl/rtu_top_outbuf.sv",
     "rtl/rtu_top_ray_table.sv",
     "rtl/rtu_top_reciprocal.sv",
     "rtl/rtu_top_registers.sv",

@@ -14,8 +14,11 @@ export SDC_FILE = $(if $(wildcard $(FLOW_SDC_RELEASED)),$(FLOW_SDC_RELEASED),$(W
 
 # sources
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/rtu_pkg.sv \
-  $(filter-out %/rtu_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+# FLOW_RTL may name a copy of rtl/ taken while the RTL is still changing, so that one run reads one
+# version of every file.
+export FLOW_RTL ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(FLOW_RTL)/rtu_pkg.sv \
+  $(filter-out %/rtu_pkg.sv,$(sort $(wildcard $(FLOW_RTL)/*.sv)))
 
 # macros from the kit
 MACRO_DIR = $(PLATFORM_DIR)
@@ -38,7 +41,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
-export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/sync_cells.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/canonicalize.tcl
 
 # floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/macros.tcl

@@ -26,12 +26,28 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# Copy the RTL with its file hashes, for runs that must not see later edits:
+# make rtl-snapshot, then FLOW_RTL=<folder> on each flow target.
+FLOW_SNAPSHOT ?= $(FLOW_BUILD)/rtl_snapshot/$(shell date +%Y%m%d_%H%M)
+rtl-snapshot:
+	mkdir -p $(FLOW_SNAPSHOT)
+	cp $(FLOW_ROOT)/rtl/*.sv $(FLOW_SNAPSHOT)/
+	cd $(FLOW_SNAPSHOT) && sha1sum *.sv > SHA1SUMS
+	@echo "rtl-snapshot: $(FLOW_SNAPSHOT)"
+
+.PHONY: rtl-snapshot
 flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2)
+
+# The top's database needs the partitions' views, so its synthesis target stops at the netlist.
+FLOW_SYNTH_GOAL_rtu_lane = synth
+FLOW_SYNTH_GOAL_rtu_queue = synth
+FLOW_SYNTH_GOAL_rtu_top = $(call flow_results,rtu_top)/1_2_yosys.v
 
 # stage targets
 define flow_level_rules
 synth-$(1):
-	$$(call flow_orfs,$(1)) synth
+	$$(call flow_orfs,$(1)) $$(FLOW_SYNTH_GOAL_$(1))
 
 floorplan-$(1): synth-$(1)
 	$$(call flow_orfs,$(1)) floorplan
@@ -52,6 +68,11 @@ final-$(1): route-$(1)
 report-place-$(1):
 	$$(call flow_script,$(1),place_report)
 
+report-modes-$(1):
+	for mode in func bist shift; do \
+	  $$(call flow_script,$(1),place_modes) PLACE_MODE=$$$$mode RUN_LOG_NAME_STEM=place_$$$$mode || exit 1; \
+	done
+
 image-place-$(1):
 	$$(call flow_script,$(1),layout_image) IMAGE_FILE=$(FLOW_ROOT)/runs/$(1)_place.png
 
@@ -59,16 +80,19 @@ outline-$(1):
 	$$(call flow_script,$(1),outline)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
-.PHONY: report-place-$(1) image-place-$(1) outline-$(1)
+.PHONY: report-place-$(1) report-modes-$(1) image-place-$(1) outline-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
 # partition abstracts from the placed stage
 # ORFS BLOCKS expects the blocks under the top's own WORK_HOME, so the top names these views itself.
+# Each corner's view is written in a session of its own: with both corners loaded, the fast view
+# takes the slow clock-to-output.
 define flow_abstract_rules
 $(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/3_place.odb
-	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=3_place do-generate_abstract
+	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 
 abstract-$(1): $(call flow_results,$(1))/$(1).lef
 

@@ -24,6 +24,7 @@ module rtu_box_unit
 
   localparam int DISTANCE_W = 26;
   localparam int CHILD_BOUNDS_W = 6 * NODE_BOUND_W;
+  localparam int PLANE_STEPS_W = 3 * (2 * NODE_BOUND_W + 1);
 
   typedef struct packed {
     logic valid;
@@ -49,7 +50,7 @@ module rtu_box_unit
   logic [2:0][8:0] step_fraction;
   logic [2:0][7:0] step_exponent;
   logic [2:0][3:0] step_shift;
-  logic [3:0][CHILD_BOUNDS_W-1:0] step_bounds;
+  logic [3:0][PLANE_STEPS_W-1:0] step_planes;
   logic [3:0][1:0] step_kind;
   logic [3:0][NODE_REF_W-1:0] step_ref;
   logic [CONTEXT_W-1:0] step_context_q;
@@ -83,12 +84,32 @@ module rtu_box_unit
         step_exponent[a] <= inv[INV_RP_W*a + 9 +: 8];
         step_shift[a] <= node[NODE_SHIFT_LSB + 4*a +: 4];
       end
+      step_context_q <= step_context;
+    end
+  end
+
+  // Queue the four children so the current one is always in place 0
+  // The upper plane count qhi + 1 is formed here, off the path of the distance adders.
+  logic [3:0][PLANE_STEPS_W-1:0] load_planes;
+
+  for (genvar c = 0; c < 4; c++) begin : g_load_child
+    for (genvar a = 0; a < 3; a++) begin : g_load_axis
+      assign load_planes[c][11*a +: 5] = node[NODE_BOUNDS_LSB + CHILD_BOUNDS_W*c + 10*a +: 5];
+      assign load_planes[c][11*a + 5 +: 6] = 6'(node[NODE_BOUNDS_LSB + CHILD_BOUNDS_W*c + 10*a + 5 +: 5]) + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      step_planes <= load_planes;
       for (int c = 0; c < 4; c++) begin
-        step_bounds[c] <= node[NODE_BOUNDS_LSB + CHILD_BOUNDS_W*c +: CHILD_BOUNDS_W];
         step_kind[c] <= node[NODE_KIND_LSB + 2*c +: 2];
         step_ref[c] <= node[NODE_REF_LSB + NODE_REF_W*c +: NODE_REF_W];
       end
-      step_context_q <= step_context;
+    end else begin
+      step_planes <= {PLANE_STEPS_W'(0), step_planes[3:1]};
+      step_kind <= {2'b00, step_kind[3:1]};
+      step_ref <= {NODE_REF_W'(0), step_ref[3:1]};
     end
   end
 
@@ -107,7 +128,7 @@ module rtu_box_unit
   end
 
   // Signed plane distances of the current child
-  logic [CHILD_BOUNDS_W-1:0] child_bounds;
+  logic [PLANE_STEPS_W-1:0] child_planes;
   logic [2:0][DISTANCE_W-1:0] low_plane;
   logic [2:0][DISTANCE_W-1:0] high_plane;
   logic [2:0][DISTANCE_W-1:0] near_term;
@@ -117,12 +138,12 @@ module rtu_box_unit
   logic [2:0][7:0] distance_exponent;
   side_t side1;
 
-  assign child_bounds = step_bounds[step_child];
+  assign child_planes = step_planes[0];
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      low_plane[a] = DISTANCE_W'({child_bounds[10*a +: 5], 4'b0000}) << step_shift[a];
-      high_plane[a] = DISTANCE_W'({6'(child_bounds[10*a + 5 +: 5]) + 6'd1, 4'b0000}) << step_shift[a];
+      low_plane[a] = DISTANCE_W'({child_planes[11*a +: 5], 4'b0000}) << step_shift[a];
+      high_plane[a] = DISTANCE_W'({child_planes[11*a + 5 +: 6], 4'b0000}) << step_shift[a];
       near_term[a] = direction_negative[a] ? ~high_plane[a] : low_plane[a];
       far_term[a] = direction_negative[a] ? ~low_plane[a] : high_plane[a];
     end
@@ -136,8 +157,8 @@ module rtu_box_unit
     distance_fraction <= step_fraction;
     distance_exponent <= step_exponent;
     side1.child <= step_child;
-    side1.kind <= step_kind[step_child];
-    side1.child_ref <= step_ref[step_child];
+    side1.kind <= step_kind[0];
+    side1.child_ref <= step_ref[0];
     side1.step_context <= step_context_q;
     side1.valid <= step_active;
     if (rst) begin
@@ -165,17 +186,20 @@ module rtu_box_unit
   side_t side3;
   side_t side4;
   side_t side5;
+  side_t side6;
 
   always_ff @(posedge clk) begin
     side2 <= side1;
     side3 <= side2;
     side4 <= side3;
     side5 <= side4;
+    side6 <= side5;
     if (rst) begin
       side2.valid <= 1'b0;
       side3.valid <= 1'b0;
       side4.valid <= 1'b0;
       side5.valid <= 1'b0;
+      side6.valid <= 1'b0;
     end
   end
 
@@ -201,46 +225,44 @@ module rtu_box_unit
   assign near1_top = (bound_key[1] > bound_key[0]) & (bound_key[1] >= bound_key[2]);
   assign entry_max = near0_top ? bound_key[0] : near1_top ? bound_key[1] : bound_key[2];
 
-  side_t side6;
+  logic result_valid;
+  logic [1:0] result_child;
+  logic [CONTEXT_W-1:0] result_context;
 
   always_ff @(posedge clk) begin
-    result.hit <= (side5.kind != CHILD_EMPTY) & near_below_far & exit_nonnegative;
+    result.hit <= (side6.kind != CHILD_EMPTY) & near_below_far & exit_nonnegative;
     result.entry <= entry_max;
-    result.kind <= side5.kind;
-    result.child_ref <= side5.child_ref;
-    side6 <= side5;
+    result.kind <= side6.kind;
+    result.child_ref <= side6.child_ref;
+    result_child <= side6.child;
+    result_context <= side6.step_context;
+    result_valid <= side6.valid;
     if (rst) begin
-      side6.valid <= 1'b0;
+      result_valid <= 1'b0;
     end
   end
 
   // Hold children 0 to 2 while child 3 finishes
   // The four children of a step leave on consecutive cycles, so a plain shift chain lines them up.
-  result_t held [3];
+  result_t held2;
+  result_t held1;
+  result_t held0;
 
   always_ff @(posedge clk) begin
-    held[2] <= result;
-    held[1] <= held[2];
-    held[0] <= held[1];
+    held2 <= result;
+    held1 <= held2;
+    held0 <= held1;
   end
 
-  assign finishing = side5.valid & (side5.child == 2'd3);
-  assign finishing_context = side5.step_context;
-  assign done = side6.valid & (side6.child == 2'd3);
-  assign done_context = side6.step_context;
+  assign finishing = side6.valid & (side6.child == 2'd3);
+  assign finishing_context = side6.step_context;
+  assign done = result_valid & (result_child == 2'd3);
+  assign done_context = result_context;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      hit[c] = held[c].hit;
-      entry[c] = held[c].entry;
-      kind[c] = held[c].kind;
-      child_ref[c] = held[c].child_ref;
-    end
-    hit[3] = result.hit;
-    entry[3] = result.entry;
-    kind[3] = result.kind;
-    child_ref[3] = result.child_ref;
-  end
+  assign hit = {result.hit, held2.hit, held1.hit, held0.hit};
+  assign entry = {result.entry, held2.entry, held1.entry, held0.entry};
+  assign kind = {result.kind, held2.kind, held1.kind, held0.kind};
+  assign child_ref = {result.child_ref, held2.child_ref, held1.child_ref, held0.child_ref};
 
   // Steps are four cycles apart at least
   always_ff @(posedge clk) begin

@@ -72,8 +72,7 @@ module rtu_lane
   // Chains are stitched at scan insertion
   assign scan_out = '0;
 
-  //--------------------------------------------------------------------------
-  // Port registers
+  // Register every input port
   logic rst_q;
   logic [AXI_ADDR_W-12:0] treelet_base;
   logic grant_valid_q;
@@ -101,7 +100,6 @@ module rtu_lane
   assign grant = grant_valid_q & ~rst_q;
   assign arrival = ray_valid_q & ~rst_q;
 
-  //--------------------------------------------------------------------------
   // Batches, halves and the treelet loader
   logic arrival_half;
   logic [1:0] half_occupied;
@@ -176,7 +174,6 @@ module rtu_lane
     .axi_rid(axi_rid)
   );
 
-  //--------------------------------------------------------------------------
   // Slots and the step scheduler
   logic [5:0] arrival_slot;
   logic lane_full;
@@ -224,8 +221,9 @@ module rtu_lane
 
   assign slot_freed = retire_commit & retire_final;
 
-  //--------------------------------------------------------------------------
   // Memory BIST engine, driving every collar of the lane in parallel
+  // mbist_en reaches the collar selects unregistered, because it is a static mode pin that case analysis
+  // follows to separate the functional and BIST paths.
   localparam int BIST_DEPTH_BITS = 6;
 
   logic bist_busy;
@@ -269,7 +267,6 @@ module rtu_lane
     end
   end
 
-  //--------------------------------------------------------------------------
   // Node buffer halves
   // The read path is the macro, the half select and one register. Loads only write a half that has
   // no ray in the lane, so a read and a write never meet on one macro.
@@ -314,7 +311,6 @@ module rtu_lane
     node_q <= read_half_q ? buffer_rdata[1] : buffer_rdata[0];
   end
 
-  //--------------------------------------------------------------------------
   // Slot file, five words a slot
   // Word 0 origin_fix, word 1 inv_rp and ray ID, words 2 and 3 the state word, word 4 the local stack
   // with its depth in bits 63:60. Words 0 to 2 are written only on arrival, word 4 only at retire, and
@@ -333,7 +329,6 @@ module rtu_lane
   logic word4_write;
   logic [5:0] word4_address;
   logic [63:0] word4_data;
-  logic [63:0] word4_mask;
 
   logic finishing_any;
   logic [5:0] finishing_slot;
@@ -358,7 +353,7 @@ module rtu_lane
     slot_write[4] = word4_write;
     slot_write_address[4] = word4_address;
     slot_write_data[4] = word4_data;
-    slot_write_mask[4] = word4_mask;
+    slot_write_mask[4] = '1;
     for (int w = 0; w < 2; w++) begin
       slot_read[w] = issue_valid;
       slot_read_address[w] = issue_slot;
@@ -391,15 +386,14 @@ module rtu_lane
     );
   end
 
-  //--------------------------------------------------------------------------
-  // Issue pipeline: read the slot and the node, then load the unit
+  // Read the slot and the node, then load the unit
   logic issue2_valid;
   logic [1:0] issue2_unit;
   logic issue2_error;
   logic [5:0] issue2_slot;
   logic [NODE_W-1:0] issue2_node;
-  logic [63:0] origin_q;
-  logic [63:0] inverse_q;
+  logic [3*ORIGIN_FIX_W-1:0] origin_q;
+  logic [3*INV_RP_W+RAY_ID_W-1:0] inverse_q;
   logic load_valid;
   logic [1:0] load_unit;
   logic load_step_error;
@@ -412,8 +406,8 @@ module rtu_lane
     issue2_error <= issue_error;
     issue2_slot <= issue_slot;
     issue2_node <= issue_node;
-    origin_q <= slot_read_data[0];
-    inverse_q <= slot_read_data[1];
+    origin_q <= slot_read_data[0][3*ORIGIN_FIX_W-1:0];
+    inverse_q <= slot_read_data[1][3*INV_RP_W+RAY_ID_W-1:0];
     load_unit <= issue2_unit;
     load_step_error <= issue2_error;
     load_slot <= issue2_slot;
@@ -435,7 +429,6 @@ module rtu_lane
   assign unit_context.node = load_node;
   assign unit_context.ray = inverse_q[3*INV_RP_W +: RAY_ID_W];
 
-  //--------------------------------------------------------------------------
   // Box-test units
   logic [BOX_UNITS-1:0] unit_finishing;
   logic [BOX_UNITS-1:0][CONTEXT_W-1:0] unit_finishing_context;
@@ -454,7 +447,7 @@ module rtu_lane
       .rst(rst_q),
       .load(load_valid & (load_unit == 2'(u))),
       .node(node_q),
-      .origin(origin_q[3*ORIGIN_FIX_W-1:0]),
+      .origin(origin_q),
       .inv(inverse_q[3*INV_RP_W-1:0]),
       .step_context(unit_context),
       .finishing(unit_finishing[u]),
@@ -508,7 +501,6 @@ module rtu_lane
     end
   end
 
-  //--------------------------------------------------------------------------
   // Traversal retire
   logic push;
   logic [3:0] push_leaves;
@@ -555,7 +547,6 @@ module rtu_lane
     .word4_write(word4_write),
     .word4_address(word4_address),
     .word4_data(word4_data),
-    .word4_mask(word4_mask),
     .push(push),
     .push_leaves(push_leaves),
     .push_exit(push_exit),
@@ -569,7 +560,6 @@ module rtu_lane
     .push_exit_node(push_exit_node)
   );
 
-  //--------------------------------------------------------------------------
   // Ordered outputs
   rtu_lane_output #(
     .DEPTH(EVENT_DEPTH)

@@ -23,6 +23,14 @@ module rtu_lane_bound #(
   logic product_infinite;
   logic [7:0] product_exponent;
 
+  // resolved product stage
+  logic [PRODUCT_W-1:0] product;
+  logic whole_negative;
+  logic whole_zero;
+  logic whole_up;
+  logic whole_infinite;
+  logic [7:0] whole_exponent;
+
   // magnitude stage
   logic [VALUE_W-1:0] value;
   logic value_negative;
@@ -107,70 +115,71 @@ module rtu_lane_bound #(
     product_exponent <= exponent;
   end
 
-  // Add the product, and for an upward bound also ceil(product / 256)
-  // Both terms come from the carry-save pair. The low byte's carry and its non-zero flag fill the free
-  // low bits of the two carry rows, so one carry-propagate adder serves the upward value.
-  logic [8:0] low_byte;
-  logic [PRODUCT_W-1:0] product;
-  logic [VALUE_W-1:0] sum_wide;
-  logic [VALUE_W-1:0] carry_wide;
-  logic [VALUE_W-1:0] sum_high;
-  logic [VALUE_W-1:0] carry_high;
-  logic [VALUE_W-1:0] first_sum;
-  logic [VALUE_W-1:0] first_majority;
-  logic [VALUE_W-1:0] first_carry;
-  logic [VALUE_W-1:0] second_sum;
-  logic [VALUE_W-1:0] second_majority;
-  logic [VALUE_W-1:0] second_carry;
-  logic [VALUE_W-1:0] upward;
-
-  assign low_byte = {1'b0, product_sum[7:0]} + {1'b0, product_carry[7:0]};
-  assign product = product_sum + product_carry;
-  assign sum_wide = VALUE_W'(product_sum);
-  assign carry_wide = VALUE_W'(product_carry);
-  assign sum_high = sum_wide >> 8;
-  assign carry_high = carry_wide >> 8;
-  assign first_sum = sum_wide ^ carry_wide ^ sum_high;
-  assign first_majority = (sum_wide & carry_wide) | (sum_wide & sum_high) | (carry_wide & sum_high);
-  assign first_carry = {first_majority[VALUE_W-2:0], low_byte[8]};
-  assign second_sum = first_sum ^ first_carry ^ carry_high;
-  assign second_majority = (first_sum & first_carry) | (first_sum & carry_high) | (first_carry & carry_high);
-  assign second_carry = {second_majority[VALUE_W-2:0], |low_byte[7:0]};
-  assign upward = second_sum + second_carry;
-
+  // Resolve the carry-save pair
   always_ff @(posedge clk) begin
-    value <= product_up ? upward : VALUE_W'(product);
-    value_negative <= product_negative;
-    value_zero <= product_zero;
-    value_up <= product_up;
-    value_infinite <= product_infinite;
-    value_exponent <= product_exponent;
+    product <= product_sum + product_carry;
+    whole_negative <= product_negative;
+    whole_zero <= product_zero;
+    whole_up <= product_up;
+    whole_infinite <= product_infinite;
+    whole_exponent <= product_exponent;
   end
 
-  // Normalise in six shift steps, most significant first
-  logic [VALUE_W-1:0] shifted [7];
+  // Add ceil(product / 256) for an upward bound
+  logic [VALUE_W-1:0] upward_term;
+  logic upward_carry;
+
+  assign upward_term = whole_up ? VALUE_W'(product >> 8) : '0;
+  assign upward_carry = whole_up & (product[7:0] != '0);
+
+  always_ff @(posedge clk) begin
+    value <= VALUE_W'(product) + upward_term + VALUE_W'(upward_carry);
+    value_negative <= whole_negative;
+    value_zero <= whole_zero;
+    value_up <= whole_up;
+    value_infinite <= whole_infinite;
+    value_exponent <= whole_exponent;
+  end
+
+  // Normalise: count leading zeros, shift, and take the sticky bit below the mantissa in parallel
+  function automatic logic [5:0] leading_zeros(input logic [VALUE_W-1:0] bits);
+    logic [8:0] nibble_any;
+    logic [8:0][1:0] nibble_zeros;
+    logic [3:0] nibble;
+    logic [3:0] first;
+    nibble_zeros = '0;
+    for (int n = 0; n < 9; n++) begin
+      nibble = bits[VALUE_W - 4*n - 1 -: 4];
+      nibble_any[n] = nibble != '0;
+      nibble_zeros[n] = nibble[3] ? 2'd0 : nibble[2] ? 2'd1 : nibble[1] ? 2'd2 : 2'd3;
+    end
+    first = 4'd9;
+    for (int n = 8; n >= 0; n--) begin
+      if (nibble_any[n]) begin
+        first = 4'(n);
+      end
+    end
+    return (first == 4'd9) ? 6'd36 : {first, 2'b00} + 6'(nibble_zeros[first]);
+  endfunction
+
   logic [5:0] leading;
+  logic [VALUE_W-1:0] normal;
+  logic [VALUE_W-1:0] below_mantissa;
 
+  assign leading = leading_zeros(value);
+  assign normal = value << leading;
+
+  // Mark the bits that fall below the 12-bit mantissa once shifted
   always_comb begin
-    shifted[0] = value;
-    leading[5] = shifted[0][35:4] == '0;
-    shifted[1] = leading[5] ? shifted[0] << 32 : shifted[0];
-    leading[4] = shifted[1][35:20] == '0;
-    shifted[2] = leading[4] ? shifted[1] << 16 : shifted[1];
-    leading[3] = shifted[2][35:28] == '0;
-    shifted[3] = leading[3] ? shifted[2] << 8 : shifted[2];
-    leading[2] = shifted[3][35:32] == '0;
-    shifted[4] = leading[2] ? shifted[3] << 4 : shifted[3];
-    leading[1] = shifted[4][35:34] == '0;
-    shifted[5] = leading[1] ? shifted[4] << 2 : shifted[4];
-    leading[0] = ~shifted[5][35];
-    shifted[6] = leading[0] ? shifted[5] << 1 : shifted[5];
+    for (int i = 0; i < VALUE_W; i++) begin
+      below_mantissa[i] = 7'(i) + 7'(leading) < 7'd23;
+    end
   end
 
-  // Biased exponent of value * 2^(E - 140) with the leading one at bit 35
+  // Rebias the exponent of value * 2^(E - 140) for a leading one at bit 35
   always_ff @(posedge clk) begin
-    normal_mantissa <= shifted[6][34:23];
-    normal_sticky <= |shifted[6][22:0];
+    normal_mantissa <= normal[34:23];
+    normal_sticky <= (value & below_mantissa) != '0;
     normal_exponent <= 10'(value_exponent) + 10'd22 - 10'(leading);
     normal_negative <= value_negative;
     normal_zero <= value_zero;
@@ -179,17 +188,31 @@ module rtu_lane_bound #(
   end
 
   // Round, clamp to the T21 range and form the compare key
-  logic [21:0] rounded;
-  logic [9:0] rounded_exponent;
+  // The clamp flags come from the unrounded exponent, so they do not wait for the mantissa carry.
+  logic increment;
+  logic [12:0] rounded_mantissa;
+  logic carry_out;
+  logic exponent_high;
+  logic exponent_top;
+  logic exponent_low;
+  logic exponent_zero;
   logic overflow;
   logic underflow;
+  logic [7:0] rounded_exponent;
   logic [19:0] magnitude;
+  logic magnitude_zero;
   logic result_negative;
 
-  assign rounded = {normal_exponent, normal_mantissa} + 22'(normal_up & normal_sticky);
-  assign rounded_exponent = rounded[21:12];
-  assign overflow = ~rounded_exponent[9] & (rounded_exponent[8:0] > 9'd254);
-  assign underflow = rounded_exponent[9] | (rounded_exponent == '0);
+  assign increment = normal_up & normal_sticky;
+  assign rounded_mantissa = {1'b0, normal_mantissa} + 13'(increment);
+  assign carry_out = rounded_mantissa[12];
+  assign exponent_high = ~normal_exponent[9] & (normal_exponent[8:0] > 9'd254);
+  assign exponent_top = normal_exponent == 10'd254;
+  assign exponent_low = normal_exponent[9];
+  assign exponent_zero = normal_exponent == '0;
+  assign overflow = exponent_high | (exponent_top & carry_out);
+  assign underflow = exponent_low | (exponent_zero & ~carry_out);
+  assign rounded_exponent = normal_exponent[7:0] + 8'(carry_out);
 
   always_comb begin
     if (normal_infinite) begin
@@ -201,12 +224,13 @@ module rtu_lane_bound #(
     end else if (underflow) begin
       magnitude = normal_up ? {8'h01, 12'h000} : '0;
     end else begin
-      magnitude = {rounded_exponent[7:0], rounded[11:0]};
+      magnitude = {rounded_exponent, rounded_mantissa[11:0]};
     end
   end
 
   // A zero distance with an infinite inverse gives -infinity near and +infinity far
-  assign result_negative = (normal_infinite & normal_zero) ? ~FAR : normal_negative & (magnitude != '0);
+  assign magnitude_zero = ~normal_infinite & (normal_zero | (underflow & ~normal_up));
+  assign result_negative = (normal_infinite & normal_zero) ? ~FAR : normal_negative & ~magnitude_zero;
 
   always_ff @(posedge clk) begin
     key <= result_negative ? {1'b0, ~magnitude} : {1'b1, magnitude};

@@ -44,7 +44,6 @@ module rtu_lane_retire
   output logic                         word4_write,
   output logic [5:0]                   word4_address,
   output logic [63:0]                  word4_data,
-  output logic [63:0]                  word4_mask,
 
   // step record to the output queue
   output logic                         push,
@@ -85,8 +84,7 @@ module rtu_lane_retire
     logic [TREELET_W-1:0] target_end;
   } candidate_t;
 
-  //--------------------------------------------------------------------------
-  // Capture the unit results and the slot words
+  // Capture the unit results and slot words 2 to 4
   logic cap_valid;
   logic [3:0] cap_hit;
   logic [3:0][T_RP_W-1:0] cap_entry;
@@ -98,8 +96,19 @@ module rtu_lane_retire
   logic [NODE_W-1:0] cap_node;
   logic [RAY_ID_W-1:0] cap_ray;
   logic [63:0] cap_word2;
+  logic [T_RP_W-1:0] cap_tmax_key;
   upper_t cap_upper;
   logic [63:0] cap_word4;
+
+  // Round t_max up to T21 as the word leaves the macro
+  // The mantissa is cut to 12 bits and goes up one unit when a dropped bit is set.
+  logic [19:0] tmax_magnitude;
+
+  assign tmax_magnitude = {word2[30:23], word2[22:11]} + 20'(|word2[10:0]);
+
+  always_ff @(posedge clk) begin
+    cap_tmax_key <= (word2[31] & (tmax_magnitude != '0)) ? {1'b0, ~tmax_magnitude} : {1'b1, tmax_magnitude};
+  end
 
   always_ff @(posedge clk) begin
     cap_hit <= step_hit;
@@ -120,49 +129,44 @@ module rtu_lane_retire
     end
   end
 
-  //--------------------------------------------------------------------------
   // Classify the children against t_max and rank the inner ones by entry
-  logic [T_RP_W-1:0] tmax_key;
-  logic [19:0] tmax_magnitude;
   logic [3:0] hit;
   logic [3:0] inner;
   logic [3:0] link;
   logic [3:0] leaf;
+  logic [3:0] inner_partial;
   logic [3:0][1:0] rank;
-  logic [2:0] inner_count;
   logic [DEPTH_W-1:0] depth;
   logic [NODE_W-1:0] stack_top;
   logic [3:0] qualified;
+  logic [2:0] inner_count;
+  logic [DEPTH_W-1:0] sum_depth;
+  logic [1:0] overflow;
 
-  // T_max rounded up to T21: truncate the mantissa to 12 bits, one unit up if anything was dropped
-  assign tmax_magnitude = {cap_word2[30:23], cap_word2[22:11]} + 20'(|cap_word2[10:0]);
-  assign tmax_key = (cap_word2[31] & (tmax_magnitude != '0)) ? {1'b0, ~tmax_magnitude} : {1'b1, tmax_magnitude};
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      hit[c] = cap_hit[c] & (cap_entry[c] <= tmax_key) & ~cap_error;
-      inner[c] = hit[c] & (cap_kind[c] == CHILD_INNER);
-      link[c] = hit[c] & (cap_kind[c] == CHILD_LINK);
-      leaf[c] = hit[c] & (cap_kind[c] == CHILD_LEAF);
-      qualified[c] = link[c] & (cap_ref[c][13:7] >= cap_upper.restart_key);
-    end
+  for (genvar c = 0; c < 4; c++) begin : g_classify
+    assign hit[c] = cap_hit[c] & (cap_entry[c] <= cap_tmax_key) & ~cap_error;
+    assign inner_partial[c] = cap_hit[c] & (cap_kind[c] == CHILD_INNER);
+    assign inner[c] = hit[c] & (cap_kind[c] == CHILD_INNER);
+    assign link[c] = hit[c] & (cap_kind[c] == CHILD_LINK);
+    assign leaf[c] = hit[c] & (cap_kind[c] == CHILD_LEAF);
+    assign qualified[c] = link[c] & (cap_ref[c][NODE_REF_W-1:TREELET_W] >= cap_upper.restart_key);
   end
 
   // Sort key t_entry, ties to the lower child
+  // Ranks are taken before the t_max test. A child that fails it has a larger entry than every child
+  // that passes, so it never counts towards a passing child's rank.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       rank[c] = '0;
       for (int j = 0; j < 4; j++) begin
         if (j < c) begin
-          rank[c] = rank[c] + 2'(inner[j] & (cap_entry[j] <= cap_entry[c]));
+          rank[c] = rank[c] + 2'(inner_partial[j] & (cap_entry[j] <= cap_entry[c]));
         end else if (j > c) begin
-          rank[c] = rank[c] + 2'(inner[j] & (cap_entry[j] < cap_entry[c]));
+          rank[c] = rank[c] + 2'(inner_partial[j] & (cap_entry[j] < cap_entry[c]));
         end
       end
     end
   end
-
-  assign inner_count = 3'(inner[0]) + 3'(inner[1]) + 3'(inner[2]) + 3'(inner[3]);
 
   // A slot's stack word is stale until its first write-back, so a fresh slot starts empty
   assign fresh_slot = cap_slot;
@@ -177,15 +181,23 @@ module rtu_lane_retire
     end
   end
 
+  // Count the pushes of the step and the oldest entries they push out of a full local stack
+  assign inner_count = 3'(inner[0]) + 3'(inner[1]) + 3'(inner[2]) + 3'(inner[3]);
+  assign sum_depth = depth + DEPTH_W'(inner_count) - DEPTH_W'(1);
+  assign overflow = (inner_count != '0 && sum_depth > STACK_ENTRIES) ? 2'(sum_depth - STACK_ENTRIES) : 2'd0;
+
   logic cls_valid;
   logic [3:0] cls_inner;
   logic [3:0] cls_link;
   logic [3:0] cls_leaf;
   logic [3:0] cls_qualified;
   logic [3:0][1:0] cls_rank;
-  logic [2:0] cls_inner_count;
   logic [DEPTH_W-1:0] cls_depth;
   logic [NODE_W-1:0] cls_stack_top;
+  logic [LOCAL_STACK_DEPTH-1:0][NODE_W-1:0] cls_stack;
+  logic [2:0] cls_inner_count;
+  logic [DEPTH_W-1:0] cls_sum_depth;
+  logic [1:0] cls_overflow;
   logic [3:0][NODE_REF_W-1:0] cls_ref;
   logic cls_error;
   logic [5:0] cls_slot;
@@ -201,9 +213,12 @@ module rtu_lane_retire
     cls_leaf <= leaf;
     cls_qualified <= qualified;
     cls_rank <= rank;
-    cls_inner_count <= inner_count;
     cls_depth <= depth;
     cls_stack_top <= stack_top;
+    cls_stack <= cap_word4[NODE_W*LOCAL_STACK_DEPTH-1:0];
+    cls_inner_count <= inner_count;
+    cls_sum_depth <= sum_depth;
+    cls_overflow <= overflow;
     cls_ref <= cap_ref;
     cls_error <= cap_error;
     cls_slot <= cap_slot;
@@ -218,48 +233,58 @@ module rtu_lane_retire
     end
   end
 
-  //--------------------------------------------------------------------------
   // Push the farther inner children, insert links and spills into the short stack
   logic [TREELET_W-1:0] treelet;
   logic any_inner;
   logic [1:0] pushes;
   logic [3:0] pushed;
-  logic [3:0] lands;
   logic [3:0] spills;
-  logic [3:0][DEPTH_W-1:0] position;
-  logic [DEPTH_W-1:0] sum_depth;
+  logic [2:0][NODE_W-1:0] push_order_node;
   logic [DEPTH_W-1:0] new_depth;
   logic [NODE_W-1:0] nearest_node;
   logic local_continue;
   logic [NODE_W-1:0] local_next;
+  logic [LOCAL_STACK_DEPTH-1:0][NODE_W-1:0] new_stack;
   logic [63:0] stack_data;
-  logic [63:0] stack_mask;
+
+  // Split each child's reference: inner node, link target and link end
+  logic [3:0][NODE_W-1:0] child_node;
+  logic [3:0][TREELET_W-1:0] child_target;
+  logic [3:0][TREELET_W-1:0] child_end;
+
+  for (genvar c = 0; c < 4; c++) begin : g_reference
+    assign child_node[c] = cls_ref[c][NODE_W-1:0];
+    assign child_target[c] = cls_ref[c][TREELET_W-1:0];
+    assign child_end[c] = cls_ref[c][NODE_REF_W-1:TREELET_W];
+  end
 
   assign treelet = half_treelet[cls_half];
-  assign any_inner = cls_inner_count != '0;
+  assign any_inner = cls_inner != '0;
   assign pushes = 2'(cls_inner_count - 3'd1);
 
-  // The farthest child is pushed first, so push order is (pushes - rank)
+  // The farthest child is pushed first, so a child's push order is (pushes - rank)
   always_comb begin
     nearest_node = '0;
+    push_order_node = '0;
     for (int c = 0; c < 4; c++) begin
       pushed[c] = cls_inner[c] & (cls_rank[c] != '0);
-      position[c] = cls_depth + DEPTH_W'(pushes - cls_rank[c]);
-      lands[c] = pushed[c] & (position[c] < STACK_ENTRIES);
-      spills[c] = pushed[c] & ~lands[c];
       if (cls_inner[c] && cls_rank[c] == '0) begin
-        nearest_node = cls_ref[c][NODE_W-1:0];
+        nearest_node = child_node[c];
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (pushed[c] && pushes - cls_rank[c] == 2'(k)) begin
+          push_order_node[k] = child_node[c];
+        end
       end
     end
   end
 
-  assign sum_depth = cls_depth + DEPTH_W'(pushes);
   assign local_continue = any_inner | (cls_depth != '0);
   assign local_next = any_inner ? nearest_node : cls_stack_top;
 
   always_comb begin
     if (any_inner) begin
-      new_depth = (sum_depth > STACK_ENTRIES) ? STACK_ENTRIES : sum_depth;
+      new_depth = (cls_sum_depth > STACK_ENTRIES) ? STACK_ENTRIES : cls_sum_depth;
     end else if (cls_depth != '0) begin
       new_depth = cls_depth - DEPTH_W'(1);
     end else begin
@@ -267,122 +292,148 @@ module rtu_lane_retire
     end
   end
 
+  // Rewrite the whole stack word
+  // A push onto a full stack moves the bottom entry out to the short stack, so the old entries slide
+  // down by the overflow and the pushes follow them in push order.
   always_comb begin
-    stack_data = '0;
-    stack_mask = '0;
-    for (int e = 0; e < LOCAL_STACK_DEPTH; e++) begin
-      for (int c = 0; c < 4; c++) begin
-        if (lands[c] && position[c] == DEPTH_W'(e)) begin
-          stack_data[NODE_W*e +: NODE_W] = cls_ref[c][NODE_W-1:0];
-          stack_mask[NODE_W*e +: NODE_W] = '1;
+    for (int i = 0; i < LOCAL_STACK_DEPTH; i++) begin
+      new_stack[i] = '0;
+      for (int o = 0; o < 4; o++) begin
+        if (cls_overflow == 2'(o)) begin
+          if (i + o < LOCAL_STACK_DEPTH && DEPTH_W'(i + o) < cls_depth) begin
+            new_stack[i] = cls_stack[i + o];
+          end else begin
+            for (int k = 0; k < 3; k++) begin
+              if (DEPTH_W'(i + o) == cls_depth + DEPTH_W'(k)) begin
+                new_stack[i] = push_order_node[k];
+              end
+            end
+          end
         end
       end
     end
-    stack_data[63:60] = new_depth;
-    stack_mask[63:60] = '1;
   end
 
-  // Short-stack insert: keep the two smallest {treelet, node} of the old entries and the new ones
+  assign stack_data = {new_depth, new_stack};
+
+  // Keep the two smallest {treelet, node} of the old short-stack entries and the new ones
   // Applying the inserts one at a time in child order leaves the same two entries, and drops one exactly
   // when more than two are valid.
-  ss_entry_t entries [6];
-  logic [5:0][5:0] precedes;
+  localparam int KEY_W = TREELET_W + NODE_W;
+
+  logic [5:0] entry_valid;
+  logic [5:0][KEY_W-1:0] entry_key;
+  logic [5:0] entry_same;
+  logic [35:0] precedes;
   logic [5:0] first;
   logic [5:0] second;
+  logic [5:0] third;
   logic [5:0] dropped;
   logic [5:0] ahead_any;
   logic [5:0] ahead_two;
+  logic [5:0] ahead_three;
+  logic [KEY_W-1:0] first_key;
+  logic [KEY_W-1:0] second_key;
+  logic [KEY_W-1:0] third_key;
   ss_entry_t new_short0;
   ss_entry_t new_short1;
   logic dropped_same;
 
-  always_comb begin
-    entries[0] = cls_upper.short0;
-    entries[1] = cls_upper.short1;
-    for (int c = 0; c < 4; c++) begin
-      if (cls_link[c]) begin
-        entries[c + 2].valid = ~cls_upper.descent;
-        entries[c + 2].treelet = cls_ref[c][TREELET_W-1:0];
-        entries[c + 2].node = '0;
-      end else begin
-        entries[c + 2].valid = spills[c];
-        entries[c + 2].treelet = treelet;
-        entries[c + 2].node = cls_ref[c][NODE_W-1:0];
-      end
-    end
+  assign entry_valid[0] = cls_upper.short0.valid;
+  assign entry_key[0] = {cls_upper.short0.treelet, cls_upper.short0.node};
+  assign entry_valid[1] = cls_upper.short1.valid;
+  assign entry_key[1] = {cls_upper.short1.treelet, cls_upper.short1.node};
+
+  // A link enters as (target, 0). Spill j, the old stack entry j, enters as (this treelet, node) in the
+  // place of the inner child of rank j + 1, which exists because every spill comes with a push.
+  logic [3:0][NODE_W-1:0] spill_node;
+
+  for (genvar c = 0; c < 4; c++) begin : g_insert
+    assign spills[c] = pushed[c] & ({1'b0, cls_rank[c]} <= {1'b0, cls_overflow});
+    assign spill_node[c] = cls_stack[2'(cls_rank[c] - 2'd1)];
+    assign entry_valid[c + 2] = cls_link[c] ? ~cls_upper.descent : spills[c];
+    assign entry_key[c + 2] = cls_link[c] ? {child_target[c], NODE_W'(0)} : {treelet, spill_node[c]};
   end
 
+  for (genvar i = 0; i < 6; i++) begin : g_same
+    assign entry_same[i] = entry_key[i][KEY_W-1:NODE_W] == treelet;
+  end
+
+  // Order the six entries, equal keys by position
   always_comb begin
     for (int i = 0; i < 6; i++) begin
       for (int j = 0; j < 6; j++) begin
         if (i < j) begin
-          precedes[i][j] = entries[i].valid
-                           & (~entries[j].valid | ({entries[i].treelet, entries[i].node} <= {entries[j].treelet, entries[j].node}));
+          precedes[6*i + j] = entry_valid[i] & (~entry_valid[j] | (entry_key[i] <= entry_key[j]));
         end else if (i > j) begin
-          precedes[i][j] = entries[i].valid
-                           & (~entries[j].valid | ({entries[i].treelet, entries[i].node} < {entries[j].treelet, entries[j].node}));
+          precedes[6*i + j] = entry_valid[i] & (~entry_valid[j] | (entry_key[i] < entry_key[j]));
         end else begin
-          precedes[i][j] = 1'b0;
+          precedes[6*i + j] = 1'b0;
         end
       end
     end
     for (int i = 0; i < 6; i++) begin
       ahead_any[i] = 1'b0;
       ahead_two[i] = 1'b0;
+      ahead_three[i] = 1'b0;
       for (int j = 0; j < 6; j++) begin
-        ahead_two[i] = ahead_two[i] | (ahead_any[i] & precedes[j][i]);
-        ahead_any[i] = ahead_any[i] | precedes[j][i];
+        ahead_three[i] = ahead_three[i] | (ahead_two[i] & precedes[6*j + i]);
+        ahead_two[i] = ahead_two[i] | (ahead_any[i] & precedes[6*j + i]);
+        ahead_any[i] = ahead_any[i] | precedes[6*j + i];
       end
-      first[i] = entries[i].valid & ~ahead_any[i];
-      second[i] = entries[i].valid & ahead_any[i] & ~ahead_two[i];
-      dropped[i] = entries[i].valid & ahead_two[i];
+      first[i] = entry_valid[i] & ~ahead_any[i];
+      second[i] = entry_valid[i] & ahead_any[i] & ~ahead_two[i];
+      third[i] = entry_valid[i] & ahead_two[i] & ~ahead_three[i];
+      dropped[i] = entry_valid[i] & ahead_two[i];
     end
   end
 
   always_comb begin
-    new_short0 = '0;
-    new_short1 = '0;
-    dropped_same = 1'b0;
+    first_key = '0;
+    second_key = '0;
+    third_key = '0;
     for (int i = 0; i < 6; i++) begin
-      if (first[i]) begin
-        new_short0 = entries[i];
-      end
-      if (second[i]) begin
-        new_short1 = entries[i];
-      end
-      dropped_same = dropped_same | (dropped[i] & (entries[i].treelet == treelet));
+      first_key = first_key | (first[i] ? entry_key[i] : '0);
+      second_key = second_key | (second[i] ? entry_key[i] : '0);
+      third_key = third_key | (third[i] ? entry_key[i] : '0);
     end
   end
 
+  assign dropped_same = (dropped & entry_same) != '0;
+  assign new_short0 = {first != '0, first_key};
+  assign new_short1 = {second != '0, second_key};
+
   // Descent candidate: the smallest target among the held one and the qualifying links
-  candidate_t candidates [5];
+  logic [4:0] candidate_valid;
+  logic [4:0][TREELET_W-1:0] candidate_target;
+  logic [4:0][TREELET_W-1:0] candidate_end;
   logic [4:0] best;
   candidate_t new_candidate;
 
+  assign candidate_valid[0] = cls_upper.candidate_valid;
+  assign candidate_target[0] = cls_upper.candidate_target;
+  assign candidate_end[0] = cls_upper.candidate_end;
+
+  for (genvar c = 0; c < 4; c++) begin : g_candidate
+    assign candidate_valid[c + 1] = cls_qualified[c] & cls_upper.descent;
+    assign candidate_target[c + 1] = child_target[c];
+    assign candidate_end[c + 1] = child_end[c];
+  end
+
   always_comb begin
-    candidates[0].valid = cls_upper.candidate_valid;
-    candidates[0].target = cls_upper.candidate_target;
-    candidates[0].target_end = cls_upper.candidate_end;
-    for (int c = 0; c < 4; c++) begin
-      candidates[c + 1].valid = cls_qualified[c] & cls_upper.descent;
-      candidates[c + 1].target = cls_ref[c][TREELET_W-1:0];
-      candidates[c + 1].target_end = cls_ref[c][NODE_REF_W-1:TREELET_W];
-    end
     for (int i = 0; i < 5; i++) begin
-      best[i] = candidates[i].valid;
+      best[i] = candidate_valid[i];
       for (int j = 0; j < 5; j++) begin
         if (j < i) begin
-          best[i] = best[i] & (~candidates[j].valid | (candidates[i].target < candidates[j].target));
+          best[i] = best[i] & (~candidate_valid[j] | (candidate_target[i] < candidate_target[j]));
         end else if (j > i) begin
-          best[i] = best[i] & (~candidates[j].valid | (candidates[i].target <= candidates[j].target));
+          best[i] = best[i] & (~candidate_valid[j] | (candidate_target[i] <= candidate_target[j]));
         end
       end
     end
     new_candidate = '0;
     for (int i = 0; i < 5; i++) begin
-      if (best[i]) begin
-        new_candidate = candidates[i];
-      end
+      new_candidate = new_candidate | (best[i] ? {1'b1, candidate_target[i], candidate_end[i]} : '0);
     end
   end
 
@@ -390,10 +441,11 @@ module rtu_lane_retire
   logic stk_local_continue;
   logic [NODE_W-1:0] stk_local_next;
   logic [63:0] stk_stack_data;
-  logic [63:0] stk_stack_mask;
   ss_entry_t stk_short0;
   ss_entry_t stk_short1;
   logic stk_restart;
+  logic stk_drop;
+  logic [TREELET_W-1:0] stk_dropped;
   candidate_t stk_candidate;
   logic [3:0] stk_leaves;
   logic [TREELET_W-1:0] stk_treelet;
@@ -408,10 +460,11 @@ module rtu_lane_retire
     stk_local_continue <= local_continue;
     stk_local_next <= local_next;
     stk_stack_data <= stack_data;
-    stk_stack_mask <= stack_mask;
     stk_short0 <= new_short0;
     stk_short1 <= new_short1;
     stk_restart <= cls_upper.restart | (dropped != '0);
+    stk_drop <= (dropped != '0) & ~cls_upper.descent;
+    stk_dropped <= third_key[KEY_W-1:NODE_W];
     stk_candidate <= new_candidate;
     stk_leaves <= cls_leaf & {4{~cls_upper.descent}};
     stk_treelet <= treelet;
@@ -427,8 +480,7 @@ module rtu_lane_retire
     end
   end
 
-  //--------------------------------------------------------------------------
-  // Decide: continue in the treelet, exit, restart descent or finish
+  // Decide whether the ray continues in the treelet, exits, starts a descent or finishes
   upper_t next_upper;
   logic continuing;
   logic finish_exit;
@@ -438,14 +490,20 @@ module rtu_lane_retire
   logic [NODE_W-1:0] exit_node;
   logic top_same;
   logic need_word3;
+  logic [TREELET_W-1:0] key;
 
   assign top_same = stk_short0.valid & (stk_short0.treelet == stk_treelet);
+
+  // In normal mode K keeps the smallest treelet dropped from the short stack, 0 meaning none
+  assign key = (stk_drop && (stk_upper.restart_key == '0 || stk_dropped < stk_upper.restart_key)) ? stk_dropped
+                                                                                                  : stk_upper.restart_key;
 
   always_comb begin
     next_upper = stk_upper;
     next_upper.short0 = stk_short0;
     next_upper.short1 = stk_short1;
     next_upper.restart = stk_restart;
+    next_upper.restart_key = key;
     next_upper.candidate_valid = stk_candidate.valid;
     next_upper.candidate_target = stk_candidate.target;
     next_upper.candidate_end = stk_candidate.target_end;
@@ -459,8 +517,9 @@ module rtu_lane_retire
       finish_done = 1'b1;
     end else if (stk_local_continue) begin
       continuing = 1'b1;
-    end else if (stk_short0.valid) begin
+    end else if (top_same || (stk_short0.valid && !stk_upper.descent)) begin
       // Pop the short stack, staying when the entry is in this treelet
+      // Descent mode leaves entries of other treelets where they are and goes to its candidate.
       next_upper.short0 = stk_short1;
       next_upper.short1 = '0;
       next_node = stk_short0.node;
@@ -469,11 +528,13 @@ module rtu_lane_retire
       continuing = top_same;
       finish_exit = ~top_same;
     end else if (!stk_upper.descent) begin
-      // Treelet ran dry in normal mode
-      if (!stk_restart || stk_treelet == LAST_TREELET) begin
+      // Treelet ran dry in normal mode; a descent starts at K, or after this treelet when nothing was dropped
+      if (!stk_restart || (key == '0 && stk_treelet == LAST_TREELET)) begin
         finish_done = 1'b1;
       end else begin
-        next_upper.restart_key = stk_treelet + TREELET_W'(1);
+        if (key == '0) begin
+          next_upper.restart_key = stk_treelet + TREELET_W'(1);
+        end
         next_upper.descent_end = LAST_TREELET;
         next_upper.descent = 1'b1;
         finish_exit = 1'b1;
@@ -487,6 +548,7 @@ module rtu_lane_retire
       finish_exit = 1'b1;
       if (stk_candidate.target >= stk_upper.restart_key) begin
         next_upper.descent = 1'b0;
+        next_upper.restart_key = '0;
       end else begin
         next_upper.descent_end = stk_candidate.target_end;
       end
@@ -516,7 +578,6 @@ module rtu_lane_retire
   upper_t dec_upper;
   logic [NODE_W-1:0] dec_next_node;
   logic [63:0] dec_stack_data;
-  logic [63:0] dec_stack_mask;
   logic [3:0] dec_leaves;
   logic [5:0] dec_slot;
   logic [NODE_W-1:0] dec_node;
@@ -536,7 +597,6 @@ module rtu_lane_retire
     dec_upper <= next_upper;
     dec_next_node <= next_node;
     dec_stack_data <= stk_stack_data;
-    dec_stack_mask <= stk_stack_mask;
     dec_leaves <= stk_leaves;
     dec_slot <= stk_slot;
     dec_node <= stk_node;
@@ -551,7 +611,6 @@ module rtu_lane_retire
     end
   end
 
-  //--------------------------------------------------------------------------
   // Commit, or replay the step when its write port or the output queue is taken
   // A replayed step has changed nothing, so the ray simply runs the same step again later.
   logic commit;
@@ -570,7 +629,6 @@ module rtu_lane_retire
   assign word4_write = commit & ~dec_final;
   assign word4_address = dec_slot;
   assign word4_data = dec_stack_data;
-  assign word4_mask = dec_stack_mask;
 
   assign push = commit & dec_has_event;
   assign push_leaves = dec_leaves;

@@ -144,7 +144,7 @@ module rtu_lane_slots
   end
 
   // Update the slots on arrival, issue and retire
-  // The three never meet on one slot: arrivals take free slots, issue takes idle ones, retire in-flight ones.
+  // Arrivals take free slots, issue takes idle ones and retire in-flight ones, so the three never meet on one slot.
   always_ff @(posedge clk) begin
     if (rst) begin
       occupied <= '0;

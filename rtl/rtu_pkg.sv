@@ -21,7 +21,7 @@ package rtu_pkg;
   localparam int AXI_ID_W = 4;
 
   // scan chains per level
-  localparam int LANE_CHAINS = 8;
+  localparam int LANE_CHAINS = 12;
   localparam int QUEUE_CHAINS = 6;
   localparam int TOP_CHAINS = 12;
   localparam int TOP_CSR_CHAINS = 1;

@@ -109,7 +109,7 @@ module rtu_queue
   logic [COUNT_W-1:0] pick_count [TREELETS];
   logic pick_valid;
   logic [TREELET_W-1:0] pick_treelet;
-  logic [TREELET_W-1:0] read_treelet;
+  logic [TREELETS-1:0] read_select;
   logic [COUNT_W-1:0] read_count;
   logic read_busy;
   logic count_write_valid;
@@ -219,7 +219,7 @@ module rtu_queue
   );
 
   // Launched rays enter treelet 0 at node 0
-  assign source_data[LANES] = '{node: '0, treelet: '0, ray: launch_entry};
+  assign source_data[LANES] = {NODE_W'(0), TREELET_W'(0), launch_entry};
 
   // Arbiter and table pipeline
   rtu_queue_append #(
@@ -263,7 +263,7 @@ module rtu_queue
     .increment_valid(increment_valid),
     .increment_treelet(increment_treelet),
     .increment_empty(increment_empty),
-    .grant_read_treelet(read_treelet),
+    .grant_read_select(read_select),
     .grant_read_count(read_count),
     .grant_read_busy(read_busy),
     .grant_write_valid(count_write_valid),
@@ -304,7 +304,7 @@ module rtu_queue
     .grant_count(grant_count),
     .pick_valid(pick_valid),
     .pick_treelet(pick_treelet),
-    .read_treelet(read_treelet),
+    .read_select(read_select),
     .read_count(read_count),
     .read_busy(read_busy),
     .increment_valid(increment_valid),
@@ -431,7 +431,8 @@ module rtu_queue
     .bist_fail(mbist_fail[2])
   );
 
-  // Memory BIST engine; mbist_en stays a direct mode pin for case analysis
+  // Memory BIST engine
+  // Keep mbist_en unregistered, because case analysis on the mode pin must reach the collars.
   always_ff @(posedge clk) begin
     if (local_reset) begin
       mbist_start_seen <= 1'b0;
@@ -457,7 +458,7 @@ module rtu_queue
     .bist_clear(bist_clear)
   );
 
-  // Scan chains are stitched at insertion
+  // Tie scan outputs low until insertion
   assign scan_out = '0;
 
 endmodule

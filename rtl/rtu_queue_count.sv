@@ -14,7 +14,7 @@ module rtu_queue_count
   output logic                 increment_empty,
 
   // grant read and update
-  input  logic [TREELET_W-1:0] grant_read_treelet,
+  input  logic [TREELETS-1:0]  grant_read_select,
   output logic [COUNT_W-1:0]   grant_read_count,
   output logic                 grant_read_busy,
   input  logic                 grant_write_valid,
@@ -43,11 +43,19 @@ module rtu_queue_count
   assign increment_empty = empty[increment_treelet];
 
   // Read the picked treelet
-  assign grant_read_count = count[grant_read_treelet];
-  assign grant_read_busy = busy[grant_read_treelet];
+  // Use a one-hot select, because a binary select would need a deep buffer tree on this path.
+  always_comb begin
+    grant_read_count = '0;
+    for (int treelet = 0; treelet < TREELETS; treelet++) begin
+      grant_read_count = grant_read_count | (count[treelet] & {COUNT_W{grant_read_select[treelet]}});
+    end
+  end
 
-  // Update counts; a grant in the same cycle already includes the append.
-  // Each count has its own incrementer, because a shared one behind a 128-way read does not fit the cycle.
+  assign grant_read_busy = (busy & grant_read_select) != '0;
+
+  // Update counts
+  // A grant of the same cycle wins, since it already includes the append. Each count has its own
+  // incrementer, because a shared one behind a 128-way read does not fit the cycle.
   always_ff @(posedge clk) begin
     for (int treelet = 0; treelet < TREELETS; treelet++) begin
       if (rst) begin

@@ -19,7 +19,7 @@ module rtu_queue_grant
   // pick hint and live count
   input  logic                           pick_valid,
   input  logic [TREELET_W-1:0]           pick_treelet,
-  output logic [TREELET_W-1:0]           read_treelet,
+  output logic [TREELETS-1:0]            read_select,
   input  logic [COUNT_W-1:0]             read_count,
   input  logic                           read_busy,
   input  logic                           increment_valid,
@@ -67,10 +67,7 @@ module rtu_queue_grant
   logic [1:0] check_lane;
   logic [SLOT_COUNT_W-1:0] check_limit;
   logic [TREELET_W-1:0] check_treelet;
-  logic [COUNT_W-1:0] check_count;
-  logic check_busy;
-  logic check_increment;
-  logic increment_tally;
+  logic [TREELETS-1:0] check_select;
 
   logic tally_valid;
   logic [1:0] tally_lane;
@@ -79,7 +76,7 @@ module rtu_queue_grant
   logic tally_busy;
   logic [COUNT_W-1:0] tally_count;
   logic [COUNT_W:0] tally_excess;
-  logic [1:0] tally_increments;
+  logic tally_increment;
 
   logic [COUNT_W-1:0] live_plain;
   logic [COUNT_W-1:0] live_more;
@@ -114,10 +111,13 @@ module rtu_queue_grant
   end
 
   always_ff @(posedge clk) begin
-    request_seen_free <= request_free;
+    for (int lane = 0; lane < LANES; lane++) begin
+      request_seen_free[lane] <= request_free[lane];
+    end
   end
 
-  // Hold one request per lane; a request for no slots is dropped
+  // Hold one request per lane
+  // Drop a request for no slots, because no grant could serve it.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst) begin
@@ -167,40 +167,36 @@ module rtu_queue_grant
     end
   end
 
-  // Read the live count of the picked treelet
-  assign read_treelet = pick_treelet;
-
   always_ff @(posedge clk) begin
     if (check_load) begin
       check_lane <= lane_index;
       check_limit <= (lane_free > BATCH_MAX) ? BATCH_MAX : lane_free;
       check_treelet <= pick_treelet;
-      check_count <= read_count;
-      check_busy <= read_busy;
-      check_increment <= increment_valid & (increment_treelet == pick_treelet);
+      check_select <= TREELETS'(1) << pick_treelet;
     end
   end
 
-  // Take the excess over the lane's limit and count the appends that landed since the read
-  assign increment_tally = increment_valid & (increment_treelet == check_treelet);
+  // Read the live count and the excess over the limit
+  // Keep an append that lands at this edge apart, since the read misses it.
+  assign read_select = check_select;
 
   always_ff @(posedge clk) begin
     if (check_valid) begin
       tally_lane <= check_lane;
       tally_limit <= check_limit;
       tally_treelet <= check_treelet;
-      tally_busy <= check_busy;
-      tally_count <= check_count;
-      tally_excess <= {1'b0, check_count} - (COUNT_W + 1)'(check_limit);
-      tally_increments <= {check_increment & increment_tally, check_increment ^ increment_tally};
+      tally_busy <= read_busy;
+      tally_count <= read_count;
+      tally_excess <= {1'b0, read_count} - (COUNT_W + 1)'(check_limit);
+      tally_increment <= increment_valid & (increment_treelet == check_treelet);
     end
   end
 
   // Work out the grant without and with an append in this cycle
-  assign live_plain = tally_count + COUNT_W'(tally_increments);
-  assign live_more = tally_count + COUNT_W'(tally_increments) + 1'b1;
-  assign excess_plain = tally_excess + (COUNT_W + 1)'(tally_increments);
-  assign excess_more = tally_excess + (COUNT_W + 1)'(tally_increments) + 1'b1;
+  assign live_plain = tally_count + COUNT_W'(tally_increment);
+  assign live_more = tally_count + COUNT_W'(tally_increment) + 1'b1;
+  assign excess_plain = tally_excess + (COUNT_W + 1)'(tally_increment);
+  assign excess_more = tally_excess + (COUNT_W + 1)'(tally_increment) + 1'b1;
   assign partial_plain = ~excess_plain[COUNT_W] & (excess_plain != '0);
   assign partial_more = ~excess_more[COUNT_W] & (excess_more != '0);
   assign granted_plain = partial_plain ? tally_limit : live_plain[SLOT_COUNT_W-1:0];
@@ -208,13 +204,13 @@ module rtu_queue_grant
   assign remaining_plain = partial_plain ? excess_plain[COUNT_W-1:0] : '0;
   assign remaining_more = partial_more ? excess_more[COUNT_W-1:0] : '0;
 
-  // Select with the append of this cycle last, since its compare arrives late
+  // Select with the append of this cycle last, because its compare arrives late
   assign increment_now = increment_valid & (increment_treelet == tally_treelet);
   assign partial = increment_now ? partial_more : partial_plain;
   assign granted = increment_now ? granted_more : granted_plain;
   assign streams_held = stream_count + STREAM_COUNT_W'(waiting);
   assign room = streams_held < STREAM_COUNT_W'(STREAM_DEPTH);
-  assign fire = tally_valid & ~tally_busy & ((tally_count != '0) | (tally_increments != '0) | increment_now) & room & ~head_write_valid;
+  assign fire = tally_valid & ~tally_busy & ((tally_count != '0) | tally_increment | increment_now) & room & ~head_write_valid;
 
   assign write_valid = fire;
   assign write_treelet = tally_treelet;

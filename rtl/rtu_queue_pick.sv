@@ -12,7 +12,7 @@ module rtu_queue_pick
   output logic [TREELET_W-1:0] pick_treelet
 );
 
-  localparam int GROUPS1 = TREELETS / 4;
+  localparam int GROUPS1 = TREELETS / 2;
   localparam int GROUPS2 = GROUPS1 / 4;
   localparam int GROUPS3 = GROUPS2 / 4;
 
@@ -43,22 +43,23 @@ module rtu_queue_pick
   endfunction
 
   logic [COUNT_W-1:0] stage1_count [GROUPS1];
-  logic [1:0] stage1_index [GROUPS1];
+  logic [GROUPS1-1:0] stage1_index;
   logic [COUNT_W-1:0] stage2_count [GROUPS2];
-  logic [3:0] stage2_index [GROUPS2];
+  logic [2:0] stage2_index [GROUPS2];
   logic [COUNT_W-1:0] stage3_count [GROUPS3];
-  logic [5:0] stage3_index [GROUPS3];
+  logic [4:0] stage3_index [GROUPS3];
   logic [COUNT_W-1:0] final_count;
 
-  quad_t stage1_pick [GROUPS1];
-  quad_t stage2_pick [GROUPS2];
-  quad_t stage3_pick [GROUPS3];
-  logic final_right;
+  logic [GROUPS1-1:0] stage1_right;
+  quad_t [GROUPS2-1:0] stage2_pick;
+  quad_t [GROUPS3-1:0] stage3_pick;
+  quad_t final_pick;
 
-  // Reduce 128 counts to 32
+  // Reduce 128 counts to 64
+  // Give the first stage one compare level only, because the stream mask sits in front of it.
   always_comb begin
     for (int group = 0; group < GROUPS1; group++) begin
-      stage1_pick[group] = quad_pick(count[4 * group], count[4 * group + 1], count[4 * group + 2], count[4 * group + 3]);
+      stage1_right[group] = count[2 * group + 1] > count[2 * group];
     end
   end
 
@@ -67,13 +68,13 @@ module rtu_queue_pick
       if (rst) begin
         stage1_count[group] <= '0;
       end else begin
-        stage1_count[group] <= stage1_pick[group].count;
+        stage1_count[group] <= stage1_right[group] ? count[2 * group + 1] : count[2 * group];
       end
-      stage1_index[group] <= stage1_pick[group].select;
+      stage1_index[group] <= stage1_right[group];
     end
   end
 
-  // Reduce 32 to 8
+  // Reduce 64 to 16
   always_comb begin
     for (int group = 0; group < GROUPS2; group++) begin
       stage2_pick[group] = quad_pick(stage1_count[4 * group], stage1_count[4 * group + 1], stage1_count[4 * group + 2], stage1_count[4 * group + 3]);
@@ -91,7 +92,7 @@ module rtu_queue_pick
     end
   end
 
-  // Reduce 8 to 2
+  // Reduce 16 to 4
   always_comb begin
     for (int group = 0; group < GROUPS3; group++) begin
       stage3_pick[group] = quad_pick(stage2_count[4 * group], stage2_count[4 * group + 1], stage2_count[4 * group + 2], stage2_count[4 * group + 3]);
@@ -109,16 +110,16 @@ module rtu_queue_pick
     end
   end
 
-  // Pick between the last two
-  assign final_right = stage3_count[1] > stage3_count[0];
+  // Reduce 4 to 1
+  assign final_pick = quad_pick(stage3_count[0], stage3_count[1], stage3_count[2], stage3_count[3]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       final_count <= '0;
     end else begin
-      final_count <= final_right ? stage3_count[1] : stage3_count[0];
+      final_count <= final_pick.count;
     end
-    pick_treelet <= final_right ? {1'b1, stage3_index[1]} : {1'b0, stage3_index[0]};
+    pick_treelet <= {final_pick.select, stage3_index[int'(final_pick.select)]};
   end
 
   assign pick_valid = final_count != '0;

@@ -99,17 +99,18 @@ module rtu_top
   localparam int QUEUE_SCAN_LSB = TOP_CHAINS + TOP_CSR_CHAINS;
   localparam int LANE_SCAN_LSB = QUEUE_SCAN_LSB + QUEUE_CHAINS;
 
-  // Resets
-
-  // Minimum reset lengths
+  // Resets and their minimum lengths
   // rst_n: the pin is sampled by two flops with no asynchronous path, so a low pulse of two clk
   // cycles gives at least one clean sample, and every stage behind the synchronizer then sees at
   // least one asserted cycle: rst_core and the partition copies one cycle later, the partitions'
   // own registers one more. One asserted cycle clears the top, because every valid, state and
   // count flop has a synchronous reset and no top pipeline or handshake has to drain: reads and
   // writes in flight carry no valid after it, and the register-port request held on the csr_clk
-  // side is served again after the reset. The top alone therefore needs 2 clk cycles; the
-  // partitions add their own terms, and the specification takes the largest.
+  // side is served again after the reset. The register port adds one term: its csr_clk side must
+  // see the clk reset through a two-flop synchronizer to hold back an acknowledge from before it,
+  // so rst_core must stay up for two csr_clk periods (19 clk cycles at the functional clocks). The
+  // top therefore needs rst_n low for 20 clk cycles; the partitions, the triangle unit and the L1
+  // port add their own terms, and the specification takes the largest.
   // csr_rst_n: two csr_clk cycles reach the csr_clk flops as for rst_n. The request flop then falls,
   // and the clk side has to finish any access that it already saw and drop its acknowledge, which
   // takes at most 6 clk cycles (less than one csr_clk cycle at the functional clocks), after which
@@ -740,8 +741,9 @@ module rtu_top
   // dropped its acknowledge. The registers keep their values.
   // rst_n alone: the registers return to their reset values. An access in flight stays requested on
   // the csr_clk side and is served after the reset, against the reset values; a write served just
-  // before the reset is then applied again. An access served before the reset can be acknowledged
-  // up to two csr_clk cycles into it.
+  // before the reset is then applied again. The csr_clk side sees the clk reset through a
+  // synchronizer and ignores an acknowledge while it is up, which needs rst_n to last longer than
+  // two csr_clk cycles.
   logic cross_request;
   logic cross_write;
   logic [7:0] cross_address;
@@ -759,6 +761,7 @@ module rtu_top
     .csr_addr,
     .csr_wdata,
     .csr_rdata,
+    .core_reset(rst_core),
     .cross_request,
     .cross_write,
     .cross_address,

@@ -217,8 +217,10 @@ module rtu_top_bank
         case (exit_state)
           EXIT_LOAD: exit_state <= EXIT_READY;
           EXIT_READY: begin
-            if (exit_grant) begin
-              exit_state <= exit_modify ? EXIT_READ : EXIT_EMPTY;
+            if (exit_grant & exit_modify) begin
+              exit_state <= EXIT_READ;
+            end else if (exit_grant) begin
+              exit_state <= EXIT_EMPTY;
             end
           end
           EXIT_READ: exit_state <= EXIT_MERGE;
@@ -320,6 +322,8 @@ module rtu_top_bank
   no_dispatch_read_behind_lane_write: assert property (@(posedge clk) disable iff (rst)
     !(dispatch_grant & |(write_valid & {write_address[3] == dispatch_address, write_address[2] == dispatch_address,
                                         write_address[1] == dispatch_address, write_address[0] == dispatch_address})));
+  no_dispatch_read_behind_hit_update: assert property (@(posedge clk) disable iff (rst)
+    !(dispatch_grant & (hit_state == HIT_READ) & (hit_held_address == dispatch_address)));
   hit_load_when_free: assert property (@(posedge clk) disable iff (rst) !(hit_load & ~hit_free));
 
 endmodule

@@ -14,6 +14,7 @@ module rtu_top_csr_port (
   output logic [31:0] csr_rdata,
 
   // crossing to the clk domain
+  input  logic        core_reset,
   output logic        cross_request,
   output logic        cross_write,
   output logic [7:0]  cross_address,
@@ -30,6 +31,8 @@ module rtu_top_csr_port (
 
   port_state_e state;
   logic acknowledge_seen;
+  logic core_reset_seen;
+  logic answer;
 
   // Bring the acknowledge over
   // The synchronizer is never reset, so that it shows the clk side's acknowledge as soon as this side
@@ -40,6 +43,18 @@ module rtu_top_csr_port (
     .data_in(cross_acknowledge),
     .data_out(acknowledge_seen)
   );
+
+  // Watch the clk side's reset
+  // An acknowledge that arrives while the clk side is in reset belongs to an access served before
+  // it; the request stays up and is served again after the reset, on the reset values.
+  rtu_sync #(.WIDTH(1)) u_reset_sync (
+    .clk(csr_clk),
+    .rst(1'b0),
+    .data_in(core_reset),
+    .data_out(core_reset_seen)
+  );
+
+  assign answer = (state == PORT_WAIT) & acknowledge_seen & ~core_reset_seen;
 
   // Run the four-phase handshake on both sides of the crossing
   // A new request waits until the clk side has dropped the acknowledge of the previous one, so the
@@ -57,7 +72,7 @@ module rtu_top_csr_port (
           end
         end
         PORT_WAIT: begin
-          if (acknowledge_seen) begin
+          if (answer) begin
             state <= PORT_ACK;
             cross_request <= 1'b0;
           end
@@ -77,7 +92,7 @@ module rtu_top_csr_port (
       cross_address <= csr_addr;
       cross_wdata <= csr_wdata;
     end
-    if ((state == PORT_WAIT) & acknowledge_seen) begin
+    if (answer) begin
       csr_rdata <= cross_rdata;
     end
   end
@@ -86,7 +101,7 @@ module rtu_top_csr_port (
   always_ff @(posedge csr_clk) begin
     if (rst_early) begin
       csr_ack <= 1'b0;
-    end else if ((state == PORT_WAIT) & acknowledge_seen) begin
+    end else if (answer) begin
       csr_ack <= 1'b1;
     end else if (~csr_req) begin
       csr_ack <= 1'b0;

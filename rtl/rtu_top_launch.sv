@@ -48,6 +48,7 @@ module rtu_top_launch
   } launch_state_e;
 
   launch_state_e state;
+  launch_state_e state_next;
   logic [LAUNCH_W-1:0] held;
   logic accept;
   logic release_input;
@@ -59,10 +60,12 @@ module rtu_top_launch
   logic invalid;
   logic [8:0] inverse_top [3];
   logic [2:0] divide;
-  logic [2:0] busy;
+  logic [2:0] last;
+  logic last_digits;
   logic [22:0] quotient [3];
   logic [SEQ_W-1:0] sequence_number;
   logic [SEQ_W-1:0] sequence_next;
+  logic [SEQ_W-1:0] sequence_upcoming;
   logic [RAY_ID_W:0] half_unfinished [2];
   logic [RAY_ID_W:0] half_unfinished_next [2];
   logic [RAY_ID_W:0] rays_in_flight_next;
@@ -114,30 +117,38 @@ module rtu_top_launch
   assign accept = launch_valid & launch_ready;
   assign release_input = writing;
 
+  // The next launch may be accepted in the command cycle, whose end is the last use of the register
+  always_comb begin
+    state_next = state;
+    case (state)
+      LAUNCH_IDLE: begin
+        if (accept) begin
+          state_next = LAUNCH_CHECK;
+        end
+      end
+      LAUNCH_CHECK: state_next = LAUNCH_DIVIDE;
+      LAUNCH_DIVIDE: begin
+        if (last_digits) begin
+          state_next = LAUNCH_WRITE;
+        end
+      end
+      default: begin
+        if (release_input & accept) begin
+          state_next = LAUNCH_CHECK;
+        end else if (release_input) begin
+          state_next = LAUNCH_IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= LAUNCH_IDLE;
       writing <= 1'b0;
     end else begin
+      state <= state_next;
       writing <= write_grant;
-      case (state)
-        LAUNCH_IDLE: begin
-          if (accept) begin
-            state <= LAUNCH_CHECK;
-          end
-        end
-        LAUNCH_CHECK: state <= LAUNCH_DIVIDE;
-        LAUNCH_DIVIDE: begin
-          if (busy == '0) begin
-            state <= LAUNCH_WRITE;
-          end
-        end
-        default: begin
-          if (release_input) begin
-            state <= LAUNCH_IDLE;
-          end
-        end
-      endcase
     end
   end
 
@@ -195,10 +206,14 @@ module rtu_top_launch
       .rst,
       .start(alloc_valid),
       .fraction(direction[a][22:0]),
-      .busy(busy[a]),
+      .busy(),
+      .last(last[a]),
       .quotient(quotient[a])
     );
   end
+
+  // The three units start together, so the first one's count stands for all
+  assign last_digits = last[0];
 
   // Write both words; the input register drives the origin macro through the command cycle
   assign write_request = (state == LAUNCH_WRITE) & ~writing & (invalid ? ~invalid_valid : ~root_valid);
@@ -272,14 +287,16 @@ module rtu_top_launch
   end
 
   // Stall a launch that opens a sequence half still in use from its previous turn
-  assign sequence_blocked = (sequence_next[SEQ_W-2:0] == '0)
-                          & (half_unfinished_next[sequence_next[SEQ_W-1]] != '0);
+  // A launch accepted in the command cycle takes the number after the one being written.
+  assign sequence_upcoming = sequence_next + SEQ_W'(write_grant);
+  assign sequence_blocked = (sequence_upcoming[SEQ_W-2:0] == '0)
+                          & (half_unfinished_next[sequence_upcoming[SEQ_W-1]] != '0);
 
   always_ff @(posedge clk) begin
     if (rst_early) begin
       launch_ready <= 1'b0;
     end else begin
-      launch_ready <= ((state == LAUNCH_IDLE) ? ~accept : release_input)
+      launch_ready <= ((state_next == LAUNCH_IDLE) | write_grant)
                     & (rays_in_flight_next != (RAY_ID_W+1)'(RAYS))
                     & ~sequence_blocked;
     end

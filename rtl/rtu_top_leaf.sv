@@ -29,7 +29,6 @@ module rtu_top_leaf
 );
 
   localparam int LEAF_REF_W = TREELET_W + NODE_W + 2;
-  localparam int TAG_W = RAY_ID_W + LEAF_REF_W + 32;
   localparam int RETRY = 3;
 
   typedef struct packed {

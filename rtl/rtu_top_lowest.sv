@@ -68,7 +68,9 @@ module rtu_top_lowest #(
   end
 
   always_ff @(posedge clk) begin
-    group_index_q <= group_index;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_index_q[g] <= group_index[g];
+    end
     group_tag_q <= group_tag;
   end
 

@@ -6,6 +6,7 @@ module rtu_top_reciprocal (
   input  logic        start,
   input  logic [22:0] fraction,
   output logic        busy,
+  output logic        last,
   output logic [22:0] quotient
 );
 
@@ -15,8 +16,8 @@ module rtu_top_reciprocal (
   logic [23:0] divisor;
   logic [25:0] divisor_triple;
   logic [23:0] digits;
-  logic [27:0] upper;
-  logic [27:0] lower;
+  logic [25:0] upper;
+  logic [25:0] lower;
 
   // One radix-4 digit: take the largest multiple of M that fits under four times the remainder
   function automatic logic [25:0] divide_digit(input logic [23:0] partial, input logic [23:0] single,
@@ -40,8 +41,8 @@ module rtu_top_reciprocal (
     end
   endfunction
 
-  assign upper = {2'b00, divide_digit(remainder, divisor, divisor_triple)};
-  assign lower = {2'b00, divide_digit(upper[25:2], divisor, divisor_triple)};
+  assign upper = divide_digit(remainder, divisor, divisor_triple);
+  assign lower = divide_digit(upper[25:2], divisor, divisor_triple);
 
   // Start from 2 - M, which already holds the leading quotient bit
   always_ff @(posedge clk) begin
@@ -55,6 +56,7 @@ module rtu_top_reciprocal (
   end
 
   assign busy = cycles_left != 3'd0;
+  assign last = cycles_left == 3'd1;
 
   always_ff @(posedge clk) begin
     if (start) begin

@@ -31,6 +31,8 @@ CHAIN_FLOPS = 800
 ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 
 # Pin sides from the floorplan: first matching pattern wins, and a port may sit on any side listed.
+# A lane is drawn as lane 0 (R0): AXI4 on its outer (north) edge, every other port facing the strip.
+# The queue's buses face the ray store (east), and no queue pin faces the die's west edge.
 LEVELS = {
     "rtu_lane": {
         "routing_layer": "M6",
@@ -43,7 +45,14 @@ LEVELS = {
         "routing_layer": "M6",
         "supply_layer": "M6",
         "utilization": True,
-        "sides": [("launch_*", "ES"), ("*", "E")],
+        "sides": [
+            ("append*", "E"),
+            ("request*", "E"),
+            ("grant*", "E"),
+            ("disp_*", "E"),
+            ("launch_*", "SE"),
+            ("*", "NSE"),
+        ],
         "chains": ["QUEUE_CHAINS"],
     },
     "rtu_top": {

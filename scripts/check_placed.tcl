@@ -1,8 +1,4 @@
-# Placed design check for CI
-
-# Reads PLACED_ODB with the slow-corner Liberty, the macros' views (PLACED_LIBS adds more) and
-# the SDC files in PLACED_SDC, and exits non-zero on an unconstrained endpoint, a constraint that
-# matches nothing, an illegal macro or an unconnected supply.
+# Placed design check
 
 set failures 0
 proc fail {message} {
@@ -11,14 +7,14 @@ proc fail {message} {
   puts "FAIL: $message"
 }
 
-# read the database
+# read the database named in PLACED_ODB
 set odb_file $::env(PLACED_ODB)
 puts "check_placed: reading $odb_file"
 read_db $odb_file
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# read the slow corner of every Vt and the macros' own views
+# read the slow corner of every Vt, the kit macros' views and those in PLACED_LIBS
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_SS_nldm_*.lib*]] {
   if {[string match *FAKE* $lib]} continue
@@ -54,7 +50,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 
-# read each mode's constraints and look for unconstrained endpoints
+# read the constraints in PLACED_SDC and look for unconstrained endpoints
 set sdc_files $::env(PLACED_SDC)
 if {[llength $sdc_files] != 1} {
   fail "give exactly one SDC in PLACED_SDC, one session each"
@@ -71,9 +67,9 @@ foreach error $timing_errors {
 }
 puts "check_placed: [llength $timing_errors] timing setup problems, $empty_queries empty queries"
 
-# macros: placed and fixed, inside the core, on the manufacturing grid, apart
+# macros: placed and fixed, inside the die, on the manufacturing grid, apart
 set grid [$tech getManufacturingGrid]
-set core [$block getCoreArea]
+set die [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -83,8 +79,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "macro $name is [$inst getPlacementStatus], not fixed"
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fail "macro $name lies outside the core"
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    fail "macro $name lies outside the die"
   }
   lassign [$inst getLocation] x y
   if {$x % $grid != 0 || $y % $grid != 0} {

@@ -1,8 +1,6 @@
 # Floorplan dump for check_floorplan.py
 
-# Writes the placed database FLOORPLAN_ODB to FLOORPLAN_JSON: outline, macros, cells, ports,
-# flops with their scan and clock drivers, and the layers of the supply wires.
-
+# read the database named in FLOORPLAN_ODB
 set odb_file $::env(FLOORPLAN_ODB)
 set json_file $::env(FLOORPLAN_JSON)
 puts "dump_floorplan: reading $odb_file"
@@ -57,6 +55,7 @@ proc trace_clock {net} {
   return "none"
 }
 
+# write the outline to FLOORPLAN_JSON
 set out [open $json_file w]
 puts $out "\{"
 puts $out "\"block\": [quote [$block getName]],"

@@ -25,22 +25,55 @@ sdc = ["constraints/rtu_lane/shift.sdc"]
 name = "bist"
 sdc = ["constraints/rtu_lane/bist.sdc"]
 
-# port budgets, as a share of the core clock period
+# port budgets of the specification, (T + W) / 2 for the top-level wire delay W
+# The first entry is a floor below every port's budget in any mode.
 [[timing.port]]
 name = ["*"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ray_*", "exit_*", "leaf_*", "done_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["request_*", "grant_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["cfg_treelet_base*", "mbist_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.593]
+output_ns = [0.0, 0.593]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["axi_*"]
-input_pct = [0, 60]
-output_pct = [0, 60]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.545]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# SRAMs with the project's own simulation models
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.09]
+output_ns = [0.0, 5.09]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# SRAMs with the project's own simulation models: this partition's, then the rest of the bench's
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sram/fakeram7_64x256.sv"]
@@ -48,6 +81,22 @@ model = ["sram/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sram/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sram/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.sv"]
 
 # scan
 [[inserted]]

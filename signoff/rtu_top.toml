@@ -27,6 +27,38 @@ sdc = ["constraints/rtu_top/shift.sdc"]
 name = "bist"
 sdc = ["constraints/rtu_top/bist.sdc"]
 
+# port budgets beyond the locked ones: test pins in every mode, and the functional ports in scan shift
+[[timing.port]]
+name = ["scan_*", "mbist_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["launch_*", "finish_*", "leaf_*", "hit_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["axi*"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["csr_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # hardened partitions, with the views of their own builds
 [[macro]]
 name = "rtu_lane"
@@ -72,11 +104,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
 
+# Crossing sources are named with a trailing *, which covers every bit and the suffix that synthesis gives a register.
+
 # crossings in scan shift
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "csr_rst_n", "u_csr_port.cross_request", "u_registers.cross_acknowledge", "u_csr_port.cross_write", "u_csr_port.cross_address", "u_csr_port.cross_wdata", "u_registers.cross_rdata"]
+from = ["rst_n", "csr_rst_n", "u_csr_port.cross_request*", "u_registers.cross_acknowledge*", "u_csr_port.cross_write*", "u_csr_port.cross_address*", "u_csr_port.cross_wdata*", "u_registers.cross_rdata*"]
 reason = "in shift every second stage and capture register takes its scan input, and each chain stays on one clock, so nothing crosses as data"
 
 # resets
@@ -95,22 +129,22 @@ reason = "outside pins, each sampled by a two-flop synchronizer of its own clock
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_port.cross_request"]
+from = ["u_csr_port.cross_request*"]
 reason = "the request of the four-phase handshake, from csr_clk into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.cross_acknowledge"]
+from = ["u_registers.cross_acknowledge*"]
 reason = "the acknowledge of the four-phase handshake, from clk into csr_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_port.cross_write", "u_csr_port.cross_address", "u_csr_port.cross_wdata"]
+from = ["u_csr_port.cross_write*", "u_csr_port.cross_address*", "u_csr_port.cross_wdata*"]
 reason = "held from before the request rises until the acknowledge is seen, and used in clk only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.cross_rdata"]
+from = ["u_registers.cross_rdata*"]
 reason = "held from before the acknowledge rises until the next request, and captured in csr_clk only when the synchronized acknowledge is seen"
 
 [power]

@@ -30,7 +30,6 @@ set_load 10 [get_ports -filter "direction == output" axi*]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival csr_clk]
-set test_budget [expr {0.4 * $clk_period}]
 
 # launch and finish, shader on the west edge
 set_input_delay {*}$core_clock -max 430 [get_ports {launch_valid launch_data* finish_ready}]
@@ -53,6 +52,8 @@ set_output_delay {*}$core_clock -max 530 $axi_outputs
 set_output_delay {*}$core_clock -min 0 $axi_outputs
 
 # test pins on the north edge, with the partitions' scan chains and the top's clk chains
+# The specification sets no budget for them, so they take 40% of the period.
+set test_budget [expr {0.4 * $clk_period}]
 set_input_delay {*}$core_clock -max $test_budget [get_ports {scan_en mbist_en}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en mbist_en}]
 set_output_delay {*}$core_clock -max $test_budget [get_ports {mbist_done mbist_fail}]
@@ -76,7 +77,7 @@ set_input_delay {*}$register_clock -min 0 [get_ports {csr_req csr_write csr_addr
 set_output_delay {*}$register_clock -max 4000 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$register_clock -min 0 [get_ports {csr_ack csr_rdata*}]
 
-# scan chain of the csr_clk registers, bit 12 after the top's twelve clk chains
+# scan chain of the csr_clk registers, bit 12 after the top's twelve clk chains, at 40% of csr_clk
 set register_test_budget 4000
 set_input_delay {*}$register_clock -max $register_test_budget [get_ports {scan_in[12]}]
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[12]}]

@@ -8,10 +8,15 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
+# signal ports only, the supply pins are the grid's M6 straps
 proc port_names { pattern } {
   set names {}
   foreach port [get_ports $pattern] {
-    lappend names [get_name $port]
+    set name [get_name $port]
+    set type [[[ord::get_db_block] findBTerm $name] getSigType]
+    if { $type != "POWER" && $type != "GROUND" } {
+      lappend names $name
+    }
   }
   return $names
 }
@@ -39,7 +44,7 @@ foreach name [port_names *] {
   }
 }
 set_io_pin_constraint -pin_names $south_ports \
-  -region bottom:[expr { $die_width - $corner_span }]-$die_width
-set_io_pin_constraint -pin_names $east_ports -region right:0-$corner_span
+  -region bottom:[expr { $die_width - $corner_span }]-[expr { $die_width - 2.0 }]
+set_io_pin_constraint -pin_names $east_ports -region right:2-$corner_span
 
 puts "pins: [llength $axi_ports] north, [llength $south_ports] south, [llength $east_ports] east"

@@ -10,8 +10,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # Outline and its derivation: runs/outlines.rst
-export DIE_AREA = 0 0 80.892 80.46
-export CORE_AREA = 1.08 1.08 79.812 79.38
+export DIE_AREA = 0 0 93.96 93.42
+export CORE_AREA = 1.08 1.08 92.88 92.34
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # scan

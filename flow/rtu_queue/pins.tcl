@@ -12,7 +12,11 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 proc port_names { pattern } {
   set names {}
   foreach port [get_ports $pattern] {
-    lappend names [get_name $port]
+    set name [get_name $port]
+    set type [[[ord::get_db_block] findBTerm $name] getSigType]
+    if { $type != "POWER" && $type != "GROUND" } {
+      lappend names $name
+    }
   }
   return $names
 }

@@ -69,8 +69,8 @@ note "setup, slow corner"
 note [format "wns %.1f ps, tns %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-close $report
-
+note "hold, worst corner, before hold repair"
+note [format "worst slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
@@ -87,5 +87,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # estimate congestion with a trial global route
 # The route is not saved. Overflow here means the placement needs spreading, not more repair.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+set congestion_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 20 -congestion_report_file $congestion_file
+set overflow_cells 0
+if { [file exists $congestion_file] } {
+  set stream [open $congestion_file]
+  set overflow_cells [regexp -all {violation type} [read $stream]]
+  close $stream
+}
+note "congestion: $overflow_cells global-routing cells with overflow (trial route, not saved)"
+close $report

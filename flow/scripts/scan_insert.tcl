@@ -104,7 +104,7 @@ proc scan_swap { } {
 }
 
 proc scan_package_value { name } {
-  set package_file $::env(PROJECT_ROOT)/rtl/rtu_pkg.sv
+  set package_file $::env(FLOW_RTL)/rtu_pkg.sv
   set stream [open $package_file]
   set text [read $stream]
   close $stream

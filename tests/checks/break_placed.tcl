@@ -1,12 +1,10 @@
 # Faulty copy of a placed database
 
-# Moves the second macro onto the first, off the manufacturing grid, and takes one cell off its
-# supply nets. check_placed.tcl must then fail.
-
+# read BROKEN_SOURCE
 read_db $::env(BROKEN_SOURCE)
 set block [ord::get_db_block]
 
-# overlap two macros, off the grid
+# overlap two macros, and leave the moved one unfixed
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -15,7 +13,6 @@ lassign [[lindex $macros 0] getLocation] x y
 set moved [lindex $macros 1]
 $moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + 1}] [expr {$y + 1}]
-$moved setPlacementStatus FIRM
 puts "break_placed: [$moved getName] moved onto [[lindex $macros 0] getName]"
 
 # take a cell off its supplies
@@ -34,4 +31,5 @@ foreach inst [$block getInsts] {
   }
 }
 
+# write BROKEN_TARGET, on which check_placed.tcl must fail
 write_db $::env(BROKEN_TARGET)

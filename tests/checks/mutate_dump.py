@@ -45,16 +45,19 @@ def first_stage_on_chain(design):
     flop(design, member)["name"] = "u_sync.first_stage"
 
 
+def pinned_port(design):
+    return next(port for port in design["ports"] if port["shapes"])
+
+
 def wrong_pin_side(design):
-    port = next(port for port in design["ports"] if port["name"].startswith("axi_"))
-    box = port["shapes"][0]["box"]
-    height = box[3] - box[1]
-    port["shapes"][0]["box"] = [box[0], design["die"][1], box[2], design["die"][1] + height]
+    shape = pinned_port(design)["shapes"][0]
+    box = shape["box"]
+    middle = [(design["die"][0] + design["die"][2]) / 2, (design["die"][1] + design["die"][3]) / 2]
+    shape["box"] = [middle[0], middle[1], middle[0] + box[2] - box[0], middle[1] + box[3] - box[1]]
 
 
 def high_pin_layer(design):
-    port = next(port for port in design["ports"] if port["name"].startswith("axi_"))
-    port["shapes"][0]["layer"] = "M7"
+    pinned_port(design)["shapes"][0]["layer"] = "M9"
 
 
 def cell_in_keepout(design):

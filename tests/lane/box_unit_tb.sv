@@ -1,4 +1,4 @@
-// Box unit bench against the Python vectors
+// Box unit bench
 
 `timescale 1ns / 1ps
 
@@ -65,9 +65,9 @@ module box_unit_tb;
 
   // Check each bound key as its child leaves the last bound stage
   always @(posedge clk) begin
-    if (!rst && dut.side5.valid) begin
-      automatic int index = int'(dut.side5.step_context);
-      automatic int child = int'(dut.side5.child);
+    if (!rst && dut.side6.valid) begin
+      automatic int index = int'(dut.side6.step_context);
+      automatic int child = int'(dut.side6.child);
       automatic logic [223:0] want = expect_child(index, child);
       for (int b = 0; b < 6; b++) begin
         automatic logic [20:0] key_want = want[32*(5-b) +: 21];
@@ -117,7 +117,7 @@ module box_unit_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", directory)) begin
-      directory = "build/lane_helper/box";
+      directory = "build/lane/box";
     end
     step_count[0] = '0;
     $readmemh({directory, "/box_count.hex"}, step_count);

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Box-test vectors for the box unit bench.
-
-Computes the reduced-precision box test bit-exactly from the formats of the
-specification (origin_fix, RP18 inverse direction, T21 bounds) and writes one
-input line and one expected line per ray-node step. It also checks on random
-real rays that every box the exact slab test hits is hit here.
-"""
+"""Box-test vectors for the box unit bench."""
 
 import argparse
 import os
@@ -24,7 +18,7 @@ KIND_LINK = 2
 KIND_LEAF = 3
 
 
-# FP32 helpers
+# FP32 conversions
 def f32_bits(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
 

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Scenes and expected events for the lane smoke bench.
-
-Builds treelets, dispatches rays to them, and walks each ray through one
-treelet visit with the traversal rules of the specification, using the box
-test of box_vectors.py. The bench compares every leaf request, exit and done
-report of the lane with the events written here, ray by ray.
-"""
+"""Scenes and expected events for the lane smoke bench."""
 
 import argparse
 import os
@@ -68,12 +62,17 @@ class State:
         return word
 
     def insert(self, entry, treelet):
-        """Sorted insert into the two-entry short stack; returns a dropped same-treelet entry."""
+        """Sorted insert into the two-entry short stack; returns a dropped same-treelet entry.
+
+        In normal mode the restart key keeps the smallest dropped treelet, 0 meaning none.
+        """
         self.short.append(entry)
         self.short.sort()
         if len(self.short) > 2:
             dropped = self.short.pop()
             self.restart = 1
+            if not self.descent and (self.key == 0 or dropped[0] < self.key):
+                self.key = dropped[0]
             return dropped[0] == treelet
         return False
 
@@ -83,7 +82,7 @@ class ContractError(Exception):
 
 
 def visit(nodes, treelet, entry_node, ray_id, origin_fix, inv_rp, state_word):
-    """Events of one treelet visit, in the order the lane must send them, and the step count."""
+    """Walk one treelet visit; return its events in the order the lane must send them, and its steps."""
     state = State(state_word)
     t_max = state.low & 0xFFFFFFFF
     node = entry_node
@@ -117,27 +116,28 @@ def visit(nodes, treelet, entry_node, ray_id, origin_fix, inv_rp, state_word):
         inner = sorted((hits[c][1], c) for c in range(4) if hits[c][0] and kinds[c] == box.KIND_INNER)
         if inner:
             for _, c in reversed(inner[1:]):
-                if len(stack) < STACK_ENTRIES:
-                    stack.append(refs[c] & 0x3F)
-                elif state.insert((treelet, refs[c] & 0x3F), treelet):
-                    raise ContractError("same-treelet entry dropped")
+                if len(stack) == STACK_ENTRIES:
+                    if state.insert((treelet, stack.pop(0)), treelet):
+                        raise ContractError("same-treelet entry dropped")
+                stack.append(refs[c] & 0x3F)
             node = refs[inner[0][1]] & 0x3F
             continue
         if stack:
             node = stack.pop()
             continue
-        if state.short:
+        if state.short and state.short[0][0] == treelet:
+            node = state.short.pop(0)[1]
+            continue
+        if state.short and not state.descent:
             top_treelet, top_node = state.short.pop(0)
-            if top_treelet == treelet:
-                node = top_node
-                continue
             events.append((EVENT_EXIT, ray_id, top_treelet, top_node, 0, 0, state.word()))
             return events, steps
         if not state.descent:
-            if not state.restart or treelet == LAST_TREELET:
+            if not state.restart or (state.key == 0 and treelet == LAST_TREELET):
                 events.append((EVENT_DONE, ray_id, treelet, 0, 0, 0, 0))
                 return events, steps
-            state.key = treelet + 1
+            if state.key == 0:
+                state.key = treelet + 1
             state.end = LAST_TREELET
             state.descent = 1
             events.append((EVENT_EXIT, ray_id, 0, 0, 0, 0, state.word()))
@@ -150,6 +150,7 @@ def visit(nodes, treelet, entry_node, ray_id, origin_fix, inv_rp, state_word):
             state.candidate_end = 0
             if target >= state.key:
                 state.descent = 0
+                state.key = 0
             else:
                 state.end = target_end
             events.append((EVENT_EXIT, ray_id, target, 0, 0, 0, state.word()))
@@ -276,7 +277,8 @@ def random_state(rng, treelet, t_max_bits, mode):
     restart = rng.getrandbits(1)
     word |= restart << 107
     if mode == "descent":
-        word &= ~(((1 << 28) - 1) << 65)
+        if rng.random() < 0.7:
+            word &= ~(((1 << 28) - 1) << 65)
         word |= (1 << 108) | (1 << 107)
         if rng.random() < 0.4:
             target = rng.randint(0, LAST_TREELET)
@@ -301,6 +303,93 @@ def make_ray(rng, ray_id, treelet, region, mode, entry_node=0):
     return record, origin_fix, inv_rp, state
 
 
+def f32(value):
+    return box.f32_bits(value)
+
+
+def hand_scene():
+    """Treelet 5 of three nodes, every box covering the region, and four rays with events written out.
+
+    Node 0: inner child to node 1, a leaf, a link to treelet 9 (end 12), an empty child.
+    Node 1: two leaves, an inner child to node 2, a link to treelet 20 (end 20).
+    Node 2: four leaves. Equal entries make child order decide the nearest inner child.
+    Ray 3 drops treelet 30 and then 20 from its short stack, so K ends at 20.
+    """
+    rng = random.Random(0)
+    treelet = 5
+    low = [1000, 1000, 1000]
+    shift = [6, 6, 6]
+    full = [[0, 31, 0, 31, 0, 31] for _ in range(4)]
+    inner, leaf, link, empty = box.KIND_INNER, box.KIND_LEAF, box.KIND_LINK, box.KIND_EMPTY
+    nodes = [0] * (TREELETS * NODES)
+    base = treelet * NODES
+    nodes[base + 0] = box.make_node(rng, low, shift, full, [inner, leaf, link, empty], [1, 0, (12 << 7) | 9, 0])
+    nodes[base + 1] = box.make_node(rng, low, shift, full, [leaf, leaf, inner, link], [0, 0, 2, (20 << 7) | 20])
+    nodes[base + 2] = box.make_node(rng, low, shift, full, [leaf, leaf, leaf, leaf], [0, 0, 0, 0])
+
+    t_max = f32(10000.0)
+    inside = [24000, 24000, 24000]
+    forward = [(127 << 9), (128 << 9), (129 << 9)]
+    outside = [1600, 1600, 1600]
+    backward = [(1 << 17) | (127 << 9)] * 3
+
+    def state(short=(), key=0, end=LAST_TREELET, restart=0, descent=0):
+        word = State(t_max)
+        word.short = list(short)
+        word.key = key
+        word.end = end
+        word.restart = restart
+        word.descent = descent
+        return word.word()
+
+    rays = [
+        (0, inside, forward, state()),
+        (1, outside, backward, state()),
+        (2, inside, forward, state(key=10, restart=1, descent=1)),
+        (3, inside, forward, state(short=[(6, 0), (30, 0)])),
+    ]
+    leaf_events = [(treelet, 0, 1), (treelet, 1, 0), (treelet, 1, 1)] + [(treelet, 2, c) for c in range(4)]
+    expected = {
+        0: [(EVENT_LEAF, 0, t, n, c, 0, t_max) for t, n, c in leaf_events]
+        + [(EVENT_EXIT, 0, 9, 0, 0, 0, state(short=[(20, 0)]))],
+        1: [(EVENT_DONE, 1, treelet, 0, 0, 0, 0)],
+        2: [(EVENT_EXIT, 2, 9, 0, 0, 0, state(key=10, end=12, restart=1, descent=1))],
+        3: [(EVENT_LEAF, 3, t, n, c, 0, t_max) for t, n, c in leaf_events]
+        + [(EVENT_EXIT, 3, 6, 0, 0, 0, state(short=[(9, 0)], key=20, restart=1))],
+    }
+    ray_lines = []
+    expect_lines = []
+    steps = 0
+    for ray_id, origin_fix, inv_rp, word in rays:
+        origin_word = origin_fix[0] | (origin_fix[1] << 20) | (origin_fix[2] << 40)
+        inv_word = inv_rp[0] | (inv_rp[1] << 18) | (inv_rp[2] << 36)
+        record = (word << 129) | (inv_word << 75) | (origin_word << 15) | ray_id
+        ray_lines.append((treelet << 260) | record)
+        events, ray_steps = visit(nodes, treelet, 0, ray_id, origin_fix, inv_rp, word)
+        steps += ray_steps
+        if events != expected[ray_id]:
+            raise SystemExit(f"lane_scene: the traversal model disagrees with the hand-written events of ray {ray_id}")
+        expect_lines += expected[ray_id]
+    return nodes, ray_lines, expect_lines, steps
+
+
+def write_scene(directory, nodes, ray_lines, expect_lines, total_steps):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "nodes.hex"), "w") as handle:
+        for word in nodes:
+            handle.write(f"{word:064x}\n")
+    with open(os.path.join(directory, "rays.hex"), "w") as handle:
+        for line in ray_lines:
+            handle.write(f"{line:068x}\n")
+    with open(os.path.join(directory, "expect.hex"), "w") as handle:
+        for kind, ray, event_treelet, node, child, event_error, payload in expect_lines:
+            line = (kind << 164) | (ray << 152) | (event_treelet << 144) | (node << 136)
+            line |= (child << 132) | (event_error << 128) | payload
+            handle.write(f"{line:042x}\n")
+    with open(os.path.join(directory, "counts.hex"), "w") as handle:
+        handle.write(f"{len(ray_lines):08x}\n{len(expect_lines):08x}\n{total_steps:08x}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True)
@@ -311,10 +400,16 @@ def main():
     parser.add_argument("--levels", type=int, default=5)
     parser.add_argument("--inner", type=float, default=0.55, help="chance of an inner child")
     parser.add_argument("--spines", type=float, default=0.25, help="share of spine treelets")
+    parser.add_argument("--hand", action="store_true", help="the small hand-written scene instead")
     args = parser.parse_args()
 
+    if args.hand:
+        nodes, ray_lines, expect_lines, steps = hand_scene()
+        write_scene(args.out, nodes, ray_lines, expect_lines, steps)
+        print(f"lane_scene: hand-written scene, {len(ray_lines)} rays, {len(expect_lines)} events")
+        return 0
+
     rng = random.Random(args.seed)
-    os.makedirs(args.out, exist_ok=True)
     nodes = [0] * (TREELETS * NODES)
     region = ([rng.randint(0, 2000) for _ in range(3)], 2048)
     jobs = []
@@ -352,23 +447,11 @@ def main():
             else:
                 events, steps = visit(nodes, treelet, entry_node, ray_id, origin_fix, inv_rp, state)
                 total_steps += steps
-            for kind, ray, event_treelet, node, child, event_error, payload in events:
-                kinds[kind] += 1
-                line = (kind << 164) | (ray << 152) | (event_treelet << 144) | (node << 136)
-                line |= (child << 132) | (event_error << 128) | payload
-                expect_lines.append(line)
+            for event in events:
+                kinds[event[0]] += 1
+            expect_lines += events
 
-    with open(os.path.join(args.out, "nodes.hex"), "w") as handle:
-        for word in nodes:
-            handle.write(f"{word:064x}\n")
-    with open(os.path.join(args.out, "rays.hex"), "w") as handle:
-        for line in ray_lines:
-            handle.write(f"{line:068x}\n")
-    with open(os.path.join(args.out, "expect.hex"), "w") as handle:
-        for line in expect_lines:
-            handle.write(f"{line:042x}\n")
-    with open(os.path.join(args.out, "counts.hex"), "w") as handle:
-        handle.write(f"{len(ray_lines):08x}\n{len(expect_lines):08x}\n{total_steps:08x}\n")
+    write_scene(args.out, nodes, ray_lines, expect_lines, total_steps)
     print(f"lane_scene: {len(jobs)} jobs, {len(ray_lines)} rays, {total_steps} ray-node steps, "
           f"{kinds[EVENT_LEAF]} leaf requests, {kinds[EVENT_EXIT]} exits, {kinds[EVENT_DONE]} done reports")
     return 0

@@ -1,4 +1,4 @@
-// Lane smoke bench: one lane, its queue handshake, AXI memory and output sinks
+// Lane smoke bench
 
 `timescale 1ns / 1ps
 
@@ -7,9 +7,11 @@ module lane_smoke_tb;
   import rtu_pkg::*;
 
   localparam int MAX_RAYS = 512;
-  localparam int MAX_EVENTS = 8192;
+  localparam int MAX_EVENTS = 16384;
   localparam int TIMEOUT = 400000;
-  localparam logic [AXI_ADDR_W-12:0] TREELET_BASE = 29'h0123_4567 & 29'h1FFF_FFFF;
+  localparam int RESET_CYCLES = 16;
+  localparam int BIST_TIMEOUT = 2000;
+  localparam logic [AXI_ADDR_W-12:0] TREELET_BASE = 29'h0123_4567;
 
   typedef logic [167:0] event_t;
 
@@ -46,6 +48,8 @@ module lane_smoke_tb;
   logic [1:0] axi_rresp = '0;
   logic axi_rlast = 1'b0;
   logic [AXI_ID_W-1:0] axi_rid = '0;
+  logic mbist_en = 1'b0;
+  logic mbist_start = 1'b0;
   logic mbist_done;
   logic [LANE_MACROS-1:0] mbist_fail;
   logic [LANE_CHAINS-1:0] scan_out;
@@ -59,8 +63,10 @@ module lane_smoke_tb;
   int event_total;
   int step_total;
 
-  // scoreboard
-  event_t pending [MAX_RAYS][$];
+  // scoreboard: each ray's events are contiguous in the expected list
+  int ray_first [MAX_RAYS];
+  int ray_count [MAX_RAYS];
+  int ray_next [MAX_RAYS];
   int errors = 0;
   int seen = 0;
   int leaves_seen = 0;
@@ -72,23 +78,10 @@ module lane_smoke_tb;
   longint first_grant = -1;
   longint last_event = 0;
   int ready_percent = 80;
+  int reset_at = 0;
+  int reset_length = 0;
+  bit hold_queue = 1'b1;
   string directory;
-
-  // requests not yet granted
-  int request_queue [$];
-
-  always @(posedge clk) begin
-    if (!rst && request_valid) begin
-      request_queue.push_back(int'(request_free));
-      if (request_queue.size() > 1) begin
-        fail("second request before the grant");
-      end
-    end
-  end
-
-  // load expectations, in grant order
-  logic [TREELET_W-1:0] load_treelet_queue [$];
-  bit load_error_queue [$];
 
   always #0.5 clk = ~clk;
 
@@ -129,8 +122,8 @@ module lane_smoke_tb;
     .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
     .axi_rid(axi_rid),
-    .mbist_en(1'b0),
-    .mbist_start(1'b0),
+    .mbist_en(mbist_en),
+    .mbist_start(mbist_start),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
     .scan_en(1'b0),
@@ -145,17 +138,38 @@ module lane_smoke_tb;
     end
   endtask
 
+  // Index every ray's expected events
+  task automatic load_expectations();
+    int ray;
+    for (int r = 0; r < MAX_RAYS; r++) begin
+      ray_first[r] = 0;
+      ray_count[r] = 0;
+      ray_next[r] = 0;
+    end
+    for (int i = 0; i < event_total; i++) begin
+      ray = int'(expected[i][160:152]);
+      if (ray_count[ray] == 0) begin
+        ray_first[ray] = i;
+      end else if (ray_first[ray] + ray_count[ray] != i) begin
+        fail($sformatf("expected events of ray %0d are not contiguous", ray));
+      end
+      ray_count[ray]++;
+    end
+    seen = 0;
+  endtask
+
   // Check one event against the head of its ray's list
   task automatic check_event(input int kind, input int ray, input int treelet, input int node, input int child,
                              input int error, input logic [127:0] payload);
     event_t want;
     seen++;
     last_event = cycle;
-    if (pending[ray].size() == 0) begin
+    if (ray_next[ray] >= ray_count[ray]) begin
       fail($sformatf("ray %0d: unexpected event kind %0d treelet %0d node %0d", ray, kind, treelet, node));
       return;
     end
-    want = pending[ray].pop_front();
+    want = expected[ray_first[ray] + ray_next[ray]];
+    ray_next[ray]++;
     if (int'(want[167:164]) != kind) begin
       fail($sformatf("ray %0d: event kind %0d, expected %0d (treelet %0d node %0d child %0d)", ray, kind,
                      int'(want[167:164]), treelet, node, child));
@@ -201,115 +215,252 @@ module lane_smoke_tb;
     done_ready <= $urandom_range(0, 99) < ready_percent;
   end
 
-  // Nothing is ready or requested while the lane is in reset
+  // Nothing is ready, requested or sent once the lane has registered its reset
   always @(posedge clk) begin
-    if (rst && cycle > 2 && (axi_rready || request_valid || axi_arvalid || leaf_valid || exit_valid || done_valid)) begin
+    reset_length <= rst ? reset_length + 1 : 0;
+    if (rst && reset_length >= 2
+        && (axi_rready || request_valid || axi_arvalid || leaf_valid || exit_valid || done_valid)) begin
       fail("lane output active during reset");
     end
   end
 
-  // Queue side: grant each request with the next rays, then stream them
-  initial begin : queue_side
-    int next_ray;
-    next_ray = 0;
-    @(negedge rst);
-    forever begin
-      @(posedge clk);
-      if (request_queue.size() != 0 && next_ray < ray_total) begin
-        automatic int treelet = int'(rays[next_ray][267:260]);
-        automatic bit error = rays[next_ray][268];
-        automatic int free = request_queue.pop_front();
-        automatic int count = 0;
-        while (next_ray + count < ray_total && count < free
-               && int'(rays[next_ray + count][267:260]) == treelet && rays[next_ray + count][268] == error) begin
-          count++;
+  // No control output is unknown once the lane has registered its reset
+  always @(posedge clk) begin
+    if (cycle > 2 && ^{request_valid, leaf_valid, exit_valid, done_valid, axi_arvalid, axi_rready,
+                         mbist_done, mbist_fail, scan_out} === 1'bx) begin
+      fail("control output unknown");
+    end
+  end
+
+  // Issue slots used and steps replayed, read from inside the lane
+  longint unit_phases = 0;
+  longint issues = 0;
+  longint replays_port = 0;
+  longint replays_output = 0;
+
+  always @(posedge clk) begin
+    if (!rst && first_grant >= 0 && seen < event_total) begin
+      unit_phases += dut.u_slots.phase_entry[2];
+      issues += dut.u_slots.issue;
+      if (dut.retire_valid && !dut.retire_commit) begin
+        if (dut.u_retire.dec_need_word3 && dut.arrival) begin
+          replays_port++;
+        end else begin
+          replays_output++;
         end
-        if (count == 0) begin
-          fail("request with no free slot");
-          continue;
-        end
-        repeat ($urandom_range(0, 4)) @(posedge clk);
-        load_treelet_queue.push_back(TREELET_W'(treelet));
-        load_error_queue.push_back(error);
-        if (first_grant < 0) begin
-          first_grant = cycle;
-        end
-        grant_valid <= 1'b1;
-        grant_treelet <= TREELET_W'(treelet);
-        grant_count <= SLOT_COUNT_W'(count);
-        @(posedge clk);
-        grant_valid <= 1'b0;
-        repeat ($urandom_range(1, 6)) @(posedge clk);
-        for (int i = 0; i < count; i++) begin
-          ray_valid <= 1'b1;
-          ray_data <= rays[next_ray + i][256:0];
-          dispatched++;
-          @(posedge clk);
-          ray_valid <= 1'b0;
-          if ($urandom_range(0, 9) == 0) begin
-            repeat ($urandom_range(1, 3)) @(posedge clk);
+      end
+    end
+  end
+
+  // Requests not yet granted
+  int request_queue [$];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      request_queue.delete();
+    end else if (request_valid) begin
+      request_queue.push_back(int'(request_free));
+      if (request_queue.size() > 1) begin
+        fail("second request before the grant");
+      end
+    end
+  end
+
+  // Loads expected on the AXI port, in grant order
+  logic [TREELET_W-1:0] load_treelet_queue [$];
+  bit load_error_queue [$];
+
+  // Queue side: grant each request with the next rays of one job, then stream them
+  typedef enum {QUEUE_IDLE, QUEUE_GRANT, QUEUE_GAP, QUEUE_STREAM} queue_state_e;
+
+  queue_state_e queue_state = QUEUE_IDLE;
+  int queue_delay = 0;
+  int next_ray = 0;
+  int batch_end = 0;
+  int batch_treelet = 0;
+  bit batch_error = 1'b0;
+  int batch_free = 0;
+  int batch_count = 0;
+
+  always @(posedge clk) begin
+    grant_valid <= 1'b0;
+    ray_valid <= 1'b0;
+    if (rst) begin
+      queue_state <= QUEUE_IDLE;
+      next_ray <= 0;
+      load_treelet_queue.delete();
+      load_error_queue.delete();
+    end else begin
+      case (queue_state)
+        QUEUE_IDLE: begin
+          if (!hold_queue && request_queue.size() != 0 && next_ray < ray_total) begin
+            batch_free = request_queue.pop_front();
+            batch_count = 0;
+            batch_treelet = int'(rays[next_ray][267:260]);
+            batch_error = rays[next_ray][268];
+            while (next_ray + batch_count < ray_total && batch_count < batch_free
+                   && int'(rays[next_ray + batch_count][267:260]) == batch_treelet
+                   && rays[next_ray + batch_count][268] == batch_error) begin
+              batch_count++;
+            end
+            if (batch_count == 0) begin
+              fail("request with no free slot");
+            end
+            batch_end = next_ray + batch_count;
+            queue_delay = $urandom_range(0, 4);
+            queue_state <= QUEUE_GRANT;
           end
         end
-        next_ray += count;
-      end
+        QUEUE_GRANT: begin
+          if (queue_delay > 0) begin
+            queue_delay--;
+          end else begin
+            grant_valid <= 1'b1;
+            grant_treelet <= TREELET_W'(batch_treelet);
+            grant_count <= SLOT_COUNT_W'(batch_end - next_ray);
+            load_treelet_queue.push_back(TREELET_W'(batch_treelet));
+            load_error_queue.push_back(batch_error);
+            if (first_grant < 0) begin
+              first_grant = cycle;
+            end
+            queue_delay = $urandom_range(1, 6);
+            queue_state <= QUEUE_GAP;
+          end
+        end
+        QUEUE_GAP: begin
+          if (queue_delay > 0) begin
+            queue_delay--;
+          end else begin
+            queue_state <= QUEUE_STREAM;
+          end
+        end
+        QUEUE_STREAM: begin
+          if ($urandom_range(0, 9) != 0) begin
+            ray_valid <= 1'b1;
+            ray_data <= rays[next_ray][256:0];
+            dispatched++;
+            next_ray <= next_ray + 1;
+            if (next_ray + 1 == batch_end) begin
+              queue_state <= QUEUE_IDLE;
+            end
+          end
+        end
+        default: begin
+          queue_state <= QUEUE_IDLE;
+        end
+      endcase
     end
   end
 
   // Treelet memory on the AXI4 read port
-  initial begin : memory_side
-    @(negedge rst);
-    forever begin
-      automatic int treelet;
-      automatic bit error;
-      automatic int error_beat;
-      @(posedge clk);
-      if (!axi_arvalid) begin
-        continue;
-      end
-      repeat ($urandom_range(0, 3)) @(posedge clk);
-      axi_arready <= 1'b1;
-      @(posedge clk);
-      axi_arready <= 1'b0;
-      if (load_treelet_queue.size() == 0) begin
-        fail("treelet read without a grant");
-        continue;
-      end
-      treelet = int'(load_treelet_queue.pop_front());
-      error = load_error_queue.pop_front();
-      error_beat = $urandom_range(0, 63);
-      loads++;
-      if (axi_araddr != {TREELET_BASE + 29'(treelet), 11'b0} || axi_arlen != 8'd63 || axi_arsize != 3'd5
-          || axi_arburst != 2'b01 || axi_arid != '0) begin
-        fail($sformatf("read address %010h len %0d size %0d burst %0d id %0d for treelet %0d", axi_araddr, axi_arlen,
-                       axi_arsize, axi_arburst, axi_arid, treelet));
-      end
-      repeat ($urandom_range(2, 10)) @(posedge clk);
-      for (int beat = 0; beat < 64; beat++) begin
-        if ($urandom_range(0, 7) == 0) begin
-          axi_rvalid <= 1'b0;
-          repeat ($urandom_range(1, 3)) @(posedge clk);
-        end
-        axi_rvalid <= 1'b1;
-        axi_rdata <= nodes[treelet * NODES + beat];
-        axi_rresp <= (error && beat == error_beat) ? 2'b10 : 2'b00;
-        axi_rlast <= beat == 63;
-        @(posedge clk);
-        while (!axi_rready) begin
-          @(posedge clk);
-        end
-      end
+  typedef enum {MEMORY_IDLE, MEMORY_ADDRESS, MEMORY_ACCEPT, MEMORY_GAP, MEMORY_DATA} memory_state_e;
+
+  memory_state_e memory_state = MEMORY_IDLE;
+  int memory_delay = 0;
+  int beat = 0;
+  int memory_treelet = 0;
+  bit memory_error = 1'b0;
+  int error_beat = 0;
+  int next_beat = 0;
+
+  always @(posedge clk) begin
+    axi_arready <= 1'b0;
+    if (rst) begin
+      memory_state <= MEMORY_IDLE;
       axi_rvalid <= 1'b0;
       axi_rlast <= 1'b0;
+    end else begin
+      case (memory_state)
+        MEMORY_IDLE: begin
+          if (axi_arvalid) begin
+            memory_delay = $urandom_range(0, 3);
+            memory_state <= MEMORY_ADDRESS;
+          end
+        end
+        MEMORY_ADDRESS: begin
+          if (memory_delay > 0) begin
+            memory_delay--;
+          end else begin
+            axi_arready <= 1'b1;
+            memory_state <= MEMORY_ACCEPT;
+          end
+        end
+        MEMORY_ACCEPT: begin
+          if (!axi_arvalid) begin
+            fail("read address withdrawn before it was taken");
+          end
+          if (load_treelet_queue.size() == 0) begin
+            fail("treelet read without a grant");
+            memory_state <= MEMORY_IDLE;
+          end else begin
+            memory_treelet = int'(load_treelet_queue.pop_front());
+            memory_error = load_error_queue.pop_front();
+            error_beat = $urandom_range(0, 63);
+            loads++;
+            if (axi_araddr != {TREELET_BASE + 29'(memory_treelet), 11'b0} || axi_arlen != 8'd63
+                || axi_arsize != 3'd5 || axi_arburst != 2'b01 || axi_arid != '0) begin
+              fail($sformatf("read address %010h len %0d size %0d burst %0d id %0d for treelet %0d", axi_araddr,
+                             axi_arlen, axi_arsize, axi_arburst, axi_arid, memory_treelet));
+            end
+            memory_delay = $urandom_range(2, 10);
+            beat = 0;
+            memory_state <= MEMORY_GAP;
+          end
+        end
+        MEMORY_GAP: begin
+          if (axi_arvalid) begin
+            fail("read address held after it was taken");
+          end
+          if (memory_delay > 0) begin
+            memory_delay--;
+          end else begin
+            memory_state <= MEMORY_DATA;
+          end
+        end
+        MEMORY_DATA: begin
+          if (!axi_rvalid || axi_rready) begin
+            next_beat = beat + int'(axi_rvalid && axi_rready);
+            beat = next_beat;
+            if (next_beat == 64) begin
+              axi_rvalid <= 1'b0;
+              axi_rlast <= 1'b0;
+              memory_state <= MEMORY_IDLE;
+            end else if ($urandom_range(0, 7) == 0) begin
+              axi_rvalid <= 1'b0;
+            end else begin
+              axi_rvalid <= 1'b1;
+              axi_rdata <= nodes[memory_treelet * NODES + next_beat];
+              axi_rresp <= (memory_error && next_beat == error_beat) ? 2'b10 : 2'b00;
+              axi_rlast <= next_beat == 63;
+            end
+          end
+        end
+        default: begin
+          memory_state <= MEMORY_IDLE;
+        end
+      endcase
     end
   end
 
+  // Hold the lane's reset register until the first edge has loaded the reset pin into it
+  // Its power-up value is random in a two-state simulation, and the lane's checks trust it.
   initial begin
+    force dut.rst_q = 1'b1;
+    @(posedge clk);
+    #0.1;
+    release dut.rst_q;
+  end
+
+  initial begin
+    bit run_bist;
     if (!$value$plusargs("scene=%s", directory)) begin
-      directory = "build/lane_helper/scene1";
+      directory = "build/lane/scene1";
     end
     if ($value$plusargs("ready=%d", ready_percent)) begin
       $display("lane_smoke_tb: outputs ready %0d%% of cycles", ready_percent);
     end
+    void'($value$plusargs("reset_at=%d", reset_at));
+    run_bist = $test$plusargs("bist");
     $readmemh({directory, "/counts.hex"}, counts);
     ray_total = int'(counts[0]);
     event_total = int'(counts[1]);
@@ -321,14 +472,46 @@ module lane_smoke_tb;
     $readmemh({directory, "/nodes.hex"}, nodes);
     $readmemh({directory, "/rays.hex"}, rays, 0, ray_total - 1);
     $readmemh({directory, "/expect.hex"}, expected, 0, event_total - 1);
-    for (int i = 0; i < event_total; i++) begin
-      pending[int'(expected[i][160:152])].push_back(expected[i]);
-    end
     $display("lane_smoke_tb: %0d rays, %0d expected events, %0d ray-node steps from %s", ray_total, event_total,
              step_total, directory);
 
     repeat (12) @(posedge clk);
     rst <= 1'b0;
+
+    // Run the lane's March C- pass before any traffic, with the queue side holding off
+    if (run_bist) begin
+      mbist_en <= 1'b1;
+      @(posedge clk);
+      mbist_start <= 1'b1;
+      @(posedge clk);
+      mbist_start <= 1'b0;
+      for (int i = 0; i < BIST_TIMEOUT && !mbist_done; i++) begin
+        @(posedge clk);
+      end
+      if (!mbist_done) begin
+        fail("memory BIST never finished");
+      end else if (mbist_fail != '0) begin
+        fail($sformatf("memory BIST failed, fail bits %b", mbist_fail));
+      end else begin
+        $display("lane_smoke_tb: memory BIST passed on all %0d macros at cycle %0d", LANE_MACROS, cycle);
+      end
+      mbist_en <= 1'b0;
+      @(posedge clk);
+    end
+
+    // Interrupt a first pass with a reset in mid-traffic, then run the whole scene again
+    load_expectations();
+    hold_queue = 1'b0;
+    if (reset_at > 0) begin
+      repeat (reset_at) @(posedge clk);
+      $display("lane_smoke_tb: reset at cycle %0d with %0d rays dispatched and %0d events seen", cycle, dispatched,
+               seen);
+      rst <= 1'b1;
+      repeat (RESET_CYCLES) @(posedge clk);
+      load_expectations();
+      first_grant = -1;
+      rst <= 1'b0;
+    end
 
     // Wait for every expected event, or give up
     while (seen < event_total && cycle < TIMEOUT) begin
@@ -341,13 +524,15 @@ module lane_smoke_tb;
     repeat (100) @(posedge clk);
 
     for (int r = 0; r < MAX_RAYS; r++) begin
-      if (pending[r].size() != 0) begin
-        fail($sformatf("ray %0d: %0d events never came, next kind %0d", r, pending[r].size(),
-                       int'(pending[r][0][167:164])));
+      if (ray_next[r] != ray_count[r]) begin
+        fail($sformatf("ray %0d: %0d events never came, next kind %0d", r, ray_count[r] - ray_next[r],
+                       int'(expected[ray_first[r] + ray_next[r]][167:164])));
       end
     end
     $display("lane_smoke_tb: %0d loads, %0d leaf requests, %0d exits, %0d done reports in %0d cycles", loads,
              leaves_seen, exits_seen, dones_seen, last_event - first_grant);
+    $display("lane_smoke_tb: %0d of %0d unit issue slots used, %0d replays for the word-3 port, %0d for a full output queue",
+             issues, unit_phases, replays_port, replays_output);
     if (last_event > first_grant) begin
       $display("lane_smoke_tb: %0d ray-node steps per 1000 cycles from first grant to last event",
                longint'(step_total) * 1000 / (last_event - first_grant));

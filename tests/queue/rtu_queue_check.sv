@@ -1,13 +1,5 @@
 // Queue partition invariant checker
 
-// Bound into rtu_queue by the testbench. It keeps its own copy of the link banks and the head/tail
-// table from their write ports, and checks every cycle outside reset that:
-//   a ray ID is appended only when it is in no list, and popped only from the list it was appended to;
-//   each treelet's count plus its granted, unpopped entries equals the rays queued on it;
-//   walking each list from its head (or from the pop position) reaches exactly that many entries,
-//   ends at the tail, and visits every ray ID at most once over all lists;
-//   every link word the pop reads was written after its ray was appended (no forwarding is needed).
-
 module rtu_queue_check
   import rtu_pkg::*;
 #(
@@ -87,7 +79,7 @@ module rtu_queue_check
   int cycle;
   bit in_reset;
 
-  // coverage of the collision cases
+  // collision coverage
   int cover_drain_offset [32];
   int cover_partial_append;
   int cover_grant_same_cycle;
@@ -115,7 +107,7 @@ module rtu_queue_check
     return int'(count[treelet]) - ((write_tail && (int'(write_treelet) == treelet)) ? 1 : 0);
   endfunction
 
-  // Walk length entries from (ray, node); return the last ray or -1 on a fault
+  // Walk a list from (ray, node) and return its last ray, or -1 on a fault
   function automatic int walk(input int treelet, input int ray, input int node, input int length, input string what);
     int current;
     int current_node;
@@ -171,6 +163,7 @@ module rtu_queue_check
         queued[pop_ray] = 1'b0;
         per_treelet[pop_treelet]--;
       end
+      // Check that every link the pop reads landed before, so that no forwarding is needed
       for (int bank = 0; bank < 2; bank++) begin
         if (link_ce[bank] && !link_we[bank] && !mbist_en) begin
           assert (link_fresh[{link_addr[bank], bank[0]}])

@@ -82,15 +82,37 @@ module top_smoke_tb;
     .mbist_en, .mbist_done, .mbist_fail
   );
 
-  // Scene: treelet 0, node 0 holds one leaf child over the box [0, 16] on every axis
+  // Scenes over the box [0, 16] on every axis
+  // One treelet: node 0 of treelet 0 holds one leaf child.
+  // Two treelets: node 0 of treelet 0 holds a leaf and a link to treelet 1, whose node 0 holds a leaf.
   localparam logic [AXI_ADDR_W-1:0] BASE = 40'h00_4000_0000;
+  localparam logic [29:0] WHOLE_BOX = {5'd15, 5'd0, 5'd15, 5'd0, 5'd15, 5'd0};
   logic [255:0] root_node;
+  logic [255:0] linked_root_node;
+  logic [255:0] child_node;
+  logic two_treelets = 1'b0;
+  logic failing_treelet = 1'b0;
 
   initial begin
     root_node = '0;
-    root_node[NODE_BOUNDS_LSB +: 30] = {5'd15, 5'd0, 5'd15, 5'd0, 5'd15, 5'd0};
+    root_node[NODE_BOUNDS_LSB +: 30] = WHOLE_BOX;
     root_node[NODE_KIND_LSB +: 8] = {2'd0, 2'd0, 2'd0, 2'd3};
+    linked_root_node = root_node;
+    linked_root_node[NODE_BOUNDS_LSB + 30 +: 30] = WHOLE_BOX;
+    linked_root_node[NODE_KIND_LSB +: 8] = {2'd0, 2'd0, 2'd2, 2'd3};
+    linked_root_node[NODE_REF_LSB + NODE_REF_W +: NODE_REF_W] = {7'd1, 7'd1};
+    child_node = root_node;
   end
+
+  function automatic logic [255:0] memory_word(input logic [AXI_ADDR_W-1:0] address);
+    if (address == BASE) begin
+      memory_word = two_treelets ? linked_root_node : root_node;
+    end else if (two_treelets && address == BASE + 2048) begin
+      memory_word = child_node;
+    end else begin
+      memory_word = '0;
+    end
+  endfunction
 
   // AXI4 memory: every burst returns treelet words, all zero but node 0 of treelet 0
   for (genvar n = 0; n < LANES; n++) begin : g_memory
@@ -101,18 +123,20 @@ module top_smoke_tb;
 
     assign arready[n] = ~busy;
     assign rvalid[n] = busy;
-    assign rresp[n] = 2'b00;
+    assign rresp[n] = (failing_treelet && address[AXI_ADDR_W-1:11] == (BASE + 2048) >> 11) ? 2'b10 : 2'b00;
     assign rlast[n] = busy & (beats_left == 8'd0);
     assign rid[n] = burst_id;
-    assign rdata[n] = (address == BASE) ? root_node : '0;
+    assign rdata[n] = memory_word(address);
 
     always @(posedge clk) begin
-      if (~busy & arvalid[n]) begin
+      if (!rst_n) begin
+        busy <= 1'b0;
+      end else if (~busy & arvalid[n]) begin
         busy <= 1'b1;
         address <= araddr[n];
         beats_left <= arlen[n];
         burst_id <= arid[n];
-        if (araddr[n] != BASE || arlen[n] != 8'd63 || arsize[n] != 3'd5 || arburst[n] != 2'b01) begin
+        if (araddr[n][10:0] != '0 || arlen[n] != 8'd63 || arsize[n] != 3'd5 || arburst[n] != 2'b01) begin
           $display("ERROR: lane %0d read address %h len %0d size %0d burst %0d", n, araddr[n], arlen[n], arsize[n], arburst[n]);
           errors++;
         end
@@ -127,13 +151,19 @@ module top_smoke_tb;
     end
   end
 
-  // Triangle unit: every leaf of ray index r holds primitive 40 + r at t = 2.5
+  // Triangle unit: the leaf of treelet 0 meets ray ID r at t = 2.5 with primitive 40 + r, the leaf
+  // of treelet 1 at t = 2.0 with primitive 100 + r; responses come back after a random delay
   localparam logic [31:0] HIT_T = 32'h4020_0000;
+  localparam logic [31:0] CLOSER_T = 32'h4000_0000;
   logic [HIT_W-1:0] responses [$];
+  longint response_due [$];
   int leaves = 0;
+  int max_delay = 1;
+  int ready_percent = 100;
+  int reset_cycles = 32;
 
   always @(posedge clk) begin
-    if (leaf_valid & leaf_ready) begin
+    if (rst_n & leaf_valid & leaf_ready) begin
       logic [HIT_W-1:0] response;
       logic [RAY_ID_W-1:0] ray;
       ray = leaf_data[LEAF_RAY_LSB +: RAY_ID_W];
@@ -144,36 +174,108 @@ module top_smoke_tb;
       response = '0;
       response[HIT_RAY_LSB +: RAY_ID_W] = ray;
       response[HIT_FLAG_BIT] = 1'b1;
-      response[HIT_T_LSB +: 32] = HIT_T;
-      response[HIT_PRIM_LSB +: 32] = 32'd40 + 32'(ray);
+      if (leaf_data[LEAF_REF_LSB + 8 +: 7] == 7'd1) begin
+        response[HIT_T_LSB +: 32] = CLOSER_T;
+        response[HIT_PRIM_LSB +: 32] = 32'd100 + 32'(ray);
+      end else begin
+        response[HIT_T_LSB +: 32] = HIT_T;
+        response[HIT_PRIM_LSB +: 32] = 32'd40 + 32'(ray);
+      end
       responses.push_back(response);
+      response_due.push_back(cycle + 1 + longint'($urandom_range(max_delay - 1)));
       check_leaf(ray);
     end
   end
 
   always @(posedge clk) begin
+    if (!rst_n) begin
+      responses.delete();
+      response_due.delete();
+      hit_valid <= 1'b0;
+    end
     if (hit_valid & hit_ready) begin
       hit_valid <= 1'b0;
     end
-    if ((~hit_valid | hit_ready) && responses.size() != 0 && cycle % 5 == 0) begin
-      hit_data <= responses.pop_front();
-      hit_valid <= 1'b1;
+    if (~hit_valid | hit_ready) begin
+      foreach (responses[k]) begin
+        if (response_due[k] <= cycle) begin
+          hit_data <= responses[k];
+          hit_valid <= 1'b1;
+          responses.delete(k);
+          response_due.delete(k);
+          break;
+        end
+      end
     end
   end
 
-  // Launched rays and their expected leaf records
-  logic [LAUNCH_W-1:0] launched [int];
-  logic [31:0] inverse_expected [int][3];
+  // Random back-pressure on the leaf and finish ports
+  always @(posedge clk) begin
+    leaf_ready <= $urandom_range(99) < ready_percent;
+    finish_ready <= $urandom_range(99) < ready_percent;
+  end
+
+  // Launched rays by ID, allocated with the lowest-free rule: a launch takes the lowest ID that is
+  // free before its transfer cycle, and a finish transfer frees its ID after that cycle. Transfers
+  // while rst_n is low belong to the traffic that the reset ends, so the model starts again from zero.
+  logic [LAUNCH_W-1:0] launched [RAYS];
+  logic [31:0] inverse_expected [RAYS][3];
+  int sequence_of [RAYS];
+  bit model_allocated [RAYS];
+  int sequence_count = 0;
+
+  function automatic logic [31:0] inverse(input logic [31:0] d);
+    logic [47:0] q;
+    if (d[30:23] == 8'd0) begin
+      return {d[31], 8'hFF, 23'd0};
+    end
+    if (d[22:0] == '0) begin
+      return {d[31], 8'(9'd254 - d[30:23]), 23'd0};
+    end
+    q = 48'h8000_0000_0000 / {24'd0, 1'b1, d[22:0]};
+    return {d[31], 8'(9'd253 - d[30:23]), q[22:0]};
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      model_allocated = '{default: 1'b0};
+      sequence_count = 0;
+    end
+    if (launch_valid & launch_ready) begin
+      int id;
+      id = 0;
+      while (model_allocated[id]) begin
+        id++;
+      end
+      model_allocated[id] = 1'b1;
+      launched[id] = launch_data;
+      sequence_of[id] = sequence_count;
+      sequence_count++;
+      for (int a = 0; a < 3; a++) begin
+        inverse_expected[id][a] = inverse(launch_data[LAUNCH_DIR_LSB + 32*a +: 32]);
+      end
+    end
+    if (rst_n & finish_valid & finish_ready) begin
+      int id;
+      id = int'(finish_data[FINISH_RAY_LSB +: RAY_ID_W]);
+      if (!model_allocated[id] || int'(finish_data[FINISH_SEQ_LSB +: SEQ_W]) != sequence_of[id] % 65536) begin
+        $display("ERROR: finish of ray %0d with sequence %0d does not match a launch", id,
+                 finish_data[FINISH_SEQ_LSB +: SEQ_W]);
+        errors++;
+      end
+      model_allocated[id] = 1'b0;
+    end
+  end
 
   task automatic check_leaf(input logic [RAY_ID_W-1:0] ray);
-    if (!launched.exists(ray)) begin
-      $display("ERROR: leaf record for ray %0d, which was never launched", ray);
+    if (!model_allocated[ray]) begin
+      $display("ERROR: leaf record for ray %0d, which is not in flight", ray);
       errors++;
       return;
     end
     if (leaf_data[LEAF_ORIGIN_LSB +: 96] != launched[ray][LAUNCH_ORIGIN_LSB +: 96]
         || leaf_data[LEAF_TMIN_LSB +: 32] != launched[ray][LAUNCH_TMIN_LSB +: 32]
-        || leaf_data[LEAF_REF_LSB +: 32] != 32'd0
+        || leaf_data[LEAF_REF_LSB +: 32] != (two_treelets && leaf_data[LEAF_REF_LSB + 8 +: 7] == 7'd1 ? 32'h100 : 32'd0)
         || leaf_data[319:297] != '0) begin
       $display("ERROR: leaf record fields of ray %0d: %h", ray, leaf_data);
       errors++;
@@ -279,12 +381,13 @@ module top_smoke_tb;
     $display("== one ray through the scene");
     origin = '{ONE, ONE, ONE};
     direction = '{ONE, 32'h4040_0000, 32'h3E80_0000};
-    inverse_expected[0] = '{ONE, 32'h3EAA_AAAA, 32'h4080_0000};
-    launched[0] = {32'h42C8_0000, 32'h0, direction[2], direction[1], direction[0], origin[2], origin[1], origin[0]};
     launch(origin, direction, 32'h0, 32'h42C8_0000);
+    if (inverse_expected[0][1] != 32'h3EAA_AAAA) begin
+      $display("ERROR: bench inverse of 3.0 is %h", inverse_expected[0][1]);
+      errors++;
+    end
 
     $display("== an invalid launch (t_min above t_max)");
-    launched[1] = '0;
     launch(origin, direction, 32'h4000_0000, ONE);
 
     fork
@@ -317,9 +420,178 @@ module top_smoke_tb;
       errors++;
     end
 
+    $display("== 200 rays through two treelets, random delays and back-pressure");
+    two_treelets = 1'b1;
+    max_delay = 60;
+    ready_percent = 70;
+    void'($value$plusargs("delay=%d", max_delay));
+    void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("reset=%d", reset_cycles));
+    $display("   response delay up to %0d cycles, leaf and finish ready %0d%% of cycles", max_delay, ready_percent);
+    leaves = 0;
+    fork
+      for (int r = 0; r < 200; r++) begin
+        origin = '{32'h3F80_0000 + 32'(r * 32'h1_0000), 32'h4000_0000, 32'h4100_0000 - 32'(r * 32'h1000)};
+        direction = '{32'h3F80_0000 + 32'(r * 32'h31), 32'hBF00_0000, 32'h4000_0000 + 32'(r * 32'h7)};
+        launch(origin, direction, 32'h0, 32'h42C8_0000);
+      end
+    join_none
+    fork
+      begin
+        int seen;
+        seen = 0;
+        while (seen < 200) begin
+          @(posedge clk);
+          if (finish_valid & finish_ready) begin
+            seen++;
+            if (finish_data[FINISH_HIT_BIT] != 1'b1 || finish_data[FINISH_ERROR_BIT] != 1'b0
+                || finish_data[FINISH_T_LSB +: 32] != CLOSER_T
+                || finish_data[FINISH_PRIM_LSB +: 32] != 32'd100 + 32'(finish_data[FINISH_RAY_LSB +: RAY_ID_W])) begin
+              $display("ERROR: finish record %h", finish_data);
+              errors++;
+            end
+          end
+        end
+        $display("[%0d] 200 rays finished, %0d leaf records", cycle, leaves);
+      end
+      begin
+        repeat (200000) @(posedge clk);
+        $display("ERROR: time-out in the two-treelet run");
+        errors++;
+      end
+    join_any
+    disable fork;
+    if (leaves != 400) begin
+      $display("ERROR: %0d leaf records, expected 400", leaves);
+      errors++;
+    end
+    ready_percent = 100;
+    finished.delete();
+
+    $display("== 20 rays whose second treelet load fails");
+    csr_access(1'b1, 8'h20, 32'h3, value);
+    csr_access(1'b0, 8'h20, '0, value);
+    if (value != 32'h0) begin
+      $display("ERROR: ERROR_STATUS reads %h after clearing", value);
+      errors++;
+    end
+    failing_treelet = 1'b1;
+    fork
+      for (int r = 0; r < 20; r++) begin
+        origin = '{32'h4000_0000, 32'h4000_0000 + 32'(r * 32'h1_0000), 32'h4000_0000};
+        direction = '{32'h3F80_0000, 32'h3F80_0000, 32'h3F80_0000 + 32'(r * 32'h100)};
+        launch(origin, direction, 32'h0, 32'h42C8_0000);
+      end
+    join_none
+    fork
+      begin
+        int seen;
+        seen = 0;
+        while (seen < 20) begin
+          @(posedge clk);
+          if (finish_valid & finish_ready) begin
+            seen++;
+            if (finish_data[FINISH_HIT_BIT] != 1'b1 || finish_data[FINISH_ERROR_BIT] != 1'b1
+                || finish_data[FINISH_T_LSB +: 32] != HIT_T
+                || finish_data[FINISH_PRIM_LSB +: 32] != 32'd40 + 32'(finish_data[FINISH_RAY_LSB +: RAY_ID_W])) begin
+              $display("ERROR: finish record %h after a failed load", finish_data);
+              errors++;
+            end
+          end
+        end
+        $display("[%0d] 20 rays finished with the error flag", cycle);
+      end
+      begin
+        repeat (50000) @(posedge clk);
+        $display("ERROR: time-out in the failing-load run");
+        errors++;
+      end
+    join_any
+    disable fork;
+    failing_treelet = 1'b0;
+    csr_access(1'b0, 8'h20, '0, value);
+    if (value != 32'h0000_0101) begin
+      $display("ERROR: ERROR_STATUS reads %h, expected AXI error at treelet 1", value);
+      errors++;
+    end
+    finished.delete();
+
+    $display("== rst_n alone for %0d cycles in mid-traffic, then one ray", reset_cycles);
+    fork
+      for (int r = 0; r < 40; r++) begin
+        origin = '{32'h4000_0000, 32'h4000_0000, 32'h4000_0000 + 32'(r * 32'h1_0000)};
+        direction = '{32'h3F80_0000, 32'hBF80_0000, 32'h3F80_0000};
+        launch(origin, direction, 32'h0, 32'h42C8_0000);
+      end
+    join_none
+    repeat (300) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    disable fork;
+    launch_valid <= 1'b0;
+    repeat (reset_cycles) @(negedge clk);
+    rst_n <= 1'b1;
+    finished.delete();
+    repeat (10) @(posedge clk);
+    csr_access(1'b0, 8'h24, '0, value);
+    if (value != 32'h0) begin
+      $display("ERROR: RAYS_IN_FLIGHT reads %0d after the reset", value);
+      errors++;
+    end
+    csr_access(1'b1, 8'h04, BASE[31:0], value);
+    csr_access(1'b1, 8'h08, {24'd0, BASE[39:32]}, value);
+    origin = '{ONE, ONE, ONE};
+    direction = '{ONE, ONE, ONE};
+    launch(origin, direction, 32'h0, 32'h42C8_0000);
+    fork
+      wait (finished.size() == 1);
+      begin
+        repeat (5000) @(posedge clk);
+        $display("ERROR: time-out after the reset");
+        errors++;
+      end
+    join_any
+    disable fork;
+    expect_finish(0, 0, 1'b1, 1'b0, CLOSER_T, 32'd100);
+
+    $display("== csr_rst_n alone for four csr_clk cycles during an access");
+    fork
+      csr_access(1'b0, 8'h00, '0, value);
+    join_none
+    repeat (2) @(posedge csr_clk);
+    csr_rst_n <= 1'b0;
+    repeat (4) @(posedge csr_clk);
+    disable fork;
+    csr_req <= 1'b0;
+    csr_rst_n <= 1'b1;
+    csr_access(1'b0, 8'h04, '0, value);
+    if (value != BASE[31:0]) begin
+      $display("ERROR: TREELET_BASE_LO reads %h after the csr_clk reset", value);
+      errors++;
+    end
+
+    $display("== rst_n alone during a register read, served after the reset");
+    @(negedge clk);
+    rst_n <= 1'b0;
+    fork
+      begin
+        repeat (reset_cycles) @(negedge clk);
+        rst_n <= 1'b1;
+      end
+    join_none
+    csr_access(1'b0, 8'h04, '0, value);
+    if (value != 32'h0) begin
+      $display("ERROR: TREELET_BASE_LO reads %h across the reset, expected the reset value", value);
+      errors++;
+    end
+
     $display("== memory BIST of every macro");
+    @(negedge clk);
+    rst_n <= 1'b0;
     mbist_en <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (32) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (10) @(posedge clk);
     csr_access(1'b1, 8'h10, 32'h1, value);
     do begin
       repeat (50) @(posedge csr_clk);

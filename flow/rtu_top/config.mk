@@ -1,0 +1,43 @@
+# Top level
+
+export DESIGN_NAME = rtu_top
+FLOW_MACROS = fakeram7_256x256 fakeram_256x128
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# partitions
+# Their views come from the partitions' placed stage (flow.mk, abstract-LEVEL), so figures that rest
+# on them are estimates until the views are rebuilt from routed partitions.
+FLOW_PARTITIONS = rtu_lane rtu_queue
+flow_partition_results = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base
+export SYNTH_BLACKBOXES = $(FLOW_PARTITIONS)
+
+# slang checks the instances inside a black box too, so the partitions' macros need Liberty views here.
+export ADDITIONAL_LIBS += $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32 fakeregfile_128x64,\
+  $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partition_results,$(level))/$(level).lef)
+export SLOW_LIB_FILES += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partition_results,$(level))/$(level)_slow.lib)
+export FAST_LIB_FILES += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partition_results,$(level))/$(level)_fast.lib)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# Outline and its derivation: runs/outlines.rst
+export DIE_AREA = 0 0 352.728 414.45
+export CORE_AREA = 1.08 1.08 351.648 413.37
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/bumps.tcl
+export MAX_ROUTING_LAYER = M7
+
+# The west edge carries about 440 pins beside the launch region, so its pins take M6 as well as M4.
+export IO_PLACER_H = M4 M6
+
+# scan
+export SCAN_CHAINS = clk:TOP_CHAINS csr_clk:TOP_CSR_CHAINS
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl
