@@ -87,12 +87,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
 # partition abstracts from the placed stage
 # ORFS BLOCKS expects the blocks under the top's own WORK_HOME, so the top names these views itself.
-# Each corner's view is written in a session of its own: with both corners loaded, the fast view
-# takes the slow clock-to-output.
+# The views come from flow/scripts/abstract.tcl rather than ORFS's generate_abstract, which at the
+# placed stage writes the unbuffered clock net's delay (several ns) into the views. Each corner's
+# view is written in a session of its own: with both corners loaded, the fast view takes the slow
+# clock-to-output.
 define flow_abstract_rules
 $(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/3_place.odb
-	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$$(call flow_orfs,$(1)) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$$(call flow_script,$(1),abstract) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$$(call flow_script,$(1),abstract) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
 
 abstract-$(1): $(call flow_results,$(1))/$(1).lef
 

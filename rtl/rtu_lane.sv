@@ -147,6 +147,7 @@ module rtu_lane
   rtu_lane_loader u_loader (
     .clk(clk),
     .rst(rst_q),
+    .port_rst(rst),
     .treelet_base(treelet_base),
     .load_request(load_request),
     .load_half(load_half),

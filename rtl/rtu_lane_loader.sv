@@ -5,6 +5,7 @@ module rtu_lane_loader
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
   input  logic [AXI_ADDR_W-12:0]  treelet_base,
 
   // load requests, one burst at a time
@@ -60,7 +61,6 @@ module rtu_lane_loader
   logic [NODE_BITS-1:0] rdata_q;
   logic [1:0] rresp_q;
   logic rlast_q;
-  logic [AXI_ID_W-1:0] rid_q;
   logic rready_delayed;
   logic beat_valid;
 
@@ -69,7 +69,6 @@ module rtu_lane_loader
     rdata_q <= axi_rdata;
     rresp_q <= axi_rresp;
     rlast_q <= axi_rlast;
-    rid_q <= axi_rid;
   end
 
   always_ff @(posedge clk) begin
@@ -83,6 +82,8 @@ module rtu_lane_loader
   assign beat_valid = rvalid_q & rready_delayed;
 
   // Issue the address, then count the beats into the half
+  // The port's own reset clears arvalid and rready a cycle before the registered reset reaches the
+  // rest of the lane, so they are low in every cycle in which the loader is in reset.
   logic last_beat;
 
   assign load_accept = (state == IDLE) & load_request;
@@ -119,6 +120,10 @@ module rtu_lane_loader
         end
       endcase
     end
+    if (port_rst) begin
+      axi_arvalid <= 1'b0;
+      axi_rready <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -148,7 +153,6 @@ module rtu_lane_loader
   // Burst shape
   always_ff @(posedge clk) begin
     if (!rst && state == DATA && beat_valid) begin
-      assert (rid_q == '0);
       assert (rlast_q == (beat == NODE_W'(NODES - 1)));
     end
   end

@@ -101,10 +101,22 @@ module rtu_lane_retire
   logic [63:0] cap_word4;
 
   // Round t_max up to T21 as the word leaves the macro
-  // The mantissa is cut to 12 bits and goes up one unit when a dropped bit is set.
+  // The mantissa is cut to 12 bits and goes up one unit when a dropped bit is set. A denormal rounds
+  // up to 2^-126.
+  logic [19:0] tmax_rounded;
   logic [19:0] tmax_magnitude;
 
-  assign tmax_magnitude = {word2[30:23], word2[22:11]} + 20'(|word2[10:0]);
+  assign tmax_rounded = {word2[30:23], word2[22:11]} + 20'(|word2[10:0]);
+
+  always_comb begin
+    if (word2[30:23] == 8'h00) begin
+      tmax_magnitude = (word2[22:0] != '0) ? {8'h01, 12'h000} : '0;
+    end else if (word2[30:23] == 8'hFF) begin
+      tmax_magnitude = {8'hFF, 12'h000};
+    end else begin
+      tmax_magnitude = tmax_rounded;
+    end
+  end
 
   always_ff @(posedge clk) begin
     cap_tmax_key <= (word2[31] & (tmax_magnitude != '0)) ? {1'b0, ~tmax_magnitude} : {1'b1, tmax_magnitude};
@@ -142,6 +154,8 @@ module rtu_lane_retire
   logic [2:0] inner_count;
   logic [DEPTH_W-1:0] sum_depth;
   logic [1:0] overflow;
+  logic [3:0] spills;
+  logic [3:0][NODE_W-1:0] spill_node;
 
   for (genvar c = 0; c < 4; c++) begin : g_classify
     assign hit[c] = cap_hit[c] & (cap_entry[c] <= cap_tmax_key) & ~cap_error;
@@ -186,6 +200,16 @@ module rtu_lane_retire
   assign sum_depth = depth + DEPTH_W'(inner_count) - DEPTH_W'(1);
   assign overflow = (inner_count != '0 && sum_depth > STACK_ENTRIES) ? 2'(sum_depth - STACK_ENTRIES) : 2'd0;
 
+  // Spill j, the old stack entry j, travels with the inner child of rank j + 1, which exists because
+  // every spill comes with a push
+  logic [3:0][1:0] spill_index;
+
+  for (genvar c = 0; c < 4; c++) begin : g_spill
+    assign spills[c] = inner[c] & (rank[c] != '0) & (rank[c] <= overflow);
+    assign spill_index[c] = rank[c] - 2'd1;
+    assign spill_node[c] = cap_word4[NODE_W*spill_index[c] +: NODE_W];
+  end
+
   logic cls_valid;
   logic [3:0] cls_inner;
   logic [3:0] cls_link;
@@ -198,6 +222,8 @@ module rtu_lane_retire
   logic [2:0] cls_inner_count;
   logic [DEPTH_W-1:0] cls_sum_depth;
   logic [1:0] cls_overflow;
+  logic [3:0] cls_spills;
+  logic [3:0][NODE_W-1:0] cls_spill_node;
   logic [3:0][NODE_REF_W-1:0] cls_ref;
   logic cls_error;
   logic [5:0] cls_slot;
@@ -219,6 +245,8 @@ module rtu_lane_retire
     cls_inner_count <= inner_count;
     cls_sum_depth <= sum_depth;
     cls_overflow <= overflow;
+    cls_spills <= spills;
+    cls_spill_node <= spill_node;
     cls_ref <= cap_ref;
     cls_error <= cap_error;
     cls_slot <= cap_slot;
@@ -238,7 +266,6 @@ module rtu_lane_retire
   logic any_inner;
   logic [1:0] pushes;
   logic [3:0] pushed;
-  logic [3:0] spills;
   logic [2:0][NODE_W-1:0] push_order_node;
   logic [DEPTH_W-1:0] new_depth;
   logic [NODE_W-1:0] nearest_node;
@@ -329,9 +356,7 @@ module rtu_lane_retire
   logic [5:0] second;
   logic [5:0] third;
   logic [5:0] dropped;
-  logic [5:0] ahead_any;
-  logic [5:0] ahead_two;
-  logic [5:0] ahead_three;
+  logic [5:0][2:0] ahead;
   logic [KEY_W-1:0] first_key;
   logic [KEY_W-1:0] second_key;
   logic [KEY_W-1:0] third_key;
@@ -344,15 +369,10 @@ module rtu_lane_retire
   assign entry_valid[1] = cls_upper.short1.valid;
   assign entry_key[1] = {cls_upper.short1.treelet, cls_upper.short1.node};
 
-  // A link enters as (target, 0). Spill j, the old stack entry j, enters as (this treelet, node) in the
-  // place of the inner child of rank j + 1, which exists because every spill comes with a push.
-  logic [3:0][NODE_W-1:0] spill_node;
-
+  // A link enters as (target, 0), a spill as (this treelet, node)
   for (genvar c = 0; c < 4; c++) begin : g_insert
-    assign spills[c] = pushed[c] & ({1'b0, cls_rank[c]} <= {1'b0, cls_overflow});
-    assign spill_node[c] = cls_stack[2'(cls_rank[c] - 2'd1)];
-    assign entry_valid[c + 2] = cls_link[c] ? ~cls_upper.descent : spills[c];
-    assign entry_key[c + 2] = cls_link[c] ? {child_target[c], NODE_W'(0)} : {treelet, spill_node[c]};
+    assign entry_valid[c + 2] = cls_link[c] ? ~cls_upper.descent : cls_spills[c];
+    assign entry_key[c + 2] = cls_link[c] ? {child_target[c], NODE_W'(0)} : {treelet, cls_spill_node[c]};
   end
 
   for (genvar i = 0; i < 6; i++) begin : g_same
@@ -373,18 +393,12 @@ module rtu_lane_retire
       end
     end
     for (int i = 0; i < 6; i++) begin
-      ahead_any[i] = 1'b0;
-      ahead_two[i] = 1'b0;
-      ahead_three[i] = 1'b0;
-      for (int j = 0; j < 6; j++) begin
-        ahead_three[i] = ahead_three[i] | (ahead_two[i] & precedes[6*j + i]);
-        ahead_two[i] = ahead_two[i] | (ahead_any[i] & precedes[6*j + i]);
-        ahead_any[i] = ahead_any[i] | precedes[6*j + i];
-      end
-      first[i] = entry_valid[i] & ~ahead_any[i];
-      second[i] = entry_valid[i] & ahead_any[i] & ~ahead_two[i];
-      third[i] = entry_valid[i] & ahead_two[i] & ~ahead_three[i];
-      dropped[i] = entry_valid[i] & ahead_two[i];
+      ahead[i] = 3'(precedes[i]) + 3'(precedes[6 + i]) + 3'(precedes[12 + i]) + 3'(precedes[18 + i])
+                 + 3'(precedes[24 + i]) + 3'(precedes[30 + i]);
+      first[i] = entry_valid[i] & (ahead[i] == 3'd0);
+      second[i] = entry_valid[i] & (ahead[i] == 3'd1);
+      third[i] = entry_valid[i] & (ahead[i] == 3'd2);
+      dropped[i] = entry_valid[i] & (ahead[i] >= 3'd2);
     end
   end
 
@@ -528,7 +542,8 @@ module rtu_lane_retire
       continuing = top_same;
       finish_exit = ~top_same;
     end else if (!stk_upper.descent) begin
-      // Treelet ran dry in normal mode; a descent starts at K, or after this treelet when nothing was dropped
+      // Treelet ran dry in normal mode
+      // A descent starts at K, or after this treelet when nothing was dropped since the normal walk began.
       if (!stk_restart || (key == '0 && stk_treelet == LAST_TREELET)) begin
         finish_done = 1'b1;
       end else begin

@@ -233,121 +233,175 @@ module rtu_top
     .scan_out(scan_out[QUEUE_SCAN_LSB +: QUEUE_CHAINS])
   );
 
-  // AXI4 read ports pass straight to the pins; each lane registers its own
-  logic [LANES-1:0] axi_arvalid;
-  logic [LANES-1:0] axi_arready;
-  logic [AXI_ADDR_W-1:0] axi_araddr [LANES];
-  logic [7:0] axi_arlen [LANES];
-  logic [2:0] axi_arsize [LANES];
-  logic [1:0] axi_arburst [LANES];
-  logic [AXI_ID_W-1:0] axi_arid [LANES];
-  logic [LANES-1:0] axi_rvalid;
-  logic [LANES-1:0] axi_rready;
-  logic [255:0] axi_rdata [LANES];
-  logic [1:0] axi_rresp [LANES];
-  logic [LANES-1:0] axi_rlast;
-  logic [AXI_ID_W-1:0] axi_rid [LANES];
+  // Lanes
+  // Request and grant run between each lane and the queue as plain wires.
+  rtu_lane u_lane0 (
+    .clk,
+    .rst(rst_lane[0]),
+    .cfg_treelet_base(treelet_base),
+    .request_valid(request_valid[0]),
+    .request_free(request_free[0]),
+    .grant_valid(grant_valid[0]),
+    .grant_treelet(grant_treelet[0]),
+    .grant_count(grant_count[0]),
+    .ray_valid(ray_valid[0]),
+    .ray_data,
+    .exit_valid(exit_valid[0]),
+    .exit_ready(exit_ready[0]),
+    .exit_data(exit_data[0]),
+    .leaf_valid(lane_leaf_valid[0]),
+    .leaf_ready(lane_leaf_ready[0]),
+    .leaf_data(lane_leaf_data[0]),
+    .done_valid(done_valid[0]),
+    .done_ready(done_ready[0]),
+    .done_data(done_data[0]),
+    .axi_arvalid(axi0_arvalid),
+    .axi_arready(axi0_arready),
+    .axi_araddr(axi0_araddr),
+    .axi_arlen(axi0_arlen),
+    .axi_arsize(axi0_arsize),
+    .axi_arburst(axi0_arburst),
+    .axi_arid(axi0_arid),
+    .axi_rvalid(axi0_rvalid),
+    .axi_rready(axi0_rready),
+    .axi_rdata(axi0_rdata),
+    .axi_rresp(axi0_rresp),
+    .axi_rlast(axi0_rlast),
+    .axi_rid(axi0_rid),
+    .mbist_en,
+    .mbist_start(lane_bist_start[0]),
+    .mbist_done(lane_bist_done[0]),
+    .mbist_fail(lane_bist_fail[0]),
+    .scan_en,
+    .scan_in(scan_in[LANE_SCAN_LSB + 0*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(scan_out[LANE_SCAN_LSB + 0*LANE_CHAINS +: LANE_CHAINS])
+  );
 
-  assign axi0_arvalid = axi_arvalid[0];
-  assign axi0_araddr = axi_araddr[0];
-  assign axi0_arlen = axi_arlen[0];
-  assign axi0_arsize = axi_arsize[0];
-  assign axi0_arburst = axi_arburst[0];
-  assign axi0_arid = axi_arid[0];
-  assign axi0_rready = axi_rready[0];
-  assign axi_arready[0] = axi0_arready;
-  assign axi_rvalid[0] = axi0_rvalid;
-  assign axi_rdata[0] = axi0_rdata;
-  assign axi_rresp[0] = axi0_rresp;
-  assign axi_rlast[0] = axi0_rlast;
-  assign axi_rid[0] = axi0_rid;
+  rtu_lane u_lane1 (
+    .clk,
+    .rst(rst_lane[1]),
+    .cfg_treelet_base(treelet_base),
+    .request_valid(request_valid[1]),
+    .request_free(request_free[1]),
+    .grant_valid(grant_valid[1]),
+    .grant_treelet(grant_treelet[1]),
+    .grant_count(grant_count[1]),
+    .ray_valid(ray_valid[1]),
+    .ray_data,
+    .exit_valid(exit_valid[1]),
+    .exit_ready(exit_ready[1]),
+    .exit_data(exit_data[1]),
+    .leaf_valid(lane_leaf_valid[1]),
+    .leaf_ready(lane_leaf_ready[1]),
+    .leaf_data(lane_leaf_data[1]),
+    .done_valid(done_valid[1]),
+    .done_ready(done_ready[1]),
+    .done_data(done_data[1]),
+    .axi_arvalid(axi1_arvalid),
+    .axi_arready(axi1_arready),
+    .axi_araddr(axi1_araddr),
+    .axi_arlen(axi1_arlen),
+    .axi_arsize(axi1_arsize),
+    .axi_arburst(axi1_arburst),
+    .axi_arid(axi1_arid),
+    .axi_rvalid(axi1_rvalid),
+    .axi_rready(axi1_rready),
+    .axi_rdata(axi1_rdata),
+    .axi_rresp(axi1_rresp),
+    .axi_rlast(axi1_rlast),
+    .axi_rid(axi1_rid),
+    .mbist_en,
+    .mbist_start(lane_bist_start[1]),
+    .mbist_done(lane_bist_done[1]),
+    .mbist_fail(lane_bist_fail[1]),
+    .scan_en,
+    .scan_in(scan_in[LANE_SCAN_LSB + 1*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(scan_out[LANE_SCAN_LSB + 1*LANE_CHAINS +: LANE_CHAINS])
+  );
 
-  assign axi1_arvalid = axi_arvalid[1];
-  assign axi1_araddr = axi_araddr[1];
-  assign axi1_arlen = axi_arlen[1];
-  assign axi1_arsize = axi_arsize[1];
-  assign axi1_arburst = axi_arburst[1];
-  assign axi1_arid = axi_arid[1];
-  assign axi1_rready = axi_rready[1];
-  assign axi_arready[1] = axi1_arready;
-  assign axi_rvalid[1] = axi1_rvalid;
-  assign axi_rdata[1] = axi1_rdata;
-  assign axi_rresp[1] = axi1_rresp;
-  assign axi_rlast[1] = axi1_rlast;
-  assign axi_rid[1] = axi1_rid;
+  rtu_lane u_lane2 (
+    .clk,
+    .rst(rst_lane[2]),
+    .cfg_treelet_base(treelet_base),
+    .request_valid(request_valid[2]),
+    .request_free(request_free[2]),
+    .grant_valid(grant_valid[2]),
+    .grant_treelet(grant_treelet[2]),
+    .grant_count(grant_count[2]),
+    .ray_valid(ray_valid[2]),
+    .ray_data,
+    .exit_valid(exit_valid[2]),
+    .exit_ready(exit_ready[2]),
+    .exit_data(exit_data[2]),
+    .leaf_valid(lane_leaf_valid[2]),
+    .leaf_ready(lane_leaf_ready[2]),
+    .leaf_data(lane_leaf_data[2]),
+    .done_valid(done_valid[2]),
+    .done_ready(done_ready[2]),
+    .done_data(done_data[2]),
+    .axi_arvalid(axi2_arvalid),
+    .axi_arready(axi2_arready),
+    .axi_araddr(axi2_araddr),
+    .axi_arlen(axi2_arlen),
+    .axi_arsize(axi2_arsize),
+    .axi_arburst(axi2_arburst),
+    .axi_arid(axi2_arid),
+    .axi_rvalid(axi2_rvalid),
+    .axi_rready(axi2_rready),
+    .axi_rdata(axi2_rdata),
+    .axi_rresp(axi2_rresp),
+    .axi_rlast(axi2_rlast),
+    .axi_rid(axi2_rid),
+    .mbist_en,
+    .mbist_start(lane_bist_start[2]),
+    .mbist_done(lane_bist_done[2]),
+    .mbist_fail(lane_bist_fail[2]),
+    .scan_en,
+    .scan_in(scan_in[LANE_SCAN_LSB + 2*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(scan_out[LANE_SCAN_LSB + 2*LANE_CHAINS +: LANE_CHAINS])
+  );
 
-  assign axi2_arvalid = axi_arvalid[2];
-  assign axi2_araddr = axi_araddr[2];
-  assign axi2_arlen = axi_arlen[2];
-  assign axi2_arsize = axi_arsize[2];
-  assign axi2_arburst = axi_arburst[2];
-  assign axi2_arid = axi_arid[2];
-  assign axi2_rready = axi_rready[2];
-  assign axi_arready[2] = axi2_arready;
-  assign axi_rvalid[2] = axi2_rvalid;
-  assign axi_rdata[2] = axi2_rdata;
-  assign axi_rresp[2] = axi2_rresp;
-  assign axi_rlast[2] = axi2_rlast;
-  assign axi_rid[2] = axi2_rid;
-
-  assign axi3_arvalid = axi_arvalid[3];
-  assign axi3_araddr = axi_araddr[3];
-  assign axi3_arlen = axi_arlen[3];
-  assign axi3_arsize = axi_arsize[3];
-  assign axi3_arburst = axi_arburst[3];
-  assign axi3_arid = axi_arid[3];
-  assign axi3_rready = axi_rready[3];
-  assign axi_arready[3] = axi3_arready;
-  assign axi_rvalid[3] = axi3_rvalid;
-  assign axi_rdata[3] = axi3_rdata;
-  assign axi_rresp[3] = axi3_rresp;
-  assign axi_rlast[3] = axi3_rlast;
-  assign axi_rid[3] = axi3_rid;
-
-  // Request and grant run between each lane and the queue as plain wires
-  for (genvar n = 0; n < LANES; n++) begin : g_lane
-    rtu_lane u_lane (
-      .clk,
-      .rst(rst_lane[n]),
-      .cfg_treelet_base(treelet_base),
-      .request_valid(request_valid[n]),
-      .request_free(request_free[n]),
-      .grant_valid(grant_valid[n]),
-      .grant_treelet(grant_treelet[n]),
-      .grant_count(grant_count[n]),
-      .ray_valid(ray_valid[n]),
-      .ray_data,
-      .exit_valid(exit_valid[n]),
-      .exit_ready(exit_ready[n]),
-      .exit_data(exit_data[n]),
-      .leaf_valid(lane_leaf_valid[n]),
-      .leaf_ready(lane_leaf_ready[n]),
-      .leaf_data(lane_leaf_data[n]),
-      .done_valid(done_valid[n]),
-      .done_ready(done_ready[n]),
-      .done_data(done_data[n]),
-      .axi_arvalid(axi_arvalid[n]),
-      .axi_arready(axi_arready[n]),
-      .axi_araddr(axi_araddr[n]),
-      .axi_arlen(axi_arlen[n]),
-      .axi_arsize(axi_arsize[n]),
-      .axi_arburst(axi_arburst[n]),
-      .axi_arid(axi_arid[n]),
-      .axi_rvalid(axi_rvalid[n]),
-      .axi_rready(axi_rready[n]),
-      .axi_rdata(axi_rdata[n]),
-      .axi_rresp(axi_rresp[n]),
-      .axi_rlast(axi_rlast[n]),
-      .axi_rid(axi_rid[n]),
-      .mbist_en,
-      .mbist_start(lane_bist_start[n]),
-      .mbist_done(lane_bist_done[n]),
-      .mbist_fail(lane_bist_fail[n]),
-      .scan_en,
-      .scan_in(scan_in[LANE_SCAN_LSB + LANE_CHAINS*n +: LANE_CHAINS]),
-      .scan_out(scan_out[LANE_SCAN_LSB + LANE_CHAINS*n +: LANE_CHAINS])
-    );
-  end
+  rtu_lane u_lane3 (
+    .clk,
+    .rst(rst_lane[3]),
+    .cfg_treelet_base(treelet_base),
+    .request_valid(request_valid[3]),
+    .request_free(request_free[3]),
+    .grant_valid(grant_valid[3]),
+    .grant_treelet(grant_treelet[3]),
+    .grant_count(grant_count[3]),
+    .ray_valid(ray_valid[3]),
+    .ray_data,
+    .exit_valid(exit_valid[3]),
+    .exit_ready(exit_ready[3]),
+    .exit_data(exit_data[3]),
+    .leaf_valid(lane_leaf_valid[3]),
+    .leaf_ready(lane_leaf_ready[3]),
+    .leaf_data(lane_leaf_data[3]),
+    .done_valid(done_valid[3]),
+    .done_ready(done_ready[3]),
+    .done_data(done_data[3]),
+    .axi_arvalid(axi3_arvalid),
+    .axi_arready(axi3_arready),
+    .axi_araddr(axi3_araddr),
+    .axi_arlen(axi3_arlen),
+    .axi_arsize(axi3_arsize),
+    .axi_arburst(axi3_arburst),
+    .axi_arid(axi3_arid),
+    .axi_rvalid(axi3_rvalid),
+    .axi_rready(axi3_rready),
+    .axi_rdata(axi3_rdata),
+    .axi_rresp(axi3_rresp),
+    .axi_rlast(axi3_rlast),
+    .axi_rid(axi3_rid),
+    .mbist_en,
+    .mbist_start(lane_bist_start[3]),
+    .mbist_done(lane_bist_done[3]),
+    .mbist_fail(lane_bist_fail[3]),
+    .scan_en,
+    .scan_in(scan_in[LANE_SCAN_LSB + 3*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out(scan_out[LANE_SCAN_LSB + 3*LANE_CHAINS +: LANE_CHAINS])
+  );
 
   // The top's own chains are stitched at scan insertion
   assign scan_out[0 +: TOP_CHAINS + TOP_CSR_CHAINS] = '0;
@@ -406,6 +460,7 @@ module rtu_top
   logic [1:0] recent_valid;
   logic [RAY_ID_W-1:0] recent_ray [2];
   logic done_set;
+  logic done_write_ready;
   logic [RAY_ID_W-1:0] done_ray;
   logic done_error;
   logic finish_hold_off;
@@ -418,7 +473,7 @@ module rtu_top
   logic [7:0] hit_since_read_address [2];
   logic [1:0] hit_since_bit;
   logic [RAY_ID_W-1:0] count_ray;
-  logic [2:0] count;
+  logic count_full;
   logic count_up;
   logic [1:0] write_back_valid;
   logic [7:0] write_back_address [2];
@@ -437,6 +492,7 @@ module rtu_top
     .free_found,
     .free_lowest,
     .done_valid(done_set),
+    .done_ready(done_write_ready),
     .done_ray,
     .done_error,
     .finish_hold_off,
@@ -449,7 +505,7 @@ module rtu_top
     .hit_since_read_address,
     .hit_since_read(hit_since_bit),
     .count_ray,
-    .count_read(count),
+    .count_full,
     .count_up,
     .release_valid,
     .release_address,
@@ -513,6 +569,7 @@ module rtu_top
     .invalid_ray,
     .invalid_take,
     .done_valid(done_set),
+    .done_ready(done_write_ready),
     .done_ray,
     .done_error,
     .axi_error,
@@ -681,7 +738,7 @@ module rtu_top
     .request_data(leaf_request_data),
     .request_take(leaf_request_take),
     .count_ray,
-    .count,
+    .count_full,
     .count_up,
     .bank_request(leaf_bank_request),
     .address(leaf_address),

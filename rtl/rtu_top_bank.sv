@@ -60,12 +60,21 @@ module rtu_top_bank
     EXIT_MERGE
   } exit_state_e;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     HIT_EMPTY,
     HIT_READY,
     HIT_READ,
-    HIT_MERGE
+    HIT_MERGE,
+    HIT_WRITE
   } hit_state_e;
+
+  // Source of the word written in the command cycle
+  typedef enum logic [1:0] {
+    WORD_LAUNCH,
+    WORD_EXIT,
+    WORD_EXIT_MERGE,
+    WORD_HIT_MERGE
+  } word_source_e;
 
   exit_state_e exit_state;
   logic [1:0] exit_lane;
@@ -77,6 +86,10 @@ module rtu_top_bank
   logic [7:0] hit_held_address;
   logic [31:0] hit_held_t;
   logic [31:0] hit_held_prim;
+  logic [STATE_W-1:0] read_word;
+  word_source_e word_source;
+  logic [1:0] word_lane;
+  logic [STATE_W-1:0] lane_word;
 
   logic [1:0] pointer;
   logic [1:0] chosen;
@@ -87,7 +100,6 @@ module rtu_top_bank
   logic hit_request;
   logic hit_grant;
   logic write_back;
-  logic [STATE_W-1:0] merged;
   logic replace;
   logic [31:0] new_key;
   logic [31:0] stored_key;
@@ -138,7 +150,9 @@ module rtu_top_bank
 
   assign exit_word = write_state[exit_lane];
   assign hit_since_read_address = exit_address;
-  assign hit_free = (hit_state == HIT_EMPTY) | (hit_state == HIT_MERGE);
+
+  // A new hit may load in the command cycle of the last one, whose word is then in the macro registers
+  assign hit_free = (hit_state == HIT_EMPTY) | (hit_state == HIT_WRITE);
 
   // Keep every access to a word behind an exit write or a read-modify-write of it
   // An exit write is pending while its word sits in a lane register, which it leaves only when written.
@@ -179,29 +193,43 @@ module rtu_top_bank
   assign hit_since_address = hit_grant ? hit_held_address : dispatch_address;
   assign hit_since_value = hit_grant;
 
-  // Merge the word read two cycles ago
-  // A hit replaces the result when it is closer, or equally close with a lower primitive ID.
+  // Capture every read word; a read-modify-write uses it in its command cycle
+  // The merge then starts from a register, not from the macro output, and the word written is
+  // assembled in the command cycle from registers only: the read word, the held hit and the exit
+  // word, which stays in its lane register for one cycle after the bank has taken it.
+  always_ff @(posedge clk) begin
+    read_word <= state_rdata;
+  end
+
+  // Let a hit replace the result when it is closer, or equally close with a lower primitive ID
   assign new_key = float_key(hit_held_t);
-  assign stored_key = float_key(state_rdata[STATE_TMAX_LSB +: 32]);
+  assign stored_key = float_key(read_word[STATE_TMAX_LSB +: 32]);
 
   always_comb begin
-    if (state_rdata[STATE_HIT_BIT]) begin
+    if (read_word[STATE_HIT_BIT]) begin
       replace = (new_key < stored_key)
-              | ((new_key == stored_key) & (hit_held_prim < state_rdata[STATE_PRIM_LSB +: 32]));
+              | ((new_key == stored_key) & (hit_held_prim < read_word[STATE_PRIM_LSB +: 32]));
     end else begin
       replace = new_key <= stored_key;
     end
   end
 
+  assign lane_word = write_state[word_lane];
+
   always_comb begin
-    merged = state_rdata;
-    if (exit_state == EXIT_MERGE) begin
-      merged[STATE_W-1:STATE_HIT_BIT+1] = exit_word[STATE_W-1:STATE_HIT_BIT+1];
-    end else if (replace) begin
-      merged[STATE_TMAX_LSB +: 32] = hit_held_t;
-      merged[STATE_PRIM_LSB +: 32] = hit_held_prim;
-      merged[STATE_HIT_BIT] = 1'b1;
-    end
+    case (word_source)
+      WORD_LAUNCH: state_wdata = launch_state;
+      WORD_EXIT: state_wdata = lane_word;
+      WORD_EXIT_MERGE: state_wdata = {lane_word[STATE_W-1:STATE_HIT_BIT+1], read_word[STATE_HIT_BIT:0]};
+      default: begin
+        state_wdata = read_word;
+        if (replace) begin
+          state_wdata[STATE_TMAX_LSB +: 32] = hit_held_t;
+          state_wdata[STATE_PRIM_LSB +: 32] = hit_held_prim;
+          state_wdata[STATE_HIT_BIT] = 1'b1;
+        end
+      end
+    endcase
   end
 
   // Exit stage
@@ -257,6 +285,7 @@ module rtu_top_bank
             end
           end
           HIT_READ: hit_state <= HIT_MERGE;
+          HIT_MERGE: hit_state <= HIT_WRITE;
           default: hit_state <= HIT_EMPTY;
         endcase
       end
@@ -298,19 +327,30 @@ module rtu_top_bank
     end
     if (write_back) begin
       state_address <= (hit_state == HIT_MERGE) ? hit_held_address : exit_address;
-      state_wdata <= merged;
     end else if (launch_grant) begin
       state_address <= launch_address;
-      state_wdata <= launch_state;
     end else if (exit_grant) begin
       state_address <= exit_address;
-      state_wdata <= exit_word;
     end else if (dispatch_grant) begin
       state_address <= dispatch_address;
     end else if (hit_grant) begin
       state_address <= hit_held_address;
     end else begin
       state_address <= finish_address;
+    end
+  end
+
+  // Choose the word for the next command cycle
+  always_ff @(posedge clk) begin
+    word_lane <= exit_lane;
+    if (hit_state == HIT_MERGE) begin
+      word_source <= WORD_HIT_MERGE;
+    end else if (exit_state == EXIT_MERGE) begin
+      word_source <= WORD_EXIT_MERGE;
+    end else if (launch_grant) begin
+      word_source <= WORD_LAUNCH;
+    end else begin
+      word_source <= WORD_EXIT;
     end
   end
 

@@ -106,10 +106,9 @@ module rtu_top_dispatch
     end
   end
 
+  // Load the record every cycle; a lane reads it only in a cycle with its ray_valid
   always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      ray_data <= record;
-    end
+    ray_data <= record;
   end
 
 endmodule

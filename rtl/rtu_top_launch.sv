@@ -49,13 +49,15 @@ module rtu_top_launch
 
   launch_state_e state;
   launch_state_e state_next;
-  logic [LAUNCH_W-1:0] held;
-  logic accept;
-  logic release_input;
-  logic [31:0] origin [3];
-  logic [31:0] direction [3];
+  logic [95:0] held_origin;
   logic [31:0] t_min;
   logic [31:0] t_max;
+  logic accept;
+  logic release_input;
+  logic [31:0] direction [3];
+  logic [31:0] new_origin [3];
+  logic [31:0] new_t_min;
+  logic [31:0] new_t_max;
   logic launch_ok;
   logic invalid;
   logic [8:0] inverse_top [3];
@@ -72,14 +74,14 @@ module rtu_top_launch
   logic sequence_blocked;
   logic writing;
 
-  assign origin[0] = held[LAUNCH_ORIGIN_LSB +: 32];
-  assign origin[1] = held[LAUNCH_ORIGIN_LSB + 32 +: 32];
-  assign origin[2] = held[LAUNCH_ORIGIN_LSB + 64 +: 32];
-  assign direction[0] = held[LAUNCH_DIR_LSB +: 32];
-  assign direction[1] = held[LAUNCH_DIR_LSB + 32 +: 32];
-  assign direction[2] = held[LAUNCH_DIR_LSB + 64 +: 32];
-  assign t_min = held[LAUNCH_TMIN_LSB +: 32];
-  assign t_max = held[LAUNCH_TMAX_LSB +: 32];
+  // Fields of the record on the port; the checks and the dividers take them in the accept cycle
+  for (genvar a = 0; a < 3; a++) begin : g_field
+    assign new_origin[a] = launch_data[LAUNCH_ORIGIN_LSB + 32*a +: 32];
+    assign direction[a] = launch_data[LAUNCH_DIR_LSB + 32*a +: 32];
+  end
+
+  assign new_t_min = launch_data[LAUNCH_TMIN_LSB +: 32];
+  assign new_t_max = launch_data[LAUNCH_TMAX_LSB +: 32];
 
   // Order FP32 values as unsigned keys, with -0 equal to +0
   function automatic logic [31:0] float_key(input logic [31:0] value);
@@ -152,23 +154,37 @@ module rtu_top_launch
     end
   end
 
+  // Keep only the fields that the ray store write needs
   always_ff @(posedge clk) begin
     if (accept) begin
-      held <= launch_data;
+      held_origin <= launch_data[LAUNCH_ORIGIN_LSB +: 96];
+      t_min <= new_t_min;
+      t_max <= new_t_max;
     end
   end
 
-  // Check the launch
+  // Check the launch as it arrives
   always_comb begin
     launch_ok = 1'b1;
     for (int a = 0; a < 3; a++) begin
-      launch_ok = launch_ok & origin_legal(origin[a]);
+      launch_ok = launch_ok & origin_legal(new_origin[a]);
       launch_ok = launch_ok & (direction[a][30:23] < 8'd253);
     end
     launch_ok = launch_ok & ((direction[0][30:0] | direction[1][30:0] | direction[2][30:0]) != '0);
-    launch_ok = launch_ok & (t_min[31] ? (t_min[30:0] == '0) : (t_min[30:23] != 8'hFF));
-    launch_ok = launch_ok & (t_max[30:23] != 8'hFF);
-    launch_ok = launch_ok & (float_key(t_min) <= float_key(t_max));
+    launch_ok = launch_ok & (new_t_min[31] ? (new_t_min[30:0] == '0) : (new_t_min[30:23] != 8'hFF));
+    launch_ok = launch_ok & (new_t_max[30:23] != 8'hFF);
+    launch_ok = launch_ok & (float_key(new_t_min) <= float_key(new_t_max));
+  end
+
+  // The accept cycle may be the previous launch's command cycle, which still reads these registers
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      invalid <= ~launch_ok;
+      for (int a = 0; a < 3; a++) begin
+        inverse_top[a] <= reciprocal_top(direction[a]);
+        divide[a] <= (direction[a][30:23] != 8'd0) & (direction[a][22:0] != '0);
+      end
+    end
   end
 
   // Take the lowest ID free before the launch cycle
@@ -189,22 +205,17 @@ module rtu_top_launch
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       write_ray <= alloc_ray;
-      invalid <= ~launch_ok;
-      for (int a = 0; a < 3; a++) begin
-        inverse_top[a] <= reciprocal_top(direction[a]);
-        divide[a] <= (direction[a][30:23] != 8'd0) & (direction[a][22:0] != '0);
-      end
     end
   end
 
-  assign invalid_seen = alloc_valid & ~launch_ok;
+  assign invalid_seen = alloc_valid & invalid;
 
   // Divide the three components side by side
   for (genvar a = 0; a < 3; a++) begin : g_component
     rtu_top_reciprocal u_reciprocal (
       .clk,
       .rst,
-      .start(alloc_valid),
+      .start(accept),
       .fraction(direction[a][22:0]),
       .busy(),
       .last(last[a]),
@@ -220,7 +231,7 @@ module rtu_top_launch
 
   always_comb begin
     write_origin = '0;
-    write_origin[OWORD_ORIGIN_LSB +: 96] = held[LAUNCH_ORIGIN_LSB +: 96];
+    write_origin[OWORD_ORIGIN_LSB +: 96] = held_origin;
     for (int a = 0; a < 3; a++) begin
       write_origin[OWORD_INV_LSB + 32*a +: 32] = {inverse_top[a], quotient[a] & {23{divide[a]}}};
     end

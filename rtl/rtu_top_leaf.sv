@@ -13,7 +13,7 @@ module rtu_top_leaf
 
   // outstanding-leaf count of the selected ray
   output logic [RAY_ID_W-1:0] count_ray,
-  input  logic [2:0]          count,
+  input  logic                count_full,
   output logic                count_up,
 
   // bank request
@@ -42,6 +42,8 @@ module rtu_top_leaf
   logic [1:0] pointer;
   logic [1:0] next_lane;
   logic next_any;
+  logic [LANES-1:0] candidates;
+  logic stay;
   logic new_leaf;
   logic granted;
   leaf_tag_t chosen;
@@ -58,32 +60,44 @@ module rtu_top_leaf
   logic [223:0] word;
 
   // Select one lane's request a cycle, round robin
-  // A request refused at the count limit stays at its lane port while the others are tried.
+  // A request that lost the bank or waits behind a replay stays selected. Otherwise the next pick
+  // skips the selected lane, whose request is either taken now or refused at the count limit, so
+  // the pick does not wait for the count check. A refused request stays at its lane port and is
+  // tried again on a later turn.
+  always_comb begin
+    candidates = request_valid;
+    if (selected) begin
+      candidates[selected_lane] = 1'b0;
+    end
+  end
+
   always_comb begin
     next_lane = pointer;
     next_any = 1'b0;
     for (int step = 4; step >= 1; step--) begin
-      if (request_valid[2'(pointer + 2'(step))] & ~(new_leaf & granted & (selected_lane == 2'(pointer + 2'(step))))) begin
+      if (candidates[2'(pointer + 2'(step))]) begin
         next_lane = 2'(pointer + 2'(step));
         next_any = 1'b1;
       end
     end
   end
 
+  assign stay = selected & (retry_issue | (~count_full & ~granted));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       selected <= 1'b0;
       pointer <= '0;
     end else begin
-      selected <= next_any;
-      if (next_any) begin
+      selected <= stay | next_any;
+      if (~stay & next_any) begin
         pointer <= next_lane;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (next_any) begin
+    if (~stay) begin
       selected_lane <= next_lane;
       count_ray <= request_data[next_lane].ray;
     end
@@ -96,7 +110,7 @@ module rtu_top_leaf
   // Read the origin word, replaying first any record that found the output busy
   // A new leaf is counted only while no replay is waiting, so the three replay entries always suffice.
   assign retry_issue = retry_valid[0];
-  assign new_leaf = ~retry_issue & selected & (count < 3'd7);
+  assign new_leaf = ~retry_issue & selected & ~count_full;
   assign issue = retry_issue ? retry[0] : chosen;
   assign issue_ray = issue.ray;
   assign bank_request[0] = (retry_issue | new_leaf) & ~issue_ray[0];

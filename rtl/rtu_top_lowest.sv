@@ -1,4 +1,4 @@
-// Two-stage lowest set bit
+// Lowest set bit of a wide vector, group first
 
 module rtu_top_lowest #(
   parameter int INDEX_W = 9
@@ -15,48 +15,24 @@ module rtu_top_lowest #(
 
   localparam int GROUP_W = 5;
   localparam int GROUP = 2**GROUP_W;
-  localparam int GROUPS = 2**(INDEX_W - GROUP_W);
+  localparam int GROUPS_W = INDEX_W - GROUP_W;
+  localparam int GROUPS = 2**GROUPS_W;
 
   logic [GROUPS-1:0] group_any;
-  logic [GROUP_W-1:0] group_index [GROUPS];
-  logic [GROUPS-1:0] group_tag;
   logic [GROUPS-1:0] group_any_q;
-  logic [GROUP_W-1:0] group_index_q [GROUPS];
-  logic [GROUPS-1:0] group_tag_q;
-  logic [INDEX_W-GROUP_W-1:0] winner;
-  logic winner_any;
+  logic [GROUPS-1:0] lower_any;
+  logic [GROUPS-1:0] winner_line;
+  logic [GROUPS_W-1:0] winner;
+  logic [GROUP-1:0] bits;
+  logic [GROUP-1:0] tags;
+  logic [7:0] nibble_any;
+  logic [1:0] nibble_index [8];
+  logic [2:0] first;
+  logic [GROUP_W-1:0] bit_index;
 
-  // Find the lowest request of each group: first within each nibble, then the lowest nibble
+  // Mark the groups that hold a request
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [7:0] nibble_any;
-    logic [1:0] nibble_index [8];
-    logic [7:0] nibble_tag;
-    logic [2:0] first;
-
-    for (genvar n = 0; n < 8; n++) begin : g_nibble
-      logic [3:0] bits;
-      logic [3:0] tags;
-
-      assign bits = request[g*GROUP + 4*n +: 4];
-      assign tags = tag[g*GROUP + 4*n +: 4];
-      assign nibble_any[n] = |bits;
-      assign nibble_index[n][0] = ~bits[0] & (bits[1] | ~bits[2]);
-      assign nibble_index[n][1] = ~bits[0] & ~bits[1];
-      assign nibble_tag[n] = tags[nibble_index[n]];
-    end
-
-    always_comb begin
-      first = '0;
-      for (int n = 7; n >= 0; n--) begin
-        if (nibble_any[n]) begin
-          first = 3'(n);
-        end
-      end
-    end
-
-    assign group_any[g] = |nibble_any;
-    assign group_index[g] = {first, nibble_index[first]};
-    assign group_tag[g] = nibble_tag[first];
+    assign group_any[g] = |request[g*GROUP +: GROUP];
   end
 
   always_ff @(posedge clk) begin
@@ -67,36 +43,56 @@ module rtu_top_lowest #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_index_q[g] <= group_index[g];
+  // Pick the lowest marked group and take its bits from the current vector
+  // A group marked a cycle ago may have lost its requests since; found then stays low for a cycle.
+  always_comb begin
+    lower_any[0] = 1'b0;
+    for (int g = 1; g < GROUPS; g++) begin
+      lower_any[g] = lower_any[g-1] | group_any_q[g-1];
     end
-    group_tag_q <= group_tag;
+    winner_line = group_any_q & ~lower_any;
+    winner = '0;
+    bits = '0;
+    tags = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      winner = winner | (GROUPS_W'(g) & {GROUPS_W{winner_line[g]}});
+      bits = bits | (request[g*GROUP +: GROUP] & {GROUP{winner_line[g]}});
+      tags = tags | (tag[g*GROUP +: GROUP] & {GROUP{winner_line[g]}});
+    end
   end
 
-  // Pick the lowest group
+  // Find the lowest bit: first within each nibble, then the lowest nibble
+  for (genvar n = 0; n < 8; n++) begin : g_nibble
+    logic [3:0] nibble;
+
+    assign nibble = bits[4*n +: 4];
+    assign nibble_any[n] = |nibble;
+    assign nibble_index[n][0] = ~nibble[0] & (nibble[1] | ~nibble[2]);
+    assign nibble_index[n][1] = ~nibble[0] & ~nibble[1];
+  end
+
   always_comb begin
-    winner = '0;
-    winner_any = 1'b0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_any_q[g]) begin
-        winner = (INDEX_W - GROUP_W)'(g);
-        winner_any = 1'b1;
+    first = '0;
+    for (int n = 7; n >= 0; n--) begin
+      if (nibble_any[n]) begin
+        first = 3'(n);
       end
     end
   end
+
+  assign bit_index = {first, nibble_index[first]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       found <= 1'b0;
     end else begin
-      found <= winner_any & ~hold_off;
+      found <= (|nibble_any) & ~hold_off;
     end
   end
 
   always_ff @(posedge clk) begin
-    index <= {winner, group_index_q[winner]};
-    found_tag <= group_tag_q[winner];
+    index <= {winner, bit_index};
+    found_tag <= tags[bit_index];
   end
 
 endmodule

@@ -6,7 +6,7 @@ module rtu_top_ray_table
   input  logic                clk,
   input  logic                rst,
 
-  // allocation; freeing an ID also clears its done and error flags
+  // allocation and freeing, and the lowest free ID
   input  logic                alloc_valid,
   input  logic [RAY_ID_W-1:0] alloc_ray,
   input  logic                free_valid,
@@ -16,6 +16,7 @@ module rtu_top_ray_table
 
   // done reports and the lowest ray ready to finish
   input  logic                done_valid,
+  output logic                done_ready,
   input  logic [RAY_ID_W-1:0] done_ray,
   input  logic                done_error,
   input  logic                finish_hold_off,
@@ -30,73 +31,108 @@ module rtu_top_ray_table
   input  logic [7:0]          hit_since_read_address [2],
   output logic [1:0]          hit_since_read,
 
-  // outstanding-leaf counts: one leaf counted and one release a bank a cycle
+  // outstanding-leaf counts: one change a bank a cycle, a counted leaf before a release
   input  logic [RAY_ID_W-1:0] count_ray,
-  output logic [2:0]          count_read,
+  output logic                count_full,
   input  logic                count_up,
   input  logic [1:0]          release_valid,
+  output logic [1:0]          release_ready,
   input  logic [7:0]          release_address [2],
   input  logic                response_valid,
   input  logic [RAY_ID_W-1:0] response_ray
 );
 
-  logic [RAYS-1:0] allocated;
-  logic [RAYS-1:0] done;
-  logic [RAYS-1:0] error;
+  // Ray state, two bits a ray: free, in flight, done, done with an error
+  localparam logic [1:0] RAY_FREE = 2'b00;
+  localparam logic [1:0] RAY_FLYING = 2'b01;
+  localparam logic [1:0] RAY_DONE = 2'b11;
+  localparam logic [1:0] RAY_FAILED = 2'b10;
+
+  logic [1:0] state [RAYS];
   logic [RAYS-1:0] hit_since;
   logic [2:0] count [RAYS];
+  logic [RAYS-1:0] free;
   logic [RAYS-1:0] ready_to_finish;
+  logic [RAYS-1:0] failed;
 
+  logic alloc_held;
+  logic [RAY_ID_W-1:0] alloc_held_ray;
+  logic state_write;
+  logic [RAY_ID_W-1:0] state_ray;
+  logic [1:0] state_value;
+
+  logic [RAYS-1:0] full;
   logic pending_valid;
   logic [RAY_ID_W-1:0] pending_ray;
-  logic [2:0] pending_value;
-  logic [2:0] raw_read;
-  logic [1:0] release_merged;
-  logic [1:0] release_apply;
-  logic [2:0] release_read [2];
-  logic [2:0] release_value [2];
-  logic [2:0] write_value;
-  logic ray_released;
+  logic [1:0] change_valid;
+  logic [1:0] change_up;
+  logic [7:0] change_address [2];
+
+  // Share one state write a cycle: frees first, then allocations, then done reports
+  // An allocation that meets a free waits one cycle in a register. Launches come at least eight
+  // cycles apart, so the search has settled before the next one reads it.
+  assign state_write = free_valid | alloc_held | alloc_valid | done_valid;
+  assign done_ready = ~free_valid & ~alloc_held & ~alloc_valid;
+
+  always_comb begin
+    if (free_valid) begin
+      state_ray = free_ray;
+      state_value = RAY_FREE;
+    end else if (alloc_held) begin
+      state_ray = alloc_held_ray;
+      state_value = RAY_FLYING;
+    end else if (alloc_valid) begin
+      state_ray = alloc_ray;
+      state_value = RAY_FLYING;
+    end else begin
+      state_ray = done_ray;
+      state_value = done_error ? RAY_FAILED : RAY_DONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_held <= 1'b0;
+    end else begin
+      alloc_held <= (alloc_valid | alloc_held) & free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      alloc_held_ray <= alloc_ray;
+    end
+  end
 
   // Predecoded select lines, three ID bits a group
-  // Reset drives every clearing group high, so that the per-ray logic needs no reset term of its own.
+  // Reset drives every line of the state and flag ports high with a zero value, so that their
+  // per-ray logic needs no reset term of its own.
   function automatic logic [7:0] one_hot(input logic [2:0] value);
     one_hot = 8'd1 << value;
   endfunction
 
-  logic [7:0] alloc_line [3];
-  logic [7:0] free_line [3];
-  logic [7:0] done_line [3];
-  logic [7:0] done_error_line;
-  logic [7:0] up_line [3];
-  logic [7:0] set_line [2][3];
-  logic [7:0] clear_line [2][3];
-  logic [7:0] down_line [2][3];
+  logic [7:0] state_line [3];
+  logic [7:0] flag_line [2][3];
+  logic [7:0] change_line [2][3];
+  logic [1:0] state_next;
+  logic [1:0] flag_next;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      alloc_line[k] = one_hot(alloc_ray[3*k +: 3]);
-      free_line[k] = rst ? 8'hFF : one_hot(free_ray[3*k +: 3]);
-      done_line[k] = one_hot(done_ray[3*k +: 3]);
-      up_line[k] = one_hot(pending_ray[3*k +: 3]);
+      state_line[k] = rst ? 8'hFF : one_hot(state_ray[3*k +: 3]);
     end
-    alloc_line[0] = alloc_line[0] & {8{alloc_valid & ~rst}};
-    free_line[0] = free_line[0] & {8{free_valid | rst}};
-    done_line[0] = done_line[0] & {8{done_valid & ~rst}};
-    done_error_line = done_line[0] & {8{done_error}};
-    up_line[0] = up_line[0] & {8{pending_valid & ~rst}};
+    state_line[0] = state_line[0] & {8{state_write | rst}};
+    state_next = rst ? RAY_FREE : state_value;
     for (int b = 0; b < 2; b++) begin
       for (int k = 0; k < 3; k++) begin
-        set_line[b][k] = one_hot(3'(hit_since_address[b] >> (3*k)));
-        clear_line[b][k] = rst ? 8'hFF : set_line[b][k];
-        down_line[b][k] = rst ? 8'hFF : one_hot(3'(release_address[b] >> (3*k)));
+        flag_line[b][k] = rst ? 8'hFF : one_hot(3'(hit_since_address[b] >> (3*k)));
+        change_line[b][k] = one_hot(3'(change_address[b] >> (3*k)));
       end
-      set_line[b][2][7:4] = '0;
-      clear_line[b][2][7:4] = '0;
-      down_line[b][2][7:4] = '0;
-      set_line[b][0] = set_line[b][0] & {8{hit_since_write[b] & hit_since_value[b] & ~rst}};
-      clear_line[b][0] = clear_line[b][0] & {8{(hit_since_write[b] & ~hit_since_value[b]) | rst}};
-      down_line[b][0] = down_line[b][0] & {8{release_apply[b] | rst}};
+      flag_line[b][2][7:4] = '0;
+      change_line[b][2][7:4] = '0;
+      flag_line[b][0] = flag_line[b][0] & {8{hit_since_write[b] | rst}};
+      change_line[b][0] = change_line[b][0] & {8{change_valid[b]}};
+      flag_next[b] = hit_since_value[b] & ~rst;
     end
   end
 
@@ -104,45 +140,49 @@ module rtu_top_ray_table
   for (genvar i = 0; i < RAYS; i++) begin : g_ray
     localparam int B = i % 2;
     localparam int A = i / 2;
-    logic alloc_select;
-    logic free_select;
-    logic done_select;
-    logic done_error_select;
-    logic set_select;
-    logic clear_select;
-    logic up_select;
-    logic down_select;
+    logic state_select;
+    logic flag_select;
+    logic change_select;
+    logic [2:0] count_next;
 
-    assign alloc_select = alloc_line[0][i % 8] & alloc_line[1][(i / 8) % 8] & alloc_line[2][i / 64];
-    assign free_select = free_line[0][i % 8] & free_line[1][(i / 8) % 8] & free_line[2][i / 64];
-    assign done_select = done_line[0][i % 8] & done_line[1][(i / 8) % 8] & done_line[2][i / 64];
-    assign done_error_select = done_error_line[i % 8] & done_line[1][(i / 8) % 8] & done_line[2][i / 64];
-    assign up_select = up_line[0][i % 8] & up_line[1][(i / 8) % 8] & up_line[2][i / 64];
-    assign set_select = set_line[B][0][A % 8] & set_line[B][1][(A / 8) % 8] & set_line[B][2][A / 64];
-    assign clear_select = clear_line[B][0][A % 8] & clear_line[B][1][(A / 8) % 8] & clear_line[B][2][A / 64];
-    assign down_select = down_line[B][0][A % 8] & down_line[B][1][(A / 8) % 8] & down_line[B][2][A / 64];
+    assign state_select = state_line[0][i % 8] & state_line[1][(i / 8) % 8] & state_line[2][i / 64];
+    assign flag_select = flag_line[B][0][A % 8] & flag_line[B][1][(A / 8) % 8] & flag_line[B][2][A / 64];
+    assign change_select = change_line[B][0][A % 8] & change_line[B][1][(A / 8) % 8] & change_line[B][2][A / 64];
 
     always_ff @(posedge clk) begin
-      allocated[i] <= alloc_select | (allocated[i] & ~free_select);
-      done[i] <= done_select | (done[i] & ~free_select);
-      error[i] <= done_error_select | (error[i] & ~free_select);
-      hit_since[i] <= set_select | (hit_since[i] & ~clear_select);
-      if (up_select) begin
-        count[i] <= write_value;
-      end else if (down_select) begin
-        count[i] <= release_value[B];
+      if (state_select) begin
+        state[i] <= state_next;
+      end
+      if (flag_select) begin
+        hit_since[i] <= flag_next[B];
       end
     end
 
-    assign ready_to_finish[i] = done[i] & (count[i] == 3'd0);
+    // Count a leaf up or a release down
+    // Reset masks the next value instead of taking a branch of its own, which maps to fewer gates.
+    always_comb begin
+      count_next = count[i];
+      if (change_select) begin
+        count_next = change_up[B] ? count[i] + 3'd1 : count[i] - 3'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      count[i] <= count_next & {3{~rst}};
+    end
+
+    assign free[i] = state[i] == RAY_FREE;
+    assign ready_to_finish[i] = state[i][1] & (count[i] == 3'd0);
+    assign failed[i] = ~state[i][0];
+    assign full[i] = count[i] == 3'd7;
   end
 
-  // Read the count of the ray being counted, including an increment still in its register
-  assign raw_read = count[count_ray];
-  assign count_read = (pending_valid & (pending_ray == count_ray)) ? pending_value : raw_read;
-  assign ray_released = release_valid[count_ray[0]] & (release_address[count_ray[0]] == count_ray[RAY_ID_W-1:1]);
+  // Apply a counted leaf a cycle later, through the port of its bank
+  // The leaf path sees its ray as full while that ray's increment still waits here. A release
+  // that meets the increment on its bank waits a cycle, and the leaf path counts no leaf of that
+  // bank while a write-back release is offered, so the release never waits longer.
+  assign count_full = full[count_ray] | (pending_valid & (pending_ray == count_ray));
 
-  // Write the counted leaf a cycle later, merging a release of the same ray into it
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid <= 1'b0;
@@ -153,23 +193,19 @@ module rtu_top_ray_table
 
   always_ff @(posedge clk) begin
     pending_ray <= count_ray;
-    pending_value <= count_read - 3'(ray_released) + 3'd1;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_release
-    assign release_merged[b] = release_valid[b] & pending_valid & (pending_ray[0] == 1'(b))
-                             & (pending_ray[RAY_ID_W-1:1] == release_address[b]);
-    assign release_apply[b] = release_valid[b] & ~release_merged[b];
-    assign release_read[b] = count[{release_address[b], 1'(b)}];
-    assign release_value[b] = rst ? 3'd0 : release_read[b] - 3'd1;
+  for (genvar b = 0; b < 2; b++) begin : g_change
+    assign change_up[b] = pending_valid & (pending_ray[0] == 1'(b));
+    assign release_ready[b] = ~change_up[b];
+    assign change_valid[b] = (change_up[b] | release_valid[b]) & ~rst;
+    assign change_address[b] = change_up[b] ? pending_ray[RAY_ID_W-1:1] : release_address[b];
 
     never_below_zero: assert property (@(posedge clk) disable iff (rst)
-      !(release_apply[b] & (release_read[b] == 3'd0)));
+      !(release_valid[b] & release_ready[b] & (count[{release_address[b], 1'(b)}] == 3'd0)));
   end
 
-  assign write_value = pending_value - 3'(|release_merged);
-
-  never_above_seven: assert property (@(posedge clk) disable iff (rst) !(count_up & (count_read == 3'd7)));
+  never_above_seven: assert property (@(posedge clk) disable iff (rst) !(count_up & count_full));
 
   // Read the flag that decides how an exit is written
   for (genvar b = 0; b < 2; b++) begin : g_bank_read
@@ -180,7 +216,7 @@ module rtu_top_ray_table
   rtu_top_lowest #(.INDEX_W(RAY_ID_W)) u_free_lowest (
     .clk,
     .rst,
-    .request(~allocated),
+    .request(free),
     .tag('0),
     .hold_off(1'b0),
     .found(free_found),
@@ -192,18 +228,21 @@ module rtu_top_ray_table
     .clk,
     .rst,
     .request(ready_to_finish),
-    .tag(error),
+    .tag(failed),
     .hold_off(finish_hold_off),
     .found(finish_found),
     .index(finish_ray),
     .found_tag(finish_error)
   );
 
-  // Check the free map and the hit responses
-  never_both_free_and_allocated: assert property (@(posedge clk) disable iff (rst)
-    !((alloc_valid & allocated[alloc_ray]) | (free_valid & ~allocated[free_ray])));
-  done_only_when_allocated: assert property (@(posedge clk) disable iff (rst)
-    !(done_valid & ~allocated[done_ray]));
+  // Check the state port and the hit responses
+  one_held_allocation: assert property (@(posedge clk) disable iff (rst) !(alloc_held & alloc_valid));
+  allocate_only_free: assert property (@(posedge clk) disable iff (rst)
+    !(alloc_valid & ~free[alloc_ray]));
+  free_only_allocated: assert property (@(posedge clk) disable iff (rst)
+    !(free_valid & free[free_ray]));
+  done_only_when_flying: assert property (@(posedge clk) disable iff (rst)
+    !(done_valid & done_ready & (state[done_ray] != RAY_FLYING)));
   response_matches_leaf: assert property (@(posedge clk) disable iff (rst)
     !(response_valid & (count[response_ray] == 3'd0)));
 

@@ -10,14 +10,14 @@ module rtu_top_reciprocal (
   output logic [22:0] quotient
 );
 
-  // Twelve radix-4 digits, two a cycle, give bits 22 to -1 of 2^47 / M
-  logic [2:0] cycles_left;
+  // Eight steps of one radix-4 and one radix-2 digit give bits 22 to -1 of 2^47 / M
+  logic [3:0] cycles_left;
   logic [23:0] remainder;
   logic [23:0] divisor;
   logic [25:0] divisor_triple;
   logic [23:0] digits;
   logic [25:0] upper;
-  logic [25:0] lower;
+  logic [24:0] lower;
 
   // One radix-4 digit: take the largest multiple of M that fits under four times the remainder
   function automatic logic [25:0] divide_digit(input logic [23:0] partial, input logic [23:0] single,
@@ -41,22 +41,35 @@ module rtu_top_reciprocal (
     end
   endfunction
 
+  // One radix-2 digit: subtract M from twice the remainder when it fits
+  function automatic logic [24:0] divide_bit(input logic [23:0] partial, input logic [23:0] single);
+    logic [25:0] scaled;
+    logic [25:0] minus_one;
+    scaled = {1'b0, partial, 1'b0};
+    minus_one = scaled - {2'b00, single};
+    if (~minus_one[25]) begin
+      divide_bit = {minus_one[23:0], 1'b1};
+    end else begin
+      divide_bit = {scaled[23:0], 1'b0};
+    end
+  endfunction
+
   assign upper = divide_digit(remainder, divisor, divisor_triple);
-  assign lower = divide_digit(upper[25:2], divisor, divisor_triple);
+  assign lower = divide_bit(upper[25:2], divisor);
 
   // Start from 2 - M, which already holds the leading quotient bit
   always_ff @(posedge clk) begin
     if (rst) begin
       cycles_left <= '0;
     end else if (start) begin
-      cycles_left <= 3'd6;
+      cycles_left <= 4'd8;
     end else if (busy) begin
-      cycles_left <= cycles_left - 3'd1;
+      cycles_left <= cycles_left - 4'd1;
     end
   end
 
-  assign busy = cycles_left != 3'd0;
-  assign last = cycles_left == 3'd1;
+  assign busy = cycles_left != 4'd0;
+  assign last = cycles_left == 4'd1;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -64,8 +77,8 @@ module rtu_top_reciprocal (
       divisor <= {1'b1, fraction};
       divisor_triple <= {1'b1, fraction, 1'b0} + {2'b01, fraction};
     end else if (busy) begin
-      remainder <= lower[25:2];
-      digits <= {digits[19:0], upper[1:0], lower[1:0]};
+      remainder <= lower[24:1];
+      digits <= {digits[20:0], upper[1:0], lower[0]};
     end
   end
 

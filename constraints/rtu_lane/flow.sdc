@@ -7,3 +7,7 @@ set clk_period 1066.7
 # Read the shared part from the checkout, because the flow reads a copy of this file in its results folder.
 set constraints_root [expr {[info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : [pwd]}]
 source [file join $constraints_root constraints rtu_lane common.sdc]
+
+# Give scan_en no outside delay in the flow. It only switches in shift mode, where sign-off times it
+# against the 10 ns clock, so its buffer tree must not be repaired against the functional period.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]

@@ -8,7 +8,6 @@ source $::env(FLOW_SCRIPTS)/sync_cells.tcl
 if { [info exists ::env(SYNTH_BLACKBOXES)] } {
   foreach module $::env(SYNTH_BLACKBOXES) {
     set cell_dump [tee -q -s result.string dump t:$module]
-    set names [lsort -unique [regexp -all -inline -line {^\s*parameter\s+\\(\S+)} $cell_dump]]
     foreach {match name} [regexp -all -inline -line {^\s*parameter\s+\\(\S+)} $cell_dump] {
       setparam -unset $name t:$module
     }

@@ -116,11 +116,18 @@ def bound(n, inv_rp, far):
 
 
 def tmax_up_key(bits):
+    """FP32 t_max rounded up to T21; a denormal goes to 2^-126, infinity stays infinite."""
+    exponent = (bits >> 23) & 0xFF
     mantissa = bits & 0x7FFFFF
-    magnitude = (((bits >> 23) & 0xFF) << 12) | (mantissa >> 11)
-    if mantissa & 0x7FF:
-        magnitude += 1
-    return t21_key(bits >> 31 == 1, magnitude & 0xFFFFF)
+    if exponent == 0:
+        magnitude = T21_SMALLEST if mantissa else 0
+    elif exponent == 255:
+        magnitude = T21_INFINITY
+    else:
+        magnitude = (exponent << 12) | (mantissa >> 11)
+        if mantissa & 0x7FF:
+            magnitude += 1
+    return t21_key(bits >> 31 == 1, magnitude)
 
 
 def node_fields(node):

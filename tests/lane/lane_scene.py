@@ -296,6 +296,8 @@ def make_ray(rng, ray_id, treelet, region, mode, entry_node=0):
         else:
             inv_rp.append((rng.getrandbits(1) << 17) | (rng.randint(118, 134) << 9) | rng.getrandbits(9))
     t_max = (rng.randint(128, 150) << 23) | rng.getrandbits(23)
+    if rng.random() < 0.04:
+        t_max = rng.choice([0, 1, rng.getrandbits(23), (1 << 23) | rng.getrandbits(23)])
     state = random_state(rng, treelet, t_max, mode)
     origin_word = origin_fix[0] | (origin_fix[1] << 20) | (origin_fix[2] << 40)
     inv_word = inv_rp[0] | (inv_rp[1] << 18) | (inv_rp[2] << 36)

@@ -216,11 +216,15 @@ module lane_smoke_tb;
   end
 
   // Nothing is ready, requested or sent once the lane has registered its reset
+  // The AXI4 ready and valid go low a cycle earlier, in every cycle in which the lane's logic is in reset.
   always @(posedge clk) begin
     reset_length <= rst ? reset_length + 1 : 0;
     if (rst && reset_length >= 2
         && (axi_rready || request_valid || axi_arvalid || leaf_valid || exit_valid || done_valid)) begin
       fail("lane output active during reset");
+    end
+    if (cycle > 0 && dut.rst_q && (axi_rready || axi_arvalid)) begin
+      fail("AXI4 ready or valid high while the lane is in reset");
     end
   end
 

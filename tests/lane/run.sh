@@ -68,6 +68,7 @@ for seed in 1 2 3 4 5 7 8 9 10; do
     run_smoke "scene${seed}_ready$ready" +scene="$out/scene$seed" +ready=$ready
   done
 done
+run_smoke scene8_reset_in_burst +scene="$out/scene8" +reset_at=30
 run_smoke scene4_reset +scene="$out/scene4" +reset_at=300 +ready=50
 run_smoke scene8_bist_reset +scene="$out/scene8" +bist +reset_at=700
 run_smoke scene10_reset +scene="$out/scene10" +reset_at=1500
