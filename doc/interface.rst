@@ -160,7 +160,7 @@ Top-level ports
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 51
+     - 67
      - clk, csr_clk
      - one pin pair per chain (``CHIP_CHAINS``)
    * - ``mbist_en``
@@ -362,7 +362,7 @@ Partition ports
      - node buffer 0, node buffer 1, slot words 0 to 4 (bit 0 first)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 8, 8
+     - 1, 12, 12
      - scan chains (``LANE_CHAINS``)
 
 .. list-table:: ``rtu_queue``

@@ -771,7 +771,8 @@ Scan
 ----
 
 Every flop except the synchronizers' first stages is on a scan chain. Chains stay inside their
-partition, hold at most 800 flops each and stay on one clock.
+partition, hold at most 800 flops each and stay on one clock. A lane has about 8,400 flops, so it
+needs at least 11 chains of 800, and it has 12.
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +780,7 @@ partition, hold at most 800 flops each and stay on one clock.
    * - Level
      - Chains
    * - ``rtu_lane`` (each)
-     - 8 (``LANE_CHAINS``)
+     - 12 (``LANE_CHAINS``)
    * - ``rtu_queue``
      - 6 (``QUEUE_CHAINS``)
    * - ``rtu_top``, ``clk``
@@ -787,7 +788,7 @@ partition, hold at most 800 flops each and stay on one clock.
    * - ``rtu_top``, ``csr_clk``
      - 1 (``TOP_CSR_CHAINS``)
    * - chip
-     - 51 (``CHIP_CHAINS``)
+     - 67 (``CHIP_CHAINS``)
 
 Scan ports are declared in each partition's RTL with outputs tied low until insertion. Shift runs
 at 100 MHz on ``clk`` and ``csr_clk``.

@@ -7,8 +7,8 @@ export FLOW_LEVEL_DIR = $(PROJECT_ROOT)/flow/$(DESIGN_NAME)
 export DESIGN_NICKNAME = $(DESIGN_NAME)
 
 # constraints
-# The constraints folder holds the flow SDC (functional clocks, scan_en and mbist_en free).
-# Until it exists, a temporary copy in the level's build folder stands in.
+# The flow SDC times the functional clocks with scan_en and mbist_en left free. A copy in the level's
+# build folder stands in only while constraints/ has none.
 FLOW_SDC_RELEASED = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME)/flow.sdc
 export SDC_FILE = $(if $(wildcard $(FLOW_SDC_RELEASED)),$(FLOW_SDC_RELEASED),$(WORK_HOME)/flow.sdc)
 
@@ -35,11 +35,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
-# The platform maps for the fast corner by default.
+# The platform maps for the fast corner by default, so synthesis names the slow one.
 export CORNER = WC
+
+# The first threshold named gives the flops, ties and clock buffers. SLVT stays available for the
+# critical paths, and the placed review counts its share against the cap of 25% of cells.
 export ASAP7_USE_VT = LVT RVT SLVT
+
+# Adders go to ABC as logic rather than to the stock FAx1 and HAxp5 cells, which are slow at the
+# slow corner, and the netlist is mapped once, by the flow's ABC step, instead of twice.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# ABC's speed script. The area script also maps for delay but takes more SLVT cells.
 export ABC_AREA = 0
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/canonicalize.tcl
 
@@ -49,7 +57,6 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_post.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export MACRO_PLACE_HALO = 4 4
 export MAX_ROUTING_LAYER = M6
 
 # placement
@@ -58,5 +65,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_skip_io_post.tcl
 
 # clock tree and repair
+# Hold repair aims past zero, because the flow times both corners in one session and sign-off
+# times one corner at a time.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0

@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build
 FLOW_LEVELS := rtu_lane rtu_queue rtu_top
-FLOW_STAGES := synth floorplan place cts route final
+FLOW_PARTITIONS := rtu_lane rtu_queue
 
 # thread count per level
 FLOW_THREADS_rtu_lane ?= 8
@@ -24,20 +24,10 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   FLOW_VARIANT=base \
   NUM_CORES=$(FLOW_THREADS_$(1)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
-
+flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2).tcl
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-
-# Copy the RTL with its file hashes, for runs that must not see later edits:
-# make rtl-snapshot, then FLOW_RTL=<folder> on each flow target.
-FLOW_SNAPSHOT ?= $(FLOW_BUILD)/rtl_snapshot/$(shell date +%Y%m%d_%H%M)
-rtl-snapshot:
-	mkdir -p $(FLOW_SNAPSHOT)
-	cp $(FLOW_ROOT)/rtl/*.sv $(FLOW_SNAPSHOT)/
-	cd $(FLOW_SNAPSHOT) && sha1sum *.sv > SHA1SUMS
-	@echo "rtl-snapshot: $(FLOW_SNAPSHOT)"
-
-.PHONY: rtl-snapshot
-flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2)
+flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+flow_submake = $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk
 
 # The top's database needs the partitions' views, so its synthesis target stops at the netlist.
 FLOW_SYNTH_GOAL_rtu_lane = synth
@@ -54,7 +44,7 @@ floorplan-$(1): synth-$(1)
 
 place-$(1): floorplan-$(1)
 	$$(call flow_orfs,$(1)) place
-	$$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk report-place-$(1)
+	$$(flow_submake) $(call flow_reports,$(1))/3_place_review.rpt
 
 cts-$(1): place-$(1)
 	$$(call flow_orfs,$(1)) cts
@@ -65,19 +55,25 @@ route-$(1): cts-$(1)
 final-$(1): route-$(1)
 	$$(call flow_orfs,$(1)) finish
 
-report-place-$(1):
-	$$(call flow_script,$(1),place_report)
+# placed review: slack, threshold mix, utilization and a trial global route
+$(call flow_reports,$(1))/3_place_review.rpt: $(call flow_results,$(1))/3_place.odb
+	$$(call flow_script,$(1),place_report) RUN_LOG_NAME_STEM=place_report
 
+report-place-$(1):
+	$$(call flow_script,$(1),place_report) RUN_LOG_NAME_STEM=place_report
+
+# placed slack under each sign-off mode's own SDC
 report-modes-$(1):
 	for mode in func bist shift; do \
 	  $$(call flow_script,$(1),place_modes) PLACE_MODE=$$$$mode RUN_LOG_NAME_STEM=place_$$$$mode || exit 1; \
 	done
 
 image-place-$(1):
-	$$(call flow_script,$(1),layout_image) IMAGE_FILE=$(FLOW_ROOT)/runs/$(1)_place.png
+	$$(call flow_script,$(1),layout_image) RUN_LOG_NAME_STEM=layout_image \
+	  IMAGE_FILE=$(FLOW_ROOT)/runs/$(1)_place.png
 
 outline-$(1):
-	$$(call flow_script,$(1),outline)
+	$$(call flow_script,$(1),outline) RUN_LOG_NAME_STEM=outline
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 .PHONY: report-place-$(1) report-modes-$(1) image-place-$(1) outline-$(1)
@@ -85,7 +81,7 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
-# partition abstracts from the placed stage
+# partition views from the placed stage
 # ORFS BLOCKS expects the blocks under the top's own WORK_HOME, so the top names these views itself.
 # The views come from flow/scripts/abstract.tcl rather than ORFS's generate_abstract, which at the
 # placed stage writes the unbuffered clock net's delay (several ns) into the views. Each corner's
@@ -96,18 +92,29 @@ $(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/3_place.odb
 	$$(call flow_script,$(1),abstract) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
 	$$(call flow_script,$(1),abstract) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
 
-abstract-$(1): $(call flow_results,$(1))/$(1).lef
+abstract-$(1): place-$(1)
+	$$(flow_submake) $(call flow_results,$(1))/$(1).lef
 
 .PHONY: abstract-$(1)
 endef
 
-$(foreach level,rtu_lane rtu_queue,$(eval $(call flow_abstract_rules,$(level))))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_abstract_rules,$(level))))
 
-floorplan-rtu_top: abstract-rtu_lane abstract-rtu_queue
+floorplan-rtu_top: $(foreach level,$(FLOW_PARTITIONS),abstract-$(level))
 
-# Every level to the placed stage, the gate that CI runs
+# every level to the placed stage
 flow-place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 
-.PHONY: flow-place
+# Copy the RTL with its file hashes, for runs that must not see later edits:
+# make rtl-snapshot, then FLOW_RTL=<folder> on each flow target.
+FLOW_SNAPSHOT ?= $(FLOW_BUILD)/rtl_snapshot/$(shell date +%Y%m%d_%H%M)
+
+rtl-snapshot:
+	mkdir -p $(FLOW_SNAPSHOT)
+	cp $(FLOW_ROOT)/rtl/*.sv $(FLOW_SNAPSHOT)/
+	cd $(FLOW_SNAPSHOT) && sha1sum *.sv > SHA1SUMS
+	@echo "rtl-snapshot: $(FLOW_SNAPSHOT)"
+
+.PHONY: flow-place rtl-snapshot
 
 .DEFAULT_GOAL := $(flow_saved_goal)

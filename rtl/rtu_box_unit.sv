@@ -265,8 +265,24 @@ module rtu_box_unit
   assign child_ref = {result.child_ref, held2.child_ref, held1.child_ref, held0.child_ref};
 
   // Steps are four cycles apart at least
+  // Arm the checks after eight cycles of reset, so that a random power-up state and the
+  // random reset values ahead of the synchronizer are not judged
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_run <= '0;
+    end else if (!reset_run[3]) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run[3]) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       assert (!load || !step_active || step_child == 2'd3);
     end
   end

@@ -93,6 +93,22 @@ module rtu_lane
     mbist_start_q <= mbist_start;
   end
 
+  // Arm the checks after eight cycles of reset, so that a random power-up state and the
+  // random reset values ahead of the synchronizer are not judged
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_run <= '0;
+    end else if (!reset_run[3]) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run[3]) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Ignore grants and rays that arrive during reset
   logic grant;
   logic arrival;
@@ -300,8 +316,17 @@ module rtu_lane
       .bist_fail(bist_fail[h])
     );
 
+    // Arm the checks at the first reset, so that a random power-up state is not judged
+    logic checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!rst_q) begin
+      if (rst_q) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (checks_armed && !rst_q) begin
         assert (!(write_here && read_here));
       end
     end
@@ -497,7 +522,7 @@ module rtu_lane
   assign step_valid = unit_done != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert ((unit_done & (unit_done - 1'b1)) == '0);
     end
   end
@@ -592,7 +617,7 @@ module rtu_lane
 
   // No ray arrives for a full lane
   always_ff @(posedge clk) begin
-    if (!rst_q && arrival) begin
+    if (checks_armed && !rst_q && arrival) begin
       assert (!lane_full);
     end
   end

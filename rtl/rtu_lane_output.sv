@@ -188,13 +188,29 @@ module rtu_lane_output
     end
   end
 
+  // Arm the checks after eight cycles of reset, so that a random power-up state and the
+  // random reset values ahead of the synchronizer are not judged
+  logic [3:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && push) begin
+    if (!rst) begin
+      reset_run <= '0;
+    end else if (!reset_run[3]) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run[3]) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && push) begin
       assert (!full);
       assert (!((exit_valid | done_valid) && out_ray == push_ray));
       assert (held_final == '0);
     end
-    if (!rst && advance && !empty && !next_is_leaf) begin
+    if (checks_armed && !rst && advance && !empty && !next_is_leaf) begin
       assert (sent == queue_leaves[read_pointer]);
     end
   end

@@ -478,6 +478,7 @@ module rtu_top
   logic [1:0] write_back_valid;
   logic [7:0] write_back_address [2];
   logic [1:0] release_valid;
+  logic [1:0] release_ready;
   logic [7:0] release_address [2];
   logic response_valid;
   logic [RAY_ID_W-1:0] response_ray;
@@ -508,6 +509,7 @@ module rtu_top
     .count_full,
     .count_up,
     .release_valid,
+    .release_ready,
     .release_address,
     .response_valid,
     .response_ray
@@ -638,6 +640,7 @@ module rtu_top
       .hit_prim,
       .hit_free(hit_free[b]),
       .release_valid(write_back_valid[b]),
+      .release_ready(release_ready[b]),
       .release_address(write_back_address[b]),
       .dispatch_request(dispatch_request[b]),
       .dispatch_address,
@@ -740,6 +743,7 @@ module rtu_top
     .count_ray,
     .count_full,
     .count_up,
+    .release_ready,
     .bank_request(leaf_bank_request),
     .address(leaf_address),
     .grant(leaf_grant),
@@ -759,6 +763,7 @@ module rtu_top
     .write_back_valid,
     .write_back_address,
     .release_valid,
+    .release_ready,
     .release_address,
     .bank_free(hit_free),
     .bank_load(hit_load),

@@ -24,6 +24,7 @@ module rtu_top_bank
   input  logic [31:0]         hit_prim,
   output logic                hit_free,
   output logic                release_valid,
+  input  logic                release_ready,
   output logic [7:0]          release_address,
 
   // reads and launch writes
@@ -79,7 +80,6 @@ module rtu_top_bank
   exit_state_e exit_state;
   logic [1:0] exit_lane;
   logic [7:0] exit_address;
-  logic [STATE_W-1:0] exit_word;
   logic [LANES-1:0] waiting;
   logic exit_modify;
   hit_state_e hit_state;
@@ -101,23 +101,12 @@ module rtu_top_bank
   logic hit_grant;
   logic write_back;
   logic replace;
-  logic [31:0] new_key;
-  logic [31:0] stored_key;
+  logic [1:0] distance_order;
+  logic [1:0] prim_order;
   logic dispatch_blocked;
   logic hit_blocked;
   logic [3:0] taken_state;
   logic [2:0] taken_origin;
-
-  // Order FP32 values as unsigned keys, with -0 equal to +0
-  function automatic logic [31:0] float_key(input logic [31:0] value);
-    if (value[30:0] == '0) begin
-      float_key = 32'h8000_0000;
-    end else if (value[31]) begin
-      float_key = {1'b0, ~value[30:0]};
-    end else begin
-      float_key = {1'b1, value[30:0]};
-    end
-  endfunction
 
   // Pick the next lane exit for this bank, round robin
   // The exit stage keeps only the lane number; the word stays in the lane register until written.
@@ -148,7 +137,6 @@ module rtu_top_bank
     write_done[exit_lane] = ((exit_state == EXIT_READY) & exit_grant & ~exit_modify) | (exit_state == EXIT_MERGE);
   end
 
-  assign exit_word = write_state[exit_lane];
   assign hit_since_read_address = exit_address;
 
   // A new hit may load in the command cycle of the last one, whose word is then in the macro registers
@@ -201,16 +189,30 @@ module rtu_top_bank
     read_word <= state_rdata;
   end
 
+  // Compare in 8-bit pieces, so that the comparison is a short tree and not one long carry chain
+  function automatic logic [1:0] compare_pieces(input logic [31:0] a, input logic [31:0] b);
+    logic below;
+    logic same;
+    below = 1'b0;
+    same = 1'b1;
+    for (int piece = 3; piece >= 0; piece--) begin
+      below = below | (same & (a[8*piece +: 8] < b[8*piece +: 8]));
+      same = same & (a[8*piece +: 8] == b[8*piece +: 8]);
+    end
+    compare_pieces = {below, same};
+  endfunction
+
   // Let a hit replace the result when it is closer, or equally close with a lower primitive ID
-  assign new_key = float_key(hit_held_t);
-  assign stored_key = float_key(read_word[STATE_TMAX_LSB +: 32]);
+  // Both distances are at least t_min, which is +0, -0 or positive, so the magnitudes order them
+  // and -0 equals +0 without a sign-aware key.
+  assign distance_order = compare_pieces({1'b0, hit_held_t[30:0]}, {1'b0, read_word[STATE_TMAX_LSB +: 31]});
+  assign prim_order = compare_pieces(hit_held_prim, read_word[STATE_PRIM_LSB +: 32]);
 
   always_comb begin
     if (read_word[STATE_HIT_BIT]) begin
-      replace = (new_key < stored_key)
-              | ((new_key == stored_key) & (hit_held_prim < read_word[STATE_PRIM_LSB +: 32]));
+      replace = distance_order[1] | (distance_order[0] & prim_order[1]);
     end else begin
-      replace = new_key <= stored_key;
+      replace = distance_order[1] | distance_order[0];
     end
   end
 
@@ -309,7 +311,7 @@ module rtu_top_bank
     end else begin
       origin_ce <= taken_origin[2] | finish_grant;
       state_ce <= taken_state[3] | finish_grant;
-      release_valid <= hit_state == HIT_MERGE;
+      release_valid <= (hit_state == HIT_MERGE) | (release_valid & ~release_ready);
     end
   end
 
@@ -354,16 +356,33 @@ module rtu_top_bank
     end
   end
 
-  assign release_address = state_address;
+  // Offer the count release until the ray table queues it
+  always_ff @(posedge clk) begin
+    if (hit_state == HIT_MERGE) begin
+      release_address <= hit_held_address;
+    end
+  end
+
+  // Arm the checks at the first reset, because every register holds an arbitrary value before it
+  // The flag feeds only the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   // Check the read-modify-write pipeline
-  one_write_back: assert property (@(posedge clk) disable iff (rst)
+  one_write_back: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !((exit_state == EXIT_MERGE) & (hit_state == HIT_MERGE)));
-  no_dispatch_read_behind_lane_write: assert property (@(posedge clk) disable iff (rst)
+  no_dispatch_read_behind_lane_write: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(dispatch_grant & |(write_valid & {write_address[3] == dispatch_address, write_address[2] == dispatch_address,
                                         write_address[1] == dispatch_address, write_address[0] == dispatch_address})));
-  no_dispatch_read_behind_hit_update: assert property (@(posedge clk) disable iff (rst)
+  no_dispatch_read_behind_hit_update: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(dispatch_grant & (hit_state == HIT_READ) & (hit_held_address == dispatch_address)));
-  hit_load_when_free: assert property (@(posedge clk) disable iff (rst) !(hit_load & ~hit_free));
+  hit_load_when_free: assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(hit_load & ~hit_free));
+  release_taken_in_time: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
+    !((hit_state == HIT_MERGE) & release_valid & ~release_ready));
 
 endmodule

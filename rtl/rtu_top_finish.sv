@@ -98,7 +98,17 @@ module rtu_top_finish
     end
   end
 
-  never_overwrite_a_record: assert property (@(posedge clk) disable iff (rst)
+  // Arm the checks at the first reset, because every register holds an arbitrary value before it
+  // The flag feeds only the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  never_overwrite_a_record: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(stage_valid[2] & finish_valid & ~finish_ready));
 
   // Free the ID after the transfer and keep the last two for the launch's lowest-ID choice

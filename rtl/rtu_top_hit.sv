@@ -16,6 +16,7 @@ module rtu_top_hit
   input  logic [1:0]          write_back_valid,
   input  logic [7:0]          write_back_address [2],
   output logic [1:0]          release_valid,
+  input  logic [1:0]          release_ready,
   output logic [7:0]          release_address [2],
 
   // hits to the bank stages
@@ -57,8 +58,8 @@ module rtu_top_hit
   assign bank = ray[0];
   assign address = ray[RAY_ID_W-1:1];
 
-  // Release a miss at once, unless a hit write-back of the same bank releases in this cycle
-  assign miss_valid = head_valid & ~hit & ~write_back_valid[bank];
+  // Release a miss at once, unless its bank's count port is busy with a write-back or a counted leaf
+  assign miss_valid = head_valid & ~hit & ~write_back_valid[bank] & release_ready[bank];
 
   for (genvar b = 0; b < 2; b++) begin : g_release
     assign release_valid[b] = write_back_valid[b] | (miss_valid & (bank == 1'(b)));

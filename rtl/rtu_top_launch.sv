@@ -50,14 +50,14 @@ module rtu_top_launch
   launch_state_e state;
   launch_state_e state_next;
   logic [95:0] held_origin;
+  logic [8:0] direction_top [3];
+  logic [22:0] fraction [3];
+  logic [31:0] origin [3];
   logic [31:0] t_min;
   logic [31:0] t_max;
   logic accept;
   logic release_input;
   logic [31:0] direction [3];
-  logic [31:0] new_origin [3];
-  logic [31:0] new_t_min;
-  logic [31:0] new_t_max;
   logic launch_ok;
   logic invalid;
   logic [8:0] inverse_top [3];
@@ -74,14 +74,11 @@ module rtu_top_launch
   logic sequence_blocked;
   logic writing;
 
-  // Fields of the record on the port; the checks and the dividers take them in the accept cycle
+  // Fields of the held record; the dividers hold the direction fractions
   for (genvar a = 0; a < 3; a++) begin : g_field
-    assign new_origin[a] = launch_data[LAUNCH_ORIGIN_LSB + 32*a +: 32];
-    assign direction[a] = launch_data[LAUNCH_DIR_LSB + 32*a +: 32];
+    assign origin[a] = held_origin[32*a +: 32];
+    assign direction[a] = {direction_top[a], fraction[a]};
   end
-
-  assign new_t_min = launch_data[LAUNCH_TMIN_LSB +: 32];
-  assign new_t_max = launch_data[LAUNCH_TMAX_LSB +: 32];
 
   // Order FP32 values as unsigned keys, with -0 equal to +0
   function automatic logic [31:0] float_key(input logic [31:0] value);
@@ -154,37 +151,29 @@ module rtu_top_launch
     end
   end
 
-  // Keep only the fields that the ray store write needs
+  // Hold the record; the dividers capture the direction fractions themselves
   always_ff @(posedge clk) begin
     if (accept) begin
       held_origin <= launch_data[LAUNCH_ORIGIN_LSB +: 96];
-      t_min <= new_t_min;
-      t_max <= new_t_max;
+      for (int a = 0; a < 3; a++) begin
+        direction_top[a] <= launch_data[LAUNCH_DIR_LSB + 32*a + 23 +: 9];
+      end
+      t_min <= launch_data[LAUNCH_TMIN_LSB +: 32];
+      t_max <= launch_data[LAUNCH_TMAX_LSB +: 32];
     end
   end
 
-  // Check the launch as it arrives
+  // Check the launch
   always_comb begin
     launch_ok = 1'b1;
     for (int a = 0; a < 3; a++) begin
-      launch_ok = launch_ok & origin_legal(new_origin[a]);
+      launch_ok = launch_ok & origin_legal(origin[a]);
       launch_ok = launch_ok & (direction[a][30:23] < 8'd253);
     end
     launch_ok = launch_ok & ((direction[0][30:0] | direction[1][30:0] | direction[2][30:0]) != '0);
-    launch_ok = launch_ok & (new_t_min[31] ? (new_t_min[30:0] == '0) : (new_t_min[30:23] != 8'hFF));
-    launch_ok = launch_ok & (new_t_max[30:23] != 8'hFF);
-    launch_ok = launch_ok & (float_key(new_t_min) <= float_key(new_t_max));
-  end
-
-  // The accept cycle may be the previous launch's command cycle, which still reads these registers
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      invalid <= ~launch_ok;
-      for (int a = 0; a < 3; a++) begin
-        inverse_top[a] <= reciprocal_top(direction[a]);
-        divide[a] <= (direction[a][30:23] != 8'd0) & (direction[a][22:0] != '0);
-      end
-    end
+    launch_ok = launch_ok & (t_min[31] ? (t_min[30:0] == '0) : (t_min[30:23] != 8'hFF));
+    launch_ok = launch_ok & (t_max[30:23] != 8'hFF);
+    launch_ok = launch_ok & (float_key(t_min) <= float_key(t_max));
   end
 
   // Take the lowest ID free before the launch cycle
@@ -200,23 +189,40 @@ module rtu_top_launch
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(alloc_valid & ~free_found & ~|recent_valid));
+  // Arm the checks at the first reset, because every register holds an arbitrary value before it
+  // The flag feeds only the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(alloc_valid & ~free_found & ~|recent_valid));
 
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       write_ray <= alloc_ray;
+      invalid <= ~launch_ok;
+      for (int a = 0; a < 3; a++) begin
+        inverse_top[a] <= reciprocal_top(direction[a]);
+        divide[a] <= (direction[a][30:23] != 8'd0) & (direction[a][22:0] != '0);
+      end
     end
   end
 
-  assign invalid_seen = alloc_valid & invalid;
+  assign invalid_seen = alloc_valid & ~launch_ok;
 
   // Divide the three components side by side
   for (genvar a = 0; a < 3; a++) begin : g_component
     rtu_top_reciprocal u_reciprocal (
       .clk,
       .rst,
-      .start(accept),
-      .fraction(direction[a][22:0]),
+      .load(accept),
+      .fraction(launch_data[LAUNCH_DIR_LSB + 32*a +: 23]),
+      .fraction_held(fraction[a]),
+      .start(alloc_valid),
       .busy(),
       .last(last[a]),
       .quotient(quotient[a])

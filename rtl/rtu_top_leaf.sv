@@ -15,6 +15,7 @@ module rtu_top_leaf
   output logic [RAY_ID_W-1:0] count_ray,
   input  logic                count_full,
   output logic                count_up,
+  input  logic [1:0]          release_ready,
 
   // bank request
   output logic [1:0]          bank_request,
@@ -110,7 +111,8 @@ module rtu_top_leaf
   // Read the origin word, replaying first any record that found the output busy
   // A new leaf is counted only while no replay is waiting, so the three replay entries always suffice.
   assign retry_issue = retry_valid[0];
-  assign new_leaf = ~retry_issue & selected & ~count_full;
+  // Count no leaf of a bank whose release queue is full, so that the queue drains
+  assign new_leaf = ~retry_issue & selected & ~count_full & release_ready[count_ray[0]];
   assign issue = retry_issue ? retry[0] : chosen;
   assign issue_ray = issue.ray;
   assign bank_request[0] = (retry_issue | new_leaf) & ~issue_ray[0];
@@ -196,7 +198,17 @@ module rtu_top_leaf
     end
   end
 
-  never_lose_a_record: assert property (@(posedge clk) disable iff (rst)
+  // Arm the checks at the first reset, because every register holds an arbitrary value before it
+  // The flag feeds only the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  never_lose_a_record: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(retry_push & g_retry[RETRY-1].shifted_valid));
 
 endmodule

@@ -5,6 +5,7 @@ module rtu_top_lowest #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  reset_request,
   input  logic [2**INDEX_W-1:0] request,
   input  logic [2**INDEX_W-1:0] tag,
   input  logic                  hold_off,
@@ -35,9 +36,11 @@ module rtu_top_lowest #(
     assign group_any[g] = |request[g*GROUP +: GROUP];
   end
 
+  // Leave reset with the result of the vector that reset leaves behind, all bits set or all clear,
+  // because a launch can read the lowest free ID in the second cycle after reset.
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_any_q <= '0;
+      group_any_q <= {GROUPS{reset_request}};
     end else begin
       group_any_q <= group_any;
     end
@@ -84,14 +87,15 @@ module rtu_top_lowest #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      found <= 1'b0;
+      found <= reset_request;
+      index <= '0;
     end else begin
       found <= (|nibble_any) & ~hold_off;
+      index <= {winner, bit_index};
     end
   end
 
   always_ff @(posedge clk) begin
-    index <= {winner, bit_index};
     found_tag <= tags[bit_index];
   end
 

@@ -31,7 +31,7 @@ module rtu_top_ray_table
   input  logic [7:0]          hit_since_read_address [2],
   output logic [1:0]          hit_since_read,
 
-  // outstanding-leaf counts: one change a bank a cycle, a counted leaf before a release
+  // outstanding-leaf counts: one change a bank a cycle, a counted leaf before a queued release
   input  logic [RAY_ID_W-1:0] count_ray,
   output logic                count_full,
   input  logic                count_up,
@@ -67,6 +67,10 @@ module rtu_top_ray_table
   logic [1:0] change_valid;
   logic [1:0] change_up;
   logic [7:0] change_address [2];
+  logic [1:0] queued [2];
+  logic [7:0] queued_address [2][2];
+  logic [1:0] queue_push;
+  logic [1:0] queue_pop;
 
   // Share one state write a cycle: frees first, then allocations, then done reports
   // An allocation that meets a free waits one cycle in a register. Launches come at least eight
@@ -178,9 +182,7 @@ module rtu_top_ray_table
   end
 
   // Apply a counted leaf a cycle later, through the port of its bank
-  // The leaf path sees its ray as full while that ray's increment still waits here. A release
-  // that meets the increment on its bank waits a cycle, and the leaf path counts no leaf of that
-  // bank while a write-back release is offered, so the release never waits longer.
+  // The leaf path sees its ray as full while that ray's increment still waits here.
   assign count_full = full[count_ray] | (pending_valid & (pending_ray == count_ray));
 
   always_ff @(posedge clk) begin
@@ -195,17 +197,53 @@ module rtu_top_ray_table
     pending_ray <= count_ray;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_change
-    assign change_up[b] = pending_valid & (pending_ray[0] == 1'(b));
-    assign release_ready[b] = ~change_up[b];
-    assign change_valid[b] = (change_up[b] | release_valid[b]) & ~rst;
-    assign change_address[b] = change_up[b] ? pending_ray[RAY_ID_W-1:1] : release_address[b];
+  // Arm the checks at the first reset, because every register holds an arbitrary value before it
+  // The flag feeds only the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
 
-    never_below_zero: assert property (@(posedge clk) disable iff (rst)
-      !(release_valid[b] & release_ready[b] & (count[{release_address[b], 1'(b)}] == 3'd0)));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
   end
 
-  never_above_seven: assert property (@(posedge clk) disable iff (rst) !(count_up & count_full));
+  // Queue the releases of each bank, two deep, and apply one whenever no counted leaf takes the port
+  // A queued release only delays the count's fall, which is safe. A full queue refuses the next
+  // release and stops the leaf path from counting leaves of its bank, so that it drains.
+  for (genvar b = 0; b < 2; b++) begin : g_change
+    assign change_up[b] = pending_valid & (pending_ray[0] == 1'(b));
+    assign release_ready[b] = ~queued[b][1];
+    assign queue_push[b] = release_valid[b] & release_ready[b];
+    assign queue_pop[b] = queued[b][0] & ~change_up[b];
+    assign change_valid[b] = (change_up[b] | queue_pop[b]) & ~rst;
+    assign change_address[b] = change_up[b] ? pending_ray[RAY_ID_W-1:1] : queued_address[b][0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queued[b] <= '0;
+      end else if (queue_pop[b]) begin
+        queued[b] <= {queue_push[b] & queued[b][1], queue_push[b] | queued[b][1]};
+      end else if (queue_push[b]) begin
+        queued[b] <= {queued[b][0], 1'b1};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (queue_pop[b]) begin
+        queued_address[b][0] <= queued[b][1] ? queued_address[b][1] : release_address[b];
+      end else if (queue_push[b] & ~queued[b][0]) begin
+        queued_address[b][0] <= release_address[b];
+      end
+      if (queue_push[b] & (queue_pop[b] ? queued[b][1] : queued[b][0])) begin
+        queued_address[b][1] <= release_address[b];
+      end
+    end
+
+    never_below_zero: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
+      !(queue_pop[b] & (count[{queued_address[b][0], 1'(b)}] == 3'd0)));
+  end
+
+  never_above_seven: assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(count_up & count_full));
 
   // Read the flag that decides how an exit is written
   for (genvar b = 0; b < 2; b++) begin : g_bank_read
@@ -216,6 +254,7 @@ module rtu_top_ray_table
   rtu_top_lowest #(.INDEX_W(RAY_ID_W)) u_free_lowest (
     .clk,
     .rst,
+    .reset_request(1'b1),
     .request(free),
     .tag('0),
     .hold_off(1'b0),
@@ -227,6 +266,7 @@ module rtu_top_ray_table
   rtu_top_lowest #(.INDEX_W(RAY_ID_W)) u_finish_lowest (
     .clk,
     .rst,
+    .reset_request(1'b0),
     .request(ready_to_finish),
     .tag(failed),
     .hold_off(finish_hold_off),
@@ -236,14 +276,14 @@ module rtu_top_ray_table
   );
 
   // Check the state port and the hit responses
-  one_held_allocation: assert property (@(posedge clk) disable iff (rst) !(alloc_held & alloc_valid));
-  allocate_only_free: assert property (@(posedge clk) disable iff (rst)
+  one_held_allocation: assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(alloc_held & alloc_valid));
+  allocate_only_free: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(alloc_valid & ~free[alloc_ray]));
-  free_only_allocated: assert property (@(posedge clk) disable iff (rst)
+  free_only_allocated: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(free_valid & free[free_ray]));
-  done_only_when_flying: assert property (@(posedge clk) disable iff (rst)
+  done_only_when_flying: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(done_valid & done_ready & (state[done_ray] != RAY_FLYING)));
-  response_matches_leaf: assert property (@(posedge clk) disable iff (rst)
+  response_matches_leaf: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(response_valid & (count[response_ray] == 3'd0)));
 
 endmodule

@@ -3,21 +3,23 @@
 module rtu_top_reciprocal (
   input  logic        clk,
   input  logic        rst,
-  input  logic        start,
+  input  logic        load,
   input  logic [22:0] fraction,
+  output logic [22:0] fraction_held,
+  input  logic        start,
   output logic        busy,
   output logic        last,
   output logic [22:0] quotient
 );
 
-  // Eight steps of one radix-4 and one radix-2 digit give bits 22 to -1 of 2^47 / M
-  logic [3:0] cycles_left;
+  // Twelve radix-4 digits, two a cycle, give bits 22 to -1 of 2^47 / M
+  logic [2:0] cycles_left;
   logic [23:0] remainder;
   logic [23:0] divisor;
   logic [25:0] divisor_triple;
   logic [23:0] digits;
   logic [25:0] upper;
-  logic [24:0] lower;
+  logic [25:0] lower;
 
   // One radix-4 digit: take the largest multiple of M that fits under four times the remainder
   function automatic logic [25:0] divide_digit(input logic [23:0] partial, input logic [23:0] single,
@@ -41,44 +43,40 @@ module rtu_top_reciprocal (
     end
   endfunction
 
-  // One radix-2 digit: subtract M from twice the remainder when it fits
-  function automatic logic [24:0] divide_bit(input logic [23:0] partial, input logic [23:0] single);
-    logic [25:0] scaled;
-    logic [25:0] minus_one;
-    scaled = {1'b0, partial, 1'b0};
-    minus_one = scaled - {2'b00, single};
-    if (~minus_one[25]) begin
-      divide_bit = {minus_one[23:0], 1'b1};
-    end else begin
-      divide_bit = {scaled[23:0], 1'b0};
-    end
-  endfunction
-
   assign upper = divide_digit(remainder, divisor, divisor_triple);
-  assign lower = divide_bit(upper[25:2], divisor);
+  assign lower = divide_digit(upper[25:2], divisor, divisor_triple);
 
   // Start from 2 - M, which already holds the leading quotient bit
   always_ff @(posedge clk) begin
     if (rst) begin
       cycles_left <= '0;
     end else if (start) begin
-      cycles_left <= 4'd8;
+      cycles_left <= 3'd6;
     end else if (busy) begin
-      cycles_left <= cycles_left - 4'd1;
+      cycles_left <= cycles_left - 3'd1;
     end
   end
 
-  assign busy = cycles_left != 4'd0;
-  assign last = cycles_left == 4'd1;
+  assign busy = cycles_left != 3'd0;
+  assign last = cycles_left == 3'd1;
+
+  // Take the fraction with the launch record, then start from it a cycle later
+  // The load enable comes from the launch port, so nothing but the capture sits behind it.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      divisor <= {1'b1, fraction};
+    end
+  end
+
+  assign fraction_held = divisor[22:0];
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= 24'h80_0000 - {1'b0, fraction};
-      divisor <= {1'b1, fraction};
-      divisor_triple <= {1'b1, fraction, 1'b0} + {2'b01, fraction};
+      remainder <= 24'h80_0000 - {1'b0, divisor[22:0]};
+      divisor_triple <= {divisor, 1'b0} + {2'b00, divisor};
     end else if (busy) begin
-      remainder <= lower[24:1];
-      digits <= {digits[20:0], upper[1:0], lower[0]};
+      remainder <= lower[25:2];
+      digits <= {digits[19:0], upper[1:0], lower[1:0]};
     end
   end
 

@@ -21,7 +21,17 @@ module rtu_top_skid #(
   logic out_valid_next;
   logic second_valid_next;
 
-  assert property (@(posedge clk) disable iff (rst) !(out_pop & ~out_valid));
+  // Arm the checks at the first reset, because every register holds an arbitrary value before it
+  // The flag feeds only the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(out_pop & ~out_valid));
 
   // Move data forward
   assign push = in_valid & in_ready;

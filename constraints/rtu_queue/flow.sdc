@@ -11,3 +11,7 @@ source [file join $constraints_root constraints rtu_queue common.sdc]
 # Give scan_en no outside delay in the flow. It only switches in shift mode, where sign-off times it
 # against the 10 ns clock, so its buffer tree must not be repaired against the functional period.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
+
+# Give mbist_en no outside delay either: it is a static mode pin that changes only during reset,
+# and sign-off holds it constant in every mode.
+set_input_delay {*}$outside -max 0 [get_ports mbist_en]

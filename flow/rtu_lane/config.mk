@@ -6,6 +6,7 @@ FLOW_MACROS = fakeram7_64x256 fakeregfile_64x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # synthesis
+# Flat, so that constants and the BIST collar muxes fold across the wrapper boundaries.
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan

@@ -33,18 +33,17 @@ set axi_ports [port_names axi_*]
 set_io_pin_constraint -pin_names $axi_ports -region top:$axi_left-[expr { $die_width - 2.0 }]
 
 # inner corner
-# Records from the ray store and the queue's grants arrive on the south edge. Exits, leaf requests
-# and done reports leave on the east edge toward the ray store's controller.
-set corner_span 46.0
-set east_ports [concat [port_names exit_*] [port_names leaf_*] [port_names done_*]]
-set south_ports {}
+# Every other port takes the east end of the south edge. The east edge stays free, because at the
+# top it faces the narrow channel between the two lanes of a row, which cannot carry the exit, leaf
+# and done buses of both lanes.
+set corner_span 62.0
+set corner_ports {}
 foreach name [port_names *] {
-  if { [lsearch -exact $axi_ports $name] < 0 && [lsearch -exact $east_ports $name] < 0 } {
-    lappend south_ports $name
+  if { [lsearch -exact $axi_ports $name] < 0 } {
+    lappend corner_ports $name
   }
 }
-set_io_pin_constraint -pin_names $south_ports \
+set_io_pin_constraint -pin_names $corner_ports \
   -region bottom:[expr { $die_width - $corner_span }]-[expr { $die_width - 2.0 }]
-set_io_pin_constraint -pin_names $east_ports -region right:2-$corner_span
 
-puts "pins: [llength $axi_ports] north, [llength $south_ports] south, [llength $east_ports] east"
+puts "pins: [llength $axi_ports] north, [llength $corner_ports] at the south-east corner"

@@ -6,6 +6,7 @@ FLOW_MACROS = fakeram7_256x32 fakeregfile_128x64
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # synthesis
+# Flat, so that constants and the BIST collar muxes fold across the wrapper boundaries.
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan

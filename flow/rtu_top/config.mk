@@ -20,6 +20,7 @@ export SLOW_LIB_FILES += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partitio
 export FAST_LIB_FILES += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partition_results,$(level))/$(level)_fast.lib)
 
 # synthesis
+# Flat, with the partitions as black boxes.
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
