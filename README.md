@@ -20,7 +20,20 @@ This is the trial netlist: full-size RTL of every level, its testbench, constrai
 flow through placement. Nothing is signed off. No level has been through clock tree synthesis,
 routing or a full `signoff run` yet, and the RTL is not frozen.
 
-FIGURES_TABLE
+| target (specification) | measured | where from |
+|---|---|---|
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | placed, ideal clocks, func mode: lane WNS +13.7 ps, queue +156.9 ps; top not timed with usable views yet | runs/place_f76bac1.rst (commit f76bac1), estimate |
+| placement goal: within 5% of the period (WNS no worse than -53 ps) | met by lane and queue in func, bist and shift | runs/place_f76bac1.rst |
+| throughput: lanes x units / 4 = 2 ray-node steps per cycle (1,000 per kilocycle per unit) | 1,660 per kilocycle at 2 units, 830 per unit (missed) | bench run test=workload at commit 3c547b8 |
+| size: lane 22,000, queue 19,000, top 12,000 own cells (about 119,000 in total) | placed lane 59,649, queue 26,492; top own logic 42,576 synthesized, buffers aside (over the size bar of 36,000) | runs/place_f76bac1.rst, `make synth-rtu_top` |
+| utilization 56% in both partitions | outlines sized for 56% after routing; 47.4% (lane) and 46.8% (queue) at placement | runs/outlines.rst |
+| SLVT at most 25% of cells | lane 8.0%, queue 21.7% at placement | runs/place_f76bac1.rst |
+| scan chains of at most 800 flops, inside their partition | lane 12 chains of 709 to 710, queue 6 of 543 | build/LEVEL/scan_chains.txt of the f76bac1 runs |
+| March C- over all 35 macros, per-macro pass/fail | full run simulated, all 35 bits pass; a faulty node-buffer model shows its bits | bench runs test=bist and bist_fault_tb |
+| static IR drop 3% per rail (2.5% top, 0.5% partition) | not measured yet | |
+| layers: partitions M1-M6, top M7, M8-M9 power | set in the flow configurations; not checked on a routed database yet | flow/*/config.mk |
+| top channels at most 8 um | top floorplan placed with the plan's channels; not yet checked by script | runs/rtu_top_views.rst |
+
 
 Open items stand in [signoff/pending](signoff/pending) and [tb/pending](tb/pending), each with its
 figure and reason.
