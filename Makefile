@@ -8,7 +8,7 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 CI_OUT := build/signoff-ci
 level_results = build/$(1)/results/asap7/$(1)/base
 
-ci: ci-design ci-place ci-early ci-floorplan ci-checks ci-tests
+ci: ci-design ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests
 
 include flow/flow.mk
 
@@ -19,7 +19,7 @@ $(foreach level,$(LEVELS),ci-design-$(level)): ci-design-%:
 	@echo "== signoff lock, design and bench: $*"
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$*
 
-# mutants of the top, once its bench passes
+# mutants of the top, whose bench passes; the survivors stand in signoff/pending
 ci-mutants:
 	@echo "== signoff mutants: rtu_top"
 	$(SIGNOFF) run signoff/rtu_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_top.mutants

@@ -125,32 +125,47 @@ Second review of the fixed plan
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 60
+   :widths: 5 30 8 32 25
 
    * - ID
      - Case
+     - Severity
      - Disposition in the current design
+     - Test or run
    * - D1
      - A dispatch that takes the queued state word loses the closest hit of a merging write.
-     - Fixed. A dispatch read always waits until the exit write, including any read-modify-write,
-       has completed.
+     - high
+     - Fixed. A dispatch read always waits until the exit write, including any
+       read-modify-write, has completed.
+     - bench run ``hitstorm`` (hits saturating one state bank with immediate re-dispatch) and the
+       top's assertion that no dispatch read meets a pending write
    * - D2
      - A done report can overtake a leaf request that the top has accepted but not yet counted.
+     - high
      - Fixed. The top holds each lane's exits and done reports until every earlier leaf request
        from that lane has been counted, and applies the limit of 7 there.
+     - bench run ``stalls`` (back-pressure on ``leaf_``, random triangle latency, immediate
+       relaunch), with the bench's check that every response matches a leaf record of that ray
    * - D3
      - A ray that waits long in a short queue keeps its sequence number while the counter wraps
        and reuses it.
-     - Fixed. Launches stall on entering a half of the sequence range until every ray of that
-       half's previous use has finished.
+     - medium
+     - Fixed in the RTL. Launches stall on entering a half of the sequence range until every ray
+       of that half's previous use has finished.
+     - open: no bench run reaches the wrap (32,768 launches), so the stall is not simulated yet
    * - D4
      - Triangle responses from before a reset reach rays launched after it.
+     - high
      - Fixed. ``rst_n`` must also reset the triangle unit and the L1 port, which discard their
        pending responses, and the minimum reset length of 32 cycles covers it.
+     - bench run ``resets`` (``rst_n`` alone in mid-traffic with leaf records outstanding; the
+       bench's triangle unit drops its pending responses)
    * - D5
      - Hits at equal distance depend on the order of responses.
+     - medium
      - Fixed. Box tests and the triangle unit use the closed interval t_min <= t <= t_max, and
-       the hit update breaks ties on the lower prim. Scene ``equal_t`` covers it.
+       the hit update breaks ties on the lower prim.
+     - bench run ``equal_t`` (scene ``equal_t``)
 
 Also noted, with no fix needed: the mode table, synchronous resets and per-partition scan chains
 meet the sign-off rules, provided each scan chain stays on one clock.

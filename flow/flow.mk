@@ -17,7 +17,9 @@ FLOW_THREADS_rtu_top ?= 4
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# ORFS runs one stage at a time: under a parallel make its side-effect files (2_1_floorplan.sdc)
+# are looked for before the step that writes them has finished.
+flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   PROJECT_ROOT=$(FLOW_ROOT) \
   WORK_HOME=$(FLOW_BUILD)/$(1) \

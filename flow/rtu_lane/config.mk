@@ -11,8 +11,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # Outline and its derivation: runs/outlines.rst
-export DIE_AREA = 0 0 172.26 133.38
-export CORE_AREA = 1.08 1.08 171.18 132.30
+export DIE_AREA = 0 0 172.26 133.92
+export CORE_AREA = 1.08 1.08 171.18 132.84
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # scan
