@@ -63,6 +63,7 @@ export MAX_ROUTING_LAYER = M6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_skip_io_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
 
 # clock tree and repair
 # Hold repair aims past zero, because the flow times both corners in one session and sign-off

@@ -2,13 +2,16 @@ Runs
 ====
 
 Each level is built by the ORFS targets in ``flow/flow.mk``, with its work folder under
-``build/LEVEL``. The runs below were made while the RTL was still being written. From the RTL
-snapshot ``20261222_2153`` on, every level reads the same copy of the RTL (``make rtl-snapshot``,
-then ``FLOW_RTL=build/rtl_snapshot/20261222_2153`` on each target). Slack is in ps at the slow
-corner with ideal clocks. "flow" is the flow SDC, which leaves scan_en and mbist_en free, and "func"
-is the functional mode's own SDC on the same database. Hold is the worst hold slack before any hold
-repair. Overflow comes from a trial global route of the placed database, which is not kept. Area is
-the standard-cell area without taps. No run has reached routing, so no DRC count exists yet.
+``build/LEVEL``. The runs below were made while the RTL and the constraints were still being
+written. From the first RTL snapshot on, a run reads one copy of the RTL (``make rtl-snapshot``, then
+``FLOW_RTL=build/rtl_snapshot/NAME`` on each target). The constraints were read from the checkout
+and changed between runs.
+
+Slack is in ps at the slow corner with ideal clocks. "flow" is the flow SDC, which leaves scan_en
+and mbist_en free, and "func" is the functional mode's own SDC on the same database. Hold is the
+worst hold slack before any hold repair. Overflow is the total of a trial global route of the placed
+database, which is not kept. Area is the standard-cell area without taps. No run has reached
+routing, so there is no DRC count yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +29,7 @@ the standard-cell area without taps. No run has reached routing, so no DRC count
      - record
    * - rtu_lane 1
      - live
-     - pins (3_2)
+     - pin placement
      - 
      - 
      - 
@@ -35,6 +38,50 @@ the standard-cell area without taps. No run has reached routing, so no DRC count
      - not run
      - 
      - rtu_lane_pins.rst
+   * - rtu_lane 2
+     - 20261222_2153
+     - placed
+     - -92.8
+     - +24.7
+     - -58,674
+     - -5.3
+     - 0
+     - not run
+     - 8,351.5
+     - rtu_lane_place.rst
+   * - rtu_lane 3
+     - 20261222_2153
+     - placed
+     - -29.1
+     - -0.1
+     - -3,055
+     - -5.4
+     - 0
+     - not run
+     - 8,364.9
+     - rtu_lane_place.rst
+   * - rtu_lane 4
+     - 20261223_0034
+     - placed
+     - +11.3
+     - +11.3
+     - 0
+     - -5.8
+     - 0
+     - not run
+     - 8,413.6
+     - rtu_lane_place.rst
+   * - rtu_lane 5
+     - 20261223_0034
+     - placed
+     - +32.1
+     - +32.1
+     - 0
+     - -5.8
+     - 0
+     - not run
+     - 8,411.1
+     - rtu_lane_place.rst
    * - rtu_queue 1
      - live
      - placed
@@ -46,19 +93,8 @@ the standard-cell area without taps. No run has reached routing, so no DRC count
      - not run
      - 3,423.0
      - rtu_queue_place.rst
-   * - rtu_lane 2
-     - snapshot
-     - placed
-     - -92.8
-     - +24.7
-     - -58,674
-     - -5.3
-     - 0
-     - not run
-     - 8,351.5
-     - rtu_lane_place.rst
    * - rtu_queue 2
-     - snapshot
+     - 20261222_2153
      - placed
      - +49.5
      - +151.6
@@ -68,8 +104,19 @@ the standard-cell area without taps. No run has reached routing, so no DRC count
      - not run
      - 3,420.9
      - rtu_queue_place.rst
+   * - rtu_queue 3
+     - 20261223_0034
+     - placed
+     - +158.0
+     - +158.0
+     - 0
+     - -2.2
+     - 0
+     - not run
+     - 3,421.0
+     - rtu_queue_place.rst
    * - rtu_top 1
-     - snapshot
+     - 20261222_2153
      - placed
      - -10,583.9
      - 
@@ -79,3 +126,36 @@ the standard-cell area without taps. No run has reached routing, so no DRC count
      - not run
      - 7,712.4
      - rtu_top_views.rst
+   * - rtu_top 2
+     - 20261222_2153
+     - placed
+     - -428.6
+     - 
+     - -241,317
+     - -9.2
+     - 16,229
+     - not run
+     - 7,537.3
+     - rtu_top_views.rst
+   * - rtu_lane f76bac1
+     - commit f76bac1
+     - placed
+     - -44.2
+     - +13.7
+     - -1,904.1
+     - -5.9
+     - 0
+     - not run
+     - 8,467.4
+     - place_f76bac1.rst
+   * - rtu_queue f76bac1
+     - commit f76bac1
+     - placed
+     - +48.8
+     - +156.9
+     - 0
+     - -2.2
+     - 0
+     - not run
+     - 3,423.1
+     - place_f76bac1.rst

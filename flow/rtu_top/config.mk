@@ -25,8 +25,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # Outline and its derivation: runs/outlines.rst
-export DIE_AREA = 0 0 352.728 415.53
-export CORE_AREA = 1.08 1.08 351.648 414.45
+export DIE_AREA = 0 0 352.728 437.13
+export CORE_AREA = 1.08 1.08 351.648 436.05
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/bumps.tcl
 export MAX_ROUTING_LAYER = M7

@@ -76,7 +76,7 @@ if { [llength $origins] != 2 || [llength $states] != 2 } {
 }
 lassign [master_size [lindex $origins 0]] origin_width store_height
 lassign [master_size [lindex $states 0]] state_width
-set store_column 15.0
+set store_column 24.0
 set store_width [expr { 2 * ($origin_width + $store_column + $state_width) }]
 set x [expr { ($core_left + $core_right - $store_width) / 2 }]
 set y [expr { ($strip_bottom + $strip_top - $store_height) / 2 }]

@@ -88,7 +88,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # The route is not saved. Overflow here means the placement needs spreading, not more repair.
 source $::env(FASTROUTE_TCL)
 set congestion_file $::env(REPORTS_DIR)/3_place_congestion.rpt
-global_route -allow_congestion -verbose -congestion_iterations 20 -congestion_report_file $congestion_file
+global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $congestion_file
 set overflow_cells 0
 if { [file exists $congestion_file] } {
   set stream [open $congestion_file]
