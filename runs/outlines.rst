@@ -108,10 +108,10 @@ region below it, whose west edge carries 437 pins on M4 and M6. The ray store's 
 high) stand at the die centre with 24 um logic columns. The strip was first 119.53 um high with
 15 um columns. The trial route of that placement overflowed in the die centre, mostly on the
 horizontal layers, so the strip gained 21.6 um and the columns 9 um (``rtu_top_place.rst``). The
-top's own scan netlist of snapshot ``20261222_2153`` (53,196 cells, 7,350 scan flops, 6,987.6 um2)
-projects to about 9,945 um2 with its growth, so the top's own utilization stays near 25%. The
-specification fixes the partitions at 56% and does not bind the top, whose size the partitions,
-channels and the centre's routing set.
+top's own scan netlist (46,707 cells, 6,649 scan flops, 6,228.6 um2) projects to 9,117 um2 with its
+growth, so the top's own utilization stays near 21% (16.3% placed). The specification fixes the
+partitions at 56% and does not bind the top, whose size the partitions, the channels and the
+routing across the die centre set.
 
 Check after placement
 ---------------------

@@ -136,7 +136,7 @@ routing, so there is no DRC count yet.
      - 16,229
      - not run
      - 7,537.3
-     - rtu_top_views.rst
+     - rtu_top_place.rst
    * - rtu_lane f76bac1
      - commit f76bac1
      - placed
@@ -159,3 +159,25 @@ routing, so there is no DRC count yet.
      - not run
      - 3,423.1
      - place_f76bac1.rst
+   * - rtu_top 3
+     - 20261223_0034
+     - placed
+     - -351.9
+     - 
+     - -124,606
+     - -12.3
+     - 7,728
+     - not run
+     - 6,805.1
+     - rtu_top_place.rst
+   * - rtu_top 4
+     - 20261223_0034
+     - placed
+     - -301.5
+     - -301.5
+     - -131,725
+     - -12.0
+     - 423
+     - not run
+     - 6,799.7
+     - rtu_top_place.rst

@@ -32,7 +32,9 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/bumps.tcl
 export MAX_ROUTING_LAYER = M7
 
 # The west edge carries about 440 pins beside the launch region, so its pins take M6 as well as M4.
+# The scan and BIST pins crowd over the 6 um gap between the northern lanes, so they take M7 as well.
 export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
 
 # scan
 export SCAN_CHAINS = clk:TOP_CHAINS csr_clk:TOP_CSR_CHAINS

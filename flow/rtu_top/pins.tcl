@@ -2,7 +2,8 @@
 
 # Launch, finish, the register port and the clocks enter on the west edge of the central strip below
 # the queue, the triangle unit's ports on its east edge. Each lane's AXI4 pins sit on the die edge
-# beside that lane's own AXI4 pins. Scan and BIST pins take the north edge above lane 0's node buffers.
+# beside that lane's own AXI4 pins. Scan and BIST pins take the north edge over the gap between the
+# two northern lanes.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -73,9 +74,13 @@ foreach lane {0 1 2 3} {
 }
 
 # north edge, scan and BIST
+# These pins sit over the gap between lanes 0 and 1, so that their wires run down the channel between
+# the lanes to the lanes' inner corners, the queue and the strip instead of across a lane, which
+# leaves them only M7.
+lassign [inst_box rtu_lane 1] lane1_left lane1_bottom lane1_right lane1_top
 set test_ports [concat [port_names scan_*] [port_names mbist_*]]
-set test_from [expr { $lane0_left + 2.0 }]
-set test_to [expr { $lane0_left + 0.45 * ($lane0_right - $lane0_left) }]
+set test_from [expr { $lane0_right - 12.0 }]
+set test_to [expr { $lane1_left + 12.0 }]
 set_io_pin_constraint -pin_names $test_ports -region top:$test_from-$test_to
 
 puts "pins: [llength $west_ports] west, [llength $east_ports] east, [llength $test_ports] scan and BIST north"

@@ -22,7 +22,7 @@ routing or a full `signoff run` yet, and the RTL is not frozen.
 
 | target (specification) | measured | where from |
 |---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | placed, ideal clocks, func mode: lane WNS +13.7 ps, queue +156.9 ps; top placed at -428.6 ps (flow SDC) with 16,229 trial-route overflows, not acceptable yet | runs/place_f76bac1.rst (commit f76bac1), estimate |
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | placed, ideal clocks, func mode: lane WNS +13.7 ps, queue +156.9 ps; top placed at -301.5 ps (func) with 423 trial-route overflows, which needs another pipeline stage in the leaf count and lane-port acceptance | runs/place_f76bac1.rst (commit f76bac1), estimate |
 | placement goal: within 5% of the period (WNS no worse than -53 ps) | met by lane and queue in func, bist and shift; missed by the top | runs/place_f76bac1.rst, runs/runs.rst |
 | throughput: lanes x units / 4 = 2 ray-node steps per cycle (1,000 per kilocycle per unit) | 1,660 per kilocycle at 2 units, 830 per unit (missed) | bench run test=workload at commit 3c547b8 |
 | size: lane 22,000, queue 19,000, top 12,000 own cells (about 119,000 in total) | placed lane 59,649, queue 26,492; top own logic 42,576 synthesized, buffers aside (over the size bar of 36,000) | runs/place_f76bac1.rst, `make synth-rtu_top` |
