@@ -33,6 +33,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# typical, for the partitions' typical views only (power at the top)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 # The platform maps for the fast corner by default, so synthesis names the slow one.
@@ -66,6 +68,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_skip_io_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
 
 # clock tree and repair
+# Own tree steps (cts_pre.tcl, cts_post.tcl): clock wires estimated on M5, memory clock pins on the
+# register tree, and repair after the flow SDC is read again with the tree in place, so that the port
+# budgets count from the registers' mean clock arrival.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RTU_FLOW_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The stock per-stage metrics reports repeat what sign-off measures, at about half a minute a stage.
+export SKIP_REPORT_METRICS = 1
 # Hold repair aims past zero, because the flow times both corners in one session and sign-off
 # times one corner at a time.
 export HOLD_SLACK_MARGIN = 20

@@ -57,6 +57,11 @@ route-$(1): cts-$(1)
 final-$(1): route-$(1)
 	$$(call flow_orfs,$(1)) finish
 
+# Resume from a saved stage without rebuilding the stages before it, for example
+# make -f flow/flow.mk resume-rtu_lane ORFS_STEPS="do-cts do-route do-finish do-gds"
+resume-$(1):
+	$$(call flow_orfs,$(1)) $$(ORFS_STEPS)
+
 # placed review: slack, threshold mix, utilization and a trial global route
 $(call flow_reports,$(1))/3_place_review.rpt: $(call flow_results,$(1))/3_place.odb
 	$$(call flow_script,$(1),place_report) RUN_LOG_NAME_STEM=place_report
@@ -77,27 +82,37 @@ image-place-$(1):
 outline-$(1):
 	$$(call flow_script,$(1),outline) RUN_LOG_NAME_STEM=outline
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+.PHONY: resume-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 .PHONY: report-place-$(1) report-modes-$(1) image-place-$(1) outline-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
-# partition views from the placed stage
+# partition views
 # ORFS BLOCKS expects the blocks under the top's own WORK_HOME, so the top names these views itself.
-# The views come from flow/scripts/abstract.tcl rather than ORFS's generate_abstract, which at the
-# placed stage writes the unbuffered clock net's delay (several ns) into the views. Each corner's
-# view is written in a session of its own: with both corners loaded, the fast view takes the slow
-# clock-to-output.
-define flow_abstract_rules
-$(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/3_place.odb
-	$$(call flow_script,$(1),abstract) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$$(call flow_script,$(1),abstract) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+# They come from flow/scripts/abstract.tcl rather than ORFS's generate_abstract, each corner in a
+# session of its own and without the SDC's driving cells. FLOW_VIEW_STAGE=3_place gives early views
+# from the placed partitions (ideal clock), for placing the top ahead of the partitions' routing.
+FLOW_VIEW_STAGE ?= 6_final
+FLOW_VIEW_GOAL_3_place = place
+FLOW_VIEW_GOAL_6_final = final
 
-abstract-$(1): place-$(1)
+define flow_abstract_rules
+$(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/$(FLOW_VIEW_STAGE).odb
+	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
+
+abstract-$(1): $(FLOW_VIEW_GOAL_$(FLOW_VIEW_STAGE))-$(1)
 	$$(flow_submake) $(call flow_results,$(1))/$(1).lef
 
-.PHONY: abstract-$(1)
+# write the views again from what the partition's folder holds now
+views-$(1):
+	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
+
+.PHONY: abstract-$(1) views-$(1)
 endef
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_abstract_rules,$(level))))

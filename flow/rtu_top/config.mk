@@ -6,8 +6,8 @@ FLOW_MACROS = fakeram7_256x256 fakeram_256x128
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # partitions
-# Their views come from the partitions' placed stage (flow.mk, abstract-LEVEL), so figures that rest
-# on them are estimates until the views are rebuilt from routed partitions.
+# Their views come from the routed partitions (flow.mk, abstract-LEVEL), or from the placed ones when
+# FLOW_VIEW_STAGE=3_place, in which case every figure that crosses a partition edge is an estimate.
 FLOW_PARTITIONS = rtu_lane rtu_queue
 flow_partition_results = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base
 export SYNTH_BLACKBOXES = $(FLOW_PARTITIONS)
@@ -16,6 +16,7 @@ export SYNTH_BLACKBOXES = $(FLOW_PARTITIONS)
 export ADDITIONAL_LIBS += $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32 fakeregfile_128x64,\
   $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partition_results,$(level))/$(level).lef)
+export ADDITIONAL_GDS += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partition_results,$(level))/6_final.gds)
 export SLOW_LIB_FILES += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partition_results,$(level))/$(level)_slow.lib)
 export FAST_LIB_FILES += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partition_results,$(level))/$(level)_fast.lib)
 
