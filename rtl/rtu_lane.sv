@@ -73,6 +73,7 @@ module rtu_lane
   assign scan_out = '0;
 
   // Register every input port
+  logic reset_in;
   logic rst_q;
   logic [AXI_ADDR_W-12:0] treelet_base;
   logic grant_valid_q;
@@ -83,7 +84,7 @@ module rtu_lane
   logic mbist_start_q;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst;
+    reset_in <= rst;
     treelet_base <= cfg_treelet_base;
     grant_valid_q <= grant_valid;
     grant_treelet_q <= grant_treelet;
@@ -91,6 +92,12 @@ module rtu_lane
     ray_valid_q <= ray_valid;
     ray_q <= ray_data;
     mbist_start_q <= mbist_start;
+  end
+
+  // Reset the logic one stage behind the port register
+  // The AXI4 valid and ready take the earlier stage, so they are low in every cycle of rst_q.
+  always_ff @(posedge clk) begin
+    rst_q <= reset_in;
   end
 
   // Arm the checks after eight cycles of reset, so that a random power-up state and the
@@ -163,7 +170,7 @@ module rtu_lane
   rtu_lane_loader u_loader (
     .clk(clk),
     .rst(rst_q),
-    .port_rst(rst),
+    .port_rst(reset_in),
     .treelet_base(treelet_base),
     .load_request(load_request),
     .load_half(load_half),
@@ -592,6 +599,7 @@ module rtu_lane
   ) u_output (
     .clk(clk),
     .rst(rst_q),
+    .port_rst(rst),
     .push(push),
     .push_leaves(push_leaves),
     .push_exit(push_exit),

@@ -82,8 +82,10 @@ module rtu_lane_loader
   assign beat_valid = rvalid_q & rready_delayed;
 
   // Issue the address, then count the beats into the half
-  // The port's own reset clears arvalid and rready a cycle before the registered reset reaches the
-  // rest of the lane, so they are low in every cycle in which the loader is in reset.
+  // The earlier reset stage clears arvalid and rready a cycle before the reset reaches the rest of
+  // the lane, so they are low in every cycle in which the loader is in reset. arready is used
+  // unregistered, because AXI4 lets the slave hold it high and a registered copy would issue the
+  // burst twice.
   logic last_beat;
 
   assign load_accept = (state == IDLE) & load_request;

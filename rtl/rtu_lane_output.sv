@@ -7,6 +7,7 @@ module rtu_lane_output
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 port_rst,
 
   // step records from the retire stage
   input  logic                 push,
@@ -82,7 +83,6 @@ module rtu_lane_output
   logic [3:0] next_bit;
   logic next_is_leaf;
   logic last_of_record;
-  logic fire;
   logic advance;
   logic pop;
 
@@ -96,10 +96,51 @@ module rtu_lane_output
                           ? (remaining == next_bit) & ~queue_exit[read_pointer] & ~queue_done[read_pointer]
                           : 1'b1;
 
-  // Load the output register when it is empty or taken this cycle
-  // The ready inputs select the register's next value, which is the least a valid/ready output allows.
-  assign fire = (leaf_valid & leaf_ready) | (exit_valid & exit_ready) | (done_valid & done_ready);
-  assign advance = fire | ~(leaf_valid | exit_valid | done_valid);
+  // Register the ready inputs and the valids they answer
+  logic exit_ready_q;
+  logic leaf_ready_q;
+  logic done_ready_q;
+  logic exit_shown;
+  logic leaf_shown;
+  logic done_shown;
+  logic fresh;
+
+  always_ff @(posedge clk) begin
+    exit_ready_q <= exit_ready;
+    leaf_ready_q <= leaf_ready;
+    done_ready_q <= done_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      exit_shown <= 1'b0;
+      leaf_shown <= 1'b0;
+      done_shown <= 1'b0;
+      fresh <= 1'b0;
+    end else begin
+      exit_shown <= exit_valid;
+      leaf_shown <= leaf_valid;
+      done_shown <= done_valid;
+      fresh <= advance;
+    end
+  end
+
+  // Decide from registers alone whether the shown record is taken
+  // The receiver keeps ready high until a transfer and drops it in the cycle after one. A port whose
+  // ready was high last cycle without a record therefore takes this cycle's record for certain, and a
+  // record shown again after a cycle with ready high went in that cycle and is only a stale copy now.
+  logic exit_certain;
+  logic leaf_certain;
+  logic done_certain;
+  logic taken_before;
+  logic taken_now;
+
+  assign exit_certain = exit_ready_q & ~exit_shown;
+  assign leaf_certain = leaf_ready_q & ~leaf_shown;
+  assign done_certain = done_ready_q & ~done_shown;
+  assign taken_before = ~fresh & ((exit_shown & exit_ready_q) | (leaf_shown & leaf_ready_q) | (done_shown & done_ready_q));
+  assign taken_now = (exit_valid & exit_certain) | (leaf_valid & leaf_certain) | (done_valid & done_certain);
+  assign advance = taken_before | taken_now | ~(leaf_valid | exit_valid | done_valid);
   assign pop = advance & ~empty & last_of_record;
 
   always_ff @(posedge clk) begin
@@ -212,6 +253,18 @@ module rtu_lane_output
     end
     if (checks_armed && !rst && advance && !empty && !next_is_leaf) begin
       assert (sent == queue_leaves[read_pointer]);
+    end
+  end
+
+  // Receiver rules that the registered readies rely on
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst && !port_rst) begin
+      assert (!(exit_valid && exit_certain && !exit_ready));
+      assert (!(leaf_valid && leaf_certain && !leaf_ready));
+      assert (!(done_valid && done_certain && !done_ready));
+      assert (!(exit_shown && exit_ready_q && exit_ready));
+      assert (!(leaf_shown && leaf_ready_q && leaf_ready));
+      assert (!(done_shown && done_ready_q && done_ready));
     end
   end
 

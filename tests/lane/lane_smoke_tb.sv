@@ -189,6 +189,21 @@ module lane_smoke_tb;
     end
   endtask
 
+  // Receiver ready as the top drives it: low after each transfer, then raised at random and held
+  // until the next transfer
+  function automatic logic next_ready(input logic valid, input logic ready);
+    if (rst) begin
+      return 1'b0;
+    end
+    if (valid && ready) begin
+      return 1'b0;
+    end
+    if (ready) begin
+      return 1'b1;
+    end
+    return $urandom_range(0, 99) < ready_percent;
+  endfunction
+
   // Output sinks with random back-pressure
   always @(posedge clk) begin
     if (!rst) begin
@@ -210,16 +225,16 @@ module lane_smoke_tb;
         fail("more than one output valid");
       end
     end
-    leaf_ready <= $urandom_range(0, 99) < ready_percent;
-    exit_ready <= $urandom_range(0, 99) < ready_percent;
-    done_ready <= $urandom_range(0, 99) < ready_percent;
+    leaf_ready <= next_ready(leaf_valid, leaf_ready);
+    exit_ready <= next_ready(exit_valid, exit_ready);
+    done_ready <= next_ready(done_valid, done_ready);
   end
 
   // Nothing is ready, requested or sent once the lane has registered its reset
   // The AXI4 ready and valid go low a cycle earlier, in every cycle in which the lane's logic is in reset.
   always @(posedge clk) begin
     reset_length <= rst ? reset_length + 1 : 0;
-    if (rst && reset_length >= 2
+    if (rst && reset_length >= 3
         && (axi_rready || request_valid || axi_arvalid || leaf_valid || exit_valid || done_valid)) begin
       fail("lane output active during reset");
     end
@@ -230,7 +245,7 @@ module lane_smoke_tb;
 
   // No control output is unknown once the lane has registered its reset
   always @(posedge clk) begin
-    if (cycle > 2 && ^{request_valid, leaf_valid, exit_valid, done_valid, axi_arvalid, axi_rready,
+    if (cycle > 3 && ^{request_valid, leaf_valid, exit_valid, done_valid, axi_arvalid, axi_rready,
                          mbist_done, mbist_fail, scan_out} === 1'bx) begin
       fail("control output unknown");
     end
@@ -461,7 +476,7 @@ module lane_smoke_tb;
       directory = "build/lane/scene1";
     end
     if ($value$plusargs("ready=%d", ready_percent)) begin
-      $display("lane_smoke_tb: outputs ready %0d%% of cycles", ready_percent);
+      $display("lane_smoke_tb: receiver ready rises in %0d%% of idle cycles", ready_percent);
     end
     void'($value$plusargs("reset_at=%d", reset_at));
     run_bist = $test$plusargs("bist");
