@@ -16,6 +16,7 @@
     "rtl/rtu_queue_count.sv",
     "rtl/rtu_queue_grant.sv",
     "rtl/rtu_queue_input.sv",
+    "rtl/rtu_queue_output.sv",
     "rtl/rtu_queue_pick.sv",
     "rtl/rtu_queue_pop.sv",
     "rtl/rtu_regfile_128x64.sv",

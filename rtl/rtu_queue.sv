@@ -142,9 +142,13 @@ module rtu_queue
   logic bist_expect;
   logic bist_clear;
 
-  // Register the partition reset
+  // Register the partition reset, then reset the logic one stage later
+  // Ready flops take the earlier stage, so they are low in every cycle of local_reset.
+  logic reset_in;
+
   always_ff @(posedge clk) begin
-    local_reset <= rst;
+    reset_in <= rst;
+    local_reset <= reset_in;
   end
 
   // Input registers of the five append sources
@@ -153,7 +157,7 @@ module rtu_queue
   ) u_append0 (
     .clk(clk),
     .rst(local_reset),
-    .port_rst(rst),
+    .port_rst(reset_in),
     .in_valid(append0_valid),
     .in_ready(append0_ready),
     .in_data(append0_data),
@@ -167,7 +171,7 @@ module rtu_queue
   ) u_append1 (
     .clk(clk),
     .rst(local_reset),
-    .port_rst(rst),
+    .port_rst(reset_in),
     .in_valid(append1_valid),
     .in_ready(append1_ready),
     .in_data(append1_data),
@@ -181,7 +185,7 @@ module rtu_queue
   ) u_append2 (
     .clk(clk),
     .rst(local_reset),
-    .port_rst(rst),
+    .port_rst(reset_in),
     .in_valid(append2_valid),
     .in_ready(append2_ready),
     .in_data(append2_data),
@@ -195,7 +199,7 @@ module rtu_queue
   ) u_append3 (
     .clk(clk),
     .rst(local_reset),
-    .port_rst(rst),
+    .port_rst(reset_in),
     .in_valid(append3_valid),
     .in_ready(append3_ready),
     .in_data(append3_data),
@@ -209,7 +213,7 @@ module rtu_queue
   ) u_launch (
     .clk(clk),
     .rst(local_reset),
-    .port_rst(rst),
+    .port_rst(reset_in),
     .in_valid(launch_valid),
     .in_ready(launch_ready),
     .in_data(launch_ray),
@@ -434,11 +438,7 @@ module rtu_queue
   // Memory BIST engine
   // Keep mbist_en unregistered, because case analysis on the mode pin must reach the collars.
   always_ff @(posedge clk) begin
-    if (local_reset) begin
-      mbist_start_seen <= 1'b0;
-    end else begin
-      mbist_start_seen <= mbist_start;
-    end
+    mbist_start_seen <= mbist_start;
   end
 
   rtu_mbist #(

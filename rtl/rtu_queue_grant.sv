@@ -103,11 +103,7 @@ module rtu_queue_grant
 
   // Register the request ports
   always_ff @(posedge clk) begin
-    if (rst) begin
-      request_seen <= '0;
-    end else begin
-      request_seen <= request_valid;
-    end
+    request_seen <= request_valid;
   end
 
   always_ff @(posedge clk) begin

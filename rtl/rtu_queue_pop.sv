@@ -188,12 +188,11 @@ module rtu_queue_pop
   assign entry_out.node = entry_node;
   assign entry_out.ray = entry_ray;
 
-  rtu_queue_input #(
+  rtu_queue_output #(
     .WIDTH($bits(dispatch_t))
   ) u_output (
     .clk(clk),
     .rst(rst),
-    .port_rst(rst),
     .in_valid(issue),
     .in_ready(out_room),
     .in_data(entry_out),

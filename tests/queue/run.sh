@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 out=build/queue
 mkdir -p "$out"
-rtl="rtl/rtu_pkg.sv rtl/rtu_queue.sv rtl/rtu_queue_input.sv rtl/rtu_queue_append.sv rtl/rtu_queue_count.sv rtl/rtu_queue_pick.sv rtl/rtu_queue_grant.sv rtl/rtu_queue_pop.sv rtl/rtu_sram_256x32.sv rtl/rtu_regfile_128x64.sv rtl/rtu_mbist.sv"
+rtl="rtl/rtu_pkg.sv rtl/rtu_queue.sv rtl/rtu_queue_input.sv rtl/rtu_queue_output.sv rtl/rtu_queue_append.sv rtl/rtu_queue_count.sv rtl/rtu_queue_pick.sv rtl/rtu_queue_grant.sv rtl/rtu_queue_pop.sv rtl/rtu_sram_256x32.sv rtl/rtu_regfile_128x64.sv rtl/rtu_mbist.sv"
 models="sram/fakeram7_256x32.sv sram/fakeregfile_128x64.sv"
 bench="tests/queue/rtu_queue_check.sv tests/queue/queue_tb.sv"
 seeds=${*:-1 2 3}
