@@ -15,7 +15,8 @@ Valid/ready ports
    A transfer takes place in a cycle in which valid and ready are both high at the rising edge of
    ``clk``. The sender keeps valid high and the data unchanged until the transfer. Ready may
    depend on nothing that the same port drives in that cycle. Every port of this kind on the top
-   and on the partitions is registered on both sides.
+   and on the partitions is registered on both sides. The lane's ``exit_``, ``leaf_`` and
+   ``done_`` ports add the receiver rules of section Lane output ports.
 Valid-only ports
    ``ray_``, ``grant_`` and ``request_`` of the partitions carry one record in each cycle in
    which valid is high. The receiver always takes it.
@@ -428,6 +429,45 @@ Partition ports
 The lane sends one request at a time, with at least 32 slots and one node-buffer half free, and
 waits for its grant. It then receives exactly ``grant_count`` ray records of the granted treelet,
 one per cycle or with gaps, which may arrive before or after the treelet has loaded.
+
+Both partitions register ``rst`` once at the port and reset their logic from a second register,
+so the logic is in reset from the second cycle after ``rst`` rises until the second cycle after it
+falls. Ready outputs and the lane's ``axi_arvalid`` and ``axi_rready`` are cleared from the first
+register, so they are low in every cycle in which the logic is in reset.
+
+Lane output ports
+-----------------
+
+The lane registers ``exit_ready``, ``leaf_ready`` and ``done_ready`` before any logic uses them, so
+it learns of a transfer one cycle after it. It relies on two rules that the receiver must keep on
+each of the three ports:
+
+* Once ready is high it stays high until a transfer takes place.
+* Ready is low in the cycle after each transfer.
+
+A port therefore carries at most one transfer every two cycles. The three ports share one output
+register, so at most one of ``exit_valid``, ``leaf_valid`` and ``done_valid`` is high in a cycle,
+and the records leave in the order in which the lane generated them.
+
+.. list-table:: Lane output timing, for a record taken in cycle c
+   :header-rows: 1
+
+   * - Ready of that port in cycle c - 1
+     - Cycle c + 1
+   * - high
+     - the next record is shown, on any port
+   * - low
+     - the taken record is still shown, with valid high and ready low (no transfer), and the next
+       record is shown from cycle c + 2
+
+Queue input ports
+-----------------
+
+``appendN_`` and ``launch_`` land in a register at the port, which is the queue input register of
+the requeue loop, and two held entries sit behind it. ``appendN_ready`` and ``launch_ready`` are
+registers that are high only while no entry of that port is held. A port that the append arbiter
+serves in the cycle after each transfer can therefore take one record per cycle, and a record that
+has to wait drops ready until it has been taken.
 
 Partition records
 =================

@@ -490,9 +490,10 @@ The unit has two resets, ``rst_n`` for the ``clk`` domain and ``csr_rst_n`` for 
 domain. Both are active-low inputs, sampled by a two-flop synchronizer in the top, so both
 assertion and release take effect two clock edges after the pin changes. All logic uses
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The top registers the
-synchronized reset once for its own logic and once for each partition, which registers it again
-inside. Ready and acknowledge flops take the reset one stage earlier, so they are low in every
-cycle in which the logic behind them is in reset. No port accepts a transfer while the logic
+synchronized reset once for its own logic and once for each partition. A partition registers it
+at the port and resets its logic from a second register, so that nothing but the port register
+loads ``rst``. Ready and acknowledge flops take the reset one stage earlier, so they are low in
+every cycle in which the logic behind them is in reset. No port accepts a transfer while the logic
 behind it is in reset.
 
 ``rst_n`` alone
@@ -500,7 +501,7 @@ behind it is in reset.
    counter, the queues and counts, the lanes' slots and loaders, the BIST engines and every
    register of the register map. Macro contents are kept but no longer used. All ready and valid
    outputs of the ``clk`` domain are low during the reset. A transfer accepted before the reset
-   reaches its logic (up to four cycles after ``rst_n`` falls) is lost. AXI4 bursts in flight are
+   reaches its logic (up to five cycles after ``rst_n`` falls) is lost. AXI4 bursts in flight are
    abandoned: ``arvalid`` and ``rready`` are low during the reset. The L1 port and the triangle
    unit must be reset by the same ``rst_n`` and must discard their pending R beats and hit
    responses within the reset, so that nothing from before the reset reaches a ray launched after
@@ -522,7 +523,8 @@ behind it is in reset.
      - Derivation
    * - ``rst_n``
      - 32 ``clk`` cycles, ``clk`` running
-     - 2 synchronizer cycles and 2 distribution registers put every flop in reset; one reset
+     - 2 synchronizer cycles and 3 registers (one in the top, two in a partition) put every
+       flop in reset; one reset
        cycle clears the logic, because every valid, state and count flop has a synchronous reset.
        The rest of the 32 cycles is the time that the triangle unit and the L1 port get to drop
        their pending responses.
@@ -692,6 +694,51 @@ period with scan flops, clock gates and the setup uncertainty in, and long paths
 RTL. A stage has a budget of roughly 30 gate levels. Every partition port is driven by a flop or
 feeds a flop inside the partition, with at most a buffer between, and the top adds a register on a
 partition-to-partition path only where its wire needs one.
+
+Port registers
+--------------
+
+The partitions meet the port rule as follows, and ``scripts/check_port_registers.py`` checks it on
+the synthesized netlist. It follows every port bit through the netlist with the slow-corner
+Liberty, and fails on any gate other than one buffer between the port and a register. An inverter
+next to a register counts as part of it, because the kit's scan flops (``DFFHQN``) have only an
+inverted output.
+
+* Inputs land in a register with no reset and no enable (``grant_``, ``ray_``, ``request_``,
+  ``appendN_``, ``launch_``, ``mbist_start``, ``cfg_treelet_base``, the AXI4 R channel and
+  ``rst``). Logic that must ignore them during reset masks the registered copy.
+* Outputs come straight from a register. The lane's ``exit_``, ``leaf_`` and ``done_`` records
+  share one output register.
+* The lane registers ``exit_ready``, ``leaf_ready`` and ``done_ready`` and decides from the
+  registered copies whether its record was taken. This needs the two receiver rules of the
+  interface document (ready stays high until a transfer and is low in the cycle after one), which
+  the top's lane port keeps because each of its readies is a register that a transfer clears. A
+  record taken after a cycle of low ready stays visible for one more cycle, which costs the lane
+  one cycle when the next record goes to another port.
+* The queue's ``appendN_`` and ``launch_`` ports have a register at the port and two held entries
+  behind it, because its registered ready can admit a transfer in each of two cycles before the
+  arbiter has taken the first. The port register is the queue input register of the requeue loop,
+  which the arbiter reads through a two-input select, so the loop keeps its length.
+
+.. list-table:: Ports outside the rule
+   :header-rows: 1
+
+   * - Port
+     - Reason
+   * - ``clk``
+     - clock
+   * - ``mbist_en``
+     - static mode pin; case analysis must reach the collar selects, and it cannot pass a register
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - connected at scan insertion
+   * - lane ``axi_arready``
+     - AXI4 lets the slave hold ``arready`` high, so the lane must see it in the cycle of the
+       handshake or it would issue the burst twice
+   * - queue ``disp_ready``
+     - not met: it still selects the dispatch output register's next value. The top's dispatch
+       buffer can hold ready high in cycles after a transfer, so a registered copy would either
+       send a record twice or limit the stream to one record in three cycles. Meeting the rule
+       needs a credit return from the top in its place.
 
 Requeue loop
 ------------
