@@ -78,7 +78,7 @@ export RTU_FLOW_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The stock per-stage metrics reports repeat what sign-off measures, at about half a minute a stage.
 export SKIP_REPORT_METRICS = 1
-# Hold repair aims past zero, because the flow times both corners in one session and sign-off
-# times one corner at a time.
-export HOLD_SLACK_MARGIN = 20
+# Hold repair aims 10 ps past zero, because flat timing reads a block's hold a few ps worse than the
+# block alone. A margin of 20 ps cost the lane 9,474 hold buffers on 7,536 endpoints after its tree.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
