@@ -94,14 +94,34 @@ signoff:
 	exit $$status
 
 # own checks of the routed levels
-SIGNOFF_SCRIPTS := $(foreach level,$(LEVELS),floorplan-final-$(level))
+SIGNOFF_SCRIPTS := $(foreach level,$(LEVELS),floorplan-final-$(level)) flat-timing scan-shift check-targets
+
+flat-timing:
+	@echo "== flat timing of the final levels"
+	sta -no_init -exit scripts/flat_timing.tcl
+
+scan-shift:
+	@echo "== scan shift through every chain"
+	$(PYTHON) scripts/scan_shift/scan_shift.py
+
+check-targets:
+	@echo "== targets that signoff does not measure"
+	$(PYTHON) scripts/check_targets.py
+
+# the failing inputs of the own checks above
+own-check-cases:
+	tests/checks/run_targets.sh
+	STAGE=place tests/checks/run_scan_shift.sh
+	tests/checks/run_flat_timing.sh
+	tests/xprop/run.sh bad
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)
 
-$(SIGNOFF_SCRIPTS): floorplan-final-%:
+$(filter floorplan-final-%,$(SIGNOFF_SCRIPTS)): floorplan-final-%:
 	@echo "== check_floorplan: $* on its routed database"
 	$(PYTHON) scripts/check_floorplan.py $* --routed --odb $(call level_results,$*)/6_final.odb
 
 .PHONY: ci ci-design ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests design-files signoff signoff-scripts
+.PHONY: flat-timing scan-shift check-targets own-check-cases
 .PHONY: $(foreach level,$(LEVELS),ci-design-$(level) ci-early-$(level) floorplan-final-$(level))
 .PHONY: $(foreach mode,$(CHECK_SDC),ci-place-$(mode))

@@ -75,15 +75,20 @@ report-modes-$(1):
 	  $$(call flow_script,$(1),place_modes) PLACE_MODE=$$$$mode RUN_LOG_NAME_STEM=place_$$$$mode || exit 1; \
 	done
 
+# pictures for the run records; IMAGE_NAME keeps an earlier run's picture from being overwritten
 image-place-$(1):
 	$$(call flow_script,$(1),layout_image) RUN_LOG_NAME_STEM=layout_image \
-	  IMAGE_FILE=$(FLOW_ROOT)/runs/$(1)_place.png
+	  IMAGE_FILE=$(FLOW_ROOT)/runs/$$(or $$(IMAGE_NAME),$(1)_place).png
+
+image-final-$(1):
+	$$(call flow_script,$(1),layout_image) RUN_LOG_NAME_STEM=layout_image_final IMAGE_STAGE=6_final \
+	  IMAGE_FILE=$(FLOW_ROOT)/runs/$$(or $$(IMAGE_NAME),$(1)_final).png
 
 outline-$(1):
 	$$(call flow_script,$(1),outline) RUN_LOG_NAME_STEM=outline
 
 .PHONY: resume-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
-.PHONY: report-place-$(1) report-modes-$(1) image-place-$(1) outline-$(1)
+.PHONY: report-place-$(1) report-modes-$(1) image-place-$(1) image-final-$(1) outline-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))

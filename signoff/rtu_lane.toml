@@ -105,5 +105,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
 
-[power]
-workload = "test=workload,scene=workload,rays=2048"

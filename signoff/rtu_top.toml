@@ -148,7 +148,7 @@ from = ["u_registers.cross_rdata*"]
 reason = "held from before the acknowledge rises until the next request, and captured in csr_clk only when the synchronized acknowledge is seen"
 
 [power]
-workload = "test=workload,scene=workload,rays=2048"
+# the bench run named workload gives the activity
 # Feed points on the M9 straps under the bump pads, as layer, x and y in um.
 # These lists are placeholders until the power grid script gives the bump positions, and make signoff refuses to run the top while they are empty.
 sources.VDD = []

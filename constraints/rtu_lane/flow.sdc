@@ -8,8 +8,9 @@ set clk_period 1066.7
 set constraints_root [expr {[info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : [pwd]}]
 source [file join $constraints_root constraints rtu_lane common.sdc]
 
-# Give scan_en no outside delay in the flow. It only switches in shift mode, where sign-off times it
-# against the 10 ns clock, so its buffer tree must not be repaired against the functional period.
+# Give scan_en no outside delay in the flow. It switches only between scan shift and capture, with
+# test-clock periods between, and sign-off holds it constant in each mode, so the switch is timed in no
+# mode and its buffer tree must not be repaired against the functional period.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 
 # Give mbist_en no outside delay either: it is a static mode pin that changes only during reset,

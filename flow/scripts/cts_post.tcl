@@ -95,3 +95,6 @@ check_placement -verbose
 report_tns
 report_wns
 report_worst_slack -min
+
+# 3. Connect the supplies of the hold and repair buffers added above.
+global_connect

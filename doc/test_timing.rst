@@ -1,0 +1,274 @@
+===============================
+Bowsaw-RTU BIST and scan timing
+===============================
+
+Bowsaw-RTU is timed in three modes: functional, scan shift and memory BIST. Every level (the four
+``rtu_lane`` instances, ``rtu_queue`` and ``rtu_top``) has one SDC per mode in
+``constraints/LEVEL/``, and the modes differ only in the clock period and in the values that case
+analysis holds on ``scan_en`` and ``mbist_en``. Each level is signed off alone with its own SDCs,
+the partitions by their own layout and the top with the partitions' Liberty views. The whole
+hierarchy is then timed flat in each mode by ``scripts/flat_timing.tcl``, with the top's SDCs and
+the extracted parasitics of every level.
+
+Modes and clocks
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - ``clk``
+     - ``csr_clk``
+     - ``scan_en``
+     - ``mbist_en``
+   * - functional
+     - ``func.sdc``
+     - 1.0667 ns (937.5 MHz)
+     - 10 ns
+     - 0
+     - 0
+   * - scan shift
+     - ``shift.sdc``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 1
+     - 0
+   * - memory BIST
+     - ``bist.sdc``
+     - 1.0667 ns (937.5 MHz)
+     - 10 ns
+     - 0
+     - 1
+
+In every mode the two clocks are asynchronous, with 32 ps of setup and 10 ps of hold uncertainty,
+5% on-chip variation on cells and nets, and a further 10% derate on the SRAM macros, whose Liberty
+is a typical view read at every corner. Figures that rest on the SRAM views are therefore
+estimates. Case analysis holds both pins in every mode, so neither is timed as a switching signal.
+This is exact for ``mbist_en``, which may change only while ``rst_n`` is asserted. For ``scan_en``
+it means that the switch between shift and capture is timed in no mode. The flow's own SDC
+(``flow.sdc``) leaves both pins free, so that repair sees the functional, shift and BIST paths in
+one session. Sign-off and the flat script never use it.
+
+Paths in each mode
+==================
+
+Functional mode
+   ``scan_en`` = 0 selects the functional input of every scan flop, and ``mbist_en`` = 0 lets every
+   BIST collar pass the functional SRAM inputs. All functional paths are timed at 937.5 MHz,
+   including the SRAM paths through the collar multiplexers and the node-buffer read, which must
+   reach a register in one cycle. The capture cycle of a scan test runs with ``scan_en`` low and is
+   covered by this mode.
+Scan shift
+   ``scan_en`` = 1 selects the scan input of every scan flop, and ``clk`` runs at 100 MHz. The mode
+   times the chain paths from one flop's ``QN`` to the next flop's ``SI``, the paths from the
+   ``scan_in`` ports to the first flops and from the last flops to the ``scan_out`` ports, and every
+   other register path at the shift clock.
+Memory BIST
+   ``mbist_en`` = 1 makes each collar take its address, data and enables from the level's March C-
+   engine. The mode times the engine through the collar multiplexers to the macro inputs, and the
+   macro outputs to the collar's comparator register, at 937.5 MHz. These paths are neither
+   false-pathed nor multicycled.
+
+The top's ports keep their functional budgets in the test modes. The scan and BIST pins, which
+the specification gives no budget, take 40% of the period of their clock (``scan_in[12]`` and
+``scan_out[12]`` against ``csr_clk``, all others against ``clk``). The partitions' scan ports take
+(T + W) / 2 with T = 10 ns in shift mode, which is 5,090 ps for a lane and 5,030 ps for the queue.
+
+Scan chains
+===========
+
+Scan flops are inserted after the floorplan and stitched by location after global placement
+(``flow/scripts/scan_insert.tcl``). ASAP7's scan flop (SDFH) has only an inverting output, so the
+shifted bit is inverted once per stage, and a chain of odd length returns the complement of what
+you shift in. Chains stay inside their level and on one clock, and the chip's scan ports reach the
+partitions' chains through the top without passing any top flop. The flow lists each level's
+chains in ``build/LEVEL/scan_chains.txt``.
+
+.. list-table:: Chains of placement runs rtu_lane 5, rtu_queue 3 and rtu_top 4
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains
+     - Length (flops)
+     - Flops
+     - Output
+   * - ``rtu_lane`` (each)
+     - ``clk``
+     - 12
+     - 4 x 710, 8 x 709
+     - 8,512
+     - 710: true, 709: inverted
+   * - ``rtu_queue``
+     - ``clk``
+     - 6
+     - 543
+     - 3,258
+     - inverted
+   * - ``rtu_top``
+     - ``clk``
+     - 12
+     - 6 x 548, 6 x 547
+     - 6,570
+     - 548: true, 547: inverted
+   * - ``rtu_top``
+     - ``csr_clk``
+     - 1
+     - 79
+     - 79
+     - inverted
+   * - chip
+     - 
+     - 67
+     - at most 710
+     - 43,955
+     - 
+
+The limit is 800 flops per chain. At 100 MHz a full load or unload of the longest chain takes
+710 cycles, 7.1 us.
+
+Memory BIST
+===========
+
+Each level has one March C- engine that drives all collars of that level in parallel at the
+functional clock. A run takes 10 x depth + 2 cycles: 2,562 cycles (2.73 us) for the top and the
+queue (depth 256) and 642 cycles for a lane (depth 64). The top's sequencer starts every engine
+from ``BIST_CONTROL`` and collects their done and fail bits.
+
+Figures
+=======
+
+Slack is in ps. A level's own figures come from ``signoff run signoff/LEVEL.toml``, and the flat
+figures from ``scripts/flat_timing.tcl``. Sign-off has not yet timed a final layout of any level,
+so the sign-off and flat figures of the final layout are not yet measured.
+
+The flat figures below were taken on the placed databases of runs rtu_lane 5, rtu_queue 3 and
+rtu_top 4 (``runs/runs.rst``), written out as netlists with the parasitics that OpenROAD estimates
+from placement (``tests/checks/flat_timing_views.tcl``), with ideal clocks and before hold repair.
+They show the worst paths of each mode, but they are not sign-off figures. The setup misses in func
+and bist are the top's own paths of run rtu_top 4, and the hold misses at the fast corner are
+register-to-SRAM paths of the ray store (``g_bank[1].u_state.u_macro``), which hold repair has not
+yet seen.
+
+.. list-table:: Flat timing of the placed netlists (ideal clocks, estimated parasitics)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - WNS
+     - TNS
+     - Worst hold
+   * - func
+     - slow
+     - -301.5
+     - -127,906.1
+     - +32.1
+   * - func
+     - fast
+     - +233.5
+     - 0
+     - -11.0
+   * - bist
+     - slow
+     - -301.5
+     - -126,932.0
+     - +32.1
+   * - bist
+     - fast
+     - +233.5
+     - 0
+     - -9.3
+   * - shift
+     - slow
+     - +5,430.0
+     - 0
+     - +32.1
+   * - shift
+     - fast
+     - +5,593.4
+     - 0
+     - -11.0
+
+.. list-table:: Sign-off and flat timing of the final layout
+   :header-rows: 1
+
+   * - Mode
+     - ``rtu_lane``
+     - ``rtu_queue``
+     - ``rtu_top``
+     - flat
+   * - func, slow and fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - bist, slow and fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - shift, slow and fast
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``)
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Chains passed
+   * - ``rtu_lane``
+     - placed, run rtu_lane 5
+     - 12 of 12
+   * - ``rtu_queue``
+     - placed, run rtu_queue 3
+     - 6 of 6
+   * - ``rtu_top``, partitions as chain models
+     - placed, run rtu_top 4
+     - 67 of 67 (13 own, 54 through a partition)
+   * - every level
+     - final (``6_final.v``)
+     - not yet measured
+
+Running the checks
+==================
+
+You run the flat timing from the checkout once ``signoff run`` has written each level's
+``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` under ``build/signoff/LEVEL``:
+
+.. code-block:: sh
+
+    sta -no_init -exit scripts/flat_timing.tcl
+
+It starts one sta session per mode and corner, three at a time, and prints WNS, TNS and the worst
+hold of each. It fails on a negative figure, a missing file, a module that does not link, a SPEF
+line that names no net or pin, and a loaded net whose parasitics are missing or leave out a load.
+``FLAT_VIEWS=flow`` reads the flow's ``6_final.v`` and ``6_final.spef`` instead, and
+``FLAT_NETLIST_LEVEL`` and ``FLAT_SPEF_LEVEL`` name files directly.
+
+Note that reading each level's SPEF under its instance is not enough for the nets that cross a
+partition's edge. The timer keeps one parasitic network for each top-level net and uses it only
+for the driver and loads that it names, so a driver inside a partition would see none of the top's
+wire, and a driver in the top none of the partition's. The script therefore joins each such net
+from the top's segment and the partitions' segments into one network (``stitched_CORNER.spef`` in
+the log folder) and reads it after the levels' own files. On the placed netlists this joined 2,905
+nets and left no driver partially annotated.
+
+The scan shift simulation shifts a random pattern through every chain of every level with the
+ASAP7 cell models under Icarus:
+
+.. code-block:: sh
+
+    python3 scripts/scan_shift/scan_shift.py
+
+It first traces each chain in the netlist and compares it with ``scan_chains.txt``, then checks that
+each bit arrives after exactly as many cycles as the chain has flops, inverted as the netlist
+dictates. The partitions' netlists are simulated alone. In the top's run each partition is a model
+of its chains (a register per flop, with the inversion that its own netlist gives), because Icarus
+did not finish elaborating the top linked with four lane netlists and the queue's in 25 minutes.
+The top's run therefore checks the top's own chains and the chip's scan wiring, and the chains
+inside the partitions are checked by their own runs. ``--stage place`` simulates netlists written
+from the placed databases instead of the flow's ``6_final.v``.

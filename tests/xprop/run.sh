@@ -1,0 +1,84 @@
+#!/bin/sh
+# Four-state reset test of the top
+set -u
+cd "$(dirname "$0")/../.."
+out=${OUT:-build/xprop}
+
+# Choose the variant: rtl/ must pass, and "bad" must fail on finish_valid
+case "${1:-}" in
+  "") variant=rtl ;;
+  bad) variant=bad ;;
+  *) echo "usage: $0 [bad]"; exit 2 ;;
+esac
+work="$out/$variant"
+rm -rf "$work"
+mkdir -p "$work"
+
+# Make the bad copy
+# Every rtl/ file is copied, and the finish register's reset assignment becomes a hold.
+sources=rtl
+if [ $variant = bad ]; then
+  sources="$work/rtl"
+  mkdir -p "$sources"
+  cp rtl/*.sv "$sources/"
+  python3 - "$sources/rtu_top_finish.sv" <<'PYTHON' || exit 1
+import sys
+path = sys.argv[1]
+text = open(path).read()
+reset = "    if (rst) begin\n      finish_valid <= 1'b0;\n"
+if text.count(reset) != 1:
+    sys.exit(f"xprop: the reset of finish_valid was not found once in {path}")
+open(path, "w").write(text.replace(reset, "    if (rst) begin\n      finish_valid <= finish_valid;\n"))
+print(f"xprop: {path}: finish_valid now holds its value in reset")
+PYTHON
+fi
+
+# Write the RTL back as plain Verilog
+# Icarus 13 stops on a member select of an unpacked array element (an assertion in elab_expr.cc),
+# which the RTL uses about twenty times. Yosys reads it with slang and writes it after proc instead,
+# so an if or case becomes a multiplexer, which passes an unknown select on as X where the branches
+# differ rather than taking the else branch. The test is therefore more pessimistic than the RTL.
+echo "== xprop ($variant): converting $sources with yosys"
+rtl="$sources/rtu_pkg.sv $(ls "$sources"/*.sv | grep -v '/rtu_pkg.sv$' | tr '\n' ' ')"
+models=$(ls sram/*.sv | tr '\n' ' ')
+blackboxes=$(for model in sram/*.sv; do printf -- '--blackboxed-module %s ' "$(basename "$model" .sv)"; done)
+cat > "$work/convert.ys" <<YOSYS
+read_slang --keep-hierarchy --ignore-assertions --top rtu_top $blackboxes $rtl $models
+setattr -unset init
+hierarchy -top rtu_top
+proc
+bwmuxmap
+demuxmap
+write_verilog -noattr $work/rtu_top_rtl.v
+YOSYS
+if ! TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$work/convert.log" "$work/convert.ys" > /dev/null 2>&1; then
+  echo "xprop ($variant): FAIL, the conversion failed, see $work/convert.log"
+  exit 1
+fi
+
+# Build and run under Icarus
+echo "== xprop ($variant): building with Icarus"
+if ! iverilog -g2012 -s xprop_tb -o "$work/xprop.vvp" rtl/rtu_pkg.sv "$work/rtu_top_rtl.v" $models \
+    tests/xprop/xprop_tb.sv > "$work/build.log" 2>&1; then
+  echo "xprop ($variant): FAIL, the build failed, see $work/build.log"
+  exit 1
+fi
+echo "== xprop ($variant): running"
+vvp -n "$work/xprop.vvp" > "$work/run.log" 2>&1
+grep -e '^xprop' -e '^ERROR' -e '^XPROP' "$work/run.log"
+
+# Judge the run
+if [ $variant = rtl ]; then
+  if grep -q '^XPROP PASS' "$work/run.log" && ! grep -q '^ERROR' "$work/run.log"; then
+    echo "xprop: PASS"
+    exit 0
+  fi
+  echo "xprop: FAIL, see $work/run.log"
+  exit 1
+fi
+if grep -q '^XPROP FAIL' "$work/run.log" && grep -q '^ERROR .*finish_valid is x' "$work/run.log"; then
+  echo "xprop (bad): the bench failed on finish_valid, as it must: PASS"
+  exit 0
+fi
+echo "xprop (bad): the bench did not flag finish_valid: FAIL, see $work/run.log"
+exit 1
