@@ -105,3 +105,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
 
+# coverage exclusions
+[[coverage.exclude]]
+module = "rtu_lane_loader"
+text = ["default: begin"]
+reason = "the load state register holds one of its three named codes from reset on, so no input leads to the fourth code"

@@ -106,3 +106,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement"
 
+# coverage exclusions
+[[coverage.exclude]]
+module = "rtu_queue_grant"
+text = ["check_limit <= (lane_free > BATCH_MAX)"]
+reason = "a lane requests work with 32 to 64 free slots, so the limit of 64 never cuts its request"

@@ -147,6 +147,18 @@ scheme = "qualified"
 from = ["u_registers.cross_rdata*"]
 reason = "held from before the acknowledge rises until the next request, and captured in csr_clk only when the synchronized acknowledge is seen"
 
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "rtu_lane_loader"
+text = ["default: begin"]
+reason = "the load state register holds one of its three named codes from reset on, so no input leads to the fourth code"
+
+[[coverage.exclude]]
+module = "rtu_queue_grant"
+text = ["check_limit <= (lane_free > BATCH_MAX)"]
+reason = "a lane requests work with 32 to 64 free slots, so the limit of 64 never cuts its request"
+
 [power]
 # the bench run named workload gives the activity
 # Feed points on the M9 straps under the bump pads, as layer, x and y in um.

@@ -761,6 +761,142 @@ module rtu_tb;
     end
   endtask
 
+  // Box rounds: a new root node for each round, changed only while no ray is in flight
+  task automatic test_boxes(int count);
+    int size;
+    int done;
+    done = 0;
+    while (done < count) begin
+      size = (count - done < 128) ? count - done : 128;
+      box_round(size);
+      order_rays(size, 0);
+      wait_drained(max_cycles, $sformatf("box round %0d", done / 128));
+      done += size;
+    end
+
+    // Count round over every ray ID, each ray kept at seven open leaf records while it has more.
+    // Slow answers then let the count rest at each value on its way down.
+    count_round(RAYS);
+    count_hold = 1;
+    finish_hold = 1;
+    hit_latency_min = 200;
+    hit_latency_max = 600;
+    order_rays(RAYS, 0);
+    wait_live(RAYS, 100000);
+    if (live_count != RAYS) begin
+      fail($sformatf("count round: only %0d rays in flight with finishes held", live_count));
+    end
+    finish_hold = 0;
+    wait_drained(max_cycles, "count round");
+    count_hold = 0;
+    hit_latency_min = 0;
+    hit_latency_max = 20;
+    $display("box rounds: %0d rays, %0d within 24 T21 steps of a decision, %0d leaf records expected, %0d rays checked",
+             box_rays, box_close, box_leaves, box_checked);
+  endtask
+
+  // Sequence phase: invalid launches carry the sequence number towards its wrap. The first hit
+  // response of one valid ray in each half is held, so the ray of half 0 is unfinished when the
+  // number enters half 1 (no wait) and when it wraps to 0x0000 (wait), while the ray of half 1 must
+  // not hold up the wrap.
+  task automatic test_sequence(int count);
+    int valid_index;
+    int invalid_index [$];
+    int start;
+    int first;
+    int position_half1;
+    int position_wrap;
+    int stalled;
+    bit finished_phase;
+    logic [15:0] last_seq;
+    string reach;
+
+    valid_index = -1;
+    for (int index = ray_count - 1; index >= 0; index--) begin
+      if (scene_expected[index][71:68] != 0) begin
+        invalid_index.push_front(index);
+      end else if (hit_first[index + 1] > hit_first[index]) begin
+        valid_index = index;
+      end
+    end
+    if (valid_index < 0 || invalid_index.size() == 0) begin
+      fail("the sequence phase needs a valid ray with a hit and an invalid ray in the scene");
+      return;
+    end
+
+    // Plan the order: the held rays at the start and just after 0x8000, invalid launches between
+    launch_gap_pct = 0;
+    finish_ready_pct = 100;
+    start = int'(next_seq);
+    first = launch_order.size();
+    position_half1 = 32'h8001 - start;
+    position_wrap = 32'h10000 - start;
+    hold_serial[0] = serial;
+    hold_serial[1] = serial + position_half1;
+    for (int position = 0; position < count; position++) begin
+      if (position == 0 || position == position_half1) begin
+        launch_order.push_back(valid_index);
+      end else begin
+        launch_order.push_back(invalid_index[position % invalid_index.size()]);
+      end
+    end
+    if (max_cycles < cycle + 12 * longint'(count) + 50000) begin
+      max_cycles = cycle + 12 * longint'(count) + 50000;
+    end
+    $display("sequence phase: %0d launches from sequence number %h; the wrap to 0x0000 is launch %0d of the phase",
+             count, start[15:0], position_wrap);
+
+    // A launch may wait only for a free ID or for the sequence rule
+    finished_phase = 0;
+    fork
+      begin
+        stalled = 0;
+        while (!finished_phase) begin
+          @(posedge clk);
+          if (launch_valid && !launch_ready && live_count < RAYS && sequence_blocker() < 0) begin
+            stalled++;
+          end else begin
+            stalled = 0;
+          end
+          if (stalled == 1000) begin
+            fail($sformatf("launch with sequence number %h waits 1000 cycles with free IDs and no ray of its half in flight",
+                           next_seq));
+          end
+        end
+      end
+      begin
+        // Hold the wrap launch back while the ray of half 0 is unfinished, then release it
+        if (position_wrap < count) begin
+          while (launch_taken < first + position_wrap) begin
+            @(posedge clk);
+          end
+          clk_cycles(2000);
+          if (launch_taken != first + position_wrap) begin
+            fail("the launch at sequence number 0000 did not wait for the unfinished ray of half 0");
+          end
+          $display("sequence wrap: releasing the ray of half 0 at cycle %0d", cycle);
+        end else begin
+          while (launch_taken < launch_order.size()) begin
+            @(posedge clk);
+          end
+        end
+        hold_release[0] = 1;
+        clk_cycles(2000);
+        hold_release[1] = 1;
+        wait_drained(max_cycles, "sequence phase");
+        finished_phase = 1;
+      end
+    join
+    last_seq = next_seq - 16'd1;
+    reach = "short of the wrap, which is launch 65,536";
+    if (position_wrap < count) begin
+      reach = "through the wrap";
+    end
+    $display("sequence phase: last sequence number %h after %0d launches since reset, %s", last_seq,
+             int'(start) + count, reach);
+    hold_serial = '{-1, -1};
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence
 
@@ -769,17 +905,23 @@ module rtu_tb;
     string cases;
     int seed;
     int count;
+    int boxes;
+    int launches;
     bit functional;
 
     scene = "";
     cases = "tests/cases";
     seed = 1;
     count = 0;
+    boxes = 0;
+    launches = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("scene=%s", scene));
     void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rays=%d", count));
+    void'($value$plusargs("boxes=%d", boxes));
+    void'($value$plusargs("launches=%d", launches));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($urandom(seed));
     $display("test %s, scene %s, seed %0d, clk period %0.4f ns", test_name, scene, seed, period_ns);
@@ -866,6 +1008,14 @@ module rtu_tb;
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    // Sequence and box phases after the test's own traffic
+    if (functional && launches > 0) begin
+      test_sequence(launches);
+    end
+    if (functional && boxes > 0) begin
+      test_boxes(boxes);
+    end
 
     // Nothing left in flight, and the sticky flags match what was launched
     if (functional) begin

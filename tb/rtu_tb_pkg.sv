@@ -16,9 +16,9 @@ package rtu_tb_pkg;
   localparam int FREE_LAG = 1;
 
   // Reset lengths and the cycles a synchronizer may take before readies must be low
-  localparam int RESET_CYCLES = 16;
+  localparam int RESET_CYCLES = 32;
   localparam int RESET_ENTRY = 8;
-  localparam int CSR_RESET_CYCLES = 4;
+  localparam int CSR_RESET_CYCLES = 8;
   localparam int CSR_RESET_ENTRY = 3;
 
   // CAPABILITY fields
@@ -63,6 +63,11 @@ package rtu_tb_pkg;
   int beat_gap_pct = 0;
   int error_loads [$];
   logic [39:0] treelet_base = '0;
+
+  // The first hit response of each of these launches (by serial) waits until the test releases it
+  int hold_serial [2] = '{-1, -1};
+  bit hold_taken [2] = '{0, 0};
+  bit hold_release [2] = '{0, 0};
 
   // launch list: scene ray indexes in launch order, and how many the design took
   int launch_order [$];
@@ -267,6 +272,10 @@ package rtu_tb_pkg;
       end
     end
 
+    foreach (box_mask[i]) begin
+      box_mask[i] = -1;
+      box_total[i] = -1;
+    end
     scene_loaded = 1;
     $display("scene %s: %0d rays, %0d hit entries, %0d steps, %0d visits", directory, ray_count,
              hit_count, step_count, visit_count);
@@ -303,6 +312,452 @@ package rtu_tb_pkg;
   endfunction
 
   //--------------------------------------------------------------------------
+  // Box test, bit for bit as the specification defines it
+
+  localparam logic [19:0] T21_INFINITY = {8'hFF, 12'h000};
+  localparam logic [19:0] T21_LARGEST = {8'hFE, 12'hFFF};
+  localparam logic [19:0] T21_SMALLEST = {8'h01, 12'h000};
+
+  // Order key of a T21 value, -0 equal to +0
+  function automatic int t21_key(logic [20:0] code);
+    return code[20] ? -int'(code[19:0]) : int'(code[19:0]);
+  endfunction
+
+  // Round v * 2^scale to T21, the magnitude up or down
+  function automatic logic [20:0] t21_round(longint v, int scale, bit up, bit negative);
+    logic [63:0] bits;
+    longint kept;
+    int top;
+    int shift;
+    int biased;
+    logic [19:0] magnitude;
+    if (v == 0) begin
+      return '0;
+    end
+    bits = 64'(v);
+    top = 63;
+    while (!bits[top]) begin
+      top--;
+    end
+    biased = top + scale + 127;
+    if (top > 12) begin
+      shift = top - 12;
+      kept = v >>> shift;
+      if (up && (bits & ((64'd1 << shift) - 64'd1)) != 0) begin
+        kept++;
+        if (kept == longint'(1) << 13) begin
+          kept = kept >>> 1;
+          biased++;
+        end
+      end
+    end else begin
+      kept = v <<< (12 - top);
+    end
+    if (biased > 254) begin
+      magnitude = up ? T21_INFINITY : T21_LARGEST;
+    end else if (biased < 1) begin
+      magnitude = up ? T21_SMALLEST : '0;
+    end else begin
+      magnitude = {8'(biased), 12'(kept)};
+    end
+    return {negative, magnitude};
+  endfunction
+
+  // floor(16 o) of a legal origin component
+  function automatic int origin_fix(logic [31:0] value);
+    int exponent;
+    longint mantissa;
+    exponent = int'(value[30:23]);
+    if (exponent == 0) begin
+      return 0;
+    end
+    mantissa = longint'({1'b1, value[22:0]});
+    if (exponent >= 146) begin
+      return int'(mantissa <<< (exponent - 146));
+    end
+    if (146 - exponent > 40) begin
+      return 0;
+    end
+    return int'(mantissa >>> (146 - exponent));
+  endfunction
+
+  // FP32 t_max rounded up to T21
+  function automatic logic [20:0] tmax_up(logic [31:0] value);
+    logic [12:0] kept;
+    logic [8:0] exponent;
+    if (value[30:23] == 8'h00) begin
+      return (value[22:0] == 0) ? '0 : {value[31], T21_SMALLEST};
+    end
+    if (value[30:23] == 8'hFF) begin
+      return {value[31], T21_INFINITY};
+    end
+    kept = {1'b0, value[22:11]} + 13'(value[10:0] != 0);
+    exponent = {1'b0, value[30:23]} + 9'(kept[12]);
+    return {value[31], exponent[7:0], kept[11:0]};
+  endfunction
+
+  // Near and far bound of one axis for one slab
+  function automatic void axis_bounds(int lo, int hi, int fixed, logic [31:0] inverse, output logic [20:0] near,
+                                      output logic [20:0] far);
+    longint n_near;
+    longint n_far;
+    longint m;
+    longint a;
+    int scale;
+    if (!inverse[31]) begin
+      n_near = 16 * longint'(lo) - fixed - 1;
+      n_far = 16 * longint'(hi) - fixed;
+    end else begin
+      n_near = fixed - 16 * longint'(hi);
+      n_far = 1 - (16 * longint'(lo) - fixed);
+    end
+    if (inverse[30:23] == 8'hFF) begin
+      near = (n_near > 0) ? {1'b0, T21_INFINITY} : {1'b1, T21_INFINITY};
+      far = (n_far < 0) ? {1'b1, T21_INFINITY} : {1'b0, T21_INFINITY};
+      return;
+    end
+    m = longint'({1'b1, inverse[22:14]});
+    scale = int'(inverse[30:23]) - 127 - 9 - 4;
+    if (n_near >= 0) begin
+      near = t21_round(n_near * m, scale, 0, 0);
+    end else begin
+      a = -n_near * m;
+      near = t21_round(a + (a + 255) / 256, scale, 1, 1);
+    end
+    if (n_far >= 0) begin
+      a = n_far * m;
+      far = t21_round(a + (a + 255) / 256, scale, 1, 0);
+    end else begin
+      far = t21_round(-n_far * m, scale, 0, 1);
+    end
+  endfunction
+
+  // Entry and exit bounds of child c of a node for a launch record, as order keys
+  function automatic void box_bounds(logic [255:0] node, int child, logic [255:0] launch, output int entry_key,
+                                     output int exit_key, output logic [20:0] entry);
+    int lo;
+    int hi;
+    int shift;
+    logic [20:0] near;
+    logic [20:0] far;
+    logic [4:0] qlo;
+    logic [4:0] qhi;
+    entry_key = -(1 << 30);
+    exit_key = 1 << 30;
+    entry = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      qlo = node[NODE_BOUNDS_LSB + 30 * child + 10 * axis +: 5];
+      qhi = node[NODE_BOUNDS_LSB + 30 * child + 10 * axis + 5 +: 5];
+      shift = int'(node[NODE_SHIFT_LSB + 4 * axis +: 4]);
+      lo = int'(node[NODE_P_LSB + 16 * axis +: 16]) + (int'(qlo) << shift);
+      hi = int'(node[NODE_P_LSB + 16 * axis +: 16]) + ((int'(qhi) + 1) << shift);
+      axis_bounds(lo, hi, origin_fix(launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32]),
+                  fp_inverse(launch[LAUNCH_DIR_LSB + 32 * axis +: 32]), near, far);
+      if (t21_key(near) > entry_key) begin
+        entry_key = t21_key(near);
+        entry = near;
+      end
+      if (t21_key(far) < exit_key) begin
+        exit_key = t21_key(far);
+      end
+    end
+  endfunction
+
+  // Box test of child c. The margin is the smallest of the three comparisons in T21 steps, so a
+  // caller can pick rays at the edge of a decision.
+  function automatic bit box_hit(logic [255:0] node, int child, logic [255:0] launch, output int margin);
+    int entry_key;
+    int exit_key;
+    int limit_key;
+    logic [20:0] entry;
+    margin = 1 << 30;
+    if (node[NODE_KIND_LSB + 2 * child +: 2] == CHILD_EMPTY) begin
+      return 0;
+    end
+    box_bounds(node, child, launch, entry_key, exit_key, entry);
+    limit_key = t21_key(tmax_up(launch[LAUNCH_TMAX_LSB +: 32]));
+    margin = exit_key - entry_key;
+    if (exit_key < margin) begin
+      margin = exit_key;
+    end
+    if (limit_key - entry_key < margin) begin
+      margin = limit_key - entry_key;
+    end
+    return margin >= 0;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Box rounds: treelet 0 holds one root node of leaf and empty children, and each ray makes
+  // exactly the leaf records of the children that the box test hits
+
+  int box_mask [MAX_RAYS];
+  int box_total [MAX_RAYS];
+  bit count_hold = 0;
+  int box_rays = 0;
+  int box_close = 0;
+  int box_leaves = 0;
+  int box_checked = 0;
+
+  // FP32 of a real value, truncated; tiny values flush to zero
+  function automatic logic [31:0] fp_from_real(real value);
+    logic [63:0] bits;
+    int exponent;
+    bits = $realtobits(value);
+    exponent = int'(bits[62:52]) - 1023 + 127;
+    if (value == 0.0 || exponent < 1) begin
+      return {bits[63], 31'h0};
+    end
+    return {bits[63], 8'(exponent), bits[51:29]};
+  endfunction
+
+  function automatic real random_unit();
+    return real'($urandom_range(1000000)) / 1000000.0;
+  endfunction
+
+  // Root node with a random grid and four children, most of them leaves
+  function automatic logic [255:0] box_node();
+    logic [255:0] node;
+    int shifts [4];
+    int qlo;
+    int qhi;
+    shifts = '{0, 3, 8, 11};
+    node = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      node[NODE_P_LSB + 16 * axis +: 16] = 16'($urandom_range(60000));
+      node[NODE_SHIFT_LSB + 4 * axis +: 4] = 4'(($urandom_range(3) == 0) ? shifts[$urandom_range(3)] : $urandom_range(6));
+    end
+    for (int child = 0; child < 4; child++) begin
+      if ($urandom_range(9) < 8) begin
+        node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_LEAF;
+        for (int axis = 0; axis < 3; axis++) begin
+          qlo = $urandom_range(31);
+          qhi = $urandom_range(31, qlo);
+          node[NODE_BOUNDS_LSB + 30 * child + 10 * axis +: 5] = 5'(qlo);
+          node[NODE_BOUNDS_LSB + 30 * child + 10 * axis + 5 +: 5] = 5'(qhi);
+        end
+      end
+    end
+    return node;
+  endfunction
+
+  // A ray near one child's box: random, aimed at a corner or an edge, or starting on a face
+  function automatic logic [255:0] box_ray(logic [255:0] node);
+    logic [255:0] launch;
+    real origin [3];
+    real target [3];
+    real direction [3];
+    real lo [3];
+    real hi [3];
+    real span;
+    real scale;
+    int child;
+    int style;
+    int face;
+    int shift;
+    int entry_key;
+    int exit_key;
+    logic [20:0] entry;
+    logic [31:0] value;
+    bit all_zero;
+
+    child = $urandom_range(3);
+    for (int axis = 0; axis < 3; axis++) begin
+      shift = int'(node[NODE_SHIFT_LSB + 4 * axis +: 4]);
+      lo[axis] = real'(int'(node[NODE_P_LSB + 16 * axis +: 16]) +
+                       (int'(node[NODE_BOUNDS_LSB + 30 * child + 10 * axis +: 5]) << shift));
+      hi[axis] = real'(int'(node[NODE_P_LSB + 16 * axis +: 16]) +
+                       ((int'(node[NODE_BOUNDS_LSB + 30 * child + 10 * axis + 5 +: 5]) + 1) << shift));
+    end
+
+    // Origin around the box, inside scene space
+    style = $urandom_range(3);
+    face = $urandom_range(2);
+    for (int axis = 0; axis < 3; axis++) begin
+      span = (hi[axis] - lo[axis] > 64.0) ? hi[axis] - lo[axis] : 64.0;
+      origin[axis] = lo[axis] - span + random_unit() * (hi[axis] - lo[axis] + 2.0 * span);
+      if (style == 3 && axis == face) begin
+        origin[axis] = (($urandom_range(1) == 0) ? lo[axis] : hi[axis]) + (random_unit() - 0.5) * 0.25;
+      end else if (style == 3) begin
+        origin[axis] = lo[axis] + random_unit() * (hi[axis] - lo[axis]);
+      end
+      if (origin[axis] < 0.0) begin
+        origin[axis] = random_unit() * 4.0;
+      end
+      if (origin[axis] >= 65535.0) begin
+        origin[axis] = 65535.0 - random_unit() * 4.0;
+      end
+    end
+
+    // Direction: random, or towards a corner or an edge of the box with a small offset
+    for (int axis = 0; axis < 3; axis++) begin
+      target[axis] = (($urandom_range(1) == 0) ? lo[axis] : hi[axis]) + (random_unit() - 0.5) * 0.25;
+      if (style == 2 && axis == face) begin
+        target[axis] = lo[axis] + random_unit() * (hi[axis] - lo[axis]);
+      end
+      direction[axis] = target[axis] - origin[axis];
+      if (style == 0 || style == 3) begin
+        direction[axis] = (random_unit() - 0.5) * 1000.0;
+      end
+    end
+    scale = real'(longint'(1) << $urandom_range(24)) / 4096.0;
+
+    launch = '0;
+    all_zero = 1;
+    for (int axis = 0; axis < 3; axis++) begin
+      launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32] = fp_from_real(origin[axis]);
+      value = fp_from_real(direction[axis] * scale);
+      if ($urandom_range(19) == 0) begin
+        value = {1'($urandom_range(1)), 8'h00, ($urandom_range(1) == 0) ? 23'h0 : 23'($urandom_range(1, 8388607))};
+      end
+      launch[LAUNCH_DIR_LSB + 32 * axis +: 32] = value;
+      all_zero = all_zero && value[30:0] == 0;
+    end
+    if (all_zero) begin
+      launch[LAUNCH_DIR_LSB +: 32] = 32'h3F80_0000;
+    end
+
+    // t_max: large, a denormal, or at one T21 step of the child's entry bound
+    launch[LAUNCH_TMIN_LSB +: 32] = ($urandom_range(7) == 0) ? 32'h8000_0000 : 32'h0;
+    launch[LAUNCH_TMAX_LSB +: 32] = fp_from_real(random_unit() * 1.0e6);
+    if ($urandom_range(24) == 0) begin
+      launch[LAUNCH_TMAX_LSB +: 32] = {9'h000, 23'($urandom_range(1, 8388607))};
+    end else if ($urandom_range(1) == 0) begin
+      box_bounds(node, child, launch, entry_key, exit_key, entry);
+      if (!entry[20] && entry[19:12] != 8'hFF && entry[19:0] != 0) begin
+        case ($urandom_range(2))
+          0: launch[LAUNCH_TMAX_LSB +: 32] = {1'b0, entry[19:0], 11'h000};
+          1: launch[LAUNCH_TMAX_LSB +: 32] = {1'b0, entry[19:0] - 20'd1, 11'h000};
+          default: launch[LAUNCH_TMAX_LSB +: 32] = {1'b0, entry[19:0] - 20'd1, 11'h001};
+        endcase
+      end
+    end
+    return launch;
+  endfunction
+
+  // Replace the scene with one root node and rays of which most lie at the edge of a decision
+  function automatic void box_round(int count);
+    logic [255:0] node;
+    logic [255:0] launch;
+    int margin;
+    int closest;
+    int mask;
+    int tries;
+    int made;
+    node = box_node();
+    foreach (scene_nodes[i]) begin
+      scene_nodes[i] = '0;
+    end
+    scene_nodes[0] = node;
+    made = 0;
+    tries = 0;
+    while (made < count) begin
+      launch = box_ray(node);
+      if (launch_invalid(launch)) begin
+        continue;
+      end
+      mask = 0;
+      closest = 1 << 30;
+      for (int child = 0; child < 4; child++) begin
+        if (box_hit(node, child, launch, margin)) begin
+          mask |= 1 << child;
+        end
+        if (margin < 0) begin
+          margin = -margin;
+        end
+        if (margin < closest) begin
+          closest = margin;
+        end
+      end
+      tries++;
+      if (closest <= 24 || $urandom_range(3) == 0 || tries > 40 * count) begin
+        scene_rays[made] = launch;
+        scene_expected[made] = {4'h0, 4'h0, launch[LAUNCH_TMAX_LSB +: 32], 32'h0};
+        box_mask[made] = mask;
+        box_total[made] = $countones(4'(mask));
+        box_close += (closest <= 24) ? 1 : 0;
+        box_leaves += $countones(4'(mask));
+        made++;
+      end
+    end
+    ray_count = count;
+    hit_count = 0;
+    for (int i = 0; i <= count; i++) begin
+      hit_first[i] = 0;
+    end
+    box_rays += count;
+  endfunction
+
+  // Count round: both levels of a two-level treelet share one box that holds every ray origin, so
+  // each ray hits both inner children of the root and their eight leaves, each with a hit at its
+  // own distance
+  function automatic void count_round(int count);
+    logic [255:0] node;
+    logic [255:0] launch;
+    int margin;
+    int hits;
+    int made;
+    int closest;
+    logic [31:0] t;
+    for (int index = 0; index < 3; index++) begin
+      node = '0;
+      for (int axis = 0; axis < 3; axis++) begin
+        node[NODE_P_LSB + 16 * axis +: 16] = 16'd1000;
+        node[NODE_SHIFT_LSB + 4 * axis +: 4] = 4'd6;
+      end
+      for (int child = 0; child < ((index == 0) ? 2 : 4); child++) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          node[NODE_BOUNDS_LSB + 30 * child + 10 * axis + 5 +: 5] = 5'd31;
+        end
+        if (index == 0) begin
+          node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_INNER;
+          node[NODE_REF_LSB + NODE_REF_W * child +: NODE_REF_W] = NODE_REF_W'(child + 1);
+        end else begin
+          node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_LEAF;
+        end
+      end
+      scene_nodes[index] = node;
+    end
+    for (int index = 3; index < NODE_WORDS; index++) begin
+      scene_nodes[index] = '0;
+    end
+    made = 0;
+    while (made < count) begin
+      launch = '0;
+      for (int axis = 0; axis < 3; axis++) begin
+        launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32] = fp_from_real(1100.0 + random_unit() * 1800.0);
+        launch[LAUNCH_DIR_LSB + 32 * axis +: 32] = fp_from_real((random_unit() - 0.5) * 8.0);
+      end
+      launch[LAUNCH_TMAX_LSB +: 32] = fp_from_real(1.0e4 + random_unit() * 1.0e6);
+      hits = 0;
+      for (int index = 0; index < 3; index++) begin
+        for (int child = 0; child < 4; child++) begin
+          hits += box_hit(scene_nodes[index], child, launch, margin) ? 1 : 0;
+        end
+      end
+      if (hits == 10 && !launch_invalid(launch)) begin
+        scene_rays[made] = launch;
+        box_mask[made] = -1;
+        box_total[made] = 8;
+        hit_first[made] = 8 * made;
+        closest = $urandom_range(7);
+        for (int leaf = 0; leaf < 8; leaf++) begin
+          t = fp_from_real(100.0 + 10.0 * real'((leaf + 8 - closest) % 8) + random_unit());
+          scene_hits[8 * made + leaf] = {16'(made), 1'b0, 7'd0, 6'(1 + leaf / 4), 2'(leaf % 4), t,
+                                         32'(8 * made + leaf)};
+          if (leaf == closest) begin
+            scene_expected[made] = {4'h0, 4'h1, t, 32'(8 * made + leaf)};
+          end
+        end
+        made++;
+      end
+    end
+    ray_count = count;
+    hit_count = 8 * count;
+    hit_first[count] = hit_count;
+    box_rays += count;
+  endfunction
+
+  //--------------------------------------------------------------------------
   // Ray scoreboard, indexed by ray ID
 
   bit id_live [RAYS];
@@ -312,11 +767,13 @@ package rtu_tb_pkg;
   longint id_launch_cycle [RAYS];
   longint id_freed_cycle [RAYS];
   int id_outstanding [RAYS];
+  int id_leaves [RAYS];
   bit leaf_issued [longint];
 
   int taken_at_clear = 0;
   int finished_at_clear = 0;
   logic [15:0] next_seq = '0;
+  bit half_used [2] = '{0, 0};
   int serial = 0;
   int live_count = 0;
   int launched = 0;
@@ -339,6 +796,7 @@ package rtu_tb_pkg;
     end
     live_count = 0;
     next_seq = '0;
+    half_used = '{0, 0};
     taken_at_clear = launch_taken;
     finished_at_clear = finished;
   endfunction
@@ -357,9 +815,30 @@ package rtu_tb_pkg;
     return -1;
   endfunction
 
-  // Launch accepted: bind the predicted ID
+  // A launch that opens a sequence half again while a ray of its previous use is unfinished
+  function automatic int sequence_blocker();
+    if (next_seq[14:0] != 0 || !half_used[next_seq[15]]) begin
+      return -1;
+    end
+    foreach (id_live[id]) begin
+      if (id_live[id] && id_seq[id][15] == next_seq[15]) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Launch accepted: check the sequence rule and bind the predicted ID
   function automatic void board_launch(int index, longint when);
     int id;
+    id = sequence_blocker();
+    if (id >= 0) begin
+      fail($sformatf("launch with sequence number %h accepted while %s of that half's previous use is unfinished",
+                     next_seq, ray_name(id)));
+    end
+    if (next_seq[14:0] == 0) begin
+      half_used[next_seq[15]] = 1;
+    end
     id = lowest_free(when);
     if (id < 0) begin
       fail($sformatf("launch of ray %0d accepted with no free ray ID", index));
@@ -371,6 +850,7 @@ package rtu_tb_pkg;
     id_seq[id] = next_seq;
     id_launch_cycle[id] = when;
     id_outstanding[id] = 0;
+    id_leaves[id] = 0;
     serial++;
     next_seq++;
     live_count++;
@@ -440,6 +920,14 @@ package rtu_tb_pkg;
     end
     leaf_issued[key] = 1;
     id_outstanding[id]++;
+    id_leaves[id]++;
+
+    // The top counts a record before it leaves and lowers the count only after the response, so at
+    // most seven records of a ray are ever open here
+    if (id_outstanding[id] > 7) begin
+      fail($sformatf("%s has %0d leaf records without a response, above the limit of 7", ray_name(id),
+                     id_outstanding[id]));
+    end
   endfunction
 
   // Hit response accepted by the design
@@ -460,6 +948,7 @@ package rtu_tb_pkg;
     logic [71:0] expected;
     logic [255:0] launch;
     bit error;
+    int mask;
     id = int'(data[FINISH_RAY_LSB +: RAY_ID_W]);
     if (!id_live[id]) begin
       fail($sformatf("finish record for ray ID %0d, which is not in flight", id));
@@ -493,6 +982,25 @@ package rtu_tb_pkg;
       fail($sformatf("%s finished with error %0d hit %0d t %h prim %h, expected error %0d hit %0d t %h prim %h",
                      ray_name(id), data[FINISH_ERROR_BIT], data[FINISH_HIT_BIT], data[FINISH_T_LSB +: 32],
                      data[FINISH_PRIM_LSB +: 32], expected[71:68] != 0, expected[64], expected[63:32], expected[31:0]));
+    end
+
+    // A ray of a box round makes exactly the leaf records of the children that the box test hits
+    if (box_mask[id_index[id]] >= 0) begin
+      mask = 0;
+      for (int child = 0; child < 4; child++) begin
+        if (leaf_issued.exists((longint'(id_serial[id]) << 16) | longint'(child))) begin
+          mask |= 1 << child;
+        end
+      end
+      if (mask != box_mask[id_index[id]]) begin
+        fail($sformatf("%s sent leaf records for children %b of the root node, the box test hits %b", ray_name(id),
+                       4'(mask), 4'(box_mask[id_index[id]])));
+      end
+      box_checked++;
+    end
+    if (box_total[id_index[id]] >= 0 && id_leaves[id] != box_total[id_index[id]]) begin
+      fail($sformatf("%s sent %0d leaf records, the box test hits %0d leaves", ray_name(id), id_leaves[id],
+                     box_total[id_index[id]]));
     end
     if (data[FINISH_ERROR_BIT]) begin
       finished_error++;

@@ -19,10 +19,28 @@ module rtu_tb_triangle
 
   typedef struct {
     longint release_cycle;
+    int hold;
     logic [HIT_W-1:0] data;
   } response_t;
 
   response_t responses [$];
+
+  // In a count round a ray is answered only while it has seven records open or has made its last,
+  // and its closest hit comes last of all
+  function automatic bit matured(response_t response);
+    int id;
+    bit last;
+    id = int'(response.data[HIT_RAY_LSB +: RAY_ID_W]);
+    last = id_leaves[id] >= box_total[id_index[id]];
+    if (count_hold && id_outstanding[id] < 7 && !last) begin
+      return 0;
+    end
+    if (count_hold && response.data[HIT_T_LSB +: 32] == scene_expected[id_index[id]][63:32] &&
+        !(last && id_outstanding[id] == 1)) begin
+      return 0;
+    end
+    return response.release_cycle <= cycle && (response.hold < 0 || hold_release[response.hold]);
+  endfunction
 
   initial begin
     leaf_ready = 1'b0;
@@ -61,6 +79,13 @@ module rtu_tb_triangle
           latency = $urandom_range(odd_latency_max, odd_latency_min);
         end
         response.release_cycle = cycle + latency;
+        response.hold = -1;
+        for (int group = 0; group < 2; group++) begin
+          if (hold_serial[group] == id_serial[id] && !hold_taken[group]) begin
+            response.hold = group;
+            hold_taken[group] = 1;
+          end
+        end
         response.data = '0;
         response.data[HIT_RAY_LSB +: RAY_ID_W] = id[RAY_ID_W-1:0];
         response.data[HIT_FLAG_BIT] = hit;
@@ -77,14 +102,14 @@ module rtu_tb_triangle
       if (!hit_valid || hit_ready) begin
         ready_count = 0;
         foreach (responses[i]) begin
-          if (responses[i].release_cycle <= cycle) begin
+          if (matured(responses[i])) begin
             ready_count++;
           end
         end
         if (ready_count > 0 && $urandom_range(99) >= hit_gap_pct) begin
           pick = $urandom_range(ready_count - 1);
           foreach (responses[i]) begin
-            if (responses[i].release_cycle <= cycle) begin
+            if (matured(responses[i])) begin
               if (pick == 0) begin
                 hit_data <= responses[i].data;
                 hit_valid <= 1'b1;
