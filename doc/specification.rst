@@ -409,10 +409,11 @@ lane, and the lane's ``ray_`` port has no ready.
 Leaves, hits and finish
 =======================
 
-The top counts each leaf request of a ray in a 3-bit outstanding count when it accepts the
-request. The count is taken before any later exit or done report of the same lane takes effect:
-the top holds a lane's exits and done reports until every earlier leaf request of that lane has
-been counted. A leaf request whose ray already has 7 outstanding waits in the top, which stalls
+The top counts each leaf request of a ray in a 3-bit outstanding count. The count is taken two
+cycles or more after the top accepts the request, because the request first passes a selection
+register and a count check, and always before any later exit or done report of the same lane
+takes effect: the top holds a lane's exits and done reports until every earlier leaf request of
+that lane has been counted. A leaf request whose ray already has 7 outstanding waits in the top, which stalls
 that lane's leaf port, until a response lowers the count. The top reads origin, inverse direction
 and t_min from the origin word and sends the 320-bit leaf record east.
 
@@ -458,8 +459,8 @@ R3, dispatch and write-back of one ray
    and queues the state-word write. A dispatch read of a flagged ray waits until that write,
    including its read-modify-write, has completed. The dispatch never takes the queued word.
 R4, finish with a leaf request in flight
-   The count is taken at acceptance, a lane never reports an exit or done for a ray with a leaf
-   request still in the lane, a hit lowers the count only when its write completes, the finish
+   The count is taken before any later exit or done report of the lane takes effect, a lane never
+   reports an exit or done for a ray with a leaf request still in the lane, a hit lowers the count only when its write completes, the finish
    read waits behind any write to the word, and the ID is freed at finish acceptance.
 R5, ray state bank load
    The exit writes the whole state word as a plain write, unless a hit update has been applied to
@@ -693,6 +694,14 @@ RTL. A stage has a budget of roughly 30 gate levels. Every partition port is dri
 feeds a flop inside the partition, with at most a buffer between, and the top adds a register on a
 partition-to-partition path only where its wire needs one.
 
+On the top's side the lanes' ``exit_``, ``leaf_`` and ``done_`` records land in port registers
+that load only in a cycle in which the top's own ready flop for that port is high, so the load
+enable comes from a flop and not from the lane. A transfer is seen in the cycle after it, so
+each of these readies is high at most every other cycle. The dispatch stream from the queue
+lands in plain registers in every cycle, and the top's ``disp_ready`` keeps room for the
+transfer that is still in those registers, so the stream runs at one ray per cycle. The queue's
+``append_ready`` and ``launch_ready`` pass one gate into the top's valid flops, because a sender
+must keep valid high until the transfer.
 Requeue loop
 ------------
 
@@ -707,17 +716,20 @@ contention.
    * - 0
      - lane exit register
    * - 1
-     - top acceptance register (wire about 90 um, 54 ps)
+     - top port register (wire about 90 um, 54 ps)
    * - 2
-     - queue input register (wire about 85 um, 51 ps)
+     - top append register
    * - 3
-     - append arbiter among five sources
+     - queue input register (wire about 85 um, 51 ps)
    * - 4
-     - head/tail table read with forwarding
+     - append arbiter among five sources
    * - 5
+     - head/tail table read with forwarding
+   * - 6
      - link-bank and table writes, count update
 
-Two cycles remain for wire registers, and neither wire needs one.
+One cycle remains for a wire register, and neither wire needs one. The top's append register
+waits longer while an earlier leaf request of the same lane is still uncounted.
 
 Single-port macro access budget
 -------------------------------

@@ -415,6 +415,7 @@ module rtu_top
   logic [LANES-1:0] leaf_request_valid;
   leaf_request_t leaf_request_data [LANES];
   logic [LANES-1:0] leaf_request_take;
+  logic [LANES-1:0] leaf_request_counted;
   logic [LANES-1:0] report_valid;
   done_record_t report_data [LANES];
   logic [LANES-1:0] report_take;
@@ -443,6 +444,7 @@ module rtu_top
       .request_valid(leaf_request_valid[n]),
       .request_data(leaf_request_data[n]),
       .request_take(leaf_request_take[n]),
+      .request_counted(leaf_request_counted[n]),
       .report_valid(report_valid[n]),
       .report_data(report_data[n]),
       .report_take(report_take[n])
@@ -466,7 +468,8 @@ module rtu_top
   logic finish_hold_off;
   logic candidate_found;
   logic [RAY_ID_W-1:0] candidate_ray;
-  logic candidate_error;
+  logic [RAY_ID_W-1:0] error_ray;
+  logic error_failed;
   logic [1:0] hit_since_write;
   logic [7:0] hit_since_address [2];
   logic [1:0] hit_since_value;
@@ -475,6 +478,7 @@ module rtu_top
   logic [RAY_ID_W-1:0] count_ray;
   logic count_full;
   logic count_up;
+  logic [RAY_ID_W-1:0] count_up_ray;
   logic [1:0] write_back_valid;
   logic [7:0] write_back_address [2];
   logic [1:0] release_valid;
@@ -499,7 +503,8 @@ module rtu_top
     .finish_hold_off,
     .finish_found(candidate_found),
     .finish_ray(candidate_ray),
-    .finish_error(candidate_error),
+    .error_ray,
+    .error_failed,
     .hit_since_write,
     .hit_since_address,
     .hit_since_value,
@@ -508,6 +513,7 @@ module rtu_top
     .count_ray,
     .count_full,
     .count_up,
+    .count_up_ray,
     .release_valid,
     .release_ready,
     .release_address,
@@ -740,9 +746,11 @@ module rtu_top
     .request_valid(leaf_request_valid),
     .request_data(leaf_request_data),
     .request_take(leaf_request_take),
+    .request_counted(leaf_request_counted),
     .count_ray,
     .count_full,
     .count_up,
+    .count_up_ray,
     .release_ready,
     .bank_request(leaf_bank_request),
     .address(leaf_address),
@@ -779,8 +787,9 @@ module rtu_top
     .rst(rst_core),
     .candidate_found,
     .candidate_ray,
-    .candidate_error,
     .hold_off(finish_hold_off),
+    .error_ray,
+    .error_failed,
     .bank_request(finish_request),
     .address(finish_address),
     .grant(finish_grant),

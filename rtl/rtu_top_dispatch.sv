@@ -28,6 +28,16 @@ module rtu_top_dispatch
 
   localparam int DISPATCH_W = 2 + NODE_W + RAY_ID_W;
 
+  localparam int DEPTH = 3;
+
+  logic port_valid;
+  dispatch_t port_data;
+  logic port_ready;
+  logic push;
+  logic [DEPTH-1:0] entry_valid;
+  dispatch_t entry [DEPTH];
+  logic [1:0] fill;
+  logic [1:0] fill_next;
   logic head_valid;
   dispatch_t head;
   logic granted;
@@ -36,17 +46,57 @@ module rtu_top_dispatch
   logic bank;
   ray_record_t record;
 
-  rtu_top_skid #(.WIDTH(DISPATCH_W)) u_input (
-    .clk,
-    .rst,
-    .rst_early,
-    .in_valid(disp_valid),
-    .in_ready(disp_ready),
-    .in_data(disp_data),
-    .out_valid(head_valid),
-    .out_data(head),
-    .out_pop(granted)
-  );
+  // Port registers, loaded in every cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_valid <= disp_valid;
+      port_ready <= disp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= disp_data;
+  end
+
+  // Queue the stream, oldest entry first
+  // A transfer is seen a cycle after it happens, so the ready flop keeps room for the transfer of
+  // the cycle in which it was high as well as for its own.
+  assign push = port_valid & port_ready;
+  assign head_valid = entry_valid[0];
+  assign head = entry[0];
+  assign fill = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
+  assign fill_next = fill + 2'(push) - 2'(granted);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      for (int k = 0; k < DEPTH; k++) begin
+        entry_valid[k] <= 2'(k) < fill_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (push & (2'(k) == fill - 2'(granted))) begin
+        entry[k] <= port_data;
+      end else if (granted & (k + 1 < DEPTH)) begin
+        entry[k] <= entry[(k + 1) % DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      disp_ready <= 1'b0;
+    end else begin
+      disp_ready <= 3'(fill_next) + 3'(disp_ready) < 3'd3;
+    end
+  end
 
   // Ask the ray's bank for both words
   assign request[0] = head_valid & ~head.ray[0];

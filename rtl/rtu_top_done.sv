@@ -22,8 +22,10 @@ module rtu_top_done
   logic [1:0] pointer;
   logic [1:0] chosen;
   logic any_report;
+  logic load;
 
-  // Apply one report a cycle when the ray table takes it: invalid launches first, then the lanes round robin
+  // Take one report a cycle into the output register: invalid launches first, then the lanes round robin
+  // The register holds the report until the ray table applies it.
   always_comb begin
     chosen = pointer;
     any_report = 1'b0;
@@ -35,25 +37,36 @@ module rtu_top_done
     end
   end
 
-  assign invalid_take = invalid_valid & done_ready;
+  assign load = ~done_valid | done_ready;
+  assign invalid_take = invalid_valid & load;
 
   always_comb begin
     report_take = '0;
-    report_take[chosen] = any_report & ~invalid_valid & done_ready;
+    report_take[chosen] = any_report & ~invalid_valid & load;
   end
-
-  assign done_valid = invalid_valid | any_report;
-  assign done_ray = invalid_valid ? invalid_ray : report_data[chosen].ray;
-  assign done_error = invalid_valid | report_data[chosen].error;
-  assign axi_error = ~invalid_valid & any_report & done_ready & report_data[chosen].error;
-  assign axi_error_treelet = report_data[chosen].treelet;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pointer <= '0;
-    end else if (any_report & ~invalid_valid & done_ready) begin
-      pointer <= chosen;
+      done_valid <= 1'b0;
+      axi_error <= 1'b0;
+    end else begin
+      if (any_report & ~invalid_valid & load) begin
+        pointer <= chosen;
+      end
+      if (load) begin
+        done_valid <= invalid_valid | any_report;
+      end
+      axi_error <= ~invalid_valid & any_report & load & report_data[chosen].error;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      done_ray <= invalid_valid ? invalid_ray : report_data[chosen].ray;
+      done_error <= invalid_valid | report_data[chosen].error;
+    end
+    axi_error_treelet <= report_data[chosen].treelet;
   end
 
 endmodule

@@ -9,8 +9,9 @@ module rtu_top_finish
   // lowest ray ready to finish
   input  logic                     candidate_found,
   input  logic [RAY_ID_W-1:0]      candidate_ray,
-  input  logic                     candidate_error,
   output logic                     hold_off,
+  output logic [RAY_ID_W-1:0]      error_ray,
+  input  logic                     error_failed,
 
   // bank request
   output logic [1:0]               bank_request,
@@ -37,18 +38,19 @@ module rtu_top_finish
   logic busy_last;
   logic [2:1] stage_valid;
   logic [RAY_ID_W-1:0] stage_ray [2:1];
-  logic [2:1] stage_error;
+  logic stage_error;
   logic bank;
   logic transfer;
 
   // Finish one ray at a time
   // The pick tree still shows a ray until its freed ID has passed both tree stages, so the next
-  // pick waits for that.
+  // pick waits for that. The search result is used only while the path is not busy, so the hold-off
+  // is the busy flag alone and does not wait for the bank grant.
   assign bank_request[0] = candidate_found & ~busy & ~candidate_ray[0];
   assign bank_request[1] = candidate_found & ~busy & candidate_ray[0];
   assign address = candidate_ray[RAY_ID_W-1:1];
   assign granted = |grant;
-  assign hold_off = granted | busy;
+  assign hold_off = busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -68,10 +70,12 @@ module rtu_top_finish
 
   always_ff @(posedge clk) begin
     stage_ray[1] <= candidate_ray;
-    stage_error[1] <= candidate_error;
     stage_ray[2] <= stage_ray[1];
-    stage_error[2] <= stage_error[1];
+    stage_error <= error_failed;
   end
+
+  // Read the ray's error flag from the ray table while the words are read
+  assign error_ray = stage_ray[1];
 
   // Register the record as the words leave the macros
   assign bank = stage_ray[2][0];
@@ -91,7 +95,7 @@ module rtu_top_finish
       finish_data <= '0;
       finish_data[FINISH_RAY_LSB +: RAY_ID_W] <= stage_ray[2];
       finish_data[FINISH_HIT_BIT] <= state_rdata[bank][STATE_HIT_BIT];
-      finish_data[FINISH_ERROR_BIT] <= stage_error[2];
+      finish_data[FINISH_ERROR_BIT] <= stage_error;
       finish_data[FINISH_SEQ_LSB +: SEQ_W] <= origin_rdata[bank][OWORD_SEQ_LSB +: SEQ_W];
       finish_data[FINISH_T_LSB +: 32] <= state_rdata[bank][STATE_TMAX_LSB +: 32];
       finish_data[FINISH_PRIM_LSB +: 32] <= state_rdata[bank][STATE_PRIM_LSB +: 32];

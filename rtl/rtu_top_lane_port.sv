@@ -29,10 +29,11 @@ module rtu_top_lane_port
   output logic [STATE_W-1:0]  write_state,
   input  logic          write_take,
 
-  // leaf request waiting to be counted
+  // leaf request waiting for the leaf path, and the leaves of this lane that it counts
   output logic          request_valid,
   output leaf_request_t request_data,
   input  logic          request_take,
+  input  logic          request_counted,
 
   // done report waiting to be applied
   output logic          report_valid,
@@ -40,103 +41,123 @@ module rtu_top_lane_port
   input  logic          report_take
 );
 
-  logic exit_fire;
-  logic leaf_fire;
-  logic done_fire;
-  logic earlier_leaf;
-  logic append_wait;
+  exit_record_t exit_record;
+  logic exit_held;
+  logic exit_fresh;
+  logic exit_new;
+  logic write_pending;
+  logic write_pending_next;
+  logic append_pending;
+  logic append_pending_next;
+  logic append_accepted;
+  logic [1:0] exit_wait;
+  logic [1:0] exit_wait_next;
+  logic [1:0] in_path;
+  logic [1:0] uncounted;
   logic report_held;
-  logic report_wait;
-  logic append_held_next;
-  logic write_valid_next;
-  logic request_valid_next;
-  logic report_held_next;
+  logic report_fresh;
+  logic report_new;
+  logic report_pending;
+  logic [1:0] report_wait;
 
-  assign exit_fire = exit_valid & exit_ready;
-  assign leaf_fire = leaf_valid & leaf_ready;
-  assign done_fire = done_valid & done_ready;
-
-  // Hold exits and done reports behind uncounted leaf requests
-  // A leaf request that arrives in the same cycle as an exit or a done report is treated as the earlier one.
-  assign earlier_leaf = (request_valid & ~request_take) | leaf_fire;
-
-  // Requeue append
-  assign append_held_next = exit_fire | (append_valid & ~append_ready) | append_wait;
-
+  // Port registers
+  // Each loads only in a cycle in which its ready flop is high, so every lane output lands in a
+  // flop whose load enable comes from a flop. A ready is high for one cycle at a time at most,
+  // because the transfer of that cycle is seen only in the next one.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      append_valid <= 1'b0;
-      append_wait <= 1'b0;
-    end else if (exit_fire) begin
-      append_valid <= ~earlier_leaf;
-      append_wait <= earlier_leaf;
-    end else if (append_wait & request_take) begin
-      append_valid <= 1'b1;
-      append_wait <= 1'b0;
-    end else if (append_ready) begin
-      append_valid <= 1'b0;
+    if (exit_ready) begin
+      exit_record <= exit_data;
     end
-  end
-
-  // State-word write
-  assign write_valid_next = exit_fire | (write_valid & ~write_take);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= write_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (exit_fire) begin
-      append_data.node <= exit_data.node;
-      append_data.treelet <= exit_data.treelet;
-      append_data.ray <= exit_data.ray;
-      write_ray <= exit_data.ray;
-      write_state <= exit_data.state;
-    end
-  end
-
-  // Leaf request
-  assign request_valid_next = leaf_fire | (request_valid & ~request_take);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      request_valid <= 1'b0;
-    end else begin
-      request_valid <= request_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (leaf_fire) begin
+    if (leaf_ready) begin
       request_data <= leaf_data;
     end
-  end
-
-  // Done report
-  assign report_valid = report_held & ~report_wait;
-  assign report_held_next = done_fire | (report_held & ~report_take);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      report_held <= 1'b0;
-      report_wait <= 1'b0;
-    end else begin
-      report_held <= report_held_next;
-      if (done_fire) begin
-        report_wait <= earlier_leaf;
-      end else if (request_take) begin
-        report_wait <= 1'b0;
-      end
+    if (done_ready) begin
+      report_data <= done_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (done_fire) begin
-      report_data <= done_data;
+    if (rst) begin
+      exit_held <= 1'b0;
+      request_valid <= 1'b0;
+      report_held <= 1'b0;
+      exit_fresh <= 1'b0;
+      report_fresh <= 1'b0;
+    end else begin
+      exit_held <= exit_ready ? exit_valid : exit_held;
+      request_valid <= leaf_ready ? leaf_valid : request_valid & ~request_take;
+      report_held <= done_ready ? done_valid : report_held & ~report_take;
+      exit_fresh <= exit_ready;
+      report_fresh <= done_ready;
+    end
+  end
+
+  assign exit_new = exit_held & exit_fresh;
+  assign report_new = report_held & report_fresh;
+
+  // Count the leaves of this lane that are not counted yet
+  // The leaf path keeps the lane's leaves in order, so the first ones that it counts are the
+  // earliest. A leaf that arrives in the same cycle as an exit or a done report is the earlier one.
+  assign uncounted = 2'(request_valid) + in_path;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_path <= '0;
+    end else begin
+      in_path <= in_path + 2'(request_take) - 2'(request_counted);
+    end
+  end
+
+  // Hold the append until every earlier leaf is counted
+  always_comb begin
+    if (exit_new) begin
+      exit_wait_next = uncounted - 2'(request_counted);
+    end else if (exit_wait != 2'd0) begin
+      exit_wait_next = exit_wait - 2'(request_counted);
+    end else begin
+      exit_wait_next = exit_wait;
+    end
+  end
+
+  // Offer the append until the queue takes it
+  assign append_accepted = append_valid & append_ready;
+  assign append_pending_next = (exit_new | append_pending) & ~append_accepted;
+  assign write_pending_next = (exit_new | write_pending) & ~write_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      append_valid <= 1'b0;
+      append_pending <= 1'b0;
+      write_pending <= 1'b0;
+      exit_wait <= '0;
+    end else begin
+      append_valid <= append_valid ? ~append_ready : append_pending_next & (exit_wait_next == 2'd0);
+      append_pending <= append_pending_next;
+      write_pending <= write_pending_next;
+      exit_wait <= exit_wait_next;
+    end
+  end
+
+  assign append_data.node = exit_record.node;
+  assign append_data.treelet = exit_record.treelet;
+  assign append_data.ray = exit_record.ray;
+
+  // State-word write, from the port register
+  assign write_valid = exit_new | write_pending;
+  assign write_ray = exit_record.ray;
+  assign write_state = exit_record.state;
+
+  // Done report, applied once every earlier leaf is counted
+  assign report_pending = report_held & ~report_new;
+  assign report_valid = report_pending & (report_wait == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_wait <= '0;
+    end else if (report_new) begin
+      report_wait <= uncounted - 2'(request_counted);
+    end else if (report_wait != 2'd0) begin
+      report_wait <= report_wait - 2'(request_counted);
     end
   end
 
@@ -147,9 +168,9 @@ module rtu_top_lane_port
       leaf_ready <= 1'b0;
       done_ready <= 1'b0;
     end else begin
-      exit_ready <= ~append_held_next & ~write_valid_next;
-      leaf_ready <= ~request_valid_next;
-      done_ready <= ~report_held_next;
+      exit_ready <= ~exit_ready & ~write_pending_next & ~append_pending_next;
+      leaf_ready <= ~leaf_ready & ~(request_valid & ~request_take);
+      done_ready <= ~done_ready & ~(report_held & ~report_take);
     end
   end
 

@@ -10,11 +10,13 @@ module rtu_top_leaf
   input  logic [LANES-1:0]    request_valid,
   input  leaf_request_t       request_data [LANES],
   output logic [LANES-1:0]    request_take,
+  output logic [LANES-1:0]    request_counted,
 
-  // outstanding-leaf count of the selected ray
+  // outstanding-leaf count: lookup for the next check, and the increment
   output logic [RAY_ID_W-1:0] count_ray,
   input  logic                count_full,
   output logic                count_up,
+  output logic [RAY_ID_W-1:0] count_up_ray,
   input  logic [1:0]          release_ready,
 
   // bank request
@@ -30,7 +32,8 @@ module rtu_top_leaf
 );
 
   localparam int LEAF_REF_W = TREELET_W + NODE_W + 2;
-  localparam int RETRY = 3;
+  localparam int SLOTS_W = 2;
+  localparam int DEPTH = 2**SLOTS_W;
 
   typedef struct packed {
     logic [RAY_ID_W-1:0] ray;
@@ -38,163 +41,185 @@ module rtu_top_leaf
     logic [31:0] t_max;
   } leaf_tag_t;
 
-  logic selected;
-  logic [1:0] selected_lane;
   logic [1:0] pointer;
   logic [1:0] next_lane;
   logic next_any;
-  logic [LANES-1:0] candidates;
-  logic stay;
-  logic new_leaf;
+  logic select_valid;
+  logic [1:0] select_lane;
+  leaf_tag_t select_tag;
+  logic select_load;
+  logic check_valid;
+  logic [1:0] check_lane;
+  leaf_tag_t check_tag;
+  logic check_full;
+  logic check_move;
+  logic room;
+  logic [1:0] free_slot;
   logic granted;
-  leaf_tag_t chosen;
-  leaf_tag_t issue;
-  logic [RAY_ID_W-1:0] issue_ray;
+  logic [DEPTH-1:0] slot_valid;
+  logic [DEPTH-1:0] slot_reading;
+  leaf_tag_t slot [DEPTH];
+  logic [DEPTH-1:0] waiting;
+  logic [1:0] issue_pointer;
+  logic [1:0] issue_slot;
+  logic issue_any;
   logic [2:1] stage_valid;
-  leaf_tag_t stage [2:1];
-  logic [RETRY-1:0] retry_valid;
-  leaf_tag_t retry [RETRY];
-  logic retry_issue;
-  logic retry_pop;
-  logic retry_push;
-  logic land;
+  logic [1:0] stage_slot [2:1];
+  leaf_tag_t landing;
+  logic output_free;
   logic [223:0] word;
 
-  // Select one lane's request a cycle, round robin
-  // A request that lost the bank or waits behind a replay stays selected. Otherwise the next pick
-  // skips the selected lane, whose request is either taken now or refused at the count limit, so
-  // the pick does not wait for the count check. A refused request stays at its lane port and is
-  // tried again on a later turn.
-  always_comb begin
-    candidates = request_valid;
-    if (selected) begin
-      candidates[selected_lane] = 1'b0;
-    end
-  end
-
+  // Select one lane's request a cycle, round robin, into the select register
   always_comb begin
     next_lane = pointer;
     next_any = 1'b0;
     for (int step = 4; step >= 1; step--) begin
-      if (candidates[2'(pointer + 2'(step))]) begin
+      if (request_valid[2'(pointer + 2'(step))]) begin
         next_lane = 2'(pointer + 2'(step));
         next_any = 1'b1;
       end
     end
   end
 
-  assign stay = selected & (retry_issue | (~count_full & ~granted));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      selected <= 1'b0;
-      pointer <= '0;
-    end else begin
-      selected <= stay | next_any;
-      if (~stay & next_any) begin
-        pointer <= next_lane;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (~stay) begin
-      selected_lane <= next_lane;
-      count_ray <= request_data[next_lane].ray;
-    end
-  end
-
-  assign chosen.ray = count_ray;
-  assign chosen.leaf_ref = {request_data[selected_lane].treelet, request_data[selected_lane].node, request_data[selected_lane].child};
-  assign chosen.t_max = request_data[selected_lane].t_max;
-
-  // Read the origin word, replaying first any record that found the output busy
-  // A new leaf is counted only while no replay is waiting, so the three replay entries always suffice.
-  assign retry_issue = retry_valid[0];
-  // Count no leaf of a bank whose release queue is full, so that the queue drains
-  assign new_leaf = ~retry_issue & selected & ~count_full & release_ready[count_ray[0]];
-  assign issue = retry_issue ? retry[0] : chosen;
-  assign issue_ray = issue.ray;
-  assign bank_request[0] = (retry_issue | new_leaf) & ~issue_ray[0];
-  assign bank_request[1] = (retry_issue | new_leaf) & issue_ray[0];
-  assign address = issue_ray[RAY_ID_W-1:1];
-  assign granted = |grant;
-  assign count_up = new_leaf & granted;
-  assign retry_pop = retry_issue & granted;
+  assign select_load = next_any & (~select_valid | check_move);
 
   always_comb begin
     request_take = '0;
-    request_take[selected_lane] = count_up;
+    request_take[next_lane] = select_load;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= '0;
+      select_valid <= 1'b0;
+      pointer <= '0;
     end else begin
-      stage_valid <= {stage_valid[1], granted};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage[1] <= issue;
-    stage[2] <= stage[1];
-  end
-
-  // Land the record in the output register, or queue it for another read
-  assign word = origin_rdata[stage[2].ray[0]][223:0];
-  assign land = stage_valid[2] & (~leaf_valid | leaf_ready);
-  assign retry_push = stage_valid[2] & ~land;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      leaf_valid <= 1'b0;
-    end else if (land) begin
-      leaf_valid <= 1'b1;
-    end else if (leaf_ready) begin
-      leaf_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (land) begin
-      leaf_data <= '0;
-      leaf_data[223:0] <= word;
-      leaf_data[LEAF_TMAX_LSB +: 32] <= stage[2].t_max;
-      leaf_data[LEAF_REF_LSB +: LEAF_REF_W] <= stage[2].leaf_ref;
-      leaf_data[LEAF_RAY_LSB +: RAY_ID_W] <= stage[2].ray;
-    end
-  end
-
-  // Replay entries, oldest first
-  for (genvar k = 0; k < RETRY; k++) begin : g_retry
-    logic shifted_valid;
-    leaf_tag_t shifted;
-    logic load;
-
-    if (k + 1 < RETRY) begin : g_inner
-      assign shifted_valid = retry_pop ? retry_valid[k+1] : retry_valid[k];
-      assign shifted = retry_pop ? retry[k+1] : retry[k];
-    end else begin : g_last
-      assign shifted_valid = retry_pop ? 1'b0 : retry_valid[k];
-      assign shifted = retry[k];
-    end
-
-    if (k == 0) begin : g_head
-      assign load = retry_push & ~shifted_valid;
-    end else begin : g_tail
-      assign load = retry_push & ~shifted_valid & g_retry[k-1].shifted_valid;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        retry_valid[k] <= 1'b0;
-      end else begin
-        retry_valid[k] <= shifted_valid | load;
+      if (select_load) begin
+        select_valid <= 1'b1;
+        pointer <= next_lane;
+      end else if (check_move) begin
+        select_valid <= 1'b0;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      retry[k] <= load ? stage[2] : shifted;
+  always_ff @(posedge clk) begin
+    if (select_load) begin
+      select_lane <= next_lane;
+      select_tag.ray <= request_data[next_lane].ray;
+      select_tag.leaf_ref <= {request_data[next_lane].treelet, request_data[next_lane].node, request_data[next_lane].child};
+      select_tag.t_max <= request_data[next_lane].t_max;
+    end
+  end
+
+  // Check the count a cycle after the selection
+  // The lookup reads the ray that the check register holds next, and treats an increment still on
+  // its way into the table as taken, so the check sees the count as full a cycle early at most.
+  assign room = ~&slot_valid;
+  assign count_up = check_valid & ~check_full & room & release_ready[check_tag.ray[0]];
+  assign count_up_ray = check_tag.ray;
+  assign check_move = ~check_valid | count_up;
+  assign count_ray = check_move ? select_tag.ray : check_tag.ray;
+
+  always_comb begin
+    request_counted = '0;
+    request_counted[check_lane] = count_up;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid <= 1'b0;
+    end else if (check_move) begin
+      check_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_full <= count_full | (count_up & (count_up_ray == count_ray));
+    if (check_move) begin
+      check_lane <= select_lane;
+      check_tag <= select_tag;
+    end
+  end
+
+  // Keep each counted leaf in a slot until its record has landed
+  // A record that finds the output busy leaves its slot waiting, and the slot is read again.
+  always_comb begin
+    free_slot = '0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (~slot_valid[k]) begin
+        free_slot = 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_up) begin
+      slot[free_slot] <= check_tag;
+    end
+  end
+
+  // Read the waiting slots round robin
+  assign waiting = slot_valid & ~slot_reading;
+
+  always_comb begin
+    issue_slot = issue_pointer;
+    issue_any = 1'b0;
+    for (int step = DEPTH; step >= 1; step--) begin
+      if (waiting[2'(issue_pointer + 2'(step))]) begin
+        issue_slot = 2'(issue_pointer + 2'(step));
+        issue_any = 1'b1;
+      end
+    end
+  end
+
+  assign granted = |grant;
+  assign bank_request[0] = issue_any & ~slot[issue_slot].ray[0];
+  assign bank_request[1] = issue_any & slot[issue_slot].ray[0];
+  assign address = slot[issue_slot].ray[RAY_ID_W-1:1];
+
+  // Follow the read through the command and data cycles, and land the record or wait again
+  assign landing = slot[stage_slot[2]];
+  assign word = origin_rdata[landing.ray[0]][223:0];
+  assign output_free = ~leaf_valid | leaf_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+      slot_reading <= '0;
+      issue_pointer <= '0;
+      stage_valid <= '0;
+      leaf_valid <= 1'b0;
+    end else begin
+      if (count_up) begin
+        slot_valid[free_slot] <= 1'b1;
+      end
+      if (granted) begin
+        slot_reading[issue_slot] <= 1'b1;
+        issue_pointer <= issue_slot;
+      end
+      if (stage_valid[2]) begin
+        slot_reading[stage_slot[2]] <= 1'b0;
+        if (output_free) begin
+          slot_valid[stage_slot[2]] <= 1'b0;
+        end
+      end
+      stage_valid <= {stage_valid[1], granted};
+      leaf_valid <= stage_valid[2] | ~output_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_slot[1] <= issue_slot;
+    stage_slot[2] <= stage_slot[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      leaf_data <= '0;
+      leaf_data[223:0] <= word;
+      leaf_data[LEAF_TMAX_LSB +: 32] <= landing.t_max;
+      leaf_data[LEAF_REF_LSB +: LEAF_REF_W] <= landing.leaf_ref;
+      leaf_data[LEAF_RAY_LSB +: RAY_ID_W] <= landing.ray;
     end
   end
 
@@ -208,7 +233,7 @@ module rtu_top_leaf
     end
   end
 
-  never_lose_a_record: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
-    !(retry_push & g_retry[RETRY-1].shifted_valid));
+  slot_free_when_counted: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
+    !(count_up & slot_valid[free_slot]));
 
 endmodule

@@ -22,7 +22,8 @@ module rtu_top_ray_table
   input  logic                finish_hold_off,
   output logic                finish_found,
   output logic [RAY_ID_W-1:0] finish_ray,
-  output logic                finish_error,
+  input  logic [RAY_ID_W-1:0] error_ray,
+  output logic                error_failed,
 
   // hit-since-dispatch: one write a bank a cycle (set by a hit update, cleared by a dispatch read)
   input  logic [1:0]          hit_since_write,
@@ -31,10 +32,12 @@ module rtu_top_ray_table
   input  logic [7:0]          hit_since_read_address [2],
   output logic [1:0]          hit_since_read,
 
-  // outstanding-leaf counts: one change a bank a cycle, a counted leaf before a queued release
+  // outstanding-leaf counts: a lookup for the leaf check, and one change a bank a cycle, a
+  // counted leaf before a queued release
   input  logic [RAY_ID_W-1:0] count_ray,
   output logic                count_full,
   input  logic                count_up,
+  input  logic [RAY_ID_W-1:0] count_up_ray,
   input  logic [1:0]          release_valid,
   output logic [1:0]          release_ready,
   input  logic [7:0]          release_address [2],
@@ -57,6 +60,8 @@ module rtu_top_ray_table
 
   logic alloc_held;
   logic [RAY_ID_W-1:0] alloc_held_ray;
+  logic alloc_taken;
+  logic [RAY_ID_W-1:0] alloc_taken_ray;
   logic state_write;
   logic [RAY_ID_W-1:0] state_ray;
   logic [1:0] state_value;
@@ -64,19 +69,22 @@ module rtu_top_ray_table
   logic [RAYS-1:0] full;
   logic pending_valid;
   logic [RAY_ID_W-1:0] pending_ray;
+  logic [1:0] choose_up;
   logic [1:0] change_valid;
   logic [1:0] change_up;
   logic [7:0] change_address [2];
+  logic [7:0] applied_address [2];
   logic [1:0] queued [2];
   logic [7:0] queued_address [2][2];
   logic [1:0] queue_push;
   logic [1:0] queue_pop;
 
   // Share one state write a cycle: frees first, then allocations, then done reports
-  // An allocation that meets a free waits one cycle in a register. Launches come at least eight
-  // cycles apart, so the search has settled before the next one reads it.
-  assign state_write = free_valid | alloc_held | alloc_valid | done_valid;
-  assign done_ready = ~free_valid & ~alloc_held & ~alloc_valid;
+  // An allocation is written a cycle after the launch takes it, from a register, and one that
+  // meets a free waits another cycle. Launches come at least eight cycles apart, so the search has
+  // settled before the next one reads it.
+  assign state_write = free_valid | alloc_held | alloc_taken | done_valid;
+  assign done_ready = ~free_valid & ~alloc_held & ~alloc_taken;
 
   always_comb begin
     if (free_valid) begin
@@ -85,8 +93,8 @@ module rtu_top_ray_table
     end else if (alloc_held) begin
       state_ray = alloc_held_ray;
       state_value = RAY_FLYING;
-    end else if (alloc_valid) begin
-      state_ray = alloc_ray;
+    end else if (alloc_taken) begin
+      state_ray = alloc_taken_ray;
       state_value = RAY_FLYING;
     end else begin
       state_ray = done_ray;
@@ -96,15 +104,18 @@ module rtu_top_ray_table
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      alloc_taken <= 1'b0;
       alloc_held <= 1'b0;
     end else begin
-      alloc_held <= (alloc_valid | alloc_held) & free_valid;
+      alloc_taken <= alloc_valid;
+      alloc_held <= (alloc_taken | alloc_held) & free_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      alloc_held_ray <= alloc_ray;
+    alloc_taken_ray <= alloc_ray;
+    if (alloc_taken) begin
+      alloc_held_ray <= alloc_taken_ray;
     end
   end
 
@@ -130,12 +141,9 @@ module rtu_top_ray_table
     for (int b = 0; b < 2; b++) begin
       for (int k = 0; k < 3; k++) begin
         flag_line[b][k] = rst ? 8'hFF : one_hot(3'(hit_since_address[b] >> (3*k)));
-        change_line[b][k] = one_hot(3'(change_address[b] >> (3*k)));
       end
       flag_line[b][2][7:4] = '0;
-      change_line[b][2][7:4] = '0;
       flag_line[b][0] = flag_line[b][0] & {8{hit_since_write[b] | rst}};
-      change_line[b][0] = change_line[b][0] & {8{change_valid[b]}};
       flag_next[b] = hit_since_value[b] & ~rst;
     end
   end
@@ -181,8 +189,9 @@ module rtu_top_ray_table
     assign full[i] = count[i] == 3'd7;
   end
 
-  // Apply a counted leaf a cycle later, through the port of its bank
-  // The leaf path sees its ray as full while that ray's increment still waits here.
+  // Look up the count for the leaf check
+  // A counted leaf reaches the count two cycles later, through the select lines of its bank, so
+  // the lookup sees the ray as full while its increment is still on the way.
   assign count_full = full[count_ray] | (pending_valid & (pending_ray == count_ray));
 
   always_ff @(posedge clk) begin
@@ -194,7 +203,7 @@ module rtu_top_ray_table
   end
 
   always_ff @(posedge clk) begin
-    pending_ray <= count_ray;
+    pending_ray <= count_up_ray;
   end
 
   // Arm the checks at the first reset, because every register holds an arbitrary value before it
@@ -207,16 +216,34 @@ module rtu_top_ray_table
     end
   end
 
-  // Queue the releases of each bank, two deep, and apply one whenever no counted leaf takes the port
+  // Queue the releases of each bank, two deep, and choose one change a bank whenever no counted leaf takes the port
   // A queued release only delays the count's fall, which is safe. A full queue refuses the next
-  // release and stops the leaf path from counting leaves of its bank, so that it drains.
+  // release and stops the leaf path from counting leaves of its bank, so that it drains. The
+  // chosen change is decoded into registered select lines and applied in the next cycle.
   for (genvar b = 0; b < 2; b++) begin : g_change
-    assign change_up[b] = pending_valid & (pending_ray[0] == 1'(b));
+    assign choose_up[b] = count_up & (count_up_ray[0] == 1'(b));
     assign release_ready[b] = ~queued[b][1];
     assign queue_push[b] = release_valid[b] & release_ready[b];
-    assign queue_pop[b] = queued[b][0] & ~change_up[b];
-    assign change_valid[b] = (change_up[b] | queue_pop[b]) & ~rst;
-    assign change_address[b] = change_up[b] ? pending_ray[RAY_ID_W-1:1] : queued_address[b][0];
+    assign queue_pop[b] = queued[b][0] & ~choose_up[b];
+    assign change_address[b] = choose_up[b] ? count_up_ray[RAY_ID_W-1:1] : queued_address[b][0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        change_valid[b] <= 1'b0;
+      end else begin
+        change_valid[b] <= choose_up[b] | queue_pop[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      change_up[b] <= choose_up[b];
+      applied_address[b] <= change_address[b];
+      for (int k = 0; k < 3; k++) begin
+        change_line[b][k] <= one_hot(3'(change_address[b] >> (3*k)));
+      end
+      change_line[b][0] <= one_hot(change_address[b][2:0]) & {8{choose_up[b] | queue_pop[b]}};
+      change_line[b][2][7:4] <= '0;
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -240,10 +267,10 @@ module rtu_top_ray_table
     end
 
     never_below_zero: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
-      !(queue_pop[b] & (count[{queued_address[b][0], 1'(b)}] == 3'd0)));
+      !(change_valid[b] & ~change_up[b] & (count[{applied_address[b], 1'(b)}] == 3'd0)));
+    never_above_seven: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
+      !(change_valid[b] & change_up[b] & (count[{applied_address[b], 1'(b)}] == 3'd7)));
   end
-
-  never_above_seven: assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(count_up & count_full));
 
   // Read the flag that decides how an exit is written
   for (genvar b = 0; b < 2; b++) begin : g_bank_read
@@ -268,12 +295,15 @@ module rtu_top_ray_table
     .rst,
     .reset_request(1'b0),
     .request(ready_to_finish),
-    .tag(failed),
+    .tag('0),
     .hold_off(finish_hold_off),
     .found(finish_found),
     .index(finish_ray),
-    .found_tag(finish_error)
+    .found_tag()
   );
+
+  // Read the error flag of the ray that the finish path has taken
+  assign error_failed = failed[error_ray];
 
   // Check the state port and the hit responses
   one_held_allocation: assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(alloc_held & alloc_valid));

@@ -152,17 +152,14 @@ module rtu_top_registers
   end
 
   // Register the engines' status
+  // These flops take the partitions' outputs directly, with no reset in front. The partitions
+  // reset their own status, which arrives here long before the reset ends.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      engine_done <= '0;
-      fail <= '0;
-    end else begin
-      engine_done <= {top_done, queue_done, lane_done};
-      fail[0 +: QUEUE_MACROS] <= queue_fail;
-      fail[QUEUE_MACROS +: TOP_MACROS] <= top_fail;
-      for (int l = 0; l < LANES; l++) begin
-        fail[TOP_MACROS + QUEUE_MACROS + LANE_MACROS*l +: LANE_MACROS] <= lane_fail[l];
-      end
+    engine_done <= {top_done, queue_done, lane_done};
+    fail[0 +: QUEUE_MACROS] <= queue_fail;
+    fail[QUEUE_MACROS +: TOP_MACROS] <= top_fail;
+    for (int l = 0; l < LANES; l++) begin
+      fail[TOP_MACROS + QUEUE_MACROS + LANE_MACROS*l +: LANE_MACROS] <= lane_fail[l];
     end
   end
 
