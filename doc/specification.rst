@@ -409,11 +409,12 @@ lane, and the lane's ``ray_`` port has no ready.
 Leaves, hits and finish
 =======================
 
-The top counts each leaf request of a ray in a 3-bit outstanding count. The count is taken two
-cycles or more after the top accepts the request, because the request first passes a selection
-register and a count check, and always before any later exit or done report of the same lane
-takes effect: the top holds a lane's exits and done reports until every earlier leaf request of
-that lane has been counted. A leaf request whose ray already has 7 outstanding waits in the top, which stalls
+The top counts each leaf request of a ray in a 3-bit outstanding count. A request stays in the
+top's port register of its lane until it is counted: one cycle selects it, the next reads the
+ray's count, and the third counts it, so a lane delivers at most one leaf request every four
+cycles. The count is always taken before any later exit or done report of the same lane takes
+effect: the top holds a lane's exits and done reports until the lane's earlier leaf request has
+been counted. A leaf request whose ray already has 7 outstanding waits in the top, which stalls
 that lane's leaf port, until a response lowers the count. The top reads origin, inverse direction
 and t_min from the origin word and sends the 320-bit leaf record east.
 

@@ -415,7 +415,6 @@ module rtu_top
   logic [LANES-1:0] leaf_request_valid;
   leaf_request_t leaf_request_data [LANES];
   logic [LANES-1:0] leaf_request_take;
-  logic [LANES-1:0] leaf_request_counted;
   logic [LANES-1:0] report_valid;
   done_record_t report_data [LANES];
   logic [LANES-1:0] report_take;
@@ -444,7 +443,6 @@ module rtu_top
       .request_valid(leaf_request_valid[n]),
       .request_data(leaf_request_data[n]),
       .request_take(leaf_request_take[n]),
-      .request_counted(leaf_request_counted[n]),
       .report_valid(report_valid[n]),
       .report_data(report_data[n]),
       .report_take(report_take[n])
@@ -459,8 +457,8 @@ module rtu_top
   logic freed_valid;
   logic [RAY_ID_W-1:0] freed_ray;
   logic freed_half;
-  logic [1:0] recent_valid;
-  logic [RAY_ID_W-1:0] recent_ray [2];
+  logic [2:0] recent_valid;
+  logic [RAY_ID_W-1:0] recent_ray [3];
   logic done_set;
   logic done_write_ready;
   logic [RAY_ID_W-1:0] done_ray;
@@ -746,7 +744,6 @@ module rtu_top
     .request_valid(leaf_request_valid),
     .request_data(leaf_request_data),
     .request_take(leaf_request_take),
-    .request_counted(leaf_request_counted),
     .count_ray,
     .count_full,
     .count_up,

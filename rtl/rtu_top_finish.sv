@@ -29,8 +29,8 @@ module rtu_top_finish
   output logic                     freed_valid,
   output logic [RAY_ID_W-1:0]      freed_ray,
   output logic                     freed_half,
-  output logic [1:0]               recent_valid,
-  output logic [RAY_ID_W-1:0]      recent_ray [2]
+  output logic [2:0]               recent_valid,
+  output logic [RAY_ID_W-1:0]      recent_ray [3]
 );
 
   logic granted;
@@ -115,7 +115,7 @@ module rtu_top_finish
   never_overwrite_a_record: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(stage_valid[2] & finish_valid & ~finish_ready));
 
-  // Free the ID after the transfer and keep the last two for the launch's lowest-ID choice
+  // Free the ID after the transfer and keep the last three for the launch's lowest-ID choice
   assign transfer = finish_valid & finish_ready;
 
   always_ff @(posedge clk) begin
@@ -124,7 +124,7 @@ module rtu_top_finish
       recent_valid <= '0;
     end else begin
       freed_valid <= transfer;
-      recent_valid <= {recent_valid[0], freed_valid};
+      recent_valid <= {recent_valid[1:0], freed_valid};
     end
   end
 
@@ -133,6 +133,7 @@ module rtu_top_finish
     freed_half <= finish_data[FINISH_SEQ_LSB + SEQ_W - 1];
     recent_ray[0] <= freed_ray;
     recent_ray[1] <= recent_ray[0];
+    recent_ray[2] <= recent_ray[1];
   end
 
 endmodule

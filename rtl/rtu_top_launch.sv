@@ -15,8 +15,8 @@ module rtu_top_launch
   // ray IDs
   input  logic                       free_found,
   input  logic [RAY_ID_W-1:0]        free_lowest,
-  input  logic [1:0]                 recent_valid,
-  input  logic [RAY_ID_W-1:0]        recent_ray [2],
+  input  logic [2:0]                 recent_valid,
+  input  logic [RAY_ID_W-1:0]        recent_ray [3],
   input  logic                       finished_valid,
   input  logic                       finished_half,
   output logic                       alloc_valid,
@@ -73,6 +73,7 @@ module rtu_top_launch
   logic [RAY_ID_W:0] rays_in_flight_next;
   logic sequence_blocked;
   logic writing;
+  logic alloc_found;
 
   // Fields of the held record; the dividers hold the direction fractions
   for (genvar a = 0; a < 3; a++) begin : g_field
@@ -177,15 +178,16 @@ module rtu_top_launch
   end
 
   // Take the lowest ID free before the launch cycle
-  // The tree sees the map two cycles late, so IDs freed by the two latest finish transfers are compared in.
+  // The tree sees the map three cycles late, so IDs freed by the three latest finish transfers are compared in.
   always_comb begin
     alloc_ray = free_lowest;
+    alloc_found = free_found;
     alloc_valid = state == LAUNCH_CHECK;
-    if (recent_valid[0] & (~free_found | (recent_ray[0] < alloc_ray))) begin
-      alloc_ray = recent_ray[0];
-    end
-    if (recent_valid[1] & (~(free_found | recent_valid[0]) | (recent_ray[1] < alloc_ray))) begin
-      alloc_ray = recent_ray[1];
+    for (int k = 0; k < 3; k++) begin
+      if (recent_valid[k] & (~alloc_found | (recent_ray[k] < alloc_ray))) begin
+        alloc_ray = recent_ray[k];
+      end
+      alloc_found = alloc_found | recent_valid[k];
     end
   end
 

@@ -10,7 +10,6 @@ module rtu_top_leaf
   input  logic [LANES-1:0]    request_valid,
   input  leaf_request_t       request_data [LANES],
   output logic [LANES-1:0]    request_take,
-  output logic [LANES-1:0]    request_counted,
 
   // outstanding-leaf count: lookup for the next check, and the increment
   output logic [RAY_ID_W-1:0] count_ray,
@@ -42,17 +41,15 @@ module rtu_top_leaf
   } leaf_tag_t;
 
   logic [1:0] pointer;
+  logic [LANES-1:0] candidates;
   logic [1:0] next_lane;
   logic next_any;
   logic select_valid;
   logic [1:0] select_lane;
-  leaf_tag_t select_tag;
-  logic select_load;
   logic check_valid;
   logic [1:0] check_lane;
-  leaf_tag_t check_tag;
   logic check_full;
-  logic check_move;
+  leaf_tag_t check_tag;
   logic room;
   logic [1:0] free_slot;
   logic granted;
@@ -60,85 +57,75 @@ module rtu_top_leaf
   logic [DEPTH-1:0] slot_reading;
   leaf_tag_t slot [DEPTH];
   logic [DEPTH-1:0] waiting;
-  logic [1:0] issue_pointer;
+  logic issue_valid;
   logic [1:0] issue_slot;
-  logic issue_any;
+  logic [DEPTH-1:0] others;
+  logic [1:0] other_slot;
+  logic other_any;
   logic [2:1] stage_valid;
   logic [1:0] stage_slot [2:1];
   leaf_tag_t landing;
   logic output_free;
   logic [223:0] word;
 
-  // Select one lane's request a cycle, round robin, into the select register
+  // Select one lane's request a cycle, round robin, among lanes that have none in the check
+  // A request stays in its lane port until it is counted. One that finds its ray at the limit is
+  // dropped from the check and selected again later, so it holds back only its own lane.
+  always_comb begin
+    candidates = request_valid;
+    if (select_valid) begin
+      candidates[select_lane] = 1'b0;
+    end
+    if (check_valid) begin
+      candidates[check_lane] = 1'b0;
+    end
+  end
+
   always_comb begin
     next_lane = pointer;
     next_any = 1'b0;
     for (int step = 4; step >= 1; step--) begin
-      if (request_valid[2'(pointer + 2'(step))]) begin
+      if (candidates[2'(pointer + 2'(step))]) begin
         next_lane = 2'(pointer + 2'(step));
         next_any = 1'b1;
       end
     end
   end
 
-  assign select_load = next_any & (~select_valid | check_move);
-
-  always_comb begin
-    request_take = '0;
-    request_take[next_lane] = select_load;
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       select_valid <= 1'b0;
+      check_valid <= 1'b0;
       pointer <= '0;
     end else begin
-      if (select_load) begin
-        select_valid <= 1'b1;
+      select_valid <= next_any;
+      check_valid <= select_valid;
+      if (next_any) begin
         pointer <= next_lane;
-      end else if (check_move) begin
-        select_valid <= 1'b0;
       end
     end
   end
 
+  // Check the count a cycle after the selection
+  // The selection registers the ray ID itself, so the count lookup starts from a flop. An increment
+  // still on its way into the table counts as taken, so the check errs towards full.
   always_ff @(posedge clk) begin
-    if (select_load) begin
-      select_lane <= next_lane;
-      select_tag.ray <= request_data[next_lane].ray;
-      select_tag.leaf_ref <= {request_data[next_lane].treelet, request_data[next_lane].node, request_data[next_lane].child};
-      select_tag.t_max <= request_data[next_lane].t_max;
-    end
+    select_lane <= next_lane;
+    count_ray <= request_data[next_lane].ray;
+    check_lane <= select_lane;
+    check_full <= count_full | (count_up & (count_up_ray == count_ray));
   end
 
-  // Check the count a cycle after the selection
-  // The lookup reads the ray that the check register holds next, and treats an increment still on
-  // its way into the table as taken, so the check sees the count as full a cycle early at most.
+  assign check_tag.ray = request_data[check_lane].ray;
+  assign check_tag.leaf_ref = {request_data[check_lane].treelet, request_data[check_lane].node, request_data[check_lane].child};
+  assign check_tag.t_max = request_data[check_lane].t_max;
   assign room = ~&slot_valid;
   assign count_up = check_valid & ~check_full & room & release_ready[check_tag.ray[0]];
   assign count_up_ray = check_tag.ray;
-  assign check_move = ~check_valid | count_up;
-  assign count_ray = check_move ? select_tag.ray : check_tag.ray;
 
   always_comb begin
-    request_counted = '0;
-    request_counted[check_lane] = count_up;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      check_valid <= 1'b0;
-    end else if (check_move) begin
-      check_valid <= select_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    check_full <= count_full | (count_up & (count_up_ray == count_ray));
-    if (check_move) begin
-      check_lane <= select_lane;
-      check_tag <= select_tag;
-    end
+    request_take = '0;
+    request_take[check_lane] = count_up;
   end
 
   // Keep each counted leaf in a slot until its record has landed
@@ -159,22 +146,28 @@ module rtu_top_leaf
   end
 
   // Read the waiting slots round robin
+  // The slot that requests the bank is chosen a cycle ahead, with the next one ready behind it, so
+  // the request comes from registers. A leaf counted while no slot waits is chosen at once.
   assign waiting = slot_valid & ~slot_reading;
 
   always_comb begin
-    issue_slot = issue_pointer;
-    issue_any = 1'b0;
+    others = waiting;
+    if (issue_valid) begin
+      others[issue_slot] = 1'b0;
+    end
+    other_slot = issue_slot;
+    other_any = 1'b0;
     for (int step = DEPTH; step >= 1; step--) begin
-      if (waiting[2'(issue_pointer + 2'(step))]) begin
-        issue_slot = 2'(issue_pointer + 2'(step));
-        issue_any = 1'b1;
+      if (others[2'(issue_slot + 2'(step))]) begin
+        other_slot = 2'(issue_slot + 2'(step));
+        other_any = 1'b1;
       end
     end
   end
 
   assign granted = |grant;
-  assign bank_request[0] = issue_any & ~slot[issue_slot].ray[0];
-  assign bank_request[1] = issue_any & slot[issue_slot].ray[0];
+  assign bank_request[0] = issue_valid & ~slot[issue_slot].ray[0];
+  assign bank_request[1] = issue_valid & slot[issue_slot].ray[0];
   assign address = slot[issue_slot].ray[RAY_ID_W-1:1];
 
   // Follow the read through the command and data cycles, and land the record or wait again
@@ -186,7 +179,8 @@ module rtu_top_leaf
     if (rst) begin
       slot_valid <= '0;
       slot_reading <= '0;
-      issue_pointer <= '0;
+      issue_valid <= 1'b0;
+      issue_slot <= '0;
       stage_valid <= '0;
       leaf_valid <= 1'b0;
     end else begin
@@ -195,7 +189,10 @@ module rtu_top_leaf
       end
       if (granted) begin
         slot_reading[issue_slot] <= 1'b1;
-        issue_pointer <= issue_slot;
+      end
+      if (~issue_valid | granted) begin
+        issue_valid <= other_any | count_up;
+        issue_slot <= other_any ? other_slot : free_slot;
       end
       if (stage_valid[2]) begin
         slot_reading[stage_slot[2]] <= 1'b0;

@@ -7,11 +7,9 @@ module rtu_top_lowest #(
   input  logic                  rst,
   input  logic                  reset_request,
   input  logic [2**INDEX_W-1:0] request,
-  input  logic [2**INDEX_W-1:0] tag,
   input  logic                  hold_off,
   output logic                  found,
-  output logic [INDEX_W-1:0]    index,
-  output logic                  found_tag
+  output logic [INDEX_W-1:0]    index
 );
 
   localparam int GROUP_W = 5;
@@ -24,8 +22,9 @@ module rtu_top_lowest #(
   logic [GROUPS-1:0] lower_any;
   logic [GROUPS-1:0] winner_line;
   logic [GROUPS_W-1:0] winner;
+  logic [GROUPS_W-1:0] winner_q;
   logic [GROUP-1:0] bits;
-  logic [GROUP-1:0] tags;
+  logic [GROUP-1:0] bits_q;
   logic [7:0] nibble_any;
   logic [1:0] nibble_index [8];
   logic [2:0] first;
@@ -37,7 +36,7 @@ module rtu_top_lowest #(
   end
 
   // Leave reset with the result of the vector that reset leaves behind, all bits set or all clear,
-  // because a launch can read the lowest free ID in the second cycle after reset.
+  // because a launch can read the lowest free ID soon after reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       group_any_q <= {GROUPS{reset_request}};
@@ -46,7 +45,7 @@ module rtu_top_lowest #(
     end
   end
 
-  // Pick the lowest marked group and take its bits from the current vector
+  // Pick the lowest marked group and register its bits from the current vector
   // A group marked a cycle ago may have lost its requests since; found then stays low for a cycle.
   always_comb begin
     lower_any[0] = 1'b0;
@@ -56,11 +55,19 @@ module rtu_top_lowest #(
     winner_line = group_any_q & ~lower_any;
     winner = '0;
     bits = '0;
-    tags = '0;
     for (int g = 0; g < GROUPS; g++) begin
       winner = winner | (GROUPS_W'(g) & {GROUPS_W{winner_line[g]}});
       bits = bits | (request[g*GROUP +: GROUP] & {GROUP{winner_line[g]}});
-      tags = tags | (tag[g*GROUP +: GROUP] & {GROUP{winner_line[g]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bits_q <= {GROUP{reset_request}};
+      winner_q <= '0;
+    end else begin
+      bits_q <= bits;
+      winner_q <= winner;
     end
   end
 
@@ -68,7 +75,7 @@ module rtu_top_lowest #(
   for (genvar n = 0; n < 8; n++) begin : g_nibble
     logic [3:0] nibble;
 
-    assign nibble = bits[4*n +: 4];
+    assign nibble = bits_q[4*n +: 4];
     assign nibble_any[n] = |nibble;
     assign nibble_index[n][0] = ~nibble[0] & (nibble[1] | ~nibble[2]);
     assign nibble_index[n][1] = ~nibble[0] & ~nibble[1];
@@ -91,12 +98,8 @@ module rtu_top_lowest #(
       index <= '0;
     end else begin
       found <= (|nibble_any) & ~hold_off;
-      index <= {winner, bit_index};
+      index <= {winner_q, bit_index};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    found_tag <= tags[bit_index];
   end
 
 endmodule

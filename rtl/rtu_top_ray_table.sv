@@ -69,6 +69,9 @@ module rtu_top_ray_table
   logic [RAYS-1:0] full;
   logic pending_valid;
   logic [RAY_ID_W-1:0] pending_ray;
+  logic [1:0] flag_write;
+  logic [7:0] flag_address [2];
+  logic [1:0] flag_value;
   logic [1:0] choose_up;
   logic [1:0] change_valid;
   logic [1:0] change_up;
@@ -140,11 +143,11 @@ module rtu_top_ray_table
     state_next = rst ? RAY_FREE : state_value;
     for (int b = 0; b < 2; b++) begin
       for (int k = 0; k < 3; k++) begin
-        flag_line[b][k] = rst ? 8'hFF : one_hot(3'(hit_since_address[b] >> (3*k)));
+        flag_line[b][k] = rst ? 8'hFF : one_hot(3'(flag_address[b] >> (3*k)));
       end
       flag_line[b][2][7:4] = '0;
-      flag_line[b][0] = flag_line[b][0] & {8{hit_since_write[b] | rst}};
-      flag_next[b] = hit_since_value[b] & ~rst;
+      flag_line[b][0] = flag_line[b][0] & {8{flag_write[b] | rst}};
+      flag_next[b] = flag_value[b] & ~rst;
     end
   end
 
@@ -272,9 +275,29 @@ module rtu_top_ray_table
       !(change_valid[b] & change_up[b] & (count[{applied_address[b], 1'(b)}] == 3'd7)));
   end
 
-  // Read the flag that decides how an exit is written
+  // Write each flag a cycle after the bank's grant, from registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_write <= '0;
+    end else begin
+      flag_write <= hit_since_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flag_address <= hit_since_address;
+    flag_value <= hit_since_value;
+  end
+
+  // Read the flag that decides how an exit is written, taking a write that is still registered
   for (genvar b = 0; b < 2; b++) begin : g_bank_read
-    assign hit_since_read[b] = hit_since[{hit_since_read_address[b], 1'(b)}];
+    always_comb begin
+      if (flag_write[b] & (flag_address[b] == hit_since_read_address[b])) begin
+        hit_since_read[b] = flag_value[b];
+      end else begin
+        hit_since_read[b] = hit_since[{hit_since_read_address[b], 1'(b)}];
+      end
+    end
   end
 
   // Look for the lowest free ID and the lowest ray ready to finish
@@ -283,11 +306,9 @@ module rtu_top_ray_table
     .rst,
     .reset_request(1'b1),
     .request(free),
-    .tag('0),
     .hold_off(1'b0),
     .found(free_found),
-    .index(free_lowest),
-    .found_tag()
+    .index(free_lowest)
   );
 
   rtu_top_lowest #(.INDEX_W(RAY_ID_W)) u_finish_lowest (
@@ -295,11 +316,9 @@ module rtu_top_ray_table
     .rst,
     .reset_request(1'b0),
     .request(ready_to_finish),
-    .tag('0),
     .hold_off(finish_hold_off),
     .found(finish_found),
-    .index(finish_ray),
-    .found_tag()
+    .index(finish_ray)
   );
 
   // Read the error flag of the ray that the finish path has taken
