@@ -48,11 +48,12 @@ Findings
      - Ray 0's last leaf request waits in lane 3 while its done report reaches the top with count
        0, so the ray finishes, ID 0 is reused and the old response hits the new ray.
      - high
-     - Leaf requests are counted at acceptance, a lane holds exit and done behind its leaf
-       requests, a hit lowers the count only when written, the finish read waits behind writes
-       and the ID is freed at finish acceptance (D2).
+     - A leaf request is counted before any later exit or done of its lane takes effect, a lane
+       holds exit and done behind its leaf requests, a hit lowers the count only when written,
+       the finish read waits behind writes and the ID is freed at finish acceptance (D2).
      - run with a triangle unit of long random latency and back-pressure on ``leaf_`` and
-       immediate reuse of freed IDs
+       immediate reuse of freed IDs, and the lane-port bench (``tests/top/run_lane_port.sh``),
+       which checks that no append or done report passes an earlier uncounted leaf request
    * - R5
      - A dispatch read plus a read-modify-write per exit is 3 accesses a visit, 2.33 a cycle at 3
        steps a visit, against 2 for the state pair.
