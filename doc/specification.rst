@@ -409,12 +409,13 @@ lane, and the lane's ``ray_`` port has no ready.
 Leaves, hits and finish
 =======================
 
-The top counts each leaf request of a ray in a 3-bit outstanding count. A request stays in the
-top's port register of its lane until it is counted: one cycle selects it, the next reads the
-ray's count, and the third counts it, so a lane delivers at most one leaf request every four
-cycles. The count is always taken before any later exit or done report of the same lane takes
-effect: the top holds a lane's exits and done reports until the lane's earlier leaf request has
-been counted. A leaf request whose ray already has 7 outstanding waits in the top, which stalls
+The top counts each leaf request of a ray in a 3-bit outstanding count. It takes the request
+from its lane's port register into a selection register, reads the ray's count in the next
+cycle and counts the request in the cycle after. A request that cannot be counted yet is parked
+for its lane and selected again later, so it holds back only its own lane, whose requests are
+counted in order. The count is always taken before any later exit or done report of the same
+lane takes effect: the top holds a lane's exits and done reports until every earlier leaf
+request of that lane has been counted. A leaf request whose ray already has 7 outstanding waits in the top, which stalls
 that lane's leaf port, until a response lowers the count. The top reads origin, inverse direction
 and t_min from the origin word and sends the 320-bit leaf record east.
 
@@ -460,9 +461,10 @@ R3, dispatch and write-back of one ray
    and queues the state-word write. A dispatch read of a flagged ray waits until that write,
    including its read-modify-write, has completed. The dispatch never takes the queued word.
 R4, finish with a leaf request in flight
-   The count is taken before any later exit or done report of the lane takes effect, a lane never
-   reports an exit or done for a ray with a leaf request still in the lane, a hit lowers the count only when its write completes, the finish
-   read waits behind any write to the word, and the ID is freed at finish acceptance.
+   The count is taken before any later exit or done report of the lane takes effect, a lane
+   never reports an exit or done for a ray with a leaf request still in the lane, a hit lowers
+   the count only when its write completes, the finish read waits behind any write to the word,
+   and the ID is freed at finish acceptance.
 R5, ray state bank load
    The exit writes the whole state word as a plain write, unless a hit update has been applied to
    the ray since its dispatch read (the hit-since-dispatch flag). Then the write is a
@@ -703,6 +705,7 @@ lands in plain registers in every cycle, and the top's ``disp_ready`` keeps room
 transfer that is still in those registers, so the stream runs at one ray per cycle. The queue's
 ``append_ready`` and ``launch_ready`` pass one gate into the top's valid flops, because a sender
 must keep valid high until the transfer.
+
 Requeue loop
 ------------
 

@@ -415,6 +415,7 @@ module rtu_top
   logic [LANES-1:0] leaf_request_valid;
   leaf_request_t leaf_request_data [LANES];
   logic [LANES-1:0] leaf_request_take;
+  logic [LANES-1:0] leaf_request_counted;
   logic [LANES-1:0] report_valid;
   done_record_t report_data [LANES];
   logic [LANES-1:0] report_take;
@@ -443,6 +444,7 @@ module rtu_top
       .request_valid(leaf_request_valid[n]),
       .request_data(leaf_request_data[n]),
       .request_take(leaf_request_take[n]),
+      .request_counted(leaf_request_counted[n]),
       .report_valid(report_valid[n]),
       .report_data(report_data[n]),
       .report_take(report_take[n])
@@ -475,6 +477,9 @@ module rtu_top
   logic [1:0] hit_since_bit;
   logic [RAY_ID_W-1:0] count_ray;
   logic count_full;
+  logic count_limit;
+  logic [1:0] count_lowered;
+  logic [7:0] count_lowered_address [2];
   logic count_up;
   logic [RAY_ID_W-1:0] count_up_ray;
   logic [1:0] write_back_valid;
@@ -510,6 +515,9 @@ module rtu_top
     .hit_since_read(hit_since_bit),
     .count_ray,
     .count_full,
+    .count_limit,
+    .lowered(count_lowered),
+    .lowered_address(count_lowered_address),
     .count_up,
     .count_up_ray,
     .release_valid,
@@ -744,8 +752,12 @@ module rtu_top
     .request_valid(leaf_request_valid),
     .request_data(leaf_request_data),
     .request_take(leaf_request_take),
+    .request_counted(leaf_request_counted),
     .count_ray,
     .count_full,
+    .count_limit,
+    .lowered(count_lowered),
+    .lowered_address(count_lowered_address),
     .count_up,
     .count_up_ray,
     .release_ready,

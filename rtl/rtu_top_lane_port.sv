@@ -29,10 +29,11 @@ module rtu_top_lane_port
   output logic [STATE_W-1:0]  write_state,
   input  logic          write_take,
 
-  // leaf request waiting to be counted
+  // leaf request waiting for the leaf path, and the leaves of this lane that it counts
   output logic          request_valid,
   output leaf_request_t request_data,
   input  logic          request_take,
+  input  logic          request_counted,
 
   // done report waiting to be applied
   output logic          report_valid,
@@ -49,13 +50,15 @@ module rtu_top_lane_port
   logic append_pending;
   logic append_pending_next;
   logic append_accepted;
-  logic exit_wait;
-  logic exit_wait_next;
+  logic [1:0] exit_wait;
+  logic [1:0] exit_wait_next;
+  logic [1:0] in_path;
+  logic [1:0] uncounted;
   logic report_held;
   logic report_fresh;
   logic report_new;
   logic report_pending;
-  logic report_wait;
+  logic [1:0] report_wait;
 
   // Port registers
   // Each loads only in a cycle in which its ready flop is high, so every lane output lands in a
@@ -92,9 +95,29 @@ module rtu_top_lane_port
   assign exit_new = exit_held & exit_fresh;
   assign report_new = report_held & report_fresh;
 
-  // Hold the append until the lane's earlier leaf request is counted
-  // A leaf request that arrives in the same cycle as an exit or a done report is the earlier one.
-  assign exit_wait_next = (exit_new | exit_wait) & request_valid & ~request_take;
+  // Count the leaves of this lane that are not counted yet
+  // The leaf path keeps the lane's leaves in order, so the first ones that it counts are the
+  // earliest. A leaf that arrives in the same cycle as an exit or a done report is the earlier one.
+  assign uncounted = 2'(request_valid) + in_path;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_path <= '0;
+    end else begin
+      in_path <= in_path + 2'(request_take) - 2'(request_counted);
+    end
+  end
+
+  // Hold the append until every earlier leaf is counted
+  always_comb begin
+    if (exit_new) begin
+      exit_wait_next = uncounted - 2'(request_counted);
+    end else if (exit_wait != 2'd0) begin
+      exit_wait_next = exit_wait - 2'(request_counted);
+    end else begin
+      exit_wait_next = exit_wait;
+    end
+  end
 
   // Offer the append until the queue takes it
   assign append_accepted = append_valid & append_ready;
@@ -106,9 +129,9 @@ module rtu_top_lane_port
       append_valid <= 1'b0;
       append_pending <= 1'b0;
       write_pending <= 1'b0;
-      exit_wait <= 1'b0;
+      exit_wait <= '0;
     end else begin
-      append_valid <= append_valid ? ~append_ready : append_pending_next & ~exit_wait_next;
+      append_valid <= append_valid ? ~append_ready : append_pending_next & (exit_wait_next == 2'd0);
       append_pending <= append_pending_next;
       write_pending <= write_pending_next;
       exit_wait <= exit_wait_next;
@@ -126,13 +149,15 @@ module rtu_top_lane_port
 
   // Done report, applied once every earlier leaf is counted
   assign report_pending = report_held & ~report_new;
-  assign report_valid = report_pending & ~report_wait;
+  assign report_valid = report_pending & (report_wait == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      report_wait <= 1'b0;
-    end else begin
-      report_wait <= (report_new | report_wait) & request_valid & ~request_take;
+      report_wait <= '0;
+    end else if (report_new) begin
+      report_wait <= uncounted - 2'(request_counted);
+    end else if (report_wait != 2'd0) begin
+      report_wait <= report_wait - 2'(request_counted);
     end
   end
 

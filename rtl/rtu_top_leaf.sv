@@ -10,10 +10,14 @@ module rtu_top_leaf
   input  logic [LANES-1:0]    request_valid,
   input  leaf_request_t       request_data [LANES],
   output logic [LANES-1:0]    request_take,
+  output logic [LANES-1:0]    request_counted,
 
   // outstanding-leaf count: lookup for the next check, and the increment
   output logic [RAY_ID_W-1:0] count_ray,
   input  logic                count_full,
+  input  logic                count_limit,
+  input  logic [1:0]          lowered,
+  input  logic [7:0]          lowered_address [2],
   output logic                count_up,
   output logic [RAY_ID_W-1:0] count_up_ray,
   input  logic [1:0]          release_ready,
@@ -41,15 +45,21 @@ module rtu_top_leaf
   } leaf_tag_t;
 
   logic [1:0] pointer;
+  logic [LANES-1:0] parked;
+  leaf_tag_t park [LANES];
+  leaf_tag_t offer [LANES];
   logic [LANES-1:0] candidates;
   logic [1:0] next_lane;
   logic next_any;
   logic select_valid;
   logic [1:0] select_lane;
+  leaf_tag_t select_tag;
   logic check_valid;
   logic [1:0] check_lane;
   logic check_full;
+  logic check_limit;
   leaf_tag_t check_tag;
+  logic [LANES-1:0] awake;
   logic room;
   logic [1:0] free_slot;
   logic granted;
@@ -68,15 +78,29 @@ module rtu_top_leaf
   logic output_free;
   logic [223:0] word;
 
-  // Select one lane's request a cycle, round robin, among lanes that have none in the check
-  // A request stays in its lane port until it is counted. One that finds its ray at the limit is
-  // dropped from the check and selected again later, so it holds back only its own lane.
+  // Offer each lane's oldest uncounted request: a parked one once it may pass, else the one in its
+  // lane port
+  for (genvar n = 0; n < LANES; n++) begin : g_offer
+    always_comb begin
+      if (parked[n]) begin
+        offer[n] = park[n];
+      end else begin
+        offer[n].ray = request_data[n].ray;
+        offer[n].leaf_ref = {request_data[n].treelet, request_data[n].node, request_data[n].child};
+        offer[n].t_max = request_data[n].t_max;
+      end
+    end
+  end
+
+  // Select one lane's request a cycle, round robin, into the select register
+  // A lane whose request is in the select or check register is left out, unless the check counts
+  // it in this cycle, so each lane's requests are counted in order.
   always_comb begin
-    candidates = request_valid;
+    candidates = (parked & awake) | (~parked & request_valid);
     if (select_valid) begin
       candidates[select_lane] = 1'b0;
     end
-    if (check_valid) begin
+    if (check_valid & ~count_up) begin
       candidates[check_lane] = 1'b0;
     end
   end
@@ -90,6 +114,11 @@ module rtu_top_leaf
         next_any = 1'b1;
       end
     end
+  end
+
+  always_comb begin
+    request_take = '0;
+    request_take[next_lane] = next_any & ~parked[next_lane];
   end
 
   always_ff @(posedge clk) begin
@@ -111,21 +140,55 @@ module rtu_top_leaf
   // still on its way into the table counts as taken, so the check errs towards full.
   always_ff @(posedge clk) begin
     select_lane <= next_lane;
-    count_ray <= request_data[next_lane].ray;
+    select_tag <= offer[next_lane];
+    count_ray <= offer[next_lane].ray;
     check_lane <= select_lane;
+    check_tag <= select_tag;
     check_full <= count_full | (count_up & (count_up_ray == count_ray));
+    check_limit <= count_limit;
   end
 
-  assign check_tag.ray = request_data[check_lane].ray;
-  assign check_tag.leaf_ref = {request_data[check_lane].treelet, request_data[check_lane].node, request_data[check_lane].child};
-  assign check_tag.t_max = request_data[check_lane].t_max;
   assign room = ~&slot_valid;
   assign count_up = check_valid & ~check_full & room & release_ready[check_tag.ray[0]];
   assign count_up_ray = check_tag.ray;
 
   always_comb begin
-    request_take = '0;
-    request_take[check_lane] = count_up;
+    request_counted = '0;
+    request_counted[check_lane] = count_up;
+  end
+
+  // Park a request that is not counted, so that it holds back only its own lane
+  // One whose ray was at the limit of 7 waits until a response lowers that ray's count, so that it
+  // does not take turns from the other lanes meanwhile. Any other refusal is tried again at once.
+  function automatic logic lowers(input logic [RAY_ID_W-1:0] ray, input logic [1:0] fall,
+                                  input logic [7:0] fall_address [2]);
+    lowers = fall[ray[0]] & (fall_address[ray[0]] == ray[RAY_ID_W-1:1]);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked <= '0;
+      awake <= '0;
+    end else begin
+      for (int n = 0; n < LANES; n++) begin
+        if (lowers(park[n].ray, lowered, lowered_address)) begin
+          awake[n] <= 1'b1;
+        end
+      end
+      if (next_any) begin
+        parked[next_lane] <= 1'b0;
+      end
+      if (check_valid & ~count_up) begin
+        parked[check_lane] <= 1'b1;
+        awake[check_lane] <= ~check_limit | lowers(check_tag.ray, lowered, lowered_address);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid & ~count_up) begin
+      park[check_lane] <= check_tag;
+    end
   end
 
   // Keep each counted leaf in a slot until its record has landed
@@ -232,5 +295,7 @@ module rtu_top_leaf
 
   slot_free_when_counted: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(count_up & slot_valid[free_slot]));
+  park_free_when_parking: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
+    !(check_valid & ~count_up & parked[check_lane]));
 
 endmodule

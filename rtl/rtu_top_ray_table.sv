@@ -36,6 +36,9 @@ module rtu_top_ray_table
   // counted leaf before a queued release
   input  logic [RAY_ID_W-1:0] count_ray,
   output logic                count_full,
+  output logic                count_limit,
+  output logic [1:0]          lowered,
+  output logic [7:0]          lowered_address [2],
   input  logic                count_up,
   input  logic [RAY_ID_W-1:0] count_up_ray,
   input  logic [1:0]          release_valid,
@@ -195,7 +198,8 @@ module rtu_top_ray_table
   // Look up the count for the leaf check
   // A counted leaf reaches the count two cycles later, through the select lines of its bank, so
   // the lookup sees the ray as full while its increment is still on the way.
-  assign count_full = full[count_ray] | (pending_valid & (pending_ray == count_ray));
+  assign count_limit = full[count_ray];
+  assign count_full = count_limit | (pending_valid & (pending_ray == count_ray));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,6 +272,10 @@ module rtu_top_ray_table
         queued_address[b][1] <= release_address[b];
       end
     end
+
+    // Tell the leaf path which count falls in this cycle
+    assign lowered[b] = change_valid[b] & ~change_up[b];
+    assign lowered_address[b] = applied_address[b];
 
     never_below_zero: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
       !(change_valid[b] & ~change_up[b] & (count[{applied_address[b], 1'(b)}] == 3'd0)));

@@ -36,6 +36,7 @@ module lane_port_tb;
   logic request_valid;
   leaf_request_t request_data;
   logic request_take = 1'b0;
+  logic request_counted = 1'b0;
   logic report_valid;
   done_record_t report_data;
   logic report_take = 1'b0;
@@ -47,7 +48,7 @@ module lane_port_tb;
     .done_valid, .done_ready, .done_data,
     .append_valid, .append_ready, .append_data,
     .write_valid, .write_ray, .write_state, .write_take,
-    .request_valid, .request_data, .request_take,
+    .request_valid, .request_data, .request_take, .request_counted,
     .report_valid, .report_data, .report_take
   );
 
@@ -137,9 +138,13 @@ module lane_port_tb;
     end
   end
 
-  // The top's other units: take leaves, writes, appends and reports at random
+  // The top's other units: take leaves, count them in order with at most two in the leaf path,
+  // and take writes, appends and reports, all at random
+  int in_path = 0;
+
   always @(negedge clk) begin
-    request_take <= request_valid & ($urandom_range(99) < stress_percent);
+    request_take <= request_valid & (in_path < 2) & ($urandom_range(99) < stress_percent);
+    request_counted <= (in_path > 0) & ($urandom_range(99) < stress_percent);
     write_take <= write_valid & ($urandom_range(99) < stress_percent);
     append_ready <= $urandom_range(99) < stress_percent;
     report_take <= report_valid & ($urandom_range(99) < stress_percent);
@@ -177,6 +182,9 @@ module lane_port_tb;
           end
           void'(leaf_sent.pop_front());
         end
+      end
+      in_path = in_path + int'(request_valid & request_take) - int'(request_counted);
+      if (request_counted) begin
         leaves_taken++;
       end
       // An exit is retired once its write and its append have both been taken
