@@ -53,6 +53,7 @@ module rtu_top_lane_port
   logic [1:0] exit_wait;
   logic [1:0] exit_wait_next;
   logic [1:0] in_path;
+  logic taken;
   logic [1:0] uncounted;
   logic report_held;
   logic report_fresh;
@@ -98,13 +99,16 @@ module rtu_top_lane_port
   // Count the leaves of this lane that are not counted yet
   // The leaf path keeps the lane's leaves in order, so the first ones that it counts are the
   // earliest. A leaf that arrives in the same cycle as an exit or a done report is the earlier one.
-  assign uncounted = 2'(request_valid) + in_path;
+  // A take is added a cycle later, from a register, so the selection does not reach the counter.
+  assign uncounted = 2'(request_valid) + 2'(taken) + in_path;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      taken <= 1'b0;
       in_path <= '0;
     end else begin
-      in_path <= in_path + 2'(request_take) - 2'(request_counted);
+      taken <= request_take;
+      in_path <= in_path + 2'(taken) - 2'(request_counted);
     end
   end
 

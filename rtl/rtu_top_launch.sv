@@ -67,7 +67,13 @@ module rtu_top_launch
   logic [22:0] quotient [3];
   logic [SEQ_W-1:0] sequence_number;
   logic [SEQ_W-1:0] sequence_next;
-  logic [SEQ_W-1:0] sequence_upcoming;
+  logic sequence_step;
+  logic low_zero;
+  logic low_full;
+  logic upcoming_low_zero;
+  logic upcoming_half;
+  logic [1:0] half_idle_next;
+  logic all_taken_next;
   logic [RAY_ID_W:0] half_unfinished [2];
   logic [RAY_ID_W:0] half_unfinished_next [2];
   logic [RAY_ID_W:0] rays_in_flight_next;
@@ -306,19 +312,37 @@ module rtu_top_launch
   end
 
   // Stall a launch that opens a sequence half still in use from its previous turn
-  // A launch accepted in the command cycle takes the number after the one being written.
-  assign sequence_upcoming = sequence_next + SEQ_W'(write_grant);
-  assign sequence_blocked = (sequence_upcoming[SEQ_W-2:0] == '0)
-                          & (half_unfinished_next[sequence_upcoming[SEQ_W-1]] != '0);
+  // A launch accepted in the command cycle takes the number after the one being written. The
+  // number moves on by one at most a cycle, because a write is granted only while the last one is
+  // not being issued, so the stall is decided from flags of the current counts, without an adder.
+  assign sequence_step = release_input | write_grant;
+  assign low_zero = sequence_number[SEQ_W-2:0] == '0;
+  assign low_full = &sequence_number[SEQ_W-2:0];
+  assign upcoming_low_zero = sequence_step ? low_full : low_zero;
+  assign upcoming_half = sequence_number[SEQ_W-1] ^ (sequence_step & low_full);
+
+  for (genvar h = 0; h < 2; h++) begin : g_idle
+    logic up;
+    logic down;
+
+    assign up = alloc_valid & (sequence_number[SEQ_W-1] == 1'(h));
+    assign down = finished_valid & (finished_half == 1'(h));
+    assign half_idle_next[h] = ((half_unfinished[h] == '0) & (up == down))
+                             | ((half_unfinished[h] == (RAY_ID_W+1)'(1)) & down & ~up);
+  end
+
+  assign sequence_blocked = upcoming_low_zero & ~half_idle_next[upcoming_half];
+  assign all_taken_next = ((rays_in_flight == (RAY_ID_W+1)'(RAYS)) & (alloc_valid == finished_valid))
+                        | ((rays_in_flight == (RAY_ID_W+1)'(RAYS - 1)) & alloc_valid & ~finished_valid);
 
   always_ff @(posedge clk) begin
     if (rst_early) begin
       launch_ready <= 1'b0;
     end else begin
-      launch_ready <= ((state_next == LAUNCH_IDLE) | write_grant)
-                    & (rays_in_flight_next != (RAY_ID_W+1)'(RAYS))
-                    & ~sequence_blocked;
+      launch_ready <= ((state_next == LAUNCH_IDLE) | write_grant) & ~all_taken_next & ~sequence_blocked;
     end
   end
+
+  one_step_a_cycle: assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(release_input & write_grant));
 
 endmodule

@@ -49,6 +49,8 @@ module rtu_top_leaf
   leaf_tag_t park [LANES];
   leaf_tag_t offer [LANES];
   logic [LANES-1:0] candidates;
+  logic [LANES-1:0] busy;
+  logic [LANES-1:0] busy_next;
   logic [1:0] next_lane;
   logic next_any;
   logic select_valid;
@@ -93,15 +95,26 @@ module rtu_top_leaf
   end
 
   // Select one lane's request a cycle, round robin, into the select register
-  // A lane whose request is in the select or check register is left out, unless the check counts
-  // it in this cycle, so each lane's requests are counted in order.
+  // A lane whose request is in the select or check register is left out, so each lane's requests
+  // are counted in order. The lanes that the two registers hold next cycle are decoded a cycle
+  // ahead, so the selection starts from flops.
+  assign candidates = ((parked & awake) | (~parked & request_valid)) & ~busy;
+
   always_comb begin
-    candidates = (parked & awake) | (~parked & request_valid);
-    if (select_valid) begin
-      candidates[select_lane] = 1'b0;
+    busy_next = '0;
+    if (next_any) begin
+      busy_next[next_lane] = 1'b1;
     end
-    if (check_valid & ~count_up) begin
-      candidates[check_lane] = 1'b0;
+    if (select_valid) begin
+      busy_next[select_lane] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+    end else begin
+      busy <= busy_next;
     end
   end
 
