@@ -138,13 +138,15 @@ module lane_port_tb;
     end
   end
 
-  // The top's other units: take leaves, count them in order with at most two in the leaf path,
-  // and take writes, appends and reports, all at random
+  // The top's other units: take leaves and count them in order, each two cycles or more after its
+  // take and with at most two in the leaf path, as the leaf path does; take writes, appends and
+  // reports, all at random
   int in_path = 0;
+  longint take_cycle [$];
 
   always @(negedge clk) begin
     request_take <= request_valid & (in_path < 2) & ($urandom_range(99) < stress_percent);
-    request_counted <= (in_path > 0) & ($urandom_range(99) < stress_percent);
+    request_counted <= (take_cycle.size() > 0) && (cycle >= take_cycle[0] + 2) && ($urandom_range(99) < stress_percent);
     write_take <= write_valid & ($urandom_range(99) < stress_percent);
     append_ready <= $urandom_range(99) < stress_percent;
     report_take <= report_valid & ($urandom_range(99) < stress_percent);
@@ -184,6 +186,12 @@ module lane_port_tb;
         end
       end
       in_path = in_path + int'(request_valid & request_take) - int'(request_counted);
+      if (request_valid & request_take) begin
+        take_cycle.push_back(cycle);
+      end
+      if (request_counted) begin
+        void'(take_cycle.pop_front());
+      end
       if (request_counted) begin
         leaves_taken++;
       end
