@@ -55,7 +55,6 @@ module rtu_top_leaf
   logic next_any;
   logic select_valid;
   logic [1:0] select_lane;
-  leaf_tag_t select_tag;
   logic check_valid;
   logic [1:0] check_lane;
   logic check_full;
@@ -129,9 +128,11 @@ module rtu_top_leaf
     end
   end
 
+  // Take the request from its lane port as it moves on to the check, so the check reads it there
+  // or from the park, and no select register holds a copy
   always_comb begin
     request_take = '0;
-    request_take[next_lane] = next_any & ~parked[next_lane];
+    request_take[select_lane] = select_valid & ~parked[select_lane];
   end
 
   always_ff @(posedge clk) begin
@@ -153,10 +154,9 @@ module rtu_top_leaf
   // still on its way into the table counts as taken, so the check errs towards full.
   always_ff @(posedge clk) begin
     select_lane <= next_lane;
-    select_tag <= offer[next_lane];
     count_ray <= offer[next_lane].ray;
     check_lane <= select_lane;
-    check_tag <= select_tag;
+    check_tag <= offer[select_lane];
     check_full <= count_full | (count_up & (count_up_ray == count_ray));
     check_limit <= count_limit;
   end
@@ -188,8 +188,8 @@ module rtu_top_leaf
           awake[n] <= 1'b1;
         end
       end
-      if (next_any) begin
-        parked[next_lane] <= 1'b0;
+      if (select_valid) begin
+        parked[select_lane] <= 1'b0;
       end
       if (check_valid & ~count_up) begin
         parked[check_lane] <= 1'b1;

@@ -138,7 +138,7 @@ module lane_port_tb;
     end
   end
 
-  // The top's other units: take leaves and count them in order, each two cycles or more after its
+  // The top's other units: take leaves and count them in order, each a cycle or more after its
   // take and with at most two in the leaf path, as the leaf path does; take writes, appends and
   // reports, all at random
   int in_path = 0;
@@ -146,7 +146,7 @@ module lane_port_tb;
 
   always @(negedge clk) begin
     request_take <= request_valid & (in_path < 2) & ($urandom_range(99) < stress_percent);
-    request_counted <= (take_cycle.size() > 0) && (cycle >= take_cycle[0] + 2) && ($urandom_range(99) < stress_percent);
+    request_counted <= (take_cycle.size() > 0) && (cycle >= take_cycle[0] + 1) && ($urandom_range(99) < stress_percent);
     write_take <= write_valid & ($urandom_range(99) < stress_percent);
     append_ready <= $urandom_range(99) < stress_percent;
     report_take <= report_valid & ($urandom_range(99) < stress_percent);
