@@ -409,15 +409,16 @@ lane, and the lane's ``ray_`` port has no ready.
 Leaves, hits and finish
 =======================
 
-The top counts each leaf request of a ray in a 3-bit outstanding count. It takes the request
-from its lane's port register into a selection register, reads the ray's count in the next
-cycle and counts the request in the cycle after. A request that cannot be counted yet is parked
-for its lane and selected again later, so it holds back only its own lane, whose requests are
-counted in order. The count is always taken before any later exit or done report of the same
-lane takes effect: the top holds a lane's exits and done reports until every earlier leaf
-request of that lane has been counted. A leaf request whose ray already has 7 outstanding waits in the top, which stalls
-that lane's leaf port, until a response lowers the count. The top reads origin, inverse direction
-and t_min from the origin word and sends the 320-bit leaf record east.
+The top counts each leaf request of a ray in a 3-bit outstanding count. It selects one lane's
+request a cycle, reads the ray's count in the next cycle while it takes the request from the
+lane's port register, and counts it in the cycle after, so each lane can deliver a leaf request
+every third cycle. A request whose ray already has 7 outstanding is parked for its lane and
+selected again when a response lowers that ray's count, and one refused for any other reason is
+selected again at once. It holds back only its own lane, whose requests are counted in order.
+The count is always taken before any later exit or done report of the same lane takes effect:
+the top holds a lane's exits and done reports until every earlier leaf request of that lane has
+been counted. The top reads origin, inverse direction and t_min from the origin word and sends
+the 320-bit leaf record east.
 
 The triangle unit returns exactly one response per leaf record, in any order. It reports a hit
 when some primitive of the leaf meets the ray at t with t_min <= t <= t_max of the record (closed
