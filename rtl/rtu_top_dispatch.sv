@@ -26,8 +26,6 @@ module rtu_top_dispatch
   output ray_record_t                ray_data
 );
 
-  localparam int DISPATCH_W = 2 + NODE_W + RAY_ID_W;
-
   localparam int DEPTH = 3;
 
   logic port_valid;
