@@ -96,10 +96,12 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 # partition views
 # ORFS BLOCKS expects the blocks under the top's own WORK_HOME, so the top names these views itself.
 # They come from flow/scripts/abstract.tcl rather than ORFS's generate_abstract, each corner in a
-# session of its own and without the SDC's driving cells. FLOW_VIEW_STAGE=3_place gives early views
-# from the placed partitions (ideal clock), for placing the top ahead of the partitions' routing.
+# session of its own and without the SDC's driving cells. FLOW_VIEW_STAGE=4_cts gives early views
+# from the partitions with their clock trees, whose pins no longer move, for placing the top while
+# the partitions route; the top's later stages then read the routed views (views-LEVEL).
 FLOW_VIEW_STAGE ?= 6_final
 FLOW_VIEW_GOAL_3_place = place
+FLOW_VIEW_GOAL_4_cts = cts
 FLOW_VIEW_GOAL_6_final = final
 
 define flow_abstract_rules

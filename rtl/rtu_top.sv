@@ -415,6 +415,7 @@ module rtu_top
   logic [LANES-1:0] leaf_request_valid;
   leaf_request_t leaf_request_data [LANES];
   logic [LANES-1:0] leaf_request_take;
+  logic [LANES-1:0] leaf_request_counted;
   logic [LANES-1:0] report_valid;
   done_record_t report_data [LANES];
   logic [LANES-1:0] report_take;
@@ -443,6 +444,7 @@ module rtu_top
       .request_valid(leaf_request_valid[n]),
       .request_data(leaf_request_data[n]),
       .request_take(leaf_request_take[n]),
+      .request_counted(leaf_request_counted[n]),
       .report_valid(report_valid[n]),
       .report_data(report_data[n]),
       .report_take(report_take[n])
@@ -457,8 +459,8 @@ module rtu_top
   logic freed_valid;
   logic [RAY_ID_W-1:0] freed_ray;
   logic freed_half;
-  logic [1:0] recent_valid;
-  logic [RAY_ID_W-1:0] recent_ray [2];
+  logic [2:0] recent_valid;
+  logic [RAY_ID_W-1:0] recent_ray [3];
   logic done_set;
   logic done_write_ready;
   logic [RAY_ID_W-1:0] done_ray;
@@ -466,7 +468,8 @@ module rtu_top
   logic finish_hold_off;
   logic candidate_found;
   logic [RAY_ID_W-1:0] candidate_ray;
-  logic candidate_error;
+  logic [RAY_ID_W-1:0] error_ray;
+  logic error_failed;
   logic [1:0] hit_since_write;
   logic [7:0] hit_since_address [2];
   logic [1:0] hit_since_value;
@@ -474,7 +477,11 @@ module rtu_top
   logic [1:0] hit_since_bit;
   logic [RAY_ID_W-1:0] count_ray;
   logic count_full;
+  logic count_limit;
+  logic [1:0] count_lowered;
+  logic [7:0] count_lowered_address [2];
   logic count_up;
+  logic [RAY_ID_W-1:0] count_up_ray;
   logic [1:0] write_back_valid;
   logic [7:0] write_back_address [2];
   logic [1:0] release_valid;
@@ -499,7 +506,8 @@ module rtu_top
     .finish_hold_off,
     .finish_found(candidate_found),
     .finish_ray(candidate_ray),
-    .finish_error(candidate_error),
+    .error_ray,
+    .error_failed,
     .hit_since_write,
     .hit_since_address,
     .hit_since_value,
@@ -507,7 +515,11 @@ module rtu_top
     .hit_since_read(hit_since_bit),
     .count_ray,
     .count_full,
+    .count_limit,
+    .lowered(count_lowered),
+    .lowered_address(count_lowered_address),
     .count_up,
+    .count_up_ray,
     .release_valid,
     .release_ready,
     .release_address,
@@ -740,9 +752,14 @@ module rtu_top
     .request_valid(leaf_request_valid),
     .request_data(leaf_request_data),
     .request_take(leaf_request_take),
+    .request_counted(leaf_request_counted),
     .count_ray,
     .count_full,
+    .count_limit,
+    .lowered(count_lowered),
+    .lowered_address(count_lowered_address),
     .count_up,
+    .count_up_ray,
     .release_ready,
     .bank_request(leaf_bank_request),
     .address(leaf_address),
@@ -779,8 +796,9 @@ module rtu_top
     .rst(rst_core),
     .candidate_found,
     .candidate_ray,
-    .candidate_error,
     .hold_off(finish_hold_off),
+    .error_ray,
+    .error_failed,
     .bank_request(finish_request),
     .address(finish_address),
     .grant(finish_grant),

@@ -32,10 +32,15 @@ if { $stage eq "3_place" } {
   # assumes until the partitions have their trees.
   set_wire_rc -clock -resistance 0 -capacitance 0
   estimate_parasitics -placement
-} else {
+} elseif { $stage eq "6_final" } {
   # routed partition: its tree and the extracted wires
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  # partition with its tree but not yet routed, so that the top can be placed while the partition
+  # routes: pins no longer move, and the timing is estimated from placement
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
 
