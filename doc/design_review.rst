@@ -153,7 +153,9 @@ Second review of the fixed plan
      - medium
      - Fixed in the RTL. Launches stall on entering a half of the sequence range until every ray
        of that half's previous use has finished.
-     - open: no bench run reaches the wrap (32,768 launches), so the stall is not simulated yet
+     - the bench checks the stall on every launch of every run; run ``invalid`` holds one ray of
+       each half and reaches 6,064 launches. The wrap itself is simulated by the same run with
+       ``+launches=65600`` (about 595,000 cycles), which is outside the twelve runs
    * - D4
      - Triangle responses from before a reset reach rays launched after it.
      - high
@@ -167,6 +169,28 @@ Second review of the fixed plan
      - Fixed. Box tests and the triangle unit use the closed interval t_min <= t <= t_max, and
        the hit update breaks ties on the lower prim.
      - bench run ``equal_t`` (scene ``equal_t``)
+
+Found during implementation
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Case
+     - Severity
+     - Disposition in the current design
+     - Test or run
+   * - I1
+     - The lane registers its exit, leaf and done readies and decides from the registered copies
+       whether its record was taken. A receiver that pulses ready for one cycle without a transfer
+       makes the lane drop a record.
+     - high
+     - Fixed. The interface states the two receiver rules (ready stays high until a transfer and
+       is low in the cycle after one), and the top's lane port holds each ready until a transfer.
+     - the lane's assertions of both rules, which failed in every bench run on the pulsed readies;
+       the lane-port unit bench (``tests/top/run_lane_port.sh``) checks both rules
 
 Also noted, with no fix needed: the mode table, synchronous resets and per-partition scan chains
 meet the sign-off rules, provided each scan chain stays on one clock.
