@@ -8,7 +8,7 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 CI_OUT := build/signoff-ci
 level_results = build/$(1)/results/asap7/$(1)/base
 
-ci: ci-design ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests
+ci: ci-design ci-coverage ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests
 
 include flow/flow.mk
 
@@ -18,6 +18,13 @@ ci-design: $(foreach level,$(LEVELS),ci-design-$(level))
 $(foreach level,$(LEVELS),ci-design-$(level)): ci-design-%:
 	@echo "== signoff lock, design and bench: $*"
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$*
+
+# line and branch coverage of every level, held from RTL freeze on
+ci-coverage: $(foreach level,$(LEVELS),ci-coverage-$(level))
+
+$(foreach level,$(LEVELS),ci-coverage-$(level)): ci-coverage-%:
+	@echo "== signoff coverage: $*"
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$*.coverage
 
 # mutants of the top, whose bench passes; the survivors stand in signoff/pending
 ci-mutants:
@@ -121,7 +128,7 @@ $(filter floorplan-final-%,$(SIGNOFF_SCRIPTS)): floorplan-final-%:
 	@echo "== check_floorplan: $* on its routed database"
 	$(PYTHON) scripts/check_floorplan.py $* --routed --odb $(call level_results,$*)/6_final.odb
 
-.PHONY: ci ci-design ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests design-files signoff signoff-scripts
+.PHONY: ci ci-design ci-coverage ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests design-files signoff signoff-scripts
 .PHONY: flat-timing scan-shift check-targets own-check-cases
-.PHONY: $(foreach level,$(LEVELS),ci-design-$(level) ci-early-$(level) floorplan-final-$(level))
+.PHONY: $(foreach level,$(LEVELS),ci-design-$(level) ci-coverage-$(level) ci-early-$(level) floorplan-final-$(level))
 .PHONY: $(foreach mode,$(CHECK_SDC),ci-place-$(mode))
