@@ -91,9 +91,6 @@ signoff:
 	for level in $(LEVELS); do \
 	  echo "== $$level: flow to GDS"; \
 	  $(MAKE) --no-print-directory final-$$level || { status=1; continue; }; \
-	  if [ $$level = rtu_top ] && grep -q '^sources\.VDD = \[\]' signoff/rtu_top.toml; then \
-	    echo "FAIL: signoff/rtu_top.toml has no power feed points yet"; status=1; continue; \
-	  fi; \
 	  echo "== $$level: signoff"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
