@@ -4,26 +4,6 @@
 #    the leaf net, driven by a clock buffer, whose buffer stands nearest to the macro's clock pin.
 set block [ord::get_db_block]
 
-# the net at the root of a clock buffer's net, through the chain of tree buffers above it
-proc rtu_clock_root { net } {
-  while { 1 } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" || ![string match "clk*_*" [$driver getName]] } {
-      return [$net getName]
-    }
-    set input [$driver findITerm A]
-    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
-      return [$net getName]
-    }
-    set net [$input getNet]
-  }
-}
-
 set leaves {}
 foreach inst [$block getInsts] {
   if { ![string match "clkbuf_*" [$inst getName]] } {
@@ -52,7 +32,7 @@ foreach inst [$block getInsts] {
 puts "cts_post: [llength $leaves] leaf buffers"
 
 foreach entry $::rtu_macro_clock_pins {
-  lassign $entry inst_name pin root_name
+  lassign $entry inst_name pin port
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] found x y
@@ -64,8 +44,8 @@ foreach entry $::rtu_macro_clock_pins {
   set best_distance 0
   foreach leaf $leaves {
     lassign $leaf buffer net
-    # the leaf must come from the same root clock as the pin had
-    if { [rtu_clock_root $net] ne $root_name } {
+    # the leaf must come from the clock port that the pin had
+    if { [rtu_clock_port $net] ne $port } {
       continue
     }
     lassign [$buffer getLocation] bx by

@@ -7,6 +7,36 @@ set_wire_rc -clock -layer M5
 # The tree builder puts memory macros on a macro tree of their own, balanced apart from the
 # registers, which clocks the SRAMs well ahead of the flops that feed them. Take the macros' clock
 # pins off the clock net here; cts_post.tcl hangs each on the nearest leaf of the register tree.
+# the clock port behind a clock net, through the buffers and inverters on the way
+proc rtu_clock_port { net } {
+  for { set step 0 } { $step < 64 } { incr step } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] > 0 } {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if { [llength $inputs] != 1 } {
+      return ""
+    }
+    set net [lindex $inputs 0]
+  }
+  return ""
+}
+
 set ::rtu_macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -20,7 +50,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       continue
     }
-    lappend ::rtu_macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+    set port [rtu_clock_port [$iterm getNet]]
+    if { $port eq "" } {
+      error "cts_pre: [$inst getName]/$pin is not driven from a clock port through buffers"
+    }
+    lappend ::rtu_macro_clock_pins [list [$inst getName] $pin $port]
     $iterm disconnect
     incr pins
   }
