@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
   }
   set master [$inst getMaster]
   set name [$master getName]
+  # leave out the filler that the routed stages add
+  if { [string match FILLER* $name] || [string match DECAP* $name] } {
+    continue
+  }
   if { [$master isBlock] } {
     set kind macro
   } elseif { [string match TAPCELL* $name] } {
