@@ -875,34 +875,58 @@ Sizes and margins
 Outlines
 --------
 
-The outlines are sized from the synthesized scan netlist and fixed at RTL freeze, so that the
-routed design lands at 56% utilization in both partitions. Utilization is standard-cell area,
-taps included, over core area less macro area, measured on the routed database.
+The RTL is frozen at commit b576e7d. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, and the partition outlines below stay as they are.
 
-.. list-table:: Outline derivation (filled after the first synthesis)
+The outlines are derived from the first routed pass of the frozen RTL
+(``runs/partitions_pass1.rst``), so that the routed design lands at 56% utilization. Utilization is the area of the
+standard cells and taps over the core area less the macro area, measured on the routed database
+without filler. The pass was built on the earlier outlines, which were sized from the synthesized
+scan netlist with an allowance for the tree and repair, and it landed at 50% in both partitions.
+
+.. list-table:: Outline derivation from the routed pass
    :header-rows: 1
 
    * - Item
      - ``rtu_lane``
      - ``rtu_queue``
-   * - synthesized scan netlist area
-     - first synthesis
-     - first synthesis
-   * - growth from clock tree and repair (15%)
-     - first synthesis
-     - first synthesis
-   * - hold buffers (five per macro input pin)
-     - first synthesis
-     - first synthesis
-   * - placed cell area / 0.56 + macro area with halos
-     - first synthesis
-     - first synthesis
-   * - plan estimate before synthesis
-     - 10,600 um2 (128 x 83 um)
-     - 6,400 um2 (80 x 80 um)
+   * - routed standard cells, no filler (um2)
+     - 8,979.2 (65,328 cells)
+     - 3,596.6 (27,538 cells)
+   * - taps (um2)
+     - 83.9
+     - 40.5
+   * - macros (um2)
+     - 4,282.6
+     - 983.1
+   * - core of the pass (um)
+     - 170.100 x 131.760
+     - 91.800 x 91.260
+   * - utilization of the pass
+     - 50.0%
+     - 49.2%
+   * - core needed at 56% (um2)
+     - 20,466.7
+     - 7,477.9
+   * - core chosen (um)
+     - 155.358 x 131.760
+     - 81.972 x 91.260
+   * - utilization at the chosen core
+     - 56.0%
+     - 56.0%
+   * - die, core inset 1.08 um (um)
+     - 157.518 x 133.920
+     - 84.132 x 93.420
 
-The die estimate is about 270 x 295 um: two lanes and an 8 um channel across, and north and south
-5 um bands, two lane rows, two 8 um channels and a 103 um strip from top to bottom.
+Both partitions keep their height and lose width, because the lane's height is set by the node
+buffers (46.8 um), the box-test units and the slot-file row (28 um), and the queue's by its two
+42 um link macros. The lane's north edge still holds the two node buffers with their 18 um logic
+column (84.5 um) and the 324 AXI4 pins east of them. The core edges lie on the placement grid
+(0.054 um sites, 0.27 um rows).
+
+The die then becomes 323.244 x 437.130 um: two lanes and a 6.048 um channel across, with the
+1.08 um core inset on each side, and the height of the first pass, which the lanes' height and the
+central strip set.
 
 Partition port budgets
 ----------------------

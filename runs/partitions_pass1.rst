@@ -82,9 +82,88 @@ request inputs (commit 753934f).
 Results
 -------
 
-RESULTS
+Both levels were judged by a full ``signoff run`` (``-j 4``) on their routed databases. The
+summaries are in ``excerpts/rtu_lane_signoff_1.txt`` and ``excerpts/rtu_queue_signoff_1.txt``. Many
+checks failed there only because the pending list still held rows from the placed-only stage,
+which had nothing under them; those rows are now replaced by the real misses.
+
+.. image:: rtu_lane_final.png
+   :width: 500
+
+.. image:: rtu_queue_final.png
+   :width: 300
+
+.. list-table:: Sign-off figures of the routed partitions
+   :header-rows: 1
+
+   * - figure
+     - rtu_lane
+     - rtu_queue
+   * - placed cells (no fill or taps)
+     - 65,328
+     - 27,538
+   * - cell area (um2)
+     - 8,979.2
+     - 3,596.6
+   * - utilization, cells and taps over core less macros
+     - 50.0%
+     - 49.2%
+   * - setup slack, slow corner (ps)
+     - -2.5 (one endpoint)
+     - +119.7
+   * - hold slack, fast corner (ps)
+     - -1.9 (two endpoints)
+     - -0.24 (one endpoint)
+   * - clock latency, skew, slew at typical
+     - 281 ps, 48.5 ps, 56.5 ps
+     - 208 ps, 30.1 ps, 58.3 ps
+   * - router violations, DRC deck violations
+     - 0, 0
+     - 0, 0
+   * - power on the workload, slow corner
+     - 68.8 mW
+     - 22.1 mW
+   * - static IR drop, worst rail (limit 0.5%)
+     - 1.87%
+     - 0.85%
+   * - mutants caught, all and control
+     - 80%, 95%
+     - 56.7%, 80%
+   * - line and branch coverage
+     - 100%, 100%
+     - 99.1%, 98.5%
+
+Checks that pass at both levels: lock, design, bench, coverage, size, equiv, rtl, gatesim,
+crossings, placement, macros, grid, routing, antenna (the kit has no antenna rules), power, drc,
+lvs (metal traced to the cells' pins, since ASAP7 has no LVS deck), corners, parasitics, clocks,
+sdc, constrained and exceptions. The queue's electrical check also passes.
+
+The misses, each in ``signoff/pending``:
+
+- IR drop over the partition's share of 0.5% at both levels, worst at the register-file macros
+  (lane 1.87% at a slot-file word, queue 0.85% at its table). The grid's M5 and M6 straps at 5.4 um
+  pitch carry too little current over the macro rows.
+- Slack within 3 ps of zero: one lane setup path and a few hold paths at the fast corner. These are
+  for a scripted ECO round on the routed database.
+- 24 lane pins over the slow-corner slew limit (worst 358.9 ps against 320 ps).
+- Mutants at each partition's own level (lane 80%, queue 56.7% against 85%), whose survivors sit in
+  paths that the top-level bench cannot see at the ports.
+- The lane's constant AXI4 outputs and unread AXI4 inputs, which need ``[[allow]]`` entries.
+- The record: ``runs/signoff.csv`` holds the queue's figures from a second run with ``--record``;
+  the lane has no row yet.
 
 Not run or not checked
 ----------------------
 
-OPEN
+- The queue's flow target rebuilt the level from synthesis after its routing had finished,
+  because the flow SDC had been edited (a comment) during the run and ORFS judges by dates. The
+  rebuild was stopped, and the routed database of the first chain was finished with
+  ``make resume-rtu_queue ORFS_STEPS="do-finish do-gds"``; placement and synthesis results in the
+  folder are from the stopped rebuild, with the same sizes.
+- The lane's first detailed route after the strap trim kept 64 shorts and end-of-line errors
+  between its edge pins and the M5 supply pin shapes that the old grid had left at the die edge;
+  the trim script now removes those shapes too, and the second detailed route ended clean.
+- The flat timing, scan shift and target scripts (``make flat-timing scan-shift check-targets``)
+  have not been run on these routed partitions, because they need the routed top as well.
+- The outlines for the next pass are derived from these figures in the specification (Sizes and
+  margins); this pass was built on the earlier outlines.

@@ -181,3 +181,11 @@ routing, so there is no DRC count yet.
      - not run
      - 6,799.7
      - rtu_top_place.rst
+
+First full pass
+---------------
+
+The partitions' route to GDS and their sign-off runs are recorded in ``partitions_pass1.rst``
+(lane: setup -2.5 ps, hold -1.9 ps, 0 router and DRC violations, 65,328 cells; queue: setup
++119.7 ps, hold -0.24 ps, 0 violations, 27,538 cells). The top's placement (-6.0 ps), clock tree and
+failed global route are in ``rtu_top_pass1.rst``.

@@ -5,6 +5,8 @@ import argparse
 import json
 import sys
 
+STALE = "nothing fails under the pending row"
+
 
 def main():
     parser = argparse.ArgumentParser(description="Summarize a signoff report.json")
@@ -27,9 +29,14 @@ def main():
     for name, check in report["checks"].items():
         items = check.get("items", [])
         failed = [item for item in items if item.get("status") not in ("pass", "na")]
-        print(f"  {check['status']:8} {name:12} {len(items) - len(failed)} of {len(items)} items passed")
+        # a pending row with nothing under it fails the check on its own; name it apart
+        real = [item for item in failed if STALE not in item.get("text", "")]
+        status = check["status"]
+        if status == "fail" and failed and not real:
+            status = "stale"
+        print(f"  {status:8} {name:12} {len(items) - len(failed)} of {len(items)} items passed")
         if args.items:
-            for item in failed:
+            for item in real:
                 print(f"           {item['name']}: {item.get('text', '')}")
 
     # figures asked for

@@ -8,48 +8,63 @@ tests, sends leaves to the triangle unit and returns the closest hit of each ray
 ASAP7 at 937.5 MHz in three levels: `rtu_top` with its ray store, four instances of `rtu_lane`
 and one `rtu_queue`, with 35 SRAM macros, memory BIST and scan.
 
-![rtu_lane placed](runs/rtu_lane_place.png)
+![rtu_lane routed](runs/rtu_lane_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the design review table is
-[doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
+[doc/interface.rst](doc/interface.rst), the design review table is
+[doc/design_review.rst](doc/design_review.rst), and the BIST and scan timing summary is
+[doc/test_timing.rst](doc/test_timing.rst). Run records are in [runs/](runs/).
 
 ## Status
 
-This is the trial netlist: full-size RTL of every level, its testbench, constraints by mode and the
-flow through placement. Nothing is signed off. No level has been through clock tree synthesis,
-routing or a full `signoff run` yet, and the RTL is not frozen.
+This is the first full pass. The RTL is frozen at commit b576e7d, and the partition outlines for
+the next pass are derived in the specification (Sizes and margins). Nothing is signed off: no
+level has reached SIGNOFF PASS.
+
+- `rtu_queue` and `rtu_lane` are routed to GDS and have had a full `signoff run` each
+  (runs/partitions_pass1.rst). The queue's only misses are its own-level mutants, its IR drop,
+  one hold endpoint 0.24 ps short at the fast corner, and the record file.
+- `rtu_top` is placed with the routed partitions' pins (WNS -6.0 ps) and has its clock tree, but
+  its global route failed with congestion around the ray store, so it has no GDS or sign-off run
+  yet (runs/rtu_top_pass1.rst).
+
+Figures come from the runs of this commit's RTL (frozen at b576e7d; partitions from snapshot
+20261223_0504, top from 20261223_0715). Slow-corner figures that touch the SRAMs are estimates,
+since the macros have only a typical view.
 
 | target (specification) | measured | where from |
 |---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | placed, ideal clocks, func mode: lane WNS +13.7 ps, queue +156.9 ps; top placed at -301.5 ps (func) with 423 trial-route overflows, which needs another pipeline stage in the leaf count and lane-port acceptance | runs/place_f76bac1.rst (commit f76bac1), estimate |
-| placement goal: within 5% of the period (WNS no worse than -53 ps) | met by lane and queue in func, bist and shift; missed by the top | runs/place_f76bac1.rst, runs/runs.rst |
-| throughput: lanes x units / 4 = 2 ray-node steps per cycle (1,000 per kilocycle per unit) | 1,660 per kilocycle at 2 units, 830 per unit (missed) | bench run test=workload at commit 3c547b8 |
-| size: lane 22,000, queue 19,000, top 12,000 own cells (about 119,000 in total) | placed lane 59,649, queue 26,492; top own logic 42,576 synthesized, buffers aside (over the size bar of 36,000) | runs/place_f76bac1.rst, `make synth-rtu_top` |
-| utilization 56% in both partitions | outlines sized for 56% after routing; 47.4% (lane) and 46.8% (queue) at placement | runs/outlines.rst |
-| SLVT at most 25% of cells | lane 8.0%, queue 21.7% at placement | runs/place_f76bac1.rst |
-| scan chains of at most 800 flops, inside their partition | lane 12 chains of 709 to 710, queue 6 of 543 | build/LEVEL/scan_chains.txt of the f76bac1 runs |
-| March C- over all 35 macros, per-macro pass/fail | full run simulated, all 35 bits pass; a faulty node-buffer model shows its bits | bench runs test=bist and bist_fault_tb |
-| static IR drop 3% per rail (2.5% top, 0.5% partition) | not measured yet | |
-| layers: partitions M1-M6, top M7, M8-M9 power | set in the flow configurations; not checked on a routed database yet | flow/*/config.mk |
-| top channels at most 8 um | top floorplan placed with the plan's channels; not yet checked by script | runs/rtu_top_views.rst |
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | routed, signoff: queue setup +119.7 ps; lane -2.5 ps (one endpoint); top placed -6.0 ps (ideal clock) | runs/partitions_pass1.rst, runs/rtu_top_pass1.rst |
+| hold at every corner | queue -0.24 ps and lane -1.9 ps at the fast corner (missed, ECO not made) | runs/partitions_pass1.rst |
+| throughput: 1,000 ray-node steps per kilocycle per unit | 1,495 per kilocycle at 2 units, 748 per unit (missed) | bench run test=workload |
+| size: top own logic at most 36,000 cells | 42,999 (missed); lane 65,328 and queue 27,538 placed cells routed | signoff size, runs/partitions_pass1.rst |
+| utilization 56% in both partitions | 50.0% (lane) and 49.2% (queue) routed; outlines for 56% derived | doc/specification.rst, Sizes and margins |
+| SLVT at most 25% of cells | lane 8.9%, queue 18.4%, top 5.6% at placement | place reviews of this pass |
+| scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561; scan shift simulated through every chain on the placed levels | scripts/scan_shift |
+| static IR drop 3% per rail (0.5% partition) | lane 1.87%, queue 0.85% (missed); top not measured | signoff ir |
+| coverage 90% of lines and branches | lane 100/100, queue 99.1/98.5, top 99.5/99.2 | signoff coverage |
+| mutants 85% and 70% control | top 86.7% and 70%; lane 80% and 95%; queue 56.7% and 80% | signoff mutants |
+| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins) | signoff drc, lvs |
+| layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top not routed | signoff routing |
 
-
-Open items stand in [signoff/pending](signoff/pending) and [tb/pending](tb/pending), each with its
-figure and reason.
+Open items stand in [signoff/pending](signoff/pending) (sign-off checks, each with its figure and
+reason) and [tb/pending](tb/pending) (bench items).
 
 ## Using it
 
 The project needs these tools on PATH: `signoff` (the sign-off command of the machine, which judges
-every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest and numpy.
+every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, OpenSTA
+(`sta`), Yosys with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest and numpy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design and bench of every level, unit benches, model tests, the lane through placement with its checks, early sign-off of every level |
+| `make ci` | the test command: sign-off lock, design, bench and coverage of every level, the top's mutants, unit benches, model tests, the four-state reset test, the lane through placement with its checks, early sign-off of every level |
 | `tb/run.sh` | builds the top-level testbench and runs all its runs |
-| `make place-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow through placement, results under `build/LEVEL/` |
-| `make signoff` | every level to GDS and a full `signoff run` on each (hours; not run yet) |
+| `make place-rtu_lane` (also `rtu_queue`) | the flow through placement, results under `build/LEVEL/` |
+| `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS; the top first writes the partitions' views from their routed databases |
+| `make signoff` | every level to GDS, a full `signoff run` on each, then the own checks below (hours) |
+| `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
+| `make own-check-cases` | the failing inputs of those checks |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt by `make`.
@@ -62,9 +77,9 @@ every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Ope
 | `sram/` | the project's simulation models of the six macro types, and a faulty one for the BIST fault bench |
 | `tb/` | the top-level self-checking testbench |
 | `model/` | Python reference model (box test, traversal) and the scene generator |
-| `tests/` | unit benches of the lane, queue, top and memories, model tests, generated scenes in `tests/cases/` |
+| `tests/` | unit benches of the lane, queue, top and memories, model tests, the four-state test, generated scenes in `tests/cases/` |
 | `constraints/` | SDC by level and mode (func, shift, bist) and the flow's SDC |
-| `flow/` | ORFS configurations and the project's floorplan, pin, power-grid, scan and report scripts |
+| `flow/` | ORFS configurations and the project's floorplan, pin, power-grid, scan, clock-tree and report scripts |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are locked copies of the specification's limits |
-| `scripts/` | the project's own checks of the placed design |
+| `scripts/` | the project's own checks |
 | `runs/` | run table and records |
