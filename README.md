@@ -48,7 +48,7 @@ since the macros have only a typical view.
 | layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top not routed | signoff routing |
 
 Open items stand in [signoff/pending](signoff/pending) (sign-off checks, each with its figure and
-reason) and [tb/pending](tb/pending) (bench items).
+reason) and the open bench items in [tb/README.rst](tb/README.rst).
 
 ## Using it
 
