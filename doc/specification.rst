@@ -641,6 +641,20 @@ rail is shared as 2.5% for the top (to the partition pins) and 0.5% inside each 
 between partitions are at most 8 um wide, and a 5 um top-level band along the north and south edges
 holds the AXI4 port buffers.
 
+In the strip the two ray-store banks stand back to back. Each bank's origin and state macros face a
+24 um logic column that holds the bank's controller, and an 8 um gap separates the two state
+macros below the lanes' inner corners, where the lane buses turn into the strip. The store keeps
+10 um from the queue's east edge, which carries the queue's request, grant and append pins.
+
+Power grid
+----------
+
+Each partition has M1 and M2 rails, M5 straps at a 2.16 um pitch and M6 straps at a 2.7 um pitch,
+and its M6 straps are its supply pins. A register-file macro (8.36 um wide) draws its current from
+its M4 bars through the M5 straps that cross it, so the M5 pitch sets its drop: about four straps of
+each net cross every such macro. The top has straps on M7 to M9, and it joins each partition's M6
+straps from M7. M9 is fed at the bumps, on a 25 um grid with VDD and VSS alternating.
+
 Clocks and modes
 ================
 

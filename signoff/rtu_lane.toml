@@ -98,6 +98,19 @@ model = ["sram/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["sram/fakeregfile_128x64.sv"]
 
+# AXI4 fields that the treelet loader never varies
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+  "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_araddr[9]",
+  "axi_araddr[10]", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arid"]
+reason = "every read is one 64-beat INCR burst of 32-byte beats with ID 0 at a 2 KB treelet boundary"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid", "axi_rlast", "axi_rresp[0]"]
+reason = "one burst is outstanding, so the ID and the last beat carry nothing that the beat count does not, and both error responses have rresp[1] set"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

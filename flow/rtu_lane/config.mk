@@ -11,12 +11,14 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # Outline and its derivation: runs/outlines.rst
-export DIE_AREA = 0 0 172.26 133.92
-export CORE_AREA = 1.08 1.08 171.18 132.84
+export DIE_AREA = 0 0 157.518 133.92
+export CORE_AREA = 1.08 1.08 156.438 132.84
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # scan
 export SCAN_CHAINS = clk:LANE_CHAINS
 
 # placement
-export PLACE_DENSITY = 0.62
+# At the fixed outline the scan netlist needs a density of 0.61 at least, so the target is the
+# placer's own figure for 90% use of the free area.
+export PLACE_DENSITY = 0.67

@@ -11,12 +11,14 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # Outline and its derivation: runs/outlines.rst
-export DIE_AREA = 0 0 93.96 93.42
-export CORE_AREA = 1.08 1.08 92.88 92.34
+export DIE_AREA = 0 0 84.132 93.42
+export CORE_AREA = 1.08 1.08 83.052 92.34
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # scan
 export SCAN_CHAINS = clk:QUEUE_CHAINS
 
 # placement
-export PLACE_DENSITY = 0.62
+# At the fixed outline the scan netlist needs a density of 0.65 at least, so the target is the
+# placer's own figure for 90% use of the free area.
+export PLACE_DENSITY = 0.72

@@ -26,8 +26,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # Outline and its derivation: runs/outlines.rst
-export DIE_AREA = 0 0 352.728 437.13
-export CORE_AREA = 1.08 1.08 351.648 436.05
+export DIE_AREA = 0 0 323.244 437.13
+export CORE_AREA = 1.08 1.08 322.164 436.05
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/bumps.tcl
 export MAX_ROUTING_LAYER = M7
@@ -41,7 +41,10 @@ export IO_PLACER_V = M5 M7
 export SCAN_CHAINS = clk:TOP_CHAINS csr_clk:TOP_CSR_CHAINS
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
+
+# global route
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl
