@@ -80,7 +80,7 @@
       "+test=bist +scene=small +seed=5",
       "+test=equal_t +scene=equal_t +seed=6 +boxes=1536",
       "+test=deep +scene=deep +seed=7",
-      "+test=shortstack +scene=shortstack +seed=8",
+      "+test=shortstack +scene=shortstack +seed=21 +links=1024",
       "+test=one_entry +scene=one_entry +seed=9",
       "+test=hitstorm +scene=workload +rays=1200 +seed=10",
       "+test=all512 +scene=workload +rays=700 +seed=11",

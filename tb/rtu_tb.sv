@@ -547,6 +547,14 @@ module rtu_tb;
       fail("counts.hex gives no ray-node step or visit count, so the throughput cannot be measured");
       return;
     end
+    // The queue serves waiting lanes in turn, so no lane may fall far behind the others in loads
+    $display("treelet loads by lane: %0d %0d %0d %0d", axi_loads[0], axi_loads[1], axi_loads[2], axi_loads[3]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (16 * axi_loads[lane] < load_count) begin
+        fail($sformatf("lane %0d made %0d of %0d treelet loads, below a quarter of its share", lane, axi_loads[lane],
+                       load_count));
+      end
+    end
     steps = real'(window_finished) * real'(step_count) / real'(ray_count);
     rate = 1000.0 * steps / real'(window_end - window_start);
     $display("sustained window: cycles %0d to %0d, %0d rays finished, %0.0f ray-node steps (scene average %0.2f steps a ray)",
@@ -761,17 +769,62 @@ module rtu_tb;
     end
   endtask
 
+  // Launch rays while every arready is held low, so that the queues fill and the lanes then take
+  // full batches at once; the reads are released after the first `held` launches
+  task automatic stalled_launches(int count, int held);
+    int ready_pct;
+    int first;
+    ready_pct = ar_ready_pct;
+    ar_ready_pct = 0;
+    first = launch_taken;
+    order_rays(count, 0);
+    while (launch_taken - first < held && live_count < RAYS) begin
+      @(posedge clk);
+    end
+    $display("memory stall: %0d rays launched with the treelet reads held, %0d in flight at cycle %0d",
+             launch_taken - first, live_count, cycle);
+    ar_ready_pct = ready_pct;
+  endtask
+
+  // Link round: rays walk treelet 0 and a group of three treelets, with fast hit responses, the first
+  // part launched during a memory stall
+  task automatic test_links(int count);
+    link_round(count);
+    leaf_ready_pct = 100;
+    finish_ready_pct = 100;
+    launch_gap_pct = 0;
+    hit_gap_pct = 0;
+    hit_latency_min = 0;
+    hit_latency_max = 1;
+    ar_ready_pct = 100;
+    axi_latency_min = 2;
+    axi_latency_max = 8;
+    beat_gap_pct = 0;
+    stalled_launches(count, (count < 480) ? count : 480);
+    wait_drained(max_cycles, "link round");
+    $display("link round: %0d rays over %0d groups, %0d and %0d of them in groups 10 and 38", count, LINK_GROUPS,
+             link_group_rays[10], link_group_rays[38]);
+  endtask
+
   // Box rounds: a new root node for each round, changed only while no ray is in flight
   task automatic test_boxes(int count);
     int size;
     int done;
+    int round;
     done = 0;
+    round = 0;
     while (done < count) begin
-      size = (count - done < 128) ? count - done : 128;
-      box_round(size);
-      order_rays(size, 0);
-      wait_drained(max_cycles, $sformatf("box round %0d", done / 128));
+      size = (round % 2 == 1) ? 256 : 128;
+      size = (count - done < size) ? count - done : size;
+      box_round(size, round % 2 == 1);
+      if (round % 2 == 1) begin
+        stalled_launches(ray_count, size);
+      end else begin
+        order_rays(size, 0);
+      end
+      wait_drained(max_cycles, $sformatf("box round %0d", round));
       done += size;
+      round++;
     end
 
     // Count round over every ray ID, each ray kept at seven open leaf records while it has more.
@@ -907,6 +960,7 @@ module rtu_tb;
     int count;
     int boxes;
     int launches;
+    int links;
     bit functional;
 
     scene = "";
@@ -915,6 +969,7 @@ module rtu_tb;
     count = 0;
     boxes = 0;
     launches = 0;
+    links = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("scene=%s", scene));
     void'($value$plusargs("cases=%s", cases));
@@ -922,6 +977,7 @@ module rtu_tb;
     void'($value$plusargs("rays=%d", count));
     void'($value$plusargs("boxes=%d", boxes));
     void'($value$plusargs("launches=%d", launches));
+    void'($value$plusargs("links=%d", links));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($urandom(seed));
     $display("test %s, scene %s, seed %0d, clk period %0.4f ns", test_name, scene, seed, period_ns);
@@ -1015,6 +1071,9 @@ module rtu_tb;
     end
     if (functional && boxes > 0) begin
       test_boxes(boxes);
+    end
+    if (functional && links > 0) begin
+      test_links(links);
     end
 
     // Nothing left in flight, and the sticky flags match what was launched

@@ -609,6 +609,12 @@ package rtu_tb_pkg;
       if ($urandom_range(19) == 0) begin
         value = {1'($urandom_range(1)), 8'h00, ($urandom_range(1) == 0) ? 23'h0 : 23'($urandom_range(1, 8388607))};
       end
+
+      // A ray that starts on a face may cross it with a direction just below the 2^126 limit. Its
+      // inverse is then about 2^-126, so the bounds of that axis fall below the T21 range.
+      if (style == 3 && axis == face && $urandom_range(1) == 0) begin
+        value = {1'($urandom_range(1)), 8'd252, 23'($urandom)};
+      end
       launch[LAUNCH_DIR_LSB + 32 * axis +: 32] = value;
       all_zero = all_zero && value[30:0] == 0;
     end
@@ -634,8 +640,10 @@ package rtu_tb_pkg;
     return launch;
   endfunction
 
-  // Replace the scene with one root node and rays of which most lie at the edge of a decision
-  function automatic void box_round(int count);
+  // Replace the scene with one root node and rays of which most lie at the edge of a decision.
+  // A sparse node keeps only children 0 and 1, so that many rays end their step with no leaf record,
+  // and a quarter as many invalid launches (t_min above t_max) follow the rays.
+  function automatic void box_round(int count, bit sparse);
     logic [255:0] node;
     logic [255:0] launch;
     int margin;
@@ -644,6 +652,10 @@ package rtu_tb_pkg;
     int tries;
     int made;
     node = box_node();
+    if (sparse) begin
+      node[NODE_BOUNDS_LSB + 60 +: 60] = '0;
+      node[NODE_KIND_LSB + 4 +: 4] = '0;
+    end
     foreach (scene_nodes[i]) begin
       scene_nodes[i] = '0;
     end
@@ -679,12 +691,23 @@ package rtu_tb_pkg;
         made++;
       end
     end
-    ray_count = count;
+    box_rays += count;
+    if (sparse) begin
+      for (int i = 0; i < count / 4; i++) begin
+        launch = scene_rays[i];
+        launch[LAUNCH_TMIN_LSB +: 32] = 32'h7F00_0000;
+        scene_rays[made] = launch;
+        scene_expected[made] = {4'h1, 4'h0, launch[LAUNCH_TMAX_LSB +: 32], 32'h0};
+        box_mask[made] = -1;
+        box_total[made] = -1;
+        made++;
+      end
+    end
+    ray_count = made;
     hit_count = 0;
-    for (int i = 0; i <= count; i++) begin
+    for (int i = 0; i <= made; i++) begin
       hit_first[i] = 0;
     end
-    box_rays += count;
   endfunction
 
   // Count round: both levels of a two-level treelet share one box that holds every ray origin, so
@@ -755,6 +778,155 @@ package rtu_tb_pkg;
     hit_count = 8 * count;
     hit_first[count] = hit_count;
     box_rays += count;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Link rounds: treelet 0 splits scene space along x into 64 columns of 1,024 units, and column k of
+  // the first 42 links to a group of three treelets r = 3k + 1, r + 1 and r + 2. A ray starts in one
+  // column and ends well inside it, so it hits exactly the boxes of its column and visits 0, r, r + 1
+  // and r + 2 in that order, with four leaf records and its closest hit in treelet r + 1.
+
+  localparam int LINK_GROUPS = 42;
+
+  int link_rays = 0;
+  int link_group_rays [LINK_GROUPS];
+
+  // A node on an x grid; y and z span the whole scene
+  function automatic logic [255:0] grid_node(int p_x, int shift_x);
+    logic [255:0] node;
+    node = '0;
+    node[NODE_P_LSB +: 16] = 16'(p_x);
+    node[NODE_SHIFT_LSB +: 4] = 4'(shift_x);
+    node[NODE_SHIFT_LSB + 4 +: 4] = 4'd11;
+    node[NODE_SHIFT_LSB + 8 +: 4] = 4'd11;
+    return node;
+  endfunction
+
+  // Child c covers x grid steps lo to hi of its node, and y and z whole
+  function automatic logic [255:0] grid_child(logic [255:0] node, int child, logic [1:0] kind, int reference,
+                                              int lo, int hi);
+    node[NODE_KIND_LSB + 2 * child +: 2] = kind;
+    node[NODE_REF_LSB + NODE_REF_W * child +: NODE_REF_W] = NODE_REF_W'(reference);
+    node[NODE_BOUNDS_LSB + 30 * child +: 5] = 5'(lo);
+    node[NODE_BOUNDS_LSB + 30 * child + 5 +: 5] = 5'(hi);
+    for (int axis = 1; axis < 3; axis++) begin
+      node[NODE_BOUNDS_LSB + 30 * child + 10 * axis + 5 +: 5] = 5'd31;
+    end
+    return node;
+  endfunction
+
+  function automatic int link_reference(int target, int last);
+    return (last << 7) | target;
+  endfunction
+
+  // Build the treelets, then rays of which a share goes to two busy groups: group 10 (treelets 31
+  // to 33) and group 38 (115 to 117), so that their queues hold many rays at once
+  function automatic void link_round(int count);
+    logic [255:0] node;
+    logic [255:0] launch;
+    int column;
+    int root;
+    int base;
+    int pick;
+    real length;
+    real t [3];
+    foreach (scene_nodes[i]) begin
+      scene_nodes[i] = '0;
+    end
+
+    // Treelet 0: quarters, sixteenths and cells of x, three levels of inner nodes
+    node = grid_node(0, 14);
+    for (int child = 0; child < 4; child++) begin
+      node = grid_child(node, child, CHILD_INNER, 1 + child, child, child);
+    end
+    scene_nodes[0] = node;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      node = grid_node(16384 * quarter, 12);
+      for (int child = 0; child < 4; child++) begin
+        node = grid_child(node, child, CHILD_INNER, 5 + 4 * quarter + child, child, child);
+      end
+      scene_nodes[1 + quarter] = node;
+      for (int part = 0; part < 4; part++) begin
+        node = grid_node(16384 * quarter + 4096 * part, 10);
+        for (int child = 0; child < 4; child++) begin
+          column = 16 * quarter + 4 * part + child;
+          if (column < LINK_GROUPS) begin
+            node = grid_child(node, child, CHILD_LINK, link_reference(3 * column + 1, 3 * column + 3), child, child);
+          end
+        end
+        scene_nodes[5 + 4 * quarter + part] = node;
+      end
+    end
+
+    // Group treelets: r inserts links to r + 1 and then r + 2 (the second from child 1 of node 1),
+    // r + 1 has its leaf and three inner children at the root, three inner children below each of
+    // those and a second leaf on the last of them (13 steps), r + 2 one leaf
+    for (int group = 0; group < LINK_GROUPS; group++) begin
+      root = 3 * group + 1;
+      base = 64 * root;
+      node = grid_node(1024 * group, 5);
+      node = grid_child(node, 0, CHILD_LEAF, 0, 0, 31);
+      node = grid_child(node, 1, CHILD_INNER, 1, 0, 31);
+      node = grid_child(node, 2, CHILD_LINK, link_reference(root + 1, root + 1), 0, 31);
+      scene_nodes[base] = node;
+      node = grid_node(1024 * group, 5);
+      scene_nodes[base + 1] = grid_child(node, 1, CHILD_LINK, link_reference(root + 2, root + 2), 0, 31);
+      base = 64 * (root + 1);
+      node = grid_child(grid_node(1024 * group, 5), 0, CHILD_LEAF, 0, 0, 31);
+      for (int child = 1; child < 4; child++) begin
+        node = grid_child(node, child, CHILD_INNER, child, 0, 31);
+      end
+      scene_nodes[base] = node;
+      for (int parent = 1; parent < 4; parent++) begin
+        node = grid_node(1024 * group, 5);
+        for (int child = 0; child < 3; child++) begin
+          node = grid_child(node, child, CHILD_INNER, 3 * parent + 1 + child, 0, 31);
+        end
+        scene_nodes[base + parent] = node;
+      end
+      for (int leaf = 4; leaf < 13; leaf++) begin
+        scene_nodes[base + leaf] = grid_node(1024 * group, 5);
+      end
+      scene_nodes[base + 12] = grid_child(grid_node(1024 * group, 5), 0, CHILD_LEAF, 0, 0, 31);
+      scene_nodes[64 * (root + 2)] = grid_child(grid_node(1024 * group, 5), 0, CHILD_LEAF, 0, 0, 31);
+    end
+
+    // Rays start at least 200 units inside their column and run at most 60 units, so no other box
+    // comes within reach of the conservative test
+    for (int index = 0; index < count; index++) begin
+      pick = $urandom_range(9);
+      column = (pick < 3) ? 10 : (pick < 6) ? 38 : $urandom_range(LINK_GROUPS - 1);
+      root = 3 * column + 1;
+      link_group_rays[column]++;
+      launch = '0;
+      launch[LAUNCH_ORIGIN_LSB +: 32] = fp_from_real(1024.0 * real'(column) + 200.0 + 624.0 * random_unit());
+      for (int axis = 1; axis < 3; axis++) begin
+        launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32] = fp_from_real(2000.0 + 61000.0 * random_unit());
+      end
+      for (int axis = 0; axis < 3; axis++) begin
+        length = 0.001 + 0.016 * random_unit();
+        launch[LAUNCH_DIR_LSB + 32 * axis +: 32] = fp_from_real(($urandom_range(1) == 0) ? length : -length);
+      end
+      launch[LAUNCH_TMAX_LSB +: 32] = fp_from_real(2000.0);
+      scene_rays[index] = launch;
+
+      // Hits: root leaf of r, root leaf of r + 1 (the closest), leaf of r + 2; none on the deep leaf
+      t[1] = 100.0 + 900.0 * random_unit();
+      t[0] = t[1] + 1.0 + 400.0 * random_unit();
+      t[2] = t[1] + 1.0 + 400.0 * random_unit();
+      for (int leaf = 0; leaf < 3; leaf++) begin
+        scene_hits[3 * index + leaf] = {16'(index), 1'b0, 7'(root + leaf), 6'd0, 2'd0, fp_from_real(t[leaf]),
+                                        32'(3 * index + leaf)};
+      end
+      hit_first[index] = 3 * index;
+      scene_expected[index] = {4'h0, 4'h1, fp_from_real(t[1]), 32'(3 * index + 1)};
+      box_mask[index] = -1;
+      box_total[index] = 4;
+    end
+    ray_count = count;
+    hit_count = 3 * count;
+    hit_first[count] = hit_count;
+    link_rays += count;
   endfunction
 
   //--------------------------------------------------------------------------
