@@ -141,4 +141,46 @@ rtl-snapshot:
 
 .PHONY: flow-place rtl-snapshot
 
+# ECO round on a routed database
+# The level's 6_final.odb in variant ECO_SOURCE is repaired by flow/scripts/eco.tcl, and the flow's
+# own finish steps write the final files to variant ECO_VARIANT, for example
+# make -f flow/flow.mk eco-rtu_queue ECO_SPEF=build/signoff/rtu_queue/parasitics
+# ECO_SPEF names a folder with sign-off's SS.spef and FF.spef. Left empty, the script estimates
+# the wires from the stored global route, which read hold about 10 ps better than extraction.
+ECO_SOURCE ?= base
+ECO_VARIANT ?= eco
+ECO_SPEF ?=
+ECO_MODES ?= func shift bist
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
+ECO_THREADS ?= 3
+
+flow_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  PROJECT_ROOT=$(FLOW_ROOT) \
+  WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_VARIANT=$(ECO_VARIANT) \
+  NUM_CORES=$(ECO_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+flow_eco_source = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_SOURCE)
+flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+
+define flow_eco_rules
+eco-$(1):
+	$$(call flow_eco_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_DATABASE=$(call flow_eco_source,$(1))/6_final.odb \
+	  ECO_SDC=$(call flow_eco_source,$(1))/6_final.sdc \
+	  ECO_SPEF=$$(abspath $$(ECO_SPEF)) ECO_MODES='$$(ECO_MODES)' \
+	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
+	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL)
+	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
+	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
+	cp $(call flow_eco_source,$(1))/1_2_yosys.v $(call flow_eco_results,$(1))/
+
+.PHONY: eco-$(1)
+endef
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_eco_rules,$(level))))
+
 .DEFAULT_GOAL := $(flow_saved_goal)

@@ -189,3 +189,66 @@ The partitions' route to GDS and their sign-off runs are recorded in ``partition
 (lane: setup -2.5 ps, hold -1.9 ps, 0 router and DRC violations, 65,328 cells; queue: setup
 +119.7 ps, hold -0.24 ps, 0 violations, 27,538 cells). The top's placement (-6.0 ps), clock tree and
 failed global route are in ``rtu_top_pass1.rst``.
+
+Second pass
+-----------
+
+The partitions at their frozen outlines, routed to GDS and judged by a full sign-off run, are in
+``partitions_pass2.rst``: the lane at 55.8% utilization (setup -20.4 ps, hold +1.3 ps, IR drop
+0.54%, 0 router and DRC violations, 65,013 cells) and the queue at 55.9% (setup +115.2 ps, hold
++7.0 ps, IR drop 0.28%, 0 violations, 27,560 cells). The top on the 323.244 x 437.130 um die is in
+``rtu_top_pass2.rst``: placed at +13.3 ps with a trial overflow of 325, and three global routes that
+failed (742 and 778 overflow after 30 extra iterations, then the incremental route after repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - rtu_lane pass 2
+     - routed, sign-off
+     - -20.4
+     - +1.3
+     - 0
+     - 0
+     - 8,953.1
+   * - rtu_queue pass 2
+     - routed, sign-off
+     - +115.2
+     - +7.0
+     - 0
+     - 0
+     - 3,596.6
+   * - rtu_top pass 2, placed
+     - placed
+     - +13.3
+     - -6.5 before repair
+     - 325 (trial)
+     - not run
+     - 6,859.4
+   * - rtu_top pass 2, attempt 1
+     - global route failed
+     - 
+     - 
+     - 742
+     - not run
+     - 
+   * - rtu_top pass 2, attempt 2
+     - global route failed
+     - 
+     - 
+     - 778
+     - not run
+     - 
+   * - rtu_top pass 2, attempt 3
+     - incremental route failed
+     - 
+     - 
+     - 412
+     - not run
+     - 

@@ -1,0 +1,305 @@
+# ECO round on a routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_DATABASE)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set report_file $::env(REPORTS_DIR)/6_eco.rpt
+set report [open $report_file w]
+
+proc note { text } {
+  puts "eco: $text"
+  puts $::report $text
+  flush $::report
+}
+
+note "design $::env(DESIGN_NAME), from $::env(ECO_DATABASE)"
+
+# read parasitics
+# Sign-off's extraction gives one file per corner (SS, FF, TT). Without it, wires are estimated
+# from the global route stored in the database, which read the queue's hold about 10 ps better
+# than extraction did.
+set spef_names {slow SS fast FF typ TT}
+if { [env_var_exists_and_non_empty ECO_SPEF] } {
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(ECO_SPEF)/[dict get $spef_names $corner].spef
+  }
+  note "parasitics: extracted, from $::env(ECO_SPEF)"
+} else {
+  log_cmd estimate_parasitics -global_routing
+  note "parasitics: estimated from the stored global route"
+}
+
+# read the constraints of one mode
+# The sign-off modes differ only in period and case analysis, so each read replaces the one
+# before. The flow SDC sets no case analysis and must not follow a mode.
+set ::clock_tree_built 1
+set modes $::env(ECO_MODES)
+if { "flow" in $modes && [llength $modes] > 1 } {
+  error "ECO_MODES: flow cannot be mixed with the sign-off modes"
+}
+proc read_mode { mode } {
+  if { $mode eq "flow" } {
+    read_sdc $::env(SDC_FILE)
+  } else {
+    read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
+  }
+}
+
+# report worst slack and limit misses of every mode at every corner
+proc report_modes { stage } {
+  foreach mode $::modes {
+    read_mode $mode
+    foreach scene [get_scenes] {
+      note [format "%-7s %-6s %-5s setup %8.2f ps, hold %7.2f ps" $stage $mode $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    # Fanout is left out: sta::max_fanout_violation_count crashes in this OpenSTA.
+    note [format "%-7s %-6s slew misses %d, capacitance misses %d" $stage $mode \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  }
+}
+
+report_modes before
+
+# record cells and connections before the edits
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+
+# repair on the extracted wires
+# New and changed nets are estimated from placement, because the resizer can't rebuild its trees
+# from the guides of a routed database (RSZ-0074). The source fell back to those guides between
+# repairs, so it is set again before each one. Buffer removal is skipped, because a removed cell
+# counts against the frozen placement.
+log_cmd global_route -start_incremental
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+foreach mode $modes {
+  read_mode $mode
+  est::set_parasitics_src placement
+  log_cmd repair_design -verbose
+  est::set_parasitics_src placement
+  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  est::set_parasitics_src placement
+  log_cmd repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+}
+
+# repair setup again where another mode's hold buffers cost it
+foreach mode $modes {
+  read_mode $mode
+  if { [sta::worst_slack_cmd max] < 0 } {
+    est::set_parasitics_src placement
+    log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  }
+}
+
+# mend hold endpoints that repair_timing left, with a delay cell ahead of each
+# repair_timing -hold can leave a few endpoints (RSZ-0064). A delay cell in front of the pin
+# fixes them, as long as the setup slack there covers its delay.
+# Each corner's library holds a copy of the cell: insert_buffer takes exactly one.
+set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
+set delay_count 0
+foreach mode $modes {
+  read_mode $mode
+  est::set_parasitics_src placement
+  for { set round 0 } { $round < 3 } { incr round } {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_property $path_end endpoint]
+      if { [get_property $pin is_port] } {
+        note "hold: $mode [get_full_name $pin] is a port and gets no delay cell"
+        continue
+      }
+      lappend ends $pin
+    }
+    if { [llength $ends] == 0 } {
+      break
+    }
+    foreach pin $ends {
+      set name [get_full_name $pin]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr delay_count
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold \
+        -net_name eco_hold_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      # insert_buffer appends a number to the names it is given
+      set buffer [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      note [format "hold: %s %s gets %s (%s), setup slack there now %.2f ps" $mode $name \
+        [$buffer getName] [[$buffer getMaster] getName] \
+        [get_property [find_timing_paths -path_delay max -to $pin] slack]]
+    }
+  }
+}
+
+# list what changed
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_cells $name] } {
+    lappend added $inst
+  } elseif { [[$inst getMaster] getName] ne [lindex [dict get $start_cells $name] 0] } {
+    lappend resized $inst
+  }
+}
+set removed 0
+foreach name [dict keys $start_cells] {
+  if { [$block findInst $name] eq "NULL" } {
+    incr removed
+  }
+}
+set added_masters [dict create]
+foreach inst $added {
+  dict incr added_masters [[$inst getMaster] getName]
+}
+note "cells inserted [llength $added], resized [llength $resized], removed $removed"
+dict for {master count} $added_masters {
+  note "  inserted $count x $master"
+}
+foreach inst $resized {
+  note "  resized [$inst getName]: [lindex [dict get $start_cells [$inst getName]] 0] to\
+    [[$inst getMaster] getName]"
+}
+
+# legalize the new and resized cells only
+# Every other placed cell is locked, so that it keeps its site, and placed again afterwards.
+log_cmd remove_fillers
+set changed [dict create]
+foreach inst [concat $added $resized] {
+  dict set changed [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+set resized_moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_cells $name] } {
+    continue
+  }
+  if { [lrange [dict get $start_cells $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+    if { [dict exists $changed $name] } {
+      incr resized_moved
+    } else {
+      incr moved
+    }
+  }
+}
+note "cells moved by legalization: $resized_moved resized, $moved unchanged"
+check_placement -verbose
+
+# destroy the wires of every net whose pins changed or moved
+set rerouted {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr { ![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net] }]
+  if { !$touched } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+  }
+  if { $touched } {
+    lappend rerouted $net
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+note "nets rerouted [llength $rerouted]"
+foreach net $rerouted {
+  puts "eco: rerouted [$net getName]"
+}
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# route the changed nets
+# DRT-1231 (a pin without access point) can stop the router on nets that were not touched.
+# Their wires are destroyed as well and the router runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
+for { set attempt 1 } { 1 } { incr attempt } {
+  set failed [catch { log_cmd detailed_route {*}$route_args } message]
+  if { !$failed } {
+    break
+  }
+  note "detailed_route attempt $attempt failed: $message"
+  set access_nets {}
+  foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/.:,()]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" } {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      lappend access_nets [$net getName]
+    }
+  }
+  if { $attempt >= 3 || [llength $access_nets] == 0 } {
+    error "eco: detailed_route failed: $message"
+  }
+  note "wires destroyed on [llength $access_nets] more nets: $access_nets"
+}
+if { ![design_is_routed] } {
+  error "eco: design has unrouted nets"
+}
+
+# fill and connect supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# write the database for the finish steps
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# judge the result on freshly extracted wires
+# Sign-off extracts with its own via resistances, so these figures can differ from its own by a
+# few ps. The database is already written, because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $::env(OBJECTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
+}
+report_modes after
+close $report

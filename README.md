@@ -8,7 +8,7 @@ tests, sends leaves to the triangle unit and returns the closest hit of each ray
 ASAP7 at 937.5 MHz in three levels: `rtu_top` with its ray store, four instances of `rtu_lane`
 and one `rtu_queue`, with 35 SRAM macros, memory BIST and scan.
 
-![rtu_lane routed](runs/rtu_lane_final.png)
+![rtu_lane routed](runs/rtu_lane_final_pass2.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review table is
@@ -17,33 +17,36 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-This is the first full pass. The RTL is frozen at commit b576e7d, and the partition outlines for
-the next pass are derived in the specification (Sizes and margins). Nothing is signed off: no
-level has reached SIGNOFF PASS.
+This is the second pass. The RTL is frozen at commit b576e7d, and the partitions are built at the
+outlines that the specification fixes from the first pass (Sizes and margins). Nothing is signed
+off: no level has reached SIGNOFF PASS.
 
-- `rtu_queue` and `rtu_lane` are routed to GDS and have had a full `signoff run` each
-  (runs/partitions_pass1.rst). The queue's only misses are its own-level mutants, its IR drop,
-  one hold endpoint 0.24 ps short at the fast corner, and the record file.
-- `rtu_top` is placed with the routed partitions' pins (WNS -6.0 ps) and has its clock tree, but
-  its global route failed with congestion around the ray store, so it has no GDS or sign-off run
-  yet (runs/rtu_top_pass1.rst).
+- `rtu_queue` and `rtu_lane` are routed to GDS at 55.9% and 55.8% utilization and have had a full
+  `signoff run` each (runs/partitions_pass2.rst). The queue misses only its own-level mutants and
+  12 slew pins; the lane misses setup by 20.4 ps on one path, IR drop by 0.04 points and 26 slew
+  pins. No ECO round has run on them yet.
+- `rtu_top` is placed on the 323.244 x 437.130 um die (WNS +13.3 ps) and has its clock tree on the
+  routed partitions' views, but its global route failed three times, mainly on hold buffers in the
+  AXI4 band over lane 1, whose clock pin arrives about 40 ps after the other lanes'. It has no GDS
+  or sign-off run yet (runs/rtu_top_pass2.rst).
 
 Figures come from the runs of this commit's RTL (frozen at b576e7d; partitions from snapshot
-20261223_0504, top from 20261223_0715). Slow-corner figures that touch the SRAMs are estimates,
-since the macros have only a typical view.
+20261223_0504, top from 20261223_0715), made with the flow files of commit 51c4845 and the top's
+global-route setting of this commit. Slow-corner figures that touch the SRAMs are estimates, since
+the macros have only a typical view.
 
 | target (specification) | measured | where from |
 |---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | routed, signoff: queue setup +119.7 ps; lane -2.5 ps (one endpoint); top placed -6.0 ps (ideal clock) | runs/partitions_pass1.rst, runs/rtu_top_pass1.rst |
-| hold at every corner | queue -0.24 ps and lane -1.9 ps at the fast corner (missed, ECO not made) | runs/partitions_pass1.rst |
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | routed, signoff: queue setup +115.2 ps; lane -20.4 ps (6 endpoints of one path); top placed +13.3 ps (ideal clock) | runs/partitions_pass2.rst, runs/rtu_top_pass2.rst |
+| hold at every corner | queue +7.0 ps, lane +1.3 ps at the fast corner | runs/partitions_pass2.rst |
 | throughput: 1,000 ray-node steps per kilocycle per unit | 1,495 per kilocycle at 2 units, 748 per unit (missed) | bench run test=workload |
-| size: top own logic at most 36,000 cells | 42,999 (missed); lane 65,328 and queue 27,538 placed cells routed | signoff size, runs/partitions_pass1.rst |
-| utilization 56% in both partitions | 50.0% (lane) and 49.2% (queue) routed; outlines for 56% derived | doc/specification.rst, Sizes and margins |
-| SLVT at most 25% of cells | lane 8.9%, queue 18.4%, top 5.6% at placement | place reviews of this pass |
-| scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561; scan shift simulated through every chain on the placed levels | scripts/scan_shift |
-| static IR drop 3% per rail (0.5% partition) | lane 1.87%, queue 0.85% (missed); top not measured | signoff ir |
+| size: top own logic at most 36,000 cells | 42,999 (missed); lane 65,013 and queue 27,560 placed cells routed | signoff size, runs/partitions_pass2.rst |
+| utilization 56% in both partitions | 55.8% (lane) and 55.9% (queue) routed | runs/partitions_pass2.rst |
+| SLVT at most 25% of cells | lane 8.9%, queue 18.4%, top 5.6% at placement | place reviews of the second pass |
+| scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561; scan shift simulated through every chain on the placed levels of the first pass | scripts/scan_shift |
+| static IR drop 3% per rail (0.5% partition) | lane 0.54% (missed), queue 0.28%; top not measured | signoff ir |
 | coverage 90% of lines and branches | lane 100/100, queue 99.1/98.5, top 99.5/99.2 | signoff coverage |
-| mutants 85% and 70% control | top 86.7% and 70%; lane 80% and 95%; queue 56.7% and 80% | signoff mutants |
+| mutants 85% and 70% control | top passes (bench of this commit); lane 86.7% and 95%; queue 60% and 80% (missed) | signoff mutants |
 | DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins) | signoff drc, lvs |
 | layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top not routed | signoff routing |
 
@@ -64,6 +67,7 @@ every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Ope
 | `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS; the top first writes the partitions' views from their routed databases |
 | `make signoff` | every level to GDS, a full `signoff run` on each, then the own checks below (hours) |
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
+| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`) | a scripted ECO round on the routed partition (slew, setup and hold repair with incremental routing) into the variant `eco`; written in this pass and not yet judged by a sign-off run |
 | `make own-check-cases` | the failing inputs of those checks |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
