@@ -46,7 +46,7 @@ the macros have only a typical view.
 | scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561; scan shift simulated through every chain on the placed levels of the first pass | scripts/scan_shift |
 | static IR drop 3% per rail (0.5% partition) | lane 0.54% (missed), queue 0.28%; top not measured | signoff ir |
 | coverage 90% of lines and branches | lane 100/100, queue 99.1/98.5, top 99.5/99.2 | signoff coverage |
-| mutants 85% and 70% control | top passes (bench of this commit); lane 86.7% and 95%; queue 60% and 80% (missed) | signoff mutants |
+| mutants 85% and 70% control | top passes (bench of this commit); lane 86.7% and 95%; queue 66.7% and 80% (missed) | signoff mutants |
 | DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins) | signoff drc, lvs |
 | layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top not routed | signoff routing |
 
