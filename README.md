@@ -24,7 +24,7 @@ off: no level has reached SIGNOFF PASS.
 - `rtu_queue` and `rtu_lane` are routed to GDS at 55.9% and 55.8% utilization and have had a full
   `signoff run` each (runs/partitions_pass2.rst). The queue misses only its own-level mutants and
   12 slew pins; the lane misses setup by 20.4 ps on one path, IR drop by 0.04 points and 26 slew
-  pins. No ECO round has run on them yet.
+  pins. The ECO round has not run on them yet.
 - `rtu_top` is placed on the 323.244 x 437.130 um die (WNS +13.3 ps) and has its clock tree on the
   routed partitions' views, but its global route failed three times, mainly on hold buffers in the
   AXI4 band over lane 1, whose clock pin arrives about 40 ps after the other lanes'. It has no GDS
@@ -67,7 +67,7 @@ every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Ope
 | `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS; the top first writes the partitions' views from their routed databases |
 | `make signoff` | every level to GDS, a full `signoff run` on each, then the own checks below (hours) |
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
-| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`) | a scripted ECO round on the routed partition (slew, setup and hold repair with incremental routing) into the variant `eco`; written in this pass and not yet judged by a sign-off run |
+| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`) | a scripted ECO round on the routed partition (slew, setup and hold repair with incremental routing) into the variant `eco`; on the first-pass databases it took the queue's hold from -0.24 to +5.5 ps and the lane's setup and hold from -2.5 and -1.9 to +5.0 and +5.3 ps (24 slew pins to 2), judged by signoff slack, electrical, routing and placement; not yet run on the second-pass databases |
 | `make own-check-cases` | the failing inputs of those checks |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
