@@ -11,7 +11,7 @@ FLOW_PARTITIONS := rtu_lane rtu_queue
 # thread count per level
 FLOW_THREADS_rtu_lane ?= 8
 FLOW_THREADS_rtu_queue ?= 4
-FLOW_THREADS_rtu_top ?= 4
+FLOW_THREADS_rtu_top ?= 6
 
 # The platform assigns DONT_USE_CELLS with '=', so the list goes on make's command line.
 # DFFHQx4 has no scan twin.

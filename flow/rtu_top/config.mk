@@ -49,6 +49,9 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
 # congestion report listed two gcells with one track over each, so the rest lies where the report
 # shows none. The detailed router judges it instead.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The repair after global routing ends in an incremental route, which stops on any overflow left
+# (GRT-0232), so the top takes its timing repair at the clock-tree stage and its last repairs by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl
