@@ -95,7 +95,14 @@ module rtu_tb_axi_slave
         loads <= loads + 1;
         bursts.push_back(burst);
       end
-      arready <= ($urandom_range(99) < ar_ready_pct);
+
+      // Hold every read of the stalled treelet; answer other requests in the cycle after they appear
+      offset = araddr - treelet_base;
+      if (stall_treelet >= 0) begin
+        arready <= arvalid && !arready && int'(offset[17:11]) != stall_treelet && $urandom_range(99) < ar_ready_pct;
+      end else begin
+        arready <= ($urandom_range(99) < ar_ready_pct);
+      end
 
       // Stream the oldest burst, one beat per accepted transfer
       if (rvalid && rready) begin

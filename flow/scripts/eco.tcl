@@ -263,19 +263,19 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   note "detailed_route attempt $attempt failed: $message"
   # the router names the pin in its log, not in the error
-  set report $message
+  set router_messages $message
   set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   if { [file exists $log_file] } {
     set log [open $log_file]
     foreach line [split [read $log] "\n"] {
       if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
-        append report " $pin"
+        append router_messages " $pin"
       }
     }
     close $log
   }
   set access_nets {}
-  foreach {match inst_name pin_name} [regexp -all -inline {(\S+)/([^\s/.:,()]+)} $report] {
+  foreach {match inst_name pin_name} [regexp -all -inline {(\S+)/([^\s/.:,()]+)} $router_messages] {
     set inst [$block findInst $inst_name]
     if { $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" } {
       continue
