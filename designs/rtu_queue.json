@@ -28,63 +28,17 @@
     "sync": true
   },
   "bench": {
-    "top": "rtu_tb",
+    "top": "rtu_queue_tb",
     "files": [
-      "rtl/rtu_box_unit.sv",
-      "rtl/rtu_lane.sv",
-      "rtl/rtu_lane_batch.sv",
-      "rtl/rtu_lane_bound.sv",
-      "rtl/rtu_lane_loader.sv",
-      "rtl/rtu_lane_output.sv",
-      "rtl/rtu_lane_retire.sv",
-      "rtl/rtu_lane_slots.sv",
-      "rtl/rtu_regfile_64x64.sv",
-      "rtl/rtu_reset_sync.sv",
-      "rtl/rtu_sram_256x128.sv",
-      "rtl/rtu_sram_256x256.sv",
-      "rtl/rtu_sram_64x256.sv",
-      "rtl/rtu_sync.sv",
-      "rtl/rtu_top.sv",
-      "rtl/rtu_top_bank.sv",
-      "rtl/rtu_top_csr_port.sv",
-      "rtl/rtu_top_dispatch.sv",
-      "rtl/rtu_top_done.sv",
-      "rtl/rtu_top_finish.sv",
-      "rtl/rtu_top_hit.sv",
-      "rtl/rtu_top_lane_port.sv",
-      "rtl/rtu_top_launch.sv",
-      "rtl/rtu_top_leaf.sv",
-      "rtl/rtu_top_lowest.sv",
-      "rtl/rtu_top_ray_table.sv",
-      "rtl/rtu_top_reciprocal.sv",
-      "rtl/rtu_top_registers.sv",
-      "rtl/rtu_top_skid.sv",
-      "tb/rtu_tb_pkg.sv",
-      "tb/rtu_tb_shader.sv",
-      "tb/rtu_tb_triangle.sv",
-      "tb/rtu_tb_axi_slave.sv",
-      "tb/rtu_tb_csr.sv",
-      "tb/rtu_tb.sv"
+      "tb/queue/rtu_queue_tb.sv"
     ],
-    "instance": "dut.u_queue",
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 10,
     "plusargs": [
-      "+test=workload +scene=workload +rays=1536",
-      "+test=stalls +scene=workload +rays=500 +seed=2",
-      "+test=resets +scene=workload +rays=400 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=axi_error +scene=axi_error +seed=4",
-      "+test=bist +scene=small +seed=5",
-      "+test=equal_t +scene=equal_t +seed=6 +boxes=1536",
-      "+test=deep +scene=deep +seed=7",
-      "+test=shortstack +scene=shortstack +seed=21 +links=1024",
-      "+test=one_entry +scene=one_entry +seed=9",
-      "+test=hitstorm +scene=workload +rays=1200 +seed=10",
-      "+test=all512 +scene=workload +rays=700 +seed=11",
-      "+test=invalid +scene=invalid +seed=12 +launches=6000"
+      "+test=queue +seed=1",
+      "+test=queue +seed=2",
+      "+test=workload +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -252,3 +252,58 @@ failed (742 and 778 overflow after 30 extra iterations, then the incremental rou
      - 412
      - not run
      - 
+
+Third pass
+----------
+
+Every level was built again from the checkout (``pass3.rst``). The partitions came out as in the
+second pass. The lane's first ECO round took its setup from -20.4 to -1.3 ps and its slew misses
+from 26 to 2. The top, with a buffer on each long partition clock wire and its band buffers moved
+off the lanes, routed globally with no overflow and in detail with 21 markers at the die edge,
+which the strap trim after routing removes. Its sign-off run is in ``pass3.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - rtu_lane pass 3
+     - routed, sign-off
+     - -20.4
+     - +1.3
+     - 0
+     - 0
+     - 8,953.1
+   * - rtu_lane pass 3, ECO round
+     - routed, sign-off
+     - -1.3
+     - +6.4
+     - 0
+     - 0
+     - 
+   * - rtu_queue pass 3
+     - routed, sign-off
+     - +115.2
+     - +7.0
+     - 0
+     - 0
+     - 3,596.6
+   * - rtu_top pass 3, first global route
+     - incremental route failed
+     - 
+     - 
+     - 471
+     - not run
+     - 
+   * - rtu_top pass 3
+     - routed to GDS
+     - 
+     - 
+     - 0
+     - 21 router markers, cut by the strap trim
+     - 

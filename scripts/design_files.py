@@ -48,8 +48,10 @@ def main():
         full = os.path.join(ROOT, path)
         design = json.load(open(full))
         design["files"] = files_under(design["top"], found)
-        rest = [name for name in everything if name not in design["files"]]
-        design["bench"]["files"] = rest + BENCH
+        # a partition with a bench of its own keeps that bench's files
+        if design["bench"]["top"] == "rtu_tb":
+            rest = [name for name in everything if name not in design["files"]]
+            design["bench"]["files"] = rest + BENCH
         with open(full, "w") as stream:
             json.dump(design, stream, indent=2)
             stream.write("\n")

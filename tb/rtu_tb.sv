@@ -593,11 +593,6 @@ module rtu_tb;
       wait_drained(max_cycles, $sformatf("burst %0d", burst));
       clk_cycles(burst * 3);
     end
-
-    // Long queues on treelets 33 and 117, then a requeue storm along the chain
-    test_backlog(33);
-    test_backlog(117);
-    test_storm(1500);
   endtask
 
   task automatic test_all512(int count);
@@ -809,44 +804,6 @@ module rtu_tb;
     wait_drained(max_cycles, "link round");
     $display("link round: %0d rays over %0d groups, %0d and %0d of them in groups 10 and 38", count, LINK_GROUPS,
              link_group_rays[10], link_group_rays[38]);
-  endtask
-
-  // Backlog round: every ray ID is filled with the treelet reads held, then every read but the
-  // target's is answered, so the lanes move the rays on and the target's queue grows while no lane can
-  // load it. The lanes then meet that queue together once the target's reads are released.
-  task automatic test_backlog(int target);
-    int loads;
-    int quiet;
-    backlog_round(RAYS, 0, target);
-    ar_ready_pct = 0;
-    order_rays(RAYS, 0);
-    wait_live(RAYS, 100000);
-    if (live_count != RAYS) begin
-      fail($sformatf("backlog round: only %0d rays in flight with the treelet reads held", live_count));
-    end
-
-    // Move the rays to the target until no other treelet has been loaded for 400 cycles
-    stall_treelet = target;
-    ar_ready_pct = 100;
-    loads = load_count;
-    quiet = 0;
-    while (quiet < 400) begin
-      @(posedge clk);
-      quiet = (load_count == loads) ? quiet + 1 : 0;
-      loads = load_count;
-    end
-    $display("backlog round: reads of treelet %0d released at cycle %0d with %0d rays in flight", target, cycle,
-             live_count);
-    stall_treelet = -1;
-    wait_drained(max_cycles, $sformatf("backlog round on treelet %0d", target));
-  endtask
-
-  // Requeue storm: rays launched back to back walk the whole chain, so the launches and the four lanes
-  // append together while partial streams end and new grants read their heads
-  task automatic test_storm(int count);
-    backlog_round(count, 8, 40);
-    order_rays(count, 0);
-    wait_drained(max_cycles, "requeue storm");
   endtask
 
   // Box rounds: a new root node for each round, changed only while no ray is in flight

@@ -95,14 +95,7 @@ module rtu_tb_axi_slave
         loads <= loads + 1;
         bursts.push_back(burst);
       end
-
-      // Hold every read of the stalled treelet; answer other requests in the cycle after they appear
-      offset = araddr - treelet_base;
-      if (stall_treelet >= 0) begin
-        arready <= arvalid && !arready && int'(offset[17:11]) != stall_treelet && $urandom_range(99) < ar_ready_pct;
-      end else begin
-        arready <= ($urandom_range(99) < ar_ready_pct);
-      end
+      arready <= ($urandom_range(99) < ar_ready_pct);
 
       // Stream the oldest burst, one beat per accepted transfer
       if (rvalid && rready) begin

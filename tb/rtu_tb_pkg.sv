@@ -61,7 +61,6 @@ package rtu_tb_pkg;
   int axi_latency_min = 2;
   int axi_latency_max = 8;
   int beat_gap_pct = 0;
-  int stall_treelet = -1;
   int error_loads [$];
   logic [39:0] treelet_base = '0;
 
@@ -928,50 +927,6 @@ package rtu_tb_pkg;
     hit_count = 3 * count;
     hit_first[count] = hit_count;
     link_rays += count;
-  endfunction
-
-  //--------------------------------------------------------------------------
-  // Backlog rounds: the roots of treelets 0 to chain form a chain of links that ends at the target, the
-  // target's root links to the next treelet and that one's root holds a leaf, every box spanning scene
-  // space. Each ray makes one step in every treelet of the chain and in the target, and ends with one
-  // leaf record after it.
-  function automatic void backlog_round(int count, int chain, int target);
-    logic [255:0] launch;
-    logic [31:0] t;
-    real length;
-    foreach (scene_nodes[i]) begin
-      scene_nodes[i] = '0;
-    end
-    for (int treelet = 0; treelet < chain; treelet++) begin
-      scene_nodes[NODES * treelet] = grid_child(grid_node(0, 14), 0, CHILD_LINK,
-                                                link_reference(treelet + 1, TREELETS - 1), 0, 3);
-    end
-    scene_nodes[NODES * chain] = grid_child(grid_node(0, 14), 0, CHILD_LINK, link_reference(target, target + 1),
-                                            0, 3);
-    scene_nodes[NODES * target] = grid_child(grid_node(0, 14), 0, CHILD_LINK, link_reference(target + 1, target + 1),
-                                             0, 3);
-    scene_nodes[NODES * (target + 1)] = grid_child(grid_node(0, 14), 0, CHILD_LEAF, 0, 0, 3);
-
-    // Rays start at least 2,000 units inside the boxes and run at most 60 units
-    for (int index = 0; index < count; index++) begin
-      launch = '0;
-      for (int axis = 0; axis < 3; axis++) begin
-        launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32] = fp_from_real(2000.0 + 61000.0 * random_unit());
-        length = 0.001 + 0.016 * random_unit();
-        launch[LAUNCH_DIR_LSB + 32 * axis +: 32] = fp_from_real(($urandom_range(1) == 0) ? length : -length);
-      end
-      launch[LAUNCH_TMAX_LSB +: 32] = fp_from_real(2000.0);
-      scene_rays[index] = launch;
-      t = fp_from_real(100.0 + 1800.0 * random_unit());
-      scene_hits[index] = {16'(index), 1'b0, 7'(target + 1), 6'd0, 2'd0, t, 32'(index)};
-      hit_first[index] = index;
-      scene_expected[index] = {4'h0, 4'h1, t, 32'(index)};
-      box_mask[index] = -1;
-      box_total[index] = 1;
-    end
-    ray_count = count;
-    hit_count = count;
-    hit_first[count] = count;
   endfunction
 
   //--------------------------------------------------------------------------

@@ -53,5 +53,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # (GRT-0232), so the top takes its timing repair at the clock-tree stage and its last repairs by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# detailed route
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/fillcell_post_top.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl

@@ -1,0 +1,18 @@
+# Bowsaw-RTU queue partition after its ECO round
+
+include = ["signoff/rtu_queue.limits.toml", "signoff/rtu_queue_checks.toml"]
+design = "designs/rtu_queue.json"
+
+# the flow's results; -D results=FOLDER judges another build
+[vars]
+results = "build/rtu_queue/results/asap7/rtu_queue/eco"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# The ECO round may resize cells and add buffers, and keeps every port, pin and the outline.
+[frozen]
+start = "build/rtu_queue/results/asap7/rtu_queue/base/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]

@@ -8,7 +8,7 @@ tests, sends leaves to the triangle unit and returns the closest hit of each ray
 ASAP7 at 937.5 MHz in three levels: `rtu_top` with its ray store, four instances of `rtu_lane`
 and one `rtu_queue`, with 35 SRAM macros, memory BIST and scan.
 
-![rtu_lane routed](runs/rtu_lane_final_pass2.png)
+![rtu_top routed, cells and macros](runs/rtu_top_final_pass3.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review table is
@@ -17,28 +17,29 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-This is the second pass. The RTL is frozen at commit b576e7d, and the partitions are built at the
+This is the third pass. The RTL is frozen at commit b576e7d, and the partitions are built at the
 outlines that the specification fixes from the first pass (Sizes and margins). Nothing is signed
 off: no level has reached SIGNOFF PASS.
 
-- `rtu_queue` and `rtu_lane` are routed to GDS at 55.9% and 55.8% utilization and have had a full
-  `signoff run` each (runs/partitions_pass2.rst). The queue misses only its own-level mutants and
-  12 slew pins; the lane misses setup by 20.4 ps on one path, IR drop by 0.04 points and 26 slew
-  pins. The ECO round has not run on them yet.
-- `rtu_top` is placed on the 323.244 x 437.130 um die (WNS +13.3 ps) and has its clock tree on the
-  routed partitions' views, but its global route failed three times, mainly on hold buffers in the
-  AXI4 band over lane 1, whose clock pin arrives about 40 ps after the other lanes'. It has no GDS
-  or sign-off run yet (runs/rtu_top_pass2.rst).
+- `rtu_queue` and `rtu_lane` are routed to GDS at 55.9% and 55.8% utilization, and full `signoff
+  run`s of this pass gave the same figures as the second (runs/partitions_pass2.rst,
+  runs/pass3.rst). The queue now misses only 12 slew pins: its own bench at its ports (tb/queue)
+  passes the mutant bars. The lane misses setup by 20.4 ps on one path, IR drop by 0.04 points and
+  26 slew pins. Its ECO round (signoff/rtu_lane_eco.toml) leaves -1.3 ps on one endpoint and 2 slew
+  pins; the IR drop needs the register-file straps studied in runs/pass3.rst.
+- `rtu_top` is routed to GDS on the 323.244 x 437.130 um die. A buffer halfway along each long
+  partition clock wire brought the lanes' clock pins within 28 ps of each other and cut the hold
+  buffers from 2,545 to 1,295, and moving the band buffers that drove across a lane cleared the
+  global route (0 overflow). Its first full `signoff run` had not finished at this commit.
 
-Figures come from the runs of this commit's RTL (frozen at b576e7d; partitions from snapshot
-20261223_0504, top from 20261223_0715), made with the flow files of commit 51c4845 and the top's
-global-route setting of this commit. Slow-corner figures that touch the SRAMs are estimates, since
-the macros have only a typical view.
+Figures come from the runs of this commit's RTL (frozen at b576e7d) and flow files; the partitions'
+flow files are those of commit 51c4845, and the top's those of this commit. Slow-corner figures
+that touch the SRAMs are estimates, since the macros have only a typical view.
 
 | target (specification) | measured | where from |
 |---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | routed, signoff: queue setup +115.2 ps; lane -20.4 ps (6 endpoints of one path); top placed +13.3 ps (ideal clock) | runs/partitions_pass2.rst, runs/rtu_top_pass2.rst |
-| hold at every corner | queue +7.0 ps, lane +1.3 ps at the fast corner | runs/partitions_pass2.rst |
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | routed, signoff: queue setup +115.2 ps; lane -20.4 ps (6 endpoints of one path), -1.3 ps after its ECO round; top routed, sign-off pending | runs/partitions_pass2.rst, runs/pass3.rst |
+| hold at every corner | queue +7.0 ps, lane +1.3 ps (+6.4 ps after its ECO round) at the fast corner | runs/partitions_pass2.rst, runs/pass3.rst |
 | throughput: 1,000 ray-node steps per kilocycle per unit | 1,495 per kilocycle at 2 units, 748 per unit (missed) | bench run test=workload |
 | size: top own logic at most 36,000 cells | 42,999 (missed); lane 65,013 and queue 27,560 placed cells routed | signoff size, runs/partitions_pass2.rst |
 | utilization 56% in both partitions | 55.8% (lane) and 55.9% (queue) routed | runs/partitions_pass2.rst |
@@ -46,9 +47,9 @@ the macros have only a typical view.
 | scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561; scan shift simulated through every chain on the placed levels of the first pass | scripts/scan_shift |
 | static IR drop 3% per rail (0.5% partition) | lane 0.54% (missed), queue 0.28%; top not measured | signoff ir |
 | coverage 90% of lines and branches | lane 100/100, queue 99.1/98.5, top 99.5/99.2 | signoff coverage |
-| mutants 85% and 70% control | top passes (bench of this commit); lane 86.7% and 95%; queue 66.7% and 80% (missed) | signoff mutants |
+| mutants 85% and 70% control | top passes (top bench of commit 22e7fa0); lane 86.7% and 95%; queue 86.7% and 90% with its own bench | signoff mutants |
 | DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins) | signoff drc, lvs |
-| layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top not routed | signoff routing |
+| layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top routed on M1-M7 by the flow's setting, not yet judged | signoff routing |
 
 Open items stand in [signoff/pending](signoff/pending) (sign-off checks, each with its figure and
 reason) and the open bench items in [tb/README.rst](tb/README.rst).
@@ -63,11 +64,12 @@ every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Ope
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench and coverage of every level, the top's mutants, unit benches, model tests, the four-state reset test, the lane through placement with its checks, early sign-off of every level |
 | `tb/run.sh` | builds the top-level testbench and runs all its runs |
+| `tb/queue/run.sh` | builds the queue partition's testbench and runs its runs |
 | `make place-rtu_lane` (also `rtu_queue`) | the flow through placement, results under `build/LEVEL/` |
 | `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS; the top first writes the partitions' views from their routed databases |
-| `make signoff` | every level to GDS, a full `signoff run` on each, then the own checks below (hours) |
+| `make signoff` | every level to GDS, a full `signoff run` on each, an ECO round on each partition with its own run, then the own checks below (hours) |
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
-| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`) | a scripted ECO round on the routed partition (slew, setup and hold repair with incremental routing) into the variant `eco`; on the first-pass databases it took the queue's hold from -0.24 to +5.5 ps and the lane's setup and hold from -2.5 and -1.9 to +5.0 and +5.3 ps (24 slew pins to 2), judged by signoff slack, electrical, routing and placement; not yet run on the second-pass databases |
+| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`) | a scripted ECO round on the routed partition (slew, setup and hold repair with incremental routing) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; on the lane of this pass it took setup from -20.4 to -1.3 ps, hold from +1.3 to +6.4 ps and the slew misses from 26 to 2 |
 | `make own-check-cases` | the failing inputs of those checks |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
