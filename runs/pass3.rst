@@ -139,12 +139,13 @@ an M7 signal pin and the end of an M7 supply strap, which the grid script ran on
            srcs: net:axi1_rdata[239] net:VDD
            bbox = (219.8080, 436.9810) - (219.8520, 437.1300) on Layer M7
 
-Nothing joins the M7 straps outside the core: the first M6 and M8 straps lie inside it. The top's
-hook after the route's fill step (``flow/scripts/fillcell_post_top.tcl``) now cuts the 60 strap
-ends and 120 supply pin shapes on M7 back to the core edge, 1.08 um from the die edge, and checks
-that no M7 supply shape is left outside it. It ran on this pass's routed database through the
-flow's own steps (``do-5_3_fillcell`` onward), so ``make`` rebuilds the same result. The fill, the
-final report and the GDS merge with the partitions' GDS followed.
+Nothing joins the M7 straps outside the core: the first M6 and M8 straps lie inside it. A hook
+after the route's fill step cut the 60 strap ends and 120 supply pin shapes on M7 back to the core
+edge, 1.08 um from the die edge, and the fill, the final report and the GDS merge followed. The
+cut did not reach the final database, though: the flow writes the fill step's database before
+its POST hook runs, and sign-off still found the 21 markers. The hook now runs before the fill
+(``flow/scripts/fillcell_pre_top.tcl``, ``PRE_FILLCELL_TCL``); the top has not been rebuilt with
+it yet.
 
 .. image:: rtu_top_final_pass3.png
    :width: 400
@@ -152,6 +153,59 @@ final report and the GDS merge with the partitions' GDS followed.
 The flow's own drop analysis of the finished top, which feeds the grid from its own source
 points rather than the bumps, read 5.54% on VDD; sign-off's figure uses the bumps of
 ``signoff/rtu_top_power.toml``.
+
+Top sign-off
+------------
+
+The first full ``signoff run signoff/rtu_top.toml -j 6 --record`` of the routed top had not
+finished when this record was written. Of its checks, lock, design, bench, coverage, antenna,
+grid, equivalence, placement, parasitics, corners, power and gate simulation passed. The rest
+that had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -258.2 ps (slow, func and bist, ``u_leaf.count_ray[0]`` to ``u_leaf.check_limit``,
+       101 endpoints), output setup -17.1 ps at ``finish_data[16]``, hold -22.5 ps (fast, 48
+       endpoints)
+   * - electrical
+     - 421 slew pins at the slow corner, worst 651.9 ps at ``wire6119/A``
+   * - routing, lvs
+     - the 21 M7 markers at the die edge, two of them shorts of VSS to ``axi0_arid[3]`` and
+       ``axi2_arid[3]``
+   * - structure
+     - 45 constant outputs and 9 unread inputs not yet under ``[[allow]]``
+   * - crossings
+     - 113 crossings without a ``[[crossing]]`` entry
+   * - rtl
+     - did not run: yosys was killed for memory while the ECO rounds ran beside it
+   * - size
+     - 45,477 cells of the top's own logic, against 36,000
+
+The setup misses and most slew pins come from skipping the repair after global routing: the
+moved band buffers now drive wires across a lane, and nothing resized them. An ECO round on the
+top, like the partitions', is the next step.
+
+Own scripts
+-----------
+
+``make scan-shift`` shifted through all 85 chains that it traced in the final netlists and passed:
+12 in the lane alone, 6 in the queue alone and 67 through the whole chip (the partitions' 54 and
+the top's 13). ``make flat-timing`` linked the routed levels under the top with
+each level's extracted parasitics from sign-off::
+
+   mode   corner   WNS (ps)     TNS (ps)  hold (ps)  result
+   func   slow      -258.2      -3024.1       -3.3  FAIL
+   func   fast       143.0          0.0      -22.5  FAIL
+   bist   slow      -258.2      -1513.3       -3.3  FAIL
+   bist   fast       143.0          0.0      -22.5  FAIL
+   shift  slow      5320.0          0.0       -3.3  FAIL
+   shift  fast      5514.8          0.0      -22.5  FAIL
+
+``make check-targets`` was not run, since it reads the top's finished sign-off report.
 
 Queue bench
 -----------

@@ -54,7 +54,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route
-export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/fillcell_post_top.tcl
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/fillcell_pre_top.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl

@@ -1,10 +1,11 @@
-# Top hook after the detailed route's fill step
+# Top hook before the detailed route's fill step
 
 # Cut the M7 supply straps back to the core edge
 # The straps ran on to the die edge, where the pin placer had put M7 signal pins between and beside
 # them, and the detailed route left 21 spacing and short markers there (axi*_rdata, axi*_arid and
 # axi3_rvalid against VDD and VSS). Nothing joins the straps outside the core: the first M6 and M8
-# straps lie inside it.
+# straps lie inside it. The flow writes the fill step's database before its POST hook, so the cut
+# has to come before the fill.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set bottom [$core yMin]
@@ -34,7 +35,7 @@ foreach name {VDD VSS} {
     }
   }
 }
-puts "fillcell_post_top: $trimmed M7 straps cut back to the core"
+puts "fillcell_pre_top: $trimmed M7 straps cut back to the core"
 
 # Cut the M7 supply pin shapes at the strap ends back to the core as well
 # Each supply has one pin of many shapes, so the pin is made again from its shapes.
@@ -66,21 +67,21 @@ foreach name {VDD VSS} {
     $bpin setPlacementStatus $status
   }
 }
-puts "fillcell_post_top: $cut M7 supply pin shapes cut back to the core"
+puts "fillcell_pre_top: $cut M7 supply pin shapes cut back to the core"
 
 # Check that no supply shape on M7 is left outside the core
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if { ![$box isVia] && [[$box getTechLayer] getName] eq "M7" && ([$box yMin] < $bottom || [$box yMax] > $top) } {
-        error "fillcell_post_top: $name keeps an M7 shape outside the core"
+        error "fillcell_pre_top: $name keeps an M7 shape outside the core"
       }
     }
   }
   foreach bpin [[$block findBTerm $name] getBPins] {
     foreach box [$bpin getBoxes] {
       if { [[$box getTechLayer] getName] eq "M7" && ([$box yMin] < $bottom || [$box yMax] > $top) } {
-        error "fillcell_post_top: $name has an M7 pin shape outside the core"
+        error "fillcell_pre_top: $name has an M7 pin shape outside the core"
       }
     }
   }

@@ -30,7 +30,11 @@ off: no level has reached SIGNOFF PASS.
 - `rtu_top` is routed to GDS on the 323.244 x 437.130 um die. A buffer halfway along each long
   partition clock wire brought the lanes' clock pins within 28 ps of each other and cut the hold
   buffers from 2,545 to 1,295, and moving the band buffers that drove across a lane cleared the
-  global route (0 overflow). Its first full `signoff run` had not finished at this commit.
+  global route (0 overflow). Its first full `signoff run` had not finished at this commit: of the
+  checks that had reported, slack (setup -258.2 ps, hold -22.5 ps), slew (421 pins), routing and
+  LVS (21 M7 markers at the die edge, whose strap trim ran too late and now runs before the fill)
+  and the structure and crossing lists are open. No ECO round has run on the top yet. Scan shift
+  passes through all chains, and flat timing shows the top's misses (runs/pass3.rst).
 
 Figures come from the runs of this commit's RTL (frozen at b576e7d) and flow files; the partitions'
 flow files are those of commit 51c4845, and the top's those of this commit. Slow-corner figures
@@ -38,13 +42,13 @@ that touch the SRAMs are estimates, since the macros have only a typical view.
 
 | target (specification) | measured | where from |
 |---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | routed, signoff: queue setup +115.2 ps; lane -20.4 ps (6 endpoints of one path), -1.3 ps after its ECO round; top routed, sign-off pending | runs/partitions_pass2.rst, runs/pass3.rst |
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | routed, signoff: queue setup +115.2 ps; lane -20.4 ps (6 endpoints of one path), -1.3 ps after its ECO round; top routed: -258.2 ps setup, -22.5 ps hold, no ECO round yet | runs/partitions_pass2.rst, runs/pass3.rst |
 | hold at every corner | queue +7.0 ps, lane +1.3 ps (+6.4 ps after its ECO round) at the fast corner | runs/partitions_pass2.rst, runs/pass3.rst |
 | throughput: 1,000 ray-node steps per kilocycle per unit | 1,495 per kilocycle at 2 units, 748 per unit (missed) | bench run test=workload |
 | size: top own logic at most 36,000 cells | 42,999 (missed); lane 65,013 and queue 27,560 placed cells routed | signoff size, runs/partitions_pass2.rst |
 | utilization 56% in both partitions | 55.8% (lane) and 55.9% (queue) routed | runs/partitions_pass2.rst |
 | SLVT at most 25% of cells | lane 8.9%, queue 18.4%, top 5.6% at placement | place reviews of the second pass |
-| scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561; scan shift simulated through every chain on the placed levels of the first pass | scripts/scan_shift |
+| scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561, top 13; scan shift simulated through all 85 chains of the routed levels of the third pass | scripts/scan_shift, runs/pass3.rst |
 | static IR drop 3% per rail (0.5% partition) | lane 0.54% (missed), queue 0.28%; top not measured | signoff ir |
 | coverage 90% of lines and branches | lane 100/100, queue 99.1/98.5, top 99.5/99.2 | signoff coverage |
 | mutants 85% and 70% control | top passes (top bench of commit 22e7fa0); lane 86.7% and 95%; queue 86.7% and 90% with its own bench | signoff mutants |
