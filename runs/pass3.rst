@@ -39,6 +39,14 @@ The round rerouted 54 nets and the scan-enable net of the unreachable pin. Its r
 by ``signoff/rtu_lane_eco.toml``, which holds the same checks and limits with a ``[frozen]`` table
 against the routed lane (ports, logic, pins, pin order and outline).
 
+The queue's round took its 12 slew misses to none, with setup +115.3 ps and hold +7.0 ps, and
+``signoff run signoff/rtu_queue_eco.toml -j 3 --record`` gave the project's first sign-off::
+
+   SIGNOFF PASS rtu_queue_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+That run used the queue's own bench (below), whose workload gives 22.8 mW. The top is still built
+on the queue's routed database from before the round.
+
 Two earlier attempts of both rounds were lost: one to the same pin-access stop, and one to the
 out-of-memory killer while the lane's round (20 GB in its detailed route) ran beside the top's
 detailed route (15 GB) and the queue's round (10 GB).

@@ -293,6 +293,13 @@ which the strap trim after routing removes. Its sign-off run is in ``pass3.rst``
      - 0
      - 0
      - 3,596.6
+   * - rtu_queue pass 3, ECO round
+     - routed, SIGNOFF PASS
+     - +115.3
+     - +7.0
+     - 0
+     - 0
+     - 3,597.0
    * - rtu_top pass 3, first global route
      - incremental route failed
      - 

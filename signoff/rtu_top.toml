@@ -126,6 +126,19 @@ modes = ["bist"]
 from = ["rst_n", "csr_rst_n"]
 reason = "outside pins, each sampled by a two-flop synchronizer of its own clock; BIST holds scan_en low, so the synchronizers are as in func"
 
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_core", "rst_lane[0]"]
+reason = "the clk side's registered reset, watched in csr_clk through the two-flop synchronizer u_csr_port.u_reset_sync; synthesis merges rst_core with the equal rst_lane registers"
+
+# fixed AXI4 read fields of the lanes
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.axi_araddr", "u_lane*.axi_arlen", "u_lane*.axi_arsize", "u_lane*.axi_arburst", "u_lane*.axi_arid"]
+to = ["axi*_araddr", "axi*_arlen", "axi*_arsize", "axi*_arburst", "axi*_arid"]
+reason = "tied inside each lane: every read is one 64-beat INCR burst of 32-byte beats with ID 0 at a 2 KB treelet boundary, so these bits never change"
+
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -19,13 +19,14 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 This is the third pass. The RTL is frozen at commit b576e7d, and the partitions are built at the
 outlines that the specification fixes from the first pass (Sizes and margins). Nothing is signed
-off: no level has reached SIGNOFF PASS.
+off but the queue partition after its ECO round: `signoff run signoff/rtu_queue_eco.toml` gives
+SIGNOFF PASS (runs/pass3.rst).
 
 - `rtu_queue` and `rtu_lane` are routed to GDS at 55.9% and 55.8% utilization, and full `signoff
   run`s of this pass gave the same figures as the second (runs/partitions_pass2.rst,
-  runs/pass3.rst). The queue now misses only 12 slew pins: its own bench at its ports (tb/queue)
-  passes the mutant bars. The lane misses setup by 20.4 ps on one path, IR drop by 0.04 points and
-  26 slew pins. Its ECO round (signoff/rtu_lane_eco.toml) leaves -1.3 ps on one endpoint and 2 slew
+  runs/pass3.rst). The queue's routed build misses only 12 slew pins, which its ECO round clears
+  (SIGNOFF PASS); its own bench at its ports (tb/queue) passes the mutant bars. The lane misses
+  setup by 20.4 ps on one path, IR drop by 0.04 points and 26 slew pins. Its ECO round (signoff/rtu_lane_eco.toml) leaves -1.3 ps on one endpoint and 2 slew
   pins; the IR drop needs the register-file straps studied in runs/pass3.rst.
 - `rtu_top` is routed to GDS on the 323.244 x 437.130 um die. A buffer halfway along each long
   partition clock wire brought the lanes' clock pins within 28 ps of each other and cut the hold
