@@ -8,7 +8,12 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 CI_OUT := build/signoff-ci
 level_results = build/$(1)/results/asap7/$(1)/base
 
-ci: ci-design ci-coverage ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests
+# The mutant check runs alone after the rest: its proof of the survivors needs much memory, and beside
+# the lane's placement and the other checks yosys was killed for it (-9), which cost a mutant.
+ci: ci-parallel
+	$(MAKE) --no-print-directory ci-mutants
+
+ci-parallel: ci-design ci-coverage ci-place ci-early ci-floorplan ci-checks ci-tests
 
 include flow/flow.mk
 
@@ -132,7 +137,7 @@ $(filter floorplan-final-%,$(SIGNOFF_SCRIPTS)): floorplan-final-%:
 	@echo "== check_floorplan: $* on its routed database"
 	$(PYTHON) scripts/check_floorplan.py $* --routed --odb $(call level_results,$*)/6_final.odb
 
-.PHONY: ci ci-design ci-coverage ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests design-files signoff signoff-scripts
+.PHONY: ci ci-parallel ci-design ci-coverage ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests design-files signoff signoff-scripts
 .PHONY: flat-timing scan-shift check-targets own-check-cases
 .PHONY: $(foreach level,$(LEVELS),ci-design-$(level) ci-coverage-$(level) ci-early-$(level) floorplan-final-$(level))
 .PHONY: $(foreach mode,$(CHECK_SDC),ci-place-$(mode))

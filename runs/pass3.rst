@@ -165,10 +165,11 @@ points rather than the bumps, read 5.54% on VDD; sign-off's figure uses the bump
 Top sign-off
 ------------
 
-The first full ``signoff run signoff/rtu_top.toml -j 6 --record`` of the routed top had not
-finished when this record was written. Of its checks, lock, design, bench, coverage, antenna,
-grid, equivalence, placement, parasitics, corners, power and gate simulation passed. The rest
-that had reported:
+The first full ``signoff run signoff/rtu_top.toml -j 6 --record`` of the routed top took 85
+minutes (the DRC deck most of it, over 291 windows). Its verdict was SIGNOFF FAIL, most of it from
+pending rows of checks that now pass. Lock, design, bench, coverage (99.6% of lines, 99.5% of
+branches), mutants (86.7%, control 70%), gate simulation, equivalence, placement, macros, grid,
+antenna, power, IR drop, parasitics, corners, clocks, SDC and exceptions passed. The rest:
 
 .. list-table::
    :header-rows: 1
@@ -181,21 +182,47 @@ that had reported:
        endpoints)
    * - electrical
      - 421 slew pins at the slow corner, worst 651.9 ps at ``wire6119/A``
-   * - routing, lvs
-     - the 21 M7 markers at the die edge, two of them shorts of VSS to ``axi0_arid[3]`` and
-       ``axi2_arid[3]``
+   * - routing, lvs, drc
+     - the 21 M7 markers at the die edge (two of them shorts of VSS to ``axi0_arid[3]`` and
+       ``axi2_arid[3]``), and 11 deck markers at the same places
    * - structure
      - 45 constant outputs and 9 unread inputs not yet under ``[[allow]]``
    * - crossings
-     - 113 crossings without a ``[[crossing]]`` entry
+     - 113 crossings without a ``[[crossing]]`` entry (the registered core reset into
+       ``csr_clk`` and the lanes' fixed AXI4 fields; entries now written)
+   * - constrained
+     - 112 outputs unconstrained, the same fixed AXI4 fields
    * - rtl
      - did not run: yosys was killed for memory while the ECO rounds ran beside it
-   * - size
-     - 45,477 cells of the top's own logic, against 36,000
+   * - size, goals, levels
+     - 45,477 cells of the top's own logic against 36,000; 747.5 steps per kilocycle per unit
+       against 1,000; the partitions' own routed runs are OPEN
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells (top), all levels
+     - 54,400; 297,067
+   * - utilization of the top's core (cells and macros)
+     - 77.4%
+   * - power on the workload, macros included
+     - 339.4 mW
+   * - static IR drop, worst net (bumps as sources)
+     - 1.39% (8.7 mV)
+   * - clock latency and skew (slow)
+     - 453.6 ps, 93.5 ps
+   * - wire length
+     - 802,672 um
 
 The setup misses and most slew pins come from skipping the repair after global routing: the
 moved band buffers now drive wires across a lane, and nothing resized them. An ECO round on the
 top, like the partitions', is the next step.
+
+The trim before the fill was then checked on a copy of the routed database (variant ``trim``,
+``do-5_3_fillcell`` onward): ``signoff run --only routing,lvs -D results=.../trim`` found no
+router marker and no short, so only the pending rows of those checks failed. Its DRC has not run.
 
 Own scripts
 -----------
@@ -213,7 +240,10 @@ each level's extracted parasitics from sign-off::
    shift  slow      5320.0          0.0       -3.3  FAIL
    shift  fast      5514.8          0.0      -22.5  FAIL
 
-``make check-targets`` was not run, since it reads the top's finished sign-off report.
+``make check-targets`` passed every target but the channel widths: the store's origin macro stands
+9.97 um from the queue, against channels of at most 8 um. The IR-drop split reads 1.76% on VDD
+and 1.90% on VSS (top plus lane, at most 3%), SLVT is 9.0% of the chip's cells, the longest chain
+has 710 flops, and the requeue loop writes the table in cycle 5.
 
 Queue bench
 -----------

@@ -31,14 +31,17 @@ SIGNOFF PASS (runs/pass3.rst).
 - `rtu_top` is routed to GDS on the 323.244 x 437.130 um die. A buffer halfway along each long
   partition clock wire brought the lanes' clock pins within 28 ps of each other and cut the hold
   buffers from 2,545 to 1,295, and moving the band buffers that drove across a lane cleared the
-  global route (0 overflow). Its first full `signoff run` had not finished at this commit: of the
-  checks that had reported, slack (setup -258.2 ps, hold -22.5 ps), slew (421 pins), routing and
-  LVS (21 M7 markers at the die edge, whose strap trim ran too late and now runs before the fill)
-  and the structure and crossing lists are open. No ECO round has run on the top yet. Scan shift
-  passes through all chains, and flat timing shows the top's misses (runs/pass3.rst).
+  global route (0 overflow). Its first full `signoff run` passes bench, coverage, mutants, gate
+  simulation, equivalence, power and IR drop (1.39%), and misses slack (setup -258.2 ps, hold
+  -22.5 ps), slew (421 pins), routing, LVS and DRC (M7 markers at the die edge, cleared for routing
+  and LVS by the strap trim before the fill, not yet rebuilt), and the structure, crossing and
+  constraint lists. No ECO round has run on the top yet. Scan shift passes through all chains,
+  flat timing shows the top's misses, and every target that `signoff` does not measure passes but
+  one channel of 9.97 um (runs/pass3.rst).
 
 Figures come from the runs of this commit's RTL (frozen at b576e7d) and flow files; the partitions'
-flow files are those of commit 51c4845, and the top's those of this commit. Slow-corner figures
+flow files are those of commit 51c4845, the top's routed database comes from the flow files of
+commit 68cb275 (whose strap trim ran too late to take effect), and its trim check from this commit's. Slow-corner figures
 that touch the SRAMs are estimates, since the macros have only a typical view.
 
 | target (specification) | measured | where from |
@@ -50,11 +53,11 @@ that touch the SRAMs are estimates, since the macros have only a typical view.
 | utilization 56% in both partitions | 55.8% (lane) and 55.9% (queue) routed | runs/partitions_pass2.rst |
 | SLVT at most 25% of cells | lane 8.9%, queue 18.4%, top 5.6% at placement | place reviews of the second pass |
 | scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561, top 13; scan shift simulated through all 85 chains of the routed levels of the third pass | scripts/scan_shift, runs/pass3.rst |
-| static IR drop 3% per rail (0.5% partition) | lane 0.54% (missed), queue 0.28%; top not measured | signoff ir |
+| static IR drop 3% per rail (0.5% partition) | lane 0.54% (missed), queue 0.28%, top 1.39%; top plus lane 1.76% (VDD) and 1.90% (VSS) | signoff ir, scripts/check_targets.py |
 | coverage 90% of lines and branches | lane 100/100, queue 99.1/98.5, top 99.5/99.2 | signoff coverage |
-| mutants 85% and 70% control | top passes (top bench of commit 22e7fa0); lane 86.7% and 95%; queue 86.7% and 90% with its own bench | signoff mutants |
-| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins) | signoff drc, lvs |
-| layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top routed on M1-M7 by the flow's setting, not yet judged | signoff routing |
+| mutants 85% and 70% control | top 86.7% and 70% (top bench of commit 22e7fa0); lane 86.7% and 95%; queue 86.7% and 90% with its own bench | signoff mutants |
+| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins); top 11 DRC markers and one short at the die edge's M7 pins | signoff drc, lvs |
+| layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top signals up to M7, M7 alone over the partitions | signoff routing, scripts/check_targets.py |
 
 Open items stand in [signoff/pending](signoff/pending) (sign-off checks, each with its figure and
 reason) and the open bench items in [tb/README.rst](tb/README.rst).
