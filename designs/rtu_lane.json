@@ -45,6 +45,7 @@
       "rtl/rtu_sram_256x32.sv",
       "rtl/rtu_sync.sv",
       "rtl/rtu_top.sv",
+      "rtl/rtu_top_activity.sv",
       "rtl/rtu_top_bank.sv",
       "rtl/rtu_top_csr_port.sv",
       "rtl/rtu_top_dispatch.sv",

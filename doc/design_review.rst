@@ -170,6 +170,52 @@ Second review of the fixed plan
        the hit update breaks ties on the lower prim.
      - bench run ``equal_t`` (scene ``equal_t``)
 
+Review of the revision after the first full pass
+================================================
+
+The revision that sets ``BOX_UNITS`` to 1, corrects the planned sizes and redraws the outlines was
+reviewed from the statement of work, the revised plan and the first pass's measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Case
+     - Severity
+     - Disposition in the current design
+     - Test or run
+   * - S1
+     - A narrower lane at 56% cannot hold the central strip or its own AXI4 edge. At the kept
+       height the lane would be 116 um wide, the die's core 242.9 um, and queue, channel and
+       store need 248.1 um, so the store macro lands past the core edge. The north edge keeps
+       28.8 um for 324 AXI4 pins that need 31.1 um.
+     - high
+     - Fixed. The lane keeps its width of 157.518 um and takes its height from its area, and the
+       strip keeps its arrangement (Outlines).
+     - floorplan and placement of the lane and the top at the new outlines, with
+       ``scripts/check_floorplan.py`` and ``scripts/check_targets.py`` (illegal macros, pin sides,
+       channels) and the top's global route without overflow (``runs/pass4.rst``)
+   * - S2
+     - The throughput window on 64-ray grants never occurs. A grant is the smallest of the live
+       count, 64 and the free slots, and a lane asks at 32 free slots, so the window is empty and
+       the figure is 0/0.
+     - high
+     - Fixed. The window holds the cycles in which each lane's grants come from a queue whose live
+       count is at least 64, and steps, busy cycles and cycles are counted in clk domain registers
+       that one register write snapshots (Performance).
+     - bench run ``workload``, which prints the window's length, ``FIGURE node_steps_per_kcycle``
+       and the idle unit-cycles by cause, and fails on an empty window
+   * - S3
+     - One growth ratio from the first pass misplaces the 1-unit outline. About 257 um2 of the
+       first pass's 6.5% growth were hold buffers at the 918 macro input pins, which stay at one
+       unit, so scaled as one ratio the outline lands at 56.7% routed.
+     - medium
+     - Fixed. The hold-buffer area per macro input pin is estimated apart from the proportional
+       growth, and a routed trial at one unit sets the outline before it is frozen (Outlines).
+     - routed trial of the lane at one unit, measured with ``scripts/check_floorplan.py``
+       (``runs/pass4.rst``)
+
 Found during implementation
 ===========================
 

@@ -341,6 +341,14 @@ Partition ports
      - out
      - 17
      - ``done_record_t``
+   * - ``stat_step``
+     - out
+     - 1
+     - high for one cycle for each ray-node step that a box-test unit completes
+   * - ``stat_busy``
+     - out
+     - ``BOX_UNITS``
+     - bit u high in each cycle in which unit u tests a child box
    * - ``axi_*``
      - 
      - 
@@ -433,7 +441,9 @@ one per cycle or with gaps, which may arrive before or after the treelet has loa
 Both partitions register ``rst`` once at the port and reset their logic from a second register,
 so the logic is in reset from the second cycle after ``rst`` rises until the second cycle after it
 falls. Ready outputs and the lane's ``axi_arvalid`` and ``axi_rready`` are cleared from the first
-register, so they are low in every cycle in which the logic is in reset.
+register, so they are low in every cycle in which the logic is in reset. The queue ignores
+``requestN_valid`` in the same cycles, so the first request that it takes after a reset comes no
+earlier than the first cycle in which its ready outputs can be high.
 
 Lane output ports
 -----------------
@@ -678,6 +688,43 @@ resets every register. ``csr_rst_n`` resets none of them.
      - [9:0] allocated ray IDs (0 to 512)
      - 0
      - IDs taken by a launch and not yet freed by an accepted finish record
+   * - 0x28
+     - ``ACTIVITY_CONTROL``
+     - W1S
+     - [0] snapshot, reads 0
+     - 0
+     - copies all nine activity counts into the snapshot registers in one ``clk`` cycle
+   * - 0x2C
+     - ``ACTIVITY_CYCLES``
+     - RO
+     - [31:0] snapshot of the cycle count
+     - 0
+     - ``clk`` cycles since ``rst_n``
+   * - 0x30 + 8L
+     - ``STEPS_LANE0`` to ``STEPS_LANE3``
+     - RO
+     - [31:0] snapshot of lane L's step count
+     - 0
+     - ray-node steps completed by lane L (0x30, 0x38, 0x40, 0x48)
+   * - 0x34 + 8L
+     - ``BUSY_LANE0`` to ``BUSY_LANE3``
+     - RO
+     - [31:0] snapshot of lane L's busy count
+     - 0
+     - unit-cycles in which a box-test unit of lane L tested a child box (0x34, 0x3C, 0x44, 0x4C)
+
+Activity counters
+-----------------
+
+The unit counts its own throughput in the ``clk`` domain. It keeps one cycle count and, for each
+lane, the ray-node steps that its box-test units complete and its busy unit-cycles (one per unit
+for each cycle in which the unit tests a child box, so four per step). The nine counts are 32 bits
+wide, start at 0 when ``rst_n`` ends and wrap to 0 after 0xFFFFFFFF. A write of 1 to bit 0 of
+``ACTIVITY_CONTROL`` copies all nine into their snapshot registers in the ``clk`` cycle in which
+the write is served, and the other activity registers read only the snapshot. Between two
+snapshots the cycle count grows by exactly the number of ``clk`` cycles between them. The step and
+busy counts cover a window of the same length that ends one cycle earlier, because the lanes'
+activity passes one register before it is counted. Take the differences modulo 2^32.
 
 Outcomes where requests meet
 ============================
@@ -742,6 +789,9 @@ you see. Where the order is free, the testbench must accept any order.
    * - hit at exactly t_min or t_max
      - leaf record interval
      - counted as a hit (closed interval)
+   * - ``ACTIVITY_CONTROL`` snapshot and a counted event in one cycle
+     - activity counters
+     - the snapshot holds the count without that event, and the count keeps it for the next snapshot
    * - AXI4 error and ``ERROR_STATUS`` clear in one cycle
      - ``ERROR_STATUS``
      - the error wins: bit 0 is set and the new treelet recorded

@@ -24,30 +24,45 @@ The design has three levels. The lanes are four instances of one partition.
 
    * - Level
      - Instances
-     - Own cells (estimate)
+     - Own cells (planned)
+     - Stated estimate
      - Macros
      - Contents
    * - ``rtu_top``
      - 1
+     - 46,000
      - 12,000
      - 4
      - ray store and its controller, launch, finish, leaf arbiter, hit update, register block,
-       BIST sequencer, reset synchronizers
+       activity counters, BIST sequencer, reset synchronizers
    * - ``rtu_queue``
      - ``u_queue``
+     - 27,500
      - 19,000
      - 3
      - linked per-treelet queues, counts, fullest-queue pick, grants, dispatch stream
    * - ``rtu_lane``
      - ``u_lane0`` to ``u_lane3``
+     - 40,700 each
      - 22,000 each
      - 7 each
-     - treelet loader (AXI4), node buffer, slot file, box-test units, traversal control
+     - treelet loader (AXI4), node buffer, slot file, box-test unit, traversal control
 
-Each lane holds ``BOX_UNITS`` box-test units, a constant of the package ``rtu_pkg`` (2 in this
+The planned sizes are those that the design measures at its first synthesis with one box-test unit
+(the lane's 40,672 cells, ``runs/pass4.rst``) and in the first full pass (the top's own logic and the
+queue). The per-ray flops of the top's tables, not its datapath, set its size. The sign-off size
+limits are twice the planned size of each level.
+
+Each lane holds ``BOX_UNITS`` box-test units, a constant of the package ``rtu_pkg`` (1 in this
 design, 1 to 4 allowed). A unit tests one ray against one child box per cycle and is fully
 pipelined, so one ray-node step (one ray against the four children of a node) takes four
 unit-cycles. Lanes are instantiated without parameter overrides.
+
+``BOX_UNITS`` is 1 for two reasons. The two units of the first pass were about 38,000 of the lane's
+60,410 cells, and one unit brings the lane nearest its stated 22,000. One unit also halves the load
+on the single-port ray store: at two units the workload kept the origin pair about 60% busy and the
+state pair about 50%, so bank conflicts alone held the lanes below their peak. No function is cut,
+and the RTL stays correct for 1 to 4 units (the lane's unit bench runs 1, 2, 3 and 4).
 
 .. list-table:: Memories
    :header-rows: 1
@@ -569,10 +584,23 @@ handshake and the held address and data cross between the clocks. The register m
 Performance
 ===========
 
-Throughput is lanes x ``BOX_UNITS`` / 4 ray-node steps per cycle, which is 2 at plan, or 2,000
-steps per 1,000 cycles. It is sustained while each lane's chosen queue holds 64 rays. The
-sign-off limit is 1,000 steps per 1,000 cycles for each unit of a lane, and the testbench's
-workload run reports ``FIGURE node_steps_per_kcycle`` and ``FIGURE box_units``.
+Throughput is lanes x ``BOX_UNITS`` / 4 ray-node steps per cycle, which is 1 with one unit, or
+1,000 steps per 1,000 cycles. It is sustained while each lane's chosen queue holds 64 rays. The
+sign-off limit is 1,000 steps per 1,000 cycles for each unit of a lane, so with one unit it asks for
+the peak.
+
+Throughput is counted in the lanes. Every lane reports each completed ray-node step and each cycle
+in which its unit tests a child box, and the top counts both per lane, with a cycle count, in clk
+domain registers. A write to the snapshot register copies all nine counts in one cycle, and the
+register port reads the copies (``doc/interface.rst``).
+
+A grant carries at most the lane's free slots, and a lane asks for rays once half its slots are
+free, so a running lane is never granted 64 rays. The workload's window is therefore taken on the
+queue: it holds the cycles in which each lane's grants come from a queue whose live count is at
+least 64. The testbench's workload run snapshots the counts at the window's ends and reports the
+window's length, ``FIGURE node_steps_per_kcycle`` (steps of all lanes per 1,000 cycles of the
+window), ``FIGURE box_units``, and the idle unit-cycles in the window by cause. The run fails when
+the window is empty.
 
 .. list-table:: Workload scene, reference model (``python3 -m model.scene workload``)
    :header-rows: 1
@@ -637,14 +665,15 @@ is rotated by 90 degrees, and every pin edge faces logic.
 
 Partitions route on M1 to M6 with their power pins on M6. The top routes signals on M1 to M7, and
 only on M7 over the partitions. M8 and M9 carry power alone. The static IR-drop limit of 3% per
-rail is shared as 2.5% for the top (to the partition pins) and 0.5% inside each partition. Channels
-between partitions are at most 8 um wide, and a 5 um top-level band along the north and south edges
+rail is shared as 2.0% for the top (to the partition pins) and 1.0% inside each partition. Channels
+between partitions and macros are at most 8 um wide, and a 5 um top-level band along the north and south edges
 holds the AXI4 port buffers.
 
 In the strip the two ray-store banks stand back to back. Each bank's origin and state macros face a
 24 um logic column that holds the bank's controller, and an 8 um gap separates the two state
 macros below the lanes' inner corners, where the lane buses turn into the strip. The store keeps
-10 um from the queue's east edge, which carries the queue's request, grant and append pins.
+a channel of at most 8 um from the queue's east edge, which carries the queue's request, grant and
+append pins.
 
 Power grid
 ----------
@@ -889,58 +918,58 @@ Sizes and margins
 Outlines
 --------
 
-The RTL is frozen at commit b576e7d. From then on an RTL change needs a reason from a report, a
-review finding or a failing test, and the partition outlines below stay as they are.
+The RTL is frozen at commit FREEZE_COMMIT with ``BOX_UNITS`` at 1. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and the outlines below stay as they are.
 
-The outlines are derived from the first routed pass of the frozen RTL
-(``runs/partitions_pass1.rst``), so that the routed design lands at 56% utilization. Utilization is the area of the
-standard cells and taps over the core area less the macro area, measured on the routed database
-without filler. The pass was built on the earlier outlines, which were sized from the synthesized
-scan netlist with an allowance for the tree and repair, and it landed at 50% in both partitions.
+Utilization is the area of the standard cells and taps over the core area less the macro area,
+measured on the routed database without filler. Both partitions are held between 55.0% and 56.0%.
+The queue keeps the outline that the first pass fixed (84.132 x 93.420 um die), since its logic did
+not change size.
 
-.. list-table:: Outline derivation from the routed pass
+The lane keeps its width of 157.518 um. Its north edge holds the two node buffers with their 18 um
+logic column (84.5 um) and the 324 AXI4 pins east of them, and at the top the strip between the
+lanes holds the queue, a channel and the ray store with its logic columns, which take the lane's
+width. Its height follows from its area at one box-test unit. The growth from the scan netlist to
+the routed cells is taken in two parts, as measured on the routed lane of the third pass at two
+units: hold buffers at the 918 macro input pins, which do not depend on the units, and a
+proportional rest for the clock tree and timing repair.
+
+.. list-table:: Lane outline at one unit
    :header-rows: 1
 
    * - Item
-     - ``rtu_lane``
-     - ``rtu_queue``
-   * - routed standard cells, no filler (um2)
-     - 8,979.2 (65,328 cells)
-     - 3,596.6 (27,538 cells)
-   * - taps (um2)
-     - 83.9
-     - 40.5
-   * - macros (um2)
-     - 4,282.6
-     - 983.1
-   * - core of the pass (um)
-     - 170.100 x 131.760
-     - 91.800 x 91.260
-   * - utilization of the pass
-     - 50.0%
-     - 49.2%
-   * - core needed at 56% (um2)
-     - 20,466.7
-     - 7,477.9
+     - Value
+   * - scan netlist at two units, third pass (um2)
+     - 8,472.6
+   * - routed standard cells at two units, no taps (um2)
+     - 8,953.1, of which 269.9 hold buffers (3,702)
+   * - hold buffers per macro input pin (um2)
+     - 0.294 (269.9 / 918)
+   * - proportional growth
+     - 2.5% ((8,953.1 - 269.9) / 8,472.6)
+   * - taps per 0.27 um row (um2)
+     - 0.163
+   * - scan netlist at one unit (um2)
+     - 5,769.7 (41,023 cells)
+   * - projected routed cells and taps at 99.90 um of core (um2)
+     - 6,243.6
    * - core chosen (um)
-     - 155.358 x 131.760
-     - 81.972 x 91.260
-   * - utilization at the chosen core
-     - 56.0%
-     - 56.0%
+     - 155.358 x 99.900 (370 rows), 15,520.3 um2 with 4,282.6 um2 of macros
+   * - projected utilization
+     - 55.6%
+   * - routed trial, cells and taps after global-route repair (um2)
+     - 6,245.0, 55.6%
    * - die, core inset 1.08 um (um)
-     - 157.518 x 133.920
-     - 84.132 x 93.420
+     - 157.518 x 102.060
 
-Both partitions keep their height and lose width, because the lane's height is set by the node
-buffers (46.8 um), the box-test units and the slot-file row (28 um), and the queue's by its two
-42 um link macros. The lane's north edge still holds the two node buffers with their 18 um logic
-column (84.5 um) and the 324 AXI4 pins east of them. The core edges lie on the placement grid
-(0.054 um sites, 0.27 um rows).
+The trial at this outline landed at 55.6% after the repair that follows global routing, which adds
+the last cells, so it became the final lane (``runs/pass4.rst``). The lane's height leaves about
+20 um between the node buffers (46.8 um) and the slot-file row (28 um) for the single box-test unit.
+The core edges lie on the placement grid (0.054 um sites, 0.27 um rows).
 
-The die then becomes 323.244 x 437.130 um: two lanes and a 6.048 um channel across, with the
-1.08 um core inset on each side, and the height of the first pass, which the lanes' height and the
-central strip set.
+The die keeps the strip's arrangement and loses the lanes' 31.86 um twice in height: it becomes
+323.244 x 373.410 um, two lanes and a 6.048 um channel across, with the 1.08 um core inset on each
+side.
 
 Partition port budgets
 ----------------------
@@ -969,6 +998,12 @@ estimated from the floorplan distances (Manhattan, including half the pin spread
    * - ``rtu_lane``
      - ``exit_``, ``leaf_``, ``done_``
      - ray store controller
+     - 90 um
+     - 54 ps
+     - 560 ps
+   * - ``rtu_lane``
+     - ``stat_``
+     - activity input register beside the ray store
      - 90 um
      - 54 ps
      - 560 ps

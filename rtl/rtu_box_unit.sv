@@ -12,6 +12,7 @@ module rtu_box_unit
   input  logic [3*ORIGIN_FIX_W-1:0]  origin,
   input  logic [3*INV_RP_W-1:0]      inv,
   input  logic [CONTEXT_W-1:0]       step_context,
+  output logic                       busy,
   output logic                       finishing,
   output logic [CONTEXT_W-1:0]       finishing_context,
   output logic                       done,
@@ -126,6 +127,8 @@ module rtu_box_unit
       step_active <= step_child != 2'd3;
     end
   end
+
+  assign busy = step_active;
 
   // Signed plane distances of the current child
   logic [PLANE_STEPS_W-1:0] child_planes;

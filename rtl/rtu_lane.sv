@@ -29,6 +29,10 @@ module rtu_lane
   input  logic                      done_ready,
   output done_record_t              done_data,
 
+  // activity counted at the top
+  output logic                      stat_step,
+  output logic [BOX_UNITS-1:0]      stat_busy,
+
   // treelet reads
   output logic                      axi_arvalid,
   input  logic                      axi_arready,
@@ -463,6 +467,7 @@ module rtu_lane
   assign unit_context.ray = inverse_q[3*INV_RP_W +: RAY_ID_W];
 
   // Box-test units
+  logic [BOX_UNITS-1:0] unit_busy;
   logic [BOX_UNITS-1:0] unit_finishing;
   logic [BOX_UNITS-1:0][CONTEXT_W-1:0] unit_finishing_context;
   logic [BOX_UNITS-1:0] unit_done;
@@ -483,6 +488,7 @@ module rtu_lane
       .origin(origin_q),
       .inv(inverse_q[3*INV_RP_W-1:0]),
       .step_context(unit_context),
+      .busy(unit_busy[u]),
       .finishing(unit_finishing[u]),
       .finishing_context(unit_finishing_context[u]),
       .done(unit_done[u]),
@@ -527,6 +533,17 @@ module rtu_lane
   assign finishing_any = unit_finishing != '0;
   assign finishing_slot = finishing_context.slot;
   assign step_valid = unit_done != '0;
+
+  // Register the activity for the top's counters
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      stat_step <= 1'b0;
+      stat_busy <= '0;
+    end else begin
+      stat_step <= step_valid;
+      stat_busy <= unit_busy;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (checks_armed && !rst_q) begin

@@ -3,7 +3,7 @@
 package rtu_pkg;
 
   // box-test units per lane
-  localparam int BOX_UNITS = 2;
+  localparam int BOX_UNITS = 1;
 
   // sizes
   localparam int LANES = 4;

@@ -102,8 +102,13 @@ module rtu_queue_grant
   logic wait_partial;
 
   // Register the request ports
+  // Mask each request with the reset of the cycle in which it came, because its registered copy
+  // is seen a cycle later, when the logic may have left reset.
+  logic request_reset;
+
   always_ff @(posedge clk) begin
     request_seen <= request_valid;
+    request_reset <= rst;
   end
 
   always_ff @(posedge clk) begin
@@ -118,7 +123,7 @@ module rtu_queue_grant
     for (int lane = 0; lane < LANES; lane++) begin
       if (rst) begin
         pending[lane] <= 1'b0;
-      end else if (request_seen[lane] & (request_seen_free[lane] != '0)) begin
+      end else if (request_seen[lane] & ~request_reset & (request_seen_free[lane] != '0)) begin
         pending[lane] <= 1'b1;
       end else if (fire & (tally_lane == 2'(lane))) begin
         pending[lane] <= 1'b0;

@@ -182,6 +182,33 @@ module rtu_top
   logic queue_bist_start;
   logic queue_bist_done;
   logic [QUEUE_MACROS-1:0] queue_bist_fail;
+  logic [AXI_ADDR_W-1:0] lane_araddr [LANES];
+  logic [LANES-1:0] stat_step;
+  logic [BOX_UNITS-1:0] stat_busy [LANES];
+
+  // Drive the fixed AXI4 read fields here
+  // A lane's tied outputs have no arc in its timing view, so the top's own ties drive these ports.
+  // Every burst is one whole treelet: 64 beats of 32 bytes from a 2 KB aligned address, ID 0.
+  assign axi0_araddr = {lane_araddr[0][AXI_ADDR_W-1:11], 11'd0};
+  assign axi1_araddr = {lane_araddr[1][AXI_ADDR_W-1:11], 11'd0};
+  assign axi2_araddr = {lane_araddr[2][AXI_ADDR_W-1:11], 11'd0};
+  assign axi3_araddr = {lane_araddr[3][AXI_ADDR_W-1:11], 11'd0};
+  assign axi0_arlen = 8'(NODES - 1);
+  assign axi1_arlen = 8'(NODES - 1);
+  assign axi2_arlen = 8'(NODES - 1);
+  assign axi3_arlen = 8'(NODES - 1);
+  assign axi0_arsize = 3'd5;
+  assign axi1_arsize = 3'd5;
+  assign axi2_arsize = 3'd5;
+  assign axi3_arsize = 3'd5;
+  assign axi0_arburst = 2'b01;
+  assign axi1_arburst = 2'b01;
+  assign axi2_arburst = 2'b01;
+  assign axi3_arburst = 2'b01;
+  assign axi0_arid = '0;
+  assign axi1_arid = '0;
+  assign axi2_arid = '0;
+  assign axi3_arid = '0;
 
   rtu_queue u_queue (
     .clk,
@@ -255,13 +282,15 @@ module rtu_top
     .done_valid(done_valid[0]),
     .done_ready(done_ready[0]),
     .done_data(done_data[0]),
+    .stat_step(stat_step[0]),
+    .stat_busy(stat_busy[0]),
     .axi_arvalid(axi0_arvalid),
     .axi_arready(axi0_arready),
-    .axi_araddr(axi0_araddr),
-    .axi_arlen(axi0_arlen),
-    .axi_arsize(axi0_arsize),
-    .axi_arburst(axi0_arburst),
-    .axi_arid(axi0_arid),
+    .axi_araddr(lane_araddr[0]),
+    .axi_arlen(),
+    .axi_arsize(),
+    .axi_arburst(),
+    .axi_arid(),
     .axi_rvalid(axi0_rvalid),
     .axi_rready(axi0_rready),
     .axi_rdata(axi0_rdata),
@@ -297,13 +326,15 @@ module rtu_top
     .done_valid(done_valid[1]),
     .done_ready(done_ready[1]),
     .done_data(done_data[1]),
+    .stat_step(stat_step[1]),
+    .stat_busy(stat_busy[1]),
     .axi_arvalid(axi1_arvalid),
     .axi_arready(axi1_arready),
-    .axi_araddr(axi1_araddr),
-    .axi_arlen(axi1_arlen),
-    .axi_arsize(axi1_arsize),
-    .axi_arburst(axi1_arburst),
-    .axi_arid(axi1_arid),
+    .axi_araddr(lane_araddr[1]),
+    .axi_arlen(),
+    .axi_arsize(),
+    .axi_arburst(),
+    .axi_arid(),
     .axi_rvalid(axi1_rvalid),
     .axi_rready(axi1_rready),
     .axi_rdata(axi1_rdata),
@@ -339,13 +370,15 @@ module rtu_top
     .done_valid(done_valid[2]),
     .done_ready(done_ready[2]),
     .done_data(done_data[2]),
+    .stat_step(stat_step[2]),
+    .stat_busy(stat_busy[2]),
     .axi_arvalid(axi2_arvalid),
     .axi_arready(axi2_arready),
-    .axi_araddr(axi2_araddr),
-    .axi_arlen(axi2_arlen),
-    .axi_arsize(axi2_arsize),
-    .axi_arburst(axi2_arburst),
-    .axi_arid(axi2_arid),
+    .axi_araddr(lane_araddr[2]),
+    .axi_arlen(),
+    .axi_arsize(),
+    .axi_arburst(),
+    .axi_arid(),
     .axi_rvalid(axi2_rvalid),
     .axi_rready(axi2_rready),
     .axi_rdata(axi2_rdata),
@@ -381,13 +414,15 @@ module rtu_top
     .done_valid(done_valid[3]),
     .done_ready(done_ready[3]),
     .done_data(done_data[3]),
+    .stat_step(stat_step[3]),
+    .stat_busy(stat_busy[3]),
     .axi_arvalid(axi3_arvalid),
     .axi_arready(axi3_arready),
-    .axi_araddr(axi3_araddr),
-    .axi_arlen(axi3_arlen),
-    .axi_arsize(axi3_arsize),
-    .axi_arburst(axi3_arburst),
-    .axi_arid(axi3_arid),
+    .axi_araddr(lane_araddr[3]),
+    .axi_arlen(),
+    .axi_arsize(),
+    .axi_arburst(),
+    .axi_arid(),
     .axi_rvalid(axi3_rvalid),
     .axi_rready(axi3_rready),
     .axi_rdata(axi3_rdata),
@@ -850,6 +885,23 @@ module rtu_top
     .cross_rdata
   );
 
+  // Activity counters
+  logic activity_snapshot;
+  logic [31:0] activity_cycles;
+  logic [31:0] activity_steps [LANES];
+  logic [31:0] activity_busy [LANES];
+
+  rtu_top_activity u_activity (
+    .clk,
+    .rst(rst_core),
+    .lane_step(stat_step),
+    .lane_busy(stat_busy),
+    .snapshot(activity_snapshot),
+    .snapshot_cycles(activity_cycles),
+    .snapshot_steps(activity_steps),
+    .snapshot_busy(activity_busy)
+  );
+
   rtu_top_registers u_registers (
     .clk,
     .rst(rst_core),
@@ -864,6 +916,10 @@ module rtu_top
     .axi_error_treelet,
     .invalid_seen,
     .rays_in_flight,
+    .activity_snapshot,
+    .activity_cycles,
+    .activity_steps,
+    .activity_busy,
     .lane_start(lane_bist_start),
     .queue_start(queue_bist_start),
     .top_start(top_bist_start),

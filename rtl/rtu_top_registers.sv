@@ -21,6 +21,12 @@ module rtu_top_registers
   input  logic                  invalid_seen,
   input  logic [RAY_ID_W:0]     rays_in_flight,
 
+  // activity counters
+  output logic                  activity_snapshot,
+  input  logic [31:0]           activity_cycles,
+  input  logic [31:0]           activity_steps [LANES],
+  input  logic [31:0]           activity_busy [LANES],
+
   // BIST engines: lanes 0 to 3, the queue, then the top
   output logic [LANES-1:0]      lane_start,
   output logic                  queue_start,
@@ -67,6 +73,7 @@ module rtu_top_registers
   assign access = request_seen & ~cross_acknowledge;
   assign writing = access & cross_write;
   assign start = writing & (cross_address == 8'h10) & cross_wdata[0];
+  assign activity_snapshot = writing & (cross_address == 8'h28) & cross_wdata[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,6 +102,15 @@ module rtu_top_registers
       8'h1C: read_value = {25'd0, fail[QUEUE_MACROS +: TOP_MACROS], fail[0 +: QUEUE_MACROS]};
       8'h20: read_value = {17'd0, first_error_treelet, 6'd0, invalid_launch_seen, axi_error_seen};
       8'h24: read_value = {22'd0, rays_in_flight};
+      8'h2C: read_value = activity_cycles;
+      8'h30: read_value = activity_steps[0];
+      8'h34: read_value = activity_busy[0];
+      8'h38: read_value = activity_steps[1];
+      8'h3C: read_value = activity_busy[1];
+      8'h40: read_value = activity_steps[2];
+      8'h44: read_value = activity_busy[2];
+      8'h48: read_value = activity_steps[3];
+      8'h4C: read_value = activity_busy[3];
       default: read_value = '0;
     endcase
   end

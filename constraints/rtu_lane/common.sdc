@@ -52,6 +52,10 @@ set_output_delay {*}$outside -min 0 $record_outputs
 set_input_delay {*}$outside -max $store_budget $record_inputs
 set_input_delay {*}$outside -min 0 $record_inputs
 
+# activity strobes to the top's counters, registered beside the ray store
+set_output_delay {*}$outside -max $store_budget [get_ports {stat_step stat_busy*}]
+set_output_delay {*}$outside -min 0 [get_ports {stat_step stat_busy*}]
+
 # AXI4 read port on the outer edge: the top's 530 ps plus the buffer in the 5 um band
 set axi_budget 545
 set axi_outputs [get_ports -filter "direction == output" axi_*]

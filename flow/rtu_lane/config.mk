@@ -11,8 +11,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # Outline and its derivation: runs/outlines.rst
-export DIE_AREA = 0 0 157.518 133.92
-export CORE_AREA = 1.08 1.08 156.438 132.84
+export DIE_AREA = 0 0 157.518 102.06
+export CORE_AREA = 1.08 1.08 156.438 100.98
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
 # scan

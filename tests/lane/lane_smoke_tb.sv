@@ -109,6 +109,8 @@ module lane_smoke_tb;
     .done_valid(done_valid),
     .done_ready(done_ready),
     .done_data(done_data),
+    .stat_step(),
+    .stat_busy(),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
     .axi_araddr(axi_araddr),

@@ -88,8 +88,8 @@ else
   status=1
 fi
 
-echo "== lane smoke bench with 1, 3 and 4 box units"
-for units in 1 3 4; do
+echo "== lane smoke bench with 2, 3 and 4 box units"
+for units in 2 3 4; do
   mkdir -p "$out/units$units"
   sed "s/localparam int BOX_UNITS = [0-9]*;/localparam int BOX_UNITS = $units;/" rtl/rtu_pkg.sv > "$out/units$units/rtu_pkg.sv"
   if verilator $flags --top-module lane_smoke_tb -Mdir "$out/units$units/obj" "$out/units$units/rtu_pkg.sv" $lane_rtl \

@@ -468,6 +468,69 @@ module top_smoke_tb;
     ready_percent = 100;
     finished.delete();
 
+    $display("== activity counters after the idle lanes");
+    begin
+      logic [31:0] first_cycles;
+      logic [31:0] second_cycles;
+      logic [31:0] steps [4];
+      logic [31:0] busy;
+      longint first_written;
+      longint second_written;
+      longint total_steps;
+
+      // Take a snapshot and read every count
+      csr_access(1'b1, 8'h28, 32'h1, value);
+      first_written = cycle;
+      csr_access(1'b0, 8'h28, '0, value);
+      if (value != 32'h0) begin
+        $display("ERROR: ACTIVITY_CONTROL reads %h", value);
+        errors++;
+      end
+      csr_access(1'b0, 8'h2C, '0, first_cycles);
+      total_steps = 0;
+      for (int l = 0; l < 4; l++) begin
+        csr_access(1'b0, 8'(8'h30 + 8 * l), '0, steps[l]);
+        csr_access(1'b0, 8'(8'h34 + 8 * l), '0, busy);
+        $display("   lane %0d: %0d steps, %0d busy unit-cycles", l, steps[l], busy);
+        if (busy != 4 * steps[l]) begin
+          $display("ERROR: lane %0d busy count %0d is not four per step", l, busy);
+          errors++;
+        end
+        total_steps += steps[l];
+      end
+      $display("   %0d cycles, %0d steps", first_cycles, total_steps);
+      if (total_steps == 0 || first_cycles == 0 || longint'(first_cycles) > first_written) begin
+        $display("ERROR: snapshot of %0d cycles and %0d steps after %0d bench cycles", first_cycles, total_steps,
+                 first_written);
+        errors++;
+      end
+
+      // Check that the snapshot holds, and that a second one moves the cycle count alone
+      repeat (200) @(posedge clk);
+      csr_access(1'b0, 8'h2C, '0, value);
+      if (value != first_cycles) begin
+        $display("ERROR: ACTIVITY_CYCLES changed from %0d to %0d without a snapshot", first_cycles, value);
+        errors++;
+      end
+      csr_access(1'b1, 8'h28, 32'h1, value);
+      second_written = cycle;
+      csr_access(1'b0, 8'h2C, '0, second_cycles);
+      $display("   second snapshot %0d cycles later, %0d by the bench", second_cycles - first_cycles,
+               second_written - first_written);
+      if ((second_cycles - first_cycles) > second_written - first_written + 24
+          || (second_cycles - first_cycles) + 24 < second_written - first_written) begin
+        $display("ERROR: the cycle count moved %0d between snapshots", second_cycles - first_cycles);
+        errors++;
+      end
+      for (int l = 0; l < 4; l++) begin
+        csr_access(1'b0, 8'(8'h30 + 8 * l), '0, value);
+        if (value != steps[l]) begin
+          $display("ERROR: lane %0d counted %0d steps while idle", l, value - steps[l]);
+          errors++;
+        end
+      end
+    end
+
     $display("== 20 rays whose second treelet load fails");
     csr_access(1'b1, 8'h20, 32'h3, value);
     csr_access(1'b0, 8'h20, '0, value);
