@@ -24,6 +24,7 @@ flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   PROJECT_ROOT=$(FLOW_ROOT) \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   FLOW_VARIANT=base \
+  FLOW_VIEW_VARIANT=$(FLOW_VIEW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS_$(1)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(2).tcl
@@ -99,25 +100,34 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 # session of its own and without the SDC's driving cells. FLOW_VIEW_STAGE=4_cts gives early views
 # from the partitions with their clock trees, whose pins no longer move, for placing the top while
 # the partitions route; the top's later stages then read the routed views (views-LEVEL).
+# The routed views come from the partitions' ECO rounds (variant eco), whose 6_final.odb make builds
+# with eco-LEVEL when it is missing; the earlier stages' views come from the base variant.
 FLOW_VIEW_STAGE ?= 6_final
 FLOW_VIEW_GOAL_3_place = place
 FLOW_VIEW_GOAL_4_cts = cts
 FLOW_VIEW_GOAL_6_final = final
+ifeq ($(FLOW_VIEW_STAGE),6_final)
+FLOW_VIEW_VARIANT ?= eco
+else
+FLOW_VIEW_VARIANT ?= base
+endif
+flow_view_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VIEW_VARIANT)
+flow_view_script = $(call flow_script,$(1),abstract) FLOW_VARIANT=$(FLOW_VIEW_VARIANT) VIEW_STAGE=$(FLOW_VIEW_STAGE)
 
 define flow_abstract_rules
-$(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/$(FLOW_VIEW_STAGE).odb
-	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
+$(call flow_view_results,$(1))/$(1).lef: $(call flow_view_results,$(1))/$(FLOW_VIEW_STAGE).odb
+	$$(call flow_view_script,$(1)) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$$(call flow_view_script,$(1)) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$$(call flow_view_script,$(1)) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
 
 abstract-$(1): $(FLOW_VIEW_GOAL_$(FLOW_VIEW_STAGE))-$(1)
-	$$(flow_submake) $(call flow_results,$(1))/$(1).lef
+	$$(flow_submake) $(call flow_view_results,$(1))/$(1).lef
 
 # write the views again from what the partition's folder holds now
 views-$(1):
-	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$$(call flow_script,$(1),abstract) VIEW_STAGE=$(FLOW_VIEW_STAGE) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
+	$$(call flow_view_script,$(1)) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$$(call flow_view_script,$(1)) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$$(call flow_view_script,$(1)) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
 
 .PHONY: abstract-$(1) views-$(1)
 endef
@@ -154,6 +164,8 @@ ECO_MODES ?= func shift bist
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
+# clock pin slew at the fast corner, in ps, above which a pin moves to another leaf buffer
+ECO_CLOCK_SLEW ?= 55
 ECO_THREADS ?= 3
 
 flow_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -173,7 +185,7 @@ eco-$(1):
 	  ECO_SDC=$(call flow_eco_source,$(1))/6_final.sdc \
 	  ECO_SPEF=$$(abspath $$(ECO_SPEF)) ECO_MODES='$$(ECO_MODES)' \
 	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
-	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL)
+	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$$(ECO_CLOCK_SLEW)
 	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
 	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
 	cp $(call flow_eco_source,$(1))/1_2_yosys.v $(call flow_eco_results,$(1))/
@@ -182,5 +194,9 @@ eco-$(1):
 endef
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_eco_rules,$(level))))
+
+# an ECO round for a partition's routed views when none has run
+$(foreach level,$(FLOW_PARTITIONS),$(eval \
+$(FLOW_BUILD)/$(level)/results/asap7/$(level)/eco/6_final.odb: ; $$(flow_submake) eco-$(level)))
 
 .DEFAULT_GOAL := $(flow_saved_goal)

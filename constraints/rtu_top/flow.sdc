@@ -16,3 +16,8 @@ set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 # Give mbist_en no outside delay either: it is a static mode pin that changes only during reset,
 # and sign-off holds it constant in every mode.
 set_input_delay {*}$core_clock -max 0 [get_ports mbist_en]
+
+# Cut both mode pins from every path in the flow. Each reaches its loads from the die edge with no
+# register, so repair can only spend buffers on paths that no sign-off mode times, as each mode holds
+# both pins constant by case analysis.
+set_false_path -from [get_ports {scan_en mbist_en}]

@@ -8,8 +8,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # partitions
 # Their views come from the routed partitions (flow.mk, abstract-LEVEL), or from the placed ones when
 # FLOW_VIEW_STAGE=3_place, in which case every figure that crosses a partition edge is an estimate.
+# The partitions' folders stand beside the top's own, so a build folder of FLOW_BUILD holds its views,
+# in the variant that flow.mk names (FLOW_VIEW_VARIANT).
 FLOW_PARTITIONS = rtu_lane rtu_queue
-flow_partition_results = $(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base
+flow_build = $(abspath $(or $(WORK_HOME),$(PROJECT_ROOT)/build/$(DESIGN_NAME))/..)
+flow_partition_results = $(flow_build)/$(1)/results/asap7/$(1)/$(or $(FLOW_VIEW_VARIANT),base)
 export SYNTH_BLACKBOXES = $(FLOW_PARTITIONS)
 
 # slang checks the instances inside a black box too, so the partitions' macros need Liberty views here.
@@ -25,9 +28,14 @@ export FAST_LIB_FILES += $(foreach level,$(FLOW_PARTITIONS),$(call flow_partitio
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# Outline and its derivation: runs/outlines.rst
-export DIE_AREA = 0 0 323.244 437.13
-export CORE_AREA = 1.08 1.08 322.164 436.05
+# The die follows the lane's view: two lanes and a 6.048 um channel across, and two lanes, their
+# channels and bands and the 141.13 um strip up the die, with the 1.08 um core inset all round
+# (runs/outlines.rst).
+flow_lane_lef = $(call flow_partition_results,rtu_lane)/rtu_lane.lef
+flow_outline = $(shell awk '$$1 == "SIZE" { width = 2 * $$2 + 6.048 + 2 * 1.08; height = 2 * $$4 + 141.13 + 2 * (8 + 5 + 1.08); \
+  printf "%.3f %.3f %.3f %.3f", width, height, width - 1.08, height - 1.08; exit }' $(flow_lane_lef))
+export DIE_AREA = 0 0 $(wordlist 1,2,$(flow_outline))
+export CORE_AREA = 1.08 1.08 $(wordlist 3,4,$(flow_outline))
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/bumps.tcl
 export MAX_ROUTING_LAYER = M7
@@ -42,19 +50,15 @@ export SCAN_CHAINS = clk:TOP_CHAINS csr_clk:TOP_CSR_CHAINS
 
 # placement
 export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_pre_top.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post_top.tcl
 
 # global route
+# The repair after global routing ends in an incremental route, which stops on any overflow
+# (GRT-0232), so the first route must end without overflow too. It did once the band buffers whose
+# nets cross a lane were moved into the channels (cts_post.tcl).
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
-# After 30 extra iterations the router still counted 778 overflow (M4 497, M6 231) while its own
-# congestion report listed two gcells with one track over each, so the rest lies where the report
-# shows none. The detailed router judges it instead.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The repair after global routing ends in an incremental route, which stops on any overflow left
-# (GRT-0232), so the top takes its timing repair at the clock-tree stage and its last repairs by ECO.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# detailed route
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/fillcell_pre_top.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl

@@ -66,12 +66,12 @@ if { [llength $queues] != 1 } {
 lassign [master_size [lindex $queues 0]] queue_width queue_height
 place_at [lindex $queues 0] $core_left [expr { $strip_top - $queue_height }] R0
 
-# ray store, centre of the strip
+# ray store, one channel east of the queue
 # Each bank's origin and state macros face one logic column, which holds that bank's controller.
 # The two banks stand back to back with a gap between the state macros, below the lanes' inner
 # corners, where the lane ports' registers sit and the lane buses turn into the strip. In the first
 # pass the state macros stood back to back there, and the global route overflowed over them. The
-# store keeps a gap to the queue, whose request, grant and append pins face east.
+# store keeps a channel to the queue, whose request, grant and append pins face east.
 set origins [macro_insts fakeram7_256x256]
 set states [macro_insts fakeram_256x128]
 if { [llength $origins] != 2 || [llength $states] != 2 } {
@@ -81,11 +81,16 @@ lassign [master_size [lindex $origins 0]] origin_width store_height
 lassign [master_size [lindex $states 0]] state_width
 set store_column 24.0
 set store_gap 8.0
-set queue_gap 10.0
 set store_width [expr { 2 * ($origin_width + $store_column + $state_width) + $store_gap }]
-set queue_right [expr { $core_left + $queue_width }]
-set x [expr { max(($core_left + $core_right - $store_width) / 2, $queue_right + $queue_gap) }]
-set x [expr { round($x / 0.054) * 0.054 }]
+
+# The placed queue can stand a little east of the core edge, so the channel is measured from its box
+# and rounded down to the site grid.
+set queue_right [ord::dbu_to_microns [[[lindex $queues 0] getBBox] xMax]]
+set x [expr { floor(($queue_right + $channel) / 0.054 + 1e-6) * 0.054 }]
+if { $x + $store_width > $core_right } {
+  error "macros: the ray store does not fit east of the queue"
+}
+puts [format "macros: channel from the queue to the ray store %.3f um" [expr { $x - $queue_right }]]
 set y [expr { ($strip_bottom + $strip_top - $store_height) / 2 }]
 set y [expr { round($y / 0.27) * 0.27 }]
 place_at [lindex $origins 0] $x $y MY

@@ -63,51 +63,148 @@ foreach entry $::rtu_macro_clock_pins {
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
-# 2. Repeat long partition clock wires
-#    The tree builder joins each partition's clock pin to the nearest buffer of its macro branch,
-#    and a pin far from that buffer is clocked late by the wire alone (lane 1's pin lay about 110 um
-#    from its buffer and was clocked 32 ps after lane 0). A clock buffer halfway along such a wire
-#    brings the partition back in line with the others.
-set repeat_distance 50.0
-set repeater_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] || [string match "fake*" [$master getName]] } {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  set driver ""
-  foreach other [$net getITerms] {
-    if { [$other isOutputSignal] } {
-      set driver [$other getInst]
+# 2. Feed the partitions' clock pins (taken off in cts_pre.tcl)
+#    Each partition gets a branch of its own from the clock pin's first repeater, timed so that its
+#    flops, at its own insertion delay behind its clock pin, line up with the top's registers: the pin's
+#    target arrival is the registers' mean arrival less the partition's insertion delay from its view.
+#    A branch takes one buffer in the middle of every 120 um or less, and delay buffers are added next
+#    to the pin until the pin is within half a buffer of its target. Arrivals are the late ones at the
+#    slow corner, against the slow view's insertion delay. Branches taken from the root of the register
+#    tree instead reached the lanes 15 to 37 ps late, since the root lies 100 to 150 ps behind the clock
+#    pin, and hold repair then added 4,869 buffers.
+if { [llength $::rtu_partition_clock_pins] > 0 } {
+  set repeater_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set units [$block getDefUnits]
+  set branch_step 120.0
+
+  # the partition's insertion delay, the mean of the view's clock tree paths at the slow corner
+  proc rtu_insertion_delay { master_name } {
+    foreach path $::env(SLOW_LIB_FILES) {
+      if { [file tail $path] ne "${master_name}_slow.lib" } {
+        continue
+      }
+      set stream [open $path]
+      set text [read $stream]
+      close $stream
+      set values [regexp -all -inline \
+        {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text]
+      set delays [lmap {match value} $values { set value }]
+      if { [llength $delays] == 0 } {
+        error "cts_post: no clock tree path in $path"
+      }
+      return [expr { [tcl::mathop::+ {*}$delays] / [llength $delays] }]
     }
-  }
-  if { $driver eq "" } {
-    continue
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set driver_box [$driver getBBox]
-  set driver_x [expr { ([$driver_box xMin] + [$driver_box xMax]) / 2 }]
-  set driver_y [expr { ([$driver_box yMin] + [$driver_box yMax]) / 2 }]
-  set distance [expr { (abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double([$block getDefUnits]) }]
-  if { $distance <= $repeat_distance } {
-    continue
+    error "cts_post: no slow view of $master_name in SLOW_LIB_FILES"
   }
 
-  # buffer halfway, on a net of its own to the pin
-  set name "clkrep_[$inst getName]"
-  set repeater [odb::dbInst_create $block $repeater_master $name]
-  set repeated [odb::dbNet_create $block "${name}_clk"]
-  $repeated setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $repeated
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $repeated
-  $repeater setLocation [expr { ($pin_x + $driver_x) / 2 }] [expr { ($pin_y + $driver_y) / 2 }]
-  $repeater setPlacementStatus PLACED
-  puts [format "cts_post: %s/clk %.1f um from %s, repeated by %s" [$inst getName] $distance \
-    [$driver getName] $name]
+  # the tap: the output of the first repeater behind the clock port, which the builder puts next to
+  # the pin, or else the port's own net
+  proc rtu_tap { port_name } {
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] == 1 } {
+      set inst [[lindex $loads 0] getInst]
+      if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+        return [list [[$inst findITerm Y] getNet] {*}[$inst getLocation]]
+      }
+    }
+    return [list $net {*}$location]
+  }
+
+  proc rtu_add_buffer { block master name input output x y } {
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr { int($x) }] [expr { int($y) }]
+    $inst setPlacementStatus PLACED
+    return $inst
+  }
+
+  # build each branch
+  set branches {}
+  foreach entry $::rtu_partition_clock_pins {
+    lassign $entry inst_name pin port
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [rtu_tap $port] tap_net tap_x tap_y
+    set distance [expr { (abs($pin_x - $tap_x) + abs($pin_y - $tap_y)) / double($units) }]
+    set count [expr { max(1, int(ceil($distance / $branch_step))) }]
+    set net $tap_net
+    for { set index 1 } { $index <= $count } { incr index } {
+      set fraction [expr { ($index - 0.5) / $count }]
+      set x [expr { $tap_x + $fraction * ($pin_x - $tap_x) }]
+      set y [expr { $tap_y + $fraction * ($pin_y - $tap_y) }]
+      set name "clkfeed_${inst_name}_$index"
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      rtu_add_buffer $block $repeater_master $name $net $output $x $y
+      set net $output
+    }
+    $iterm connect $net
+    dict set branches $inst_name [list $iterm $net $count [rtu_insertion_delay [[$inst getMaster] getName]]]
+  }
+
+  # the top's registers on the partitions' clock, with their late arrival at the slow corner
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if { [get_full_name $source] eq $port } {
+        lappend clocks $clock
+      }
+    }
+  }
+  set registers {}
+  foreach pin [all_registers -clock $clocks -clock_pins] {
+    if { [regexp {^(SDF|DFF)} [[[$pin instance] cell] name]] } {
+      lappend registers $pin
+    }
+  }
+  proc rtu_mean_arrival { pins } {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    }
+    return [expr { $total / [llength $pins] }]
+  }
+
+  # pad each branch next to its pin up to its target
+  set_propagated_clock [all_clocks]
+  set open_branches [dict keys $branches]
+  for { set round 0 } { $round < 12 && [llength $open_branches] > 0 } { incr round } {
+    estimate_parasitics -placement
+    set register_mean [rtu_mean_arrival $registers]
+    set still_open {}
+    foreach inst_name $open_branches {
+      lassign [dict get $branches $inst_name] iterm net count insertion
+      set arrival [rtu_mean_arrival [get_pins $inst_name/clk]]
+      set target [expr { $register_mean - $insertion }]
+      puts [format "cts_post: %s/clk %.1f ps, target %.1f ps (registers %.1f ps, insertion %.1f ps), %d buffers" \
+        $inst_name $arrival $target $register_mean $insertion $count]
+      if { $arrival >= $target - 15.0 } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr count
+      set name "clkfeed_${inst_name}_$count"
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      $iterm disconnect
+      rtu_add_buffer $block $repeater_master $name $net $output $pin_x $pin_y
+      $iterm connect $output
+      dict set branches $inst_name [list $iterm $output $count $insertion]
+      lappend still_open $inst_name
+    }
+    set open_branches $still_open
+  }
 }
 
 # 3. Source the flow SDC again now that the tree exists, so that the port budgets count from the

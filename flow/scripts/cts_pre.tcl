@@ -38,8 +38,25 @@ proc rtu_clock_port { net } {
 }
 
 set ::rtu_macro_clock_pins {}
+set ::rtu_partition_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+
+  # Take hardened partitions' clock pins off as well. The builder would give them a macro tree of
+  # their own and delay the whole register tree to their insertion delay at the end of that tree, which
+  # put the top's registers at 506 ps; cts_post.tcl feeds each partition on a branch of its own.
+  if { [$master isBlock] && ![string match "fake*" [$master getName]] } {
+    set iterm [$inst findITerm clk]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      set port [rtu_clock_port [$iterm getNet]]
+      if { $port eq "" } {
+        error "cts_pre: [$inst getName]/clk is not driven from a clock port through buffers"
+      }
+      lappend ::rtu_partition_clock_pins [list [$inst getName] clk $port]
+      $iterm disconnect
+    }
+    continue
+  }
   if { ![string match "fake*" [$master getName]] } {
     continue
   }
@@ -62,4 +79,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     error "cts_pre: [$inst getName] has no connected clock pin"
   }
 }
-puts "cts_pre: [llength $::rtu_macro_clock_pins] memory clock pins taken off the clock net"
+puts "cts_pre: [llength $::rtu_macro_clock_pins] memory and [llength $::rtu_partition_clock_pins] partition clock pins taken off the clock net"

@@ -87,6 +87,60 @@ foreach net [$block getNets] {
   }
 }
 
+# move clock pins off slow leaf wires
+# The router can reach a register's clock pin by a long detour round a macro, and its clock edge is
+# then slow at every corner (sign-off holds clock pins to 60 ps at the typical corner). Such a pin
+# moves to the nearest other leaf buffer of its clock, and both leaf nets are routed again.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+read_mode [lindex $modes 0]
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_* [$inst getName]] } {
+    lappend leaf_buffers $inst
+  }
+}
+set clock_moves 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if { $net eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> clock_name] } {
+    continue
+  }
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+  set slew [get_property $pin slew_min_rise]
+  if { $slew <= $clock_slew_limit } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach buffer $leaf_buffers {
+    set output [$buffer findITerm Y]
+    set leaf_net [$output getNet]
+    if { $leaf_net eq "NULL" || $leaf_net eq $net || ![string match "clknet_leaf_*_$clock_name" [$leaf_net getName]] } {
+      continue
+    }
+    lassign [$buffer getLocation] bx by
+    set distance [expr { abs($bx - $x) + abs($by - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    continue
+  }
+  note [format "clock pin %s/CLK at %.1f ps moved from %s to %s, %.1f um away" [$inst getName] $slew \
+    [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  $iterm disconnect
+  $iterm connect $best
+  incr clock_moves
+}
+note "clock pins moved $clock_moves"
+
 # repair on the extracted wires
 # New and changed nets are estimated from placement, because the resizer can't rebuild its trees
 # from the guides of a routed database (RSZ-0074). The source fell back to those guides between

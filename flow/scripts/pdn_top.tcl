@@ -15,9 +15,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0 \
-  -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0 \
+# End the M7 straps at the core edge, because the AXI4 and test pins take M7 at the die edge and
+# nothing outside the core joins the straps. M8 and M9 carry no signal pins and run to the die edge.
+# An M7 strap still runs on to the last M8 strap that it meets, so the M8 offset keeps that strap
+# inside the core: at 1.6 um the 373.41 um die's last one ends 0.1 um below the core's top edge.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 1.6 \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 25.0 -offset 9.7 \
   -extend_to_boundary
