@@ -85,18 +85,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +scene=workload +rays=1536",
+      "+test=workload +scene=workload +rays=1536 +first=2816 +span=64",
       "+test=stalls +scene=workload +rays=500 +seed=2",
       "+test=resets +scene=workload +rays=400 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=axi_error +scene=axi_error +seed=4",
       "+test=bist +scene=small +seed=5",
       "+test=equal_t +scene=equal_t +seed=6 +boxes=1536",
-      "+test=deep +scene=deep +seed=7",
-      "+test=shortstack +scene=shortstack +seed=21 +links=1024",
+      "+test=deep +scene=deep +seed=7 +then=repeat +then_leaves=13008",
+      "+test=shortstack +scene=shortstack +seed=21 +links=1024 +then=descent",
       "+test=one_entry +scene=one_entry +seed=9",
       "+test=hitstorm +scene=workload +rays=1200 +seed=10",
       "+test=all512 +scene=workload +rays=700 +seed=11",
-      "+test=invalid +scene=invalid +seed=12 +launches=6000"
+      "+test=invalid +scene=invalid +seed=12 +launches=65600"
     ]
   },
   "spec": "doc/specification.rst",

@@ -423,6 +423,8 @@ def write_scene(scene, directory, seed):
         ("hit responses", total.hit_responses),
         ("exits after a hit (merging write)", total.merge_exits),
     ]
+    if hasattr(total, "repeated_requests"):
+        rows.append(("repeated leaf requests", total.repeated_requests))
     width = max(len(name) for name, _ in rows)
     rule = "=" * width + " " + "=" * 10
     lines = [title, "=" * len(title), ""]
@@ -622,6 +624,43 @@ def fill_column(rng, root, centre, half_size, triangles, prim_ids, hit_chance, z
         stack.extend(node.children)
 
 
+def unbalanced_root():
+    """Root treelet with one full branch down to level 3, where nodes a and b have four inner
+    children each. Links are numbered in reverse node order. Returns root, a, b and level 1."""
+    def leaves(count):
+        return [Leaf([]) for _ in range(count)]
+
+    node_a = Branch([Branch(leaves(4)) for _ in range(4)])
+    node_b = Branch([Branch(leaves(4)) for _ in range(4)])
+    level3 = [node_a, node_b, Branch(leaves(4)), Branch(leaves(4))]
+    level2 = [Branch(level3)] + [Branch(leaves(4)) for _ in range(3)]
+    level1 = [Branch(level2)] + [Branch(leaves(4)) for _ in range(3)]
+    root = Branch(level1)
+    root.reverse_links = True
+    return root, node_a, node_b, level1
+
+
+def add_links(rng, node_a, node_b, level1):
+    """Random treelets linked below a and b and in the three other level-1 nodes.
+
+    Returns the linked treelets in the order drawn and the first one below each node.
+    """
+    links_left = [6]
+    pending = [(node_a.children[0], 3), (node_b.children[0], 3)]
+    pending += [(node, 3) for node in level1[1:]]
+    drawn = []
+    first_link = {}
+    while pending:
+        node, slot = pending.pop(0)
+        child, slots = random_treelet(rng, 40, (1.0, 0.8, 0.7, 0.6, 0.0), 0.1, links_left)
+        child.cut = True
+        node.children[slot] = child
+        drawn.append(child)
+        first_link.setdefault(id(node), child)
+        pending.extend(slots)
+    return drawn, first_link
+
+
 def scene_deep(seed):
     rng = random.Random(seed)
     centre = (20000.0, 20000.0)
@@ -639,18 +678,7 @@ def scene_deep(seed):
         prim_ids.append(next_id())
         leaf.prims.append(len(triangles) - 1)
 
-    def leaves(count):
-        return [Leaf([]) for _ in range(count)]
-
-    # root treelet: one full branch down to level 3, where nodes a and b
-    # have four inner children each
-    node_a = Branch([Branch(leaves(4)) for _ in range(4)])
-    node_b = Branch([Branch(leaves(4)) for _ in range(4)])
-    level3 = [node_a, node_b, Branch(leaves(4)), Branch(leaves(4))]
-    level2 = [Branch(level3)] + [Branch(leaves(4)) for _ in range(3)]
-    level1 = [Branch(level2)] + [Branch(leaves(4)) for _ in range(3)]
-    root = Branch(level1)
-    root.reverse_links = True
+    root, node_a, node_b, level1 = unbalanced_root()
 
     # heights that fix the walk order: a before b, b's children 0, 1, 2, 3
     place(node_a.children[0].children[0], column_triangles(rng, centre, half_size, 61000, False))
@@ -662,17 +690,7 @@ def scene_deep(seed):
     place(node_b.children[1].children[0], corner_triangle(centre, half_size, 59000, (-0.5, -0.5), 0.7))
 
     # links: below a and b, and in the three other level-1 nodes
-    links_left = [6]
-    pending = [(node_a.children[0], 3), (node_b.children[0], 3)]
-    pending += [(node, 3) for node in level1[1:]]
-    first_link = {}
-    while pending:
-        node, slot = pending.pop(0)
-        child, slots = random_treelet(rng, 40, (1.0, 0.8, 0.7, 0.6, 0.0), 0.1, links_left)
-        child.cut = True
-        node.children[slot] = child
-        first_link.setdefault(id(node), child)
-        pending.extend(slots)
+    _, first_link = add_links(rng, node_a, node_b, level1)
 
     # the first ray group's nearest hit, in the treelet linked below a
     below_a = first_link[id(node_a.children[0])]
@@ -700,6 +718,102 @@ def scene_deep(seed):
         "a short t_max."
     ]
     return make_scene("deep", root, triangles, prim_ids, make_ray, 16, rng, notes)
+
+
+def scene_repeat(seed):
+    rng = random.Random(seed)
+    centre = (20000.0, 20000.0)
+    half_size = 600.0
+    triangles = []
+    prim_ids = []
+    counter = [7000]
+
+    def next_id():
+        counter[0] += rng.randint(1, 7)
+        return counter[0]
+
+    # the tree of the scene deep, with its links drawn anew
+    root, node_a, node_b, level1 = unbalanced_root()
+    drawn, _ = add_links(rng, node_a, node_b, level1)
+
+    # one hit, below every other box, in a treelet that the rays walk twice
+    walked_twice = drawn[4]
+    triangles.append(column_triangles(rng, centre, half_size, 1500, True))
+    prim_ids.append(next_id())
+    first_leaf(walked_twice).prims.append(0)
+    fill_column(rng, root, centre, half_size, triangles, prim_ids, 0.0, (3000, 50000), next_id)
+    square = ((centre[0] - 0.75 * half_size, centre[0] - 0.55 * half_size),) * 2
+
+    def make_ray(rng, index):
+        return column_ray(rng, square, 64000.25, 1.0e6)
+
+    notes = [
+        "The treelets of the scene deep, with other links, all placed in one column that the rays "
+        "run down. Every triangle but one covers only the half of its box that the rays avoid, and "
+        "the one that they hit lies below every other box, so a hit prunes nothing and the walk is "
+        "the same whatever the order of the responses. Two treelets numbered above a dropped link "
+        "are walked before the descent that finds it and again after it, so each ray sends the leaf "
+        "requests of those treelets twice, among them the request for the leaf that holds its hit."
+    ]
+    scene = make_scene("repeat", root, triangles, prim_ids, make_ray, 8, rng, notes)
+
+    # Check that every ray repeats the leaf of its hit
+    counts = {}
+    answer = scene.table.answer
+
+    def counted(index, reference, t_min, t_max):
+        counts[(index, reference)] = counts.get((index, reference), 0) + 1
+        return answer(index, reference, t_min, t_max)
+
+    scene.table.answer = counted
+    run_scene(Nodes(scene.assembly.words), scene.rays, scene.table)
+    scene.table.answer = answer
+    hit_leaf = scene.assembly.leaf_of_prim[0]
+    if any(counts.get((index, hit_leaf), 0) != 2 for index in range(len(scene.rays))):
+        raise RuntimeError("repeat: the rays do not request the leaf of their hit twice")
+    scene.statistics.repeated_requests = sum(n - 1 for n in counts.values())
+    return scene
+
+
+def scene_descent(seed):
+    rng = random.Random(seed)
+    centre = (52000.0, 30000.0)
+    half_size = 400.0
+    triangles = []
+    prim_ids = []
+    counter = [3000]
+
+    def next_id():
+        counter[0] += rng.randint(1, 9)
+        return counter[0]
+
+    def treelet_at(z, hit):
+        triangles.append(column_triangles(rng, centre, half_size, z, hit))
+        prim_ids.append(next_id())
+        branch = Branch([Leaf([len(triangles) - 1])])
+        branch.cut = True
+        return branch
+
+    # treelets 2 to 4 below treelet 1, then 5 and 6, all linked from the roots' only nodes
+    first = Branch([treelet_at(30000, True), treelet_at(35000, False), treelet_at(20000, False)])
+    first.cut = True
+    root = Branch([first, treelet_at(40000, True), treelet_at(10000, False), Leaf([])])
+    fill_column(rng, root, centre, half_size, triangles, prim_ids, 0.0, (50000, 50000), next_id)
+    square = ((centre[0] - 0.75 * half_size, centre[0] - 0.55 * half_size),
+              (centre[1] - 0.75 * half_size, centre[1] - 0.55 * half_size))
+
+    def make_ray(rng, index):
+        return column_ray(rng, square, 64000.25, 1.0e6)
+
+    notes = [
+        "Seven treelets in one column that the rays run down. The root's node links treelets "
+        "1, 5 and 6, and treelet 1 links 2, 3 and 4, so the short stack drops 6, 5 and 4 and K "
+        "ends at 4. The ray walks 2, where it hits, and 3, and starts a descent. The root gives "
+        "the candidate 1, below K, whose walk finds no candidate, because the hit in 2 prunes the "
+        "box of 4. The descent then goes on from K = end(1) + 1 = 5 and finds 5, which holds the "
+        "nearest hit. A descent that takes a wrong end for treelet 1 misses it."
+    ]
+    return make_scene("descent", root, triangles, prim_ids, make_ray, 64, rng, notes)
 
 
 def scene_shortstack(seed):
@@ -956,6 +1070,8 @@ SCENES = {
     "invalid": (scene_invalid, 16),
     "one_entry": (scene_one_entry, 17),
     "axi_error": (scene_axi_error, 18),
+    "repeat": (scene_repeat, 19),
+    "descent": (scene_descent, 20),
 }
 
 

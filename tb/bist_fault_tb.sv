@@ -1,4 +1,4 @@
-// Bowsaw-RTU memory BIST with a faulty node-buffer model
+// Bowsaw-RTU memory BIST with faulty macro models
 
 `timescale 1ns / 1ps
 
@@ -7,11 +7,11 @@ module bist_fault_tb;
   import rtu_pkg::*;
   import rtu_tb_pkg::*;
 
-  // The faulty model replaces every fakeram7_64x256, so both node-buffer
-  // macros of every lane fail (lane L macros 0 and 1 at bits 7L and 7L + 1).
-  localparam logic [31:0] EXPECTED_FAIL_LANES = 32'h0060_C183;
-  localparam logic [31:0] EXPECTED_FAIL_OTHER = 32'h0000_0000;
   localparam longint TIMEOUT_CYCLES = 20000;
+
+  // BIST_FAIL_LANES has lane L's macros at bits 7L to 7L + 6: node buffers 0 and 1, slot words 0 to 4
+  localparam logic [31:0] LANE_NODE_BUFFERS = 32'h0060_C183;
+  localparam logic [31:0] LANE_SLOT_WORDS = 32'h0F9F_3E7C;
 
   real period_ns = 1.0667;
   real csr_period_ns = 10.0;
@@ -161,9 +161,41 @@ module bist_fault_tb;
     .csr_rdata(csr_rdata)
   );
 
+  // Fail bits that the faulty model named by +fault= must set; every macro of that type fails
+  function automatic void expected_fails(string fault, output logic [31:0] lanes, output logic [31:0] other,
+                                         output bit known);
+    known = 1;
+    lanes = '0;
+    other = '0;
+    case (fault)
+      "none": ;
+      "fakeram7_64x256": lanes = LANE_NODE_BUFFERS;
+      "fakeregfile_64x64": lanes = LANE_SLOT_WORDS;
+      "fakeram7_256x32": other = 32'h03;
+      "fakeregfile_128x64": other = 32'h04;
+      "fakeram7_256x256": other = 32'h18;
+      "fakeram_256x128": other = 32'h60;
+      default: known = 0;
+    endcase
+  endfunction
+
   initial begin
     logic [31:0] value;
+    logic [31:0] expect_lanes;
+    logic [31:0] expect_other;
     int polls;
+    bit known;
+    bit failing;
+    string fault;
+
+    fault = "none";
+    void'($value$plusargs("fault=%s", fault));
+    expected_fails(fault, expect_lanes, expect_other, known);
+    failing = expect_lanes != 0 || expect_other != 0;
+    $display("BIST with fault %s: expecting BIST_FAIL_LANES %h and BIST_FAIL_OTHER %h", fault, expect_lanes, expect_other);
+    if (!known) begin
+      fail($sformatf("unknown fault %s", fault));
+    end
 
     // Release both resets after their minimum length
     fork
@@ -193,14 +225,22 @@ module bist_fault_tb;
     end
     $display("BIST_STATUS %h after %0d reads, cycle %0d", value, polls, cycle);
 
-    // Exactly the faulty macros fail
-    if (value[2:0] != 3'b011) begin
-      fail($sformatf("BIST_STATUS reads %h, expected done and fail", value));
+    // Exactly the macros of the faulty type fail
+    if (value[2:0] != {1'b0, failing, 1'b1}) begin
+      fail($sformatf("BIST_STATUS reads %h, expected done%s", value, failing ? " and fail" : " without fail"));
     end
-    u_csr.expect_value(REG_BIST_FAIL_LANES, 32'h0FFF_FFFF, EXPECTED_FAIL_LANES, "BIST_FAIL_LANES");
-    u_csr.expect_value(REG_BIST_FAIL_OTHER, 32'h0000_007F, EXPECTED_FAIL_OTHER, "BIST_FAIL_OTHER");
-    if (!mbist_done || !mbist_fail) begin
-      fail($sformatf("mbist_done %0d mbist_fail %0d after a failing run", mbist_done, mbist_fail));
+    u_csr.read(REG_BIST_FAIL_LANES, value);
+    $display("BIST_FAIL_LANES %h", value);
+    if (value != expect_lanes) begin
+      fail($sformatf("BIST_FAIL_LANES reads %h, expected %h", value, expect_lanes));
+    end
+    u_csr.read(REG_BIST_FAIL_OTHER, value);
+    $display("BIST_FAIL_OTHER %h", value);
+    if (value != expect_other) begin
+      fail($sformatf("BIST_FAIL_OTHER reads %h, expected %h", value, expect_other));
+    end
+    if (!mbist_done || mbist_fail != failing) begin
+      fail($sformatf("mbist_done %0d mbist_fail %0d at the end of the run", mbist_done, mbist_fail));
     end
 
     $display("FIGURE cycles %0d", cycle);

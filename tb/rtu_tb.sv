@@ -11,6 +11,13 @@ module rtu_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int READY_TIMEOUT = 200;
 
+  // A sustained cycle has at least this many rays in flight; a finished ray's ID is taken again a few
+  // cycles after its finish record
+  localparam int SUSTAINED_LIVE = RAYS - 32;
+
+  // Steps that a box unit may hold between its last busy cycle and its completion
+  localparam int STEPS_IN_UNIT = 8;
+
   // clocks and resets
   real period_ns = 1.0667;
   real csr_period_ns = 10.0;
@@ -69,14 +76,26 @@ module rtu_tb;
   int reset_low = 0;
   longint last_progress = 0;
   bit invalid_seen = 0;
-  int window_state = 0;
-  longint window_start = 0;
-  longint window_end = 0;
-  realtime window_start_ns = 0;
-  realtime window_end_ns = 0;
-  int window_finished = 0;
   int max_live = 0;
   longint max_cycles = 300000;
+  longint released = 0;
+
+  // activity snapshots, with the cycles in which the snapshot write was made
+  typedef struct {
+    longint write_start;
+    longint write_end;
+    realtime write_start_ns;
+    realtime write_end_ns;
+    logic [31:0] cycles;
+    logic [31:0] steps [LANES];
+    logic [31:0] busy [LANES];
+  } snapshot_t;
+
+  snapshot_t snapshots [$];
+
+  // cycles in which nearly every ray ID was in flight and launches were still waiting, from the first cycle
+  longint sustained_first = -1;
+  bit sustained [$];
 
   //--------------------------------------------------------------------------
   // Clocks
@@ -303,21 +322,13 @@ module rtu_tb;
       if (live_count > max_live) begin
         max_live = live_count;
       end
-
-      // Sustained window: all IDs in flight until the last launch
-      if (window_state == 0 && live_count >= RAYS) begin
-        window_state = 1;
-        window_start = cycle;
-        window_start_ns = $realtime;
-        window_finished = finished;
-      end
-      if (window_state == 1 && launch_taken == launch_order.size()) begin
-        window_state = 2;
-        window_end = cycle;
-        window_end_ns = $realtime;
-        window_finished = finished - window_finished;
-      end
     end
+
+    // Record whether nearly every ray ID is busy while launches wait
+    if (sustained_first < 0) begin
+      sustained_first = cycle;
+    end
+    sustained.push_back(rst_n && live_count >= SUSTAINED_LIVE && launch_taken < launch_order.size());
 
     // Watchdogs
     if (live_count == 0 && !launch_valid) begin
@@ -342,8 +353,9 @@ module rtu_tb;
   // Run helpers
 
   function automatic void end_run();
-    $display("launched %0d, finished %0d (%0d with error, %0d by AXI error), lost to reset %0d, leaf records %0d, hit responses %0d, most in flight %0d",
-             launched, finished, finished_error, finished_axi_error, lost_to_reset, leaf_records, hit_responses, max_live);
+    $display("launched %0d, finished %0d (%0d with error, %0d by AXI error), lost to reset %0d, leaf records %0d (%0d repeated), hit responses %0d, most in flight %0d",
+             launched, finished, finished_error, finished_axi_error, lost_to_reset, leaf_records, leaf_repeats, hit_responses,
+             max_live);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -456,6 +468,13 @@ module rtu_tb;
     end
   endfunction
 
+  // Launch `count` rays from scene index `first` on, going round a span of `span` rays
+  function automatic void order_span(int count, int first, int span);
+    for (int i = 0; i < count; i++) begin
+      launch_order.push_back((first + i % span) % ray_count);
+    end
+  endfunction
+
   // CAPABILITY and the treelet base
   task automatic check_capability();
     logic [31:0] value;
@@ -531,22 +550,215 @@ module rtu_tb;
     beat_gap_pct = 10;
   endtask
 
-  task automatic test_workload(int count);
+  // Snapshot the activity counts and read them; the snapshot falls inside the write's handshake
+  task automatic take_snapshot();
+    snapshot_t snapshot;
+    snapshot.write_start = cycle;
+    snapshot.write_start_ns = $realtime;
+    u_csr.write(REG_ACTIVITY_CONTROL, 32'h1);
+    snapshot.write_end = cycle;
+    snapshot.write_end_ns = $realtime;
+    u_csr.read(REG_ACTIVITY_CYCLES, snapshot.cycles);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_csr.read(REG_STEPS_LANE0 + 8'(REG_LANE_STRIDE * lane), snapshot.steps[lane]);
+      u_csr.read(REG_BUSY_LANE0 + 8'(REG_LANE_STRIDE * lane), snapshot.busy[lane]);
+    end
+    snapshots.push_back(snapshot);
+  endtask
+
+  // True when `history` holds 1 for every cycle from first to last
+  function automatic bit held_throughout(ref bit history [$], input longint history_first, input longint first,
+                                         input longint last);
+    if (history_first < 0 || first < history_first || last - history_first >= history.size()) begin
+      return 0;
+    end
+    for (longint at = first; at <= last; at++) begin
+      if (!history[at - history_first]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Longest run of consecutive snapshot intervals that qualify; returns the first and last snapshot
+  function automatic void longest_run(bit qualified [$], output int first, output int last);
+    int run_start;
+    first = -1;
+    last = -1;
+    run_start = -1;
+    for (int interval = 0; interval < qualified.size(); interval++) begin
+      if (!qualified[interval]) begin
+        run_start = -1;
+        continue;
+      end
+      if (run_start < 0) begin
+        run_start = interval;
+      end
+      if (last < 0 || interval + 1 - run_start > last - first) begin
+        first = run_start;
+        last = interval + 1;
+      end
+    end
+  endfunction
+
+  function automatic longint snapshot_difference(logic [31:0] later, logic [31:0] earlier);
+    return longint'(later - earlier);
+  endfunction
+
+  // Steps, busy unit-cycles and cycles between two snapshots
+  function automatic void window_counts(int first, int last, output longint cycles, output longint steps,
+                                        output longint busy);
+    cycles = snapshot_difference(snapshots[last].cycles, snapshots[first].cycles);
+    steps = 0;
+    busy = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      steps += snapshot_difference(snapshots[last].steps[lane], snapshots[first].steps[lane]);
+      busy += snapshot_difference(snapshots[last].busy[lane], snapshots[first].busy[lane]);
+    end
+  endfunction
+
+  // Check the snapshots against what the ports show. The cycle count starts when the core reset
+  // ends, which the synchronizer and the reset registers delay by up to RESET_ENTRY cycles, and each
+  // snapshot falls inside its own write. A step keeps its unit busy for four cycles before it
+  // completes, so a lane's busy count is at least four times its step count, and above that by
+  // the steps still in its units; the bench allows STEPS_IN_UNIT of them per unit.
+  function automatic void check_activity(int units);
+    longint cycles;
+    longint least;
+    longint most;
+    longint over;
+    least = snapshots[0].write_start - released - RESET_ENTRY;
+    most = snapshots[0].write_end - released;
+    if (longint'(snapshots[0].cycles) < least || longint'(snapshots[0].cycles) > most) begin
+      fail($sformatf("first activity snapshot holds cycle count %0d, the ports allow %0d to %0d since rst_n rose",
+                     snapshots[0].cycles, least, most));
+    end
+    foreach (snapshots[i]) begin
+      if (i > 0) begin
+        cycles = snapshot_difference(snapshots[i].cycles, snapshots[i - 1].cycles);
+        least = snapshots[i].write_start - snapshots[i - 1].write_end;
+        most = snapshots[i].write_end - snapshots[i - 1].write_start;
+        if (cycles < least || cycles > most) begin
+          fail($sformatf("activity snapshots %0d and %0d: the cycle count grows by %0d, the writes lie %0d to %0d cycles apart",
+                         i - 1, i, cycles, least, most));
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        over = longint'(snapshots[i].busy[lane]) - 4 * longint'(snapshots[i].steps[lane]);
+        if (over < 0 || over > 4 * STEPS_IN_UNIT * units ||
+            longint'(snapshots[i].busy[lane]) > longint'(units) * longint'(snapshots[i].cycles)) begin
+          fail($sformatf("activity snapshot %0d, lane %0d: %0d steps and %0d busy unit-cycles in %0d cycles", i, lane,
+                         snapshots[i].steps[lane], snapshots[i].busy[lane], snapshots[i].cycles));
+        end
+      end
+    end
+  endfunction
+
+  // Find the bench cycle at which each snapshot's counts stand, from the first snapshot, and check
+  // that every snapshot equals the bench's own count of stat_step and stat_busy there. Returns the
+  // offset from the snapshot's cycle count to the probe's index, or -1.
+  function automatic longint check_snapshots();
+    longint offset;
+    longint index;
+    longint best_offset;
+    int best_agreeing;
+    int agreeing;
+    bit equal;
+    best_offset = -1;
+    best_agreeing = -1;
+    for (longint at = snapshots[0].write_start - 8; at <= snapshots[0].write_end; at++) begin
+      offset = at - probe_first_cycle - longint'(snapshots[0].cycles);
+      agreeing = 0;
+      foreach (snapshots[i]) begin
+        index = longint'(snapshots[i].cycles) + offset;
+        if (index < 0 || index >= probe_steps[0].size()) begin
+          continue;
+        end
+        equal = 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          equal = equal && probe_steps[lane][index] == snapshots[i].steps[lane] &&
+                  probe_busy[lane][index] == snapshots[i].busy[lane];
+        end
+        agreeing += equal ? 1 : 0;
+      end
+      if (agreeing > best_agreeing) begin
+        best_agreeing = agreeing;
+        best_offset = offset;
+      end
+    end
+    $display("activity snapshots: %0d of %0d equal the bench's own counts of stat_step and stat_busy, at cycle count + %0d",
+             best_agreeing, snapshots.size(), best_offset + probe_first_cycle);
+    foreach (snapshots[i]) begin
+      index = longint'(snapshots[i].cycles) + best_offset;
+      if (index < 0 || index >= probe_steps[0].size()) begin
+        fail($sformatf("activity snapshot %0d: cycle count %0d lies outside the run", i, snapshots[i].cycles));
+        continue;
+      end
+      if (index + probe_first_cycle < snapshots[i].write_start - 8 || index + probe_first_cycle > snapshots[i].write_end) begin
+        fail($sformatf("activity snapshot %0d stands at cycle %0d, outside its write (cycles %0d to %0d)", i,
+                       index + probe_first_cycle, snapshots[i].write_start, snapshots[i].write_end));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (probe_steps[lane][index] != snapshots[i].steps[lane] || probe_busy[lane][index] != snapshots[i].busy[lane]) begin
+          fail($sformatf("activity snapshot %0d, lane %0d: steps %0d and busy %0d, the bench counted %0d and %0d", i, lane,
+                         snapshots[i].steps[lane], snapshots[i].busy[lane], probe_steps[lane][index],
+                         probe_busy[lane][index]));
+        end
+      end
+    end
+    return best_offset;
+  endfunction
+
+  // Throughput over the sustained window, counted by the design's activity counters. The window is
+  // made of whole intervals between snapshots in which every ray ID stayed in flight with launches
+  // waiting. With the probes attached, each of these intervals must also meet the requirement's
+  // condition, that every lane's last grant came from a queue of at least 64 rays.
+  task automatic test_workload(int count, int first, int span);
     logic [31:0] capability;
-    real steps;
+    bit drained;
+    bit queue_ok [$];
+    bit sustained_ok [$];
+    int window_first;
+    int window_last;
+    int queue_first;
+    int queue_last;
+    longint cycles;
+    longint steps;
+    longint busy;
+    longint idle;
+    longint offset;
+    longint from_index;
+    longint to_index;
+    longint classified;
+    longint counted;
     real rate;
+
     u_csr.read(REG_CAPABILITY, capability);
     $display("FIGURE box_units %0d", capability[3:0]);
-    order_rays(count, 0);
-    wait_drained(max_cycles, "workload");
-    if (window_state != 2 || window_end <= window_start) begin
-      fail($sformatf("no sustained window: at most %0d rays were in flight", max_live));
-      return;
+
+    // Snapshot registers hold their reset value until the first snapshot
+    u_csr.expect_value(REG_ACTIVITY_CONTROL, 32'hFFFF_FFFF, 32'h0, "ACTIVITY_CONTROL");
+    u_csr.expect_value(REG_ACTIVITY_CYCLES, 32'hFFFF_FFFF, 32'h0, "ACTIVITY_CYCLES before a snapshot");
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_csr.expect_value(REG_STEPS_LANE0 + 8'(REG_LANE_STRIDE * lane), 32'hFFFF_FFFF, 32'h0, "STEPS before a snapshot");
+      u_csr.expect_value(REG_BUSY_LANE0 + 8'(REG_LANE_STRIDE * lane), 32'hFFFF_FFFF, 32'h0, "BUSY before a snapshot");
     end
-    if (step_count == 0 || visit_count == 0) begin
-      fail("counts.hex gives no ray-node step or visit count, so the throughput cannot be measured");
-      return;
-    end
+    order_span(count, first, span);
+    drained = 0;
+    fork
+      begin
+        while (!drained) begin
+          take_snapshot();
+        end
+      end
+      begin
+        wait_drained(max_cycles, "workload");
+        drained = 1;
+      end
+    join
+    take_snapshot();
+    check_activity(int'(capability[3:0]));
+
     // The queue serves waiting lanes in turn, so no lane may fall far behind the others in loads
     $display("treelet loads by lane: %0d %0d %0d %0d", axi_loads[0], axi_loads[1], axi_loads[2], axi_loads[3]);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -555,15 +767,85 @@ module rtu_tb;
                        load_count));
       end
     end
-    steps = real'(window_finished) * real'(step_count) / real'(ray_count);
-    rate = 1000.0 * steps / real'(window_end - window_start);
-    $display("sustained window: cycles %0d to %0d, %0d rays finished, %0.0f ray-node steps (scene average %0.2f steps a ray)",
-             window_start, window_end, window_finished, steps, real'(step_count) / real'(ray_count));
-    $display("FIGURE node_steps_per_kcycle %0d", int'(rate));
-    $display("FIGURE steps_per_visit %0.2f", real'(step_count) / real'(visit_count));
-    $display("FIGURE sustained_start_ns %0d", longint'(window_start_ns));
-    $display("FIGURE sustained_end_ns %0d", longint'(window_end_ns));
+
+    // Intervals between consecutive snapshots, each from the start of one write to the end of the next
+    for (int i = 0; i + 1 < snapshots.size(); i++) begin
+      sustained_ok.push_back(held_throughout(sustained, sustained_first, snapshots[i].write_start,
+                                             snapshots[i + 1].write_end));
+      queue_ok.push_back(probe_attached && held_throughout(probe_deep, probe_first_cycle, snapshots[i].write_start,
+                                                             snapshots[i + 1].write_end));
+    end
+    $display("activity snapshots: %0d, %0d intervals with %0d rays in flight and launches waiting", snapshots.size(),
+             sustained_ok.sum() with (int'(item)), SUSTAINED_LIVE);
+    longest_run(sustained_ok, window_first, window_last);
+    if (window_first < 0) begin
+      fail($sformatf("the sustained window is empty: no interval between snapshots kept %0d rays in flight (at most %0d)",
+                     SUSTAINED_LIVE, max_live));
+      return;
+    end
+    window_counts(window_first, window_last, cycles, steps, busy);
+    idle = longint'(LANES * capability[3:0]) * cycles - busy;
+    rate = 1000.0 * real'(steps) / real'(cycles);
+    $display("sustained window: snapshots %0d to %0d, %0d cycles (cycles %0d to %0d of the run)", window_first, window_last, cycles,
+             snapshots[window_first].write_end, snapshots[window_last].write_end);
+    $display("sustained window: %0d ray-node steps, %0d busy and %0d idle unit-cycles of %0d", steps, busy, idle,
+             longint'(LANES * capability[3:0]) * cycles);
+    $display("FIGURE window_cycles %0d", cycles);
+    $display("FIGURE node_steps_per_kcycle %0d", longint'(rate + 0.5));
+    $display("FIGURE sustained_start_ns %0d", longint'(snapshots[window_first].write_end_ns));
+    $display("FIGURE sustained_end_ns %0d", longint'(snapshots[window_last].write_end_ns));
     $display("FIGURE treelet_loads %0d", load_count);
+    if (step_count > 0 && visit_count > 0) begin
+      $display("FIGURE steps_per_visit %0.2f", real'(step_count) / real'(visit_count));
+    end
+    if (!probe_attached) begin
+      $display("sustained window: probes not attached, so the queue condition and the idle causes are not observed in this build");
+      return;
+    end
+
+    // Probed build: the design's counts against the bench's own, and the window's idle causes
+    offset = check_snapshots();
+    from_index = longint'(snapshots[window_first].cycles) + offset;
+    to_index = longint'(snapshots[window_last].cycles) + offset;
+    classified = 0;
+    for (int cause = 0; cause < CAUSES; cause++) begin
+      counted = probe_idle_at(cause, to_index) - probe_idle_at(cause, from_index);
+      classified += counted;
+      if (cause == CAUSE_ISSUED && counted == 0) begin
+        continue;
+      end
+      $display("idle unit-cycles: %6d (%4.1f%%) %s", counted, 100.0 * real'(counted) / real'(cycles * LANES * capability[3:0]),
+               cause_name(cause));
+    end
+    counted = longint'(probe_replays[to_index] - probe_replays[from_index]);
+    $display("replayed steps: %0d of the %0d counted steps were replayed for a full output queue or a busy slot word (%0d busy unit-cycles)",
+             counted, steps, 4 * counted);
+    if (classified != idle) begin
+      fail($sformatf("idle causes add up to %0d unit-cycles, the snapshots give %0d", classified, idle));
+    end
+    if (probe_misaligned[to_index] != probe_misaligned[from_index]) begin
+      fail($sformatf("%0d unit-cycles in the window where the unit's busy output disagrees with its issue slot",
+                     probe_misaligned[to_index] - probe_misaligned[from_index]));
+    end
+
+    // The requirement's condition over the window, and the longest run of intervals that meets it
+    $display("grants: %0d, %0d from a queue that surely held 64 rays, %0d unsure; live count below 16, 32, 64, and above: %0d %0d %0d %0d",
+             probe_grants, probe_deep_grants, probe_unsure_grants, probe_grant_hist[0], probe_grant_hist[1],
+             probe_grant_hist[2], probe_grant_hist[3]);
+    for (int interval = window_first; interval < window_last; interval++) begin
+      if (!queue_ok[interval]) begin
+        fail($sformatf("sustained window interval %0d (cycles %0d to %0d): some lane's last grant came from a queue of fewer than 64 rays",
+                       interval, snapshots[interval].write_start, snapshots[interval + 1].write_end));
+      end
+    end
+    longest_run(queue_ok, queue_first, queue_last);
+    if (queue_first < 0) begin
+      fail("no interval between snapshots in which every lane's last grant came from a queue of 64 rays");
+      return;
+    end
+    window_counts(queue_first, queue_last, cycles, steps, busy);
+    $display("queue window: snapshots %0d to %0d, %0d cycles, %0d steps, %0.0f steps per kilocycle", queue_first,
+             queue_last, cycles, steps, 1000.0 * real'(steps) / real'(cycles));
   endtask
 
   task automatic test_one_entry(int count);
@@ -848,6 +1130,30 @@ module rtu_tb;
              box_rays, box_close, box_leaves, box_checked);
   endtask
 
+  // Run every ray of another scene once, with moderate stalls, and report repeated leaf records.
+  // A scene whose walk does not depend on response timing makes exactly the model's leaf requests,
+  // which `leaves` gives when it is not 0.
+  task automatic test_then(string cases, string name, int leaves);
+    int repeats_before;
+    int rays_before;
+    int records_before;
+    repeats_before = leaf_repeats;
+    rays_before = rays_repeating;
+    records_before = leaf_records;
+    if (!load_scene({cases, "/", name})) begin
+      return;
+    end
+    set_moderate();
+    order_rays(ray_count, 0);
+    wait_drained(max_cycles, name);
+    $display("%s: %0d leaf records repeated by %0d launches, each accepted", name, leaf_repeats - repeats_before,
+             rays_repeating - rays_before);
+    $display("%s: %0d leaf records", name, leaf_records - records_before);
+    if (leaves > 0 && leaf_records - records_before != leaves) begin
+      fail($sformatf("%s: %0d leaf records, the model makes %0d", name, leaf_records - records_before, leaves));
+    end
+  endtask
+
   // Sequence phase: invalid launches carry the sequence number towards its wrap. The first hit
   // response of one valid ray in each half is held, so the ray of half 0 is unfinished when the
   // number enters half 1 (no wait) and when it wraps to 0x0000 (wait), while the ray of half 1 must
@@ -961,6 +1267,10 @@ module rtu_tb;
     int boxes;
     int launches;
     int links;
+    int first;
+    int span;
+    string then_scene;
+    int then_leaves;
     bit functional;
 
     scene = "";
@@ -970,6 +1280,10 @@ module rtu_tb;
     boxes = 0;
     launches = 0;
     links = 0;
+    first = 0;
+    span = 0;
+    then_scene = "";
+    then_leaves = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("scene=%s", scene));
     void'($value$plusargs("cases=%s", cases));
@@ -978,6 +1292,10 @@ module rtu_tb;
     void'($value$plusargs("boxes=%d", boxes));
     void'($value$plusargs("launches=%d", launches));
     void'($value$plusargs("links=%d", links));
+    void'($value$plusargs("first=%d", first));
+    void'($value$plusargs("span=%d", span));
+    void'($value$plusargs("then=%s", then_scene));
+    void'($value$plusargs("then_leaves=%d", then_leaves));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($urandom(seed));
     $display("test %s, scene %s, seed %0d, clk period %0.4f ns", test_name, scene, seed, period_ns);
@@ -994,9 +1312,13 @@ module rtu_tb;
     if (count == 0) begin
       count = ray_count;
     end
+    if (span == 0) begin
+      span = ray_count;
+    end
 
     // Power up and check the idle state
     power_up();
+    released = cycle;
     $display("reset released at cycle %0d", cycle);
     expect_idle_after_reset(functional);
     @(negedge csr_clk);
@@ -1005,7 +1327,7 @@ module rtu_tb;
 
     case (test_name)
       "workload": begin
-        test_workload(count);
+        test_workload(count, first, span);
       end
       "stalls": begin
         set_stalls();
@@ -1064,6 +1386,11 @@ module rtu_tb;
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    // A second scene after the test's own traffic
+    if (functional && then_scene != "") begin
+      test_then(cases, then_scene, then_leaves);
+    end
 
     // Sequence and box phases after the test's own traffic
     if (functional && launches > 0) begin

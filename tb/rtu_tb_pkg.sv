@@ -34,6 +34,11 @@ package rtu_tb_pkg;
   localparam logic [7:0] REG_BIST_FAIL_OTHER = 8'h1C;
   localparam logic [7:0] REG_ERROR_STATUS = 8'h20;
   localparam logic [7:0] REG_RAYS_IN_FLIGHT = 8'h24;
+  localparam logic [7:0] REG_ACTIVITY_CONTROL = 8'h28;
+  localparam logic [7:0] REG_ACTIVITY_CYCLES = 8'h2C;
+  localparam logic [7:0] REG_STEPS_LANE0 = 8'h30;
+  localparam logic [7:0] REG_BUSY_LANE0 = 8'h34;
+  localparam int REG_LANE_STRIDE = 8;
 
   // run state
   int error_count = 0;
@@ -77,6 +82,52 @@ package rtu_tb_pkg;
   int load_count = 0;
   int error_treelets [$];
   longint error_cycles [$];
+
+  //--------------------------------------------------------------------------
+  // Probes inside the design
+  //
+  // The bench proper sees only the ports. The wrapper rtu_tb_probed (tb/rtu_tb_probe.sv), which
+  // tb/run.sh builds apart, fills these from inside the design once per core clock cycle, indexed
+  // by the bench's cycle count. Without it probe_attached stays 0.
+
+  // idle causes of a unit-cycle, by what the lane's issue logic saw at the unit's issue slot
+  localparam int CAUSE_ISSUED = 0;
+  localparam int CAUSE_NO_REQUEST = 1;
+  localparam int CAUSE_GRANT_WAIT = 2;
+  localparam int CAUSE_DISPATCH_WAIT = 3;
+  localparam int CAUSE_LOAD_WAIT = 4;
+  localparam int CAUSE_ALL_STEPPING = 5;
+  localparam int CAUSES = 6;
+  localparam int DEEP_QUEUE = 64;
+
+  bit probe_attached = 0;
+  longint probe_first_cycle = -1;
+  int unsigned probe_steps [LANES][$];
+  int unsigned probe_busy [LANES][$];
+  int unsigned probe_idle [$];
+  int unsigned probe_replays [$];
+  int unsigned probe_misaligned [$];
+  bit probe_deep [$];
+
+  // Idle unit-cycles of one cause up to a probe index; the probe keeps CAUSES counts a cycle
+  function automatic longint probe_idle_at(int cause, longint index);
+    return longint'(probe_idle[index * CAUSES + cause]);
+  endfunction
+  int probe_grants = 0;
+  int probe_deep_grants = 0;
+  int probe_unsure_grants = 0;
+  int probe_grant_hist [4] = '{0, 0, 0, 0};
+
+  function automatic string cause_name(int cause);
+    case (cause)
+      CAUSE_ISSUED: return "unit idle after an issue (misaligned)";
+      CAUSE_NO_REQUEST: return "no ray in the lane, no request open";
+      CAUSE_GRANT_WAIT: return "no ray in the lane, request waiting for a grant";
+      CAUSE_DISPATCH_WAIT: return "no ray in the lane, granted rays not yet dispatched";
+      CAUSE_LOAD_WAIT: return "rays wait for their treelet to load";
+      default: return "every ray in the lane is in a step";
+    endcase
+  endfunction
 
   //--------------------------------------------------------------------------
   // FP32 helpers
@@ -940,7 +991,8 @@ package rtu_tb_pkg;
   longint id_freed_cycle [RAYS];
   int id_outstanding [RAYS];
   int id_leaves [RAYS];
-  bit leaf_issued [longint];
+  logic [31:0] leaf_issued [longint];
+  bit id_repeated [RAYS];
 
   int taken_at_clear = 0;
   int finished_at_clear = 0;
@@ -955,6 +1007,8 @@ package rtu_tb_pkg;
   int lost_to_reset = 0;
   int leaf_records = 0;
   int hit_responses = 0;
+  int leaf_repeats = 0;
+  int rays_repeating = 0;
   bit axi_error_allowed = 0;
 
   function automatic void board_clear();
@@ -1023,6 +1077,7 @@ package rtu_tb_pkg;
     id_launch_cycle[id] = when;
     id_outstanding[id] = 0;
     id_leaves[id] = 0;
+    id_repeated[id] = 0;
     serial++;
     next_seq++;
     live_count++;
@@ -1081,16 +1136,25 @@ package rtu_tb_pkg;
                      launch[LAUNCH_TMAX_LSB +: 32]));
     end
 
-    // Leaf reference names a leaf child, at most once per launch
+    // Leaf reference names a leaf child
     if (!scene_is_leaf(data[LEAF_REF_LSB +: 15])) begin
       fail($sformatf("leaf record for %s names treelet %0d node %0d child %0d, which is no leaf", ray_name(id),
                      data[LEAF_REF_LSB + 8 +: 7], data[LEAF_REF_LSB + 2 +: 6], data[LEAF_REF_LSB +: 2]));
     end
+
+    // A ray that walks a treelet again repeats its leaf records. The stored t_max only falls, so a
+    // repeat never carries a larger t_max than the record before it.
     key = (longint'(id_serial[id]) << 16) | longint'(data[LEAF_REF_LSB +: 15]);
     if (leaf_issued.exists(key)) begin
-      fail($sformatf("leaf %h sent twice for %s", data[LEAF_REF_LSB +: 15], ray_name(id)));
+      leaf_repeats++;
+      rays_repeating += id_repeated[id] ? 0 : 1;
+      id_repeated[id] = 1;
+      if (fp_lt(leaf_issued[key], value)) begin
+        fail($sformatf("leaf %h sent again for %s with t_max %h, above the %h of its earlier record",
+                       data[LEAF_REF_LSB +: 15], ray_name(id), value, leaf_issued[key]));
+      end
     end
-    leaf_issued[key] = 1;
+    leaf_issued[key] = value;
     id_outstanding[id]++;
     id_leaves[id]++;
 

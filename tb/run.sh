@@ -6,21 +6,10 @@ cd "$(dirname "$0")/.."
 BUILD_DIR=${BUILD_DIR:-build/tb}
 JOBS=${JOBS:-4}
 
-# Runs, one plusargs entry each (the same list as the bench entry in design.json)
-RUNS=(
-  "+test=workload +scene=workload +rays=1536"
-  "+test=stalls +scene=workload +rays=500 +seed=2"
-  "+test=resets +scene=workload +rays=400 +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
-  "+test=axi_error +scene=axi_error +seed=4"
-  "+test=bist +scene=small +seed=5"
-  "+test=equal_t +scene=equal_t +seed=6 +boxes=1536"
-  "+test=deep +scene=deep +seed=7"
-  "+test=shortstack +scene=shortstack +seed=21 +links=1024"
-  "+test=one_entry +scene=one_entry +seed=9"
-  "+test=hitstorm +scene=workload +rays=1200 +seed=10"
-  "+test=all512 +scene=workload +rays=700 +seed=11"
-  "+test=invalid +scene=invalid +seed=12 +launches=6000"
-)
+# Runs, one plusargs entry each, from the bench entry of design.json
+mapfile -t RUNS < <(python3 -c '
+import json
+print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 PERIOD="+period_ns=1.0667"
 EXTRA_ARGS=${EXTRA_ARGS:-}
 
@@ -39,33 +28,35 @@ fi
 bench=(tb/rtu_tb_pkg.sv tb/rtu_tb_shader.sv tb/rtu_tb_triangle.sv tb/rtu_tb_axi_slave.sv tb/rtu_tb_csr.sv)
 flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$JOBS")
 
-# Swap the node-buffer model for its faulty copy in the BIST fault bench
+# Swap every macro model for its faulty copy in the BIST fault bench
 fault_design=()
 for file in "${design[@]}"; do
-  if [ "$file" = sram/fakeram7_64x256.sv ]; then
-    fault_design+=(sram/faulty/fakeram7_64x256.sv)
+  if [ -f "sram/faulty/$(basename "$file")" ] && [ "$(dirname "$file")" = sram ]; then
+    fault_design+=("sram/faulty/$(basename "$file")")
   else
     fault_design+=("$file")
   fi
 done
+FAULTS=(none fakeram7_64x256 fakeregfile_64x64 fakeram7_256x32 fakeregfile_128x64 fakeram7_256x256 fakeram_256x128)
 
-# Build both benches
+# Build one bench
+build() {
+  local top=$1
+  shift
+  echo "building $top in $BUILD_DIR/$top"
+  if ! verilator "${flags[@]}" --top-module "$top" -Mdir "$BUILD_DIR/$top" -o "$top" "$@" \
+      > "$BUILD_DIR/logs/build_$top.log" 2>&1; then
+    grep -E '%Error' "$BUILD_DIR/logs/build_$top.log" | head -20
+    echo "FAIL: $top does not build (log $BUILD_DIR/logs/build_$top.log)"
+    exit 1
+  fi
+}
+
+# Build the bench, the bench with probes inside the design, and the BIST fault bench
 mkdir -p "$BUILD_DIR/logs"
-echo "building rtu_tb in $BUILD_DIR/rtu_tb"
-if ! verilator "${flags[@]}" --top-module rtu_tb -Mdir "$BUILD_DIR/rtu_tb" -o rtu_tb \
-    "${design[@]}" "${bench[@]}" tb/rtu_tb.sv > "$BUILD_DIR/logs/build_rtu_tb.log" 2>&1; then
-  grep -E '%Error' "$BUILD_DIR/logs/build_rtu_tb.log" | head -20
-  echo "FAIL: rtu_tb does not build (log $BUILD_DIR/logs/build_rtu_tb.log)"
-  exit 1
-fi
-echo "building bist_fault_tb in $BUILD_DIR/bist_fault_tb"
-if ! verilator "${flags[@]}" --top-module bist_fault_tb -Mdir "$BUILD_DIR/bist_fault_tb" -o bist_fault_tb \
-    "${fault_design[@]}" tb/rtu_tb_pkg.sv tb/rtu_tb_csr.sv tb/bist_fault_tb.sv \
-    > "$BUILD_DIR/logs/build_bist_fault_tb.log" 2>&1; then
-  grep -E '%Error' "$BUILD_DIR/logs/build_bist_fault_tb.log" | head -20
-  echo "FAIL: bist_fault_tb does not build (log $BUILD_DIR/logs/build_bist_fault_tb.log)"
-  exit 1
-fi
+build rtu_tb "${design[@]}" "${bench[@]}" tb/rtu_tb.sv
+build rtu_tb_probed "${design[@]}" "${bench[@]}" tb/rtu_tb.sv tb/rtu_tb_probe.sv
+build bist_fault_tb "${fault_design[@]}" tb/rtu_tb_pkg.sv tb/rtu_tb_csr.sv tb/bist_fault_tb.sv
 
 # Run one entry and judge it as sign-off does: last line BENCH PASS, no BENCH FAIL
 failures=0
@@ -101,8 +92,24 @@ for entry in "${RUNS[@]}"; do
   read -r -a args <<< "$entry $EXTRA_ARGS $PERIOD"
   run_one "$BUILD_DIR/rtu_tb/rtu_tb" "$name" "${args[@]}"
 done
-echo "run bist_fault_tb"
-run_one "$BUILD_DIR/bist_fault_tb/bist_fault_tb" bist_fault $EXTRA_ARGS "$PERIOD"
+
+# The workload again with the probes: the queue condition, the bench's own activity counts and the
+# idle causes
+workload=""
+for entry in "${RUNS[@]}"; do
+  case "$entry" in "+test=workload "*) workload=${workload:-$entry} ;; esac
+done
+echo "run workload with probes: $workload"
+read -r -a args <<< "$workload $EXTRA_ARGS $PERIOD"
+run_one "$BUILD_DIR/rtu_tb_probed/rtu_tb_probed" probed_workload "${args[@]}"
+grep -h '^\(sustained window\|activity snapshots\|idle unit-cycles\|replayed steps\|grants\|queue window\)' \
+  "$BUILD_DIR/logs/probed_workload.log" | sed 's/^/      /'
+
+# One March C- run with each faulty macro type, and one with none
+for fault in "${FAULTS[@]}"; do
+  echo "run bist_fault_tb +fault=$fault"
+  run_one "$BUILD_DIR/bist_fault_tb/bist_fault_tb" "bist_fault_$fault" "+fault=$fault" $EXTRA_ARGS "$PERIOD"
+done
 
 total_end=$(date +%s.%N)
 printf 'total run time %.1f s, %d failing\n' "$(echo "$total_end - $total_start" | bc)" "$failures"

@@ -1,4 +1,4 @@
-// Deliberate fault model for the BIST fault test: bit 77 of word 45 is stuck at 1
+// fakeram7_64x256 model with a stuck-at-1 cell
 
 module fakeram7_64x256 (
   input  logic         clk,
@@ -9,21 +9,26 @@ module fakeram7_64x256 (
   output logic [255:0] rd_out
 );
 
+  // faulty cell
   localparam logic [5:0] FAULT_ADDRESS = 6'd45;
   localparam int FAULT_BIT = 77;
 
   logic [255:0] mem [0:63];
   logic [255:0] stuck;
+  bit active;
+
+  // Arm the fault only for +fault=fakeram7_64x256, so that one build serves every run
+  initial begin
+    string name;
+    active = $value$plusargs("fault=%s", name) && name == "fakeram7_64x256";
+  end
 
   // Force the faulty cell on every write
   always_comb begin
     stuck = '0;
-    if (addr_in == FAULT_ADDRESS) begin
-      stuck[FAULT_BIT] = 1'b1;
-    end
+    stuck[FAULT_BIT] = active && addr_in == FAULT_ADDRESS;
   end
 
-  // Write and read as the good model does
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

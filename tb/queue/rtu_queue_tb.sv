@@ -575,8 +575,12 @@ module rtu_queue_tb;
       free = SLOTS - lane_held[lane] - lane_reserved[lane];
       request_valid[lane] <= 1'b0;
       request_free[lane] <= SLOT_COUNT_W'($urandom);
-      if (rst && phantom_requests) begin
+      if (phantom_requests && !rst && rst_history[0]) begin
+        if (lane == 0) begin
+          $display("reset: requests on every lane in the first cycle after rst fell, cycle %0d", cycle + 1);
+        end
         request_valid[lane] <= 1'b1;
+        request_free[lane] <= SLOT_COUNT_W'(SLOTS / 2 + int'($urandom % (SLOTS / 2 + 1)));
       end else if (request_open[lane] || rst) begin
         continue;
       end else if (forced_request[lane] >= 0) begin
@@ -595,7 +599,7 @@ module rtu_queue_tb;
         request_limit[lane] = free;
       end
     end
-    phantom_requests = phantom_requests && !rst;
+    phantom_requests = phantom_requests && (rst || !rst_history[0]);
 
     disp_ready <= chance(ready_rate);
     mbist_start <= start_bist;
@@ -684,8 +688,8 @@ module rtu_queue_tb;
     ready_rate = 80;
   endtask
 
-  // Hold rst for a number of edges, with requests on every lane at the edge after the last one
-  // The logic is still in reset at that edge, so the queue must ignore them.
+  // Hold rst for a number of edges, with a request on every lane in the first cycle after rst falls
+  // The logic is still in reset at the edge that takes them, so the queue must ignore them.
   task automatic apply_reset(input int cycles, input bit phantom);
     @(negedge clk);
     rst = 1'b1;
