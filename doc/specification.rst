@@ -918,7 +918,7 @@ Sizes and margins
 Outlines
 --------
 
-The RTL is frozen at commit FREEZE_COMMIT with ``BOX_UNITS`` at 1. From then on an RTL change needs a
+The RTL is frozen at commit 201f729 with ``BOX_UNITS`` at 1. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and the outlines below stay as they are.
 
 Utilization is the area of the standard cells and taps over the core area less the macro area,

@@ -32,8 +32,8 @@ export SYNTH_HIERARCHICAL = 0
 # channels and bands and the 141.13 um strip up the die, with the 1.08 um core inset all round
 # (runs/outlines.rst).
 flow_lane_lef = $(call flow_partition_results,rtu_lane)/rtu_lane.lef
-flow_outline = $(shell awk '$$1 == "SIZE" { width = 2 * $$2 + 6.048 + 2 * 1.08; height = 2 * $$4 + 141.13 + 2 * (8 + 5 + 1.08); \
-  printf "%.3f %.3f %.3f %.3f", width, height, width - 1.08, height - 1.08; exit }' $(flow_lane_lef))
+flow_outline = $(if $(wildcard $(flow_lane_lef)),$(shell awk '$$1 == "SIZE" { width = 2 * $$2 + 6.048 + 2 * 1.08; height = 2 * $$4 + 141.13 + 2 * (8 + 5 + 1.08); \
+  printf "%.3f %.3f %.3f %.3f", width, height, width - 1.08, height - 1.08; exit }' $(flow_lane_lef)))
 export DIE_AREA = 0 0 $(wordlist 1,2,$(flow_outline))
 export CORE_AREA = 1.08 1.08 $(wordlist 3,4,$(flow_outline))
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
