@@ -314,3 +314,58 @@ which the strap trim after routing removes. Its sign-off run is in ``pass3.rst``
      - 0
      - 21 router markers, cut by the strap trim
      - 
+
+Fourth pass
+-----------
+
+One box-test unit, the activity counters and the new outlines (``pass4.rst``). The lane's trial at
+its derived outline landed at 55.6% and became the final lane. The queue is signed off after an ECO
+round that moved three clock pins off a slow leaf wire. The top is placed on the 373.410 um die and
+globally routed with the repair that follows, at 0 overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - rtu_lane pass 4
+     - routed, sign-off
+     - -34.2
+     - -5.8
+     - 0
+     - 0
+     - 6,182.7
+   * - rtu_lane pass 4, ECO round
+     - routed, sign-off
+     - -26.0
+     - +6.3
+     - 0
+     - 0
+     - 
+   * - rtu_queue pass 4, ECO round
+     - routed, SIGNOFF PASS
+     - +104.0
+     - +5.9
+     - 0
+     - 0
+     - 3,539.5
+   * - rtu_top pass 4, input registers fixed at the pins
+     - global route failed
+     - 
+     - 
+     - 412
+     - not run
+     - 
+   * - rtu_top pass 4
+     - global route with repair
+     - met (flow SDC)
+     - met (flow SDC)
+     - 0
+     - not run
+     - 
+

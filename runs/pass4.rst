@@ -1,0 +1,248 @@
+Fourth pass: one box-test unit and new outlines
+===============================================
+
+This pass sets ``BOX_UNITS`` to 1, adds the activity counters that count throughput where it
+happens, fixes the queue's acceptance of a request while its logic is in reset, lets the top drive
+the fixed AXI4 read fields, and redraws the lane's outline and the die from the 1-unit netlist. The
+RTL is frozen again at the commit named in the specification (Outlines). Every level was built from
+an empty build folder with ``make final-rtu_lane``, ``make final-rtu_queue`` and, for the top,
+``make -f flow/flow.mk resume-rtu_top`` with the ORFS steps of each stage.
+
+First synthesis
+---------------
+
+.. list-table:: Cells at first synthesis (yosys, ``synth_stat.txt``)
+   :header-rows: 1
+
+   * - Level
+     - Two units (first pass)
+     - One unit (this pass)
+     - Planned (specification)
+   * - ``rtu_lane``, each
+     - 60,410
+     - 40,672 (41,023 in the scan netlist, 5,769.7 um2)
+     - 40,700
+   * - ``rtu_queue``
+     - 27,500
+     - 26,742
+     - 27,500
+   * - ``rtu_top``, own logic
+     - 45,477 (sign-off size check)
+     - 52,109 (47,370 counted as the sign-off size check counts)
+     - 46,000
+   * - chip
+     - about 314,600
+     - 241,539
+     - 119,000 stated
+
+The top grew by 584 registers for the activity counters (8 input flops, 288 counters and 288
+snapshot registers). The chip stays about twice its stated size, because the lane is nearly twice
+its stated 22,000 cells without its second unit and the top's per-ray tables are four times its
+stated 12,000.
+
+Before and after
+----------------
+
+The third pass built the RTL of the first full pass (frozen at b576e7d) at its outlines. Figures
+are sign-off's unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - third pass (two units)
+     - this pass (one unit)
+   * - lane routed cells (no taps, no filler)
+     - 65,013, 8,953.1 um2
+     - 45,055, 6,182.7 um2
+   * - lane die (um)
+     - 157.518 x 133.920
+     - 157.518 x 102.060
+   * - lane setup WNS and TNS, routed
+     - -20.4 ps, -69.4 ps
+     - -34.2 ps, -179 ps; -26.0 ps after the ECO round
+   * - lane hold, routed
+     - +1.3 ps
+     - -5.8 ps; +6.3 ps after the ECO round
+   * - lane slew pins (slow, fast)
+     - 26
+     - 14 and 18; 3 and 18 after the ECO round
+   * - lane IR drop
+     - 0.54% (limit 0.5%)
+     - 0.54% (limit 1.0%)
+   * - queue routed cells
+     - 27,560, 3,596.6 um2
+     - 27,011, 3,539.5 um2
+   * - queue setup and hold
+     - +115.2 ps, +7.0 ps
+     - +104.0 ps, +5.9 ps
+   * - queue slew pins, clock slew
+     - 12, passed
+     - 0, 95.5 ps before the ECO round, 56.1 ps after
+   * - top die (um)
+     - 323.244 x 437.130
+     - 323.244 x 373.410
+   * - top cells
+     - 54,400 routed
+     - 58,487 after global routing
+   * - top overflow at global route
+     - 471, then 0 without the repair
+     - 0 with the repair
+   * - top setup, hold
+     - -258.2 ps, -22.5 ps routed (TNS -3,024.1 ps, flat timing)
+     - met in the flow SDC after global routing; not routed
+   * - top slew pins, DRC
+     - 421, 11 markers
+     - not routed
+   * - top IR drop
+     - 1.39% (limit 2.5%)
+     - not routed (limit 2.0%)
+   * - throughput per unit
+     - 748, estimated from finished rays
+     - 986, counted over the window
+
+Lane
+----
+
+The lane keeps its width of 157.518 um and takes its height from the 1-unit scan netlist
+(41,023 cells, 5,769.7 um2). The growth to the routed cells was taken in two parts from the routed
+lane of the third pass: hold buffers at 0.294 um2 for each of the 918 macro input pins, and 2.5% of
+the scan netlist for the tree and repair. At 99.90 um of core (370 rows) that projects 55.6%
+(specification, Outlines). The trial at that outline came out of the repair after global routing
+at 6,245.0 um2 of cells and taps, 55.6%, and so it became the final lane::
+
+   clock 1,054 cells 174.1 um2, hold 3,249 cells 236.9 um2, repair 2,403 cells 199.1 um2,
+   logic 38,349 cells 5,572.6 um2, taps 2,138 cells 62.3 um2, core 155.358 x 99.900 um
+
+The lane was placed at +33.5 ps (flow SDC, slow corner) with 8.1% SLVT cells, and it routed in
+47 minutes at 8 threads to 0 violations. The first build of this pass was repeated from synthesis,
+because the top's RTL files changed while it ran and ORFS judges the lane's netlist by the dates of
+every file in ``rtl/``; the second build also carries the output delay of the new ``stat_`` ports,
+which the lane's SDC lacked in the first. ``FLOW_RTL`` names a snapshot for such runs.
+
+Sign-off's parasitics of the routed lane gave setup -34.2 ps on 8 endpoints (``u_batch.half_loaded[1]``
+to ``u_slots.issue_node[1]``, the path of the earlier passes), hold -5.8 ps at the fast corner (six
+endpoints at node-buffer data inputs and ``ray_data``) and 32 slew misses. The ECO round
+(``make -f flow/flow.mk eco-rtu_lane``) inserted 30 buffers and resized 3 cells::
+
+   eco: before  func   slow  setup   -34.17 ps, hold    9.06 ps
+   eco: before  func   fast  setup   255.59 ps, hold   -5.80 ps
+   eco: before  func   slew misses 32, capacitance misses 0
+   eco: after   func   slow  setup   -26.02 ps, hold   20.70 ps
+   eco: after   func   fast  setup   255.49 ps, hold    6.28 ps
+   eco: after   func   slew misses 21, capacitance misses 0
+
+The round mended hold but left most slew misses, whose drivers it judges on wires estimated from
+placement while the misses exist only on the extracted wires. Its first detailed route stopped on
+a pin without access point (``origin_q[9]/SE``) and the second routed. The round's last lines failed
+only because its script was edited while it ran (a Tcl script is read as it runs); its database was
+already written, and the finish steps were run by hand with the same commands as ``eco-rtu_lane``.
+
+The full ``signoff run signoff/rtu_lane_eco.toml -j 3 --record`` of that round::
+
+   SIGNOFF FAIL rtu_lane_eco (not signed off): 24 passed; failed: ir, clocks; open: slack, electrical
+
+IR drop (0.54% and 0.52% of the 1.0% share) failed only on its stale pending row, now removed.
+Setup is -26.0 ps on six endpoints, 3 pins miss the slew limit at the slow corner and 18 at the
+fast one, and 17 register clock pins are over 60 ps at the typical corner (worst 73.6 ps), on leaf
+wires routed round the slot-file macros. Bench (15 runs), coverage (100/100%) and mutants (86.7%
+and 90%) pass with the top bench at one unit, and its power is 61.5 mW on the workload. A second
+round with the clock-pin move (12 pins) was started from the routed lane at this commit.
+
+
+Queue
+-----
+
+The queue keeps its outline. Its only RTL change is the request mask in ``rtu_queue_grant``. It
+placed at +144.7 ps with 19.1% SLVT cells, routed in 57 minutes at 4 threads, and landed at 55.05%
+(3,539.5 um2 of cells and 37.6 um2 of taps). Sign-off's parasitics gave setup +104.1 ps, hold
++6.1 ps and no slew miss, so the ECO round had nothing to repair; its pending slew row was removed.
+
+Its first full ``signoff run signoff/rtu_queue_eco.toml`` failed only the clock slew: three clock
+pins at 95.5 ps against 60 ps at the typical corner. They hang on one leaf net whose route reaches
+them round the link macro (1.6 kOhm from the leaf buffer). The ECO script now moves any register
+clock pin whose slew at the fast corner is above 55 ps to the nearest other leaf buffer of its
+clock, and both leaf nets are routed again::
+
+   eco: clock pin u_pick.stage2_count\[1\]\[8\]$_SDFF_PP0_/CLK at 90.0 ps moved from clknet_leaf_73_clk to clknet_leaf_72_clk, 4.0 um away
+   eco: clock pin u_pick.stage2_count\[1\]\[9\]$_SDFF_PP0_/CLK at 90.0 ps moved from clknet_leaf_73_clk to clknet_leaf_72_clk, 4.4 um away
+   eco: clock pin u_pop.queued_ray\[3\]\[1\]$_DFFE_PP_/CLK at 57.9 ps moved from clknet_leaf_73_clk to clknet_leaf_74_clk, 3.1 um away
+   eco: after   func   slow  setup   103.99 ps, hold   22.38 ps
+   eco: after   func   fast  setup   285.53 ps, hold    5.95 ps
+
+The full run on that round::
+
+   SIGNOFF PASS rtu_queue_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +104.0 ps, hold +5.9 ps, clock slew 56.1 ps at worst, IR drop 0.25% and 0.28%, 22.6 mW
+on its own bench's workload, coverage 99.1/99.0% and mutants 86.7% and 90%.
+
+
+Top
+---
+
+The die follows the lane's view (``flow/rtu_top/config.mk``): two lanes and a 6.048 um channel
+across, and two lanes, their channels and bands and the 141.13 um strip up, so it is 323.244 x
+373.410 um. The ray store stands one 8 um channel east of the queue (7.97 um, from 9.97 um), and
+``scripts/check_targets.py --only b`` on the globally routed top passes with 8.00 um at most.
+
+Port registers. The synthesis is flat, and a port register joins its pin by one net but the
+strip's logic by several (data, hold mux, scan), so global placement had put ``finish_data[16]``'s
+register 200 um from its west pin. ``global_place_pre_top.tcl`` now fixes every output bus bit's
+register beside its pin during global placement and ``global_place_post_top.tcl`` releases them.
+Input registers were fixed too in a first run: 416 registers stood on the 48 um of west edge below
+the queue, and the global route overflowed there by 412 (M5 133, M4 121), so inputs are left free.
+The run of this pass fixed 123 west and 280 east registers.
+
+Power grid. The M7 straps stop at the core edge in ``pdn_top.tcl``, and the M8 offset of 1.6 um
+keeps the last M8 strap, to which an M7 strap runs on, inside the core; the strap trim before the
+fill is gone.
+
+Clock tree. The partitions' clock pins are taken off the tree before it is built, and each gets its
+own branch from the clock pin's first repeater, with delay buffers until it arrives within 15 ps
+of the registers' mean arrival less the partition's own insertion delay read from its slow view.
+The tree builder's three balancing buffers (about 88 ps) went with the partitions' own tree::
+
+   cts_post: u_lane0/clk 224.3 ps, target 228.4 ps (registers 450.7 ps, insertion 222.4 ps), 3 buffers
+   cts_post: u_lane1/clk 263.0 ps, target 228.4 ps (registers 450.7 ps, insertion 222.4 ps), 3 buffers
+   cts_post: u_queue/clk 261.0 ps, target 276.0 ps (registers 450.7 ps, insertion 174.8 ps), 7 buffers
+
+The registers' mean slow arrival at the clock-tree stage fell from 494.5 ps to 450.7 ps. The lane's
+own insertion delay (222 ps) and the feed from the west clock pin set a floor near 400 ps. Lane 1,
+300 um from the feed, still arrives 35 ps after its target, because the branch is timed on the
+placement estimate.
+
+Global route. The repair after global routing runs again (``SKIP_INCREMENTAL_REPAIR`` removed) and
+the first route ends without overflow after up to 20 extra iterations::
+
+   repair_design: 75 slew violations
+   repair_timing: 235 setup endpoints repaired to none, 192 hold endpoints with 236 buffers
+   Total overflow 0, wire length 947,099 um (1,049,199 um in the run with the input registers fixed)
+
+At that stage the top holds 58,487 cells and 7,267 taps (clock 1,390, hold 2,375, repair 6,694).
+The mode pins ``scan_en`` and ``mbist_en`` are cut from every path in the flow SDC alone, since each
+sign-off mode holds them constant, and they had set the flow's worst slack at every stage.
+
+The count lookup ``u_leaf.count_ray[0]`` to ``u_leaf.check_limit`` that failed by 258.2 ps in the
+third pass has the same logic as at its placed +27 ps: the routed loss came from three nets routed
+at two to three times their length and a 403 ps slew that nothing repaired, with no repair after
+global routing. The RTL was left as it is, and the repair after global routing now covers those
+nets.
+
+.. image:: rtu_top_grt_pass4.png
+
+
+What is open
+------------
+
+- The top's detailed route, finish, ECO round and full sign-off run, with its ``[[allow]]`` lists
+  and the ``rtl`` check run alone; flat timing, scan shift and check-targets on the routed chip.
+  The top's build in this pass read the partitions' routed base views; its route and sign-off are
+  to read the ECO results (``FLOW_VIEW_VARIANT`` eco, the default).
+- The lane's setup miss on its issue pick (-26.0 ps), its slew misses and, until the second round
+  is judged, its clock slew.
+- Throughput 986 per unit against 1,000: the idle unit-cycles in the window are treelet loads
+  (1.0%) and lanes whose every ray is in a step (0.3%); no RTL change was made for them.
+- Insertion delay and skew of each level from the project's own script, on the routed levels.
+- The BIST and scan timing summary (``doc/test_timing.rst``) still gives the third pass's figures.
+

@@ -8,7 +8,7 @@ tests, sends leaves to the triangle unit and returns the closest hit of each ray
 ASAP7 at 937.5 MHz in three levels: `rtu_top` with its ray store, four instances of `rtu_lane`
 and one `rtu_queue`, with 35 SRAM macros, memory BIST and scan.
 
-![rtu_top routed, cells and macros](runs/rtu_top_final_pass3.png)
+![rtu_top after global routing, cells and macros](runs/rtu_top_grt_pass4.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review table is
@@ -17,47 +17,45 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Status
 
-This is the third pass. The RTL is frozen at commit b576e7d, and the partitions are built at the
-outlines that the specification fixes from the first pass (Sizes and margins). Nothing is signed
-off but the queue partition after its ECO round: `signoff run signoff/rtu_queue_eco.toml` gives
-SIGNOFF PASS (runs/pass3.rst).
+This is the fourth pass. The lane has one box-test unit (`BOX_UNITS` = 1), the RTL is frozen
+again at commit 201f729, and the outlines are those that the specification derives for one unit:
+lane 157.518 x 102.060 um, queue 84.132 x 93.420 um, die 323.244 x 373.410 um (Sizes and
+margins). The queue partition is signed off: `signoff run signoff/rtu_queue_eco.toml` gives
+SIGNOFF PASS. The lane is routed to GDS but open, and the top is placed and globally routed but
+not yet routed in detail (runs/pass4.rst).
 
-- `rtu_queue` and `rtu_lane` are routed to GDS at 55.9% and 55.8% utilization, and full `signoff
-  run`s of this pass gave the same figures as the second (runs/partitions_pass2.rst,
-  runs/pass3.rst). The queue's routed build misses only 12 slew pins, which its ECO round clears
-  (SIGNOFF PASS); its own bench at its ports (tb/queue) passes the mutant bars. The lane misses
-  setup by 20.4 ps on one path, IR drop by 0.04 points and 26 slew pins. Its ECO round (signoff/rtu_lane_eco.toml) leaves -1.3 ps on one endpoint and 2 slew
-  pins; the IR drop needs the register-file straps studied in runs/pass3.rst.
-- `rtu_top` is routed to GDS on the 323.244 x 437.130 um die. A buffer halfway along each long
-  partition clock wire brought the lanes' clock pins within 28 ps of each other and cut the hold
-  buffers from 2,545 to 1,295, and moving the band buffers that drove across a lane cleared the
-  global route (0 overflow). Its first full `signoff run` passes bench, coverage, mutants, gate
-  simulation, equivalence, power and IR drop (1.39%), and misses slack (setup -258.2 ps, hold
-  -22.5 ps), slew (421 pins), routing, LVS and DRC (M7 markers at the die edge, cleared for routing
-  and LVS by the strap trim before the fill, not yet rebuilt), and the structure, crossing and
-  constraint lists. No ECO round has run on the top yet. Scan shift passes through all chains,
-  flat timing shows the top's misses, and every target that `signoff` does not measure passes but
-  one channel of 9.97 um (runs/pass3.rst).
+- `rtu_queue` routed at 55.05% utilization with setup +104.0 ps and hold +5.9 ps. Its ECO round
+  moved three register clock pins off a slow leaf wire, and its full sign-off run passes every
+  check, with coverage 99.1/99.0% and mutants 86.7%/90% on its own bench.
+- `rtu_lane` routed at 55.6% (the trial of the derived outline, which became the final one). After
+  its first ECO round it misses setup by 26.0 ps on its issue-pick path, 3 slew pins at the slow
+  corner and 18 at the fast one, and 17 clock pins over the 60 ps clock slew; IR drop is 0.54% of
+  its 1.0% share. A second round with the clock-pin move was running at this commit.
+- `rtu_top` is placed on the new die with its output port registers beside their pins (finish at
+  the west edge, leaf at the east), its clock tree has its partitions on branches timed to its
+  registers (mean register arrival 450.7 ps at the clock-tree stage, 494.5 ps before), and the
+  repair after global routing now runs, with 0 overflow and no setup or hold miss in the flow
+  SDC. Detailed routing, the top's ECO round and its full sign-off run are the next steps; the
+  third pass's routed top no longer matches the RTL.
 
-Figures come from the runs of this commit's RTL (frozen at b576e7d) and flow files; the partitions'
-flow files are those of commit 51c4845, the top's routed database comes from the flow files of
-commit 68cb275 (whose strap trim ran too late to take effect), and its trim check from this commit's. Slow-corner figures
-that touch the SRAMs are estimates, since the macros have only a typical view.
+Figures come from the runs of this commit's RTL (frozen at 201f729) and flow files, recorded in
+runs/pass4.rst. Slow-corner figures that touch the SRAMs are estimates, since the macros have only
+a typical view.
 
 | target (specification) | measured | where from |
 |---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | routed, signoff: queue setup +115.2 ps; lane -20.4 ps (6 endpoints of one path), -1.3 ps after its ECO round; top routed: -258.2 ps setup, -22.5 ps hold, no ECO round yet | runs/partitions_pass2.rst, runs/pass3.rst |
-| hold at every corner | queue +7.0 ps, lane +1.3 ps (+6.4 ps after its ECO round) at the fast corner | runs/partitions_pass2.rst, runs/pass3.rst |
-| throughput: 1,000 ray-node steps per kilocycle per unit | 1,495 per kilocycle at 2 units, 748 per unit (missed) | bench run test=workload |
-| size: top own logic at most 36,000 cells | 42,999 (missed); lane 65,013 and queue 27,560 placed cells routed | signoff size, runs/partitions_pass2.rst |
-| utilization 56% in both partitions | 55.8% (lane) and 55.9% (queue) routed | runs/partitions_pass2.rst |
-| SLVT at most 25% of cells | lane 8.9%, queue 18.4%, top 5.6% at placement | place reviews of the second pass |
-| scan chains of at most 800 flops, inside their partition | lane 12 of 710, queue 6 of 561, top 13; scan shift simulated through all 85 chains of the routed levels of the third pass | scripts/scan_shift, runs/pass3.rst |
-| static IR drop 3% per rail (0.5% partition) | lane 0.54% (missed), queue 0.28%, top 1.39%; top plus lane 1.76% (VDD) and 1.90% (VSS) | signoff ir, scripts/check_targets.py |
-| coverage 90% of lines and branches | lane 100/100, queue 99.1/98.5, top 99.5/99.2 | signoff coverage |
-| mutants 85% and 70% control | top 86.7% and 70% (top bench of commit 22e7fa0); lane 86.7% and 95%; queue 86.7% and 90% with its own bench | signoff mutants |
-| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins); top 11 DRC markers and one short at the die edge's M7 pins | signoff drc, lvs |
-| layers: partitions M1-M6, top M7, M8-M9 power | partitions: no net above M6 (signoff routing); top signals up to M7, M7 alone over the partitions | signoff routing, scripts/check_targets.py |
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | queue +104.0 ps (signed off); lane -34.2 ps, -26.0 ps after its ECO round; top: met in the flow SDC after global routing, not yet signed off | signoff slack, runs/pass4.rst |
+| hold at every corner | queue +5.9 ps; lane -5.8 ps, +6.3 ps after its ECO round | signoff slack |
+| throughput: 1,000 ray-node steps per kilocycle per unit | 986 at one unit, counted by the activity counters over a window of 36,773 cycles (missed: 1.0% of unit-cycles wait for a treelet load) | bench run test=workload, tb/README.rst |
+| size: top own logic at most 1.5 x 92,000 cells | 47,370 at first synthesis; lane 40,672 and queue 26,742 synthesized | runs/pass4.rst |
+| utilization 55 to 56% in both partitions | 55.6% (lane) and 55.05% (queue) routed | runs/pass4.rst |
+| SLVT at most 25% of cells | lane 8.1%, queue 19.1%, top 6.4% at placement | place reviews of this pass |
+| scan chains of at most 800 flops, inside their partition | lane 12 chains for 6,194 flops, queue 6 for 3,367; scan shift not yet run on this pass | runs/pass4.rst |
+| static IR drop 3% per rail (1.0% partition, 2.0% top) | lane 0.54%, queue 0.28%; top not yet routed | signoff ir |
+| coverage 90% of lines and branches | lane 100/100, queue 99.1/99.0 | signoff coverage |
+| mutants 85% and 70% control | lane 86.7% and 90%; queue 86.7% and 90% with its own bench; top run by `make ci` | signoff mutants |
+| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins); top not yet routed | signoff drc, lvs |
+| channels at most 8 um | the store 7.97 um from the queue, the rest 8.00 um or less | `scripts/check_targets.py --only b` on the globally routed top |
 
 Open items stand in [signoff/pending](signoff/pending) (sign-off checks, each with its figure and
 reason) and the open bench items in [tb/README.rst](tb/README.rst).
