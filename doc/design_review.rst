@@ -154,8 +154,8 @@ Second review of the fixed plan
      - Fixed in the RTL. Launches stall on entering a half of the sequence range until every ray
        of that half's previous use has finished.
      - the bench checks the stall on every launch of every run; run ``invalid`` holds one ray of
-       each half and reaches 6,064 launches. The wrap itself is simulated by the same run with
-       ``+launches=65600`` (about 595,000 cycles), which is outside the twelve runs
+       each half and goes through the wrap of the sequence number with ``+launches=65600``
+       (594,927 cycles), one of the twelve runs that sign-off runs
    * - D4
      - Triangle responses from before a reset reach rays launched after it.
      - high

@@ -75,7 +75,7 @@ every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Ope
 | `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS; the top first writes the partitions' views from their routed databases |
 | `make signoff` | every level to GDS, a full `signoff run` on each, an ECO round on each partition with its own run, then the own checks below (hours) |
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
-| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`) | a scripted ECO round on the routed partition (slew, setup and hold repair with incremental routing) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; on the lane of this pass it took setup from -20.4 to -1.3 ps, hold from +1.3 to +6.4 ps and the slew misses from 26 to 2 |
+| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`) | a scripted ECO round on the routed partition (slew, setup and hold repair with incremental routing) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; it also moves register clock pins off slow leaf wires; on the queue of the fourth pass it cleared the clock slew, and on the lane it took hold from -5.8 to +6.3 ps |
 | `make own-check-cases` | the failing inputs of those checks |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
