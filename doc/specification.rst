@@ -1132,6 +1132,18 @@ t.
      - 17
      - 1.69
      - short-stack overflow and descents
+   * - ``repeat``
+     - 8
+     - 8
+     - 12
+     - 32.54
+     - treelets walked twice around a descent, so each ray repeats its leaf requests
+   * - ``descent``
+     - 64
+     - 128
+     - 7
+     - 1.00
+     - a descent in which the end of a candidate treelet below K decides the result
    * - ``equal_t``
      - 48
      - 159
