@@ -597,7 +597,11 @@ register port reads the copies (``doc/interface.rst``).
 A grant carries at most the lane's free slots, and a lane asks for rays once half its slots are
 free, so a running lane is never granted 64 rays. The workload's window is therefore taken on the
 queue: it holds the cycles in which each lane's grants come from a queue whose live count is at
-least 64. The testbench's workload run snapshots the counts at the window's ends and reports the
+least 64. The testbench's workload run launches the 64 rays of one tile of the workload scene
+again and again, so that their treelets' queues stay deep, and snapshots the counts about every
+750 cycles. Its window is the longest run of snapshot intervals in which at least 480 rays stay in
+flight while launches wait, and a build of the testbench that watches the queue's ports checks
+that every grant of those intervals came from a queue of at least 64 rays. The run reports the
 window's length, ``FIGURE node_steps_per_kcycle`` (steps of all lanes per 1,000 cycles of the
 window), ``FIGURE box_units``, and the idle unit-cycles in the window by cause. The run fails when
 the window is empty.
