@@ -76,7 +76,7 @@ run_smoke scene10_reset +scene="$out/scene10" +reset_at=1500
 echo "== lane BIST against a faulty 64x256 model"
 if verilator $flags --top-module lane_smoke_tb -Mdir "$out/faulty_obj" rtl/rtu_pkg.sv $lane_rtl \
     sram/faulty/fakeram7_64x256.sv sram/fakeregfile_64x64.sv tests/lane/lane_smoke_tb.sv > "$out/faulty_build.log" 2>&1; then
-  "$out/faulty_obj/Vlane_smoke_tb" +scene="$out/hand" +bist > "$out/faulty.log" 2>&1
+  "$out/faulty_obj/Vlane_smoke_tb" +scene="$out/hand" +bist +fault=fakeram7_64x256 > "$out/faulty.log" 2>&1
   if grep -q "memory BIST failed, fail bits 0000011" "$out/faulty.log"; then
     echo "faulty node buffer: BIST flags both halves and nothing else, PASS"
   else

@@ -26,8 +26,9 @@ build() {
 run() {
   name=$1
   seed=$2
+  shift 2
   echo "== $name: running, seed $seed"
-  "$out/$name/Vsram_tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/$name-$seed.log" 2>&1
+  "$out/$name/Vsram_tb" +verilator+rand+reset+2 +verilator+seed+$seed "$@" > "$out/$name-$seed.log" 2>&1
   cat "$out/$name-$seed.log"
 }
 
@@ -56,7 +57,7 @@ fi
 
 # Run the faulty model, where both clean runs must flag the two 64x256 macros and nothing else may fail
 build faulty $faulty
-run faulty 1
+run faulty 1 +fault=fakeram7_64x256
 flagged=$(grep -e '^ERROR' -e '^BENCH' "$out/faulty-1.log" | tr '\n' '|')
 expected="ERROR clean run: 64x256 bist_fail is 1, expected 0|ERROR clean run: lane 64x256 bist_fail is 1, expected 0|"
 expected="${expected}ERROR second clean run: 64x256 bist_fail is 1, expected 0|ERROR second clean run: lane 64x256 bist_fail is 1, expected 0|"
