@@ -147,7 +147,11 @@ Setup is -26.0 ps on six endpoints, 3 pins miss the slew limit at the slow corne
 fast one, and 17 register clock pins are over 60 ps at the typical corner (worst 73.6 ps), on leaf
 wires routed round the slot-file macros. Bench (15 runs), coverage (100/100%) and mutants (86.7%
 and 90%) pass with the top bench at one unit, and its power is 61.5 mW on the workload. A second
-round with the clock-pin move (12 pins) was started from the routed lane at this commit.
+round from the routed lane with the clock-pin move (12 pins) was judged by
+``signoff run signoff/rtu_lane_eco.toml --only clocks,slack,electrical``: the clock checks pass,
+hold is +6.1 ps, setup is -32.3 ps on seven endpoints (the moved pins changed the skew on the issue
+path), and 3 and 18 slew pins remain. The lane's results in the build folder are those of this
+second round, and its full run has not been repeated on them.
 
 
 Queue

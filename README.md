@@ -27,10 +27,11 @@ not yet routed in detail (runs/pass4.rst).
 - `rtu_queue` routed at 55.05% utilization with setup +104.0 ps and hold +5.9 ps. Its ECO round
   moved three register clock pins off a slow leaf wire, and its full sign-off run passes every
   check, with coverage 99.1/99.0% and mutants 86.7%/90% on its own bench.
-- `rtu_lane` routed at 55.6% (the trial of the derived outline, which became the final one). After
-  its first ECO round it misses setup by 26.0 ps on its issue-pick path, 3 slew pins at the slow
-  corner and 18 at the fast one, and 17 clock pins over the 60 ps clock slew; IR drop is 0.54% of
-  its 1.0% share. A second round with the clock-pin move was running at this commit.
+- `rtu_lane` routed at 55.6% (the trial of the derived outline, which became the final one). Its
+  ECO round, which also moved 12 register clock pins off slow leaf wires, passes the clock checks
+  (17 pins had been over 60 ps) and hold (+6.1 ps), and misses setup by 32.3 ps on its issue-pick
+  path and 3 slew pins at the slow corner and 18 at the fast one; IR drop is 0.54% of its 1.0%
+  share. Its full sign-off run is that of the round before the clock-pin move (runs/pass4.rst).
 - `rtu_top` is placed on the new die with its output port registers beside their pins (finish at
   the west edge, leaf at the east), its clock tree has its partitions on branches timed to its
   registers (mean register arrival 450.7 ps at the clock-tree stage, 494.5 ps before), and the
@@ -44,8 +45,8 @@ a typical view.
 
 | target (specification) | measured | where from |
 |---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | queue +104.0 ps (signed off); lane -34.2 ps, -26.0 ps after its ECO round; top: met in the flow SDC after global routing, not yet signed off | signoff slack, runs/pass4.rst |
-| hold at every corner | queue +5.9 ps; lane -5.8 ps, +6.3 ps after its ECO round | signoff slack |
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | queue +104.0 ps (signed off); lane -34.2 ps, -32.3 ps after its ECO round; top: met in the flow SDC after global routing, not yet signed off | signoff slack, runs/pass4.rst |
+| hold at every corner | queue +5.9 ps; lane -5.8 ps, +6.1 ps after its ECO round | signoff slack |
 | throughput: 1,000 ray-node steps per kilocycle per unit | 986 at one unit, counted by the activity counters over a window of 36,773 cycles (missed: 1.0% of unit-cycles wait for a treelet load) | bench run test=workload, tb/README.rst |
 | size: top own logic at most 1.5 x 92,000 cells | 47,370 at first synthesis; lane 40,672 and queue 26,742 synthesized | runs/pass4.rst |
 | utilization 55 to 56% in both partitions | 55.6% (lane) and 55.05% (queue) routed | runs/pass4.rst |
