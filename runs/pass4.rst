@@ -60,10 +60,10 @@ are sign-off's unless marked.
      - 157.518 x 102.060
    * - lane setup WNS and TNS, routed
      - -20.4 ps, -69.4 ps
-     - -34.2 ps, -179 ps; -26.0 ps after the ECO round
+     - -34.2 ps, -179 ps; -26.0 ps after the first ECO round, -32.3 ps after the second
    * - lane hold, routed
      - +1.3 ps
-     - -5.8 ps; +6.3 ps after the ECO round
+     - -5.8 ps; +6.3 and +6.1 ps after the two ECO rounds
    * - lane slew pins (slow, fast)
      - 26
      - 14 and 18; 3 and 18 after the ECO round
