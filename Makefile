@@ -91,8 +91,8 @@ design-files:
 	$(PYTHON) scripts/design_files.py
 
 # every level to GDS and sign-off, partitions first, then the project's own scripts
-# Each partition then takes an ECO round on sign-off's parasitics, judged by its _eco configuration.
-# The top is still built on the partitions' routed views and GDS from before their ECO rounds.
+# Each level then takes an ECO round on sign-off's parasitics, judged by its _eco configuration.
+# The top is built on the partitions' views and GDS from their ECO rounds.
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
@@ -100,11 +100,9 @@ signoff:
 	  $(MAKE) --no-print-directory final-$$level || { status=1; continue; }; \
 	  echo "== $$level: signoff"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  case $$level in rtu_top) ;; *) \
-	    echo "== $$level: ECO round on the routed partition"; \
-	    $(MAKE) --no-print-directory eco-$$level ECO_SPEF=build/signoff/$$level/parasitics || { status=1; continue; }; \
-	    $(SIGNOFF) run signoff/$${level}_eco.toml -j $(SIGNOFF_JOBS) || status=1;; \
-	  esac; \
+	  echo "== $$level: ECO round on the routed level"; \
+	  $(MAKE) --no-print-directory eco-$$level ECO_SPEF=build/signoff/$$level/parasitics || { status=1; continue; }; \
+	  $(SIGNOFF) run signoff/$${level}_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	exit $$status

@@ -8,6 +8,9 @@ FLOW_BUILD ?= $(FLOW_ROOT)/build
 FLOW_LEVELS := rtu_lane rtu_queue rtu_top
 FLOW_PARTITIONS := rtu_lane rtu_queue
 
+# variant whose routed database the clock report reads
+CLOCK_REPORT_VARIANT ?= eco
+
 # thread count per level
 FLOW_THREADS_rtu_lane ?= 8
 FLOW_THREADS_rtu_queue ?= 4
@@ -88,8 +91,15 @@ image-final-$(1):
 outline-$(1):
 	$$(call flow_script,$(1),outline) RUN_LOG_NAME_STEM=outline
 
+# clock insertion delay and skew of the routed level, one session a corner
+clock-report-$(1):
+	$$(call flow_script,$(1),clock_report) FLOW_VARIANT=$$(CLOCK_REPORT_VARIANT) CORNERS=slow \
+	  RUN_LOG_NAME_STEM=clock_report_slow
+	$$(call flow_script,$(1),clock_report) FLOW_VARIANT=$$(CLOCK_REPORT_VARIANT) CORNERS=fast \
+	  RUN_LOG_NAME_STEM=clock_report_fast
+
 .PHONY: resume-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
-.PHONY: report-place-$(1) report-modes-$(1) image-place-$(1) image-final-$(1) outline-$(1)
+.PHONY: report-place-$(1) report-modes-$(1) image-place-$(1) image-final-$(1) outline-$(1) clock-report-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
@@ -152,6 +162,7 @@ rtl-snapshot:
 .PHONY: flow-place rtl-snapshot
 
 # ECO round on a routed database
+# Every level has one; the top's reads the partitions' views of FLOW_VIEW_VARIANT.
 # The level's 6_final.odb in variant ECO_SOURCE is repaired by flow/scripts/eco.tcl, and the flow's
 # own finish steps write the final files to variant ECO_VARIANT, for example
 # make -f flow/flow.mk eco-rtu_queue ECO_SPEF=build/signoff/rtu_queue/parasitics
@@ -166,14 +177,25 @@ ECO_HOLD_MARGIN ?= 5
 ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
 # clock pin slew at the fast corner, in ps, above which a pin moves to another leaf buffer
 ECO_CLOCK_SLEW ?= 55
-ECO_THREADS ?= 3
+# extracted slew excess over the driver's, in ps, above which a net's far loads get buffers of their
+# own, and the cluster size in um; empty skips the step, as in the partitions' rounds. A lane round with
+# ECO_WIRE_SLEW=100 (95 buffers on 25 nets) stopped in its detailed route: DRT-1231 on untouched
+# neighbours' pins twice, then unrouted nets (runs/pass4.rst), so no recorded round uses it.
+ECO_WIRE_SLEW_rtu_lane ?=
+ECO_WIRE_SLEW_rtu_top ?= 100
+ECO_WIRE_BOX ?= 15
+# thread count of a round, pinned per level
+ECO_THREADS_rtu_lane ?= 3
+ECO_THREADS_rtu_queue ?= 3
+ECO_THREADS_rtu_top ?= 6
 
 flow_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   PROJECT_ROOT=$(FLOW_ROOT) \
   WORK_HOME=$(FLOW_BUILD)/$(1) \
   FLOW_VARIANT=$(ECO_VARIANT) \
-  NUM_CORES=$(ECO_THREADS) \
+  FLOW_VIEW_VARIANT=$(FLOW_VIEW_VARIANT) \
+  NUM_CORES=$(or $(ECO_THREADS),$(ECO_THREADS_$(1))) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 flow_eco_source = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_SOURCE)
 flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
@@ -185,7 +207,8 @@ eco-$(1):
 	  ECO_SDC=$(call flow_eco_source,$(1))/6_final.sdc \
 	  ECO_SPEF=$$(abspath $$(ECO_SPEF)) ECO_MODES='$$(ECO_MODES)' \
 	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
-	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$$(ECO_CLOCK_SLEW)
+	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$$(ECO_CLOCK_SLEW) \
+	  ECO_WIRE_SLEW=$$(or $$(ECO_WIRE_SLEW),$$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$$(ECO_WIRE_BOX)
 	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
 	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
 	cp $(call flow_eco_source,$(1))/1_2_yosys.v $(call flow_eco_results,$(1))/
@@ -193,10 +216,12 @@ eco-$(1):
 .PHONY: eco-$(1)
 endef
 
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_eco_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco_rules,$(level))))
 
-# an ECO round for a partition's routed views when none has run
+# an ECO round for a partition's routed views when none has run, on sign-off's extraction
 $(foreach level,$(FLOW_PARTITIONS),$(eval \
-$(FLOW_BUILD)/$(level)/results/asap7/$(level)/eco/6_final.odb: ; $$(flow_submake) eco-$(level)))
+$(FLOW_BUILD)/$(level)/results/asap7/$(level)/eco/6_final.odb: ; \
+	signoff run signoff/$(level).toml --only parasitics --out $(FLOW_BUILD)/signoff_spef/$(level) || true; \
+	$$(flow_submake) eco-$(level) ECO_SPEF=$(FLOW_BUILD)/signoff_spef/$(level)/parasitics))
 
 .DEFAULT_GOAL := $(flow_saved_goal)

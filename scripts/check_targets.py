@@ -533,10 +533,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", choices=["final", "place"], default="final",
                         help="final: each level's 6_final.odb; place: its 3_place.odb, without the checks that need wires")
+    parser.add_argument("--variant", default="eco",
+                        help="flow variant of the final databases (default eco, the ECO rounds' results); "
+                             "the placed stage is always base")
     parser.add_argument("--odb", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--dump", action="append", default=[], metavar="LEVEL=JSON", help="a dump written earlier")
     parser.add_argument("--ir", action="append", default=[], metavar="LEVEL=REPORT",
-                        help="signoff's report.json of a run with the check ir (default build/signoff/LEVEL/report.json)")
+                        help="signoff's report.json of a run with the check ir (default build/signoff/LEVEL_eco/report.json "
+                             "for the variant eco, else build/signoff/LEVEL/report.json)")
     parser.add_argument("--requeue-log", help="a bench log with the requeue monitor's lines, instead of a fresh run")
     parser.add_argument("--only", default="abcdefg", help="letters of the checks to run")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "check_targets"))
@@ -558,7 +562,8 @@ def main():
         if level in dumps:
             continue
         stage = "6_final" if arguments.stage == "final" else "3_place"
-        path = odbs.get(level, os.path.join(ROOT, "build", level, "results", "asap7", level, "base", f"{stage}.odb"))
+        variant = arguments.variant if arguments.stage == "final" else "base"
+        path = odbs.get(level, os.path.join(ROOT, "build", level, "results", "asap7", level, variant, f"{stage}.odb"))
         json_path = os.path.join(arguments.work, f"{level}.json")
         if not os.path.exists(path):
             checks.result(f"database {level}", False, f"{path} is missing")
@@ -593,7 +598,8 @@ def main():
         else:
             checks.result("c SLVT", False, "a level's database was not read")
     if "d" in arguments.only:
-        reports = {level: os.path.join(ROOT, "build", "signoff", level, "report.json") for level in LEVELS}
+        suffix = "_eco" if arguments.variant == "eco" else ""
+        reports = {level: os.path.join(ROOT, "build", "signoff", level + suffix, "report.json") for level in LEVELS}
         reports.update(dict(item.split("=", 1) for item in arguments.ir))
         check_ir(checks, reports)
     if "e" in arguments.only:

@@ -19,17 +19,19 @@ proc fail {message} {
 
 # find the views of each level
 # FLAT_VIEWS=signoff reads what 'signoff run' wrote under its --out folder (FLAT_OUT_<level>, default
-# build/signoff/<level>), FLAT_VIEWS=flow the flow's 6_final.v and 6_final.spef. FLAT_NETLIST_<level>
+# build/signoff/<level>_eco, the run of the level's ECO round; FLAT_VARIANT=base drops the suffix),
+# FLAT_VIEWS=flow the flow's 6_final.v and 6_final.spef of variant FLAT_VARIANT (default eco). FLAT_NETLIST_<level>
 # and FLAT_SPEF_<level> name files directly, with CORNER in a SPEF path replaced by SS or FF.
 proc view_files {level corner_tag} {
   global root
   set views [setting FLAT_VIEWS signoff]
   if {$views eq "signoff"} {
-    set out [setting FLAT_OUT_$level [file join $root build signoff $level]]
+    set suffix [expr {[setting FLAT_VARIANT eco] eq "eco" ? "_eco" : ""}]
+    set out [setting FLAT_OUT_$level [file join $root build signoff $level$suffix]]
     set netlist [file join $out layout final.v]
     set spef [file join $out parasitics CORNER.spef]
   } elseif {$views eq "flow"} {
-    set results [file join $root build $level results asap7 $level base]
+    set results [file join $root build $level results asap7 $level [setting FLAT_VARIANT eco]]
     set netlist [file join $results 6_final.v]
     set spef [file join $results 6_final.spef]
   } else {

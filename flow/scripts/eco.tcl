@@ -141,6 +141,83 @@ foreach inst [$block getInsts] {
 }
 note "clock pins moved $clock_moves"
 
+# split wires that extraction shows slow
+# The placement estimate reads long nets on the low metals at about half the resistance that
+# extraction gives them: on the lane's issue-pick path a fanout-59 net read 141 ps of slew at its
+# far loads estimated and 265 ps extracted, so the repairs below, which estimate from placement,
+# see neither its delay nor the slew misses of such nets. While the extracted wires are loaded,
+# every net whose slowest load's slew exceeds its driver's by more than ECO_WIRE_SLEW (ps) gets a
+# buffer for each cluster of its far loads (slew more than half that above the driver's), placed
+# at the cluster's centre; clusters are squares of ECO_WIRE_BOX um. Empty ECO_WIRE_SLEW skips it.
+set wire_splits 0
+if { [env_var_exists_and_non_empty ECO_WIRE_SLEW] } {
+  if { ![env_var_exists_and_non_empty ECO_SPEF] } {
+    error "eco: ECO_WIRE_SLEW needs the extracted wires (ECO_SPEF)"
+  }
+  set wire_slew $::env(ECO_WIRE_SLEW)
+  set wire_box [expr { $::env(ECO_WIRE_BOX) * [$block getDbUnitsPerMicron] }]
+  proc pin_slew { pin } {
+    expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }
+  }
+  # find the nets first, then edit
+  set splits {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match clknet_* [$net getName]] } {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if { $sta_net eq "" } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set driver_slew [pin_slew $driver]
+    set worst 0
+    set far {}
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      set excess [expr { [pin_slew $pin] - $driver_slew }]
+      set worst [expr { max($worst, $excess) }]
+      if { $excess > $wire_slew / 2.0 } {
+        lappend far $pin
+      }
+    }
+    if { $worst > $wire_slew } {
+      lappend splits [list [$net getName] $driver_slew $worst $far]
+    }
+  }
+  foreach split $splits {
+    lassign $split net_name driver_slew worst far
+    set clusters [dict create]
+    foreach pin $far {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      dict lappend clusters "[expr { $x / int($wire_box) }] [expr { $y / int($wire_box) }]" [list $pin $x $y]
+    }
+    dict for {key members} $clusters {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member pin x y
+        lappend pins $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $pins]
+      set cell [expr { $count > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L" }]
+      insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins $pins \
+        -buffer_name eco_wire -net_name eco_wire_net \
+        -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] \
+          [ord::dbu_to_microns [expr { $sum_y / $count }]]]
+      incr wire_splits
+    }
+    note [format "wire split: %s, load slew %.1f ps over its driver's %.1f ps, %d far loads in %d clusters" \
+      $net_name $worst $driver_slew [llength $far] [dict size $clusters]]
+  }
+}
+note "wire-split buffers $wire_splits"
+
 # repair on the extracted wires
 # New and changed nets are estimated from placement, because the resizer can't rebuild its trees
 # from the guides of a routed database (RSZ-0074). The source fell back to those guides between
@@ -340,7 +417,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
       lappend access_nets [$net getName]
     }
   }
-  if { $attempt >= 3 || [llength $access_nets] == 0 } {
+  if { $attempt >= 5 || [llength $access_nets] == 0 } {
     error "eco: detailed_route failed: $message"
   }
   note "wires destroyed on [llength $access_nets] more nets: $access_nets"

@@ -391,6 +391,8 @@ def main():
     parser.add_argument("levels", nargs="*", default=["rtu_lane", "rtu_queue", "rtu_top"])
     parser.add_argument("--stage", choices=["final", "place"], default="final",
                         help="final: the flow's 6_final.v; place: a netlist written from 3_place.odb")
+    parser.add_argument("--variant", default="eco",
+                        help="flow variant of the final netlists (default eco, the ECO rounds' results)")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH", help="a level's netlist")
     parser.add_argument("--chains", action="append", default=[], metavar="LEVEL=PATH", help="a level's chain list")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan_shift"))
@@ -410,7 +412,7 @@ def main():
             return netlists[level]
         results = os.path.join(ROOT, "build", level, "results", "asap7", level, "base")
         if arguments.stage == "final":
-            return os.path.join(results, "6_final.v")
+            return os.path.join(ROOT, "build", level, "results", "asap7", level, arguments.variant, "6_final.v")
         written = os.path.join(arguments.work, f"{level}_place.v")
         if not os.path.exists(written):
             progress(f"writing {written} from {level}'s 3_place.odb")
