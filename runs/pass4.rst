@@ -84,19 +84,19 @@ are sign-off's unless marked.
      - 323.244 x 373.410
    * - top cells
      - 54,400 routed
-     - 58,487 after global routing
+     - 58,471 routed (7,698.9 um2), 7,267 taps
    * - top overflow at global route
      - 471, then 0 without the repair
      - 0 with the repair
    * - top setup, hold
      - -258.2 ps, -22.5 ps routed (TNS -3,024.1 ps, flat timing)
-     - met in the flow SDC after global routing; not routed
+     - -52.1 ps (29 endpoints, -574 ps in all), +0.8 ps routed
    * - top slew pins, DRC
      - 421, 11 markers
-     - not routed
+     - 378 (slow), 75 (typical), 66 (fast); 0 router violations, signoff drc not run
    * - top IR drop
      - 1.39% (limit 2.5%)
-     - not routed (limit 2.0%)
+     - 0.72% VDD, 0.74% VSS (limit 2.0%)
    * - throughput per unit
      - 748, estimated from finished rays
      - 986, counted over the window
@@ -236,17 +236,93 @@ nets.
 .. image:: rtu_top_grt_pass4.png
 
 
+Top, routed
+-----------
+
+The partitions' views were written again from their ECO rounds (``make -f flow/flow.mk
+views-rtu_lane views-rtu_queue``, one session a corner; their LEFs are unchanged), and the top was
+taken again from its placement: clock tree, global route with its repair, detailed route, fill and
+GDS (``make -f flow/flow.mk resume-rtu_top`` with ``do-cts do-5_1_grt``, then ``do-5_2_route
+do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``). The repair after global routing
+inserted 90 buffers for 117 slew misses, repaired 221 setup endpoints to +0.9 ps in the flow SDC and
+added 137 hold buffers, with no overflow (wire 966,612 um). The router took 74 minutes at 6 threads
+and ended with 0 violations. The routed top holds 58,471 cells (7,698.9 um2) and 7,267 taps.
+
+``signoff run signoff/rtu_top.toml`` was started twice at 8 and 3 jobs, and both runs were killed
+by the kernel for memory (sign-off's own process held 22 and 27 GB, the second time with nothing
+else running beside it but a clock report). Before that, each had judged::
+
+   PASS  lock, rebuilt, design, size, placement, grid, equiv, bench, parasitics, corners, coverage
+   FAIL  structure    constant outputs (157) and unread inputs (9) without [[allow]] entries
+   FAIL  crossings    three entries that matched nothing (the lanes' fixed AXI4 fields, which the
+                      top now drives itself; rst_core, merged into rst_lane[0]; the handshake data in
+                      shift mode)
+   FAIL  slack        setup/func/SS: -0.052053 ns, u_leaf.count_ray[0] to u_leaf.check_full;
+                      29 of 18754 endpoints miss, by 0.5741 ns in all (bist: 19 endpoints)
+   FAIL  electrical   slew: 378 pins at SS (worst _60581_/Y 0.5061 ns), 75 at TT, 66 at FF;
+                      capacitance: 1 pin (_60581_/Y 93.19 fF against 92.16)
+
+Hold is met at every corner in every mode (+0.8 ps at the fast corner, +23.5 ps slow). The
+``[[allow]]`` entries (the fixed AXI4 read fields, the reserved bits of ``finish_data`` and
+``leaf_data``, ``csr_wdata[10:8]`` that no register reads, ``hit_data[15:10]``) and the crossing
+entries were written from these lists, and ``signoff run signoff/rtu_top.toml --only
+structure,crossings,...`` then passes both (below).
+
+The setup miss is the count lookup again, now to ``check_full``: ``place15887`` (BUFx6f, fanout 40,
+57.6 fF) reaches ``_84821_`` over a routed wire that adds about 170 ps. The slew misses are long
+nets of the same kind, though they were not examined net by net. The repairs of the flow and of
+the ECO round judge wires estimated from placement, which read such nets far too fast: on the lane,
+a fanout-59 net read 141 ps of slew at its far loads estimated and 265 ps
+extracted (the issue-pick path, ``net3454``).
+
+ECO with wire splits. ``flow/scripts/eco.tcl`` gained a step that, on the extracted wires, gives
+each net whose slowest load's slew exceeds its driver's by more than ``ECO_WIRE_SLEW`` (100 ps) a
+buffer for each 15 um cluster of its far loads. On the lane it split 25 nets with 95 buffers, but
+its detailed route stopped twice on a pin without access point beside a new buffer (DRT-1231,
+``origin_q[9]/SE`` and a ``product_sum`` flop) and its third attempt left unrouted nets, so the
+lane keeps its second round; the step is off for the partitions. On the top it split 158 nets with
+388 buffers, and its detailed route was killed for memory while the sign-off run held 27 GB beside
+it. Neither result is used.
+
+Clock insertion delay and skew, from ``make -f flow/flow.mk clock-report-LEVEL`` (the routed
+database with the flow's extraction, func mode, one corner a session; skew is the spread of the
+late arrivals, max less min)::
+
+   level      clock   corner sinks        count    min    mean     max   skew (ps)
+   rtu_lane   clk     slow   registers     6194  268.9   279.5   319.2   50.3
+   rtu_lane   clk     fast   registers     6194  152.1   159.5   185.9   33.7
+   rtu_queue  clk     slow   registers     3367  217.7   226.9   251.4   33.7
+   rtu_queue  clk     fast   registers     3367  119.8   127.2   141.9   22.1
+   rtu_top    clk     slow   registers     7682  422.0   443.6   501.7   79.6
+   rtu_top    clk     slow   partitions       5  198.8   234.8   272.5   73.7
+   rtu_top    clk     slow   macros           4  444.0   455.2   467.2   23.2
+   rtu_top    clk     fast   registers     7682  259.1   275.8   328.1   69.0
+   rtu_top    csr_clk slow   registers       82   81.5    82.3    83.5    2.0
+
+The lane and queue figures are of their ECO rounds, the top's of its base build. The top's
+registers arrive at 443.6 ps on average at the slow corner (450.7 ps at the clock-tree stage,
+505.8 ps in the third pass).
+
+.. image:: rtu_top_final_pass4.png
+
+The picture shows the top's logic still gathered round the ray-store macros in the middle of the
+strip; east of them only the leaf and hit port registers stand at their pins, and the long nets to
+them are among the slew misses.
+
 What is open
 ------------
 
-- The top's detailed route, finish, ECO round and full sign-off run, with its ``[[allow]]`` lists
-  and the ``rtl`` check run alone; flat timing, scan shift and check-targets on the routed chip.
-  The top's build in this pass read the partitions' routed base views; its route and sign-off are
-  to read the ECO results (``FLOW_VIEW_VARIANT`` eco, the default).
-- The lane's setup miss on its issue pick (-26.0 ps), its slew misses and, until the second round
-  is judged, its clock slew.
+- The top's setup miss (-52.1 ps) and slew misses (378 pins at the slow corner) on long routed
+  nets, and its ECO round, whose wire splits are meant for them and whose detailed route needs
+  the memory that a sign-off run of the top also takes: run them one after the other.
+- A full ``signoff run signoff/rtu_top.toml`` that completes: drc, lvs, routing, gatesim, rtl
+  (alone, on a quiet machine), mutants, clocks and the timing checks after it have not been
+  judged together on this build; flat timing, scan shift, check-targets and the four-state test
+  on the routed chip.
+- The lane's setup miss on its issue pick (-32.3 ps, the same long-wire kind) and its slew misses;
+  the wire-split ECO stopped in its detailed route on the lane.
+- The placement of the top's leaf and hit logic, which still gathers round the store macros in the
+  middle of the strip rather than toward the east edge.
 - Throughput 986 per unit against 1,000: the idle unit-cycles in the window are treelet loads
   (1.0%) and lanes whose every ray is in a step (0.3%); no RTL change was made for them.
-- Insertion delay and skew of each level from the project's own script, on the routed levels.
 - The BIST and scan timing summary (``doc/test_timing.rst``) still gives the third pass's figures.
-

@@ -368,4 +368,30 @@ globally routed with the repair that follows, at 0 overflow.
      - 0
      - not run
      - 
+   * - rtu_lane pass 4, ECO round with wire splits
+     - ECO detailed route stopped
+     - 
+     - 
+     - 
+     - unrouted nets
+     - 
+   * - rtu_top pass 4, on the partitions' ECO views
+     - routed, sign-off (setup, hold, slew)
+     - -52.1
+     - +0.8
+     - 0
+     - 0 (router)
+     - 7,698.9
+   * - rtu_top pass 4, ECO round with wire splits
+     - killed for memory in its detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The top was built again from its placement, with its clock tree and global route on the
+partitions' ECO views (0 overflow, flow-SDC setup +0.9 ps after the repair), routed in 74 minutes
+at 6 threads to 0 violations, and finished to GDS. Sign-off's run on it is recorded in
+``pass4.rst`` (Top, routed).
 

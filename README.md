@@ -8,7 +8,7 @@ tests, sends leaves to the triangle unit and returns the closest hit of each ray
 ASAP7 at 937.5 MHz in three levels: `rtu_top` with its ray store, four instances of `rtu_lane`
 and one `rtu_queue`, with 35 SRAM macros, memory BIST and scan.
 
-![rtu_top after global routing, cells and macros](runs/rtu_top_grt_pass4.png)
+![rtu_top routed, cells and macros](runs/rtu_top_final_pass4.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review table is
@@ -21,8 +21,7 @@ This is the fourth pass. The lane has one box-test unit (`BOX_UNITS` = 1), the R
 again at commit 201f729, and the outlines are those that the specification derives for one unit:
 lane 157.518 x 102.060 um, queue 84.132 x 93.420 um, die 323.244 x 373.410 um (Sizes and
 margins). The queue partition is signed off: `signoff run signoff/rtu_queue_eco.toml` gives
-SIGNOFF PASS. The lane is routed to GDS but open, and the top is placed and globally routed but
-not yet routed in detail (runs/pass4.rst).
+SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
 
 - `rtu_queue` routed at 55.05% utilization with setup +104.0 ps and hold +5.9 ps. Its ECO round
   moved three register clock pins off a slow leaf wire, and its full sign-off run passes every
@@ -32,12 +31,13 @@ not yet routed in detail (runs/pass4.rst).
   (17 pins had been over 60 ps) and hold (+6.1 ps), and misses setup by 32.3 ps on its issue-pick
   path and 3 slew pins at the slow corner and 18 at the fast one; IR drop is 0.54% of its 1.0%
   share. Its full sign-off run is that of the round before the clock-pin move (runs/pass4.rst).
-- `rtu_top` is placed on the new die with its output port registers beside their pins (finish at
-  the west edge, leaf at the east), its clock tree has its partitions on branches timed to its
-  registers (mean register arrival 450.7 ps at the clock-tree stage, 494.5 ps before), and the
-  repair after global routing now runs, with 0 overflow and no setup or hold miss in the flow
-  SDC. Detailed routing, the top's ECO round and its full sign-off run are the next steps; the
-  third pass's routed top no longer matches the RTL.
+- `rtu_top` is routed to GDS on the partitions' ECO views: 58,471 cells, 0 router violations,
+  hold met at every corner (+0.8 ps fast), IR drop within its 2.0% share, and setup missed by
+  52.1 ps on 29 endpoints (the count lookup `u_leaf.count_ray[0]` to `u_leaf.check_full`) with
+  378 slew pins at the slow corner (the worst on long routed nets; not examined one by one). Its full `signoff run` was killed for
+  memory twice (sign-off's own process reached 27 GB); the checks that it and later `--only` runs
+  judged are listed in runs/pass4.rst, and drc, lvs, gatesim, rtl and mutants have not been judged
+  on this build.
 
 Figures come from the runs of this commit's RTL (frozen at 201f729) and flow files, recorded in
 runs/pass4.rst. Slow-corner figures that touch the SRAMs are estimates, since the macros have only
@@ -45,17 +45,17 @@ a typical view.
 
 | target (specification) | measured | where from |
 |---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | queue +104.0 ps (signed off); lane -34.2 ps, -32.3 ps after its ECO round; top: met in the flow SDC after global routing, not yet signed off | signoff slack, runs/pass4.rst |
-| hold at every corner | queue +5.9 ps; lane -5.8 ps, +6.1 ps after its ECO round | signoff slack |
+| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | queue +104.0 ps (signed off); lane -34.2 ps, -32.3 ps after its ECO round; top -52.1 ps routed (29 endpoints, the count lookup to `check_full`) | signoff slack, runs/pass4.rst |
+| hold at every corner | queue +5.9 ps; lane -5.8 ps, +6.1 ps after its ECO round; top +0.8 ps routed | signoff slack |
 | throughput: 1,000 ray-node steps per kilocycle per unit | 986 at one unit, counted by the activity counters over a window of 36,773 cycles (missed: 1.0% of unit-cycles wait for a treelet load) | bench run test=workload, tb/README.rst |
 | size: top own logic at most 1.5 x 92,000 cells | 47,370 at first synthesis; lane 40,672 and queue 26,742 synthesized | runs/pass4.rst |
 | utilization 55 to 56% in both partitions | 55.6% (lane) and 55.05% (queue) routed | runs/pass4.rst |
 | SLVT at most 25% of cells | lane 8.1%, queue 19.1%, top 6.4% at placement | place reviews of this pass |
 | scan chains of at most 800 flops, inside their partition | lane 12 chains for 6,194 flops, queue 6 for 3,367; scan shift not yet run on this pass | runs/pass4.rst |
-| static IR drop 3% per rail (1.0% partition, 2.0% top) | lane 0.54%, queue 0.28%; top not yet routed | signoff ir |
+| static IR drop 3% per rail (1.0% partition, 2.0% top) | lane 0.54%, queue 0.28%, top 0.72% (VDD) and 0.74% (VSS) | signoff ir |
 | coverage 90% of lines and branches | lane 100/100, queue 99.1/99.0 | signoff coverage |
 | mutants 85% and 70% control | lane 86.7% and 90%; queue 86.7% and 90% with its own bench; top run by `make ci` | signoff mutants |
-| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins); top not yet routed | signoff drc, lvs |
+| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins); top: 0 router violations, signoff drc and lvs not yet run on it | signoff drc, lvs |
 | channels at most 8 um | the store 7.97 um from the queue, the rest 8.00 um or less | `scripts/check_targets.py --only b` on the globally routed top |
 
 Open items stand in [signoff/pending](signoff/pending) (sign-off checks, each with its figure and
@@ -76,7 +76,8 @@ every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Ope
 | `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS; the top first writes the partitions' views from their routed databases |
 | `make signoff` | every level to GDS, a full `signoff run` on each, an ECO round on each partition with its own run, then the own checks below (hours) |
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
-| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`) | a scripted ECO round on the routed partition (slew, setup and hold repair with incremental routing) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; it also moves register clock pins off slow leaf wires; on the queue of the fourth pass it cleared the clock slew, and on the lane it took hold from -5.8 to +6.3 ps |
+| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`, `rtu_top`) | a scripted ECO round on the routed level (slew, setup and hold repair with incremental routing) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; it also moves register clock pins off slow leaf wires, and with `ECO_WIRE_SLEW` (the top's default) buffers the far loads of nets that extraction shows slow; on the queue of the fourth pass it cleared the clock slew, and on the lane it took hold from -5.8 to +6.3 ps; the top's round has not yet completed |
+| `make -f flow/flow.mk clock-report-LEVEL` | clock insertion delay and skew of a routed level, one corner a session (`CLOCK_REPORT_VARIANT`, default eco) |
 | `make own-check-cases` | the failing inputs of those checks |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
