@@ -265,8 +265,26 @@ else running beside it but a clock report). Before that, each had judged::
 Hold is met at every corner in every mode (+0.8 ps at the fast corner, +23.5 ps slow). The
 ``[[allow]]`` entries (the fixed AXI4 read fields, the reserved bits of ``finish_data`` and
 ``leaf_data``, ``csr_wdata[10:8]`` that no register reads, ``hit_data[15:10]``) and the crossing
-entries were written from these lists, and ``signoff run signoff/rtu_top.toml --only
-structure,crossings,...`` then passes both (below).
+entries were written from these lists. The checks that the killed runs had not reached, and the
+two mended ones, were then run without the memory-heavy ones (``signoff run signoff/rtu_top.toml
+--only structure,crossings,clocks,sdc,constrained,exceptions,macros,levels,goals,faults,power,ir
+-j 3``, 46 minutes)::
+
+   PASS  structure    7 of 7 items passed (157 constant outputs and 9 unread inputs listed)
+   PASS  crossings    12 of 12 items passed
+   PASS  macros, power, ir, exceptions, constrained, sdc
+   FAIL  clocks       port_skew/func/SS/clk: 0.054674 ns (at most 0.053335), u_finish.finish_data[21]
+                      at 0.4706, mean 0.4159; 14 of 815 port registers over
+                      slew/func/TT: 76.406 ps (at most 60), u_dispatch.ray_data[175]/CLK; 6 of 7764 pins over
+   FAIL  levels       rtu_lane: no run of its own has judged this GDS
+   OPEN  goals        node_steps_per_kcycle_per_unit (pending: 986 per unit)
+   figures: power_mw=64.64 timed_endpoints=58097 exceptions=14 excepted_endpoints=2460
+
+IR drop is 0.72% on VDD and 0.74% on VSS of the 2.0% share (feed points at the 195 bumps that
+``bumps.tcl`` writes for this die; the committed copy had been that of the third pass's die and
+was replaced). The lane's full run stands for its first ECO round, whose GDS the second round
+replaced, so ``levels`` fails until the lane's full run is repeated. The checks routing, drc, lvs,
+gatesim, rtl and mutants have not been judged on this build of the top.
 
 The setup miss is the count lookup again, now to ``check_full``: ``place15887`` (BUFx6f, fanout 40,
 57.6 fF) reaches ``_84821_`` over a routed wire that adds about 170 ps. The slew misses are long

@@ -34,7 +34,8 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
 - `rtu_top` is routed to GDS on the partitions' ECO views: 58,471 cells, 0 router violations,
   hold met at every corner (+0.8 ps fast), IR drop within its 2.0% share, and setup missed by
   52.1 ps on 29 endpoints (the count lookup `u_leaf.count_ray[0]` to `u_leaf.check_full`) with
-  378 slew pins at the slow corner (the worst on long routed nets; not examined one by one). Its full `signoff run` was killed for
+  378 slew pins at the slow corner (the worst on long routed nets; not examined one by one), 6
+  register clock pins over 60 ps and 14 port registers over the port skew. Its full `signoff run` was killed for
   memory twice (sign-off's own process reached 27 GB); the checks that it and later `--only` runs
   judged are listed in runs/pass4.rst, and drc, lvs, gatesim, rtl and mutants have not been judged
   on this build.
