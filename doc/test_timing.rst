@@ -85,7 +85,7 @@ you shift in. Chains stay inside their level and on one clock, and the chip's sc
 partitions' chains through the top without passing any top flop. The flow lists each level's
 chains in ``build/LEVEL/scan_chains.txt``.
 
-.. list-table:: Chains of placement runs rtu_lane 5, rtu_queue 3 and rtu_top 4
+.. list-table:: Chains of the fourth pass (``build/LEVEL/scan_chains.txt`` of the routed levels)
    :header-rows: 1
 
    * - Level
@@ -97,21 +97,21 @@ chains in ``build/LEVEL/scan_chains.txt``.
    * - ``rtu_lane`` (each)
      - ``clk``
      - 12
-     - 4 x 710, 8 x 709
-     - 8,512
-     - 710: true, 709: inverted
+     - 2 x 517, 10 x 516
+     - 6,194
+     - 517: inverted, 516: true
    * - ``rtu_queue``
      - ``clk``
      - 6
-     - 543
-     - 3,258
-     - inverted
+     - 1 x 562, 5 x 561
+     - 3,367
+     - 562: true, 561: inverted
    * - ``rtu_top``
      - ``clk``
      - 12
-     - 6 x 548, 6 x 547
-     - 6,570
-     - 548: true, 547: inverted
+     - 640
+     - 7,680
+     - true
    * - ``rtu_top``
      - ``csr_clk``
      - 1
@@ -121,12 +121,12 @@ chains in ``build/LEVEL/scan_chains.txt``.
    * - chip
      - 
      - 67
-     - at most 710
-     - 43,955
+     - at most 640
+     - 35,902
      - 
 
 The limit is 800 flops per chain. At 100 MHz a full load or unload of the longest chain takes
-710 cycles, 7.1 us.
+640 cycles, 6.4 us.
 
 Memory BIST
 ===========

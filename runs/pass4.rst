@@ -150,8 +150,22 @@ and 90%) pass with the top bench at one unit, and its power is 61.5 mW on the wo
 round from the routed lane with the clock-pin move (12 pins) was judged by
 ``signoff run signoff/rtu_lane_eco.toml --only clocks,slack,electrical``: the clock checks pass,
 hold is +6.1 ps, setup is -32.3 ps on seven endpoints (the moved pins changed the skew on the issue
-path), and 3 and 18 slew pins remain. The lane's results in the build folder are those of this
-second round, and its full run has not been repeated on them.
+path), and 3 and 18 slew pins remain.
+
+The full ``signoff run signoff/rtu_lane_eco.toml --record -j 6`` of the second round, alone on the
+lane's results of the build folder::
+
+   SIGNOFF OPEN rtu_lane_eco (not signed off): 26 passed; open: slack, electrical; not applicable:
+   antenna, rebuilt, levels, goals, faults, record
+
+Every check passes but setup (-32.3 ps, 7 of 13,301 endpoints, -174.5 ps in all) and slew (3 pins
+at the slow corner, worst 344.6 ps at ``mbist_fail[5]/SI``; 18 at the fast corner, worst 325.3 ps),
+which stand in ``signoff/pending``. Hold +6.1 ps (fast), IR drop 0.54% VDD and 0.52% VSS of the
+1.0% share, power 61.5 mW on the workload, clock slew 59.5 ps at the typical corner and port skew
+28.9 ps, coverage 100/100%, mutants 86.7% and 90% (control), gatesim (6 runs from four reset fills
+each), rtl (6,194 registers and 1,250 macro inputs proved equal), routing (0 of 46,068 nets open),
+drc (258 rules) and lvs (metal traced to the cells' pins) pass. 27 cells were added and 3 resized
+against the base build, and 84 nets were routed again.
 
 
 Queue
@@ -301,6 +315,20 @@ its detailed route stopped twice on a pin without access point beside a new buff
 lane keeps its second round; the step is off for the partitions. On the top it split 158 nets with
 388 buffers, and its detailed route was killed for memory while the sign-off run held 27 GB beside
 it. Neither result is used.
+
+The top's round was run again alone (``make -f flow/flow.mk eco-rtu_top``, 6 threads, on sign-off's
+extraction of the base top). Before its edits it read setup -52.05 ps, hold +0.38 ps (fast) and 385
+slew misses in func; it moved 6 register clock pins to nearer leaf buffers, split 158 nets with 388
+buffers, and inserted 517 cells and resized 86 in all, so that 959 nets were routed again. The
+detailed route passed its first two iterations (9,779 and 407 violations, 19 GB) and stopped in the
+third on DRT-1231 at ``u_table.count[13][15]/SI``, a register that the round had not touched; its
+retry began again from the first iteration, and it was stopped after 44 minutes so that the top's
+full sign-off run could have the memory. ``eco.tcl`` now keeps ``ECO_INSERT_PAD`` sites clear on
+each side of every inserted cell at legalization (1 for the top, 0 for the partitions, whose
+recorded rounds ran without it), on the reading that an inserted buffer abutting an unchanged
+register takes the only access point of one of its pins; this reading has not been checked in a
+layout, and the padded round has not run. A route that leaves nets without wires after the retries
+now names them, routes them globally again and runs the router twice more before it fails.
 
 Clock insertion delay and skew, from ``make -f flow/flow.mk clock-report-LEVEL`` (the routed
 database with the flow's extraction, func mode, one corner a session; skew is the spread of the

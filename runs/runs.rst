@@ -389,6 +389,13 @@ globally routed with the repair that follows, at 0 overflow.
      - 
      - 
      - 
+   * - rtu_top pass 4, ECO round with wire splits, alone
+     - detailed route stopped on DRT-1231 in its third iteration; its retry was stopped
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The top was built again from its placement, with its clock tree and global route on the
 partitions' ECO views (0 overflow, flow-SDC setup +0.9 ps after the repair), routed in 74 minutes

@@ -26,18 +26,18 @@ rtu_lane_eco,bench_sustained_end_ns,46263
 rtu_lane_eco,bench_sustained_start_ns,7063
 rtu_lane_eco,bench_treelet_loads,267
 rtu_lane_eco,bench_window_cycles,36773
-rtu_lane_eco,cell_area_um2,6185.36
+rtu_lane_eco,cell_area_um2,6185.14
 rtu_lane_eco,core_area_um2,15520.3
 rtu_lane_eco,die_area_um2,16076.3
 rtu_lane_eco,excepted_endpoints,0
 rtu_lane_eco,exceptions,6
-rtu_lane_eco,hold_slack_ns,0.00628
+rtu_lane_eco,hold_slack_ns,0.006101
 rtu_lane_eco,period_ns,1.0667
-rtu_lane_eco,power_mw,61.4579
-rtu_lane_eco,setup_slack_ns,-0.026023
+rtu_lane_eco,power_mw,61.4564
+rtu_lane_eco,setup_slack_ns,-0.032253
 rtu_lane_eco,synth_cells,40665
 rtu_lane_eco,timed_endpoints,40769
-rtu_lane_eco,wire_length_um,296902
+rtu_lane_eco,wire_length_um,296900
 rtu_queue,bench_box_units,2
 rtu_queue,bench_cycles,22976
 rtu_queue,bench_node_steps_per_kcycle,1495

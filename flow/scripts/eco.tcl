@@ -331,6 +331,15 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Inserted cells keep ECO_INSERT_PAD sites clear on each side. Abutting an unchanged register, an
+# inserted buffer can take the only access point of one of its pins: the top's round with wire
+# splits stopped on DRT-1231 at u_table.count[13][15]/SI, the lane's at origin_q[9]/SE and a
+# product_sum/D, none of them on a net that the round had changed.
+set insert_pad $::env(ECO_INSERT_PAD)
+if { $insert_pad > 0 && [llength $added] > 0 } {
+  set_placement_padding -instances [get_cells [lmap inst $added { $inst getName }]] \
+    -left $insert_pad -right $insert_pad
+}
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -387,6 +396,8 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 # Their wires are destroyed as well and the router runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
+proc route_with_retries { route_args } {
+set block $::block
 for { set attempt 1 } { 1 } { incr attempt } {
   set failed [catch { log_cmd detailed_route {*}$route_args } message]
   if { !$failed } {
@@ -421,6 +432,37 @@ for { set attempt 1 } { 1 } { incr attempt } {
     error "eco: detailed_route failed: $message"
   }
   note "wires destroyed on [llength $access_nets] more nets: $access_nets"
+}
+}
+# nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+route_with_retries $route_args
+# A retry after DRT-1231 can leave nets without wires (the lane's round with wire splits did).
+# They are named, given a global route of their own, and routed again, at most twice.
+for { set pass 1 } { ![design_is_routed] && $pass <= 2 } { incr pass } {
+  set open [unrouted_nets]
+  note "routing pass $pass: [llength $open] nets without wires: [lrange [lmap net $open { $net getName }] 0 19]"
+  log_cmd global_route -start_incremental
+  foreach net $open {
+    # a dirty mark for the incremental global route
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      $inst setLocation {*}[$inst getLocation]
+    }
+  }
+  log_cmd global_route -end_incremental
+  route_with_retries $route_args
 }
 if { ![design_is_routed] } {
   error "eco: design has unrouted nets"
