@@ -139,58 +139,16 @@ from ``BIST_CONTROL`` and collects their done and fail bits.
 Figures
 =======
 
-Slack is in ps. A level's own figures come from ``signoff run signoff/LEVEL.toml``, and the flat
-figures from ``scripts/flat_timing.tcl``. Sign-off has not yet timed a final layout of any level,
-so the sign-off and flat figures of the final layout are not yet measured.
+Slack is in ps: the worst setup slack at the slow corner and the worst hold slack at the fast
+corner (hold is smallest there at every level). The partitions' figures come from the full
+``signoff run`` of their ECO configurations (``signoff/rtu_lane_eco.toml``,
+``signoff/rtu_queue_eco.toml``), the top's from the timing tables (``timing/MODE/CORNER/sta.tsv``)
+of ``signoff run signoff/rtu_top.toml`` on its base build, which was stopped after its timing
+checks and before its report; all are of the fourth pass (``runs/pass4.rst``). The flat figures come from ``scripts/flat_timing.tcl`` on what
+those runs wrote (``FLAT_OUT_rtu_top=build/signoff/rtu_top``, since the top has no ECO round yet).
+Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-The flat figures below were taken on the placed databases of runs rtu_lane 5, rtu_queue 3 and
-rtu_top 4 (``runs/runs.rst``), written out as netlists with the parasitics that OpenROAD estimates
-from placement (``tests/checks/flat_timing_views.tcl``), with ideal clocks and before hold repair.
-They show the worst paths of each mode, but they are not sign-off figures. The setup misses in func
-and bist are the top's own paths of run rtu_top 4, and the hold misses at the fast corner are
-register-to-SRAM paths of the ray store (``g_bank[1].u_state.u_macro``), which hold repair has not
-yet seen.
-
-.. list-table:: Flat timing of the placed netlists (ideal clocks, estimated parasitics)
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - WNS
-     - TNS
-     - Worst hold
-   * - func
-     - slow
-     - -301.5
-     - -127,906.1
-     - +32.1
-   * - func
-     - fast
-     - +233.5
-     - 0
-     - -11.0
-   * - bist
-     - slow
-     - -301.5
-     - -126,932.0
-     - +32.1
-   * - bist
-     - fast
-     - +233.5
-     - 0
-     - -9.3
-   * - shift
-     - slow
-     - +5,430.0
-     - 0
-     - +32.1
-   * - shift
-     - fast
-     - +5,593.4
-     - 0
-     - -11.0
-
-.. list-table:: Sign-off and flat timing of the final layout
+.. list-table:: Sign-off and flat timing of the routed levels, setup (slow) / hold (fast)
    :header-rows: 1
 
    * - Mode
@@ -198,40 +156,47 @@ yet seen.
      - ``rtu_queue``
      - ``rtu_top``
      - flat
-   * - func, slow and fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - bist, slow and fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - shift, slow and fast
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+   * - func
+     - -32.3 / +6.1
+     - +104.0 / +5.9
+     - -52.1 / +0.8
+     - -66.0 / +0.3
+   * - bist
+     - -32.3 / +6.1
+     - +104.0 / +5.9
+     - -52.1 / +0.8
+     - -66.0 / +0.3
+   * - shift
+     - +4,594.1 / +6.1
+     - +4,573.9 / +5.9
+     - +5,364.8 / +0.8
+     - +5,294.0 / +0.3
 
-.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``)
+The flat run misses setup in func and bist (TNS -1,511.9 ps in func, -1,259.4 ps in bist). Its
+worst path is ``scan_in[59]`` to the ``SI`` pin of the first register of one of ``u_lane3``'s
+chains: a scan input, timed in the functional mode at its 40% port budget, which the lane's own run
+times against the budget that its port was given and the top's run against the lane's view. The
+next are the top's count lookup (``u_leaf.count_ray[0]`` to ``u_leaf.check_full``, -52.1 ps, as in
+the top's own run) and ``g_bank[0].u_bank.read_word[59]`` to the state macro (-45.2 ps). The lane's
+miss is its issue pick (``u_batch.half_loaded[1]`` to ``u_slots.issue_node[2]``). These stand in
+``signoff/pending``.
+
+.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``), fourth pass
    :header-rows: 1
 
    * - Level
      - Netlist
      - Chains passed
    * - ``rtu_lane``
-     - placed, run rtu_lane 5
+     - routed, second ECO round (``eco/6_final.v``)
      - 12 of 12
    * - ``rtu_queue``
-     - placed, run rtu_queue 3
+     - routed, ECO round (``eco/6_final.v``)
      - 6 of 6
    * - ``rtu_top``, partitions as chain models
-     - placed, run rtu_top 4
+     - routed, base build (``base/6_final.v``, given by ``--netlist``), with the partitions' ECO
+       netlists for the models
      - 67 of 67 (13 own, 54 through a partition)
-   * - every level
-     - final (``6_final.v``)
-     - not yet measured
 
 Running the checks
 ==================

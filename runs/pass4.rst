@@ -355,20 +355,81 @@ The picture shows the top's logic still gathered round the ray-store macros in t
 strip; east of them only the leaf and hit port registers stand at their pins, and the long nets to
 them are among the slew misses.
 
+Top, sign-off run and own checks
+--------------------------------
+
+``signoff run signoff/rtu_top.toml --record -j 1`` was run alone on the top's base build, since at
+4 jobs sign-off's own process (24 GB) and two Yosys proofs (15 and 10 GB) together filled the
+machine's 47 GB within 12 minutes and the kernel killed it a third time. At one job its own process
+held 27 to 29 GB. It was stopped after 3 h 25 min in its drc check (39 of 251 windows), before
+gatesim, rtl and mutants, to leave time to land; the lines it printed are in
+``excerpts/rtu_top_signoff_pass4_j1.txt``::
+
+   PASS  lock, rebuilt, design, size, structure, equiv, grid, crossings, placement, power, parasitics,
+         corners, macros, ir, exceptions, constrained, sdc, lvs, coverage, bench (16 runs), routing
+   OPEN  electrical, slack, clocks (the pending rows of the routed top)
+
+The checks that it had not reached were then run by ``signoff run signoff/rtu_top.toml --only
+drc,gatesim,rtl,mutants,levels,goals -j 8 --out build/signoff/rtu_top_c``::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed (mutants.csv: the "all" draw 26 caught, 4 survived,
+                      1 equivalent; the control draw 14 caught, 5 survived, 1 hung, 1 equivalent)
+   PASS  rtl          6 of 6 items passed (compared with scan_en = 0)
+
+It was stopped after 39 minutes in its drc check (69 of 251 windows, none reported yet), before
+levels and goals, to land within the session (``excerpts/rtu_top_signoff_pass4_only2.txt``).
+
+So every check of the top but drc, levels and goals has been judged on this build, in two runs of
+the same configuration and build; no single run judged them all. drc has not been judged on the top
+at all (its router reported 0 violations); levels and goals were judged only by the earlier
+``--only`` run above, before the lane's full run of its second round. Setup at the slow corner is -52.1 ps in func and bist
+and +5,364.8 ps in shift; hold is +0.8 ps at the fast corner and +23.5 ps at the slow one.
+
+Own checks on the routed chip (the top's base build with the partitions' ECO rounds):
+
+- ``scripts/check_targets.py`` (with ``--odb`` and ``--ir`` naming the top's base build and its
+  ``--only`` run): PASS. Utilization 55.59% (lane) and 55.05% (queue); channels at most 8.00 um
+  (the store 7.97 um from the queue); SLVT 7.8%, 18.8%, 6.6% and 8.7% for the chip; static IR
+  1.265% VDD and 1.260% VSS of 3% (top 0.722% and 0.744% plus the lane's 0.543% and 0.516%); the
+  requeue loop writes in cycle 5 (median over 6,672 exits); chains at most 640 flops; signal layers
+  up to M6 in the partitions and M7 at the top.
+- ``scripts/scan_shift/scan_shift.py``: the lane's 12 and the queue's 6 chains on their ECO
+  netlists, and the top's 67 chains (13 own, 54 through a partition, with the partitions as chain
+  models) on its base ``6_final.v``, all pass.
+- ``scripts/flat_timing.tcl`` (``FLAT_OUT_rtu_top=build/signoff/rtu_top``, 2 jobs): FAIL::
+
+     mode   corner   WNS (ps)     TNS (ps)  hold (ps)  result
+     func   slow       -66.0      -1511.9       22.4  FAIL
+     func   fast       207.7          0.0        0.3  PASS
+     bist   slow       -66.0      -1259.4       22.4  FAIL
+     bist   fast       207.7          0.0        0.3  PASS
+     shift  slow      5294.0          0.0       22.4  PASS
+     shift  fast      5567.7          0.0        0.3  PASS
+
+  The worst path runs from ``scan_in[59]`` to the ``SI`` pin of ``u_lane3``'s
+  ``g_unit[0].u_unit.side2[21]``, a scan input timed in the functional mode at its 40% port budget;
+  then come the count lookup (-52.1 ps) and ``g_bank[0].u_bank.read_word[59]`` to the state macro
+  (-45.2 ps). 2,855 nets were joined across the partitions' edges.
+- ``tests/xprop/run.sh`` (the four-state reset test, on the RTL): PASS, 11,027 samples of 15
+  control outputs, none unknown.
+
 What is open
 ------------
 
 - The top's setup miss (-52.1 ps) and slew misses (378 pins at the slow corner) on long routed
   nets, and its ECO round, whose wire splits are meant for them and whose detailed route needs
   the memory that a sign-off run of the top also takes: run them one after the other.
-- A full ``signoff run signoff/rtu_top.toml`` that completes: drc, lvs, routing, gatesim, rtl
-  (alone, on a quiet machine), mutants, clocks and the timing checks after it have not been
-  judged together on this build; flat timing, scan shift, check-targets and the four-state test
-  on the routed chip.
+- A single ``signoff run signoff/rtu_top.toml`` that judges every check: at one job it takes more
+  than the 3 h 25 min that this session left it (sign-off's own process holds 27 to 29 GB, so it
+  cannot run beside more than one Yosys proof).
+- The flat timing's misses: the scan input paths in the functional mode and the top's read of the
+  state macro, besides the count lookup.
 - The lane's setup miss on its issue pick (-32.3 ps, the same long-wire kind) and its slew misses;
   the wire-split ECO stopped in its detailed route on the lane.
 - The placement of the top's leaf and hit logic, which still gathers round the store macros in the
   middle of the strip rather than toward the east edge.
 - Throughput 986 per unit against 1,000: the idle unit-cycles in the window are treelet loads
   (1.0%) and lanes whose every ray is in a step (0.3%); no RTL change was made for them.
-- The BIST and scan timing summary (``doc/test_timing.rst``) still gives the third pass's figures.
+- The top's ECO round: the padded legalization has not run, and the round needs the machine alone
+  for its detailed route (19 GB).

@@ -396,6 +396,13 @@ globally routed with the repair that follows, at 0 overflow.
      - 
      - 
      - 
+   * - rtu_top pass 4, sign-off at one job, then --only
+     - every check but drc, levels and goals (pass4.rst, Top, sign-off run and own checks)
+     - -52.1
+     - +0.8
+     - 
+     - drc not judged
+     - 7,698.9
 
 The top was built again from its placement, with its clock tree and global route on the
 partitions' ECO views (0 overflow, flow-SDC setup +0.9 ps after the repair), routed in 74 minutes

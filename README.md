@@ -30,17 +30,26 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
   ECO round, which also moved 12 register clock pins off slow leaf wires, passes the clock checks
   (17 pins had been over 60 ps) and hold (+6.1 ps), and misses setup by 32.3 ps on its issue-pick
   path and 3 slew pins at the slow corner and 18 at the fast one; IR drop is 0.54% of its 1.0%
-  share. Its full sign-off run is that of the round before the clock-pin move (runs/pass4.rst).
+  share. Its full `signoff run signoff/rtu_lane_eco.toml` on this round is open only on setup and
+  slew; every other check passes (runs/pass4.rst).
 - `rtu_top` is routed to GDS on the partitions' ECO views: 58,471 cells, 0 router violations,
-  hold met at every corner (+0.8 ps fast), IR drop within its 2.0% share, and setup missed by
-  52.1 ps on 29 endpoints (the count lookup `u_leaf.count_ray[0]` to `u_leaf.check_full`) with
-  378 slew pins at the slow corner (the worst on long routed nets; not examined one by one), 6
-  register clock pins over 60 ps and 14 port registers over the port skew. Its full `signoff run` was killed for
-  memory twice (sign-off's own process reached 27 GB); the checks that it and later `--only` runs
-  judged are listed in runs/pass4.rst, and drc, lvs, gatesim, rtl and mutants have not been judged
-  on this build.
+  hold met at every corner (+0.8 ps fast), IR drop 0.72% (VDD) and 0.74% (VSS) of its 2.0% share,
+  and setup missed by 52.1 ps on 29 endpoints (the count lookup `u_leaf.count_ray[0]` to
+  `u_leaf.check_full`) with 378 slew pins at the slow corner on long routed nets, 6 register clock
+  pins over 60 ps and 14 port registers over the port skew. Its `signoff run` at one job (sign-off's
+  own process holds 27 to 29 GB, and at more jobs the kernel killed it three times) judged every
+  check but drc, gatesim, rtl and mutants before it was stopped for time; an `--only` run of those
+  passed gatesim, rtl and mutants and was stopped in drc (69 of 251 windows). drc has not been
+  judged on the top, levels and goals not since the lane's new run, and no single run has judged
+  all of its checks.
+- Own checks on the routed chip: `scripts/check_targets.py` and the scan shift of every chain (67)
+  pass, and the four-state test passes; the flat timing misses setup by 66.0 ps in func and bist
+  (a scan input timed in the functional mode, then the count lookup), with hold met (+0.3 ps).
+- The top's ECO round with wire splits stopped in its detailed route on a pin without access point
+  (DRT-1231); the padded legalization meant for it has not run.
 
-Figures come from the runs of this commit's RTL (frozen at 201f729) and flow files, recorded in
+Figures come from the runs of this commit's RTL (frozen at 201f729) and flow files (the top's from
+its base build, which this commit's ECO changes do not touch), recorded in
 runs/pass4.rst. Slow-corner figures that touch the SRAMs are estimates, since the macros have only
 a typical view.
 
@@ -52,12 +61,12 @@ a typical view.
 | size: top own logic at most 1.5 x 92,000 cells | 47,370 at first synthesis; lane 40,672 and queue 26,742 synthesized | runs/pass4.rst |
 | utilization 55 to 56% in both partitions | 55.6% (lane) and 55.05% (queue) routed | runs/pass4.rst |
 | SLVT at most 25% of cells | lane 8.1%, queue 19.1%, top 6.4% at placement | place reviews of this pass |
-| scan chains of at most 800 flops, inside their partition | lane 12 chains for 6,194 flops, queue 6 for 3,367; scan shift not yet run on this pass | runs/pass4.rst |
+| scan chains of at most 800 flops, inside their partition | lane 12 chains of at most 517 flops, queue 6 of at most 562, top 13 of at most 640; scan shift passes on all 67 chains of the routed chip | `scripts/check_targets.py`, `scripts/scan_shift/scan_shift.py`, runs/pass4.rst |
 | static IR drop 3% per rail (1.0% partition, 2.0% top) | lane 0.54%, queue 0.28%, top 0.72% (VDD) and 0.74% (VSS) | signoff ir |
 | coverage 90% of lines and branches | lane 100/100, queue 99.1/99.0 | signoff coverage |
 | mutants 85% and 70% control | lane 86.7% and 90%; queue 86.7% and 90% with its own bench; top run by `make ci` | signoff mutants |
-| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins); top: 0 router violations, signoff drc and lvs not yet run on it | signoff drc, lvs |
-| channels at most 8 um | the store 7.97 um from the queue, the rest 8.00 um or less | `scripts/check_targets.py --only b` on the globally routed top |
+| DRC and LVS | lane and queue clean (no ASAP7 LVS deck: metal traced to pins); top: lvs passes, 0 router violations, signoff drc not yet complete on it | signoff drc, lvs |
+| channels at most 8 um | the store 7.97 um from the queue, the rest 8.00 um or less | `scripts/check_targets.py` on the routed top |
 
 Open items stand in [signoff/pending](signoff/pending) (sign-off checks, each with its figure and
 reason) and the open bench items in [tb/README.rst](tb/README.rst).
