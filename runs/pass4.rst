@@ -93,7 +93,7 @@ are sign-off's unless marked.
      - -52.1 ps (29 endpoints, -574 ps in all), +0.8 ps routed
    * - top slew pins, DRC
      - 421, 11 markers
-     - 378 (slow), 75 (typical), 66 (fast); 0 router violations, signoff drc not run
+     - 378 (slow), 75 (typical), 66 (fast); 0 router violations, signoff drc 0 violations
    * - top IR drop
      - 1.39% (limit 2.5%)
      - 0.72% VDD, 0.74% VSS (limit 2.0%)
@@ -330,6 +330,22 @@ register takes the only access point of one of its pins; this reading has not be
 layout, and the padded round has not run. A route that leaves nets without wires after the retries
 now names them, routes them globally again and runs the router twice more before it fails.
 
+The padded round ran in the next session (``ECO_INSERT_PAD=1``, alone but for the top's drc run in
+its first 28 minutes). Its edits were the same (6 clock pins, 388 wire-split buffers, 517 cells
+inserted, 86 resized; 12 resized cells and no unchanged cell moved at legalization) and it stopped
+the same way: 11,595 and 495 violations after the first two iterations, then DRT-1231 at
+``u_table.count[13][15]/SI`` as the third began. A look at the base database found nothing of the
+round near that pin: none of the register's five nets was changed or rerouted, its ``SI`` pin had
+one access point (on M2) in the base route, and the padding kept inserted cells off its row
+neighbours, so the reading behind the padding does not hold. The router reaches the pin when it rips up the untouched net ``_00566_``
+beside a new violation; its pin access at the start had covered 8,937 pins of new and changed
+cells and reported none without access. Why it then finds no access point for this pin was not
+found out. The retry was stopped, and
+``eco.tcl`` gained ``ECO_ROUTE_ALL`` (1 for the top): after the edits it destroys every wire and
+routes the whole level again with the flow's global route settings and a fresh pin access, as the
+base route did (79 minutes, 0 violations). The logs of both stopped rounds are not kept in the
+repository.
+
 Clock insertion delay and skew, from ``make -f flow/flow.mk clock-report-LEVEL`` (the routed
 database with the flow's extraction, func mode, one corner a session; skew is the spread of the
 late arrivals, max less min)::
@@ -380,10 +396,24 @@ drc,gatesim,rtl,mutants,levels,goals -j 8 --out build/signoff/rtu_top_c``::
 It was stopped after 39 minutes in its drc check (69 of 251 windows, none reported yet), before
 levels and goals, to land within the session (``excerpts/rtu_top_signoff_pass4_only2.txt``).
 
-So every check of the top but drc, levels and goals has been judged on this build, in two runs of
-the same configuration and build; no single run judged them all. drc has not been judged on the top
-at all (its router reported 0 violations); levels and goals were judged only by the earlier
-``--only`` run above, before the lane's full run of its second round. Setup at the slow corner is -52.1 ps in func and bist
+In the next session the remaining checks were run on the same build, alone but for the top's ECO
+round in the last 28 minutes, by ``signoff run signoff/rtu_top.toml --only drc,levels,goals -j 12
+--out build/signoff/rtu_top_drc`` (42 minutes; ``excerpts/rtu_top_signoff_pass4_drc.txt``)::
+
+   PASS  drc          3 of 3 items passed (0 violations of 258 rules on 251 of the die's 1,254
+                      windows; 174,492 markers in 18 rules that stock blocks break too, not judged;
+                      the GDS holds every wire, via, pin and cell of the database)
+   OPEN  levels       rtu_lane: its full run of the second ECO round says OPEN (slack, electrical)
+   OPEN  goals        node_steps_per_kcycle_per_unit: no bench ran in this run, so no figure
+
+``--only faults,frozen,antenna`` gave N/A for all three (no ``[[fault]]`` entry, nothing frozen, no
+antenna rules in the kit). So every check of the top has now been judged on this build, in three
+runs of the same configuration and build: all pass but slack, electrical and clocks (their pending
+rows), levels (the lane's open run) and goals (throughput 986, judged with the bench by the earlier
+``--only`` run). No single run judged them all: at one job, the only count at which sign-off's
+27 to 29 GB process fits beside its Yosys proofs, a run takes about 3 h 25 min before drc, and drc's
+251 windows, which ran 12 at a time in 42 minutes here, hold about 8 hours of one core: longer than
+a session of the machine. Setup at the slow corner is -52.1 ps in func and bist
 and +5,364.8 ps in shift; hold is +0.8 ps at the fast corner and +23.5 ps at the slow one.
 
 Own checks on the routed chip (the top's base build with the partitions' ECO rounds):
@@ -410,7 +440,12 @@ Own checks on the routed chip (the top's base build with the partitions' ECO rou
   The worst path runs from ``scan_in[59]`` to the ``SI`` pin of ``u_lane3``'s
   ``g_unit[0].u_unit.side2[21]``, a scan input timed in the functional mode at its 40% port budget;
   then come the count lookup (-52.1 ps) and ``g_bank[0].u_bank.read_word[59]`` to the state macro
-  (-45.2 ps). 2,855 nets were joined across the partitions' edges.
+  (-45.2 ps). 2,855 nets were joined across the partitions' edges. A probe in ``sta`` on the lane's
+  own ECO netlist with its func constraints showed why the scan input is timed at all: the ``SE``
+  pin of that register reads constant 0 by case analysis, and the ``SI`` setup check stays
+  (``scan_in[4]``, +289.4 ps there); ``sta::set_cond_default_arcs_enabled 0`` removed it, but
+  removed the ``D`` check as well, so it is no remedy. The constraints carry no exception for these
+  paths; the probe's script was not kept in the repository.
 - ``tests/xprop/run.sh`` (the four-state reset test, on the RTL): PASS, 11,027 samples of 15
   control outputs, none unknown.
 

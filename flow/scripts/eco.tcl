@@ -391,6 +391,33 @@ foreach net $rerouted {
 }
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
+# route every net again, with ECO_ROUTE_ALL=1
+# The top's rounds with wire splits stopped twice in their incremental detailed route on DRT-1231 at
+# u_table.count[13][15]/SI, a register that the round had not touched, whose net the router had
+# ripped up in its third iteration; padding the inserted cells did not change it. With every wire
+# destroyed, pin access and the route start afresh, as in the flow's own route stage, whose global
+# route settings (FASTROUTE_TCL, GLOBAL_ROUTE_ARGS) are used.
+set route_all [expr { [env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL) }]
+if { $route_all } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  note "route all: wires destroyed on $destroyed nets"
+  if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+    source $::env(FASTROUTE_TCL)
+  }
+  log_cmd pin_access
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
 # route the changed nets
 # DRT-1231 (a pin without access point) can stop the router on nets that were not touched.
 # Their wires are destroyed as well and the router runs again.
