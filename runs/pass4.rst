@@ -346,6 +346,37 @@ routes the whole level again with the flow's global route settings and a fresh p
 base route did (79 minutes, 0 violations). The logs of both stopped rounds are not kept in the
 repository.
 
+The round with ``ECO_ROUTE_ALL=1`` completed (``make -f flow/flow.mk eco-rtu_top``, 6 threads, 1 h
+55 min). Its edits were those above; the global route of all 61,913 nets ended without overflow
+(22% of the tracks), and the detailed route converged like the base route (25,111, 4,164, 3,236,
+127, 14, 2, 2, 0 violations). Its own figures, on the flow's extraction of the result against
+sign-off's extraction of the base before the edits (6_eco.rpt)::
+
+   before  func   slow  setup   -52.05 ps, hold   23.54 ps
+   before  func   fast  setup   247.94 ps, hold    0.38 ps
+   before  func   slew misses 385, capacitance misses 1
+   after   func   slow  setup  -147.28 ps, hold   15.09 ps
+   after   func   fast  setup   242.62 ps, hold   -7.50 ps
+   after   func   slew misses 321, capacitance misses 0
+   after   bist   slow  setup   -38.53 ps, hold   15.09 ps
+
+The wire splits took the slew misses from 385 to 321 and the bist mode's worst path to -38.5 ps,
+but the new route made the functional write of the state macro 165 ps slower: on
+``g_bank[1].u_bank.read_word[48]`` to ``g_bank[1].u_state.u_macro/wd_in[33]`` the same cells that
+reach it at +17.9 ps in the base build (same script and extraction) reach it at -147.3 ps, the time
+lost on three nets (``place12960`` to ``_51490_`` 35 to 87 ps, ``place12941`` 12 to 27 fF,
+``place12939`` 45 to 110 ps) whose new routes are longer. A full route of the top is not timing
+driven, so it can lose any net that the repairs had met on the old wires, and hold at the fast
+corner went from +0.4 to -7.5 ps. The result is therefore not used for the top.
+
+A second round on it (``ECO_SOURCE=eco ECO_VARIANT=eco2 ECO_ROUTE_ALL=0 ECO_WIRE_SLEW_rtu_top=``,
+on the flow's extraction of the first) inserted 180 buffers and resized 49 cells, so that 454 nets
+were routed again incrementally. Its detailed route passed two iterations (5,813 and 254
+violations) and stopped as the third began on DRT-1231 at ``u_activity.steps[49]/SE`` and
+``u_table.count[15][19]/SE``, two registers that the round had not touched. Every incremental
+round on the top has now stopped this way at the third iteration, with or without wire splits and
+padding, while the partitions' rounds routed incrementally to the end.
+
 Clock insertion delay and skew, from ``make -f flow/flow.mk clock-report-LEVEL`` (the routed
 database with the flow's extraction, func mode, one corner a session; skew is the spread of the
 late arrivals, max less min)::
@@ -370,6 +401,61 @@ registers arrive at 443.6 ps on average at the slow corner (450.7 ps at the cloc
 The picture shows the top's logic still gathered round the ray-store macros in the middle of the
 strip; east of them only the leaf and hit port registers stand at their pins, and the long nets to
 them are among the slew misses.
+
+Top, placement with an east fence
+---------------------------------
+
+The top's logic gathers round the store macros, not toward the east edge, for reasons found in its
+placed database. The leaf request registers (``count_ray``, ``check_*``, ``park``, ``select``, about
+290 flops) read the four lanes' leaf requests at the lanes' inner corners, and ``check_full`` and
+``check_limit`` each fan in from all 1,536 ``u_table.count`` registers, which sit in the band below
+the store macros. The 148 input registers of ``u_hit`` feed the bank stages, and their only tie east
+is 74 two-pin nets from the ``hit_data`` pins. The leaf record (``leaf_data``) reads the origin
+macros in the middle by its nature. At 23% utilization against a density target of 0.50 nothing
+pushes cells outward. Of the 44 slew misses at placement, 43 are the ``ray_data`` broadcast from
+dispatch to the lanes, not leaf or hit nets.
+
+A placement trial fenced the leaf, hit and leaf-count logic (15,193 cells, registers by name and
+the gates whose loads all lie in the set) into the strip east of the store macros during both
+global placements, as a region and group made in the database, which this OpenROAD's global
+placement honours (``create_power_domain`` on the flat netlist makes no group). The fence was
+removed before repair and legalization. It ran at placement only, at 4 threads, on the partitions'
+ECO views; its script is not part of the flow. Figures from the placed review and the modes'
+reports, against a placement of the base flow rebuilt on the same views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed figure
+     - base flow
+     - east fence
+   * - setup func and bist, worst
+     - -71.9 ps
+     - -49.1 ps
+   * - setup TNS func, failing endpoints
+     - -117.4 ps, 2
+     - -265.7 ps, 20
+   * - ``check_full``, ``check_limit``
+     - -71.9 ps, -45.5 ps
+     - -49.1 ps, -38.8 ps
+   * - signal HPWL, scan chain HPWL
+     - 690,330 um, 107,361 um
+     - 735,334 um, 127,405 um
+   * - slew misses
+     - 44
+     - 81
+   * - leaf, hit and count registers east of the macros
+     - 432, 0, 295
+     - 833, 151, 1,534
+
+.. image:: rtu_top_place_east_fence.png
+
+The fence shortens the count lookup, but the launch paths then fail at 20 endpoints (down to
+-20.6 ps, a cause not traced) and the wires grow, so placed timing is worse than the base flow's
+and the fence was not adopted. The HPWL and register counts come from a script run on the trial's
+database, not from the placed review. A first trial that fenced the whole ray table
+made the error-flag lookup in ``u_finish`` a round trip east (-497.9 ps). Not tried: fencing the
+count table alone, and routing either trial.
 
 Top, sign-off run and own checks
 --------------------------------
@@ -453,18 +539,19 @@ What is open
 ------------
 
 - The top's setup miss (-52.1 ps) and slew misses (378 pins at the slow corner) on long routed
-  nets, and its ECO round, whose wire splits are meant for them and whose detailed route needs
-  the memory that a sign-off run of the top also takes: run them one after the other.
-- A single ``signoff run signoff/rtu_top.toml`` that judges every check: at one job it takes more
-  than the 3 h 25 min that this session left it (sign-off's own process holds 27 to 29 GB, so it
-  cannot run beside more than one Yosys proof).
-- The flat timing's misses: the scan input paths in the functional mode and the top's read of the
-  state macro, besides the count lookup.
+  nets. The ECO round's wire splits cut the slew misses to 321, but its incremental detailed route
+  stops on DRT-1231 at untouched registers in its third iteration, and its full route lost the
+  state macro's write path (-147.3 ps) and hold (-7.5 ps), so the base build stands.
+- A single ``signoff run signoff/rtu_top.toml`` that judges every check: at one job, the only count
+  at which sign-off's 27 to 29 GB process fits beside its Yosys proofs, it needs about 3 h 25 min
+  before drc and about 8 core-hours in drc, more than a session. Every check has been judged in
+  three runs of the same build instead.
+- The flat timing's misses: the scan input paths in the functional mode (the SI checks that stay
+  with scan_en held at 0) and the top's read of the state macro, besides the count lookup.
 - The lane's setup miss on its issue pick (-32.3 ps, the same long-wire kind) and its slew misses;
   the wire-split ECO stopped in its detailed route on the lane.
 - The placement of the top's leaf and hit logic, which still gathers round the store macros in the
-  middle of the strip rather than toward the east edge.
+  middle of the strip rather than toward the east edge; a fence that moved it east made placed
+  timing worse (Top, placement with an east fence).
 - Throughput 986 per unit against 1,000: the idle unit-cycles in the window are treelet loads
   (1.0%) and lanes whose every ray is in a step (0.3%); no RTL change was made for them.
-- The top's ECO round: the padded legalization has not run, and the round needs the machine alone
-  for its detailed route (19 GB).

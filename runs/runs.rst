@@ -403,6 +403,34 @@ globally routed with the repair that follows, at 0 overflow.
      - 
      - drc not judged
      - 7,698.9
+   * - rtu_top pass 4, sign-off --only drc,levels,goals
+     - drc passes; levels and goals open (pass4.rst, Top, sign-off run and own checks)
+     - 
+     - 
+     - 
+     - 0 (signoff drc)
+     - 
+   * - rtu_top pass 4, ECO round padded
+     - detailed route stopped on DRT-1231 in its third iteration, as before
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rtu_top pass 4, ECO round routing every net
+     - routed, own figures on the flow's extraction (321 slew pins)
+     - -147.3
+     - -7.5
+     - 0
+     - 0 (router)
+     - 
+   * - rtu_top pass 4, second ECO round on it, incremental
+     - detailed route stopped on DRT-1231 in its third iteration
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The top was built again from its placement, with its clock tree and global route on the
 partitions' ECO views (0 overflow, flow-SDC setup +0.9 ps after the repair), routed in 74 minutes

@@ -46,13 +46,19 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
 - Own checks on the routed chip: `scripts/check_targets.py` and the scan shift of every chain (67)
   pass, and the four-state test passes; the flat timing misses setup by 66.0 ps in func and bist
   (a scan input timed in the functional mode, then the count lookup), with hold met (+0.3 ps).
-- The top's ECO round with wire splits stopped in its detailed route on a pin without access point
-  (DRT-1231); the padded legalization meant for it has not run.
+- The top's ECO round does not yet improve it. Routed incrementally, as the partitions' rounds
+  are, it stops in the detailed router's third iteration on a pin without access point (DRT-1231)
+  at registers that the round did not touch, with or without padding round the new cells. With
+  every net routed again (`ECO_ROUTE_ALL=1`, the top's default) it completes and its wire splits
+  cut the slew misses from 385 to 321, but the new route made the state macro's write path
+  165 ps slower (-147.3 ps) and hold -7.5 ps, so the base build stands (runs/pass4.rst).
+- A placement trial that fenced the leaf, hit and count logic into the east end of the strip
+  shortened the count lookup but made placed timing worse overall, so it was not adopted.
 
 Figures come from the runs of this commit's RTL (frozen at 201f729) and flow files (the top's from
-its base build, which this commit's ECO changes do not touch), recorded in
-runs/pass4.rst. Slow-corner figures that touch the SRAMs are estimates, since the macros have only
-a typical view.
+its base build, which this commit's ECO changes do not touch; its drc from a run at commit
+b4b3e52 on the same build), recorded in runs/pass4.rst. Slow-corner figures that touch the SRAMs
+are estimates, since the macros have only a typical view.
 
 | target (specification) | measured | where from |
 |---|---|---|
@@ -87,7 +93,7 @@ every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Ope
 | `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS; the top first writes the partitions' views from their routed databases |
 | `make signoff` | every level to GDS, a full `signoff run` on each, an ECO round on each partition with its own run, then the own checks below (hours) |
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
-| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`, `rtu_top`) | a scripted ECO round on the routed level (slew, setup and hold repair with incremental routing) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; it also moves register clock pins off slow leaf wires, and with `ECO_WIRE_SLEW` (the top's default) buffers the far loads of nets that extraction shows slow; on the queue of the fourth pass it cleared the clock slew, and on the lane it took hold from -5.8 to +6.3 ps; the top's round has not yet completed |
+| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`, `rtu_top`) | a scripted ECO round on the routed level (slew, setup and hold repair with incremental routing) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; it also moves register clock pins off slow leaf wires, and with `ECO_WIRE_SLEW` (the top's default) buffers the far loads of nets that extraction shows slow; on the queue of the fourth pass it cleared the clock slew, and on the lane it took hold from -5.8 to +6.3 ps; the top's routes every net again (`ECO_ROUTE_ALL`) and has not yet improved it |
 | `make -f flow/flow.mk clock-report-LEVEL` | clock insertion delay and skew of a routed level, one corner a session (`CLOCK_REPORT_VARIANT`, default eco) |
 | `make own-check-cases` | the failing inputs of those checks |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
