@@ -374,8 +374,32 @@ on the flow's extraction of the first) inserted 180 buffers and resized 49 cells
 were routed again incrementally. Its detailed route passed two iterations (5,813 and 254
 violations) and stopped as the third began on DRT-1231 at ``u_activity.steps[49]/SE`` and
 ``u_table.count[15][19]/SE``, two registers that the round had not touched. Every incremental
-round on the top has now stopped this way at the third iteration, with or without wire splits and
-padding, while the partitions' rounds routed incrementally to the end.
+round on the top has stopped this way at the third iteration, with or without wire splits and
+padding, while the partitions' rounds routed incrementally to the end. Its retry, with the wires of
+those two pins' nets destroyed, passed the third iteration but ended its 64 iterations at 158
+violations (39 shorts, 44 metal spacing, 35 cut spacing, 35 end-of-line keep-out, 5 end-of-line
+spacing, on V4 to V6 among others), unchanged since the fifth; where they lie was not examined. Its
+own figures on the flow's extraction, which a database with shorts only estimates::
+
+   after   func   slow  setup   -96.38 ps, hold   22.79 ps
+   after   func   fast  setup   252.47 ps, hold    3.92 ps
+   after   func   slew misses 115, capacitance misses 0
+   after   bist   slow  setup   -25.64 ps, hold   22.79 ps
+
+The repair on the full route's own wires brought hold back (+3.9 ps) and the slew misses down to
+115, but not the functional write path, and the router's violations make the result unusable.
+
+That round wrote its database although its router had given up, so ``eco.tcl`` now counts the
+markers of the router's report after the route and stops the round when any remain (seen to
+count 158 on this round's report, 0 on the full route's and on an empty one, and to fail on a
+missing report). Reading the other rounds' reports the same way found that the lane's recorded
+second round had ended the same way: its retry after DRT-1231 left 194 markers (99 shorts, 66
+end-of-line keep-out, 20 metal spacing, 7 end-of-line spacing, 2 cut shorts), unchanged over its
+last 60 iterations, while the queue's round left none. Sign-off's full run of that lane round
+passed routing (0 violations, 0 shorts), lvs (0 shorts) and drc (36 of 176 windows), and a first
+look at three of the short markers found no overlapping wire segments of the named nets on the
+named layers, though vias and patches were not examined. Which is right is not settled; until it
+is, the lane's round would stop at the new count if it were rebuilt.
 
 Clock insertion delay and skew, from ``make -f flow/flow.mk clock-report-LEVEL`` (the routed
 database with the flow's extraction, func mode, one corner a session; skew is the spread of the
@@ -541,7 +565,9 @@ What is open
 - The top's setup miss (-52.1 ps) and slew misses (378 pins at the slow corner) on long routed
   nets. The ECO round's wire splits cut the slew misses to 321, but its incremental detailed route
   stops on DRT-1231 at untouched registers in its third iteration, and its full route lost the
-  state macro's write path (-147.3 ps) and hold (-7.5 ps), so the base build stands.
+  state macro's write path (-147.3 ps) and hold (-7.5 ps). A second round on the full route
+  (115 slew misses, hold +3.9 ps, func -96.4 ps on its own figures) left 158 router violations.
+  The base build stands.
 - A single ``signoff run signoff/rtu_top.toml`` that judges every check: at one job, the only count
   at which sign-off's 27 to 29 GB process fits beside its Yosys proofs, it needs about 3 h 25 min
   before drc and about 8 core-hours in drc, more than a session. Every check has been judged in
@@ -550,6 +576,9 @@ What is open
   with scan_en held at 0) and the top's read of the state macro, besides the count lookup.
 - The lane's setup miss on its issue pick (-32.3 ps, the same long-wire kind) and its slew misses;
   the wire-split ECO stopped in its detailed route on the lane.
+- The lane's recorded ECO round ended its detailed route with 194 router markers (99 shorts) that
+  sign-off's routing, lvs and drc checks did not report; a rebuild of that round now stops at the
+  ECO script's count of router markers.
 - The placement of the top's leaf and hit logic, which still gathers round the store macros in the
   middle of the strip rather than toward the east edge; a fence that moved it east made placed
   timing worse (Top, placement with an east fence).

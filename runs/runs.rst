@@ -425,11 +425,11 @@ globally routed with the repair that follows, at 0 overflow.
      - 0 (router)
      - 
    * - rtu_top pass 4, second ECO round on it, incremental
-     - detailed route stopped on DRT-1231 in its third iteration
+     - DRT-1231 in the third iteration; its retry ended at 158 router violations (own figures, 115 slew pins)
+     - -96.4
+     - +3.9
      - 
-     - 
-     - 
-     - 
+     - 158 (router)
      - 
 
 The top was built again from its placement, with its clock tree and global route on the

@@ -495,6 +495,24 @@ if { ![design_is_routed] } {
   error "eco: design has unrouted nets"
 }
 
+# stop on violations that the router left
+# A retry on the top ended its iterations at 158 violations, 39 of them shorts, and the round went
+# on to write its database as if routed.
+proc router_violations { report_file } {
+  if { ![file readable $report_file] } {
+    error "eco: router report $report_file is missing"
+  }
+  set report [open $report_file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+set violations [router_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]
+note "router violations $violations"
+if { $violations > 0 } {
+  error "eco: $violations router violations remain, listed in $::env(REPORTS_DIR)/6_eco_drc.rpt"
+}
+
 # fill and connect supplies
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
