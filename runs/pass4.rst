@@ -396,7 +396,8 @@ missing report). Reading the other rounds' reports the same way found that the l
 second round had ended the same way: its retry after DRT-1231 left 194 markers (99 shorts, 66
 end-of-line keep-out, 20 metal spacing, 7 end-of-line spacing, 2 cut shorts), unchanged over its
 last 60 iterations, while the queue's round left none. Sign-off's full run of that lane round
-passed routing (0 violations, 0 shorts), lvs (0 shorts) and drc (36 of 176 windows), and a first
+passed routing (0 violations, 0 shorts), lvs (0 shorts) and drc (36 of 176 windows; another draw,
+``--only drc --seed 2``, passed as well), and a first
 look at three of the short markers found no overlapping wire segments of the named nets on the
 named layers, though vias and patches were not examined. Which is right is not settled; until it
 is, the lane's round would stop at the new count if it were rebuilt.
