@@ -127,6 +127,7 @@ own-check-cases:
 	tests/checks/run_targets.sh
 	STAGE=place tests/checks/run_scan_shift.sh
 	tests/checks/run_flat_timing.sh
+	tests/checks/run_router_markers.sh
 	tests/xprop/run.sh bad
 
 signoff-scripts: $(SIGNOFF_SCRIPTS)

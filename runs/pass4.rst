@@ -378,8 +378,8 @@ round on the top has stopped this way at the third iteration, with or without wi
 padding, while the partitions' rounds routed incrementally to the end. Its retry, with the wires of
 those two pins' nets destroyed, passed the third iteration but ended its 64 iterations at 158
 violations (39 shorts, 44 metal spacing, 35 cut spacing, 35 end-of-line keep-out, 5 end-of-line
-spacing, on V4 to V6 among others), unchanged since the fifth; where they lie was not examined. Its
-own figures on the flow's extraction, which a database with shorts only estimates::
+spacing, on V4 to V6 among others), unchanged since the fifth. Its own figures on the flow's
+extraction::
 
    after   func   slow  setup   -96.38 ps, hold   22.79 ps
    after   func   fast  setup   252.47 ps, hold    3.92 ps
@@ -387,20 +387,19 @@ own figures on the flow's extraction, which a database with shorts only estimate
    after   bist   slow  setup   -25.64 ps, hold   22.79 ps
 
 The repair on the full route's own wires brought hold back (+3.9 ps) and the slew misses down to
-115, but not the functional write path, and the router's violations make the result unusable.
+115, but not the functional write path, which rules the result out. Its router's violations
+were later found to be markers left over from the attempt that stopped (Lane ECO round, router
+markers).
 
-That round wrote its database although its router had given up, so ``eco.tcl`` now counts the
-markers of the router's report after the route and stops the round when any remain (seen to
-count 158 on this round's report, 0 on the full route's and on an empty one, and to fail on a
-missing report). Reading the other rounds' reports the same way found that the lane's recorded
-second round had ended the same way: its retry after DRT-1231 left 194 markers (99 shorts, 66
-end-of-line keep-out, 20 metal spacing, 7 end-of-line spacing, 2 cut shorts), unchanged over its
-last 60 iterations, while the queue's round left none. Sign-off's full run of that lane round
-passed routing (0 violations, 0 shorts), lvs (0 shorts) and drc (36 of 176 windows; another draw,
-``--only drc --seed 2``, passed as well), and a first
-look at three of the short markers found no overlapping wire segments of the named nets on the
-named layers, though vias and patches were not examined. Which is right is not settled; until it
-is, the lane's round would stop at the new count if it were rebuilt.
+That round wrote its database although its router seemed to have given up, so ``eco.tcl`` was made
+to count the markers of the router's report after the route and stop the round when any remained.
+Reading the other rounds' reports the same way found that the lane's recorded second round had
+ended the same way: its retry after DRT-1231 left 194 markers (99 shorts, 66 end-of-line keep-out,
+20 metal spacing, 7 end-of-line spacing, 2 cut shorts), unchanged over its last 60 iterations,
+while the queue's round left none. Sign-off's full run of that lane round passed routing
+(0 violations, 0 shorts), lvs (0 shorts) and drc (36 of 176 windows; another draw, ``--only drc
+--seed 2``, passed as well). Which was right is settled under "Lane ECO round, router markers"
+below.
 
 Clock insertion delay and skew, from ``make -f flow/flow.mk clock-report-LEVEL`` (the routed
 database with the flow's extraction, func mode, one corner a session; skew is the spread of the
@@ -426,6 +425,39 @@ registers arrive at 443.6 ps on average at the slow corner (450.7 ps at the cloc
 The picture shows the top's logic still gathered round the ray-store macros in the middle of the
 strip; east of them only the leaf and hit port registers stand at their pins, and the long nets to
 them are among the slew misses.
+
+Lane ECO round, router markers
+------------------------------
+
+The router's markers after a retry are left over from the attempt that stopped, not found on the
+final wires:
+
+- In both rounds the count at which the first attempt stopped on DRT-1231 is the count that the
+  retry starts from and ends at: the lane's first attempt stood at 194 when it stopped, and its
+  retry began its 0th iteration at 194, climbed to 722 and came back to 194 by its 39th iteration,
+  unchanged to the 64th; the top's second round stopped at 158, began again at 158 and ended at 158.
+  The router keeps its markers from one ``detailed_route`` call to the next in a session.
+- The first lane marker is a short on M3 between ``_05056_`` and ``net8156`` at
+  (42.264, 3.955)-(42.282, 3.999) um. In the round's ``6_final.def`` ``net8156`` has no M3 wire on
+  that track near that point: its M3 wires at x = 42.273 um end at y = 3.051 um.
+- ``drt::check_drc -box``, the router's own checker run on the final database, was run on every
+  marker's area, 1 um round it (194 markers in 67 areas): 0 violations. The same check on the same
+  database, after a 1 um M3 wire of ``net8156`` had been drawn through that first marker, found 6
+  (a short with ``_05056_``, spacing and end-of-line keep-out), so it does see a real short there.
+- The top's second round (158 markers in 88 areas, its ``6_1_fill.odb``): 0 violations on the same
+  check. That round is routed clean after all; it stays unused for its timing (func -96.4 ps on
+  its own figures, against -52.1 ps on the base wires).
+
+So ``eco.tcl`` now checks each marker's area again on the final wires with that checker
+(``flow/scripts/router_markers.tcl``) and stops the round only on what that finds. A check of the
+whole lane with ``drt::check_drc`` was not used: it held over 26 GB after four minutes and was
+stopped. ``tests/checks/run_router_markers.sh`` runs the clean and failing inputs on the lane's
+recorded round (6 min 38 s)::
+
+   PASS clean: router markers: 194 in the router's report, 67 areas checked again, 0 violations found on the final wires
+   PASS short: FAIL router markers: 6 violations found on the final wires, listed in build/checks/router_markers/short/check.rpt
+   PASS missing: Error: router_markers_case.tcl, 42 router markers: report build/checks/router_markers/no_such_report.rpt is missing
+   router marker cases: 3 passed, 0 failed
 
 Top, placement with an east fence
 ---------------------------------
@@ -577,9 +609,6 @@ What is open
   with scan_en held at 0) and the top's read of the state macro, besides the count lookup.
 - The lane's setup miss on its issue pick (-32.3 ps, the same long-wire kind) and its slew misses;
   the wire-split ECO stopped in its detailed route on the lane.
-- The lane's recorded ECO round ended its detailed route with 194 router markers (99 shorts) that
-  sign-off's routing, lvs and drc checks did not report; a rebuild of that round now stops at the
-  ECO script's count of router markers.
 - The placement of the top's leaf and hit logic, which still gathers round the store macros in the
   middle of the strip rather than toward the east edge; a fence that moved it east made placed
   timing worse (Top, placement with an east fence).

@@ -497,20 +497,14 @@ if { ![design_is_routed] } {
 
 # stop on violations that the router left
 # A retry on the top ended its iterations at 158 violations, 39 of them shorts, and the round went
-# on to write its database as if routed.
-proc router_violations { report_file } {
-  if { ![file readable $report_file] } {
-    error "eco: router report $report_file is missing"
-  }
-  set report [open $report_file]
-  set count [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  return $count
-}
-set violations [router_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]
-note "router violations $violations"
+# on to write its database as if routed. A retry's report also keeps the markers of the attempt that
+# stopped, so each marker's area is checked again on the final wires (router_markers.tcl).
+source [file join [file dirname [info script]] router_markers.tcl]
+set violations [confirmed_violations $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  $::env(REPORTS_DIR)/6_eco_drc_check.rpt $::env(OBJECTS_DIR)]
+note "router violations found again on the final wires: $violations"
 if { $violations > 0 } {
-  error "eco: $violations router violations remain, listed in $::env(REPORTS_DIR)/6_eco_drc.rpt"
+  error "eco: $violations router violations remain, listed in $::env(REPORTS_DIR)/6_eco_drc_check.rpt"
 }
 
 # fill and connect supplies

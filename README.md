@@ -52,11 +52,15 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
   every net routed again (`ECO_ROUTE_ALL=1`, the top's default) it completes and its wire splits
   cut the slew misses from 385 to 321, but the new route made the state macro's write path
   165 ps slower (-147.3 ps) and hold -7.5 ps. A second, incremental round on that result cut the
-  slew misses to 115 and met hold, but its route ended with 158 violations. The base build
-  stands (runs/pass4.rst).
-- The lane's recorded ECO round left 194 markers in its router's report (99 shorts) that
-  sign-off's routing, lvs and drc checks do not report; which is right is not settled, and a
-  rebuild of that round now stops at the ECO script's count of router markers.
+  slew misses to 115 and met hold, and its route is clean once the router's left-over markers are
+  checked again (below), but the write path stays at -96.4 ps. The base build stands
+  (runs/pass4.rst).
+- The lane's recorded ECO round left 194 markers in its router's report (99 shorts) that sign-off's
+  routing, lvs and drc checks did not report. They are left over from the router's attempt that
+  stopped on DRT-1231, not found on the final wires: the router's own checker, run again on each
+  marker's area of the final database, finds none there, and finds a short drawn there on purpose.
+  The ECO script now counts only what that check finds (runs/pass4.rst, "Lane ECO round, router
+  markers"). The top's second round's 158 markers are of the same kind.
 - A placement trial that fenced the leaf, hit and count logic into the east end of the strip
   shortened the count lookup but made placed timing worse overall, so it was not adopted.
 
