@@ -517,6 +517,30 @@ count table alone, and routing either trial.
 Top, sign-off run and own checks
 --------------------------------
 
+``signoff run signoff/rtu_top.toml --record -j 4`` judged every check of the top's base build in
+one run, at commit 78f711f, in 1 h 55 min (``excerpts/rtu_top_signoff_pass4_full.txt``)::
+
+   PASS  lock, rebuilt, design, size, placement, grid, structure, equiv, crossings, bench (16 runs),
+         coverage (lines 99.6%, branches 99.5%), macros, power, parasitics, corners, lvs, ir,
+         routing, gatesim, rtl, exceptions, constrained, sdc, mutants (26 of 30, 86.7%; control
+         15 of 20, 75%), drc (0 violations on 251 of 1,254 windows)
+   OPEN  electrical   378 slew pins at the slow corner, 1 capacitance pin
+   OPEN  slack        setup -52.1 ps (u_leaf.count_ray[0] to u_leaf.check_full), 29 endpoints in func
+   OPEN  clocks       14 of 815 port registers over the port skew, 6 clock pins over 60 ps (typical)
+   OPEN  levels       rtu_lane: its full run of the second ECO round says OPEN (slack, electrical)
+   OPEN  goals        node_steps_per_kcycle_per_unit 986 (at least 1000)
+   N/A   frozen, antenna, faults; record (22 figures written to runs/signoff.csv)
+   SIGNOFF OPEN rtu_top (not signed off): 25 passed; open: slack, clocks, electrical, levels, goals
+
+Every open item is on its pending row. Hold is met (+0.8 ps at the fast corner), and the figures
+equal those of the three runs below on the same build. For this run the machine had a 32 GB swap
+file: at 4 jobs sign-off's own process (24 to 28 GB) and two Yosys proofs (15 and 10 GB) fill its
+47 GB, and the kernel had killed three earlier runs at that count. With the swap file the kernel
+moved most of sign-off's own process (27 GB) out while its tools ran, and the run finished. Its
+mutants check ended 1 h 43 min and its drc 1 h 54 min after the start, each running beside other
+checks.
+
+Before that, every check had been judged on the same build in three runs.
 ``signoff run signoff/rtu_top.toml --record -j 1`` was run alone on the top's base build, since at
 4 jobs sign-off's own process (24 GB) and two Yosys proofs (15 and 10 GB) together filled the
 machine's 47 GB within 12 minutes and the kernel killed it a third time. At one job its own process
@@ -553,10 +577,9 @@ round in the last 28 minutes, by ``signoff run signoff/rtu_top.toml --only drc,l
 antenna rules in the kit). So every check of the top has now been judged on this build, in three
 runs of the same configuration and build: all pass but slack, electrical and clocks (their pending
 rows), levels (the lane's open run) and goals (throughput 986, judged with the bench by the earlier
-``--only`` run). No single run judged them all: at one job, the only count at which sign-off's
-27 to 29 GB process fits beside its Yosys proofs, a run takes about 3 h 25 min before drc, and drc's
-251 windows, which ran 12 at a time in 42 minutes here, hold about 8 hours of one core: longer than
-a session of the machine. Setup at the slow corner is -52.1 ps in func and bist
+``--only`` run). At one job, the only count at which sign-off's 27 to 29 GB process then fitted
+beside its Yosys proofs, a run would have taken about 3 h 25 min before drc and about 8 core-hours
+in drc, longer than a session of the machine; the run with the swap file above replaced it. Setup at the slow corner is -52.1 ps in func and bist
 and +5,364.8 ps in shift; hold is +0.8 ps at the fast corner and +23.5 ps at the slow one.
 
 Own checks on the routed chip (the top's base build with the partitions' ECO rounds):
@@ -601,10 +624,6 @@ What is open
   state macro's write path (-147.3 ps) and hold (-7.5 ps). A second round on the full route
   (115 slew misses, hold +3.9 ps, func -96.4 ps on its own figures) left 158 router violations.
   The base build stands.
-- A single ``signoff run signoff/rtu_top.toml`` that judges every check: at one job, the only count
-  at which sign-off's 27 to 29 GB process fits beside its Yosys proofs, it needs about 3 h 25 min
-  before drc and about 8 core-hours in drc, more than a session. Every check has been judged in
-  three runs of the same build instead.
 - The flat timing's misses: the scan input paths in the functional mode (the SI checks that stay
   with scan_en held at 0) and the top's read of the state macro, besides the count lookup.
 - The lane's setup miss on its issue pick (-32.3 ps, the same long-wire kind) and its slew misses;

@@ -425,12 +425,19 @@ globally routed with the repair that follows, at 0 overflow.
      - 0 (router)
      - 
    * - rtu_top pass 4, second ECO round on it, incremental
-     - DRT-1231 in the third iteration; its retry ended at 158 router violations (own figures, 115 slew pins)
+     - DRT-1231 in the third iteration; its retry ended at 158 router markers, none found again on the final wires (own figures, 115 slew pins)
      - -96.4
      - +3.9
      - 
-     - 158 (router)
+     - 0 (158 left-over markers)
      - 
+   * - rtu_top pass 4, full sign-off run at 4 jobs
+     - every check judged in one run (--record): SIGNOFF OPEN on slack, clocks, electrical, levels, goals (pass4.rst, Top, sign-off run and own checks)
+     - -52.1
+     - +0.8
+     - 
+     - 0 (signoff drc)
+     - 7,698.9
 
 The top was built again from its placement, with its clock tree and global route on the
 partitions' ECO views (0 overflow, flow-SDC setup +0.9 ps after the repair), routed in 74 minutes

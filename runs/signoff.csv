@@ -69,24 +69,25 @@ rtu_queue_eco,setup_slack_ns,0.103989
 rtu_queue_eco,synth_cells,26739
 rtu_queue_eco,timed_endpoints,20873
 rtu_queue_eco,wire_length_um,177598
-rtu_top,bench_box_units,2
-rtu_top,bench_cycles,22976
-rtu_top,bench_node_steps_per_kcycle,1495
+rtu_top,bench_box_units,1
+rtu_top,bench_cycles,57882
+rtu_top,bench_node_steps_per_kcycle,986
 rtu_top,bench_steps_per_visit,5.36
-rtu_top,bench_sustained_end_ns,18107
-rtu_top,bench_sustained_start_ns,11477
-rtu_top,bench_treelet_loads,261
-rtu_top,cell_area_um2,7182.68
-rtu_top,core_area_um2,139662
-rtu_top,die_area_um2,141300
-rtu_top,excepted_endpoints,732
+rtu_top,bench_sustained_end_ns,46263
+rtu_top,bench_sustained_start_ns,7063
+rtu_top,bench_treelet_loads,267
+rtu_top,bench_window_cycles,36773
+rtu_top,cell_area_um2,7698.94
+rtu_top,core_area_um2,119202
+rtu_top,die_area_um2,120703
+rtu_top,excepted_endpoints,2460
 rtu_top,exceptions,14
-rtu_top,hold_slack_ns,-0.022474
+rtu_top,hold_slack_ns,0.000767
 rtu_top,max_delays_ns,11.0667
-rtu_top,node_steps_per_kcycle_per_unit,747.5
+rtu_top,node_steps_per_kcycle_per_unit,986
 rtu_top,period_ns,1.0667
-rtu_top,power_mw,339.355
-rtu_top,setup_slack_ns,-0.258223
-rtu_top,synth_cells,49234
-rtu_top,timed_endpoints,54593
-rtu_top,wire_length_um,802672
+rtu_top,power_mw,310.465
+rtu_top,setup_slack_ns,-0.052053
+rtu_top,synth_cells,52100
+rtu_top,timed_endpoints,58097
+rtu_top,wire_length_um,849297

@@ -36,13 +36,13 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
   hold met at every corner (+0.8 ps fast), IR drop 0.72% (VDD) and 0.74% (VSS) of its 2.0% share,
   and setup missed by 52.1 ps on 29 endpoints (the count lookup `u_leaf.count_ray[0]` to
   `u_leaf.check_full`) with 378 slew pins at the slow corner on long routed nets, 6 register clock
-  pins over 60 ps and 14 port registers over the port skew. Every check of the top has been judged
-  on this build, in three runs of the same configuration: a `signoff run` at one job (sign-off's
-  own process holds 27 to 29 GB, and at more jobs the kernel killed it three times) judged all but
-  drc, gatesim, rtl, mutants, levels and goals before it was stopped for time, and two `--only`
-  runs passed gatesim, rtl, mutants and drc (0 violations). All pass but slack, electrical and
-  clocks, levels (the lane's own run is open) and goals (throughput). No single run has judged them
-  all: at one job a run needs about 3 h 25 min before drc and about 8 core-hours in drc.
+  pins over 60 ps and 14 port registers over the port skew. Its full `signoff run
+  signoff/rtu_top.toml --record` (at commit 78f711f, 4 jobs, 1 h 55 min) judged every check in one
+  run: SIGNOFF OPEN, with 25 checks passed (drc 0 violations, lvs, IR, coverage 99.6/99.5%,
+  mutants 86.7% and 75%, bench, gatesim, rtl and the rest) and slack, clocks, electrical, levels
+  (the lane's own run is open) and goals (throughput) open on their pending rows. The machine
+  needed a 32 GB swap file for it: at 4 jobs sign-off's own process and two Yosys proofs fill its
+  47 GB.
 - Own checks on the routed chip: `scripts/check_targets.py` and the scan shift of every chain (67)
   pass, and the four-state test passes; the flat timing misses setup by 66.0 ps in func and bist
   (a scan input timed in the functional mode, then the count lookup), with hold met (+0.3 ps).
@@ -65,8 +65,8 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
   shortened the count lookup but made placed timing worse overall, so it was not adopted.
 
 Figures come from the runs of this commit's RTL (frozen at 201f729) and flow files (the top's from
-its base build, which this commit's ECO changes do not touch; its drc from a run at commit
-b4b3e52 on the same build), recorded in runs/pass4.rst. Slow-corner figures that touch the SRAMs
+its base build, which this commit's ECO changes do not touch, by its full sign-off run at commit
+78f711f), recorded in runs/pass4.rst. Slow-corner figures that touch the SRAMs
 are estimates, since the macros have only a typical view.
 
 | target (specification) | measured | where from |
@@ -108,6 +108,9 @@ every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Ope
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt by `make`.
+A full `signoff run signoff/rtu_top.toml` at 4 jobs holds more than 47 GB at its peak (sign-off's
+own process 24 to 28 GB, two Yosys proofs of 15 and 10 GB): on a 47 GB machine it finished in
+1 h 55 min with a 32 GB swap file, and without one the kernel stopped it.
 
 ## Layout
 
