@@ -459,6 +459,36 @@ recorded round (6 min 38 s)::
    PASS missing: Error: router_markers_case.tcl, 42 router markers: report build/checks/router_markers/no_such_report.rpt is missing
    router marker cases: 3 passed, 0 failed
 
+The lane's round was then built again with this check, by ``make -f flow/flow.mk eco-rtu_lane
+ECO_SOURCE=base ECO_VARIANT=eco_r ECO_SPEF=...`` on the same sign-off extraction (49 minutes at its
+pinned 3 threads). It stopped on DRT-1231 at ``origin_q[9]/SE`` as before, retried, and the check
+found none of the 194 markers again (``router markers: 194 in the router's report, 67 areas checked
+again, 0 violations found on the final wires``). Its own figures equal the recorded round's
+(func -32.25 ps, hold +6.10 ps at the fast corner, 21 slew misses), its ``6_final.def`` and
+``6_final.v`` are identical to the recorded round's, and its GDS differs only in the dates of its
+190 library and structure headers, read record by record. So ``make`` rebuilds the lane's recorded
+round.
+
+Top, incremental ECO rounds on the base build
+---------------------------------------------
+
+With the markers explained, the top's incremental round with wire splits (``ECO_SOURCE=base
+ECO_ROUTE_ALL=0``, padded, 388 wire-split buffers) was run again on the base build, at 6 threads
+beside the full sign-off run, variant ``eco_inc``. It stopped on DRT-1231 at
+``u_table.count[13][15]/SI`` (as in the padded round) and, in its retry, at
+``u_table.count[15][19]/SE``; its third attempt finished its iterations, but 101 nets of the wire
+splits (``eco_wire_net*``) were left without wires. The script's routing pass, which marked such
+nets for the incremental global route by placing their cells where they stood, added only 9 guides
+(637,461 to 637,470), so the pass would have routed few of them, and the round was stopped. The mark
+is now a pin of each net taken off and put back, which the incremental global route sees.
+
+``u_table.count[15][19]`` stands in the row above a new ``BUFx16f`` wire-split buffer
+(``wire20417``, in the second round's database), so the router's stored access points of untouched
+cells next to new ones were suspected. ``ECO_PIN_ACCESS=1`` computes the access points of every pin
+again (``pin_access``, 170 s) before the incremental route. A round with it (variant ``eco_inc2``)
+stopped on DRT-1231 at ``u_table.count[13][15]/SI`` all the same, in the third iteration, so that
+was not the cause, and no level uses the option by default.
+
 Top, placement with an east fence
 ---------------------------------
 
@@ -622,8 +652,11 @@ What is open
   nets. The ECO round's wire splits cut the slew misses to 321, but its incremental detailed route
   stops on DRT-1231 at untouched registers in its third iteration, and its full route lost the
   state macro's write path (-147.3 ps) and hold (-7.5 ps). A second round on the full route
-  (115 slew misses, hold +3.9 ps, func -96.4 ps on its own figures) left 158 router violations.
-  The base build stands.
+  (115 slew misses, hold +3.9 ps, func -96.4 ps on its own figures) routed clean once its
+  left-over markers were checked again. Incremental rounds on the base build stop on DRT-1231 in
+  their third iteration whether or not every pin's access points are computed again; their retries
+  complete, and whether the wire-split nets then get their wires with the new routing pass is
+  open (Top, incremental ECO rounds on the base build). The base build stands.
 - The flat timing's misses: the scan input paths in the functional mode (the SI checks that stay
   with scan_en held at 0) and the top's read of the state macro, besides the count lookup.
 - The lane's setup miss on its issue pick (-32.3 ps, the same long-wire kind) and its slew misses;

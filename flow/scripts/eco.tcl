@@ -474,6 +474,18 @@ proc unrouted_nets {} {
   }
   return $nets
 }
+# access points of every pin again, with ECO_PIN_ACCESS=1
+# The router keeps the access points that the routed database holds and computes them only for the
+# cells that the round placed or changed. The top's incremental rounds stopped on DRT-1231 at
+# registers the round had not touched, such as u_table.count[15][19]/SE, whose neighbour in the row
+# below was a new BUFx16f wire-split buffer (wire20417, eco2 round). The round that routed every
+# net, after a pin_access of its own, did not stop. But an incremental round with it stopped on the
+# same pin as without it (u_table.count[13][15]/SI, runs/pass4.rst), so no level uses it by default.
+set pin_access_again [expr { !$route_all && [env_var_exists_and_non_empty ECO_PIN_ACCESS] \
+  && $::env(ECO_PIN_ACCESS) }]
+if { $pin_access_again } {
+  log_cmd pin_access
+}
 route_with_retries $route_args
 # A retry after DRT-1231 can leave nets without wires (the lane's round with wire splits did).
 # They are named, given a global route of their own, and routed again, at most twice.
@@ -482,10 +494,13 @@ for { set pass 1 } { ![design_is_routed] && $pass <= 2 } { incr pass } {
   note "routing pass $pass: [llength $open] nets without wires: [lrange [lmap net $open { $net getName }] 0 19]"
   log_cmd global_route -start_incremental
   foreach net $open {
-    # a dirty mark for the incremental global route
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      $inst setLocation {*}[$inst getLocation]
+    # A dirty mark for the incremental global route: a pin taken off the net and put back. Moving
+    # the net's cells to where they stand marked too few (the top's round with wire splits kept
+    # 101 nets without wires, and its guides grew by 9).
+    set iterm [lindex [$net getITerms] 0]
+    if { $iterm ne "" } {
+      $iterm disconnect
+      $iterm connect $net
     }
   }
   log_cmd global_route -end_incremental

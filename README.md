@@ -48,7 +48,10 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
   (a scan input timed in the functional mode, then the count lookup), with hold met (+0.3 ps).
 - The top's ECO round does not yet improve it. Routed incrementally, as the partitions' rounds
   are, it stops in the detailed router's third iteration on a pin without access point (DRT-1231)
-  at registers that the round did not touch, with or without padding round the new cells. With
+  at registers that the round did not touch, with or without padding round the new cells or new
+  access points for every pin (`ECO_PIN_ACCESS=1`); its retry completes the route, but left the
+  wire-split nets without wires in one round, which the script's routing pass now marks for the
+  incremental global route in a way that it sees. With
   every net routed again (`ECO_ROUTE_ALL=1`, the top's default) it completes and its wire splits
   cut the slew misses from 385 to 321, but the new route made the state macro's write path
   165 ps slower (-147.3 ps) and hold -7.5 ps. A second, incremental round on that result cut the
@@ -60,7 +63,8 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
   stopped on DRT-1231, not found on the final wires: the router's own checker, run again on each
   marker's area of the final database, finds none there, and finds a short drawn there on purpose.
   The ECO script now counts only what that check finds (runs/pass4.rst, "Lane ECO round, router
-  markers"). The top's second round's 158 markers are of the same kind.
+  markers"). The top's second round's 158 markers are of the same kind. Built again with that
+  check, the lane's round gives the same DEF and netlist as the recorded one.
 - A placement trial that fenced the leaf, hit and count logic into the east end of the strip
   shortened the count lookup but made placed timing worse overall, so it was not adopted.
 
