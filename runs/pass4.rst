@@ -480,14 +480,19 @@ beside the full sign-off run, variant ``eco_inc``. It stopped on DRT-1231 at
 splits (``eco_wire_net*``) were left without wires. The script's routing pass, which marked such
 nets for the incremental global route by placing their cells where they stood, added only 9 guides
 (637,461 to 637,470), so the pass would have routed few of them, and the round was stopped. The mark
-is now a pin of each net taken off and put back, which the incremental global route sees.
+was changed to a pin of each net taken off and put back; in the next round (below) the same 101 nets
+were left without wires and the guides grew by the same 9, so that did not help either. Why the
+incremental global route gives these nets no guides after a retry is open; a round with wire splits
+therefore does not complete.
 
 ``u_table.count[15][19]`` stands in the row above a new ``BUFx16f`` wire-split buffer
 (``wire20417``, in the second round's database), so the router's stored access points of untouched
 cells next to new ones were suspected. ``ECO_PIN_ACCESS=1`` computes the access points of every pin
 again (``pin_access``, 170 s) before the incremental route. A round with it (variant ``eco_inc2``)
 stopped on DRT-1231 at ``u_table.count[13][15]/SI`` all the same, in the third iteration, so that
-was not the cause, and no level uses the option by default.
+was not the cause, and no level uses the option by default. Its retries took the same course as
+``eco_inc``'s (a second stop at ``u_table.count[15][19]/SE``, then 101 nets without wires), and it
+was still in its routing pass when the session's work was landed.
 
 Top, placement with an east fence
 ---------------------------------
@@ -655,8 +660,8 @@ What is open
   (115 slew misses, hold +3.9 ps, func -96.4 ps on its own figures) routed clean once its
   left-over markers were checked again. Incremental rounds on the base build stop on DRT-1231 in
   their third iteration whether or not every pin's access points are computed again; their retries
-  complete, and whether the wire-split nets then get their wires with the new routing pass is
-  open (Top, incremental ECO rounds on the base build). The base build stands.
+  complete, but then leave 101 wire-split nets without wires that the incremental global route
+  gives no guides (Top, incremental ECO rounds on the base build). The base build stands.
 - The flat timing's misses: the scan input paths in the functional mode (the SI checks that stay
   with scan_en held at 0) and the top's read of the state macro, besides the count lookup.
 - The lane's setup miss on its issue pick (-32.3 ps, the same long-wire kind) and its slew misses;

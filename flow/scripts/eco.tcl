@@ -495,8 +495,9 @@ for { set pass 1 } { ![design_is_routed] && $pass <= 2 } { incr pass } {
   log_cmd global_route -start_incremental
   foreach net $open {
     # A dirty mark for the incremental global route: a pin taken off the net and put back. Moving
-    # the net's cells to where they stand marked too few (the top's round with wire splits kept
-    # 101 nets without wires, and its guides grew by 9).
+    # the net's cells to where they stand gave the top's round with wire splits 9 more guides for
+    # its 101 nets without wires, and this mark gave the same 9 (runs/pass4.rst), so these nets
+    # still get no guides and the round stops on them; why is open.
     set iterm [lindex [$net getITerms] 0]
     if { $iterm ne "" } {
       $iterm disconnect

@@ -49,9 +49,8 @@ SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
 - The top's ECO round does not yet improve it. Routed incrementally, as the partitions' rounds
   are, it stops in the detailed router's third iteration on a pin without access point (DRT-1231)
   at registers that the round did not touch, with or without padding round the new cells or new
-  access points for every pin (`ECO_PIN_ACCESS=1`); its retry completes the route, but left the
-  wire-split nets without wires in one round, which the script's routing pass now marks for the
-  incremental global route in a way that it sees. With
+  access points for every pin (`ECO_PIN_ACCESS=1`); its retries complete the route but leave 101
+  wire-split nets without wires, which the incremental global route then gives no guides. With
   every net routed again (`ECO_ROUTE_ALL=1`, the top's default) it completes and its wire splits
   cut the slew misses from 385 to 321, but the new route made the state macro's write path
   165 ps slower (-147.3 ps) and hold -7.5 ps. A second, incremental round on that result cut the
