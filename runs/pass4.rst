@@ -492,7 +492,7 @@ again (``pin_access``, 170 s) before the incremental route. A round with it (var
 stopped on DRT-1231 at ``u_table.count[13][15]/SI`` all the same, in the third iteration, so that
 was not the cause, and no level uses the option by default. Its retries took the same course as
 ``eco_inc``'s (a second stop at ``u_table.count[15][19]/SE``, then 101 nets without wires), and it
-was still in its routing pass when the session's work was landed.
+was stopped in its routing pass once the guide count showed the same 9.
 
 Top, placement with an east fence
 ---------------------------------
