@@ -237,6 +237,38 @@ Found during implementation
        is low in the cycle after one), and the top's lane port holds each ready until a transfer.
      - the lane's assertions of both rules, which failed in every bench run on the pulsed readies;
        the lane-port unit bench (``tests/top/run_lane_port.sh``) checks both rules
+   * - I2
+     - The issue pick reads a registered copy of each slot's loaded flag (``slot_loaded``), loaded
+       every cycle from ``half_loaded_next`` at the slot's next half. The cases worked were the
+       cycles after reset, a ray arriving in the cycle of its half's grant or ``load_done``, and a
+       half granted again while its slots are occupied. In every cycle after the first edge the
+       copy equals ``half_loaded[slot_half]``, so the pick is the same as before.
+     - none
+     - No fault found. The 64 copies have different inputs, so Yosys cannot merge them, and a flat
+       synthesis of the batch and slots keeps 64 flops. The timing of the new paths into the
+       copies has not been measured.
+     - ``tests/lane/run.sh`` (PASS, with the slots' assertion that each copy matches its half,
+       which fails on a copy loaded a cycle late); ``tests/xprop/run.sh`` (PASS); testbench runs
+       ``stalls``, ``hitstorm``, ``resets`` and ``workload`` built with ``--assert`` (PASS, logs
+       identical to the earlier RTL); a Yosys equivalence run of the batch and slots before and
+       after the change (1,081 signals proven)
+   * - I3
+     - The leaf check looks up the full flag through eight copies of the low ray ID bits
+       (``group_ray``), each loaded only when ``count_ray_next`` falls in its group of 64 rays. The
+       cases worked were back-to-back checks in the same group and in different groups, a count
+       changing in the cycle of the lookup, an idle leaf path, and copies that are still unknown
+       after reset. The copy that ``count_ray`` selects is loaded at the same edge as
+       ``count_ray``, and a stale copy is never selected, so ``count_limit`` equals
+       ``full[count_ray]`` in every cycle.
+     - none
+     - No fault found. The copies have different enables and are kept as 48 flops in a flat
+       Yosys synthesis of the leaf path and ray table. The path from the leaf's lane selection
+       through ``count_ray_next`` to the copies is new and has not been timed.
+     - testbench runs ``stalls`` and ``hitstorm`` with assertion ``lookup_copy_current`` (PASS,
+       and it fails on a copy loaded for the wrong group); ``scripts/check_targets.py --only e``
+       (PASS, table write in cycle 5, median 5 over 6,672 exits); ``tests/xprop/run.sh`` (PASS,
+       no unknown control output); a Yosys equivalence run of the leaf path and ray table before
+       and after the change (13,467 signals proven)
 
 Also noted, with no fix needed: the mode table, synchronous resets and per-partition scan chains
 meet the sign-off rules, provided each scan chain stays on one clock.

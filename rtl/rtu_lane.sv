@@ -131,6 +131,7 @@ module rtu_lane
   logic arrival_half;
   logic [1:0] half_occupied;
   logic [1:0] half_loaded;
+  logic [1:0] half_loaded_next;
   logic [1:0] half_error;
   logic [1:0][TREELET_W-1:0] half_treelet;
   logic load_request;
@@ -155,6 +156,7 @@ module rtu_lane
     .slot_freed(slot_freed),
     .half_occupied(half_occupied),
     .half_loaded(half_loaded),
+    .half_loaded_next(half_loaded_next),
     .half_error(half_error),
     .half_treelet(half_treelet),
     .load_request(load_request),
@@ -230,6 +232,7 @@ module rtu_lane
     .arrival_slot(arrival_slot),
     .lane_full(lane_full),
     .half_loaded(half_loaded),
+    .half_loaded_next(half_loaded_next),
     .half_error(half_error),
     .half_occupied(half_occupied),
     .issue_valid(issue_valid),

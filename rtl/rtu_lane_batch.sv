@@ -21,6 +21,7 @@ module rtu_lane_batch
 
   // node-buffer halves
   output logic [1:0]                  half_loaded,
+  output logic [1:0]                  half_loaded_next,
   output logic [1:0]                  half_error,
   output logic [1:0][TREELET_W-1:0]   half_treelet,
 
@@ -116,20 +117,33 @@ module rtu_lane_batch
   end
 
   // Track each half from its grant to its last ray
+  // The slots keep a copy of their half's loaded flag, so the flag's next value is an output too.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_loaded_next[h] = half_loaded[h];
+      if (rst || (grant_valid && granted_half == 1'(h))) begin
+        half_loaded_next[h] = 1'b0;
+      end else if (load_done && load_done_half == 1'(h)) begin
+        half_loaded_next[h] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_loaded <= half_loaded_next;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       half_busy <= '0;
-      half_loaded <= '0;
       half_error <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (grant_valid && granted_half == 1'(h)) begin
           half_busy[h] <= 1'b1;
-          half_loaded[h] <= 1'b0;
           half_error[h] <= 1'b0;
         end else begin
           if (load_done && load_done_half == 1'(h)) begin
-            half_loaded[h] <= 1'b1;
             half_error[h] <= load_error;
           end
           if (half_busy[h] && half_loaded[h] && half_pending[h] == '0 && !half_occupied[h]) begin

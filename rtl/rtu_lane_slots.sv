@@ -17,6 +17,7 @@ module rtu_lane_slots
 
   // halves
   input  logic [1:0]          half_loaded,
+  input  logic [1:0]          half_loaded_next,
   input  logic [1:0]          half_error,
   output logic [1:0]          half_occupied,
 
@@ -112,9 +113,23 @@ module rtu_lane_slots
   logic [5:0] pick;
   logic issue;
 
+  // Copy each slot's half-loaded flag beside the slot
+  // The pick starts from these registers, not from the two flags, whose wires reach all 64 slots.
+  logic [SLOTS-1:0] slot_loaded;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (arrival && arrival_slot == 6'(i)) begin
+        slot_loaded[i] <= half_loaded_next[arrival_half];
+      end else begin
+        slot_loaded[i] <= half_loaded_next[slot_half[i]];
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      eligible[i] = occupied[i] & ~in_flight[i] & half_loaded[slot_half[i]];
+      eligible[i] = occupied[i] & ~in_flight[i] & slot_loaded[i];
       upper[i] = 6'(i) >= pointer;
     end
   end
@@ -211,6 +226,11 @@ module rtu_lane_slots
       end
       if (retire_valid) begin
         assert (occupied[retire_slot] && in_flight[retire_slot]);
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        if (occupied[i]) begin
+          assert (slot_loaded[i] == half_loaded[slot_half[i]]);
+        end
       end
     end
   end

@@ -511,6 +511,7 @@ module rtu_top
   logic [7:0] hit_since_read_address [2];
   logic [1:0] hit_since_bit;
   logic [RAY_ID_W-1:0] count_ray;
+  logic [RAY_ID_W-1:0] count_ray_next;
   logic count_full;
   logic count_limit;
   logic [1:0] count_lowered;
@@ -549,6 +550,7 @@ module rtu_top
     .hit_since_read_address,
     .hit_since_read(hit_since_bit),
     .count_ray,
+    .count_ray_next,
     .count_full,
     .count_limit,
     .lowered(count_lowered),
@@ -789,6 +791,7 @@ module rtu_top
     .request_take(leaf_request_take),
     .request_counted(leaf_request_counted),
     .count_ray,
+    .count_ray_next,
     .count_full,
     .count_limit,
     .lowered(count_lowered),

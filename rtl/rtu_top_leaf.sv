@@ -14,6 +14,7 @@ module rtu_top_leaf
 
   // outstanding-leaf count: lookup for the next check, and the increment
   output logic [RAY_ID_W-1:0] count_ray,
+  output logic [RAY_ID_W-1:0] count_ray_next,
   input  logic                count_full,
   input  logic                count_limit,
   input  logic [1:0]          lowered,
@@ -152,9 +153,11 @@ module rtu_top_leaf
   // Check the count a cycle after the selection
   // The selection registers the ray ID itself, so the count lookup starts from a flop. An increment
   // still on its way into the table counts as taken, so the check errs towards full.
+  assign count_ray_next = offer[next_lane].ray;
+
   always_ff @(posedge clk) begin
     select_lane <= next_lane;
-    count_ray <= offer[next_lane].ray;
+    count_ray <= count_ray_next;
     check_lane <= select_lane;
     check_tag <= offer[select_lane];
     check_full <= count_full | (count_up & (count_up_ray == count_ray));

@@ -35,6 +35,7 @@ module rtu_top_ray_table
   // outstanding-leaf counts: a lookup for the leaf check, and one change a bank a cycle, a
   // counted leaf before a queued release
   input  logic [RAY_ID_W-1:0] count_ray,
+  input  logic [RAY_ID_W-1:0] count_ray_next,
   output logic                count_full,
   output logic                count_limit,
   output logic [1:0]          lowered,
@@ -196,9 +197,28 @@ module rtu_top_ray_table
   end
 
   // Look up the count for the leaf check
-  // A counted leaf reaches the count two cycles later, through the select lines of its bank, so
-  // the lookup sees the ray as full while its increment is still on the way.
-  assign count_limit = full[count_ray];
+  // Each group of 64 rays keeps its own copy of the low ID bits, loaded only when the next ray is
+  // one of its own, so that the lookup's select wires stay inside the group and synthesis cannot
+  // merge the copies. The high ID bits then choose among the eight groups. A counted leaf reaches
+  // the count two cycles later, through the select lines of its bank, so the lookup sees the ray
+  // as full while its increment is still on the way.
+  localparam int GROUPS = 8;
+  localparam int GROUP_W = RAY_ID_W - 3;
+
+  logic [GROUP_W-1:0] group_ray [GROUPS];
+  logic [GROUPS-1:0] group_full;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_lookup
+    always_ff @(posedge clk) begin
+      if (count_ray_next[RAY_ID_W-1 -: 3] == 3'(g)) begin
+        group_ray[g] <= count_ray_next[GROUP_W-1:0];
+      end
+    end
+
+    assign group_full[g] = full[{3'(g), group_ray[g]}];
+  end
+
+  assign count_limit = group_full[count_ray[RAY_ID_W-1 -: 3]];
   assign count_full = count_limit | (pending_valid & (pending_ray == count_ray));
 
   always_ff @(posedge clk) begin
@@ -333,6 +353,8 @@ module rtu_top_ray_table
   assign error_failed = failed[error_ray];
 
   // Check the state port and the hit responses
+  lookup_copy_current: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
+    group_ray[count_ray[RAY_ID_W-1 -: 3]] == count_ray[GROUP_W-1:0]);
   one_held_allocation: assert property (@(posedge clk) disable iff (rst | ~checks_armed) !(alloc_held & alloc_valid));
   allocate_only_free: assert property (@(posedge clk) disable iff (rst | ~checks_armed)
     !(alloc_valid & ~free[alloc_ray]));
