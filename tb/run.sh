@@ -26,7 +26,7 @@ else
   design=(rtl/rtu_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rtu_pkg.sv$') $(ls sram/*.sv))
 fi
 bench=(tb/rtu_tb_pkg.sv tb/rtu_tb_shader.sv tb/rtu_tb_triangle.sv tb/rtu_tb_axi_slave.sv tb/rtu_tb_csr.sv)
-flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$JOBS")
+flags=(--binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$JOBS")
 
 # Swap every macro model for its faulty copy in the BIST fault bench
 fault_design=()
