@@ -350,6 +350,17 @@ module rtu_tb;
   end
 
   //--------------------------------------------------------------------------
+  // Scan enable
+
+  // Fail every cycle in which scan_en is not 0. Every run of this bench is functional, and the
+  // functional and BIST constraints time no setup from scan_in because scan_en is held at 0.
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) begin
+      fail($sformatf("scan_en is %b in a functional run", scan_en));
+    end
+  end
+
+  //--------------------------------------------------------------------------
   // Run helpers
 
   function automatic void end_run();

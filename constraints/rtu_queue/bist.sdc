@@ -9,3 +9,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports mbist_en]
 
 source [file join [file dirname [info script]] common.sdc]
+
+# Cut setup from the scan inputs, as in functional mode, because scan_en is held at 0 and no scan
+# flop captures SI. Their hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
