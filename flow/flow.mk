@@ -199,6 +199,11 @@ ECO_ROUTE_ALL_rtu_top ?= 1
 ECO_PIN_ACCESS_rtu_lane ?= 0
 ECO_PIN_ACCESS_rtu_queue ?= 0
 ECO_PIN_ACCESS_rtu_top ?= 0
+# 1 keeps the routed database's guides when every net is routed again (eco.tcl), in place of a new
+# global route
+ECO_KEEP_GUIDES_rtu_lane ?= 0
+ECO_KEEP_GUIDES_rtu_queue ?= 0
+ECO_KEEP_GUIDES_rtu_top ?= 1
 # thread count of a round, pinned per level
 ECO_THREADS_rtu_lane ?= 3
 ECO_THREADS_rtu_queue ?= 3
@@ -226,7 +231,8 @@ eco-$(1):
 	  ECO_WIRE_SLEW=$$(or $$(ECO_WIRE_SLEW),$$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$$(ECO_WIRE_BOX) \
 	  ECO_INSERT_PAD=$$(or $$(ECO_INSERT_PAD),$$(ECO_INSERT_PAD_$(1))) \
 	  ECO_ROUTE_ALL=$$(or $$(ECO_ROUTE_ALL),$$(ECO_ROUTE_ALL_$(1))) \
-	  ECO_PIN_ACCESS=$$(or $$(ECO_PIN_ACCESS),$$(ECO_PIN_ACCESS_$(1)))
+	  ECO_PIN_ACCESS=$$(or $$(ECO_PIN_ACCESS),$$(ECO_PIN_ACCESS_$(1))) \
+	  ECO_KEEP_GUIDES=$$(or $$(ECO_KEEP_GUIDES),$$(ECO_KEEP_GUIDES_$(1)))
 	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
 	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
 	cp $(call flow_eco_source,$(1))/1_2_yosys.v $(call flow_eco_results,$(1))/

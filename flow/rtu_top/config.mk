@@ -53,12 +53,29 @@ export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_pre_top.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post_top.tcl
 
+# clock tree
+# Leaf clusters of 8 sinks within 10 um stay on one side of a macro. The builder's own clusters
+# (10 sinks within 50 um) reached across the ray-state macros, and their leaves read 76 ps of slew
+# once routed. Branch points are placed where the H-tree puts them and legalized afterwards, since
+# branch points moved clear of the queue left the launch and finish registers 55 ps late.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 10 -no_obstruction_aware
+
 # global route
 # The repair after global routing ends in an incremental route, which stops on any overflow
 # (GRT-0232), so the first route must end without overflow too. It did once the band buffers whose
 # nets cross a lane were moved into the channels (cts_post.tcl).
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
+# The repair after global routing reads a wire estimate corrected against sign-off's extraction
+# (global_route_pre.tcl, runs/correlation.rst), with its own margins. The slew margin covers the
+# worst ratio of extracted to corrected slew on the routed lane and top, and the capacitance margin
+# the 99th percentile of the wire capacitance ratio. The corrected estimate still reads the top's
+# near-critical endpoints up to 20 ps faster than sign-off in 99 cases of 100.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
+export GRT_SLEW_MARGIN = 30
+export GRT_CAP_MARGIN = 20
+export GRT_SETUP_MARGIN = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl

@@ -410,12 +410,21 @@ if { $route_all } {
     }
   }
   note "route all: wires destroyed on $destroyed nets"
-  if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
-    source $::env(FASTROUTE_TCL)
-  }
   log_cmd pin_access
-  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS)
+  # Keep the guides, with ECO_KEEP_GUIDES=1
+  # A new global route moved the top's state-macro write path by 165 ps (runs/pass4.rst). The
+  # guides of the routed database, with the incremental route's guides for the changed nets, keep
+  # every untouched net on its layers and tracks.
+  set keep_guides [expr { [env_var_exists_and_non_empty ECO_KEEP_GUIDES] && $::env(ECO_KEEP_GUIDES) }]
+  if { $keep_guides } {
+    note "route all: the routed database's guides kept"
+  } else {
+    if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+      source $::env(FASTROUTE_TCL)
+    }
+    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
+      {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
 }
 
 # route the changed nets
