@@ -248,4 +248,6 @@ $(FLOW_BUILD)/$(level)/results/asap7/$(level)/eco/6_final.odb: ; \
 	signoff run signoff/$(level).toml --only parasitics --out $(FLOW_BUILD)/signoff_spef/$(level) || true; \
 	$$(flow_submake) eco-$(level) ECO_SPEF=$(FLOW_BUILD)/signoff_spef/$(level)/parasitics))
 
+include $(FLOW_ROOT)/flow/views.mk
+
 .DEFAULT_GOAL := $(flow_saved_goal)

@@ -1,0 +1,139 @@
+Hand-off views of the fourth pass, and the top's slow view at its ports
+========================================================================
+
+``make views`` was run on the fourth pass's final databases: the lane's and the queue's ECO
+rounds (variant ``eco``) and the top's base build. It wrote 39 files in 16 min 22 s at 2 threads
+into a separate folder (``VIEWS_DIR``), so that the build folder stayed as it was::
+
+   views: rtu_lane/rtu_lane_SS.spef      rtu_lane   SS          eco/6_final.odb, parasitics copied from rtu_lane_eco
+   views: rtu_top/rtu_top_slow.lib       rtu_top    slow        base/6_final.odb
+   views: rtu_top/rtu_top_func.sdc       rtu_top    func        base/6_final.odb, constraints/rtu_top/func.sdc
+   views: every view written, in .../views
+
+The partitions' Liberty files and LEFs came out byte for byte equal to those in their ECO folders,
+from which the top was built, and every logical netlist equals the flow's ``6_final.v``. The SPEF
+files are sign-off's, because the database that its extraction read is identical to the level's
+``6_final.odb``. The other path of the target was run on the queue twice, once with no sign-off
+run (``VIEWS_SIGNOFF_rtu_queue`` naming a missing folder) and once with the queue's base run,
+whose database differs. The queue was then extracted by ``views_parasitics.tcl``, and the result
+equals sign-off's file except for its date line (27,012 nets).
+
+Each input check was seen to fail once:
+
+* a missing database: ``make handoff-rtu_queue VIEWS_VARIANT_rtu_queue=eco9`` stops with
+  ``views: FAIL rtu_queue has no .../eco9/6_final.odb``;
+* a missing and an empty view: ``make views-list`` on a copy without ``rtu_lane_typ.lib`` and with
+  an empty ``rtu_top_bist.sdc`` lists both rows with ``FAIL missing or empty`` and exits 1;
+* ``make views-check`` on a folder without views stops with
+  ``views_check: FAIL .../rtu_top/rtu_top.v is missing or empty``.
+
+The top's slow view at its ports
+--------------------------------
+
+``make views-check`` (``flow/scripts/views_check.tcl``) times the top's port groups in three
+``sta`` sessions at the slow corner in func:
+
+* reference: the routed top from its hand-off netlist, the partitions' slow views, the SPEF and the
+  written ``rtu_top_func.sdc``, with the budgets counted from the SDC's reference pin;
+* port: the same routed top with ``constraints/rtu_top/func.sdc`` read before the tree is marked
+  built, so that every budget counts from the ``clk`` and ``csr_clk`` ports;
+* view: ``rtu_top_slow.lib`` alone, wrapped in a module with the top's ports, with the same
+  constraints as the port session.
+
+The reference session gives setup -52.1 ps and hold +23.5 ps over all paths, the figures of
+sign-off's slow corner on the same build, so the netlist, SPEF and SDC of the hand-off reproduce
+what sign-off judged. The view has no registers, so it can be compared only with the port session.
+
+.. list-table:: Worst slack by port group, slow corner, func (ps, setup / hold)
+   :header-rows: 1
+
+   * - Group
+     - Routed, reference pin
+     - Routed, from the ports
+     - View, from the ports
+     - View less routed
+   * - shader inputs
+     - 16.8 / 47.4
+     - 460.1 / -341.5
+     - 502.5 / -309.4
+     - +42.4 / +32.1
+   * - shader outputs
+     - 181.2 / 104.6
+     - -262.0 / 493.5
+     - -254.5 / 506.5
+     - +7.5 / +13.0
+   * - triangle unit inputs
+     - 64.6 / 27.7
+     - 507.9 / -361.2
+     - 546.1 / -335.1
+     - +38.2 / +26.1
+   * - triangle unit outputs
+     - 368.8 / 88.6
+     - -74.4 / 477.5
+     - -66.9 / 489.2
+     - +7.5 / +11.7
+   * - AXI4 inputs
+     - 192.8 / 29.5
+     - 636.1 / -359.3
+     - 650.2 / -342.6
+     - +14.1 / +16.7
+   * - AXI4 outputs
+     - 248.7 / 121.7
+     - -194.5 / 510.5
+     - -186.2 / 508.4
+     - +8.3 / -2.1
+   * - register port inputs
+     - 5,581.8 / 37.9
+     - 5,664.1 / -31.8
+     - 5,682.2 / -21.3
+     - +18.1 / +10.5
+   * - register port outputs
+     - 5,804.2 / 95.4
+     - 5,721.9 / 165.1
+     - 5,730.3 / 168.4
+     - +8.4 / +3.3
+   * - ``mbist_done``, ``mbist_fail``, ``scan_out``
+     - 105.8 / 162.8
+     - -337.5 / 518.4
+     - -320.2 / 509.1
+     - +17.3 / -9.3
+   * - ``scan_in`` (hold only in func)
+     - - / 67.4
+     - - / -321.4
+     - - / -289.1
+     - - / +32.3
+   * - ``rst_n``, ``csr_rst_n`` (maximum delay)
+     - 885.8 / -
+     - 885.8 / -
+     - 1,271.5 / -
+     - +385.7 / -
+
+A positive difference means that the view is optimistic. The view's arcs are written at nominal
+delay, without the SDC's 5% derates. In a first view session with the derates removed, the output
+groups were 20 to 62 ps optimistic (shader outputs -213.6 ps, test outputs -276.0 ps). With the
+derates kept, as a chip's SDC keeps its own, they apply to the view's clock-to-output arcs like any
+cell delay, and the outputs come within 7.5 to 17.3 ps. The setup and hold arcs of the inputs are
+checks, which a cell-delay derate does not touch. They hold the data delay and the clock insertion
+delay nominally, where the routed top derates both by 5%, so the view is optimistic by about 5% of
+their sum. For ``launch_valid`` (setup arc 88.2 ps, so about 500 ps of data delay behind 416 ps of
+insertion) that is about 46 ps, and 42.4 ps is measured. The register inputs are captured on
+``csr_clk``, whose insertion delay is 76 ps, and the AXI4 inputs end at the lanes' pins, whose own
+views are not derated in the routed top either, so these groups read 14 to 18 ps. The remaining 7.5
+to 17.3 ps on the outputs was not traced. The partitions' views, which the top's own sign-off reads,
+are written the same way, so its figures at the partitions' inputs lean the same way. The flat
+timing of the hierarchy reads no view.
+
+The reset bound is set with ``-ignore_clock_latency``. In the view the synchronizer's clock
+insertion delay is folded into the setup arc of ``rst_n``, where ignoring the latency cannot take
+it out, so the view reads the bound 385.7 ps too loose. A chip that bounds the reset pins on this
+view must subtract the top's insertion delay itself.
+
+Not checked
+-----------
+
+The typical and fast views were not compared with the routed top, and hold was compared only at
+the slow corner. The shift and bist SDCs were written but not timed again. The partitions' views
+were checked only for equality with the views that the top was built on. The LEF abstract, the
+GDS copy and the physical netlists were not checked against the database or by a DRC or LVS run of
+their own. Every figure touching the SRAM macros rests on their typical-only views and is an
+estimate.
