@@ -538,12 +538,14 @@ module rtu_lane
   assign step_valid = unit_done != '0;
 
   // Register the activity for the top's counters
+  // A step is counted when the retire stage commits it. A replayed attempt kept its unit busy but
+  // changed nothing, so it appears in the busy count and not in the step count.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       stat_step <= 1'b0;
       stat_busy <= '0;
     end else begin
-      stat_step <= step_valid;
+      stat_step <= retire_commit;
       stat_busy <= unit_busy;
     end
   end

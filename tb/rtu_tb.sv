@@ -631,8 +631,9 @@ module rtu_tb;
   // Check the snapshots against what the ports show. The cycle count starts when the core reset
   // ends, which the synchronizer and the reset registers delay by up to RESET_ENTRY cycles, and each
   // snapshot falls inside its own write. A step keeps its unit busy for four cycles before it
-  // completes, so a lane's busy count is at least four times its step count, and above that by
-  // the steps still in its units; the bench allows STEPS_IN_UNIT of them per unit.
+  // completes, so a lane's busy count is at least four times its step count. A replayed attempt
+  // is busy without being a step, and the ports do not show replays, so the bench bounds the
+  // busy count from above only by the unit-cycles since reset; the probed build bounds it closer.
   function automatic void check_activity(int units);
     longint cycles;
     longint least;
@@ -656,8 +657,7 @@ module rtu_tb;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         over = longint'(snapshots[i].busy[lane]) - 4 * longint'(snapshots[i].steps[lane]);
-        if (over < 0 || over > 4 * STEPS_IN_UNIT * units ||
-            longint'(snapshots[i].busy[lane]) > longint'(units) * longint'(snapshots[i].cycles)) begin
+        if (over < 0 || longint'(snapshots[i].busy[lane]) > longint'(units) * longint'(snapshots[i].cycles)) begin
           fail($sformatf("activity snapshot %0d, lane %0d: %0d steps and %0d busy unit-cycles in %0d cycles", i, lane,
                          snapshots[i].steps[lane], snapshots[i].busy[lane], snapshots[i].cycles));
         end
@@ -666,12 +666,15 @@ module rtu_tb;
   endfunction
 
   // Find the bench cycle at which each snapshot's counts stand, from the first snapshot, and check
-  // that every snapshot equals the bench's own count of stat_step and stat_busy there. Returns the
-  // offset from the snapshot's cycle count to the probe's index, or -1.
-  function automatic longint check_snapshots();
+  // that every snapshot equals the bench's own count of committed steps and of stat_busy there.
+  // Every attempt, committed or replayed, keeps its unit busy four cycles before it retires, so
+  // the busy count lies above four per attempt by at most the STEPS_IN_UNIT attempts a unit may
+  // still hold. Returns the offset from the snapshot's cycle count to the probe's index, or -1.
+  function automatic longint check_snapshots(int units);
     longint offset;
     longint index;
     longint best_offset;
+    longint over;
     int best_agreeing;
     int agreeing;
     bit equal;
@@ -697,7 +700,7 @@ module rtu_tb;
         best_offset = offset;
       end
     end
-    $display("activity snapshots: %0d of %0d equal the bench's own counts of stat_step and stat_busy, at cycle count + %0d",
+    $display("activity snapshots: %0d of %0d equal the bench's own counts of committed steps and stat_busy, at cycle count + %0d",
              best_agreeing, snapshots.size(), best_offset + probe_first_cycle);
     foreach (snapshots[i]) begin
       index = longint'(snapshots[i].cycles) + best_offset;
@@ -714,6 +717,12 @@ module rtu_tb;
           fail($sformatf("activity snapshot %0d, lane %0d: steps %0d and busy %0d, the bench counted %0d and %0d", i, lane,
                          snapshots[i].steps[lane], snapshots[i].busy[lane], probe_steps[lane][index],
                          probe_busy[lane][index]));
+        end
+        over = longint'(snapshots[i].busy[lane]) - 4 * (longint'(snapshots[i].steps[lane]) +
+                                                        longint'(probe_replays[lane][index]));
+        if (over < 0 || over > 4 * STEPS_IN_UNIT * units) begin
+          fail($sformatf("activity snapshot %0d, lane %0d: %0d busy unit-cycles for %0d steps and %0d replayed attempts",
+                         i, lane, snapshots[i].busy[lane], snapshots[i].steps[lane], probe_replays[lane][index]));
         end
       end
     end
@@ -802,7 +811,9 @@ module rtu_tb;
     $display("sustained window: %0d ray-node steps, %0d busy and %0d idle unit-cycles of %0d", steps, busy, idle,
              longint'(LANES * capability[3:0]) * cycles);
     $display("FIGURE window_cycles %0d", cycles);
-    $display("FIGURE node_steps_per_kcycle %0d", longint'(rate + 0.5));
+    // Round the figure down, so that it never claims more than the counts give. A cast from real
+    // alone rounds to the nearest integer.
+    $display("FIGURE node_steps_per_kcycle %0d", longint'($floor(rate)));
     $display("FIGURE sustained_start_ns %0d", longint'(snapshots[window_first].write_end_ns));
     $display("FIGURE sustained_end_ns %0d", longint'(snapshots[window_last].write_end_ns));
     $display("FIGURE treelet_loads %0d", load_count);
@@ -815,7 +826,7 @@ module rtu_tb;
     end
 
     // Probed build: the design's counts against the bench's own, and the window's idle causes
-    offset = check_snapshots();
+    offset = check_snapshots(int'(capability[3:0]));
     from_index = longint'(snapshots[window_first].cycles) + offset;
     to_index = longint'(snapshots[window_last].cycles) + offset;
     classified = 0;
@@ -828,8 +839,11 @@ module rtu_tb;
       $display("idle unit-cycles: %6d (%4.1f%%) %s", counted, 100.0 * real'(counted) / real'(cycles * LANES * capability[3:0]),
                cause_name(cause));
     end
-    counted = longint'(probe_replays[to_index] - probe_replays[from_index]);
-    $display("replayed steps: %0d of the %0d counted steps were replayed for a full output queue or a busy slot word (%0d busy unit-cycles)",
+    counted = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      counted += longint'(probe_replays[lane][to_index] - probe_replays[lane][from_index]);
+    end
+    $display("replayed attempts: %0d, besides the %0d counted steps, for a full output queue or a busy slot word (%0d busy unit-cycles)",
              counted, steps, 4 * counted);
     if (classified != idle) begin
       fail($sformatf("idle causes add up to %0d unit-cycles, the snapshots give %0d", classified, idle));

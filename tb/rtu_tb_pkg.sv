@@ -105,7 +105,7 @@ package rtu_tb_pkg;
   int unsigned probe_steps [LANES][$];
   int unsigned probe_busy [LANES][$];
   int unsigned probe_idle [$];
-  int unsigned probe_replays [$];
+  int unsigned probe_replays [LANES][$];
   int unsigned probe_misaligned [$];
   bit probe_deep [$];
 

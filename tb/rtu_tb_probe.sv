@@ -7,7 +7,6 @@ module rtu_tb_lane_taps
   import rtu_pkg::*;
 (
   input  logic                 rst,
-  input  logic                 stat_step,
   input  logic [BOX_UNITS-1:0] stat_busy,
   input  logic                 request_valid,
   input  logic                 grant_valid,
@@ -39,7 +38,6 @@ module rtu_tb_probed;
 
   rtu_tb_lane_taps u_taps0 (
     .rst(tb.dut.u_lane0.u_slots.rst),
-    .stat_step(tb.dut.u_lane0.stat_step),
     .stat_busy(tb.dut.u_lane0.stat_busy),
     .request_valid(tb.dut.u_lane0.request_valid),
     .grant_valid(tb.dut.u_lane0.grant_valid),
@@ -55,7 +53,6 @@ module rtu_tb_probed;
 
   rtu_tb_lane_taps u_taps1 (
     .rst(tb.dut.u_lane1.u_slots.rst),
-    .stat_step(tb.dut.u_lane1.stat_step),
     .stat_busy(tb.dut.u_lane1.stat_busy),
     .request_valid(tb.dut.u_lane1.request_valid),
     .grant_valid(tb.dut.u_lane1.grant_valid),
@@ -71,7 +68,6 @@ module rtu_tb_probed;
 
   rtu_tb_lane_taps u_taps2 (
     .rst(tb.dut.u_lane2.u_slots.rst),
-    .stat_step(tb.dut.u_lane2.stat_step),
     .stat_busy(tb.dut.u_lane2.stat_busy),
     .request_valid(tb.dut.u_lane2.request_valid),
     .grant_valid(tb.dut.u_lane2.grant_valid),
@@ -87,7 +83,6 @@ module rtu_tb_probed;
 
   rtu_tb_lane_taps u_taps3 (
     .rst(tb.dut.u_lane3.u_slots.rst),
-    .stat_step(tb.dut.u_lane3.stat_step),
     .stat_busy(tb.dut.u_lane3.stat_busy),
     .request_valid(tb.dut.u_lane3.request_valid),
     .grant_valid(tb.dut.u_lane3.grant_valid),
@@ -143,7 +138,8 @@ module rtu_tb_probed;
   int unsigned steps_total [LANES];
   int unsigned busy_total [LANES];
   int unsigned idle_total [CAUSES];
-  int unsigned replays_total;
+  int unsigned replays_total [LANES];
+  bit committed [LANES];
   int unsigned misaligned_total;
 
   initial begin
@@ -160,6 +156,8 @@ module rtu_tb_probed;
       armed[lane] = 0;
       steps_total[lane] = 0;
       busy_total[lane] = 0;
+      replays_total[lane] = 0;
+      committed[lane] = 0;
       for (int u = 0; u < BOX_UNITS; u++) begin
         last_cause[lane][u] = CAUSE_ISSUED;
         for (int d = 0; d < BUSY_DELAY; d++) begin
@@ -170,7 +168,6 @@ module rtu_tb_probed;
     foreach (idle_total[c]) begin
       idle_total[c] = 0;
     end
-    replays_total = 0;
     misaligned_total = 0;
   end
 
@@ -203,7 +200,7 @@ module rtu_tb_probed;
 
   always @(posedge tb.clk) begin
     bit rst [LANES];
-    bit step [LANES];
+    bit commit [LANES];
     logic [BOX_UNITS-1:0] busy [LANES];
     bit request [LANES];
     bit grant [LANES];
@@ -226,7 +223,8 @@ module rtu_tb_probed;
 
     // Read every lane's taps
     rst = '{u_taps0.rst, u_taps1.rst, u_taps2.rst, u_taps3.rst};
-    step = '{u_taps0.stat_step, u_taps1.stat_step, u_taps2.stat_step, u_taps3.stat_step};
+    commit = '{u_taps0.retire_valid & u_taps0.retire_commit, u_taps1.retire_valid & u_taps1.retire_commit,
+              u_taps2.retire_valid & u_taps2.retire_commit, u_taps3.retire_valid & u_taps3.retire_commit};
     busy = '{u_taps0.stat_busy, u_taps1.stat_busy, u_taps2.stat_busy, u_taps3.stat_busy};
     request = '{u_taps0.request_valid, u_taps1.request_valid, u_taps2.request_valid, u_taps3.request_valid};
     grant = '{u_taps0.grant_valid, u_taps1.grant_valid, u_taps2.grant_valid, u_taps3.grant_valid};
@@ -317,16 +315,18 @@ module rtu_tb_probed;
         end
       end
 
-      steps_total[lane] += step[lane] ? 1 : 0;
+      // Count each committed step a cycle late, as the lane registers its activity
+      steps_total[lane] += committed[lane] ? 1 : 0;
+      committed[lane] = commit[lane] && !rst[lane];
       busy_total[lane] += $countones(busy[lane]);
-      replays_total += replay[lane] ? 1 : 0;
+      replays_total[lane] += replay[lane] ? 1 : 0;
       probe_steps[lane].push_back(steps_total[lane]);
       probe_busy[lane].push_back(busy_total[lane]);
+      probe_replays[lane].push_back(replays_total[lane]);
     end
     for (int cause_index = 0; cause_index < CAUSES; cause_index++) begin
       probe_idle.push_back(idle_total[cause_index]);
     end
-    probe_replays.push_back(replays_total);
     probe_misaligned.push_back(misaligned_total);
   end
 

@@ -102,7 +102,7 @@ done
 echo "run workload with probes: $workload"
 read -r -a args <<< "$workload $EXTRA_ARGS $PERIOD"
 run_one "$BUILD_DIR/rtu_tb_probed/rtu_tb_probed" probed_workload "${args[@]}"
-grep -h '^\(sustained window\|activity snapshots\|idle unit-cycles\|replayed steps\|grants\|queue window\)' \
+grep -h '^\(sustained window\|activity snapshots\|idle unit-cycles\|replayed attempts\|grants\|queue window\)' \
   "$BUILD_DIR/logs/probed_workload.log" | sed 's/^/      /'
 
 # One March C- run with each faulty macro type, and one with none
