@@ -344,7 +344,8 @@ Partition ports
    * - ``stat_step``
      - out
      - 1
-     - high for one cycle for each ray-node step that a box-test unit completes
+     - high for one cycle for each ray-node step that the lane commits (an attempt replayed for a
+       full output queue or a busy slot word is not a step)
    * - ``stat_busy``
      - out
      - ``BOX_UNITS``
@@ -717,8 +718,8 @@ Activity counters
 -----------------
 
 The unit counts its own throughput in the ``clk`` domain. It keeps one cycle count and, for each
-lane, the ray-node steps that its box-test units complete and its busy unit-cycles (one per unit
-for each cycle in which the unit tests a child box, so four per step). The nine counts are 32 bits
+lane, the ray-node steps that it commits and its busy unit-cycles (one per unit for each cycle in
+which the unit tests a child box, so four per attempt, replayed attempts included). The nine counts are 32 bits
 wide, start at 0 when ``rst_n`` ends and wrap to 0 after 0xFFFFFFFF. A write of 1 to bit 0 of
 ``ACTIVITY_CONTROL`` copies all nine into their snapshot registers in the ``clk`` cycle in which
 the write is served, and the other activity registers read only the snapshot. Between two
