@@ -671,3 +671,19 @@ What is open
   timing worse (Top, placement with an east fence).
 - Throughput 986 per unit against 1,000: the idle unit-cycles in the window are treelet loads
   (1.0%) and lanes whose every ray is in a step (0.3%); no RTL change was made for them.
+
+Status at the end of the pass
+-----------------------------
+
+The queue passes ``signoff run signoff/rtu_queue_eco.toml`` on its ECO round. The lane's second ECO
+round and the top's base build are SIGNOFF OPEN on their rows of ``signoff/pending``, so the design
+is not signed off.
+
+The SLVT share stays well under the specification's 25% at every level. The place reviews of this
+pass (``3_place_review.rpt`` of each level's base build) gave 8.1% for the lane, 19.1% for the queue
+and 6.4% for the top::
+
+   threshold mix: LVT 15487, RVT 35767, SLVT 3521 (SLVT 6.4% of cells)
+
+On the routed levels ``scripts/check_targets.py`` gives 7.8%, 18.8% and 6.6%, and 8.7% for the chip
+(Top, sign-off run and own checks).

@@ -1,131 +1,124 @@
 # Bowsaw-RTU
 
-Bowsaw-RTU is the treelet-queued ray traversal unit of a GPU ray-tracing core, one per streaming
-multiprocessor. The shader launches rays into it; it walks a bounding volume hierarchy cut into
-treelets of 64 nodes, queues rays by the treelet that they must visit next, hands full queues to
-four lanes that load the treelet over AXI4 and run reduced-precision, conservatively rounded box
-tests, sends leaves to the triangle unit and returns the closest hit of each ray. It is built in
-ASAP7 at 937.5 MHz in three levels: `rtu_top` with its ray store, four instances of `rtu_lane`
-and one `rtu_queue`, with 35 SRAM macros, memory BIST and scan.
+Bowsaw-RTU is the treelet-queued ray traversal unit of a GPU ray-tracing core, one for each
+streaming multiprocessor. It queues the shader's rays by the 64-node treelet that they visit next,
+and four lanes load a treelet over AXI4, step its rays through reduced-precision, conservatively
+rounded box tests and send leaves to the triangle unit. It is built in ASAP7 at 937.5 MHz in three
+levels (`rtu_top` with the ray store, one `rtu_queue` and four `rtu_lane`) with 35 SRAM macros,
+memory BIST and scan.
 
-![rtu_top routed, cells and macros](runs/rtu_top_final_pass4.png)
+<img src="runs/rtu_top_final_pass4.png" alt="rtu_top routed, fourth pass" width="300">
 
-The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the design review table is
-[doc/design_review.rst](doc/design_review.rst), and the BIST and scan timing summary is
-[doc/test_timing.rst](doc/test_timing.rst). Run records are in [runs/](runs/).
+*The routed `rtu_top` of the fourth pass, with partitions and macros in red, flops in green,
+logic in blue and buffers in orange.*
+
+The design is specified in [doc/specification.rst](doc/specification.rst) and its ports and
+registers in [doc/interface.rst](doc/interface.rst). [doc/design_review.rst](doc/design_review.rst)
+holds the review table, [doc/test_timing.rst](doc/test_timing.rst) the BIST and scan timing, and
+[doc/integration.rst](doc/integration.rst) the notes for placing the block in a chip.
+[runs/runs.rst](runs/runs.rst) holds the table of runs.
 
 ## Status
 
-This is the fourth pass. The lane has one box-test unit (`BOX_UNITS` = 1), the RTL is frozen
-again at commit 201f729, and the outlines are those that the specification derives for one unit:
-lane 157.518 x 102.060 um, queue 84.132 x 93.420 um, die 323.244 x 373.410 um (Sizes and
-margins). The queue partition is signed off: `signoff run signoff/rtu_queue_eco.toml` gives
-SIGNOFF PASS. The lane and the top are routed to GDS but open (runs/pass4.rst).
+The design is not signed off. `signoff run` passes on the queue alone (SIGNOFF PASS for
+`signoff/rtu_queue_eco.toml`, its ECO round). The lane (`signoff/rtu_lane_eco.toml`) and the top
+(`signoff/rtu_top.toml`) are SIGNOFF OPEN on their rows of [signoff/pending](signoff/pending).
 
-- `rtu_queue` routed at 55.05% utilization with setup +104.0 ps and hold +5.9 ps. Its ECO round
-  moved three register clock pins off a slow leaf wire, and its full sign-off run passes every
-  check, with coverage 99.1/99.0% and mutants 86.7%/90% on its own bench.
-- `rtu_lane` routed at 55.6% (the trial of the derived outline, which became the final one). Its
-  ECO round, which also moved 12 register clock pins off slow leaf wires, passes the clock checks
-  (17 pins had been over 60 ps) and hold (+6.1 ps), and misses setup by 32.3 ps on its issue-pick
-  path and 3 slew pins at the slow corner and 18 at the fast one; IR drop is 0.54% of its 1.0%
-  share. Its full `signoff run signoff/rtu_lane_eco.toml` on this round is open only on setup and
-  slew; every other check passes (runs/pass4.rst).
-- `rtu_top` is routed to GDS on the partitions' ECO views: 58,471 cells, 0 router violations,
-  hold met at every corner (+0.8 ps fast), IR drop 0.72% (VDD) and 0.74% (VSS) of its 2.0% share,
-  and setup missed by 52.1 ps on 29 endpoints (the count lookup `u_leaf.count_ray[0]` to
-  `u_leaf.check_full`) with 378 slew pins at the slow corner on long routed nets, 6 register clock
-  pins over 60 ps and 14 port registers over the port skew. Its full `signoff run
-  signoff/rtu_top.toml --record` (at commit 78f711f, 4 jobs, 1 h 55 min) judged every check in one
-  run: SIGNOFF OPEN, with 25 checks passed (drc 0 violations, lvs, IR, coverage 99.6/99.5%,
-  mutants 86.7% and 75%, bench, gatesim, rtl and the rest) and slack, clocks, electrical, levels
-  (the lane's own run is open) and goals (throughput) open on their pending rows. The machine
-  needed a 32 GB swap file for it: at 4 jobs sign-off's own process and two Yosys proofs fill its
-  47 GB.
-- Own checks on the routed chip: `scripts/check_targets.py` and the scan shift of every chain (67)
-  pass, and the four-state test passes; the flat timing misses setup by 66.0 ps in func and bist
-  (a scan input timed in the functional mode, then the count lookup), with hold met (+0.3 ps).
-- The top's ECO round does not yet improve it. Routed incrementally, as the partitions' rounds
-  are, it stops in the detailed router's third iteration on a pin without access point (DRT-1231)
-  at registers that the round did not touch, with or without padding round the new cells or new
-  access points for every pin (`ECO_PIN_ACCESS=1`); its retries complete the route but leave 101
-  wire-split nets without wires, which the incremental global route then gives no guides. With
-  every net routed again (`ECO_ROUTE_ALL=1`, the top's default) it completes and its wire splits
-  cut the slew misses from 385 to 321, but the new route made the state macro's write path
-  165 ps slower (-147.3 ps) and hold -7.5 ps. A second, incremental round on that result cut the
-  slew misses to 115 and met hold, and its route is clean once the router's left-over markers are
-  checked again (below), but the write path stays at -96.4 ps. The base build stands
-  (runs/pass4.rst).
-- The lane's recorded ECO round left 194 markers in its router's report (99 shorts) that sign-off's
-  routing, lvs and drc checks did not report. They are left over from the router's attempt that
-  stopped on DRT-1231, not found on the final wires: the router's own checker, run again on each
-  marker's area of the final database, finds none there, and finds a short drawn there on purpose.
-  The ECO script now counts only what that check finds (runs/pass4.rst, "Lane ECO round, router
-  markers"). The top's second round's 158 markers are of the same kind. Built again with that
-  check, the lane's round gives the same DEF and netlist as the recorded one.
-- A placement trial that fenced the leaf, hit and count logic into the east end of the strip
-  shortened the count lookup but made placed timing worse overall, so it was not adopted.
+The figures are those of the fourth pass ([runs/pass4.rst](runs/pass4.rst), RTL frozen at 201f729)
+and of the commits after it. Where a row names several levels, its figures and commits are in the
+order lane, queue, top, then the flat or whole-chip figure. The commit column gives the commit that
+recorded the run. The kit gives the SRAM macros a typical view only, which every corner reads with
+a further 10% derate, so every timing figure that touches a macro is an estimate.
 
-Figures come from the runs of this commit's RTL (frozen at 201f729) and flow files (the top's from
-its base build, which this commit's ECO changes do not touch, by its full sign-off run at commit
-78f711f), recorded in runs/pass4.rst. Slow-corner figures that touch the SRAMs
-are estimates, since the macros have only a typical view.
+| target | measured | run | commit |
+|---|---|---|---|
+| setup at 937.5 MHz in func and bist, slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) | -32.3, +104.0 and -52.1 ps, flat -52.1 ps | signoff slack, `scripts/flat_timing.tcl` | 927a0f1, 5601ac5, 36036ea, f7e7d48 |
+| hold at the slow and fast corners (10 ps uncertainty) | +6.1, +5.9 and +0.8 ps at the fast corner, flat +0.3 ps | signoff slack, `scripts/flat_timing.tcl` | 927a0f1, 5601ac5, 36036ea, f7e7d48 |
+| scan shift at 100 MHz | setup +4,594.1, +4,573.9 and +5,364.8 ps, flat +5,294.0 ps | signoff slack, `scripts/flat_timing.tcl` | 927a0f1, 5601ac5, 36036ea, f7e7d48 |
+| memory BIST at 937.5 MHz, March C- on all 35 macros, one full run simulated | bist slack as in the first row, bench run `bist` passes a full run, and the seven fault runs pass | signoff bench, `tb/run.sh` | 36036ea, f7e7d48 |
+| port budgets 430 ps (shader, triangle unit), 530 ps (AXI4), 4 ns (register port) | top's worst setup by group +16.8 ps (shader inputs), +64.6 ps (triangle unit inputs), +192.8 ps (AXI4 inputs), +105.8 ps (worst output group) | `make views-check`, reference session | 2ee8b79 |
+| register port on an asynchronous 100 MHz clock | every crossing passes | signoff crossings | 927a0f1, 5601ac5, 36036ea |
+| sign-off slew, capacitance and clock limits | 3 and 18 slew pins (slow, fast), no miss, and 378, 75 and 66 slew pins (slow, typical, fast) with 1 capacitance pin, 6 clock pins over 60 ps and 14 of 815 port registers over the port skew | signoff electrical, clocks | 927a0f1, 5601ac5, 36036ea |
+| utilization 56% in both partitions | 55.59% and 55.05% routed | `scripts/check_targets.py` | b4b3e52 |
+| outlines frozen at RTL freeze (157.518 x 102.060, 84.132 x 93.420 and 323.244 x 373.410 um) | unchanged, die areas 16,076.3, 7,859.61 and 120,703 um2 | signoff record (`die_area_um2`) | 927a0f1, 5601ac5, 36036ea |
+| top channels at most 8 um | the store 7.97 um from the queue, every other at most 8.00 um | `scripts/check_targets.py` | b4b3e52 |
+| SLVT at most 25% of cells | 7.8%, 18.8% and 6.6% routed, 8.7% for the chip | `scripts/check_targets.py` | b4b3e52 |
+| layers M1 to M6 in the partitions, M7 at the top, M8 and M9 for power | signal wires up to M6 and M7 | `scripts/check_targets.py`, signoff routing | b4b3e52, 36036ea |
+| static IR drop 3% per rail (1.0% in a partition, 2.0% at the top) | VDD and VSS 0.54 and 0.52%, 0.25 and 0.28%, 0.72 and 0.74%, chip 1.265 and 1.260% | signoff ir, `scripts/check_targets.py` | 927a0f1, 5601ac5, 36036ea, b4b3e52 |
+| scan chains of at most 800 flops inside their partition | 12 chains of at most 517, 6 of at most 562 and 13 of at most 640, and the shift simulation passes on all 67 | `scripts/check_targets.py`, `scripts/scan_shift/scan_shift.py` | b4b3e52 |
+| requeue loop of at most 7 cycles without contention | queue table written in cycle 5 (median 5 over 6,672 exits) | `scripts/check_targets.py` | b4b3e52 |
+| throughput lanes x units / 4 steps per cycle (1,000 per kilocycle for each unit) | 986 at one unit | signoff goals, bench run `workload` | 36036ea |
+| cells at first synthesis (sign-off limit 1.5 x 44,000, 38,000 and 92,000) | 40,672, 26,742 and 47,370 | `synth_stat.txt`, signoff size | efb0502 |
+| coverage 90% of lines and branches | 100/100%, 99.1/99.0% and 99.6/99.5% | signoff coverage | 927a0f1, 5601ac5, 36036ea |
+| mutants 85%, control mutants 70% | 86.7 and 90%, 86.7 and 90%, 86.7 and 75% | signoff mutants | 927a0f1, 5601ac5, 36036ea |
+| DRC and LVS | pass at every level (drc finds 0 violations in the windows that it samples, 251 of the top's 1,254, and lvs traces metal to the cells' pins because ASAP7 has no LVS deck) | signoff drc, lvs | 927a0f1, 5601ac5, 36036ea |
 
-| target (specification) | measured | where from |
-|---|---|---|
-| clock 937.5 MHz (1.0667 ns), slow corner, 5% OCV, 32 ps setup uncertainty | queue +104.0 ps (signed off); lane -34.2 ps, -32.3 ps after its ECO round; top -52.1 ps routed (29 endpoints, the count lookup to `check_full`) | signoff slack, runs/pass4.rst |
-| hold at every corner | queue +5.9 ps; lane -5.8 ps, +6.1 ps after its ECO round; top +0.8 ps routed | signoff slack |
-| throughput: 1,000 ray-node steps per kilocycle per unit | 986 at one unit, counted by the activity counters over a window of 36,773 cycles (missed: 1.0% of unit-cycles wait for a treelet load) | bench run test=workload, tb/README.rst |
-| size: top own logic at most 1.5 x 92,000 cells | 47,370 at first synthesis; lane 40,672 and queue 26,742 synthesized | runs/pass4.rst |
-| utilization 55 to 56% in both partitions | 55.6% (lane) and 55.05% (queue) routed | runs/pass4.rst |
-| SLVT at most 25% of cells | lane 8.1%, queue 19.1%, top 6.4% at placement | place reviews of this pass |
-| scan chains of at most 800 flops, inside their partition | lane 12 chains of at most 517 flops, queue 6 of at most 562, top 13 of at most 640; scan shift passes on all 67 chains of the routed chip | `scripts/check_targets.py`, `scripts/scan_shift/scan_shift.py`, runs/pass4.rst |
-| static IR drop 3% per rail (1.0% partition, 2.0% top) | lane 0.54%, queue 0.28%, top 0.72% (VDD) and 0.74% (VSS) | signoff ir |
-| coverage 90% of lines and branches | lane 100/100, queue 99.1/99.0 | signoff coverage |
-| mutants 85% and 70% control | lane 86.7% and 90%; queue 86.7% and 90% with its own bench; top run by `make ci` | signoff mutants |
-| DRC and LVS | lane, queue and top clean (drc: 0 violations; no ASAP7 LVS deck: metal traced to pins) | signoff drc, lvs |
-| channels at most 8 um | the store 7.97 um from the queue, the rest 8.00 um or less | `scripts/check_targets.py` on the routed top |
+### Closed
 
-Open items stand in [signoff/pending](signoff/pending) (sign-off checks, each with its figure and
-reason) and the open bench items in [tb/README.rst](tb/README.rst).
+- `signoff run signoff/rtu_queue_eco.toml` passes on the queue's ECO round (5601ac5).
+- The lane's full run passes every check but slack and electrical. The top's passes 25 checks,
+  among them drc, lvs, ir, bench, gatesim, rtl, coverage and mutants.
+- The project's own checks pass: `scripts/check_targets.py` and the scan shift through all 67
+  chains on the routed chip, and the four-state reset test on the RTL.
+- Scan inputs are setup false paths in func and bist, where `scan_en` is held at 0
+  ([runs/pass5_scan_exception.rst](runs/pass5_scan_exception.rst)).
+- `make views` writes the hand-off views of every level, and the top's netlist, SPEF and SDC
+  reproduce sign-off's slack ([runs/views.rst](runs/views.rst)).
+
+### Open
+
+Each miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the open
+bench items are in [tb/README.rst](tb/README.rst).
+
+- Setup of the lane's issue pick (`u_batch.half_loaded[1]` to `u_slots.issue_node[2]`) and of the
+  top's count lookup (`u_leaf.count_ray[0]` to `u_leaf.check_full`), also the worst flat path.
+- Slew misses of the lane and the top, the top's capacitance pin, clock pins and port skew, and
+  its `levels` check, which stays open while the lane is. The top's ECO rounds have not improved
+  its base build (runs/pass4.rst, "What is open").
+- Throughput of 986 against 1,000, with 1.0% of unit-cycles waiting for a treelet load.
+- Not yet built to layout: the RTL restructures of both setup paths (15ab09b, review rows I2 and
+  I3), the corrected wire estimate of the repair after global routing (cb3cf77,
+  [runs/correlation.rst](runs/correlation.rst)) and the top's clock tree settings (cb3cf77,
+  [runs/pass5_top_clock.rst](runs/pass5_top_clock.rst)).
+- No `signoff run` has judged the scan-input false paths of f7e7d48, so the queue's pass stands
+  for its constraints before them.
 
 ## Using it
 
-The project needs these tools on PATH: `signoff` (the sign-off command of the machine, which judges
-every level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, OpenSTA
-(`sta`), Yosys with `read_slang`, Verilator 5, Icarus Verilog and Python 3 with pytest and numpy.
+The project needs these tools on PATH: `signoff` (the machine's sign-off command, which judges every
+level), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, OpenSTA (`sta`),
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3 with pytest and numpy, and KLayout's
+Python module in `$PYTHON_EXE` for the layout pictures.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench and coverage of every level, the top's mutants, unit benches, model tests, the four-state reset test, the lane through placement with its checks, early sign-off of every level |
-| `tb/run.sh` | builds the top-level testbench and runs all its runs |
-| `tb/queue/run.sh` | builds the queue partition's testbench and runs its runs |
+| `make ci` | the test command that CI runs: sign-off lock, design, bench and coverage of every level, the top's mutants, unit benches, model tests, the four-state reset test, the lane through placement with its checks, early sign-off of every level |
+| `tb/run.sh`, `tb/queue/run.sh` | build the top-level or the queue partition's testbench and run all its runs |
 | `make place-rtu_lane` (also `rtu_queue`) | the flow through placement, results under `build/LEVEL/` |
-| `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS; the top first writes the partitions' views from their routed databases |
+| `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS, for the top after it writes the partitions' views from their routed databases |
 | `make signoff` | every level to GDS, a full `signoff run` on each, an ECO round on each partition with its own run, then the own checks below (hours) |
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
-| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`, `rtu_top`) | a scripted ECO round on the routed level (slew, setup and hold repair with incremental routing) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; it also moves register clock pins off slow leaf wires, and with `ECO_WIRE_SLEW` (the top's default) buffers the far loads of nets that extraction shows slow; on the queue of the fourth pass it cleared the clock slew, and on the lane it took hold from -5.8 to +6.3 ps; the top's routes every net again (`ECO_ROUTE_ALL`) and has not yet improved it |
+| `make own-check-cases` | runs those checks on inputs made to fail and expects each to fail |
+| `make views` | the hand-off views of every level (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode) under `build/views`, listed, failing on a missing or empty one (`flow/views.mk`, [doc/integration.rst](doc/integration.rst)). `make views-check` times the top's slow view at its ports. |
+| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`, `rtu_top`) | a scripted ECO round on the routed level (slew, setup and hold repair, clock pins moved off slow leaf wires) into the variant `eco`, judged by `signoff/LEVEL_eco.toml` |
 | `make -f flow/flow.mk clock-report-LEVEL` | clock insertion delay and skew of a routed level, one corner a session (`CLOCK_REPORT_VARIANT`, default eco) |
-| `make own-check-cases` | the failing inputs of those checks |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
-`build/` may be a link to a cache folder; every result in it is rebuilt by `make`.
-A full `signoff run signoff/rtu_top.toml` at 4 jobs holds more than 47 GB at its peak (sign-off's
-own process 24 to 28 GB, two Yosys proofs of 15 and 10 GB): on a 47 GB machine it finished in
-1 h 55 min with a 32 GB swap file, and without one the kernel stopped it.
+`build/` may be a link to a cache folder, and every result in it is rebuilt by `make`. A full
+`signoff run signoff/rtu_top.toml` at 4 jobs holds more than 47 GB at its peak (runs/pass4.rst).
 
 ## Layout
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `rtu_pkg.sv` holds the shared formats |
-| `sram/` | the project's simulation models of the six macro types, and a faulty one for the BIST fault bench |
-| `tb/` | the top-level self-checking testbench |
+| `rtl/` | SystemVerilog RTL, one module per file, with the shared formats in `rtu_pkg.sv` |
+| `sram/` | the project's simulation models of the six macro types, and faulty ones for the BIST fault bench |
+| `tb/` | the top-level self-checking testbench, and the queue partition's in `tb/queue/` |
 | `model/` | Python reference model (box test, traversal) and the scene generator |
-| `tests/` | unit benches of the lane, queue, top and memories, model tests, the four-state test, generated scenes in `tests/cases/` |
+| `tests/` | unit benches of the lane, queue, top and memories, model tests, the four-state test, the own checks' failing inputs, generated scenes in `tests/cases/` |
+| `design.json`, `designs/` | design descriptions (RTL files, clocks, bench entries) that sign-off reads |
 | `constraints/` | SDC by level and mode (func, shift, bist) and the flow's SDC |
-| `flow/` | ORFS configurations and the project's floorplan, pin, power-grid, scan, clock-tree and report scripts |
-| `signoff/` | sign-off configurations; the `*.limits.toml` files are locked copies of the specification's limits |
+| `flow/` | ORFS configurations and the project's floorplan, pin, power-grid, scan, clock-tree, ECO, view and report scripts |
+| `signoff/` | sign-off configurations, and in `*.limits.toml` locked copies of the specification's limits |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and records |
