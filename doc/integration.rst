@@ -392,16 +392,18 @@ and ``rtu_queue``, so you need their folders as well.
 The views leave these out:
 
 * The kit has no layout for its SRAM macros, so the 35 macros are empty cells in the GDS, and no LVS
-  deck exists for ASAP7 (sign-off traces the metal to the cells' pins instead). * The SRAM macros
-  have a typical Liberty view only, which every corner reads with a 10% derate. Slow and fast
-  figures through a macro are estimates. * The kit has one set of extraction rules, so the three
-  SPEF files of a level hold the same extraction. * The Liberty views carry timing only, no power.
-  Their arcs are written at nominal delay, so the chip's OCV derate applies to their delay arcs but
-  not to their setup and hold checks. On the top's slow view the input checks read up to 42.4 ps
-  optimistic in setup and 32.1 ps in hold against the routed top, and the outputs up to 17.3 ps
-  (``runs/views.rst``). * The view folds the synchronizer's insertion delay into the arcs of
-  ``rst_n`` and ``csr_rst_n``, so a bound set with ``-ignore_clock_latency`` reads about 386 ps too
-  loose on it.
+  deck exists for ASAP7 (sign-off traces the metal to the cells' pins instead).
+* The SRAM macros have a typical Liberty view only, which every corner reads with a 10% derate. Slow
+  and fast figures through a macro are estimates.
+* The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+  extraction.
+* The Liberty views carry timing only, no power. Their arcs are written at nominal delay, so the
+  chip's OCV derate applies to their delay arcs but not to their setup and hold checks. On the top's
+  slow view the input checks read up to 42.4 ps optimistic in setup and 32.1 ps in hold against the
+  routed top, and the outputs up to 17.3 ps (``runs/views.rst``).
+* The view folds the synchronizer's insertion delay into the arcs of ``rst_n`` and ``csr_rst_n``, so
+  a bound set with ``-ignore_clock_latency`` reads about 386 ps too loose on it.
+
 
 Open items
 ==========
@@ -410,7 +412,9 @@ The block is not signed off. These items stand in ``signoff/pending`` with their
 
 * setup at the slow corner misses by 52.1 ps on the top's count lookup (``u_leaf.count_ray[0]`` to
   ``u_leaf.check_full``), and flat timing of the whole hierarchy misses by 66.0 ps in func and bist
-  on a scan input timed in the functional mode; * 378 pins of the top miss the slew limit at the
-  slow corner, 6 register clock pins are over 60 ps of slew and 14 port registers are over the port
-  skew; * the lane misses setup by 32.3 ps on its issue pick and the slew limit on 3 pins (slow) and
-  18 (fast); * throughput is 986 ray-node steps per kilocycle per unit against 1,000.
+  on a scan input timed in the functional mode;
+* 378 pins of the top miss the slew limit at the slow corner, 6 register clock pins are over 60 ps
+  of slew and 14 port registers are over the port skew;
+* the lane misses setup by 32.3 ps on its issue pick and the slew limit on 3 pins (slow) and 18
+  (fast);
+* throughput is 986 ray-node steps per kilocycle per unit against 1,000.

@@ -10,8 +10,8 @@ and changed between runs.
 Slack is in ps at the slow corner with ideal clocks. "flow" is the flow SDC, which leaves scan_en
 and mbist_en free, and "func" is the functional mode's own SDC on the same database. Hold is the
 worst hold slack before any hold repair. Overflow is the total of a trial global route of the placed
-database, which is not kept. Area is the standard-cell area without taps. No run has reached
-routing, so there is no DRC count yet.
+database, which is not kept. Area is the standard-cell area without taps. The runs up to the
+first full pass did not reach routing, so their DRC column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -341,9 +341,16 @@ globally routed with the repair that follows, at 0 overflow.
      - 0
      - 6,182.7
    * - rtu_lane pass 4, ECO round
-     - routed, sign-off
+     - routed, full sign-off run SIGNOFF FAIL (ir, clocks), open on slack and electrical
      - -26.0
      - +6.3
+     - 0
+     - 0
+     - 
+   * - rtu_lane pass 4, second ECO round with the clock-pin move
+     - routed, full sign-off run SIGNOFF OPEN on slack and electrical
+     - -32.3
+     - +6.1
      - 0
      - 0
      - 
