@@ -6,14 +6,20 @@ SIGNOFF_JOBS ?= 4
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -no_splash -exit
 CI_OUT := build/signoff-ci
+CI_JOBS ?= 4
+CI_MUTANT_JOBS ?= 10
 level_results = build/$(1)/results/asap7/$(1)/base
 
-# The mutant check runs alone after the rest: its proof of the survivors needs much memory, and beside
-# the lane's placement and the other checks yosys was killed for it (-9), which cost a mutant.
-ci: ci-parallel
-	$(MAKE) --no-print-directory ci-mutants
+# every CI check
+# The checks run in a make of their own, so that make ci alone takes CI_JOBS slots and goes on past a
+# failure to report them all.
+ci:
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-all
 
-ci-parallel: ci-design ci-coverage ci-place ci-early ci-floorplan ci-checks ci-tests
+# The mutant check and the lane's placement are the two long chains and start first, and the short
+# checks share the other slots. The mutant proof holds two Yosys processes of about 15 GB each for its
+# first ten minutes, and a short check takes up to 2.5 GB, so raise CI_JOBS only with memory to spare.
+ci-all: ci-mutants ci-lane ci-design ci-coverage ci-early ci-tests ci-place ci-floorplan ci-checks
 
 include flow/flow.mk
 
@@ -34,15 +40,20 @@ $(foreach level,$(LEVELS),ci-coverage-$(level)): ci-coverage-%:
 # mutants of the top, whose bench passes; the survivors stand in signoff/pending
 ci-mutants:
 	@echo "== signoff mutants: rtu_top"
-	$(SIGNOFF) run signoff/rtu_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_top.mutants
+	$(SIGNOFF) run signoff/rtu_top.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(CI_OUT)/rtu_top.mutants
 
 # the lane through placement, held to its constraints in every mode
 PLACED_LANE := $(call level_results,rtu_lane)/3_place.odb
 CHECK_SDC := func shift bist flow
 
+# The lane's stages run in a make of their own, which holds one job slot from synthesis to the placed
+# review, so that no stage waits for a free slot behind the short checks.
+ci-lane:
+	$(MAKE) --no-print-directory place-rtu_lane
+
 ci-place: $(foreach mode,$(CHECK_SDC),ci-place-$(mode))
 
-$(foreach mode,$(CHECK_SDC),ci-place-$(mode)): ci-place-%: place-rtu_lane
+$(foreach mode,$(CHECK_SDC),ci-place-$(mode)): ci-place-%: ci-lane
 	@echo "== check_placed: rtu_lane with $*.sdc"
 	@PLACED_ODB=$(PLACED_LANE) PLACED_SDC=constraints/rtu_lane/$*.sdc PROJECT_ROOT=$(CURDIR) \
 	  $(OPENROAD) scripts/check_placed.tcl > build/rtu_lane/check_placed_$*.log 2>&1; \
@@ -53,7 +64,7 @@ $(foreach mode,$(CHECK_SDC),ci-place-$(mode)): ci-place-%: place-rtu_lane
 # constraints and taps before routing: the placed lane, the synthesized queue and top
 ci-early: ci-early-rtu_lane ci-early-rtu_queue ci-early-rtu_top
 
-ci-early-rtu_lane: place-rtu_lane
+ci-early-rtu_lane: ci-lane
 	@echo "== signoff early: rtu_lane on its placed database"
 	$(SIGNOFF) run signoff/rtu_lane.toml --early $(PLACED_LANE) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_lane.early
 
@@ -66,7 +77,7 @@ ci-early-rtu_top: synth-rtu_top
 	$(SIGNOFF) run signoff/rtu_top.toml --early $(call level_results,rtu_top)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/rtu_top.early
 
 # floorplan and scan targets on the placed lane
-ci-floorplan: place-rtu_lane
+ci-floorplan: ci-lane
 	@echo "== check_floorplan: rtu_lane"
 	mkdir -p build/checks
 	$(PYTHON) scripts/check_floorplan.py rtu_lane --odb $(PLACED_LANE) --keep-dump build/checks/rtu_lane_place.json
@@ -75,14 +86,16 @@ ci-floorplan: place-rtu_lane
 ci-checks: ci-place ci-floorplan
 	tests/checks/run.sh
 
-# the project's own unit benches and the model's tests
-UNIT_TESTS := $(filter-out tests/checks/run.sh,$(wildcard tests/*/run.sh))
+# the project's own unit benches and the model's tests, a job each
+UNIT_TESTS := $(filter-out checks,$(patsubst tests/%/run.sh,%,$(wildcard tests/*/run.sh)))
 
-ci-tests:
-	@for test in $(UNIT_TESTS); do \
-	  echo "== $$test"; \
-	  $$test || exit 1; \
-	done
+ci-tests: $(foreach test,$(UNIT_TESTS),ci-tests-$(test)) ci-tests-model
+
+$(foreach test,$(UNIT_TESTS),ci-tests-$(test)): ci-tests-%:
+	@echo "== tests/$*/run.sh"
+	tests/$*/run.sh
+
+ci-tests-model:
 	@echo "== pytest tests/model"
 	$(PYTHON) -m pytest -q tests/model
 
@@ -136,7 +149,8 @@ $(filter floorplan-final-%,$(SIGNOFF_SCRIPTS)): floorplan-final-%:
 	@echo "== check_floorplan: $* on its routed database"
 	$(PYTHON) scripts/check_floorplan.py $* --routed --odb $(call level_results,$*)/6_final.odb
 
-.PHONY: ci ci-parallel ci-design ci-coverage ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests design-files signoff signoff-scripts
+.PHONY: ci ci-all ci-lane ci-design ci-coverage ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests ci-tests-model
+.PHONY: $(foreach test,$(UNIT_TESTS),ci-tests-$(test)) design-files signoff signoff-scripts
 .PHONY: flat-timing scan-shift check-targets own-check-cases
 .PHONY: $(foreach level,$(LEVELS),ci-design-$(level) ci-coverage-$(level) ci-early-$(level) floorplan-final-$(level))
 .PHONY: $(foreach mode,$(CHECK_SDC),ci-place-$(mode))

@@ -176,7 +176,11 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
 # clock pin slew at the fast corner, in ps, above which a pin moves to another leaf buffer
-ECO_CLOCK_SLEW ?= 55
+# The limit of 60 ps binds at the typical corner, where the fifth pass's lane read 64.7 ps on pins
+# that read 55.0 ps fast (1.18 times), so the lane moves pins from 50 ps.
+ECO_CLOCK_SLEW_rtu_lane ?= 50
+ECO_CLOCK_SLEW_rtu_queue ?= 55
+ECO_CLOCK_SLEW_rtu_top ?= 55
 # extracted slew excess over the driver's, in ps, above which a net's far loads get buffers of their
 # own, and the cluster size in um; empty skips the step, as in the partitions' rounds. A lane round with
 # ECO_WIRE_SLEW=100 (95 buffers on 25 nets) stopped in its detailed route: DRT-1231 on untouched
@@ -227,7 +231,7 @@ eco-$(1):
 	  ECO_SDC=$(call flow_eco_source,$(1))/6_final.sdc \
 	  ECO_SPEF=$$(abspath $$(ECO_SPEF)) ECO_MODES='$$(ECO_MODES)' \
 	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
-	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$$(ECO_CLOCK_SLEW) \
+	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$$(or $$(ECO_CLOCK_SLEW),$$(ECO_CLOCK_SLEW_$(1))) \
 	  ECO_WIRE_SLEW=$$(or $$(ECO_WIRE_SLEW),$$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$$(ECO_WIRE_BOX) \
 	  ECO_INSERT_PAD=$$(or $$(ECO_INSERT_PAD),$$(ECO_INSERT_PAD_$(1))) \
 	  ECO_ROUTE_ALL=$$(or $$(ECO_ROUTE_ALL),$$(ECO_ROUTE_ALL_$(1))) \
