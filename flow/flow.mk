@@ -186,7 +186,9 @@ ECO_CLOCK_SLEW_rtu_top ?= 55
 # ECO_WIRE_SLEW=100 (95 buffers on 25 nets) stopped in its detailed route: DRT-1231 on untouched
 # neighbours' pins twice, then unrouted nets (runs/pass4.rst), so no recorded round uses it.
 ECO_WIRE_SLEW_rtu_lane ?=
-ECO_WIRE_SLEW_rtu_top ?= 100
+# The top's fifth-pass round leaves it out: with the corrected estimate before routing, 4 pins missed
+# the slew limit, while a threshold of 100 ps picked 559 nets for buffers.
+ECO_WIRE_SLEW_rtu_top ?=
 ECO_WIRE_BOX ?= 15
 # sites kept clear on each side of an inserted cell at legalization (eco.tcl); the partitions'
 # recorded rounds ran without it
