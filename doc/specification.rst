@@ -1171,7 +1171,8 @@ t.
      - 26
      - 13
      - 1.57
-     - the testbench answers one treelet load with an error
+     - the testbench answers treelet loads with an error, then fills both node-buffer halves of
+       every lane and fails the second load of each
    * - ``small``
      - 24
      - 19

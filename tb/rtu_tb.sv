@@ -1113,6 +1113,77 @@ module rtu_tb;
              link_group_rays[10], link_group_rays[38]);
   endtask
 
+  // Halves round: every ray makes 64 leaf records in treelet 0 while no hit response is sent. A ray's
+  // eighth record waits with seven open and the lane's later outputs wait behind it, so no ray can
+  // leave its lane. Small batches leave each lane a free half and at least 32 free slots, so every
+  // lane must load a second treelet into its other half, and no third. The second load of each lane
+  // fails while the first batch waits in the other half.
+  task automatic test_halves(int count);
+    int loads_before [LANES];
+    int failed_before;
+    int finished_before;
+    int loads;
+
+    halves_round(count);
+    leaf_ready_pct = 100;
+    finish_ready_pct = 100;
+    launch_gap_pct = 90;
+    ar_ready_pct = 100;
+    beat_gap_pct = 0;
+    hit_gap_pct = 0;
+    hit_latency_min = 0;
+    hit_latency_max = 20;
+
+    // Answer each read after 200 to 300 cycles. A failed second load then lands long after the
+    // first batch has filled its lane's outputs, so the failed rays wait in the lane as well.
+    axi_latency_min = 200;
+    axi_latency_max = 300;
+    error_loads.delete();
+    error_treelets.delete();
+    loads_before = axi_loads;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_error_load[lane] = axi_loads[lane] + 1;
+    end
+    failed_before = finished_axi_error;
+    finished_before = finished;
+    axi_error_allowed = 1;
+    single_visit = 1;
+    hits_held = 1;
+
+    // Launch every ray with the responses held, then let the lanes settle
+    order_rays(count, 0);
+    while (launch_taken < launch_order.size()) begin
+      @(posedge clk);
+    end
+    clk_cycles(1500);
+    $display("halves round: %0d rays launched, treelet loads by lane %0d %0d %0d %0d, %0d rays finished, with every hit response held",
+             count, axi_loads[0] - loads_before[0], axi_loads[1] - loads_before[1], axi_loads[2] - loads_before[2],
+             axi_loads[3] - loads_before[3], finished - finished_before);
+    for (int lane = 0; lane < LANES; lane++) begin
+      loads = axi_loads[lane] - loads_before[lane];
+      if (loads != 2) begin
+        fail($sformatf("halves round: lane %0d made %0d treelet loads while its rays could not leave, expected 2, one into each node-buffer half",
+                       lane, loads));
+      end
+    end
+    if (finished != finished_before) begin
+      fail($sformatf("halves round: %0d rays finished while every hit response was held", finished - finished_before));
+    end
+
+    // Release the responses and drain
+    hits_held = 0;
+    wait_drained(max_cycles, "halves round");
+    $display("halves round: %0d rays finished with the AXI error flag after %0d failing loads",
+             finished_axi_error - failed_before, error_treelets.size());
+    if (finished_axi_error - failed_before < error_treelets.size()) begin
+      fail($sformatf("halves round: %0d rays finished with the AXI error flag after %0d failing loads",
+                     finished_axi_error - failed_before, error_treelets.size()));
+    end
+    check_error_status(error_treelets.size() > 0, 0);
+    lane_error_load = '{-1, -1, -1, -1};
+    single_visit = 0;
+  endtask
+
   // Box rounds: a new root node for each round, changed only while no ray is in flight
   task automatic test_boxes(int count);
     int size;
@@ -1373,6 +1444,7 @@ module rtu_tb;
                          error_treelets.size()));
         end
         check_error_status(error_treelets.size() > 0, invalid_seen);
+        test_halves(32);
       end
       "bist": begin
         test_bist();

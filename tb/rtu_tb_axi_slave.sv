@@ -85,11 +85,16 @@ module rtu_tb_axi_slave
         foreach (error_loads[i]) begin
           if (error_loads[i] == load_count) begin
             burst.error_beat = $urandom_range(63);
-            error_treelets.push_back(burst.treelet);
-            error_cycles.push_back(cycle);
-            $display("lane %0d: load %0d of treelet %0d answers an error response on beat %0d", lane, load_count,
-                     burst.treelet, burst.error_beat);
           end
+        end
+        if (lane_error_load[lane] == loads) begin
+          burst.error_beat = $urandom_range(63);
+        end
+        if (burst.error_beat >= 0) begin
+          error_treelets.push_back(burst.treelet);
+          error_cycles.push_back(cycle);
+          $display("lane %0d: load %0d of treelet %0d answers an error response on beat %0d", lane, load_count,
+                   burst.treelet, burst.error_beat);
         end
         load_count++;
         loads <= loads + 1;

@@ -69,6 +69,12 @@ package rtu_tb_pkg;
   int error_loads [$];
   logic [39:0] treelet_base = '0;
 
+  // Each lane answers its own load of this index, counted from the start of the run, with an error (-1 for none)
+  int lane_error_load [LANES] = '{-1, -1, -1, -1};
+
+  // No hit response is sent while set
+  bit hits_held = 0;
+
   // The first hit response of each of these launches (by serial) waits until the test releases it
   int hold_serial [2] = '{-1, -1};
   bit hold_taken [2] = '{0, 0};
@@ -831,6 +837,81 @@ package rtu_tb_pkg;
     box_rays += count;
   endfunction
 
+  // Halves round: treelet 0 is a full tree of three levels, the root and its four inner children
+  // with four inner children each, and every box holds every ray origin. Each ray walks all 21 nodes
+  // and makes 64 leaf records, four in each of 16 steps, with hits on four of the leaves.
+  localparam int HALVES_LEAVES = 64;
+
+  function automatic void halves_round(int count);
+    logic [255:0] node;
+    logic [255:0] launch;
+    int leaf;
+    int closest;
+    int margin;
+    int hits;
+    int made;
+    logic [31:0] t;
+    foreach (scene_nodes[i]) begin
+      scene_nodes[i] = '0;
+    end
+    for (int index = 0; index < 21; index++) begin
+      node = '0;
+      for (int axis = 0; axis < 3; axis++) begin
+        node[NODE_P_LSB + 16 * axis +: 16] = 16'd1000;
+        node[NODE_SHIFT_LSB + 4 * axis +: 4] = 4'd6;
+      end
+      for (int child = 0; child < 4; child++) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          node[NODE_BOUNDS_LSB + 30 * child + 10 * axis + 5 +: 5] = 5'd31;
+        end
+        if (index < 5) begin
+          node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_INNER;
+          node[NODE_REF_LSB + NODE_REF_W * child +: NODE_REF_W] = NODE_REF_W'(4 * index + child + 1);
+        end else begin
+          node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_LEAF;
+        end
+      end
+      scene_nodes[index] = node;
+    end
+
+    // Start every ray inside every box. Leaf 16k + j is child j % 4 of node 5 + 4k + j / 4.
+    made = 0;
+    while (made < count) begin
+      launch = '0;
+      for (int axis = 0; axis < 3; axis++) begin
+        launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32] = fp_from_real(1100.0 + random_unit() * 1800.0);
+        launch[LAUNCH_DIR_LSB + 32 * axis +: 32] = fp_from_real((random_unit() - 0.5) * 8.0);
+      end
+      launch[LAUNCH_TMAX_LSB +: 32] = fp_from_real(1.0e4 + random_unit() * 1.0e6);
+      hits = 0;
+      for (int index = 0; index < 21; index++) begin
+        for (int child = 0; child < 4; child++) begin
+          hits += box_hit(scene_nodes[index], child, launch, margin) ? 1 : 0;
+        end
+      end
+      if (hits != 84 || launch_invalid(launch)) begin
+        continue;
+      end
+      scene_rays[made] = launch;
+      box_mask[made] = -1;
+      box_total[made] = HALVES_LEAVES;
+      hit_first[made] = 4 * made;
+      closest = $urandom_range(3);
+      for (int k = 0; k < 4; k++) begin
+        leaf = 16 * k + $urandom_range(15);
+        t = fp_from_real(100.0 + 10.0 * real'((k + 4 - closest) % 4) + random_unit());
+        scene_hits[4 * made + k] = {16'(made), 1'b0, 7'd0, 6'(5 + leaf / 4), 2'(leaf % 4), t, 32'(4 * made + k)};
+        if (k == closest) begin
+          scene_expected[made] = {4'h0, 4'h1, t, 32'(4 * made + k)};
+        end
+      end
+      made++;
+    end
+    ray_count = count;
+    hit_count = 4 * count;
+    hit_first[count] = hit_count;
+  endfunction
+
   //--------------------------------------------------------------------------
   // Link rounds: treelet 0 splits scene space along x into 64 columns of 1,024 units, and column k of
   // the first 42 links to a group of three treelets r = 3k + 1, r + 1 and r + 2. A ray starts in one
@@ -1011,6 +1092,9 @@ package rtu_tb_pkg;
   int rays_repeating = 0;
   bit axi_error_allowed = 0;
 
+  // Every ray of the scene visits one treelet once, so a ray of a failed load makes no leaf record
+  bit single_visit = 0;
+
   function automatic void board_clear();
     foreach (id_live[id]) begin
       if (id_live[id]) begin
@@ -1184,6 +1268,7 @@ package rtu_tb_pkg;
     logic [71:0] expected;
     logic [255:0] launch;
     bit error;
+    bit load_failed;
     int mask;
     id = int'(data[FINISH_RAY_LSB +: RAY_ID_W]);
     if (!id_live[id]) begin
@@ -1203,7 +1288,12 @@ package rtu_tb_pkg;
       fail($sformatf("%s finished with %0d hit responses outstanding%s", ray_name(id), id_outstanding[id],
                      leaf_pending ? " and a leaf record waiting on leaf_" : ""));
     end
-    if (error && expected[71:68] == 0 && axi_error_allowed) begin
+    load_failed = error && expected[71:68] == 0 && axi_error_allowed;
+    if (load_failed && single_visit && id_leaves[id] != 0) begin
+      fail($sformatf("%s finished with the AXI error flag after %0d leaf records from its only treelet visit",
+                     ray_name(id), id_leaves[id]));
+    end
+    if (load_failed) begin
       finished_axi_error++;
       foreach (error_cycles[i]) begin
         if (id_launch_cycle[id] < error_cycles[i]) begin
@@ -1234,7 +1324,7 @@ package rtu_tb_pkg;
       end
       box_checked++;
     end
-    if (box_total[id_index[id]] >= 0 && id_leaves[id] != box_total[id_index[id]]) begin
+    if (box_total[id_index[id]] >= 0 && !load_failed && id_leaves[id] != box_total[id_index[id]]) begin
       fail($sformatf("%s sent %0d leaf records, the box test hits %0d leaves", ray_name(id), id_leaves[id],
                      box_total[id_index[id]]));
     end

@@ -30,6 +30,9 @@ module rtu_tb_triangle
   function automatic bit matured(response_t response);
     int id;
     bit last;
+    if (hits_held) begin
+      return 0;
+    end
     id = int'(response.data[HIT_RAY_LSB +: RAY_ID_W]);
     last = id_leaves[id] >= box_total[id_index[id]];
     if (count_hold && id_outstanding[id] < 7 && !last) begin
