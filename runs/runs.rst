@@ -451,3 +451,49 @@ partitions' ECO views (0 overflow, flow-SDC setup +0.9 ps after the repair), rou
 at 6 threads to 0 violations, and finished to GDS. Sign-off's run on it is recorded in
 ``pass4.rst`` (Top, routed).
 
+
+Fifth pass
+----------
+
+The lane and the top built again with the RTL timing restructures, the corrected estimate of the
+repair after global routing and the top's new clock tree settings (``pass5.rst``). Slack is
+sign-off's, in ps, slow corner for setup and fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - slew pins
+   * - rtu_lane pass 5, first build (step count not yet changed)
+     - global route with repair; not routed
+     - +0.15 (corrected estimate)
+     - met (estimate)
+     - 0
+     - not run
+     - 
+   * - rtu_lane pass 5
+     - routed, sign-off (slack, electrical, clocks)
+     - +14.2
+     - -5.7
+     - 0
+     - 0 (router)
+     - 0
+   * - rtu_lane pass 5, ECO round
+     - routed, sign-off (slack, electrical, clocks): 1 clock pin at 69.9 ps
+     - +14.2
+     - +6.6 (own figure)
+     - 
+     - 0 (router)
+     - 0
+   * - rtu_top pass 5, on the fourth pass's lane views
+     - routed, sign-off (slack, electrical, clocks): every clock item passes
+     - +20.5
+     - -5.5
+     - 0
+     - 2 shorts (router)
+     - 2

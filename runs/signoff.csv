@@ -20,24 +20,24 @@ rtu_lane,timed_endpoints,54719
 rtu_lane,wire_length_um,374451
 rtu_lane_eco,bench_box_units,1
 rtu_lane_eco,bench_cycles,57882
-rtu_lane_eco,bench_node_steps_per_kcycle,986
+rtu_lane_eco,bench_node_steps_per_kcycle,980
 rtu_lane_eco,bench_steps_per_visit,5.36
 rtu_lane_eco,bench_sustained_end_ns,46263
 rtu_lane_eco,bench_sustained_start_ns,7063
 rtu_lane_eco,bench_treelet_loads,267
 rtu_lane_eco,bench_window_cycles,36773
-rtu_lane_eco,cell_area_um2,6185.14
+rtu_lane_eco,cell_area_um2,6246.8
 rtu_lane_eco,core_area_um2,15520.3
 rtu_lane_eco,die_area_um2,16076.3
-rtu_lane_eco,excepted_endpoints,0
-rtu_lane_eco,exceptions,6
-rtu_lane_eco,hold_slack_ns,0.006101
+rtu_lane_eco,excepted_endpoints,24
+rtu_lane_eco,exceptions,8
+rtu_lane_eco,hold_slack_ns,0.005645
 rtu_lane_eco,period_ns,1.0667
-rtu_lane_eco,power_mw,61.4564
-rtu_lane_eco,setup_slack_ns,-0.032253
-rtu_lane_eco,synth_cells,40665
-rtu_lane_eco,timed_endpoints,40769
-rtu_lane_eco,wire_length_um,296900
+rtu_lane_eco,power_mw,61.6154
+rtu_lane_eco,setup_slack_ns,0.014222
+rtu_lane_eco,synth_cells,40467
+rtu_lane_eco,timed_endpoints,41135
+rtu_lane_eco,wire_length_um,306100
 rtu_queue,bench_box_units,2
 rtu_queue,bench_cycles,22976
 rtu_queue,bench_node_steps_per_kcycle,1495
