@@ -21,24 +21,27 @@ holds the review table, [doc/test_timing.rst](doc/test_timing.rst) the BIST and 
 ## Status
 
 The design is not signed off. `signoff run` passes on the queue alone (SIGNOFF PASS for
-`signoff/rtu_queue_eco.toml`, its ECO round). The lane (`signoff/rtu_lane_eco.toml`) and the top
-(`signoff/rtu_top.toml`) are SIGNOFF OPEN on their rows of [signoff/pending](signoff/pending).
+`signoff/rtu_queue_eco.toml`, its ECO round, in the fourth pass). In the fifth pass the lane's ECO
+round (`signoff/rtu_lane_eco.toml`) passes every check but clocks (one clock pin at 69.9 ps against
+60) and mutants (83.3% against 85%), and the routed top meets setup and every clock check and
+misses hold at the fast corner and two slew pins; its full run has not been made on this pass.
+Every miss stands in [signoff/pending](signoff/pending).
 
-The figures are those of the fourth pass ([runs/pass4.rst](runs/pass4.rst), RTL frozen at 201f729)
-and of the commits after it. Where a row names several levels, its figures and commits are in the
+The figures are those of the fifth pass ([runs/pass5.rst](runs/pass5.rst)) where the row names it,
+and otherwise of the fourth pass ([runs/pass4.rst](runs/pass4.rst), RTL frozen at 201f729). Where a row names several levels, its figures and commits are in the
 order lane, queue, top, then the flat or whole-chip figure. The commit column gives the commit that
 recorded the run. The kit gives the SRAM macros a typical view only, which every corner reads with
 a further 10% derate, so every timing figure that touches a macro is an estimate.
 
 | target | measured | run | commit |
 |---|---|---|---|
-| setup at 937.5 MHz in func and bist, slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) | -32.3, +104.0 and -52.1 ps, flat -52.1 ps | signoff slack, `scripts/flat_timing.tcl` | 927a0f1, 5601ac5, 36036ea, f7e7d48 |
-| hold at the slow and fast corners (10 ps uncertainty) | +6.1, +5.9 and +0.8 ps at the fast corner, flat +0.3 ps | signoff slack, `scripts/flat_timing.tcl` | 927a0f1, 5601ac5, 36036ea, f7e7d48 |
+| setup at 937.5 MHz in func and bist, slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) | fifth pass: lane +14.2 ps, top +20.5 ps (on the fourth pass's lane views); fourth pass: queue +104.0 ps, flat -52.1 ps | signoff slack, `scripts/flat_timing.tcl` | 5f5a5f5, 5601ac5, f7e7d48 |
+| hold at the slow and fast corners (10 ps uncertainty) | fifth pass: lane +5.6 ps, top -5.5 ps at the fast corner (247 endpoints at the lanes' AXI inputs; -21.2 ps on the fifth pass's lane views); fourth pass: queue +5.9 ps, flat +0.3 ps | signoff slack | 5f5a5f5, 5601ac5, f7e7d48 |
 | scan shift at 100 MHz | setup +4,594.1, +4,573.9 and +5,364.8 ps, flat +5,294.0 ps | signoff slack, `scripts/flat_timing.tcl` | 927a0f1, 5601ac5, 36036ea, f7e7d48 |
 | memory BIST at 937.5 MHz, March C- on all 35 macros, one full run simulated | bist slack as in the first row, bench run `bist` passes a full run, and the seven fault runs pass | signoff bench, `tb/run.sh` | 36036ea, f7e7d48 |
 | port budgets 430 ps (shader, triangle unit), 530 ps (AXI4), 4 ns (register port) | top's worst setup by group +16.8 ps (shader inputs), +64.6 ps (triangle unit inputs), +192.8 ps (AXI4 inputs), +105.8 ps (worst output group) | `make views-check`, reference session | 2ee8b79 |
 | register port on an asynchronous 100 MHz clock | every crossing passes | signoff crossings | 927a0f1, 5601ac5, 36036ea |
-| sign-off slew, capacitance and clock limits | 3 and 18 slew pins (slow, fast), no miss, and 378, 75 and 66 slew pins (slow, typical, fast) with 1 capacitance pin, 6 clock pins over 60 ps and 14 of 815 port registers over the port skew | signoff electrical, clocks | 927a0f1, 5601ac5, 36036ea |
+| sign-off slew, capacitance and clock limits | fifth pass: lane no slew or capacitance miss and 1 clock pin at 69.9 ps; top 2 slew pins (384.7 ps), every clock item met; fourth pass: queue no miss | signoff electrical, clocks | 5f5a5f5, 5601ac5 |
 | utilization 56% in both partitions | 55.59% and 55.05% routed | `scripts/check_targets.py` | b4b3e52 |
 | outlines frozen at RTL freeze (157.518 x 102.060, 84.132 x 93.420 and 323.244 x 373.410 um) | unchanged, die areas 16,076.3, 7,859.61 and 120,703 um2 | signoff record (`die_area_um2`) | 927a0f1, 5601ac5, 36036ea |
 | top channels at most 8 um | the store 7.97 um from the queue, every other at most 8.00 um | `scripts/check_targets.py` | b4b3e52 |
@@ -47,41 +50,45 @@ a further 10% derate, so every timing figure that touches a macro is an estimate
 | static IR drop 3% per rail (1.0% in a partition, 2.0% at the top) | VDD and VSS 0.54 and 0.52%, 0.25 and 0.28%, 0.72 and 0.74%, chip 1.265 and 1.260% | signoff ir, `scripts/check_targets.py` | 927a0f1, 5601ac5, 36036ea, b4b3e52 |
 | scan chains of at most 800 flops inside their partition | 12 chains of at most 517, 6 of at most 562 and 13 of at most 640, and the shift simulation passes on all 67 | `scripts/check_targets.py`, `scripts/scan_shift/scan_shift.py` | b4b3e52 |
 | requeue loop of at most 7 cycles without contention | queue table written in cycle 5 (median 5 over 6,672 exits) | `scripts/check_targets.py` | b4b3e52 |
-| throughput lanes x units / 4 steps per cycle (1,000 per kilocycle for each unit) | 986 at one unit | signoff goals, bench run `workload` | 36036ea |
+| throughput lanes x units / 4 steps per cycle (1,000 per kilocycle for each unit) | 980 committed steps at one unit (a replayed attempt is not a step) | signoff goals, bench run `workload` | 5f5a5f5 |
 | cells at first synthesis (sign-off limit 1.5 x 44,000, 38,000 and 92,000) | 40,672, 26,742 and 47,370 | `synth_stat.txt`, signoff size | efb0502 |
-| coverage 90% of lines and branches | 100/100%, 99.1/99.0% and 99.6/99.5% | signoff coverage | 927a0f1, 5601ac5, 36036ea |
-| mutants 85%, control mutants 70% | 86.7 and 90%, 86.7 and 90%, 86.7 and 75% | signoff mutants | 927a0f1, 5601ac5, 36036ea |
+| coverage 90% of lines and branches | fifth pass: lane 100/100%; fourth pass: 99.1/99.0% and 99.6/99.5% | signoff coverage | 5f5a5f5, 5601ac5, 36036ea |
+| mutants 85%, control mutants 70% | fifth pass: lane 83.3 and 90%; fourth pass: queue 86.7 and 90%, top 86.7 and 75% | signoff mutants | 5f5a5f5, 5601ac5, 36036ea |
 | DRC and LVS | pass at every level (drc finds 0 violations in the windows that it samples, 251 of the top's 1,254, and lvs traces metal to the cells' pins because ASAP7 has no LVS deck) | signoff drc, lvs | 927a0f1, 5601ac5, 36036ea |
 
 ### Closed
 
 - `signoff run signoff/rtu_queue_eco.toml` passes on the queue's ECO round (5601ac5).
-- The lane's full run passes every check but slack and electrical. The top's passes 25 checks,
-  among them drc, lvs, ir, bench, gatesim, rtl, coverage and mutants.
-- The project's own checks pass: `scripts/check_targets.py` and the scan shift through all 67
-  chains on the routed chip, and the four-state reset test on the RTL.
+- Fifth pass: the lane's issue pick and the top's count lookup, the two setup misses of the fourth
+  pass, meet timing after their RTL restructures (review rows I2 and I3), and the corrected wire
+  estimate of the repair after global routing ([runs/correlation.rst](runs/correlation.rst)) took
+  the slew misses from 3 and 378 to 0 and 2. The top's clock tree settings
+  ([runs/pass5_top_clock.rst](runs/pass5_top_clock.rst)) pass every clock check at the top.
+- The lane's ECO round passes 27 checks of its full run, among them slack, electrical, ir, drc,
+  lvs, coverage and gatesim ([runs/pass5.rst](runs/pass5.rst)).
 - Scan inputs are setup false paths in func and bist, where `scan_en` is held at 0
   ([runs/pass5_scan_exception.rst](runs/pass5_scan_exception.rst)).
 - `make views` writes the hand-off views of every level, and the top's netlist, SPEF and SDC
   reproduce sign-off's slack ([runs/views.rst](runs/views.rst)).
+- CI starts its two long chains first and runs the rest beside them
+  ([runs/ci_time.rst](runs/ci_time.rst)).
 
 ### Open
 
 Each miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the open
 bench items are in [tb/README.rst](tb/README.rst).
 
-- Setup of the lane's issue pick (`u_batch.half_loaded[1]` to `u_slots.issue_node[2]`) and of the
-  top's count lookup (`u_leaf.count_ray[0]` to `u_leaf.check_full`), also the worst flat path.
-- Slew misses of the lane and the top, the top's capacitance pin, clock pins and port skew, and
-  its `levels` check, which stays open while the lane is. The top's ECO rounds have not improved
-  its base build (runs/pass4.rst, "What is open").
-- Throughput of 986 against 1,000, with 1.0% of unit-cycles waiting for a treelet load.
-- Not yet built to layout: the RTL restructures of both setup paths (15ab09b, review rows I2 and
-  I3), the corrected wire estimate of the repair after global routing (cb3cf77,
-  [runs/correlation.rst](runs/correlation.rst)) and the top's clock tree settings (cb3cf77,
-  [runs/pass5_top_clock.rst](runs/pass5_top_clock.rst)).
-- No `signoff run` has judged the scan-input false paths of f7e7d48, so the queue's pass stands
-  for its constraints before them.
+- The lane's ECO round: one clock pin at 69.9 ps, left slow by the round's own pin moves, and
+  mutants at 83.3% (a survivor in the new `slot_loaded` arrival term wants a bench run).
+- The top: hold at the fast corner on the lanes' AXI inputs and two slew pins, which its ECO round
+  (keeping the routed database's guides) is to repair; two router shorts at the queue's pin
+  `request_free[6]`; its full run, and its `levels` check, which follows the lane.
+- Flat timing, the scan shift and `scripts/check_targets.py` have not been run on the fifth pass's
+  databases, and `doc/test_timing.rst` and `doc/integration.rst` still give fourth-pass figures.
+- Throughput of 980 against 1,000: two RTL attempts at the idle causes broke the window's queue
+  condition and were not adopted.
+- The top's full `signoff run` at 4 jobs needs more than the machine's 47 GB (fourth pass), and the
+  Makefile's sign-off job counts have not been chosen from measured peaks yet.
 
 ## Using it
 
