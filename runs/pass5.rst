@@ -130,3 +130,110 @@ The RTL changes of this pass moved the mutant draw: one survivor is the arrival 
 ``slot_loaded`` copy, which changes the pick only in the cycle after a ray arrives into a slot last
 used by the other, loaded half, and the bench has no run that makes that pick. Both rows stand in
 ``signoff/pending``.
+
+The top's ECO round (``make -f flow/flow.mk eco-rtu_top`` on that extraction, the fifth pass's lane
+views, 6 threads) read hold -21.2 ps at the fast corner and 4 slew misses, moved no clock pin and,
+with its wire splits left out (a threshold of 100 ps had picked 559 nets for 4 misses), inserted
+117 buffers, none moved by legalization. It then destroyed the wires of all 63,027 nets and routed
+them again on the routed database's guides (``ECO_KEEP_GUIDES``), which completed without DRT-1231,
+in 89 minutes for the whole round. The router ended at the same two shorts as the base route, which
+its own checker confirmed on the final wires, so the round stopped before writing its database::
+
+   eco: route all: wires destroyed on 63027 nets
+   eco: route all: the routed database's guides kept
+   eco: router violations found again on the final wires: 2
+
+Both shorts lie on M6 at (85.045, 198.272) to (85.236, 198.304) um, where a wire of
+``request_free[6]`` (from ``u_lane3`` to the queue's pin ``request3_free[6]``, which is on M4 at
+y = 190.4 um) crosses the queue's east edge by 0.19 um and meets a VDD shape. The base build
+carries them too, and sign-off's drc and lvs have not judged it on this pass. Their cause is open,
+and with it the top's hold repair, since the round that carries it has not written a database.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on the fifth pass's databases (the top before its ECO round, the
+lane's ECO round, the queue of the fourth pass; sign-off's netlists and extraction, 2 jobs,
+``FLAT_OUT_rtu_top=build/signoff/rtu_top_p5a``)::
+
+   mode   corner   WNS (ps)     TNS (ps)  hold (ps)  result
+   func   slow        14.2          0.0        6.2  PASS
+   func   fast       201.6          0.0      -21.0  FAIL
+   bist   slow        14.2          0.0        6.2  PASS
+   bist   fast       201.6          0.0      -21.0  FAIL
+   shift  slow      5386.7          0.0        6.2  PASS
+   shift  fast      5561.6          0.0      -21.0  FAIL
+
+Setup is met in every mode, the worst path being the lane's own. Hold misses at the fast corner
+on the AXI read data into the lanes' loaders (``axi1_rdata[148]`` to
+``u_lane1/u_loader.write_data[148]``, -21.0 ps): the port's minimum input delay counts from the
+top's mean register arrival (235 ps at the fast corner), while the lane's capture register is
+clocked at 310 ps. This is the miss that the top's sign-off reads on the fifth pass's lane views.
+
+Closure table
+-------------
+
+Sign-off's figures, slow corner for setup and fast corner for hold, from the fourth pass's final
+runs (``pass4.rst``) to this pass's. Slew pins are at the slow, typical and fast corners where they
+differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane, fourth pass (ECO round)
+     - lane, fifth pass (ECO round)
+     - top, fourth pass
+     - top, fifth pass (before its ECO round)
+   * - setup WNS, TNS (ps)
+     - -32.3, -174.5
+     - +14.2, 0
+     - -52.1, -574
+     - +20.5, 0
+   * - hold WNS (ps)
+     - +6.1
+     - +5.6
+     - +0.8
+     - -5.5 (247 endpoints)
+   * - slew pins
+     - 3, 0, 18
+     - 0
+     - 378, 75, 66
+     - 2
+   * - capacitance pins
+     - 0
+     - 0
+     - 1
+     - 0
+   * - clock pins over 60 ps (typical)
+     - 0
+     - 1
+     - 6
+     - 0
+   * - port registers over the port skew
+     - 0
+     - 0
+     - 14 of 815
+     - 0
+   * - global-route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - DRC
+     - 0 (signoff drc)
+     - 0 (signoff drc)
+     - 0 (signoff drc)
+     - 2 router shorts; signoff drc not run
+   * - IR drop, VDD (limit 1.0% partition, 2.0% top)
+     - 0.54%
+     - 0.54%
+     - 0.72%
+     - not run
+   * - throughput (steps per kilocycle per unit)
+     - 986 (replays counted)
+     - 980
+     - 986
+     - 980
+
+The queue keeps its fourth-pass build, signed off at +104.0 ps setup and +5.9 ps hold.

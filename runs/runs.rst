@@ -497,3 +497,17 @@ sign-off's, in ps, slow corner for setup and fast corner for hold.
      - 0
      - 2 shorts (router)
      - 2
+   * - rtu_top pass 5, ECO round keeping the guides, every net routed again
+     - detailed route completed; stopped on the two shorts that the router's checker confirmed
+     - 
+     - -21.2 before (own figure)
+     - 
+     - 2 shorts (router)
+     - 4 before
+   * - flat timing, pass 5 (top before its ECO round)
+     - every mode: setup met, hold missed at the fast corner
+     - +14.2
+     - -21.0
+     - 
+     - 
+     - 
