@@ -7,9 +7,9 @@ rounded box tests and send leaves to the triangle unit. It is built in ASAP7 at 
 levels (`rtu_top` with the ray store, one `rtu_queue` and four `rtu_lane`) with 35 SRAM macros,
 memory BIST and scan.
 
-<img src="runs/rtu_top_final_pass4.png" alt="rtu_top routed, fourth pass" width="300">
+<img src="runs/rtu_top_final_pass5.png" alt="rtu_top routed, fifth pass" width="300">
 
-*The routed `rtu_top` of the fourth pass, with partitions and macros in red, flops in green,
+*The routed `rtu_top` of the fifth pass, before its ECO round, with partitions and macros in red, flops in green,
 logic in blue and buffers in orange.*
 
 The design is specified in [doc/specification.rst](doc/specification.rst) and its ports and
@@ -35,8 +35,8 @@ a further 10% derate, so every timing figure that touches a macro is an estimate
 
 | target | measured | run | commit |
 |---|---|---|---|
-| setup at 937.5 MHz in func and bist, slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) | fifth pass: lane +14.2 ps, top +20.5 ps (on the fourth pass's lane views); fourth pass: queue +104.0 ps, flat -52.1 ps | signoff slack, `scripts/flat_timing.tcl` | 5f5a5f5, 5601ac5, f7e7d48 |
-| hold at the slow and fast corners (10 ps uncertainty) | fifth pass: lane +5.6 ps, top -5.5 ps at the fast corner (247 endpoints at the lanes' AXI inputs; -21.2 ps on the fifth pass's lane views); fourth pass: queue +5.9 ps, flat +0.3 ps | signoff slack | 5f5a5f5, 5601ac5, f7e7d48 |
+| setup at 937.5 MHz in func and bist, slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) | fifth pass: lane +14.2 ps, top +20.5 ps (on the fourth pass's lane views), flat +14.2 ps; fourth pass: queue +104.0 ps | signoff slack, `scripts/flat_timing.tcl` | 5f5a5f5, fa47e44, 5601ac5 |
+| hold at the slow and fast corners (10 ps uncertainty) | fifth pass: lane +5.6 ps, top -5.5 ps at the fast corner (247 endpoints at the lanes' AXI inputs; -21.2 ps on the fifth pass's lane views); flat -21.0 ps; fourth pass: queue +5.9 ps | signoff slack, `scripts/flat_timing.tcl` | 5f5a5f5, fa47e44, 5601ac5 |
 | scan shift at 100 MHz | setup +4,594.1, +4,573.9 and +5,364.8 ps, flat +5,294.0 ps | signoff slack, `scripts/flat_timing.tcl` | 927a0f1, 5601ac5, 36036ea, f7e7d48 |
 | memory BIST at 937.5 MHz, March C- on all 35 macros, one full run simulated | bist slack as in the first row, bench run `bist` passes a full run, and the seven fault runs pass | signoff bench, `tb/run.sh` | 36036ea, f7e7d48 |
 | port budgets 430 ps (shader, triangle unit), 530 ps (AXI4), 4 ns (register port) | top's worst setup by group +16.8 ps (shader inputs), +64.6 ps (triangle unit inputs), +192.8 ps (AXI4 inputs), +105.8 ps (worst output group) | `make views-check`, reference session | 2ee8b79 |
@@ -80,11 +80,13 @@ bench items are in [tb/README.rst](tb/README.rst).
 
 - The lane's ECO round: one clock pin at 69.9 ps, left slow by the round's own pin moves, and
   mutants at 83.3% (a survivor in the new `slot_loaded` arrival term wants a bench run).
-- The top: hold at the fast corner on the lanes' AXI inputs and two slew pins, which its ECO round
-  (keeping the routed database's guides) is to repair; two router shorts at the queue's pin
-  `request_free[6]`; its full run, and its `levels` check, which follows the lane.
-- Flat timing, the scan shift and `scripts/check_targets.py` have not been run on the fifth pass's
-  databases, and `doc/test_timing.rst` and `doc/integration.rst` still give fourth-pass figures.
+- The top: hold at the fast corner on the lanes' AXI inputs (-21.0 ps flat) and two slew pins.
+  Its ECO round routed every net again on the kept guides, but stopped on two router shorts on M6
+  at the queue's east edge (`request_free[6]` against VDD), which the base route has as well, so
+  the repaired database was not written. Its full run, and its `levels` check, which follows the
+  lane, are open.
+- The scan shift and `scripts/check_targets.py` have not been run on the fifth pass's databases,
+  and `doc/test_timing.rst` and `doc/integration.rst` still give fourth-pass figures.
 - Throughput of 980 against 1,000: two RTL attempts at the idle causes broke the window's queue
   condition and were not adopted.
 - The top's full `signoff run` at 4 jobs needs more than the machine's 47 GB (fourth pass), and the
