@@ -408,13 +408,14 @@ The views leave these out:
 Open items
 ==========
 
-The block is not signed off. These items stand in ``signoff/pending`` with their figures:
+The block is not signed off. These items stand in ``signoff/pending`` with their figures, from the
+fifth pass (``runs/pass5.rst``), whose databases the figures above do not yet describe:
 
-* setup at the slow corner misses by 52.1 ps on the top's count lookup (``u_leaf.count_ray[0]`` to
-  ``u_leaf.check_full``), and flat timing of the whole hierarchy misses by 66.0 ps in func and bist
-  on a scan input timed in the functional mode;
-* 378 pins of the top miss the slew limit at the slow corner, 6 register clock pins are over 60 ps
-  of slew and 14 port registers are over the port skew;
-* the lane misses setup by 32.3 ps on its issue pick and the slew limit on 3 pins (slow) and 18
-  (fast);
-* throughput is 986 ray-node steps per kilocycle per unit against 1,000.
+* hold at the fast corner misses by 21.0 ps in flat timing on the AXI read data into the lanes'
+  loaders, whose minimum input delay counts from the top's mean register arrival while the lanes'
+  registers are clocked later; setup is met in every mode (+14.2 ps);
+* two pins of the top miss the slew limit, and the routed top carries two router shorts on M6 at
+  the queue's east edge, which stopped the ECO round that repairs the hold misses;
+* one clock pin of the lane reads 69.9 ps at the typical corner after the lane's ECO round, and
+  the mutant scores of the lane and the top are 83.3% against 85%;
+* throughput is 980 ray-node steps per kilocycle per unit against 1,000.
