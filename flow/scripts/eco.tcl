@@ -427,6 +427,13 @@ if { $route_all } {
   }
 }
 
+# keep M7 clear along the partitions' vertical edges, as the top's global route does
+# A database routed before that rule came in gets the strips here. The top's rounds route every net
+# again (ECO_ROUTE_ALL), so no wire stays in a strip; an incremental round would keep such a wire.
+if { [env_var_exists_and_non_empty PARTITION_EDGE_KEEPOUT] } {
+  source [file join [file dirname [info script]] partition_edge_blockage.tcl]
+}
+
 # route the changed nets
 # DRT-1231 (a pin without access point) can stop the router on nets that were not touched.
 # Their wires are destroyed as well and the router runs again.
