@@ -210,6 +210,13 @@ ECO_PIN_ACCESS_rtu_top ?= 0
 ECO_KEEP_GUIDES_rtu_lane ?= 0
 ECO_KEEP_GUIDES_rtu_queue ?= 0
 ECO_KEEP_GUIDES_rtu_top ?= 1
+# rounds per level; a second round starts from the first one's routed database
+# The fifth pass's lane round moved two clock pins off leaf net clknet_leaf_469_clk, and the leaf's
+# new route left a third pin on it at 69.9 ps at the typical corner (limit 60), which only sign-off's
+# extraction of the routed round showed (runs/pass6_lane_eco.rst).
+ECO_ROUNDS_rtu_lane ?= 2
+ECO_ROUNDS_rtu_queue ?= 1
+ECO_ROUNDS_rtu_top ?= 1
 # thread count of a round, pinned per level
 ECO_THREADS_rtu_lane ?= 3
 ECO_THREADS_rtu_queue ?= 3
@@ -242,8 +249,29 @@ eco-$(1):
 	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
 	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
 	cp $(call flow_eco_source,$(1))/1_2_yosys.v $(call flow_eco_results,$(1))/
+	$$(if $$(filter 2,$$(ECO_ROUNDS_$(1))),$$(flow_submake) eco-round2-$(1))
 
-.PHONY: eco-$(1)
+# second round, on the first round's database and sign-off's extraction of it
+# It reads and writes variant ECO_VARIANT, and keeps the first round's report as 6_eco_round1.rpt.
+eco-round2-$(1):
+	cp $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/$$(ECO_VARIANT)/6_eco.rpt \
+	  $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/$$(ECO_VARIANT)/6_eco_round1.rpt
+	signoff run signoff/$(1)_eco.toml --only parasitics --out $(FLOW_BUILD)/signoff_spef/$(1)_eco
+	$$(call flow_eco_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco_round2 \
+	  ECO_DATABASE=$(call flow_eco_results,$(1))/6_final.odb \
+	  ECO_SDC=$(call flow_eco_results,$(1))/6_final.sdc \
+	  ECO_SPEF=$(FLOW_BUILD)/signoff_spef/$(1)_eco/parasitics ECO_MODES='$$(ECO_MODES)' \
+	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
+	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$$(or $$(ECO_CLOCK_SLEW),$$(ECO_CLOCK_SLEW_$(1))) \
+	  ECO_WIRE_SLEW=$$(or $$(ECO_WIRE_SLEW),$$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$$(ECO_WIRE_BOX) \
+	  ECO_INSERT_PAD=$$(or $$(ECO_INSERT_PAD),$$(ECO_INSERT_PAD_$(1))) \
+	  ECO_ROUTE_ALL=$$(or $$(ECO_ROUTE_ALL),$$(ECO_ROUTE_ALL_$(1))) \
+	  ECO_PIN_ACCESS=$$(or $$(ECO_PIN_ACCESS),$$(ECO_PIN_ACCESS_$(1))) \
+	  ECO_KEEP_GUIDES=$$(or $$(ECO_KEEP_GUIDES),$$(ECO_KEEP_GUIDES_$(1)))
+	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
+	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
+
+.PHONY: eco-$(1) eco-round2-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_eco_rules,$(level))))
