@@ -1222,6 +1222,11 @@ module rtu_tb;
     count_hold = 0;
     hit_latency_min = 0;
     hit_latency_max = 20;
+
+    // Rounding round: rays whose exit bound meets the entry bound through the far bound's upward term
+    rounding_round(96);
+    order_rays(96, 0);
+    wait_drained(max_cycles, "rounding round");
     $display("box rounds: %0d rays, %0d within 24 T21 steps of a decision, %0d leaf records expected, %0d rays checked",
              box_rays, box_close, box_leaves, box_checked);
   endtask

@@ -571,6 +571,25 @@ package rtu_tb_pkg;
     return real'($urandom_range(1000000)) / 1000000.0;
   endfunction
 
+  // Keep a box-round ray with the children that the box test hits, and no hit on any leaf
+  function automatic void box_keep(int index, logic [255:0] launch, int mask, bit close);
+    scene_rays[index] = launch;
+    scene_expected[index] = {4'h0, 4'h0, launch[LAUNCH_TMAX_LSB +: 32], 32'h0};
+    box_mask[index] = mask;
+    box_total[index] = $countones(4'(mask));
+    box_close += close ? 1 : 0;
+    box_leaves += $countones(4'(mask));
+  endfunction
+
+  // Close a generated round: its rays, and no hit table since every leaf misses
+  function automatic void round_close(int made);
+    ray_count = made;
+    hit_count = 0;
+    for (int i = 0; i <= made; i++) begin
+      hit_first[i] = 0;
+    end
+  endfunction
+
   // Root node with a random grid and four children, most of them leaves
   function automatic logic [255:0] box_node();
     logic [255:0] node;
@@ -739,12 +758,7 @@ package rtu_tb_pkg;
       end
       tries++;
       if (closest <= 24 || $urandom_range(3) == 0 || tries > 40 * count) begin
-        scene_rays[made] = launch;
-        scene_expected[made] = {4'h0, 4'h0, launch[LAUNCH_TMAX_LSB +: 32], 32'h0};
-        box_mask[made] = mask;
-        box_total[made] = $countones(4'(mask));
-        box_close += (closest <= 24) ? 1 : 0;
-        box_leaves += $countones(4'(mask));
+        box_keep(made, launch, mask, closest <= 24);
         made++;
       end
     end
@@ -760,11 +774,155 @@ package rtu_tb_pkg;
         made++;
       end
     end
-    ray_count = made;
-    hit_count = 0;
-    for (int i = 0; i <= made; i++) begin
-      hit_first[i] = 0;
+    round_close(made);
+  endfunction
+
+  // Direction whose reduced inverse has this sign, exponent and 9-bit fraction, or 0 if none is found
+  function automatic logic [31:0] direction_for_inverse(bit negative, int exponent, int fraction);
+    logic [31:0] direction;
+    logic [31:0] inverse;
+    real wanted;
+    wanted = (512.0 + real'(fraction) + 0.5) / 512.0 * (2.0 ** (exponent - 127));
+    direction = fp_from_real(1.0 / wanted);
+    for (int step = 0; step < 8; step++) begin
+      inverse = fp_inverse(direction);
+      if (inverse[30:23] == 8'(exponent) && inverse[22:14] == 9'(fraction)) begin
+        return {negative, direction[30:0]};
+      end
+      direction = (int'(inverse[22:14]) > fraction || int'(inverse[30:23]) > exponent) ? direction + 1 : direction - 1;
     end
+    return '0;
+  endfunction
+
+  // Fixed-point origin that puts a slab plane at distance N (in 1/16 units) from the ray, as the
+  // box test forms N for the near or far plane of a positive or negative direction
+  function automatic longint plane_fixed(bit far, bit negative, int lo, int hi, int distance);
+    if (!negative) begin
+      return far ? 16 * longint'(hi) - distance : 16 * longint'(lo) - 1 - distance;
+    end
+    return far ? 16 * longint'(lo) - 1 + distance : 16 * longint'(hi) + distance;
+  endfunction
+
+  // A ray whose exit through the far plane of axis far_axis meets its entry through the near plane
+  // of axis near_axis in the same T21 value, and no more. The far product a is not a multiple of
+  // 256, so the exit bound reaches the entry bound only through the upward term ceil(a / 256). The
+  // third axis has a zero direction and an origin inside its slab.
+  function automatic logic [255:0] rounding_ray(logic [255:0] node, int child, int far_axis, int near_axis);
+    logic [255:0] launch;
+    int lo [3];
+    int hi [3];
+    int shift;
+    int exponent;
+    int far_distance;
+    int near_distance;
+    int far_mantissa;
+    int near_mantissa;
+    longint product;
+    longint exit_value;
+    longint fixed [3];
+    bit negative [3];
+    logic [31:0] direction;
+    int entry_key;
+    int exit_key;
+    int margin;
+    logic [20:0] entry;
+
+    for (int axis = 0; axis < 3; axis++) begin
+      shift = int'(node[NODE_SHIFT_LSB + 4 * axis +: 4]);
+      lo[axis] = int'(node[NODE_P_LSB + 16 * axis +: 16]) + (int'(node[NODE_BOUNDS_LSB + 30 * child + 10 * axis +: 5]) << shift);
+      hi[axis] = int'(node[NODE_P_LSB + 16 * axis +: 16]) +
+                 ((int'(node[NODE_BOUNDS_LSB + 30 * child + 10 * axis + 5 +: 5]) + 1) << shift);
+      negative[axis] = $urandom_range(1) == 1;
+    end
+
+    // Pick the two distances and mantissas so that a + ceil(a / 256) equals the near product
+    far_distance = $urandom_range(1, 4);
+    near_distance = $urandom_range(1, 4);
+    far_mantissa = $urandom_range(512, 1023);
+    product = longint'(far_distance) * far_mantissa;
+    exit_value = product + (product + 255) / 256;
+    if (product % 256 == 0 || exit_value % near_distance != 0) begin
+      return '0;
+    end
+    near_mantissa = int'(exit_value / near_distance);
+    if (near_mantissa < 512 || near_mantissa > 1023) begin
+      return '0;
+    end
+
+    // Same inverse exponent on both axes, so equal products give equal bounds
+    exponent = $urandom_range(118, 136);
+    launch = '0;
+    fixed[far_axis] = plane_fixed(1, negative[far_axis], lo[far_axis], hi[far_axis], far_distance);
+    fixed[near_axis] = plane_fixed(0, negative[near_axis], lo[near_axis], hi[near_axis], near_distance);
+    for (int axis = 0; axis < 3; axis++) begin
+      if (axis == far_axis || axis == near_axis) begin
+        direction = direction_for_inverse(negative[axis], exponent,
+                                          ((axis == far_axis) ? far_mantissa : near_mantissa) - 512);
+        if (direction == '0) begin
+          return '0;
+        end
+      end else begin
+        fixed[axis] = 8 * (longint'(lo[axis]) + longint'(hi[axis]));
+        direction = {negative[axis], 31'h0};
+      end
+      if (fixed[axis] < 0 || fixed[axis] >= 16 * 65535) begin
+        return '0;
+      end
+      launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32] = fp_from_real((real'(fixed[axis]) + 0.5) / 16.0);
+      launch[LAUNCH_DIR_LSB + 32 * axis +: 32] = direction;
+      if (origin_fix(launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32]) != fixed[axis]) begin
+        return '0;
+      end
+    end
+    launch[LAUNCH_TMAX_LSB +: 32] = fp_from_real(1.0e6);
+
+    // Keep the ray only when the bounds meet exactly
+    box_bounds(node, child, launch, entry_key, exit_key, entry);
+    if (!box_hit(node, child, launch, margin) || margin != 0 || exit_key != entry_key || launch_invalid(launch)) begin
+      return '0;
+    end
+    return launch;
+  endfunction
+
+  // Rounding round: one root node, and rays whose box test of one child is decided by the upward
+  // rounding of a far bound, each far axis against each other axis's near bound
+  function automatic void rounding_round(int count);
+    logic [255:0] node;
+    logic [255:0] launch;
+    int margin;
+    int mask;
+    int child;
+    int far_axis;
+    int near_axis;
+    int made;
+    node = box_node();
+    for (int child = 0; child < 4; child++) begin
+      node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_LEAF;
+    end
+    foreach (scene_nodes[i]) begin
+      scene_nodes[i] = '0;
+    end
+    scene_nodes[0] = node;
+    made = 0;
+    while (made < count) begin
+      child = $urandom_range(3);
+      far_axis = made % 3;
+      near_axis = (far_axis + 1 + (made / 3) % 2) % 3;
+      launch = rounding_ray(node, child, far_axis, near_axis);
+      if (launch == '0) begin
+        continue;
+      end
+      mask = 0;
+      for (int other = 0; other < 4; other++) begin
+        if (box_hit(node, other, launch, margin)) begin
+          mask |= 1 << other;
+        end
+      end
+      box_keep(made, launch, mask, 1);
+      made++;
+    end
+    box_rays += count;
+    round_close(made);
   endfunction
 
   // Count round: both levels of a two-level treelet share one box that holds every ray origin, so
