@@ -1227,8 +1227,15 @@ module rtu_tb;
     rounding_round(96);
     order_rays(96, 0);
     wait_drained(max_cycles, "rounding round");
+
+    // Order round: two inner children whose entries differ by one T21 step
+    order_round(64);
+    order_rays(64, 0);
+    wait_drained(max_cycles, "order round");
+    order_clear();
     $display("box rounds: %0d rays, %0d within 24 T21 steps of a decision, %0d leaf records expected, %0d rays checked",
              box_rays, box_close, box_leaves, box_checked);
+    $display("order round: %0d rays, each with its nearer inner child one T21 step ahead", order_total);
   endtask
 
   // Run every ray of another scene once, with moderate stalls, and report repeated leaf records.

@@ -925,6 +925,126 @@ package rtu_tb_pkg;
     round_close(made);
   endfunction
 
+  // Order round: the root's inner children 0 and 1 share their x slab, and the origin lies inside
+  // both boxes, so their near bounds are negative. Child 1's entry is its x bound, which v rounds
+  // up through bit 7 alone (v in [2^20, 2^21) and v mod 256 = 128). Child 0's y slab starts nearer
+  // and sets its entry to the next T21 value above, so child 1 is the nearer by one step and its
+  // subtree's leaf must come first. Each child leads to a node with one leaf that every ray hits.
+  int order_first [MAX_RAYS] = '{default: -1};
+  int order_total = 0;
+
+  function automatic void order_clear();
+    foreach (order_first[i]) begin
+      order_first[i] = -1;
+    end
+  endfunction
+
+  function automatic void order_round(int count);
+    logic [255:0] node;
+    logic [255:0] launch;
+    longint product;
+    longint value;
+    longint x_distance;
+    longint y_distance;
+    longint fixed [3];
+    int x_mantissa;
+    int y_mantissa;
+    int exponent;
+    int y_step;
+    int entry_key [2];
+    int exit_key;
+    int margin;
+    int hits;
+    int made;
+    logic [20:0] entry;
+
+    // Root with two inner children, and two nodes of one large leaf each
+    foreach (scene_nodes[i]) begin
+      scene_nodes[i] = '0;
+    end
+    node = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      node[NODE_P_LSB + 16 * axis +: 16] = 16'(1000 + 4000 * axis);
+      node[NODE_SHIFT_LSB + 4 * axis +: 4] = 4'd3;
+    end
+    for (int child = 0; child < 2; child++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        node[NODE_BOUNDS_LSB + 30 * child + 10 * axis + 5 +: 5] = 5'd31;
+      end
+      node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_INNER;
+      node[NODE_REF_LSB + NODE_REF_W * child +: NODE_REF_W] = NODE_REF_W'(child + 1);
+    end
+    y_step = 2;
+    node[NODE_BOUNDS_LSB + 10 +: 5] = 5'(y_step);
+    scene_nodes[0] = node;
+    for (int index = 1; index < 3; index++) begin
+      node = '0;
+      for (int axis = 0; axis < 3; axis++) begin
+        node[NODE_SHIFT_LSB + 4 * axis +: 4] = 4'd11;
+        node[NODE_BOUNDS_LSB + 10 * axis + 5 +: 5] = 5'd31;
+      end
+      node[NODE_KIND_LSB +: 2] = CHILD_LEAF;
+      scene_nodes[index] = node;
+    end
+
+    made = 0;
+    while (made < count) begin
+      // Child 1's x distance and mantissa: v in [2^20, 2^21) with bit 7 the only bit below the mantissa
+      x_mantissa = $urandom_range(512, 1023);
+      x_distance = $urandom_range(1024, 2047);
+      product = x_distance * x_mantissa;
+      value = product + (product + 255) / 256;
+      if (value < (longint'(1) << 20) || value >= (longint'(1) << 21) || value % 256 != 128) begin
+        continue;
+      end
+
+      // Child 0's y distance, rounding up to the value just below child 1's bound
+      y_mantissa = $urandom_range(512, 1023);
+      y_distance = ((value - 128) * 256 / 257) / y_mantissa;
+      product = y_distance * y_mantissa;
+      if (product + (product + 255) / 256 <= value - 384 || product + (product + 255) / 256 > value - 128) begin
+        continue;
+      end
+
+      // Origin x inside the shared x slab, y inside both y slabs, z in the middle
+      node = scene_nodes[0];
+      fixed[0] = 16 * longint'(node[NODE_P_LSB +: 16]) - 1 + x_distance;
+      fixed[1] = 16 * (longint'(node[NODE_P_LSB + 16 +: 16]) + 8 * y_step) - 1 + y_distance;
+      fixed[2] = 16 * (longint'(node[NODE_P_LSB + 32 +: 16]) + 128);
+      exponent = $urandom_range(120, 134);
+      launch = '0;
+      launch[LAUNCH_DIR_LSB +: 32] = direction_for_inverse(0, exponent, x_mantissa - 512);
+      launch[LAUNCH_DIR_LSB + 32 +: 32] = direction_for_inverse(0, exponent, y_mantissa - 512);
+      launch[LAUNCH_DIR_LSB + 64 +: 32] = '0;
+      for (int axis = 0; axis < 3; axis++) begin
+        launch[LAUNCH_ORIGIN_LSB + 32 * axis +: 32] = fp_from_real((real'(fixed[axis]) + 0.5) / 16.0);
+      end
+      launch[LAUNCH_TMAX_LSB +: 32] = fp_from_real(1.0e6);
+      if (launch[LAUNCH_DIR_LSB +: 32] == '0 || launch[LAUNCH_DIR_LSB + 32 +: 32] == '0 || launch_invalid(launch)) begin
+        continue;
+      end
+
+      // Keep the ray when both children are hit and child 1 enters exactly one T21 step before child 0
+      hits = 0;
+      for (int child = 0; child < 2; child++) begin
+        box_bounds(scene_nodes[0], child, launch, entry_key[child], exit_key, entry);
+        hits += box_hit(scene_nodes[0], child, launch, margin) ? 1 : 0;
+      end
+      if (hits != 2 || entry_key[0] - entry_key[1] != 1 || !box_hit(scene_nodes[1], 0, launch, margin) ||
+          !box_hit(scene_nodes[2], 0, launch, margin)) begin
+        continue;
+      end
+      scene_rays[made] = launch;
+      scene_expected[made] = {4'h0, 4'h0, launch[LAUNCH_TMAX_LSB +: 32], 32'h0};
+      box_mask[made] = -1;
+      box_total[made] = 2;
+      order_first[made] = 2 << 2;
+      made++;
+    end
+    order_total += count;
+    round_close(made);
+  endfunction
+
   // Count round: both levels of a two-level treelet share one box that holds every ray origin, so
   // each ray hits both inner children of the root and their eight leaves, each with a hit at its
   // own distance
@@ -1382,6 +1502,12 @@ package rtu_tb_pkg;
     if (!scene_is_leaf(data[LEAF_REF_LSB +: 15])) begin
       fail($sformatf("leaf record for %s names treelet %0d node %0d child %0d, which is no leaf", ray_name(id),
                      data[LEAF_REF_LSB + 8 +: 7], data[LEAF_REF_LSB + 2 +: 6], data[LEAF_REF_LSB +: 2]));
+    end
+
+    // The nearer inner child's leaf leads in an order round
+    if (order_first[id_index[id]] >= 0 && id_leaves[id] == 0 && int'(data[LEAF_REF_LSB +: 15]) != order_first[id_index[id]]) begin
+      fail($sformatf("%s sent its first leaf record for node %0d, the nearer inner child leads to node %0d", ray_name(id),
+                     data[LEAF_REF_LSB + 2 +: 6], order_first[id_index[id]] >> 2));
     end
 
     // A ray that walks a treelet again repeats its leaf records. The stored t_max only falls, so a
