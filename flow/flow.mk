@@ -220,7 +220,7 @@ ECO_ROUNDS_rtu_top ?= 1
 # thread count of a round, pinned per level
 ECO_THREADS_rtu_lane ?= 3
 ECO_THREADS_rtu_queue ?= 3
-ECO_THREADS_rtu_top ?= 6
+ECO_THREADS_rtu_top ?= 8
 
 flow_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \

@@ -391,6 +391,16 @@ foreach net $rerouted {
 }
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
+# keep M7 clear along the partitions' vertical edges, as the top's global route does
+# A database routed before that rule came in gets the strips here, ahead of pin_access: a round that
+# added them after pin_access ended on the same via inside the queue as the base route
+# (runs/pass6_top_shorts.rst). The top's
+# rounds route every net again (ECO_ROUTE_ALL), so no wire stays in a strip; an incremental round
+# would keep such a wire.
+if { [env_var_exists_and_non_empty PARTITION_EDGE_KEEPOUT] } {
+  source [file join [file dirname [info script]] partition_edge_blockage.tcl]
+}
+
 # route every net again, with ECO_ROUTE_ALL=1
 # The top's rounds with wire splits stopped twice in their incremental detailed route on DRT-1231 at
 # u_table.count[13][15]/SI, a register that the round had not touched, whose net the router had
@@ -425,13 +435,6 @@ if { $route_all } {
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
       {*}$::env(GLOBAL_ROUTE_ARGS)
   }
-}
-
-# keep M7 clear along the partitions' vertical edges, as the top's global route does
-# A database routed before that rule came in gets the strips here. The top's rounds route every net
-# again (ECO_ROUTE_ALL), so no wire stays in a strip; an incremental round would keep such a wire.
-if { [env_var_exists_and_non_empty PARTITION_EDGE_KEEPOUT] } {
-  source [file join [file dirname [info script]] partition_edge_blockage.tcl]
 }
 
 # route the changed nets
@@ -535,6 +538,38 @@ source [file join [file dirname [info script]] router_markers.tcl]
 set violations [confirmed_violations $::env(REPORTS_DIR)/6_eco_drc.rpt \
   $::env(REPORTS_DIR)/6_eco_drc_check.rpt $::env(OBJECTS_DIR)]
 note "router violations found again on the final wires: $violations"
+
+# route the nets of the confirmed violations once more
+# Their wires are destroyed and the router runs again on the routed block, which then finds them
+# without wires and routes them first.
+if { $violations > 0 } {
+  set check [open $::env(REPORTS_DIR)/6_eco_drc_check.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $check]]]
+  close $check
+  set short_nets {}
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend short_nets [$net getName]
+  }
+  note "wires destroyed on the violations' [llength $short_nets] nets: $short_nets"
+  if { [llength $short_nets] > 0 } {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc_again.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
+    route_with_retries $route_args
+    if { ![design_is_routed] } {
+      error "eco: design has unrouted nets after routing the violations' nets again"
+    }
+    set violations [confirmed_violations $::env(REPORTS_DIR)/6_eco_drc_again.rpt \
+      $::env(REPORTS_DIR)/6_eco_drc_check.rpt $::env(OBJECTS_DIR)]
+    note "router violations found again after that: $violations"
+  }
+}
 if { $violations > 0 } {
   error "eco: $violations router violations remain, listed in $::env(REPORTS_DIR)/6_eco_drc_check.rpt"
 }
