@@ -895,21 +895,53 @@ package rtu_tb_pkg;
     int far_axis;
     int near_axis;
     int made;
-    node = box_node();
-    for (int child = 0; child < 4; child++) begin
-      node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_LEAF;
+    int misses;
+    int roots;
+    bit usable;
+
+    // Draw roots until one gives a ray for every pair of far and near axes
+    // Some random grids put a pair's planes out of the origin's range for every child, and the
+    // search for that pair's rays would then never end.
+    usable = 0;
+    for (roots = 0; roots < 100 && !usable; roots++) begin
+      node = box_node();
+      for (int child = 0; child < 4; child++) begin
+        node[NODE_KIND_LSB + 2 * child +: 2] = CHILD_LEAF;
+      end
+      usable = 1;
+      for (int pair = 0; pair < 6 && usable; pair++) begin
+        far_axis = pair % 3;
+        near_axis = (far_axis + 1 + pair / 3) % 3;
+        launch = '0;
+        for (misses = 0; misses < 20000 && launch == '0; misses++) begin
+          launch = rounding_ray(node, $urandom_range(3), far_axis, near_axis);
+        end
+        usable = launch != '0;
+      end
+    end
+    if (!usable) begin
+      fail($sformatf("rounding round: no root of %0d gives a ray for every axis pair", roots));
+      return;
     end
     foreach (scene_nodes[i]) begin
       scene_nodes[i] = '0;
     end
     scene_nodes[0] = node;
+
+    // Make the rays, each pair of axes in turn
     made = 0;
+    misses = 0;
     while (made < count) begin
       child = $urandom_range(3);
       far_axis = made % 3;
       near_axis = (far_axis + 1 + (made / 3) % 2) % 3;
       launch = rounding_ray(node, child, far_axis, near_axis);
       if (launch == '0) begin
+        misses++;
+        if (misses == 10000000) begin
+          fail($sformatf("rounding round: %0d misses with %0d of %0d rays made", misses, made, count));
+          return;
+        end
         continue;
       end
       mask = 0;
