@@ -79,14 +79,15 @@ report-modes-$(1):
 	  $$(call flow_script,$(1),place_modes) PLACE_MODE=$$$$mode RUN_LOG_NAME_STEM=place_$$$$mode || exit 1; \
 	done
 
-# pictures for the run records; IMAGE_NAME keeps an earlier run's picture from being overwritten
+# pictures for the run records; IMAGE_NAME keeps an earlier run's picture from being overwritten, and
+# IMAGE_VARIANT names the variant of the final picture (base by default)
 image-place-$(1):
 	$$(call flow_script,$(1),layout_image) RUN_LOG_NAME_STEM=layout_image \
 	  IMAGE_FILE=$(FLOW_ROOT)/runs/$$(or $$(IMAGE_NAME),$(1)_place).png
 
 image-final-$(1):
 	$$(call flow_script,$(1),layout_image) RUN_LOG_NAME_STEM=layout_image_final IMAGE_STAGE=6_final \
-	  IMAGE_FILE=$(FLOW_ROOT)/runs/$$(or $$(IMAGE_NAME),$(1)_final).png
+	  IMAGE_FILE=$(FLOW_ROOT)/runs/$$(or $$(IMAGE_NAME),$(1)_final).png FLOW_VARIANT=$$(or $$(IMAGE_VARIANT),base)
 
 outline-$(1):
 	$$(call flow_script,$(1),outline) RUN_LOG_NAME_STEM=outline

@@ -31,13 +31,13 @@ rtu_lane_eco,core_area_um2,15520.3
 rtu_lane_eco,die_area_um2,16076.3
 rtu_lane_eco,excepted_endpoints,24
 rtu_lane_eco,exceptions,8
-rtu_lane_eco,hold_slack_ns,0.005645
+rtu_lane_eco,hold_slack_ns,0.005689
 rtu_lane_eco,period_ns,1.0667
-rtu_lane_eco,power_mw,61.6154
-rtu_lane_eco,setup_slack_ns,0.014222
+rtu_lane_eco,power_mw,61.6153
+rtu_lane_eco,setup_slack_ns,0.014211
 rtu_lane_eco,synth_cells,40467
 rtu_lane_eco,timed_endpoints,41135
-rtu_lane_eco,wire_length_um,306100
+rtu_lane_eco,wire_length_um,306099
 rtu_queue,bench_box_units,2
 rtu_queue,bench_cycles,22976
 rtu_queue,bench_node_steps_per_kcycle,1495
