@@ -85,7 +85,7 @@ you shift in. Chains stay inside their level and on one clock, and the chip's sc
 partitions' chains through the top without passing any top flop. The flow lists each level's
 chains in ``build/LEVEL/scan_chains.txt``.
 
-.. list-table:: Chains of the fourth pass (``build/LEVEL/scan_chains.txt`` of the routed levels)
+.. list-table:: Chains of the final databases (``build/LEVEL/scan_chains.txt``)
    :header-rows: 1
 
    * - Level
@@ -97,9 +97,9 @@ chains in ``build/LEVEL/scan_chains.txt``.
    * - ``rtu_lane`` (each)
      - ``clk``
      - 12
-     - 2 x 517, 10 x 516
-     - 6,194
-     - 517: inverted, 516: true
+     - 7 x 522, 5 x 521
+     - 6,259
+     - 522: true, 521: inverted
    * - ``rtu_queue``
      - ``clk``
      - 6
@@ -109,8 +109,8 @@ chains in ``build/LEVEL/scan_chains.txt``.
    * - ``rtu_top``
      - ``clk``
      - 12
-     - 640
-     - 7,680
+     - 644
+     - 7,728
      - true
    * - ``rtu_top``
      - ``csr_clk``
@@ -121,12 +121,12 @@ chains in ``build/LEVEL/scan_chains.txt``.
    * - chip
      - 
      - 67
-     - at most 640
-     - 35,902
+     - at most 644
+     - 36,210
      - 
 
 The limit is 800 flops per chain. At 100 MHz a full load or unload of the longest chain takes
-640 cycles, 6.4 us.
+644 cycles, 6.44 us.
 
 Memory BIST
 ===========
@@ -140,15 +140,14 @@ Figures
 =======
 
 Slack is in ps: the worst setup slack at the slow corner and the worst hold slack at the fast
-corner (hold is smallest there at every level). The partitions' figures come from the full
-``signoff run`` of their ECO configurations (``signoff/rtu_lane_eco.toml``,
-``signoff/rtu_queue_eco.toml``), the top's from the timing tables (``timing/MODE/CORNER/sta.tsv``)
-of ``signoff run signoff/rtu_top.toml`` on its base build, which was stopped after its timing
-checks and before its report; all are of the fourth pass (``runs/pass4.rst``). The flat figures come from ``scripts/flat_timing.tcl`` on what
-those runs wrote (``FLAT_OUT_rtu_top=build/signoff/rtu_top``, since the top has no ECO round yet).
-Figures that touch the SRAM macros rest on their typical-only views and are estimates.
+corner (hold is smallest there at every level). The figures come from the full ``signoff run`` of
+each level's ECO configuration (``signoff/rtu_lane_eco.toml`` and ``signoff/rtu_top_eco.toml`` in
+the sixth pass, ``signoff/rtu_queue_eco.toml`` in the fourth), read from its timing tables
+(``timing/MODE/CORNER/sta.tsv``). The flat figures come from ``scripts/flat_timing.tcl`` on what
+those runs wrote (``runs/pass6.rst``). Figures that touch the SRAM macros rest on their
+typical-only views and are estimates.
 
-.. list-table:: Sign-off and flat timing of the routed levels, setup (slow) / hold (fast)
+.. list-table:: Sign-off and flat timing of the final levels, setup (slow) / hold (fast)
    :header-rows: 1
 
    * - Mode
@@ -157,31 +156,26 @@ Figures that touch the SRAM macros rest on their typical-only views and are esti
      - ``rtu_top``
      - flat
    * - func
-     - -32.3 / +6.1
+     - +14.2 / +5.7
      - +104.0 / +5.9
-     - -52.1 / +0.8
-     - -66.0 / +0.3
+     - +14.3 / +4.2
+     - +14.2 / +4.2
    * - bist
-     - -32.3 / +6.1
+     - +14.2 / +6.6
      - +104.0 / +5.9
-     - -52.1 / +0.8
-     - -66.0 / +0.3
+     - +14.3 / +4.2
+     - +14.2 / +4.2
    * - shift
-     - +4,594.1 / +6.1
+     - +4,572.9 / +5.7
      - +4,573.9 / +5.9
-     - +5,364.8 / +0.8
-     - +5,294.0 / +0.3
+     - +5,403.7 / +4.2
+     - +5,385.0 / +4.2
 
-The flat run misses setup in func and bist (TNS -1,511.9 ps in func, -1,259.4 ps in bist). Its
-worst path is ``scan_in[59]`` to the ``SI`` pin of the first register of one of ``u_lane3``'s
-chains: a scan input, timed in the functional mode at its 40% port budget, which the lane's own run
-times against the budget that its port was given and the top's run against the lane's view. The
-next are the top's count lookup (``u_leaf.count_ray[0]`` to ``u_leaf.check_full``, -52.1 ps, as in
-the top's own run) and ``g_bank[0].u_bank.read_word[59]`` to the state macro (-45.2 ps). The lane's
-miss is its issue pick (``u_batch.half_loaded[1]`` to ``u_slots.issue_node[2]``). These stand in
-``signoff/pending``.
+TNS is 0 in every mode at every level and in the flat run. Hold at the slow corner is at least
++7.8 ps at every level and +22.1 ps flat. The top's worst hold endpoints are the lanes' AXI read
+data inputs, which the top's ECO round repaired from -21.0 ps with 116 buffers.
 
-.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``), fourth pass
+.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``), sixth pass
    :header-rows: 1
 
    * - Level
@@ -194,8 +188,7 @@ miss is its issue pick (``u_batch.half_loaded[1]`` to ``u_slots.issue_node[2]``)
      - routed, ECO round (``eco/6_final.v``)
      - 6 of 6
    * - ``rtu_top``, partitions as chain models
-     - routed, base build (``base/6_final.v``, given by ``--netlist``), with the partitions' ECO
-       netlists for the models
+     - routed, ECO round (``eco/6_final.v``), with the partitions' ECO netlists for the models
      - 67 of 67 (13 own, 54 through a partition)
 
 Running the checks

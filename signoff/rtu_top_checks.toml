@@ -105,6 +105,14 @@ modes = ["shift"]
 from = ["rst_n", "csr_rst_n", "u_csr_port.cross_request*", "u_registers.cross_acknowledge*"]
 reason = "in shift every second stage and capture register takes its scan input, and each chain stays on one clock, so nothing crosses as data"
 
+# scan inputs into the partitions' chains in func and bist
+[[crossing]]
+scheme = "static"
+modes = ["func", "bist"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in", "u_queue.scan_in"]
+reason = "scan_en is held low in func and bist, so every scan flop takes its functional input and the partitions' first chain stages never capture scan_in; the SDC makes scan_in's setup a false path in these modes (runs/pass5_scan_exception.rst), and the bench fails any cycle with scan_en high"
+
 # resets
 [[crossing]]
 scheme = "reset"
