@@ -145,7 +145,10 @@ each level's ECO configuration (``signoff/rtu_lane_eco.toml`` and ``signoff/rtu_
 the sixth pass, ``signoff/rtu_queue_eco.toml`` in the fourth), read from its timing tables
 (``timing/MODE/CORNER/sta.tsv``). The flat figures come from ``scripts/flat_timing.tcl`` on what
 those runs wrote (``runs/pass6.rst``). Figures that touch the SRAM macros rest on their
-typical-only views and are estimates.
+typical-only views and are estimates. The top of the sixth pass was routed to the lane pins of
+the fourth pass, and the lane's pins have moved since (median 2.8 um), so the top's and the flat
+figures on paths through the lanes' pins are estimates too until the top is built on the lane's
+final views.
 
 .. list-table:: Sign-off and flat timing of the final levels, setup (slow) / hold (fast)
    :header-rows: 1

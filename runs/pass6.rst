@@ -94,11 +94,34 @@ channel between the macros, chosen from the extracted slew. The round's wire-spl
 but its threshold is a slew excess over the driver's, which picked 559 nets on the top; selecting
 the nets whose extracted load slew misses the limit is the next change.
 
+The top does not match the lane's pins
+--------------------------------------
+
+Sign-off's macros check of the top's ECO round fails on the lane's view::
+
+   fail lef/rtu_lane: 897 differences from the LEF that the layout was made with: pin axi_araddr[0],
+        pin axi_araddr[10], pin axi_araddr[11], pin axi_araddr[12], pin axi_araddr[13] and 892 more
+
+The fifth pass built the top on the fourth pass's lane views, taking the lane's pins to be
+unchanged since its outline was. They are not: the fifth pass's lane was built again from
+synthesis, and the pin placer put 897 of its 904 pins elsewhere on the same edges (median 2.8 um,
+at most 56.4 um for ``axi_arsize[2]``, from the two LEFs). The top's wires therefore end at the
+old pin positions, its lvs check fails (6 of 7 items), and every figure of the top and of the flat
+timing in this record reads the top's wires to the old positions against the lane's new ones. They
+are estimates near the lane's pins until the top is built on the lane's own views.
+
+The fix is the flow's own order: the top's floorplan and every later stage read the partitions'
+final views, which ``make`` gives (``floorplan-rtu_top`` depends on ``abstract-rtu_lane``). The
+top is being built again from its floorplan on the sixth-pass lane views, with the M7 edge strips
+from its first global route.
+
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` on the final databases (the top's and the lane's ECO rounds of this
-pass, the queue's of the fourth; sign-off's netlists and extraction, ``FLAT_JOBS=2``, 9.8 minutes)::
+``scripts/flat_timing.tcl`` on the databases of this pass (the top's and the lane's ECO rounds of
+this pass, the queue's of the fourth; sign-off's netlists and extraction, ``FLAT_JOBS=2``, 9.8
+minutes). The script joins each net across a partition's edge by name, so it reads the top's wire
+to the old pin position together with the lane's wire from the new one::
 
    mode   corner   WNS (ps)     TNS (ps)  hold (ps)  result
    func   slow        14.2          0.0       22.1  PASS
