@@ -511,3 +511,48 @@ sign-off's, in ps, slow corner for setup and fast corner for hold.
      - 
      - 
      - 
+
+Sixth pass
+----------
+
+Further ECO rounds on the fifth pass's lane and top, and the bench's mutant rounds (``pass6.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - slew pins
+   * - rtu_lane pass 6, second ECO round
+     - one clock pin moved; full sign-off run: SIGNOFF PASS (29 checks)
+     - +14.2
+     - +5.7
+     - 
+     - 0 (signoff drc)
+     - 0
+   * - rtu_top pass 6, ECO round with the M7 strips after pin access
+     - every net routed again; the same two shorts as the fifth pass
+     - 
+     - -21.0 before (own figure)
+     - 
+     - 2 shorts (router)
+     - 4 before
+   * - rtu_top pass 6, ECO round with the M7 strips before pin access
+     - 116 hold buffers, every net routed again, no violation; full sign-off run: macros and lvs
+       fail on the moved lane pins
+     - +14.3
+     - +4.2
+     - 
+     - 0 (router)
+     - 4 (slow), 2 (typical, fast)
+   * - flat timing, pass 6
+     - every mode: setup and hold met (top routed to the fourth pass's lane pins)
+     - +14.2
+     - +4.2
+     - 
+     - 
+     - 
