@@ -14,7 +14,7 @@ CLOCK_REPORT_VARIANT ?= eco
 # thread count per level
 FLOW_THREADS_rtu_lane ?= 8
 FLOW_THREADS_rtu_queue ?= 4
-FLOW_THREADS_rtu_top ?= 6
+FLOW_THREADS_rtu_top ?= 8
 
 # The platform assigns DONT_USE_CELLS with '=', so the list goes on make's command line.
 # DFFHQx4 has no scan twin.

@@ -68,7 +68,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute_top.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 # M7 strip kept clear inside each partition's east and west edges, in um (partition_edge_blockage.tcl,
-# sourced by fastroute_top.tcl and by the ECO round before it routes)
+# sourced by global_route_pre.tcl once the partitions are placed, and by the ECO round before it routes)
 export PARTITION_EDGE_KEEPOUT = 1.0
 # The repair after global routing reads a wire estimate corrected against sign-off's extraction
 # (global_route_pre.tcl, runs/correlation.rst), with its own margins. The slew margin covers the

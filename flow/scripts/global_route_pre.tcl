@@ -30,3 +30,8 @@ set_layer_rc -via V6 -resistance 1.48E-02
 set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
+
+# keep M7 clear along the partitions' vertical edges, at the top only
+if { [env_var_exists_and_non_empty PARTITION_EDGE_KEEPOUT] } {
+  source [file join [file dirname [info script]] partition_edge_blockage.tcl]
+}
