@@ -3,6 +3,12 @@
 LEVELS := rtu_lane rtu_queue rtu_top
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# job counts of the full sign-off runs per level, from the runs' own peaks (runs/pass6.rst): the
+# lane's held 13.2 GB at 4 jobs, and the top's 43.5 GB at 4, while its mutant check held two Yosys
+# processes of 14 GB, so the top runs at 3 to stay inside 48 GB without swap
+SIGNOFF_JOBS_rtu_lane ?= 4
+SIGNOFF_JOBS_rtu_queue ?= 4
+SIGNOFF_JOBS_rtu_top ?= 3
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -no_splash -exit
 CI_OUT := build/signoff-ci
@@ -112,10 +118,11 @@ signoff:
 	  echo "== $$level: flow to GDS"; \
 	  $(MAKE) --no-print-directory final-$$level || { status=1; continue; }; \
 	  echo "== $$level: signoff"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  jobs=$$(printf '%s\n' $(foreach name,$(LEVELS),$(name):$(SIGNOFF_JOBS_$(name))) | sed -n "s/^$$level://p"); \
+	  $(SIGNOFF) run signoff/$$level.toml -j $$jobs || status=1; \
 	  echo "== $$level: ECO round on the routed level"; \
 	  $(MAKE) --no-print-directory eco-$$level ECO_SPEF=build/signoff/$$level/parasitics || { status=1; continue; }; \
-	  $(SIGNOFF) run signoff/$${level}_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/$${level}_eco.toml -j $$jobs || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	exit $$status

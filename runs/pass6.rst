@@ -94,6 +94,24 @@ channel between the macros, chosen from the extracted slew. The round's wire-spl
 but its threshold is a slew excess over the driver's, which picked 559 nets on the top; selecting
 the nets whose extracted load slew misses the limit is the next change.
 
+The full run of the top's round (``signoff run signoff/rtu_top_eco.toml --record -j 4``, 96.5
+minutes beside the lane's runs and the top's new build, 43.5 GB peak for the run's process tree,
+while the mutant check held two Yosys processes of 14 GB) passes 24 checks, among them slack
+(setup +14.3 ps, hold +4.2 ps), clocks, drc, ir (0.72% and 0.74%), gatesim and frozen, and fails
+seven (``excerpts/pass6_top_eco_signoff.txt``)::
+
+   SIGNOFF FAIL rtu_top_eco (not signed off): 24 passed; failed: mutants, crossings, macros, lvs,
+   electrical, levels, goals
+
+- macros and lvs: the moved lane pins, below (207 of 63,314 nets open at the lanes' pins).
+- electrical: the four slew pins above.
+- crossings: the scan inputs into the partitions' chains, which the SDC's false path makes
+  asynchronous in func and bist. They are now listed as static crossings in those modes, where
+  ``scan_en`` is held low, and ``--only crossings`` passes.
+- levels: the lane's signed-off run folder had been emptied by a later run (a ``make -n signoff``,
+  which runs the recipe's commands because the recipe calls make) before the check read it.
+- mutants (83.3%) and goals (980 steps per kilocycle), as in ``signoff/pending``.
+
 The top does not match the lane's pins
 --------------------------------------
 
