@@ -234,19 +234,22 @@ flow_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)
 flow_eco_source = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_SOURCE)
 flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
+# the round's settings, each level's own where it has one
+flow_eco_settings = ECO_MODES='$(ECO_MODES)' \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$(or $(ECO_CLOCK_SLEW),$(ECO_CLOCK_SLEW_$(1))) \
+  ECO_WIRE_SLEW=$(or $(ECO_WIRE_SLEW),$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$(ECO_WIRE_BOX) \
+  ECO_INSERT_PAD=$(or $(ECO_INSERT_PAD),$(ECO_INSERT_PAD_$(1))) \
+  ECO_ROUTE_ALL=$(or $(ECO_ROUTE_ALL),$(ECO_ROUTE_ALL_$(1))) \
+  ECO_PIN_ACCESS=$(or $(ECO_PIN_ACCESS),$(ECO_PIN_ACCESS_$(1))) \
+  ECO_KEEP_GUIDES=$(or $(ECO_KEEP_GUIDES),$(ECO_KEEP_GUIDES_$(1)))
+
 define flow_eco_rules
 eco-$(1):
 	$$(call flow_eco_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_DATABASE=$(call flow_eco_source,$(1))/6_final.odb \
 	  ECO_SDC=$(call flow_eco_source,$(1))/6_final.sdc \
-	  ECO_SPEF=$$(abspath $$(ECO_SPEF)) ECO_MODES='$$(ECO_MODES)' \
-	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
-	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$$(or $$(ECO_CLOCK_SLEW),$$(ECO_CLOCK_SLEW_$(1))) \
-	  ECO_WIRE_SLEW=$$(or $$(ECO_WIRE_SLEW),$$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$$(ECO_WIRE_BOX) \
-	  ECO_INSERT_PAD=$$(or $$(ECO_INSERT_PAD),$$(ECO_INSERT_PAD_$(1))) \
-	  ECO_ROUTE_ALL=$$(or $$(ECO_ROUTE_ALL),$$(ECO_ROUTE_ALL_$(1))) \
-	  ECO_PIN_ACCESS=$$(or $$(ECO_PIN_ACCESS),$$(ECO_PIN_ACCESS_$(1))) \
-	  ECO_KEEP_GUIDES=$$(or $$(ECO_KEEP_GUIDES),$$(ECO_KEEP_GUIDES_$(1)))
+	  ECO_SPEF=$$(abspath $$(ECO_SPEF)) $$(call flow_eco_settings,$(1))
 	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
 	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
 	cp $(call flow_eco_source,$(1))/1_2_yosys.v $(call flow_eco_results,$(1))/
@@ -261,14 +264,7 @@ eco-round2-$(1):
 	$$(call flow_eco_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco_round2 \
 	  ECO_DATABASE=$(call flow_eco_results,$(1))/6_final.odb \
 	  ECO_SDC=$(call flow_eco_results,$(1))/6_final.sdc \
-	  ECO_SPEF=$(FLOW_BUILD)/signoff_spef/$(1)_eco/parasitics ECO_MODES='$$(ECO_MODES)' \
-	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
-	  ECO_DELAY_CELL=$$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$$(or $$(ECO_CLOCK_SLEW),$$(ECO_CLOCK_SLEW_$(1))) \
-	  ECO_WIRE_SLEW=$$(or $$(ECO_WIRE_SLEW),$$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$$(ECO_WIRE_BOX) \
-	  ECO_INSERT_PAD=$$(or $$(ECO_INSERT_PAD),$$(ECO_INSERT_PAD_$(1))) \
-	  ECO_ROUTE_ALL=$$(or $$(ECO_ROUTE_ALL),$$(ECO_ROUTE_ALL_$(1))) \
-	  ECO_PIN_ACCESS=$$(or $$(ECO_PIN_ACCESS),$$(ECO_PIN_ACCESS_$(1))) \
-	  ECO_KEEP_GUIDES=$$(or $$(ECO_KEEP_GUIDES),$$(ECO_KEEP_GUIDES_$(1)))
+	  ECO_SPEF=$(FLOW_BUILD)/signoff_spef/$(1)_eco/parasitics $$(call flow_eco_settings,$(1))
 	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
 	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
 
