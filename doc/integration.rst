@@ -409,13 +409,13 @@ Open items
 ==========
 
 The block is not signed off. These items stand in ``signoff/pending`` with their figures, from the
-fifth pass (``runs/pass5.rst``), whose databases the figures above do not yet describe:
+sixth pass (``runs/pass6.rst``), whose databases the figures above do not yet describe:
 
-* hold at the fast corner misses by 21.0 ps in flat timing on the AXI read data into the lanes'
-  loaders, whose minimum input delay counts from the top's mean register arrival while the lanes'
-  registers are clocked later; setup is met in every mode (+14.2 ps);
-* two pins of the top miss the slew limit, and the routed top carries two router shorts on M6 at
-  the queue's east edge, which stopped the ECO round that repairs the hold misses;
-* one clock pin of the lane reads 69.9 ps at the typical corner after the lane's ECO round, and
-  the mutant scores of the lane and the top are 83.3% against 85%;
+* the lane (``rtu_lane_eco``) and the queue (``rtu_queue_eco``) are signed off, but the top was
+  routed to the lane pins of the fourth pass, which the lane's later build moved, so the top's
+  wires miss 207 of the lanes' pins; the top is being built again on the lane's final views, and
+  your integration must wait for its views;
+* four pins of the top miss the slew limit at the slow corner (386 ps against 320 on one net that
+  crosses the state macros);
+* the top's mutant score is 83.3% against 85%;
 * throughput is 980 ray-node steps per kilocycle per unit against 1,000.
