@@ -156,3 +156,77 @@ Scan shift
 (7 of 522 flops, 5 of 521), the queue's 6 (one of 562, 5 of 561), and the top's 67 with the
 partitions as chain models (12 of 644 flops on ``clk`` and one of 79 on ``csr_clk`` of its own)
 (``excerpts/pass6_scan_shift_partitions.txt``, ``excerpts/pass6_scan_shift_top.txt``).
+
+Closure table
+-------------
+
+Sign-off's figures, slow corner for setup and fast corner for hold, from the fifth pass's runs
+(``pass5.rst``, which carries the fourth pass's too) to this pass's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane, fifth pass (ECO round)
+     - lane, sixth pass (second ECO round)
+     - top, fifth pass (before its ECO round)
+     - top, sixth pass (ECO round)
+   * - setup WNS, TNS (ps)
+     - +14.2, 0
+     - +14.2, 0
+     - +20.5, 0
+     - +14.3, 0
+   * - hold WNS (ps)
+     - +5.6
+     - +5.7
+     - -5.5 (on the fourth pass's lane views)
+     - +4.2
+   * - slew pins
+     - 0
+     - 0
+     - 2
+     - 4 (slow), 2 (typical, fast)
+   * - capacitance pins
+     - 0
+     - 0
+     - 0
+     - 0
+   * - clock pins over 60 ps (typical)
+     - 1
+     - 0
+     - 0
+     - 0
+   * - port registers over the port skew
+     - 0
+     - 0
+     - 0
+     - 0
+   * - global-route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - DRC
+     - 0 (signoff drc)
+     - 0 (signoff drc)
+     - 2 router shorts
+     - 0 (signoff drc); lvs 207 nets open at the moved lane pins
+   * - IR drop, VDD and VSS (limit 1.0% partition, 2.0% top)
+     - 0.54%
+     - 0.54%, 0.52%
+     - not run
+     - 0.72%, 0.74%
+   * - throughput (steps per kilocycle per unit)
+     - 980
+     - 980
+     - 980
+     - 980
+   * - verdict
+     - FAIL (clocks, mutants)
+     - PASS
+     - not run in full
+     - FAIL (7 checks, above)
+
+The queue keeps its fourth-pass build, signed off at +104.0 ps setup and +5.9 ps hold. Flat timing
+of this pass meets setup (+14.2 ps) and hold (+4.2 ps) in every mode, against -21.0 ps of hold in
+the fifth.
