@@ -23,12 +23,12 @@ holds the review table, [doc/test_timing.rst](doc/test_timing.rst) the BIST and 
 The design is not signed off. `signoff run` gives SIGNOFF PASS on the two partitions: the lane's
 second ECO round (`signoff/rtu_lane_eco.toml`, sixth pass, e06384c) and the queue's ECO round
 (`signoff/rtu_queue_eco.toml`, fourth pass, 5601ac5). The top's sixth-pass ECO round meets setup,
-hold and every clock check, but it was routed to the lane pins of the fourth pass, which the
-lane's fifth-pass build moved, so its macros and lvs checks fail; four pins miss the slew limit and
-its mutants score 83.3%. Its full run (b4dfe66) passes 24 checks and fails seven: mutants,
-crossings (mended since), macros, lvs, electrical, levels (the lane's run folder had been emptied
-by a later run before the check read it) and goals (throughput). The top is being built again from its floorplan on the lane's
-final views ([runs/pass6.rst](runs/pass6.rst)). Every miss stands in
+hold and every clock check, but it was routed to the lane pins of the fourth pass, which the lane's
+fifth-pass build moved, so its macros and lvs checks fail; four pins miss the slew limit and its
+mutants score 83.3%. Its full run (b4dfe66) passes 24 checks and fails seven: mutants, crossings
+(mended since), macros, lvs, electrical, levels (the lane's run folder had been emptied by a later
+run before the check read it) and goals (throughput). The top is being built again from its
+floorplan on the lane's final views ([runs/pass6.rst](runs/pass6.rst)). Every miss stands in
 [signoff/pending](signoff/pending).
 
 The figures are those of the sixth pass ([runs/pass6.rst](runs/pass6.rst)) where the row says so,
