@@ -49,14 +49,14 @@ through the lanes' pins, since the top's wires end at the old pin positions.
 | port budgets 430 ps (shader, triangle unit), 530 ps (AXI4), 4 ns (register port) | fourth pass: top's worst setup by group +16.8 ps (shader inputs), +64.6 ps (triangle unit inputs), +192.8 ps (AXI4 inputs), +105.8 ps (worst output group) | `make views-check`, reference session | 2ee8b79 |
 | register port on an asynchronous 100 MHz clock | every crossing passes (the top's once the scan inputs are listed as static in func and bist: its full run failed 2 items before, `--only crossings` passes after) | signoff crossings | e06384c, 5601ac5, b4dfe66, 13c6bde |
 | sign-off slew, capacitance and clock limits | sixth pass: lane no miss (slowest clock pin 58.7 ps, limit 60), top 4 slew pins (386 ps at the slow corner) and every clock item met; fourth pass: queue no miss | signoff electrical, clocks | e06384c, b4dfe66; 5601ac5 |
-| utilization 56% in both partitions | fourth pass: 55.59% and 55.05% routed | `scripts/check_targets.py` | b4b3e52 |
+| utilization 56% in both partitions | sixth pass: lane 56.14%, over the check's 56.0% bound (a miss), queue 55.05% routed | `scripts/check_targets.py` | 4f0ed6f |
 | outlines frozen at RTL freeze (157.518 x 102.060, 84.132 x 93.420 and 323.244 x 373.410 um) | unchanged, die areas 16,076.3, 7,859.61 and 120,703 um2 | signoff record (`die_area_um2`) | e06384c, 5601ac5, b4dfe66 |
-| top channels at most 8 um | fourth pass: the store 7.97 um from the queue, every other at most 8.00 um | `scripts/check_targets.py` | b4b3e52 |
-| SLVT at most 25% of cells | fourth pass: 7.8%, 18.8% and 6.6% routed, 8.7% for the chip | `scripts/check_targets.py` | b4b3e52 |
-| layers M1 to M6 in the partitions, M7 at the top, M8 and M9 for power | signal wires up to M6 and M7 | `scripts/check_targets.py`, signoff routing | b4b3e52, b4dfe66 |
-| static IR drop 3% per rail (1.0% in a partition, 2.0% at the top) | VDD and VSS 0.54 and 0.52% (lane, sixth pass), 0.25 and 0.28% (queue), top 0.72 and 0.74% (sixth pass); chip 1.265 and 1.260% (fourth pass) | signoff ir, `scripts/check_targets.py` | e06384c, 5601ac5, b4dfe66, b4b3e52 |
-| scan chains of at most 800 flops inside their partition | sixth pass: 12 chains of at most 522, 6 of at most 562 and 13 of at most 644 | `build/LEVEL/scan_chains.txt`, `scripts/scan_shift/scan_shift.py` | e06384c |
-| requeue loop of at most 7 cycles without contention | queue table written in cycle 5 (median 5 over 6,672 exits) | `scripts/check_targets.py` | b4b3e52 |
+| top channels at most 8 um | sixth pass: the store 7.97 um from the queue, every other at most 8.00 um | `scripts/check_targets.py` | 4f0ed6f |
+| SLVT at most 25% of cells | sixth pass: 9.0%, 18.8% and 5.7% routed, 9.3% for the chip | `scripts/check_targets.py` | 4f0ed6f |
+| layers M1 to M6 in the partitions, M7 at the top, M8 and M9 for power | signal wires up to M6 and M7 | `scripts/check_targets.py`, signoff routing | 4f0ed6f, b4dfe66 |
+| static IR drop 3% per rail (1.0% in a partition, 2.0% at the top) | VDD and VSS 0.54 and 0.52% (lane, sixth pass), 0.25 and 0.28% (queue), top 0.72 and 0.74% (sixth pass); chip 1.266 and 1.256% (sixth pass) | signoff ir, `scripts/check_targets.py` | e06384c, 5601ac5, b4dfe66, 4f0ed6f |
+| scan chains of at most 800 flops inside their partition | sixth pass: 12 chains of at most 522, 6 of at most 562 and 13 of at most 644 | `scripts/check_targets.py`, `scripts/scan_shift/scan_shift.py` | e06384c, 4f0ed6f |
+| requeue loop of at most 7 cycles without contention | queue table written in cycle 5 (median 5 over 6,672 exits) | `scripts/check_targets.py` | 4f0ed6f |
 | throughput lanes x units / 4 steps per cycle (1,000 per kilocycle for each unit) | 980 committed steps at one unit (a replayed attempt is not a step) | signoff goals, bench run `workload` | e06384c |
 | cells at first synthesis (sign-off limit 1.5 x 44,000, 38,000 and 92,000) | 40,467 (fifth pass), 26,742 and 47,370 | `synth_stat.txt`, signoff size | e06384c, efb0502 |
 | coverage 90% of lines and branches | sixth pass: lane 100/100%; fourth pass: 99.1/99.0% and 99.6/99.5% | signoff coverage | e06384c, 5601ac5, 36036ea |
@@ -92,8 +92,9 @@ bench items are in [tb/README.rst](tb/README.rst).
   [tb/README.rst](tb/README.rst) gives the argument for each.
 - Throughput of 980 against 1,000: two RTL attempts at the idle causes broke the window's queue
   condition and were not adopted.
-- `scripts/check_targets.py`, `doc/integration.rst` and the hand-off views are from the fourth
-  pass. The release run (`make signoff` from a clean checkout) has not been made: it needs more
+- The lane's routed utilization is 56.14%, over the 56.0% that `scripts/check_targets.py` allows.
+  Every other target of that script passes on the sixth pass's databases.
+- `doc/integration.rst`'s figures and the hand-off views are from the fourth pass. The release run (`make signoff` from a clean checkout) has not been made: it needs more
   time than one session gives.
 
 ## Using it
