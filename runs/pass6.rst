@@ -157,6 +157,16 @@ Scan shift
 partitions as chain models (12 of 644 flops on ``clk`` and one of 79 on ``csr_clk`` of its own)
 (``excerpts/pass6_scan_shift_partitions.txt``, ``excerpts/pass6_scan_shift_top.txt``).
 
+Targets
+-------
+
+``scripts/check_targets.py`` on this pass's databases (``excerpts/pass6_check_targets.txt``)
+passes every target but one: the lane's routed utilization is 56.14% (6,246.8 um2 of cells and
+62.3 um2 of taps over 11,237.7 um2 of core less macros), over the 56.0% that the check allows. The
+fifth pass's lane build ended with more repair buffers than the fourth's (55.59%). The queue reads
+55.05%, SLVT is 9.0%, 18.8% and 5.7% (9.3% for the chip), the chip's static drop is 1.266% on VDD
+and 1.256% on VSS, and the top's channels are at most 8.00 um.
+
 Closure table
 -------------
 
