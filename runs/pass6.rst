@@ -128,10 +128,15 @@ old pin positions, its lvs check fails (6 of 7 items), and every figure of the t
 timing in this record reads the top's wires to the old positions against the lane's new ones. They
 are estimates near the lane's pins until the top is built on the lane's own views.
 
-The fix is the flow's own order: the top's floorplan and every later stage read the partitions'
-final views, which ``make`` gives (``floorplan-rtu_top`` depends on ``abstract-rtu_lane``). The
-top is being built again from its floorplan on the sixth-pass lane views, with the M7 edge strips
-from its first global route.
+The fix is the flow's own order: the top's database and every later stage read the partitions'
+final views, which ``make`` gives (``floorplan-rtu_top`` depends on ``abstract-rtu_lane``, and
+ORFS builds ``1_synth.odb`` again when a LEF of ``ADDITIONAL_LEFS`` is newer). A first rebuild,
+started by hand at the floorplan (``resume-rtu_top`` with ``do-floorplan`` onwards), still read
+the old lane master, which ``1_synth.odb`` carries from the LEF of its own time: it routed in 53
+minutes at 8 threads to no violation, and sign-off's macros check still found the 897 differences.
+The second rebuild starts at ``do-1_synth``, whose log reads the lane's final LEF, and its
+floorplan holds the new pin positions (``axi_araddr[0]`` at x 113.472 um). It runs to GDS with the
+M7 edge strips made at its global route; its ECO round and sign-off are next.
 
 Flat timing
 -----------

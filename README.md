@@ -28,7 +28,7 @@ fifth-pass build moved, so its macros and lvs checks fail; four pins miss the sl
 mutants score 83.3%. Its full run (b4dfe66) passes 24 checks and fails seven: mutants, crossings
 (mended since), macros, lvs, electrical, levels (the lane's run folder had been emptied by a later
 run before the check read it) and goals (throughput). The top is being built again from its
-floorplan on the lane's final views ([runs/pass6.rst](runs/pass6.rst)). Every miss stands in
+database on the lane's final views ([runs/pass6.rst](runs/pass6.rst)). Every miss stands in
 [signoff/pending](signoff/pending).
 
 The figures are those of the sixth pass ([runs/pass6.rst](runs/pass6.rst)) where the row says so,
@@ -84,7 +84,7 @@ bench items are in [tb/README.rst](tb/README.rst).
 
 - The top was routed to the fourth pass's lane pins: 897 of 904 pins of the lane moved in its
   fifth-pass build (median 2.8 um), so the top fails macros and lvs. It is being built again from
-  its floorplan on the lane's final views, then takes its ECO round and sign-off.
+  its database (`1_synth.odb`) on the lane's final views, then takes its ECO round and sign-off.
 - Four slew pins at the top (386 ps at the slow corner on `net19917`, which runs 74 um across the
   state macros). The ECO round's design repair judges placement estimates and does not see them.
   Its wire split is to pick the nets whose extracted load slew misses the limit.
