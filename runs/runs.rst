@@ -556,3 +556,18 @@ Further ECO rounds on the fifth pass's lane and top, and the bench's mutant roun
      - 
      - 
      - 
+   * - rtu_top pass 6, built again from the floorplan
+     - global route: no overflow, setup repaired to +5.5 ps at the 20 ps margin; routed in 53
+       minutes at 8 threads to no violation; still on the old lane master of ``1_synth.odb``
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+   * - rtu_top pass 6, built again from ``1_synth.odb`` on the lane's final LEF
+     - running to GDS at the end of the pass
+     - 
+     - 
+     - 
+     - 
+     - 
