@@ -190,6 +190,12 @@ ECO_WIRE_SLEW_rtu_lane ?=
 # The top's fifth-pass round leaves it out: with the corrected estimate before routing, 4 pins missed
 # the slew limit, while a threshold of 100 ps picked 559 nets for buffers.
 ECO_WIRE_SLEW_rtu_top ?=
+# extracted load slew, in ps at the slowest corner, above which a net gets a buffer halfway to its far
+# loads (eco.tcl); sign-off's limit is 320 ps. The top's sixth-pass round, without it, left 4 pins
+# over the limit on wires across the state macros.
+ECO_WIRE_LIMIT_rtu_lane ?=
+ECO_WIRE_LIMIT_rtu_queue ?=
+ECO_WIRE_LIMIT_rtu_top ?= 300
 ECO_WIRE_BOX ?= 15
 # sites kept clear on each side of an inserted cell at legalization (eco.tcl); the partitions'
 # recorded rounds ran without it
@@ -239,6 +245,7 @@ flow_eco_settings = ECO_MODES='$(ECO_MODES)' \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$(or $(ECO_CLOCK_SLEW),$(ECO_CLOCK_SLEW_$(1))) \
   ECO_WIRE_SLEW=$(or $(ECO_WIRE_SLEW),$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$(ECO_WIRE_BOX) \
+  ECO_WIRE_LIMIT=$(or $(ECO_WIRE_LIMIT),$(ECO_WIRE_LIMIT_$(1))) \
   ECO_INSERT_PAD=$(or $(ECO_INSERT_PAD),$(ECO_INSERT_PAD_$(1))) \
   ECO_ROUTE_ALL=$(or $(ECO_ROUTE_ALL),$(ECO_ROUTE_ALL_$(1))) \
   ECO_PIN_ACCESS=$(or $(ECO_PIN_ACCESS),$(ECO_PIN_ACCESS_$(1))) \

@@ -145,19 +145,58 @@ note "clock pins moved $clock_moves"
 # The placement estimate reads long nets on the low metals at about half the resistance that
 # extraction gives them: on the lane's issue-pick path a fanout-59 net read 141 ps of slew at its
 # far loads estimated and 265 ps extracted, so the repairs below, which estimate from placement,
-# see neither its delay nor the slew misses of such nets. While the extracted wires are loaded,
-# every net whose slowest load's slew exceeds its driver's by more than ECO_WIRE_SLEW (ps) gets a
-# buffer for each cluster of its far loads (slew more than half that above the driver's), placed
-# at the cluster's centre; clusters are squares of ECO_WIRE_BOX um. Empty ECO_WIRE_SLEW skips it.
+# see neither its delay nor the slew misses of such nets. While the extracted wires are loaded, a
+# net is split where
+# - ECO_WIRE_SLEW (ps) is set and its slowest load's slew exceeds its driver's by more than that, or
+# - ECO_WIRE_LIMIT (ps) is set and the slew of its driver or of its slowest load, at the slowest
+#   corner, exceeds that; only the standard cells' pins count, as the macros' pins have no slew limit.
+# Its far loads (slew excess more than half the selecting excess) are grouped in squares of
+# ECO_WIRE_BOX um, and each group gets a buffer of its own. Selected by excess, the buffer stands at
+# the group's centre. Selected by the limit, the wire itself is slow and a buffer beside the loads
+# would read the same slew, so the buffer stands halfway between the driver and the group, moved
+# along that line off any macro. The top's sixth-pass round left four slew pins this way: a
+# BUFx16f driving 74 um across the state macros read 386 ps at its far loads (limit 320).
+# Empty settings skip the step.
 set wire_splits 0
-if { [env_var_exists_and_non_empty ECO_WIRE_SLEW] } {
+set wire_slew [expr { [env_var_exists_and_non_empty ECO_WIRE_SLEW] ? $::env(ECO_WIRE_SLEW) : "" }]
+set wire_limit [expr { [env_var_exists_and_non_empty ECO_WIRE_LIMIT] ? $::env(ECO_WIRE_LIMIT) : "" }]
+if { $wire_slew ne "" || $wire_limit ne "" } {
   if { ![env_var_exists_and_non_empty ECO_SPEF] } {
-    error "eco: ECO_WIRE_SLEW needs the extracted wires (ECO_SPEF)"
+    error "eco: ECO_WIRE_SLEW and ECO_WIRE_LIMIT need the extracted wires (ECO_SPEF)"
   }
-  set wire_slew $::env(ECO_WIRE_SLEW)
   set wire_box [expr { $::env(ECO_WIRE_BOX) * [$block getDbUnitsPerMicron] }]
   proc pin_slew { pin } {
     expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }
+  }
+  # macro outlines, for the buffers placed between driver and loads
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  proc off_macros { x0 y0 x1 y1 } {
+    # the point nearest the middle of the line from (x0, y0) to (x1, y1) that no macro covers
+    foreach t {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9} {
+      set x [expr { round($x0 + $t * ($x1 - $x0)) }]
+      set y [expr { round($y0 + $t * ($y1 - $y0)) }]
+      set covered 0
+      foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1 } {
+          set covered 1
+          break
+        }
+      }
+      if { !$covered } {
+        return [list $x $y]
+      }
+    }
+    return [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+  }
+  proc is_macro_pin { pin } {
+    [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock
   }
   # find the nets first, then edit
   set splits {}
@@ -175,25 +214,45 @@ if { [env_var_exists_and_non_empty ECO_WIRE_SLEW] } {
     }
     set driver_slew [pin_slew $driver]
     set worst 0
-    set far {}
+    # slowest pin that has a slew limit: the standard cells' pins; the macros' pins have none
+    set worst_limited [expr { [is_macro_pin $driver] ? 0 : $driver_slew }]
+    set loads {}
     foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-      set excess [expr { [pin_slew $pin] - $driver_slew }]
+      set slew [pin_slew $pin]
+      set excess [expr { $slew - $driver_slew }]
       set worst [expr { max($worst, $excess) }]
-      if { $excess > $wire_slew / 2.0 } {
+      if { ![is_macro_pin $pin] } {
+        set worst_limited [expr { max($worst_limited, $slew) }]
+      }
+      lappend loads [list $pin $excess]
+    }
+    if { $wire_slew ne "" && $worst > $wire_slew } {
+      set far_excess [expr { $wire_slew / 2.0 }]
+      set mode centre
+    } elseif { $wire_limit ne "" && $worst_limited > $wire_limit } {
+      set far_excess [expr { $worst / 2.0 }]
+      set mode between
+    } else {
+      continue
+    }
+    set far {}
+    foreach load $loads {
+      lassign $load pin excess
+      if { $excess > $far_excess } {
         lappend far $pin
       }
     }
-    if { $worst > $wire_slew } {
-      lappend splits [list [$net getName] $driver_slew $worst $far]
-    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    lappend splits [list [$net getName] $driver_slew $worst $far $mode $driver_x $driver_y]
   }
   foreach split $splits {
-    lassign $split net_name driver_slew worst far
+    lassign $split net_name driver_slew worst far mode driver_x driver_y
     set clusters [dict create]
     foreach pin $far {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       dict lappend clusters "[expr { $x / int($wire_box) }] [expr { $y / int($wire_box) }]" [list $pin $x $y]
     }
+    set places {}
     dict for {key members} $clusters {
       set pins {}
       set sum_x 0
@@ -205,15 +264,20 @@ if { [env_var_exists_and_non_empty ECO_WIRE_SLEW] } {
         incr sum_y $y
       }
       set count [llength $pins]
-      set cell [expr { $count > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L" }]
+      set x [expr { $sum_x / $count }]
+      set y [expr { $sum_y / $count }]
+      if { $mode eq "between" } {
+        lassign [off_macros $driver_x $driver_y $x $y] x y
+      }
+      set cell [expr { $count > 8 || $mode eq "between" ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L" }]
       insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -load_pins $pins \
         -buffer_name eco_wire -net_name eco_wire_net \
-        -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] \
-          [ord::dbu_to_microns [expr { $sum_y / $count }]]]
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      lappend places [format "(%.1f, %.1f)" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr wire_splits
     }
-    note [format "wire split: %s, load slew %.1f ps over its driver's %.1f ps, %d far loads in %d clusters" \
-      $net_name $worst $driver_slew [llength $far] [dict size $clusters]]
+    note [format "wire split (%s): %s, load slew %.1f ps over its driver's %.1f ps, %d far loads in %d clusters, buffers at %s" \
+      $mode $net_name $worst $driver_slew [llength $far] [dict size $clusters] [join $places ", "]]
   }
 }
 note "wire-split buffers $wire_splits"
