@@ -1,11 +1,11 @@
 # Hand-off views
 
-# Every level's views come from the database that its sign-off configuration judges: the partitions'
-# ECO rounds and the top's base build. VIEWS_VARIANT_LEVEL names another variant.
+# Every level's views come from the database that its sign-off configuration judges: each level's
+# ECO round (signoff/LEVEL_eco.toml). VIEWS_VARIANT_LEVEL names another variant.
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_VARIANT_rtu_lane ?= eco
 VIEWS_VARIANT_rtu_queue ?= eco
-VIEWS_VARIANT_rtu_top ?= base
+VIEWS_VARIANT_rtu_top ?= eco
 VIEWS_THREADS ?= 2
 VIEWS_MODES := func shift bist
 
