@@ -60,14 +60,14 @@ rtu_queue,wire_length_um,196295
 rtu_queue_eco,cell_area_um2,3539.46
 rtu_queue_eco,core_area_um2,7480.76
 rtu_queue_eco,die_area_um2,7859.61
-rtu_queue_eco,excepted_endpoints,0
-rtu_queue_eco,exceptions,6
+rtu_queue_eco,excepted_endpoints,12
+rtu_queue_eco,exceptions,8
 rtu_queue_eco,hold_slack_ns,0.005861
 rtu_queue_eco,period_ns,1.0667
 rtu_queue_eco,power_mw,22.6473
 rtu_queue_eco,setup_slack_ns,0.103989
 rtu_queue_eco,synth_cells,26739
-rtu_queue_eco,timed_endpoints,20873
+rtu_queue_eco,timed_endpoints,20861
 rtu_queue_eco,wire_length_um,177598
 rtu_top,bench_box_units,1
 rtu_top,bench_cycles,57882
