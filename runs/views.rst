@@ -137,3 +137,87 @@ were checked only for equality with the views that the top was built on. The LEF
 GDS copy and the physical netlists were not checked against the database or by a DRC or LVS run of
 their own. Every figure touching the SRAM macros rests on their typical-only views and is an
 estimate.
+
+Seventh pass
+------------
+
+The views were written again on the final databases: the lane's second ECO round (sixth pass), the
+queue's ECO round (fourth pass) and now the top's ECO round (variant ``eco``, since
+``signoff/rtu_top_eco.toml`` judges it), by ``handoff-rtu_lane``, ``handoff-rtu_queue`` and
+``handoff-rtu_top`` at 2 threads (about 10, 10 and 11 minutes). ``make views-list`` lists all 39
+files (``excerpts/pass7_views_list.txt``). The lane's and the queue's SPEF are sign-off's; the
+top's were extracted by ``views_parasitics.tcl``, because its sign-off run had emptied its folder
+and not yet written its extraction when the target looked, and the script takes sign-off's files
+only when they were extracted from the same database.
+
+``make views-check`` on these views (``excerpts/pass7_views_check.txt``), slow corner, func, worst
+setup / hold in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Routed, reference pin
+     - Routed, from the ports
+     - View, from the ports
+     - View less routed
+   * - shader inputs
+     - 46.9 / 47.7
+     - 461.7 / -315.8
+     - 501.5 / -291.5
+     - +39.8 / +24.3
+   * - shader outputs
+     - 171.8 / 91.5
+     - -243.0 / 454.9
+     - -235.7 / 465.6
+     - +7.3 / +10.7
+   * - triangle unit inputs
+     - 51.1 / 36.8
+     - 465.9 / -326.7
+     - 504.5 / -303.9
+     - +38.6 / +22.8
+   * - triangle unit outputs
+     - 382.7 / 77.0
+     - -32.2 / 440.4
+     - -25.0 / 451.8
+     - +7.2 / +11.4
+   * - AXI4 inputs
+     - 225.4 / 29.5
+     - 640.2 / -333.9
+     - 653.0 / -318.9
+     - +12.8 / +15.0
+   * - AXI4 outputs
+     - 233.1 / 159.9
+     - -181.7 / 523.3
+     - -173.8 / 521.8
+     - +7.9 / -1.5
+   * - register port inputs
+     - 5,589.3 / 37.6
+     - 5,665.8 / -26.9
+     - 5,684.5 / -17.7
+     - +18.7 / +9.2
+   * - register port outputs
+     - 5,822.7 / 94.9
+     - 5,746.2 / 159.3
+     - 5,753.4 / 163.6
+     - +7.2 / +4.3
+   * - ``mbist_done``, ``mbist_fail``, ``scan_out``
+     - 29.6 / 202.2
+     - -385.2 / 471.3
+     - -360.0 / 463.2
+     - +25.2 / -8.1
+   * - ``scan_in`` (hold only in func)
+     - - / 67.3
+     - - / -296.1
+     - - / -272.5
+     - - / +23.6
+   * - ``rst_n``, ``csr_rst_n`` (maximum delay)
+     - 1,017.9 / -
+     - 1,017.9 / -
+     - 1,385.2 / -
+     - +367.3 / -
+
+The reference session gives setup +21.5 ps and hold +20.4 ps over all paths, sign-off's figures of
+the slow corner on the same database (``pass7.rst``). The differences between view and routed top
+have the same signs and sizes as in the fourth pass, for the reasons given above; the test outputs'
+setup difference grew from 17.3 to 25.2 ps and was not traced. What was not checked is as above.
