@@ -6,9 +6,10 @@ Bowsaw-RTU is delivered as one hard block, ``rtu_top``, which holds the ray stor
 ``rtu_lane`` partitions and the ``rtu_queue`` partition. You place one per streaming multiprocessor.
 What the ports carry and the register map are in *Bowsaw-RTU interface*.
 
-Figures are from the fourth pass: the top's base build with the partitions' ECO rounds, as recorded
-in ``runs/pass4.rst``, and the views written from those databases (``runs/views.rst``). The block
-is not signed off (section Open items). Figures that rest on the SRAM macros' Liberty are
+Figures are from the seventh pass: the top's ECO round on the lane's final views, with the lane's
+second ECO round (sixth pass) and the queue's ECO round (fourth pass), as recorded in
+``runs/pass7.rst``, and the views written from those databases (``runs/views.rst``, section Seventh
+pass). The block is not signed off (section Open items). Figures that rest on the SRAM macros' Liberty are
 estimates, because the kit gives those macros a typical view only.
 
 Outline and pins
@@ -30,12 +31,12 @@ spans below are read from the written ``rtu_top.lef`` (``runs/views.rst``).
      - ``launch_*``, ``finish_*``, ``csr_*``, ``clk``, ``csr_clk``, ``rst_n``, ``csr_rst_n``
      - 435
      - M4, M6
-     - y 110.9 to 162.8
+     - y 116.6 to 162.8
    * - east
      - ``leaf_*``, ``hit_*``
      - 404
      - M4, M6
-     - y 109.2 to 257.7
+     - y 109.2 to 255.4
    * - north
      - ``axi0_*``, ``axi1_*``
      - 648
@@ -52,8 +53,8 @@ spans below are read from the written ``rtu_top.lef`` (``runs/views.rst``).
      - M5, M7
      - x 88.8 to 156.5 (lane 2), 166.8 to 234.5 (lane 3)
 
-``clk`` enters at y = 143.7 um and ``csr_clk`` at y = 138.4 um on M4, ``rst_n`` at y = 155.3 um and
-``csr_rst_n`` at y = 122.6 um on M6.
+``clk`` enters at y = 144.0 um, ``csr_clk`` at y = 135.1 um and ``csr_rst_n`` at y = 131.7 um on
+M4, and ``rst_n`` at y = 154.6 um on M6.
 
 The block routes its signals on M1 to M7, and only on M7 over the partitions, and its power grid
 takes M8 and M9. The LEF abstract therefore blocks M1 to M9 over the whole outline, so your wires
@@ -77,10 +78,10 @@ odd. That is 195 bumps, 98 ``VDD`` and 97 ``VSS``, and each pad feeds its own ra
 The static IR-drop limit of 3% per rail is counted from the bump pads and belongs to the block
 alone: 2.0% from the bumps to the partitions' pins and 1.0% inside each partition. Every pad was an
 ideal source in the analysis, so none of the 3% is left to the chip, and your package and bump
-connection must hold the supply at the pads. The fourth pass uses 1.27% of it on the worst path,
-so 1.73% stays unused.
+connection must hold the supply at the pads. The seventh pass uses 2.106% of it on the worst path
+(``VSS``), so 0.894% stays unused.
 
-.. list-table:: Static IR drop, fourth pass (``signoff ir``, summed by ``scripts/check_targets.py``)
+.. list-table:: Static IR drop, seventh pass (``signoff ir``, summed by ``scripts/check_targets.py``)
    :header-rows: 1
 
    * - Part
@@ -89,8 +90,8 @@ so 1.73% stays unused.
      - ``VSS``
    * - top, bumps to partition pins
      - 2.0%
-     - 0.72%
-     - 0.74%
+     - 1.36%
+     - 1.59%
    * - ``rtu_lane``
      - 1.0%
      - 0.54%
@@ -101,10 +102,10 @@ so 1.73% stays unused.
      - 0.28%
    * - block, worst path
      - 3.0%
-     - 1.265%
-     - 1.260%
+     - 1.903%
+     - 2.106%
 
-The top's full sign-off run gives 310.5 mW on the testbench's workload, of which 28.0 mW is drawn by
+The top's full sign-off run gives 312.9 mW on the testbench's workload, of which 29.8 mW is drawn by
 the top's own cells and macros (the sum of its ``power/instances.tsv``). The partitions' own runs give 61.5 mW for a lane
 and 22.6 mW for the queue.
 
@@ -125,25 +126,27 @@ Clocks
      - ``clk``
      - 1,066.7 ps (937.5 MHz)
      - 10 ns
-     - 422.0, 443.6, 501.7 ps
-     - 275.8 ps
-     - 79.6 ps
+     - 370.2, 415.0, 449.3 ps
+     - 254.3 ps
+     - 79.1 ps
    * - register clock
      - ``csr_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 81.5, 82.3, 83.5 ps
-     - not reported
-     - 2.0 ps
+     - 75.7, 76.6, 77.5 ps
+     - 43.9 ps
+     - 1.8 ps
 
-The insertion delays are those of ``make -f flow/flow.mk clock-report-rtu_top``
-(``runs/pass4.rst``). The SDC gives both clocks 32 ps of setup and 10 ps of hold uncertainty.
+The insertion delays are those of ``make -f flow/flow.mk clock-report-rtu_top`` on the top's ECO
+round, with the flow's extraction (``runs/excerpts/pass7_clock_report.txt``). The partitions' clock
+pins are reached at 241.3 ps (slow) and 150.5 ps (fast) on average, and the four state and origin
+macros at 439.3 and 267.5 ps. The SDC gives both clocks 32 ps of setup and 10 ps of hold uncertainty.
 
 Every port budget counts from the clock at a register near the mean arrival of the top's registers,
-which the hand-off SDC names as its reference pin (``u_finish.recent_ray[9]`` for ``clk``,
-``u_csr_port.cross_wdata[19]`` for ``csr_clk``). The mean arrival is 415.9 ps at the slow corner and
-252.2 ps at the fast one for ``clk``, and 75.9 and 41.2 ps for ``csr_clk``, midway between early and
-late (``runs/views.rst``). Your tree must clock the partner registers that much later than the
+which the hand-off SDC names as its reference pin (``g_bank[0].u_bank.read_word[76]`` for ``clk``,
+``u_csr_port.cross_address[3]`` for ``csr_clk``). The mean arrival is 389.1 ps at the slow corner and
+232.5 ps at the fast one for ``clk``, and 70.5 and 38.6 ps for ``csr_clk``, midway between early and
+late, as the views' SDC writer reports them (``runs/views.rst``). Your tree must clock the partner registers that much later than the
 block's clock pins, so balance each pin as a sink with that insertion delay. The slow Liberty view
 gives ``clk`` a clock tree path of 147.5 to 215.7 ps, which is not the registers' insertion delay,
 so do not balance on it.
@@ -224,7 +227,7 @@ one clock, and the scan pins reach the partitions' chains without passing a top-
 stage is an SDFH, whose inverting output inverts the shifted bit, so a chain of odd length returns
 the complement of what you shift in. The longest chain takes 6.4 us to load at 100 MHz.
 
-.. list-table:: Chains (``build/LEVEL/scan_chains.txt`` of the fourth pass)
+.. list-table:: Chains (``scripts/scan_shift/scan_shift.py`` on the final netlists, ``runs/excerpts/pass7_scan_shift.txt``)
    :header-rows: 1
 
    * - Bits of ``scan_in``, ``scan_out``
@@ -235,7 +238,7 @@ the complement of what you shift in. The longest chain takes 6.4 us to load at 1
    * - [11:0]
      - ``rtu_top``
      - ``clk``
-     - 640 each
+     - 644 each
      - true
    * - [12]
      - ``rtu_top``
@@ -247,16 +250,16 @@ the complement of what you shift in. The longest chain takes 6.4 us to load at 1
      - ``clk``
      - 562, then 561 each
      - true, then inverted
-   * - [19 + 12L], [20 + 12L]
+   * - [19 + 12L] to [25 + 12L]
      - lane L (L = 0 to 3)
      - ``clk``
-     - 517 each
-     - inverted
-   * - [21 + 12L] to [30 + 12L]
+     - 522 each
+     - true
+   * - [26 + 12L] to [30 + 12L]
      - lane L
      - ``clk``
-     - 516 each
-     - true
+     - 521 each
+     - inverted
 
 The scan and BIST pins take 40% of their clock's period as their budget (426.7 ps in func, 4 ns in
 shift), ``scan_in[12]`` and ``scan_out[12]`` against ``csr_clk``. In the functional mode setup from
@@ -302,10 +305,10 @@ minimum of 0. Every input is driven by ``BUFx2_ASAP7_75t_R``, and every output s
 AXI4). Setup is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV on cells and nets and 10%
 more on the SRAM macros, and hold at every corner. The slack is that of the reference session of
 ``make views-check`` at the slow corner (``runs/views.rst``), which reproduces sign-off's
-slow figures on the same build. Hold at the fast corner is +0.8 ps over the whole block
-(``signoff run signoff/rtu_top.toml``).
+slow figures on the same build. Hold at the fast corner is +4.8 ps over the whole block
+(``signoff run signoff/rtu_top_eco.toml``).
 
-.. list-table:: Budgets in func and bist, and the worst slack of the fourth pass
+.. list-table:: Budgets in func and bist, and the worst slack of the seventh pass
    :header-rows: 1
 
    * - Ports
@@ -316,48 +319,48 @@ slow figures on the same build. Hold at the fast corner is +0.8 ps over the whol
    * - shader inputs (``launch_valid``, ``launch_data``, ``finish_ready``)
      - ``clk``
      - 430 ps
-     - 16.8 ps
-     - 47.4 ps
+     - 46.9 ps
+     - 47.7 ps
    * - shader outputs (``launch_ready``, ``finish_valid``, ``finish_data``)
      - ``clk``
      - 430 ps
-     - 181.2 ps
-     - 104.6 ps
+     - 171.8 ps
+     - 91.5 ps
    * - triangle unit inputs (``leaf_ready``, ``hit_valid``, ``hit_data``)
      - ``clk``
      - 430 ps
-     - 64.6 ps
-     - 27.7 ps
+     - 51.1 ps
+     - 36.8 ps
    * - triangle unit outputs (``leaf_valid``, ``leaf_data``, ``hit_ready``)
      - ``clk``
      - 430 ps
-     - 368.8 ps
-     - 88.6 ps
+     - 382.7 ps
+     - 77.0 ps
    * - AXI4 inputs
      - ``clk``
      - 530 ps
-     - 192.8 ps
+     - 225.4 ps
      - 29.5 ps
    * - AXI4 outputs
      - ``clk``
      - 530 ps
-     - 248.7 ps
-     - 121.7 ps
+     - 233.1 ps
+     - 159.9 ps
    * - register port inputs
      - ``csr_clk``
      - 4 ns
-     - 5,581.8 ps
-     - 37.9 ps
+     - 5,589.3 ps
+     - 37.6 ps
    * - register port outputs
      - ``csr_clk``
      - 4 ns
-     - 5,804.2 ps
-     - 95.4 ps
+     - 5,822.7 ps
+     - 94.9 ps
    * - ``mbist_done``, ``mbist_fail``, ``scan_out``
      - ``clk`` (``scan_out[12]``: ``csr_clk``)
      - 426.7 ps (4 ns)
-     - 105.8 ps
-     - 162.8 ps
+     - 29.6 ps
+     - 202.2 ps
 
 ``rst_n`` and ``csr_rst_n`` are bounded to their synchronizers by one period of their clock with
 ``-ignore_clock_latency``, and their hold is not checked.
@@ -399,23 +402,22 @@ The views leave these out:
   extraction.
 * The Liberty views carry timing only, no power. Their arcs are written at nominal delay, so the
   chip's OCV derate applies to their delay arcs but not to their setup and hold checks. On the top's
-  slow view the input checks read up to 42.4 ps optimistic in setup and 32.1 ps in hold against the
-  routed top, and the outputs up to 17.3 ps (``runs/views.rst``).
+  slow view the input checks read up to 39.8 ps optimistic in setup and 24.3 ps in hold against the
+  routed top, and the outputs up to 25.2 ps (``runs/views.rst``, section Seventh pass).
 * The view folds the synchronizer's insertion delay into the arcs of ``rst_n`` and ``csr_rst_n``, so
-  a bound set with ``-ignore_clock_latency`` reads about 386 ps too loose on it.
+  a bound set with ``-ignore_clock_latency`` reads about 367 ps too loose on it.
 
 
 Open items
 ==========
 
-The block is not signed off. These items stand in ``signoff/pending`` with their figures, from the
-sixth pass (``runs/pass6.rst``), whose databases the figures above do not yet describe:
+The block is not signed off. The lane and the queue are signed off (``signoff/rtu_lane_eco.toml``
+and ``signoff/rtu_queue_eco.toml``, SIGNOFF PASS, also with ``--release``), and the top's ECO round
+gives SIGNOFF OPEN with two items that stand in ``signoff/pending`` (``runs/pass7.rst``):
 
-* the lane (``rtu_lane_eco``) and the queue (``rtu_queue_eco``) are signed off, but the top was
-  routed to the lane pins of the fourth pass, which the lane's later build moved, so the top's
-  wires miss 207 of the lanes' pins; the top is being built again on the lane's final views, and
-  your integration must wait for its views;
-* four pins of the top miss the slew limit at the slow corner (386 ps against 320 on one net that
-  crosses the state macros);
-* the top's mutant score is 83.3% against 85%;
+* the top's mutant score is 83.3% against 85%, a gap in the testbench, not in the layout;
 * throughput is 980 ray-node steps per kilocycle per unit against 1,000.
+
+The project's own check of the partitions' utilization also misses: the lane's routed utilization
+is 56.14% against at most 56.0%. The top's static drop is 1.36% and 1.59% against 0.72% and 0.74%
+in the sixth pass, within its 2.0% share, and the cause of the rise was not traced.

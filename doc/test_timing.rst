@@ -141,14 +141,12 @@ Figures
 
 Slack is in ps: the worst setup slack at the slow corner and the worst hold slack at the fast
 corner (hold is smallest there at every level). The figures come from the full ``signoff run`` of
-each level's ECO configuration (``signoff/rtu_lane_eco.toml`` and ``signoff/rtu_top_eco.toml`` in
-the sixth pass, ``signoff/rtu_queue_eco.toml`` in the fourth), read from its timing tables
+each level's ECO configuration (``signoff/rtu_lane_eco.toml`` in the sixth pass,
+``signoff/rtu_queue_eco.toml`` renewed in the seventh on the fourth pass's database, and
+``signoff/rtu_top_eco.toml`` in the seventh pass), read from its timing tables
 (``timing/MODE/CORNER/sta.tsv``). The flat figures come from ``scripts/flat_timing.tcl`` on what
-those runs wrote (``runs/pass6.rst``). Figures that touch the SRAM macros rest on their
-typical-only views and are estimates. The top of the sixth pass was routed to the lane pins of
-the fourth pass, and the lane's pins have moved since (median 2.8 um), so the top's and the flat
-figures on paths through the lanes' pins are estimates too until the top is built on the lane's
-final views.
+those runs wrote (``runs/pass7.rst``). Figures that touch the SRAM macros rest on their
+typical-only views and are estimates.
 
 .. list-table:: Sign-off and flat timing of the final levels, setup (slow) / hold (fast)
    :header-rows: 1
@@ -161,24 +159,24 @@ final views.
    * - func
      - +14.2 / +5.7
      - +104.0 / +5.9
-     - +14.3 / +4.2
-     - +14.2 / +4.2
+     - +21.5 / +4.8
+     - +14.3 / +5.6
    * - bist
      - +14.2 / +6.6
      - +104.0 / +5.9
-     - +14.3 / +4.2
-     - +14.2 / +4.2
+     - +21.5 / +4.8
+     - +14.3 / +5.6
    * - shift
      - +4,572.9 / +5.7
      - +4,573.9 / +5.9
-     - +5,403.7 / +4.2
-     - +5,385.0 / +4.2
+     - +5,390.0 / +4.8
+     - +5,395.5 / +5.6
 
 TNS is 0 in every mode at every level and in the flat run. Hold at the slow corner is at least
-+7.8 ps at every level and +22.1 ps flat. The top's worst hold endpoints are the lanes' AXI read
-data inputs, which the top's ECO round repaired from -21.0 ps with 116 buffers.
++7.8 ps at every level and +20.4 ps flat. The top's worst hold endpoints are the lanes' AXI read
+data inputs, which the top's ECO round repaired from -5.7 ps with 333 buffers.
 
-.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``), sixth pass
+.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``), seventh pass
    :header-rows: 1
 
    * - Level

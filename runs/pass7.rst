@@ -80,3 +80,53 @@ from the design repair, routed every net again on the kept guides and ended with
 Sign-off's extraction of the round (``--only parasitics,slack,electrical``) passes slack
 (setup +21.5 ps, hold +4.8 ps) and electrical, whose pending row was then removed, with those of
 macros, lvs and levels.
+
+The full run of the round (``signoff run signoff/rtu_top_eco.toml --record -j 3``, 7,556 s, 45.0 GB
+peak for the run's process tree by ``scripts/memory_sampler.sh``, beside the views and the flat
+timing for part of the time) gives SIGNOFF OPEN (``excerpts/pass7_top_eco_signoff.txt``)::
+
+   SIGNOFF OPEN rtu_top_eco (not signed off): 29 passed; open: mutants, goals; not applicable:
+   antenna, faults, record
+
+Setup is +21.5 ps (``u_table.alloc_taken`` to ``u_table.state[4][54]``), hold +4.8 ps at the fast
+corner (``axi1_rdata[144]`` to ``u_lane1/axi_rdata[144]``), and shift setup +5,390.0 ps (an output).
+The two open items are those of ``signoff/pending``: mutants 25 of 30 (83.3%) and 15 of 20 control
+mutants (75%), as in the sixth pass, and 980 steps per kilocycle per unit against 1,000.
+
+Two figures moved against the sixth pass without a change that was meant to move them. The power
+check gives 312.9 mW against 66.5 mW, which is the fourth pass's order (310.5 mW) again: the top's
+own instances draw 29.8 mW (the sum of ``power/instances.tsv``), so the sixth pass's figure left
+out most of the partitions' power. The static drop of the top is 1.36% on ``VDD`` and 1.59% on
+``VSS`` (8.6 and 10.0 mV, both worst at ``u_lane2``), against 0.72 and 0.74% in the sixth pass,
+still within the top's 2.0%. Neither cause was traced. With the lane's own drop the chip's worst
+path is 1.903% and 2.106% of the 3% (``scripts/check_targets.py``).
+
+Partitions
+----------
+
+``signoff run signoff/rtu_lane_eco.toml --release`` gives SIGNOFF PASS with 30 checks
+(``excerpts/release_rtu_lane_eco.txt``). The queue's first ``--release`` run failed its record
+check only: the scan inputs' setup cut of the fifth pass gave the queue 8 exceptions and 12
+excepted endpoints, against the 6 and 0 of its fourth-pass record. A full run with ``--record``
+renewed it (SIGNOFF PASS, 29 checks, ``excerpts/pass7_queue_eco_record.txt``), and ``--release``
+then passes with 30 checks (``excerpts/release_rtu_queue_eco.txt``).
+
+Flat timing, scan shift, views
+------------------------------
+
+``make flat-timing`` on sign-off's netlists and extraction of the final levels (``FLAT_JOBS=2``,
+``excerpts/pass7_flat_timing.txt``)::
+
+   mode   corner   WNS (ps)     TNS (ps)  hold (ps)  result
+   func   slow        14.3          0.0       20.4  PASS
+   func   fast       185.6          0.0        5.6  PASS
+   bist   slow        14.3          0.0       20.4  PASS
+   bist   fast       185.6          0.0        5.6  PASS
+   shift  slow      5395.5          0.0       20.4  PASS
+   shift  fast      5545.6          0.0        5.6  PASS
+
+``make scan-shift`` passes on all 85 chains of the final netlists: 12 of the lane, 6 of the queue
+and 67 of the top (``excerpts/pass7_scan_shift.txt``). The clock report of the top's round
+(``excerpts/pass7_clock_report.txt``) gives ``clk`` at the registers 370.2 to 449.3 ps at the slow
+corner (skew 79.1 ps) and ``csr_clk`` 75.7 to 77.5 ps. The views and their check are in
+``views.rst``, section Seventh pass.

@@ -565,9 +565,54 @@ Further ECO rounds on the fifth pass's lane and top, and the bench's mutant roun
      - 0 (router)
      - 
    * - rtu_top pass 6, built again from ``1_synth.odb`` on the lane's final LEF
-     - running to GDS at the end of the pass
+     - through the clock tree at the end of the pass; routed in the seventh pass (below)
      - 
      - 
      - 
      - 
      - 
+
+Seventh pass
+------------
+
+The top built again on the lane's final views, its ECO round with the slew-limit wire split, and
+the partitions' ``--release`` runs (``pass7.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - slew pins
+   * - rtu_lane, ``--release`` of the sixth pass's second ECO round
+     - SIGNOFF PASS (30 checks)
+     - +14.2
+     - +5.7
+     - 
+     - 0 (signoff drc)
+     - 0
+   * - rtu_queue, full run to renew the record, then ``--release``
+     - SIGNOFF PASS (29, then 30 checks)
+     - +104.0
+     - +5.9
+     - 
+     - 0 (signoff drc)
+     - 0
+   * - rtu_top pass 7, from ``1_synth.odb`` to GDS
+     - routed in 50.2 minutes at 8 threads to no violation; macros, lvs and clocks pass
+     - +12.2
+     - -5.7 (92 endpoints)
+     - 0
+     - 0 (router)
+     - 2
+   * - rtu_top pass 7, ECO round
+     - one wire-split buffer, 333 hold buffers, every net routed again, no violation
+     - +21.5
+     - +4.8
+     - 
+     - 0 (router)
+     - 0
