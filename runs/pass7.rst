@@ -130,3 +130,73 @@ and 67 of the top (``excerpts/pass7_scan_shift.txt``). The clock report of the t
 (``excerpts/pass7_clock_report.txt``) gives ``clk`` at the registers 370.2 to 449.3 ps at the slow
 corner (skew 79.1 ps) and ``csr_clk`` 75.7 to 77.5 ps. The views and their check are in
 ``views.rst``, section Seventh pass.
+
+Closure table
+-------------
+
+Sign-off's figures of the top, slow corner for setup and fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top, sixth pass (ECO round, old lane pins)
+     - top, seventh pass (before its ECO round)
+     - top, seventh pass (ECO round)
+   * - setup WNS, TNS (ps)
+     - +14.3, 0
+     - +12.2, 0
+     - +21.5, 0
+   * - hold WNS (ps)
+     - +4.2
+     - -5.7 (92 endpoints)
+     - +4.8
+   * - slew pins
+     - 4 (slow), 2 (typical, fast)
+     - 2 (slow)
+     - 0
+   * - clock checks
+     - pass
+     - pass
+     - pass
+   * - macros, lvs
+     - fail (897 pins moved, 207 nets open)
+     - pass
+     - pass
+   * - drc
+     - pass
+     - not run
+     - pass
+   * - IR drop, VDD and VSS (limit 2.0%)
+     - 0.72%, 0.74%
+     - not run
+     - 1.36%, 1.59%
+   * - mutants
+     - 83.3%
+     - not run
+     - 83.3%
+   * - throughput (steps per kilocycle per unit)
+     - 980
+     - not run
+     - 980
+   * - verdict
+     - FAIL (7 checks)
+     - PARTIAL (--only)
+     - OPEN (mutants, goals)
+
+Open
+----
+
+- Top mutants (83.3%) and throughput (980), as in ``signoff/pending``; both need RTL or bench work,
+  not layout.
+- The lane's routed utilization, 56.14% against the own check's 56.0%.
+- The rise of the top's static drop and power figure against the sixth pass, not traced.
+- ``--release`` on the top, and the release run ``make signoff`` from a clean checkout, were not run.
+
+Targets
+-------
+
+``make check-targets`` on the final databases (``excerpts/pass7_check_targets.txt``) passes every
+target but the lane's routed utilization (56.14%, unchanged since the sixth pass). SLVT is 9.0%,
+18.8% and 5.8% (9.3% for the chip), the chip's static drop is 1.903% on ``VDD`` and 2.106% on
+``VSS`` of the 3%, and the top's channels are at most 8.00 um.
