@@ -7,9 +7,9 @@ rounded box tests and send leaves to the triangle unit. It is built in ASAP7 at 
 levels (`rtu_top` with the ray store, one `rtu_queue` and four `rtu_lane`) with 35 SRAM macros,
 memory BIST and scan.
 
-<img src="runs/rtu_top_final_pass6.png" alt="rtu_top routed, sixth pass" width="300">
+<img src="runs/rtu_top_final_pass7.png" alt="rtu_top routed, seventh pass" width="300">
 
-*The routed `rtu_top` after its sixth-pass ECO round, with partitions and macros in red, flops in
+*The routed `rtu_top` after its seventh-pass ECO round, with partitions and macros in red, flops in
 green, logic in blue and buffers in orange.*
 
 The design is specified in [doc/specification.rst](doc/specification.rst) and its ports and
@@ -20,82 +20,79 @@ holds the review table, [doc/test_timing.rst](doc/test_timing.rst) the BIST and 
 
 ## Status
 
-The design is not signed off. `signoff run` gives SIGNOFF PASS on the two partitions: the lane's
-second ECO round (`signoff/rtu_lane_eco.toml`, sixth pass, e06384c) and the queue's ECO round
-(`signoff/rtu_queue_eco.toml`, fourth pass, 5601ac5). The top's sixth-pass ECO round meets setup,
-hold and every clock check, but it was routed to the lane pins of the fourth pass, which the lane's
-fifth-pass build moved, so its macros and lvs checks fail; four pins miss the slew limit and its
-mutants score 83.3%. Its full run (b4dfe66) passes 24 checks and fails seven: mutants, crossings
-(mended since), macros, lvs, electrical, levels (the lane's run folder had been emptied by a later
-run before the check read it) and goals (throughput). The top is being built again from its
-database on the lane's final views ([runs/pass6.rst](runs/pass6.rst)). Every miss stands in
-[signoff/pending](signoff/pending).
+The design is not signed off. `signoff run` gives SIGNOFF PASS on the two partitions, the lane's
+second ECO round (`signoff/rtu_lane_eco.toml`, e06384c) and the queue's ECO round
+(`signoff/rtu_queue_eco.toml`, a297af5), and both pass again with `--release`. The top, built again
+in the seventh pass on the lane's final views, gives SIGNOFF OPEN after its ECO round
+(`signoff/rtu_top_eco.toml`, ef0fedc): 29 checks pass, among them slack, electrical, clocks,
+macros, lvs, drc, ir and levels, and two are open in [signoff/pending](signoff/pending): mutants
+(83.3% against 85%) and the throughput goal (980 against 1,000 steps per kilocycle per unit).
 
-The figures are those of the sixth pass ([runs/pass6.rst](runs/pass6.rst)) where the row says so,
-and otherwise of the fourth pass ([runs/pass4.rst](runs/pass4.rst), RTL frozen at 201f729, with
-two timing restructures in the fifth pass, [runs/pass5.rst](runs/pass5.rst)). Where a row names
-several levels, its figures and commits are in the order lane, queue, top, then the flat or
-whole-chip figure. The commit column gives the commit that recorded the run. The kit gives the SRAM
-macros a typical view only, which every corner reads with a further 10% derate, so every timing
-figure that touches a macro is an estimate, and so are the top's and the flat figures on paths
-through the lanes' pins, since the top's wires end at the old pin positions.
+The figures are those of the seventh pass ([runs/pass7.rst](runs/pass7.rst)): the top built again
+on the lane's final views and its ECO round, the lane's second ECO round of the sixth pass
+([runs/pass6.rst](runs/pass6.rst)) and the queue's ECO round of the fourth pass
+([runs/pass4.rst](runs/pass4.rst), RTL frozen at 201f729, with two timing restructures in the
+fifth pass, [runs/pass5.rst](runs/pass5.rst)). Where a row names several levels, its figures and
+commits are in the order lane, queue, top, then the flat or whole-chip figure. The commit column
+gives the commit that recorded the run. The kit gives the SRAM macros a typical view only, which
+every corner reads with a further 10% derate, so every timing figure that touches a macro is an
+estimate.
 
 | target | measured | run | commit |
 |---|---|---|---|
-| setup at 937.5 MHz in func and bist, slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) | sixth pass: lane +14.2 ps, top +14.3 ps, flat +14.2 ps; fourth pass: queue +104.0 ps | signoff slack, `scripts/flat_timing.tcl` | e06384c, b4dfe66, e06384c; 5601ac5 |
-| hold at the slow and fast corners (10 ps uncertainty) | sixth pass: lane +5.7 ps, top +4.2 ps, flat +4.2 ps at the fast corner; fourth pass: queue +5.9 ps | signoff slack, `scripts/flat_timing.tcl` | e06384c, b4dfe66, e06384c; 5601ac5 |
-| scan shift at 100 MHz | sixth pass: setup lane +4,572.9 ps, top +5,403.7 ps, flat +5,385.0 ps, and the shift simulation passes on all 67 chains; fourth pass: queue +4,573.9 ps | signoff slack, `scripts/flat_timing.tcl`, `scripts/scan_shift/scan_shift.py` | e06384c, b4dfe66; 5601ac5 |
-| memory BIST at 937.5 MHz, March C- on all 35 macros, one full run simulated | bist slack as in the first row, bench run `bist` passes a full run, and the seven fault runs pass | signoff bench, `tb/run.sh` | e06384c, b4dfe66 |
-| port budgets 430 ps (shader, triangle unit), 530 ps (AXI4), 4 ns (register port) | fourth pass: top's worst setup by group +16.8 ps (shader inputs), +64.6 ps (triangle unit inputs), +192.8 ps (AXI4 inputs), +105.8 ps (worst output group) | `make views-check`, reference session | 2ee8b79 |
-| register port on an asynchronous 100 MHz clock | every crossing passes (the top's once the scan inputs are listed as static in func and bist: its full run failed 2 items before, `--only crossings` passes after) | signoff crossings | e06384c, 5601ac5, b4dfe66, 13c6bde |
-| sign-off slew, capacitance and clock limits | sixth pass: lane no miss (slowest clock pin 58.7 ps, limit 60), top 4 slew pins (386 ps at the slow corner) and every clock item met; fourth pass: queue no miss | signoff electrical, clocks | e06384c, b4dfe66; 5601ac5 |
-| utilization 56% in both partitions | sixth pass: lane 56.14%, over the check's 56.0% bound (a miss), queue 55.05% routed | `scripts/check_targets.py` | 4f0ed6f |
-| outlines frozen at RTL freeze (157.518 x 102.060, 84.132 x 93.420 and 323.244 x 373.410 um) | unchanged, die areas 16,076.3, 7,859.61 and 120,703 um2 | signoff record (`die_area_um2`) | e06384c, 5601ac5, b4dfe66 |
-| top channels at most 8 um | sixth pass: the store 7.97 um from the queue, every other at most 8.00 um | `scripts/check_targets.py` | 4f0ed6f |
-| SLVT at most 25% of cells | sixth pass: 9.0%, 18.8% and 5.7% routed, 9.3% for the chip | `scripts/check_targets.py` | 4f0ed6f |
-| layers M1 to M6 in the partitions, M7 at the top, M8 and M9 for power | signal wires up to M6 and M7 | `scripts/check_targets.py`, signoff routing | 4f0ed6f, b4dfe66 |
-| static IR drop 3% per rail (1.0% in a partition, 2.0% at the top) | VDD and VSS 0.54 and 0.52% (lane, sixth pass), 0.25 and 0.28% (queue), top 0.72 and 0.74% (sixth pass); chip 1.266 and 1.256% (sixth pass) | signoff ir, `scripts/check_targets.py` | e06384c, 5601ac5, b4dfe66, 4f0ed6f |
-| scan chains of at most 800 flops inside their partition | sixth pass: 12 chains of at most 522, 6 of at most 562 and 13 of at most 644 | `scripts/check_targets.py`, `scripts/scan_shift/scan_shift.py` | e06384c, 4f0ed6f |
-| requeue loop of at most 7 cycles without contention | queue table written in cycle 5 (median 5 over 6,672 exits) | `scripts/check_targets.py` | 4f0ed6f |
-| throughput lanes x units / 4 steps per cycle (1,000 per kilocycle for each unit) | 980 committed steps at one unit (a replayed attempt is not a step) | signoff goals, bench run `workload` | e06384c |
-| cells at first synthesis (sign-off limit 1.5 x 44,000, 38,000 and 92,000) | 40,467 (fifth pass), 26,742 and 47,370 | `synth_stat.txt`, signoff size | e06384c, efb0502 |
-| coverage 90% of lines and branches | sixth pass: lane 100/100%; fourth pass: 99.1/99.0% and 99.6/99.5% | signoff coverage | e06384c, 5601ac5, 36036ea |
-| mutants 85%, control mutants 70% | sixth pass: lane 90 and 90%, top 83.3 and 75%; fourth pass: queue 86.7 and 90% | signoff mutants | e06384c, b4dfe66, 5601ac5 |
-| DRC and LVS | lane and queue pass; top drc passes and lvs fails on the moved lane pins (drc samples windows, and lvs traces metal to the cells' pins because ASAP7 has no LVS deck) | signoff drc, lvs | e06384c, 5601ac5, b4dfe66 |
+| setup at 937.5 MHz in func and bist, slow corner (SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty) | lane +14.2 ps, queue +104.0 ps, top +21.5 ps, flat +14.3 ps | signoff slack, `scripts/flat_timing.tcl` | e06384c, a297af5, ef0fedc |
+| hold at the slow and fast corners (10 ps uncertainty) | lane +5.7 ps, queue +5.9 ps, top +4.8 ps, flat +5.6 ps at the fast corner | signoff slack, `scripts/flat_timing.tcl` | e06384c, a297af5, ef0fedc |
+| scan shift at 100 MHz | setup lane +4,572.9 ps, queue +4,573.9 ps, top +5,390.0 ps, flat +5,395.5 ps; the shift simulation passes on all 85 chains (12, 6 and 67) | signoff slack, `scripts/flat_timing.tcl`, `scripts/scan_shift/scan_shift.py` | e06384c, a297af5, ef0fedc |
+| memory BIST at 937.5 MHz, March C- on all 35 macros, one full run simulated | bist slack as in the first row, bench run `bist` passes a full run, and the seven fault runs pass | signoff bench, `tb/run.sh` | e06384c, ef0fedc |
+| port budgets 430 ps (shader, triangle unit), 530 ps (AXI4), 4 ns (register port) | top's worst setup by group +46.9 ps (shader inputs), +51.1 ps (triangle unit inputs), +225.4 ps (AXI4 inputs), +29.6 ps (worst output group, the test outputs) | `make views-check`, reference session | ab8fb39 |
+| register port on an asynchronous 100 MHz clock | every crossing passes | signoff crossings | e06384c, a297af5, ef0fedc |
+| sign-off slew, capacitance and clock limits | no miss at any level (the top's two slew pins were split by its ECO round) | signoff electrical, clocks | e06384c, a297af5, ef0fedc |
+| utilization 56% in both partitions | lane 56.14%, over the check's 56.0% bound (a miss), queue 55.05% routed | `scripts/check_targets.py` | b88b95b |
+| outlines frozen at RTL freeze (157.518 x 102.060, 84.132 x 93.420 and 323.244 x 373.410 um) | unchanged, die areas 16,076.3, 7,859.61 and 120,703 um2 | signoff record (`die_area_um2`) | e06384c, a297af5, ef0fedc |
+| top channels at most 8 um | the store 7.97 um from the queue, every other at most 8.00 um | `scripts/check_targets.py` | b88b95b |
+| SLVT at most 25% of cells | 9.0%, 18.8% and 5.8% routed, 9.3% for the chip | `scripts/check_targets.py` | b88b95b |
+| layers M1 to M6 in the partitions, M7 at the top, M8 and M9 for power | signal wires up to M6 and M7 | `scripts/check_targets.py`, signoff routing | b88b95b, ef0fedc |
+| static IR drop 3% per rail (1.0% in a partition, 2.0% at the top) | VDD and VSS 0.54 and 0.52% (lane), 0.25 and 0.28% (queue), 1.36 and 1.59% (top, partitions' currents included); chip 1.903 and 2.106% | signoff ir, `scripts/check_targets.py` | e06384c, a297af5, ef0fedc, b88b95b |
+| scan chains of at most 800 flops inside their partition | 12 chains of at most 522, 6 of at most 562 and 13 of at most 644 | `scripts/check_targets.py`, `scripts/scan_shift/scan_shift.py` | b88b95b |
+| requeue loop of at most 7 cycles without contention | queue table written in cycle 5 (median 5 over 6,672 exits) | `scripts/check_targets.py` | b88b95b |
+| throughput lanes x units / 4 steps per cycle (1,000 per kilocycle for each unit) | 980 committed steps at one unit (a replayed attempt is not a step) | signoff goals, bench run `workload` | ef0fedc |
+| cells at first synthesis (sign-off limit 1.5 x 44,000, 38,000 and 92,000) | 40,467, 26,739 and 52,314 | `synth_stat.txt`, signoff size | e06384c, a297af5, ef0fedc |
+| coverage 90% of lines and branches | lane 100/100%, queue 99.1/99.0%, top 99.7/99.5% | signoff coverage | e06384c, a297af5, ef0fedc |
+| mutants 85%, control mutants 70% | lane 90 and 90%, queue 86.7 and 90%, top 83.3 and 75% | signoff mutants | e06384c, a297af5, ef0fedc |
+| DRC and LVS | every level passes (drc samples windows, and lvs traces metal to the cells' pins because ASAP7 has no LVS deck) | signoff drc, lvs | e06384c, a297af5, ef0fedc |
 
 ### Closed
 
-- `signoff run` gives SIGNOFF PASS on the lane's ECO round (sixth pass, e06384c) and the queue's
-  (fourth pass, 5601ac5).
-- The fifth-pass top's two router shorts at the queue's east edge: an M7 track inside the queue.
-  M7 is now kept clear 1 um inside each partition's east and west edges, and the top's ECO round
-  routed without a violation ([runs/pass6_top_shorts.rst](runs/pass6_top_shorts.rst)).
-- The top's hold misses at the lanes' AXI inputs (-21.0 ps): 116 hold buffers in the ECO round.
-  Flat timing meets setup (+14.2 ps) and hold (+4.2 ps) in every mode.
-- The lane's last clock pin: a second ECO round moved it, and every clock item passes.
-- Lane mutants at 90%, from two new bench rounds. A bench hang that they brought in, seen only in
-  sign-off's gatesim of the routed lane, is fixed.
+- `signoff run` gives SIGNOFF PASS on the lane's ECO round (e06384c) and the queue's (a297af5),
+  and `--release` passes on both.
+- The top matches the lane's pins: built again from its synthesis database on the lane's final views,
+  it passes macros and lvs ([runs/pass7.rst](runs/pass7.rst)).
+- The top's slew misses: the ECO round now splits the nets whose extracted slew misses a limit, with a
+  buffer halfway to the far loads, and the top has no electrical miss.
+- The top's hold misses at the lanes' AXI inputs: 333 hold buffers in its ECO round. Flat timing meets
+  setup (+14.3 ps) and hold (+5.6 ps) in every mode.
+- The hand-off views are written from the final databases (`make views`), and the top's slow view
+  is timed at its ports against the routed top ([runs/views.rst](runs/views.rst)).
 - The scan shift passes on every chain of the final netlists.
+- CI took 1,361 s in a clean clone (a297af5, empty HOME).
 
 ### Open
 
 Each miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the open
 bench items are in [tb/README.rst](tb/README.rst).
 
-- The top was routed to the fourth pass's lane pins: 897 of 904 pins of the lane moved in its
-  fifth-pass build (median 2.8 um), so the top fails macros and lvs. It is being built again from
-  its database (`1_synth.odb`) on the lane's final views, then takes its ECO round and sign-off.
-- Four slew pins at the top (386 ps at the slow corner on `net19917`, which runs 74 um across the
-  state macros). The ECO round's design repair judges placement estimates and does not see them.
-  Its wire split is to pick the nets whose extracted load slew misses the limit.
 - The top's mutants at 83.3%: no test at the ports was found for the five survivors, and
   [tb/README.rst](tb/README.rst) gives the argument for each.
 - Throughput of 980 against 1,000: two RTL attempts at the idle causes broke the window's queue
   condition and were not adopted.
 - The lane's routed utilization is 56.14%, over the 56.0% that `scripts/check_targets.py` allows.
-  Every other target of that script passes on the sixth pass's databases.
-- `doc/integration.rst`'s figures and the hand-off views are from the fourth pass. The release run (`make signoff` from a clean checkout) has not been made: it needs more
-  time than one session gives.
+  Every other target of that script passes on the final databases.
+- The top's static drop rose from 0.72 and 0.74% (sixth pass) to 1.36 and 1.59% with the worst
+  point at `u_lane2`, still within the top's 2.0%; the top's power figure now includes the
+  partitions' (312.9 mW against 66.5 mW). The cause of the rise was not traced.
+- `signoff run signoff/rtu_top_eco.toml --release` was not run: with two items open it cannot pass.
+  The release run (`make signoff` from a clean checkout) has not been made: it needs more time than
+  one session gives.
 
 ## Using it
 
@@ -114,13 +111,15 @@ Python module in `$PYTHON_EXE` for the layout pictures.
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
 | `make own-check-cases` | runs those checks on inputs made to fail and expects each to fail |
 | `make views` | the hand-off views of every level (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode) under `build/views`, listed, failing on a missing or empty one (`flow/views.mk`, [doc/integration.rst](doc/integration.rst)). `make views-check` times the top's slow view at its ports. |
-| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`, `rtu_top`) | a scripted ECO round on the routed level (slew, setup and hold repair, clock pins moved off slow leaf wires) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; the lane takes a second round on sign-off's extraction of the first (`ECO_ROUNDS_LEVEL`) |
+| `make -f flow/flow.mk eco-rtu_lane` (also `rtu_queue`, `rtu_top`) | a scripted ECO round on the routed level (slew, setup and hold repair, nets split where the extracted slew misses a limit, clock pins moved off slow leaf wires) into the variant `eco`, judged by `signoff/LEVEL_eco.toml`; the lane takes a second round on sign-off's extraction of the first (`ECO_ROUNDS_LEVEL`) |
 | `make -f flow/flow.mk clock-report-LEVEL` | clock insertion delay and skew of a routed level, one corner a session (`CLOCK_REPORT_VARIANT`, default eco) |
 | `python3 -m model.scene` | regenerates the test scenes in `tests/cases/` |
 
 `build/` may be a link to a cache folder, and every result in it is rebuilt by `make`. The full
-`signoff run` of the top held 43.5 GB at 4 jobs (96.5 minutes) and the lane's 13.2 GB at 4 jobs
-(20.6 minutes), so `make signoff` runs the top at 3 jobs (`SIGNOFF_JOBS_LEVEL`). Note that `make -n
+`signoff run` of the top held 43.5 GB at 4 jobs (96.5 minutes, sixth pass) and 45.0 GB at 3 jobs
+(126 minutes, seventh pass, with the views and flat timing beside it for part of the run), and the
+lane's 13.2 GB at 4 jobs (20.6 minutes), so `make signoff` runs the top at 3 jobs
+(`SIGNOFF_JOBS_LEVEL`) and nothing else should run beside it on a 48 GB machine. Note that `make -n
 signoff` runs sign-off, because its recipe calls make.
 
 ## Layout
