@@ -74,7 +74,7 @@ estimate.
 - The hand-off views are written from the final databases (`make views`), and the top's slow view
   is timed at its ports against the routed top ([runs/views.rst](runs/views.rst)).
 - The scan shift passes on every chain of the final netlists.
-- CI took 1,361 s in a clean clone (a297af5, empty HOME).
+- CI took 1,265 s in a clean clone of 3932c9f (empty HOME, `CI_JOBS=3`, `CI_MUTANT_JOBS=4`).
 
 ### Open
 
