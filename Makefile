@@ -112,20 +112,68 @@ design-files:
 # every level to GDS and sign-off, partitions first, then the project's own scripts
 # Each level then takes an ECO round on sign-off's parasitics, judged by its _eco configuration.
 # The top is built on the partitions' views and GDS from their ECO rounds.
+# The release run: each level to GDS, its sign-off run, its ECO round on sign-off's extraction and the
+# sign-off run of the round, then the own checks. The partitions run side by side (their flows take 8
+# and 4 threads), and the top's flow starts when both partitions' rounds are done. The top's two
+# sign-off runs (45.0 GB at 3 jobs) wait until no other run is left. A step that finishes leaves a
+# stamp in build/release/ with its seconds, and a sign-off run the verdict, so a stopped run goes on
+# from the first unfinished step; make release-clean forgets the stamps. memory.log samples the
+# machine's used memory every 30 seconds while the run goes on.
+RELEASE_DIR := build/release
+RELEASE_STEPS := $(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level)_eco.signoff)
+release_jobs = $(SIGNOFF_JOBS_$(patsubst %_eco,%,$(1)))
+
 signoff:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  echo "== $$level: flow to GDS"; \
-	  $(MAKE) --no-print-directory final-$$level || { status=1; continue; }; \
-	  echo "== $$level: signoff"; \
-	  jobs=$$(printf '%s\n' $(foreach name,$(LEVELS),$(name):$(SIGNOFF_JOBS_$(name))) | sed -n "s/^$$level://p"); \
-	  $(SIGNOFF) run signoff/$$level.toml -j $$jobs || status=1; \
-	  echo "== $$level: ECO round on the routed level"; \
-	  $(MAKE) --no-print-directory eco-$$level ECO_SPEF=build/signoff/$$level/parasitics || { status=1; continue; }; \
-	  $(SIGNOFF) run signoff/$${level}_eco.toml -j $$jobs || status=1; \
-	done; \
+	@mkdir -p $(RELEASE_DIR)
+	@( while :; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')" >> $(RELEASE_DIR)/memory.log; \
+	   sleep 30; done ) & sampler=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 $(RELEASE_STEPS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	kill $$sampler; \
+	$(MAKE) --no-print-directory release-summary || status=1; \
 	exit $$status
+
+# verdicts and seconds of every step, and the peak of memory.log; fails when a step is missing or a
+# sign-off run failed
+release-summary:
+	@status=0; \
+	for level in $(LEVELS); do for step in $$level.flow $$level.signoff $$level.eco $${level}_eco.signoff; do \
+	  if [ -f $(RELEASE_DIR)/$$step ]; then echo "$$step: $$(tr '\n' ' ' < $(RELEASE_DIR)/$$step)"; \
+	  else echo "$$step: not done"; status=1; fi; \
+	done; done; \
+	if grep -l -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' $(RELEASE_DIR)/*.signoff 2> /dev/null; then status=1; fi; \
+	awk 'NF == 2 && $$2 > peak {peak = $$2} END {if (NR) printf "peak used memory %.1f GB\n", peak / 1024}' \
+	  $(RELEASE_DIR)/memory.log 2> /dev/null; \
+	exit $$status
+
+release-clean:
+	rm -f $(RELEASE_DIR)/*.flow $(RELEASE_DIR)/*.signoff $(RELEASE_DIR)/*.eco
+
+$(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level).flow): $(RELEASE_DIR)/%.flow:
+	@mkdir -p $(@D)
+	@echo "== $*: flow to GDS"
+	@start=$$(date +%s); $(MAKE) --no-print-directory final-$* && \
+	  echo "seconds $$(( $$(date +%s) - start ))" > $@
+
+# a finished run leaves its verdict, whatever it is; a run that ends without one is done again
+$(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level).signoff $(RELEASE_DIR)/$(level)_eco.signoff): $(RELEASE_DIR)/%.signoff:
+	@echo "== $*: signoff run signoff/$*.toml -j $(call release_jobs,$*)"
+	@start=$$(date +%s); $(SIGNOFF) run signoff/$*.toml -j $(call release_jobs,$*) > $(RELEASE_DIR)/$*.log 2>&1; \
+	verdict=$$(tail -n 1 $(RELEASE_DIR)/$*.log); echo "$*: $$verdict"; \
+	case "$$verdict" in SIGNOFF\ *) printf 'seconds %s\nverdict %s\n' "$$(( $$(date +%s) - start ))" "$$verdict" > $@ ;; \
+	  *) exit 1 ;; esac
+
+$(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level).eco): $(RELEASE_DIR)/%.eco:
+	@echo "== $*: ECO round on the routed level"
+	@start=$$(date +%s); $(MAKE) --no-print-directory eco-$* ECO_SPEF=build/signoff/$*/parasitics && \
+	  echo "seconds $$(( $$(date +%s) - start ))" > $@
+
+$(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level).signoff): $(RELEASE_DIR)/%.signoff: $(RELEASE_DIR)/%.flow
+$(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level).eco): $(RELEASE_DIR)/%.eco: $(RELEASE_DIR)/%.signoff
+$(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level)_eco.signoff): $(RELEASE_DIR)/%_eco.signoff: $(RELEASE_DIR)/%.eco
+$(RELEASE_DIR)/rtu_top.flow: $(RELEASE_DIR)/rtu_lane.eco $(RELEASE_DIR)/rtu_queue.eco
+$(RELEASE_DIR)/rtu_top.signoff: | $(RELEASE_DIR)/rtu_lane_eco.signoff $(RELEASE_DIR)/rtu_queue_eco.signoff
 
 # own checks of the routed levels
 SIGNOFF_SCRIPTS := $(foreach level,$(LEVELS),floorplan-final-$(level)) flat-timing scan-shift check-targets
@@ -157,7 +205,7 @@ $(filter floorplan-final-%,$(SIGNOFF_SCRIPTS)): floorplan-final-%:
 	$(PYTHON) scripts/check_floorplan.py $* --routed --odb $(call level_results,$*)/6_final.odb
 
 .PHONY: ci ci-all ci-lane ci-design ci-coverage ci-mutants ci-place ci-early ci-floorplan ci-checks ci-tests ci-tests-model
-.PHONY: $(foreach test,$(UNIT_TESTS),ci-tests-$(test)) design-files signoff signoff-scripts
+.PHONY: $(foreach test,$(UNIT_TESTS),ci-tests-$(test)) design-files signoff signoff-scripts release-summary release-clean
 .PHONY: flat-timing scan-shift check-targets own-check-cases
 .PHONY: $(foreach level,$(LEVELS),ci-design-$(level) ci-coverage-$(level) ci-early-$(level) floorplan-final-$(level))
 .PHONY: $(foreach mode,$(CHECK_SDC),ci-place-$(mode))

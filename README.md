@@ -107,7 +107,7 @@ Python module in `$PYTHON_EXE` for the layout pictures.
 | `tb/run.sh`, `tb/queue/run.sh` | build the top-level or the queue partition's testbench and run all its runs |
 | `make place-rtu_lane` (also `rtu_queue`) | the flow through placement, results under `build/LEVEL/` |
 | `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS, for the top after it writes the partitions' views from their routed databases |
-| `make signoff` | every level to GDS, a full `signoff run` on each, an ECO round on each partition with its own run, then the own checks below (hours) |
+| `make signoff` | the release run: every level to GDS, a full `signoff run` on each, an ECO round on each level with its own run, then the own checks below (hours). The partitions run side by side and the top after them; each finished step leaves a stamp with its seconds and verdict in `build/release/`, so a stopped run goes on from the first unfinished step (`make release-summary` lists them, `make release-clean` forgets them) |
 | `make flat-timing scan-shift check-targets` | the project's own checks of the routed levels: flat timing across the hierarchy, a scan shift through every chain, and the targets that `signoff` does not measure |
 | `make own-check-cases` | runs those checks on inputs made to fail and expects each to fail |
 | `make views` | the hand-off views of every level (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of every mode) under `build/views`, listed, failing on a missing or empty one (`flow/views.mk`, [doc/integration.rst](doc/integration.rst)). `make views-check` times the top's slow view at its ports. |
