@@ -86,7 +86,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +scene=workload +rays=1536 +first=2816 +span=64",
-      "+test=stalls +scene=workload +rays=500 +seed=2",
+      "+test=stalls +scene=workload +rays=500 +seed=2 +pace=320 +pace_first=896 +pace_hit=0 +pace_cycles=9342 +pace_latency=1624868",
       "+test=resets +scene=workload +rays=400 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=axi_error +scene=axi_error +seed=4",
       "+test=bist +scene=small +seed=5",

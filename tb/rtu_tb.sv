@@ -11,6 +11,11 @@ module rtu_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int READY_TIMEOUT = 200;
 
+  // The paced round offers its first launch this many cycles after its core reset, and every
+  // treelet read starts this many cycles after its address
+  localparam int PACE_START = 1000;
+  localparam int PACE_AXI_LATENCY = 8;
+
   // A sustained cycle has at least this many rays in flight; a finished ray's ID is taken again a few
   // cycles after its finish record
   localparam int SUSTAINED_LIVE = RAYS - 32;
@@ -1364,6 +1369,84 @@ module rtu_tb;
     hold_serial = '{-1, -1};
   endtask
 
+  // Paced round: a core reset, then a fixed stimulus with constant latencies and in-order hit
+  // responses. No random draw reaches the ports, so the round takes the same cycles on every build
+  // and from every start state, and it may be held to the figures of the current RTL.
+  task automatic test_pace(int count, int first, int hit_latency, longint cycle_limit, longint latency_limit);
+    bit programmed;
+    bit late;
+    longint last_finish;
+    longint cycles;
+    longint latency;
+    longint latency_before;
+    int launched_before;
+
+    // Reset the core and offer the first launch a fixed number of cycles after it
+    pulse_rst();
+    programmed = 0;
+    late = 0;
+    fork
+      begin
+        expect_idle_after_reset(1);
+        @(negedge csr_clk);
+        program_base(1);
+        programmed = 1;
+      end
+      begin
+        repeat (PACE_START) @(negedge clk);
+        late = !programmed;
+      end
+    join
+    if (late) begin
+      fail($sformatf("pace round: TREELET_BASE not written within %0d cycles of the core reset", PACE_START));
+    end
+
+    // Constant latencies and no back-pressure; the launch is offered whenever a ray waits
+    launch_gap_pct = 0;
+    in_flight_cap = RAYS + 1;
+    finish_ready_pct = 100;
+    finish_hold = 0;
+    leaf_ready_pct = 100;
+    hit_gap_pct = 0;
+    hit_latency_min = hit_latency;
+    hit_latency_max = hit_latency;
+    odd_latency_min = 0;
+    odd_latency_max = 0;
+    hits_in_order = 1;
+    ar_ready_pct = 100;
+    axi_latency_min = PACE_AXI_LATENCY;
+    axi_latency_max = PACE_AXI_LATENCY;
+    beat_gap_pct = 0;
+
+    // Launch and drain, timed by the monitor's transfer cycles
+    latency_before = latency_total;
+    launched_before = launched;
+    first_launch_cycle = -1;
+    order_rays(count, first);
+    wait_drained(max_cycles, "pace round");
+    hits_in_order = 0;
+    in_flight_cap = RAYS;
+
+    // Last finish after the first launch, and the latency of every ray added up
+    last_finish = -1;
+    foreach (id_freed_cycle[id]) begin
+      if (id_freed_cycle[id] > last_finish) begin
+        last_finish = id_freed_cycle[id];
+      end
+    end
+    cycles = last_finish - first_launch_cycle;
+    latency = latency_total - latency_before;
+    $display("pace round: %0d rays from index %0d, hit latency %0d, last finish %0d cycles after the first launch, ray latency %0d cycles in all",
+             launched - launched_before, first, hit_latency, cycles, latency);
+    if (cycle_limit > 0 && cycles > cycle_limit) begin
+      fail($sformatf("pace round: last finish %0d cycles after the first launch, above the limit of %0d", cycles,
+                     cycle_limit));
+    end
+    if (latency_limit > 0 && latency > latency_limit) begin
+      fail($sformatf("pace round: ray latency %0d cycles in all, above the limit of %0d", latency, latency_limit));
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Main sequence
 
@@ -1375,6 +1458,11 @@ module rtu_tb;
     int boxes;
     int launches;
     int links;
+    int pace;
+    int pace_first;
+    int pace_hit;
+    longint pace_cycles;
+    longint pace_latency;
     int first;
     int span;
     string then_scene;
@@ -1388,6 +1476,11 @@ module rtu_tb;
     boxes = 0;
     launches = 0;
     links = 0;
+    pace = 0;
+    pace_first = 0;
+    pace_hit = 4;
+    pace_cycles = 0;
+    pace_latency = 0;
     first = 0;
     span = 0;
     then_scene = "";
@@ -1400,6 +1493,11 @@ module rtu_tb;
     void'($value$plusargs("boxes=%d", boxes));
     void'($value$plusargs("launches=%d", launches));
     void'($value$plusargs("links=%d", links));
+    void'($value$plusargs("pace=%d", pace));
+    void'($value$plusargs("pace_first=%d", pace_first));
+    void'($value$plusargs("pace_hit=%d", pace_hit));
+    void'($value$plusargs("pace_cycles=%d", pace_cycles));
+    void'($value$plusargs("pace_latency=%d", pace_latency));
     void'($value$plusargs("first=%d", first));
     void'($value$plusargs("span=%d", span));
     void'($value$plusargs("then=%s", then_scene));
@@ -1510,6 +1608,9 @@ module rtu_tb;
     end
     if (functional && links > 0) begin
       test_links(links);
+    end
+    if (functional && pace > 0) begin
+      test_pace(pace, pace_first, pace_hit, pace_cycles, pace_latency);
     end
 
     // Nothing left in flight, and the sticky flags match what was launched

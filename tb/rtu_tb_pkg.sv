@@ -75,6 +75,9 @@ package rtu_tb_pkg;
   // No hit response is sent while set
   bit hits_held = 0;
 
+  // Matured hit responses leave oldest first while set, else in random order
+  bit hits_in_order = 0;
+
   // The first hit response of each of these launches (by serial) waits until the test releases it
   int hold_serial [2] = '{-1, -1};
   bit hold_taken [2] = '{0, 0};
@@ -1400,6 +1403,8 @@ package rtu_tb_pkg;
   int hit_responses = 0;
   int leaf_repeats = 0;
   int rays_repeating = 0;
+  longint latency_total = 0;
+  longint first_launch_cycle = -1;
   bit axi_error_allowed = 0;
 
   // Every ray of the scene visits one treelet once, so a ray of a failed load makes no leaf record
@@ -1469,6 +1474,9 @@ package rtu_tb_pkg;
     id_serial[id] = serial;
     id_seq[id] = next_seq;
     id_launch_cycle[id] = when;
+    if (first_launch_cycle < 0) begin
+      first_launch_cycle = when;
+    end
     id_outstanding[id] = 0;
     id_leaves[id] = 0;
     id_repeated[id] = 0;
@@ -1649,6 +1657,7 @@ package rtu_tb_pkg;
     end
     id_live[id] = 0;
     id_freed_cycle[id] = when;
+    latency_total += when - id_launch_cycle[id];
     live_count--;
     finished++;
   endfunction

@@ -110,7 +110,7 @@ module rtu_tb_triangle
           end
         end
         if (ready_count > 0 && $urandom_range(99) >= hit_gap_pct) begin
-          pick = $urandom_range(ready_count - 1);
+          pick = hits_in_order ? 0 : $urandom_range(ready_count - 1);
           foreach (responses[i]) begin
             if (matured(responses[i])) begin
               if (pick == 0) begin
