@@ -61,7 +61,7 @@ estimate.
 | throughput lanes x units / 4 steps per cycle (1,000 per kilocycle for each unit) | 980 committed steps at one unit (a replayed attempt is not a step) | signoff goals, bench run `workload` | ef0fedc |
 | cells at first synthesis (sign-off limit 1.5 x 44,000, 38,000 and 92,000) | 40,467, 26,739 and 52,314 | `synth_stat.txt`, signoff size | e06384c, a297af5, ef0fedc |
 | coverage 90% of lines and branches | lane 100/100%, queue 99.1/99.0%, top 99.7/99.5% | signoff coverage | e06384c, a297af5, ef0fedc |
-| mutants 85%, control mutants 70% | lane 90 and 90%, queue 86.7 and 90%, top 90 and 80% (`--only mutants` with the paced round, its proof of the survivors killed for memory) | signoff mutants | e06384c, a297af5, MUTCOMMIT |
+| mutants 85%, control mutants 70% | lane 90 and 90%, queue 86.7 and 90%, top 90 and 80% (`--only mutants` with the paced round, its proof of the survivors killed for memory) | signoff mutants | e06384c, a297af5, aa8593f |
 | DRC and LVS | every level passes (drc samples windows, and lvs traces metal to the cells' pins because ASAP7 has no LVS deck) | signoff drc, lvs | e06384c, a297af5, ef0fedc |
 
 ### Closed
