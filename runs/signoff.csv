@@ -38,25 +38,18 @@ rtu_lane_eco,setup_slack_ns,0.014211
 rtu_lane_eco,synth_cells,40467
 rtu_lane_eco,timed_endpoints,41135
 rtu_lane_eco,wire_length_um,306099
-rtu_queue,bench_box_units,2
-rtu_queue,bench_cycles,22976
-rtu_queue,bench_node_steps_per_kcycle,1495
-rtu_queue,bench_steps_per_visit,5.36
-rtu_queue,bench_sustained_end_ns,18107
-rtu_queue,bench_sustained_start_ns,11477
-rtu_queue,bench_treelet_loads,261
-rtu_queue,cell_area_um2,3596.62
+rtu_queue,cell_area_um2,3539.46
 rtu_queue,core_area_um2,7480.76
 rtu_queue,die_area_um2,7859.61
-rtu_queue,excepted_endpoints,0
-rtu_queue,exceptions,6
-rtu_queue,hold_slack_ns,0.00701
+rtu_queue,excepted_endpoints,12
+rtu_queue,exceptions,8
+rtu_queue,hold_slack_ns,0.005919
 rtu_queue,period_ns,1.0667
-rtu_queue,power_mw,22.0337
-rtu_queue,setup_slack_ns,0.115172
-rtu_queue,synth_cells,27102
-rtu_queue,timed_endpoints,20867
-rtu_queue,wire_length_um,196295
+rtu_queue,power_mw,22.6484
+rtu_queue,setup_slack_ns,0.104051
+rtu_queue,synth_cells,26739
+rtu_queue,timed_endpoints,20861
+rtu_queue,wire_length_um,177611
 rtu_queue_eco,cell_area_um2,3539.46
 rtu_queue_eco,core_area_um2,7480.76
 rtu_queue_eco,die_area_um2,7859.61
