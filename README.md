@@ -88,8 +88,10 @@ bench items are in [tb/README.rst](tb/README.rst).
   survivors was killed for memory; no full run of the top has been made with the paced round yet.
   The round holds run stalls to the current RTL's cycle figures, which catch two timing-only survivors
   on this stimulus only ([tb/README.rst](tb/README.rst)).
-- Throughput of 980 against 1,000: two RTL attempts at the idle causes broke the window's queue
-  condition and were not adopted.
+- Throughput of 980 against 1,000. Two RTL attempts at the idle causes broke the window's queue
+  condition. A third removed every replay and reached 999, but adds about 2,650 cells to a lane
+  whose outline is frozen at 56% and doubles run hitstorm's cycles, and was not adopted
+  ([runs/throughput_attempt3.rst](runs/throughput_attempt3.rst)).
 - The lane's routed utilization is 56.14%, over the 56.0% that `scripts/check_targets.py` allows.
   Every other target of that script passes on the final databases.
 - The top's static drop rose from 0.72 and 0.74% (sixth pass) to 1.36 and 1.59% with the worst
