@@ -157,10 +157,12 @@ $(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level).flow): $(RELEASE_DIR)/%.flow:
 	  echo "seconds $$(( $$(date +%s) - start ))" > $@
 
 # a finished run leaves its verdict, whatever it is; a run that ends without one is done again
+# The configuration comes from the target's name: the ECO runs' prerequisite rule below gives $* the
+# level's name alone.
 $(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level).signoff $(RELEASE_DIR)/$(level)_eco.signoff): $(RELEASE_DIR)/%.signoff:
-	@echo "== $*: signoff run signoff/$*.toml -j $(call release_jobs,$*)"
-	@start=$$(date +%s); $(SIGNOFF) run signoff/$*.toml -j $(call release_jobs,$*) > $(RELEASE_DIR)/$*.log 2>&1; \
-	verdict=$$(tail -n 1 $(RELEASE_DIR)/$*.log); echo "$*: $$verdict"; \
+	@config=$(basename $(@F)); echo "== $$config: signoff run signoff/$$config.toml -j $(call release_jobs,$(basename $(@F)))"; \
+	start=$$(date +%s); $(SIGNOFF) run signoff/$$config.toml -j $(call release_jobs,$(basename $(@F))) > $(RELEASE_DIR)/$$config.log 2>&1; \
+	verdict=$$(tail -n 1 $(RELEASE_DIR)/$$config.log); echo "$$config: $$verdict"; \
 	case "$$verdict" in SIGNOFF\ *) printf 'seconds %s\nverdict %s\n' "$$(( $$(date +%s) - start ))" "$$verdict" > $@ ;; \
 	  *) exit 1 ;; esac
 
