@@ -1,23 +1,24 @@
 name,figure,value
-rtu_lane,bench_box_units,2
-rtu_lane,bench_cycles,22976
-rtu_lane,bench_node_steps_per_kcycle,1495
+rtu_lane,bench_box_units,1
+rtu_lane,bench_cycles,57882
+rtu_lane,bench_node_steps_per_kcycle,980
 rtu_lane,bench_steps_per_visit,5.36
-rtu_lane,bench_sustained_end_ns,18107
-rtu_lane,bench_sustained_start_ns,11477
-rtu_lane,bench_treelet_loads,261
-rtu_lane,cell_area_um2,8953.08
-rtu_lane,core_area_um2,20470
-rtu_lane,die_area_um2,21094.8
-rtu_lane,excepted_endpoints,0
-rtu_lane,exceptions,6
-rtu_lane,hold_slack_ns,0.001292
+rtu_lane,bench_sustained_end_ns,46263
+rtu_lane,bench_sustained_start_ns,7063
+rtu_lane,bench_treelet_loads,267
+rtu_lane,bench_window_cycles,36773
+rtu_lane,cell_area_um2,6246.29
+rtu_lane,core_area_um2,15520.3
+rtu_lane,die_area_um2,16076.3
+rtu_lane,excepted_endpoints,24
+rtu_lane,exceptions,8
+rtu_lane,hold_slack_ns,-0.005677
 rtu_lane,period_ns,1.0667
-rtu_lane,power_mw,68.6633
-rtu_lane,setup_slack_ns,-0.020361
-rtu_lane,synth_cells,60410
-rtu_lane,timed_endpoints,54719
-rtu_lane,wire_length_um,374451
+rtu_lane,power_mw,61.621
+rtu_lane,setup_slack_ns,0.014204
+rtu_lane,synth_cells,40467
+rtu_lane,timed_endpoints,41135
+rtu_lane,wire_length_um,306146
 rtu_lane_eco,bench_box_units,1
 rtu_lane_eco,bench_cycles,57882
 rtu_lane_eco,bench_node_steps_per_kcycle,980
