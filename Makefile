@@ -118,14 +118,17 @@ design-files:
 # sign-off runs (45.0 GB at 3 jobs) wait until no other run is left. A step that finishes leaves a
 # stamp in build/release/ with its seconds, and a sign-off run the verdict, so a stopped run goes on
 # from the first unfinished step; make release-clean forgets the stamps. memory.log samples the
-# machine's used memory every 30 seconds while the run goes on.
+# machine's used memory and the resident memory of the run's own processes (MB) every 30 seconds.
 RELEASE_DIR := build/release
 RELEASE_STEPS := $(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level)_eco.signoff)
 release_jobs = $(SIGNOFF_JOBS_$(patsubst %_eco,%,$(1)))
 
 signoff:
 	@mkdir -p $(RELEASE_DIR)
-	@( while :; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')" >> $(RELEASE_DIR)/memory.log; \
+	@( while :; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}') $$(ps -eo pid=,ppid=,rss= | \
+	     awk -v root=$$PPID '{parent[$$1] = $$2; rss[$$1] = $$3} END {for (pid in parent) {up = pid; \
+	     while ((up in parent) && up != root && up > 1) up = parent[up]; if (up == root) sum += rss[pid]} \
+	     printf "%d", sum / 1024}')" >> $(RELEASE_DIR)/memory.log; \
 	   sleep 30; done ) & sampler=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 $(RELEASE_STEPS) || status=1; \
@@ -143,7 +146,8 @@ release-summary:
 	  else echo "$$step: not done"; status=1; fi; \
 	done; done; \
 	if grep -l -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' $(RELEASE_DIR)/*.signoff 2> /dev/null; then status=1; fi; \
-	awk 'NF == 2 && $$2 > peak {peak = $$2} END {if (NR) printf "peak used memory %.1f GB\n", peak / 1024}' \
+	awk '$$2 > used {used = $$2} NF == 3 && $$3 > own {own = $$3} \
+	  END {if (NR) printf "peak memory: machine %.1f GB, the run'"'"'s processes %.1f GB\n", used / 1024, own / 1024}' \
 	  $(RELEASE_DIR)/memory.log 2> /dev/null; \
 	exit $$status
 
