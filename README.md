@@ -61,7 +61,7 @@ estimate.
 | throughput lanes x units / 4 steps per cycle (1,000 per kilocycle for each unit) | 980 committed steps at one unit (a replayed attempt is not a step) | signoff goals, bench run `workload` | ef0fedc |
 | cells at first synthesis (sign-off limit 1.5 x 44,000, 38,000 and 92,000) | 40,467, 26,739 and 52,314 | `synth_stat.txt`, signoff size | e06384c, a297af5, ef0fedc |
 | coverage 90% of lines and branches | lane 100/100%, queue 99.1/99.0%, top 99.7/99.5% | signoff coverage | e06384c, a297af5, ef0fedc |
-| mutants 85%, control mutants 70% | lane 90 and 90%, queue 86.7 and 90%, top 90 and 80% (`--only mutants` with the paced round, its proof of the survivors killed for memory) | signoff mutants | e06384c, a297af5, aa8593f |
+| mutants 85%, control mutants 70% | lane 90 and 90%, queue 86.7 and 90%, top 90 and 80% (with the paced round of run stalls: CI's mutants check in a clean clone of e8b2ace, its proof of the 7 survivors complete) | signoff mutants | e06384c, a297af5, e8b2ace |
 | DRC and LVS | every level passes (drc samples windows, and lvs traces metal to the cells' pins because ASAP7 has no LVS deck) | signoff drc, lvs | e06384c, a297af5, ef0fedc |
 
 ### Closed
@@ -77,15 +77,16 @@ estimate.
 - The hand-off views are written from the final databases (`make views`), and the top's slow view
   is timed at its ports against the routed top ([runs/views.rst](runs/views.rst)).
 - The scan shift passes on every chain of the final netlists.
-- CI took 1,265 s in a clean clone of 3932c9f (empty HOME, `CI_JOBS=3`, `CI_MUTANT_JOBS=4`).
+- CI took 1,172 s in a clean clone of e8b2ace (empty HOME, `CI_JOBS=3`, `CI_MUTANT_JOBS=4`), beside the
+  release run's ECO round.
 
 ### Open
 
 Each miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the open
 bench items are in [tb/README.rst](tb/README.rst).
 
-- The top's mutant figure of 90% comes from a run of the mutants check alone, whose proof of the
-  survivors was killed for memory; no full run of the top has been made with the paced round yet.
+- The top's mutant figure of 90% comes from the mutants check alone (CI); no full run of the top
+  has been made with the paced round yet.
   The round holds run stalls to the current RTL's cycle figures, which catch two timing-only survivors
   on this stimulus only ([tb/README.rst](tb/README.rst)).
 - Throughput of 980 against 1,000. Two RTL attempts at the idle causes broke the window's queue
