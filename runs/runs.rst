@@ -616,3 +616,67 @@ the partitions' ``--release`` runs (``pass7.rst``).
      - 
      - 0 (router)
      - 0
+
+Release run and the eighth pass
+-------------------------------
+
+The release run ``make signoff`` from a clean checkout (``release.rst``), the base records of the
+partitions renewed from its builds, the bench's paced round for the top's mutants, the third
+throughput attempt (``throughput_attempt3.rst``) and a trial of delay cells for the lane's hold
+repair (``lane_hold_cells.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - slew pins
+   * - release run, rtu_lane and rtu_queue base configurations
+     - routed to GDS side by side; sign-off fails on the old records only (and the queue's 3 clock
+       pins before its ECO round); records renewed with ``--record`` from these builds
+     - +14.2, +104.1
+     - -5.7, +5.9
+     - 0
+     - 0 (router)
+     - 0
+   * - release run, rtu_lane and rtu_queue ECO configurations
+     - SIGNOFF PASS (30 checks each), every recorded figure equal to the records; ``--release``
+       passes on both builds
+     - +14.2, +104.0
+     - +5.7, +5.9
+     - 
+     - 0 (signoff drc)
+     - 0
+   * - release run, rtu_top flow to GDS
+     - routed to no violation, wire length 869,332 um, the same at every router iteration as the
+       seventh pass's build
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+   * - rtu_top mutants with the paced round (CI, e8b2ace)
+     - 27 of 30 and 16 of 20 control mutants, proof complete
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - throughput, third RTL attempt (branch ``throughput-attempt-3``)
+     - bench only: 999 with seeds 1 to 3, no replay; not adopted
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rtu_lane, delay cells for hold repair, from ``3_place.odb``
+     - global route only: 55.17% utilization against 56.14%; not adopted
+     - +0.1 (estimate)
+     - met at 10 ps
+     - 
+     - 
+     - 

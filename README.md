@@ -22,24 +22,26 @@ holds the review table, [doc/test_timing.rst](doc/test_timing.rst) the BIST and 
 
 The design is not signed off. `signoff run` gives SIGNOFF PASS on the two partitions, the lane's
 second ECO round (`signoff/rtu_lane_eco.toml`, e06384c) and the queue's ECO round
-(`signoff/rtu_queue_eco.toml`, a297af5), and both pass again with `--release`. The top, built again
-in the seventh pass on the lane's final views, gives SIGNOFF OPEN after its ECO round
-(`signoff/rtu_top_eco.toml`, ef0fedc): 29 checks pass, among them slack, electrical, clocks,
-macros, lvs, drc, ir and levels, and two were open in that run: mutants (83.3% against 85%) and
-the throughput goal (980 against 1,000 steps per kilocycle per unit). A paced round added to bench
-run stalls since then catches 27 of 30 mutants (90%) and 16 of 20 control mutants (80%) in
-`signoff run signoff/rtu_top.toml --only mutants`, so the throughput goal is the one item left in
-[signoff/pending](signoff/pending) for the top's ECO round.
+(`signoff/rtu_queue_eco.toml`, a297af5), and both pass again with `--release`. The release run from
+a clean checkout rebuilt both partitions with every recorded figure unchanged and gave SIGNOFF PASS
+on both again ([runs/release.rst](runs/release.rst)). The top, built again in the seventh pass on
+the lane's final views, gave SIGNOFF OPEN after its ECO round (`signoff/rtu_top_eco.toml`, ef0fedc):
+29 checks passed, among them slack, electrical, clocks, macros, lvs, drc, ir and levels, and two
+were open, mutants (83.3% against 85%) and the throughput goal (980 against 1,000 steps per
+kilocycle per unit). A paced round added to bench run stalls since then catches 27 of 30 mutants
+(90%) and 16 of 20 control mutants (80%), so the throughput goal is the one item left in
+[signoff/pending](signoff/pending) for the top's ECO round. The release run is rebuilding the top,
+and its full runs of the top are still to come.
 
 The figures are those of the seventh pass ([runs/pass7.rst](runs/pass7.rst)): the top built again
 on the lane's final views and its ECO round, the lane's second ECO round of the sixth pass
 ([runs/pass6.rst](runs/pass6.rst)) and the queue's ECO round of the fourth pass
 ([runs/pass4.rst](runs/pass4.rst), RTL frozen at 201f729, with two timing restructures in the
-fifth pass, [runs/pass5.rst](runs/pass5.rst)). Where a row names several levels, its figures and
-commits are in the order lane, queue, top, then the flat or whole-chip figure. The commit column
-gives the commit that recorded the run. The kit gives the SRAM macros a typical view only, which
-every corner reads with a further 10% derate, so every timing figure that touches a macro is an
-estimate.
+fifth pass, [runs/pass5.rst](runs/pass5.rst)). The release run reproduced the partitions' figures
+exactly. Where a row names several levels, its figures and commits are in the order lane, queue,
+top, then the flat or whole-chip figure. The commit column gives the commit that recorded the run.
+The kit gives the SRAM macros a typical view only, which every corner reads with a further 10%
+derate, so every timing figure that touches a macro is an estimate.
 
 | target | measured | run | commit |
 |---|---|---|---|
@@ -67,7 +69,9 @@ estimate.
 ### Closed
 
 - `signoff run` gives SIGNOFF PASS on the lane's ECO round (e06384c) and the queue's (a297af5),
-  and `--release` passes on both.
+  and `--release` passes on both, also on the release run's builds of them.
+- The top's mutants: the paced round of run stalls holds a fixed stimulus to the RTL's cycle and
+  latency figures and catches two timing-only survivors ([tb/README.rst](tb/README.rst)).
 - The top matches the lane's pins: built again from its synthesis database on the lane's final views,
   it passes macros and lvs ([runs/pass7.rst](runs/pass7.rst)).
 - The top's slew misses: the ECO round now splits the nets whose extracted slew misses a limit, with a
@@ -77,6 +81,8 @@ estimate.
 - The hand-off views are written from the final databases (`make views`), and the top's slow view
   is timed at its ports against the routed top ([runs/views.rst](runs/views.rst)).
 - The scan shift passes on every chain of the final netlists.
+- `make signoff` rebuilds the partitions from a clean checkout to the same figures, and the top's
+  route to the same wire length at every router iteration ([runs/release.rst](runs/release.rst)).
 - CI took 1,172 s in a clean clone of e8b2ace (empty HOME, `CI_JOBS=3`, `CI_MUTANT_JOBS=4`), beside the
   release run's ECO round.
 
@@ -85,22 +91,24 @@ estimate.
 Each miss stands in [signoff/pending](signoff/pending) with its figure and cause, and the open
 bench items are in [tb/README.rst](tb/README.rst).
 
-- The top's mutant figure of 90% comes from the mutants check alone (CI); no full run of the top
-  has been made with the paced round yet.
-  The round holds run stalls to the current RTL's cycle figures, which catch two timing-only survivors
-  on this stimulus only ([tb/README.rst](tb/README.rst)).
 - Throughput of 980 against 1,000. Two RTL attempts at the idle causes broke the window's queue
   condition. A third removed every replay and reached 999, but adds about 2,650 cells to a lane
   whose outline is frozen at 56% and doubles run hitstorm's cycles, and was not adopted
   ([runs/throughput_attempt3.rst](runs/throughput_attempt3.rst)).
-- The lane's routed utilization is 56.14%, over the 56.0% that `scripts/check_targets.py` allows.
-  Every other target of that script passes on the final databases.
+- The lane's routed utilization is 56.14%, over the 56.0% that `scripts/check_targets.py` allows,
+  because its hold repair may use only `BUFx2`. Allowing the kit's delay cells gave 55.17% at global
+  route in a trial, which was not adopted while the release run was under way
+  ([runs/lane_hold_cells.rst](runs/lane_hold_cells.rst)). Every other target of that script passes.
+- The top's mutant figure of 90% comes from the mutants check alone (CI); no full run of the top
+  has been made with the paced round yet. The round catches the two timing-only survivors on this
+  stimulus only.
 - The top's static drop rose from 0.72 and 0.74% (sixth pass) to 1.36 and 1.59% with the worst
   point at `u_lane2`, still within the top's 2.0%; the top's power figure now includes the
   partitions' (312.9 mW against 66.5 mW). The cause of the rise was not traced.
-- `signoff run signoff/rtu_top_eco.toml --release` was not run: with two items open it cannot pass.
-  The release run (`make signoff` from a clean checkout) has not been made: it needs more time than
-  one session gives.
+- The release run has built the partitions, their ECO rounds and the top's route. The top's two
+  full sign-off runs, its ECO round and the own checks are still to run, after which the release
+  record and `--release` on the top follow. The top cannot pass `--release` with the throughput goal
+  open.
 
 ## Using it
 
