@@ -53,6 +53,9 @@ the flow rebuilds them exactly at its pinned thread counts.
      - PASS, 30 checks: setup +14.2 ps, hold +5.7 ps, cell area 6,246.8 um2, 40,467 cells at
        synthesis, 980 steps per kilocycle per unit
 
+The release bars hold on both builds as well: ``signoff run signoff/LEVEL_eco.toml --release -D
+results=FOLDER`` on the release run's ECO databases gives SIGNOFF PASS for the lane and the queue.
+
 The two base configurations failed on records that dated from early passes. Their records were
 renewed from the release run's own base builds with ``signoff run signoff/LEVEL.toml --record -D
 results=FOLDER`` (999b55c for the queue, e8b2ace for the lane), and the queue's three clock pins got
@@ -84,3 +87,11 @@ resident memory of the run's own processes. The machine reached 46.0 GB at 05:07
 partitions' base runs started beside a mutants check of the bench work whose proof was killed for
 memory. The run's own processes held at most 21.7 GB, at 06:56, with both partitions' ECO
 configurations judged side by side.
+
+Top
+---
+
+The top's flow started at 07:02, when both partitions' ECO rounds were done, and wrote its views of
+the partitions from their ECO databases. It routed to no violation, with a total wire length of
+869,332 um after every router iteration, the same figures as the seventh pass's build of the top
+(``build/rtu_top/logs/.../5_2_route.log`` of each), so the top's flow repeats exactly as well.
