@@ -3,12 +3,13 @@
 LEVELS := rtu_lane rtu_queue rtu_top
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-# job counts of the full sign-off runs per level, from the runs' own peaks (runs/pass6.rst): the
-# lane's held 13.2 GB at 4 jobs, and the top's 43.5 GB at 4, while its mutant check held two Yosys
-# processes of 14 GB, so the top runs at 3 to stay inside 48 GB without swap
+# job counts of the full sign-off runs per level, from the runs' own peaks: the lane's held 13.2 GB
+# at 4 jobs (runs/pass6.rst). The top's mutant check holds two Yosys processes of 14 GB in its first
+# minutes, and the release run's base run of the top at 3 jobs reached 46.5 GB of its own with the
+# machine at 47.2 of its 48 GB and no swap (runs/release.rst), so the top runs at 2.
 SIGNOFF_JOBS_rtu_lane ?= 4
 SIGNOFF_JOBS_rtu_queue ?= 4
-SIGNOFF_JOBS_rtu_top ?= 3
+SIGNOFF_JOBS_rtu_top ?= 2
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -no_splash -exit
 CI_OUT := build/signoff-ci
