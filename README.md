@@ -134,8 +134,9 @@ Python module in `$PYTHON_EXE` for the layout pictures.
 `build/` may be a link to a cache folder, and every result in it is rebuilt by `make`. The full
 `signoff run` of the top held 43.5 GB at 4 jobs (96.5 minutes, sixth pass) and 45.0 GB at 3 jobs
 (126 minutes, seventh pass, with the views and flat timing beside it for part of the run), and the
-lane's 13.2 GB at 4 jobs (20.6 minutes), so `make signoff` runs the top at 3 jobs
-(`SIGNOFF_JOBS_LEVEL`) and nothing else should run beside it on a 48 GB machine. Note that `make -n
+release run's base run of the top reached 46.5 GB of its own at 3 jobs, with the machine at 47.2 of
+its 48 GB and no swap. The lane's took 13.2 GB at 4 jobs (20.6 minutes). So `make signoff` runs the
+top at 2 jobs (`SIGNOFF_JOBS_LEVEL`), and nothing else should run beside it on a 48 GB machine. Note that `make -n
 signoff` runs sign-off, because its recipe calls make.
 
 ## Layout
