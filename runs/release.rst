@@ -9,8 +9,8 @@ seconds and verdict in ``build/release/``, so a stopped run goes on from the fir
 
 The run was started in a fresh clone of e8408e3 with an empty ``build/`` on this machine (15 cores,
 48 GB), at 04:16 UTC on 2026-12-26. The machine's swap file was switched off first, so the run had
-the 48 GB alone. It is not finished: this record covers the partitions and the start of the top,
-and the top's steps and the own checks follow in a later session.
+the 48 GB alone. It is not finished: this record covers the partitions, the top's flow and its base
+run, and the top's ECO round, its run and the own checks follow in a later session.
 
 Partitions
 ----------
@@ -95,3 +95,35 @@ The top's flow started at 07:02, when both partitions' ECO rounds were done, and
 the partitions from their ECO databases. It routed to no violation, with a total wire length of
 869,332 um after every router iteration, the same figures as the seventh pass's build of the top
 (``build/rtu_top/logs/.../5_2_route.log`` of each), so the top's flow repeats exactly as well.
+
+The top's flow took 5,436 s at 8 threads. The full run of its base configuration
+(``signoff/rtu_top.toml``, 3 jobs, 7,590 s) gives SIGNOFF OPEN with 27 checks passed and only the
+items of ``signoff/pending`` open:
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 19 items passed, 1321 s
+           fail slew/func/SS: 2 pins over; worst _81430_/A 0.3613 ns (at most 0.32)
+   OPEN  slack        51 of 54 items passed, 1322 s
+           fail hold/func/FF: -0.005707 ns (at least 0), axi0_rdata[174] to u_lane0/axi_rdata[174]; 92 of 18845 endpoints miss
+   PASS  mutants      2 of 2 items passed, 6960 s
+   PASS  levels       2 of 2 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail node_steps_per_kcycle_per_unit: 980 (at least 1000)
+   OPEN  record       19 of 24 items passed, 0 s
+   SIGNOFF OPEN rtu_top (not signed off): 27 passed; open: slack, electrical, goals, record
+
+Setup is +12.2 ps and the power figure 312.87 mW, as in the seventh pass's check of the same
+database. It is the first full run of the top with the bench's paced round, and its mutants check
+passes. The record check compares with the fourth pass's figures (its pending row).
+
+The run's own processes reached 46.5 GB at 08:41, in the first minutes of this run, while its
+mutant check held two Yosys processes, and the machine 47.2 of its 48 GB. No process was killed,
+but the margin is too small, so the top's later runs take 2 jobs (ad8c997).
+
+Steps left
+----------
+
+The top's ECO round, the full run of ``signoff/rtu_top_eco.toml`` and the own checks
+(``make signoff-scripts``) remain. In the release folder, ``git pull --ff-only`` and ``make signoff``
+go on from the stamps, and ``make release-summary`` lists every step.
