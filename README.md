@@ -30,8 +30,10 @@ the lane's final views, gave SIGNOFF OPEN after its ECO round (`signoff/rtu_top_
 were open, mutants (83.3% against 85%) and the throughput goal (980 against 1,000 steps per
 kilocycle per unit). A paced round added to bench run stalls since then catches 27 of 30 mutants
 (90%) and 16 of 20 control mutants (80%), so the throughput goal is the one item left in
-[signoff/pending](signoff/pending) for the top's ECO round. The release run is rebuilding the top,
-and its full runs of the top are still to come.
+[signoff/pending](signoff/pending) for the top's ECO round. The release run has rebuilt the top to
+the same route, and its full run of the top's base configuration gives SIGNOFF OPEN with only the
+pending items of that configuration open, mutants passing; the top's ECO round and its full run
+are still to come.
 
 The figures are those of the seventh pass ([runs/pass7.rst](runs/pass7.rst)): the top built again
 on the lane's final views and its ECO round, the lane's second ECO round of the sixth pass
@@ -99,14 +101,13 @@ bench items are in [tb/README.rst](tb/README.rst).
   because its hold repair may use only `BUFx2`. Allowing the kit's delay cells gave 55.17% at global
   route in a trial, which was not adopted while the release run was under way
   ([runs/lane_hold_cells.rst](runs/lane_hold_cells.rst)). Every other target of that script passes.
-- The top's mutant figure of 90% comes from the mutants check alone (CI); no full run of the top
-  has been made with the paced round yet. The round catches the two timing-only survivors on this
-  stimulus only.
+- The paced round catches the two timing-only survivors on this stimulus only, and no full run of
+  the top's ECO configuration has been made with it yet.
 - The top's static drop rose from 0.72 and 0.74% (sixth pass) to 1.36 and 1.59% with the worst
   point at `u_lane2`, still within the top's 2.0%; the top's power figure now includes the
   partitions' (312.9 mW against 66.5 mW). The cause of the rise was not traced.
-- The release run has built the partitions, their ECO rounds and the top's route. The top's two
-  full sign-off runs, its ECO round and the own checks are still to run, after which the release
+- The release run has built the partitions, their ECO rounds, the top's route and the top's base
+  run. The top's ECO round, its full run and the own checks are still to run, after which the release
   record and `--release` on the top follow. The top cannot pass `--release` with the throughput goal
   open.
 
