@@ -9,8 +9,9 @@ seconds and verdict in ``build/release/``, so a stopped run goes on from the fir
 
 The run was started in a fresh clone of e8408e3 with an empty ``build/`` on this machine (15 cores,
 48 GB), at 04:16 UTC on 2026-12-26. The machine's swap file was switched off first, so the run had
-the 48 GB alone. It is not finished: this record covers the partitions, the top's flow and its base
-run, and the top's ECO round, its run and the own checks follow in a later session.
+the 48 GB alone. It is not finished: this record covers the partitions, the top's flow, its base run
+and its ECO round, and the run of the top's ECO configuration and the own checks follow in a later
+session.
 
 Partitions
 ----------
@@ -121,9 +122,14 @@ The run's own processes reached 46.5 GB at 08:41, in the first minutes of this r
 mutant check held two Yosys processes, and the machine 47.2 of its 48 GB. No process was killed,
 but the margin is too small, so the top's later runs take 2 jobs (ad8c997).
 
+The top's ECO round (8 threads, 3,829 s) made the seventh pass's edits again: one wire-split
+buffer on ``net15488``, 333 hold buffers and one repair buffer, every net routed again on the kept
+guides with no violation. Its script reads setup +21.48 ps and hold +4.74 ps on sign-off's
+extraction of the base database, with no slew or capacitance miss, as in the seventh pass.
+
 Steps left
 ----------
 
-The top's ECO round, the full run of ``signoff/rtu_top_eco.toml`` and the own checks
+The full run of ``signoff/rtu_top_eco.toml`` and the own checks
 (``make signoff-scripts``) remain. In the release folder, ``git pull --ff-only`` and ``make signoff``
 go on from the stamps, and ``make release-summary`` lists every step.

@@ -32,8 +32,8 @@ kilocycle per unit). A paced round added to bench run stalls since then catches 
 (90%) and 16 of 20 control mutants (80%), so the throughput goal is the one item left in
 [signoff/pending](signoff/pending) for the top's ECO round. The release run has rebuilt the top to
 the same route, and its full run of the top's base configuration gives SIGNOFF OPEN with only the
-pending items of that configuration open, mutants passing; the top's ECO round and its full run
-are still to come.
+pending items of that configuration open, mutants passing, and its ECO round repeated the
+seventh pass's edits; the full run of the top's ECO configuration is still to come.
 
 The figures are those of the seventh pass ([runs/pass7.rst](runs/pass7.rst)): the top built again
 on the lane's final views and its ECO round, the lane's second ECO round of the sixth pass
@@ -106,8 +106,8 @@ bench items are in [tb/README.rst](tb/README.rst).
 - The top's static drop rose from 0.72 and 0.74% (sixth pass) to 1.36 and 1.59% with the worst
   point at `u_lane2`, still within the top's 2.0%; the top's power figure now includes the
   partitions' (312.9 mW against 66.5 mW). The cause of the rise was not traced.
-- The release run has built the partitions, their ECO rounds, the top's route and the top's base
-  run. The top's ECO round, its full run and the own checks are still to run, after which the release
+- The release run has built the partitions, their ECO rounds, the top's route, its base run and
+  its ECO round. The ECO configuration's full run and the own checks are still to run, after which the release
   record and `--release` on the top follow. The top cannot pass `--release` with the throughput goal
   open.
 
