@@ -106,11 +106,12 @@ module rtu_top
   // own registers one more. One asserted cycle clears the top, because every valid, state and
   // count flop has a synchronous reset and no top pipeline or handshake has to drain: reads and
   // writes in flight carry no valid after it, and the register-port request held on the csr_clk
-  // side is served again after the reset. The register port adds one term: its csr_clk side must
-  // see the clk reset through a two-flop synchronizer to hold back an acknowledge from before it,
-  // so rst_core must stay up for two csr_clk periods (19 clk cycles at the functional clocks). The
-  // top therefore needs rst_n low for 20 clk cycles; the partitions, the triangle unit and the L1
-  // port add their own terms, and the specification takes the largest.
+  // side is served after the reset. The register port adds one term when both resets are applied
+  // together: the csr_clk side drops its request at the third csr_clk edge after the fall (30 ns),
+  // and the clk side sees the drop two or three clk cycles later, which must come before rst_core
+  // falls, at least two clk cycles after the release. The top therefore needs rst_n low for 30 clk
+  // cycles; the partitions, the triangle unit and the L1 port add their own terms, and the
+  // specification takes the largest.
   // csr_rst_n: two csr_clk cycles reach the csr_clk flops as for rst_n. The request flop then falls,
   // and the clk side has to finish any access that it already saw and drop its acknowledge, which
   // takes at most 6 clk cycles (less than one csr_clk cycle at the functional clocks), after which
@@ -857,11 +858,10 @@ module rtu_top
   // csr_rst_n alone: the csr_clk side drops an access in flight without acknowledging it. A write
   // that the clk side already saw takes effect once; the next access waits until the clk side has
   // dropped its acknowledge. The registers keep their values.
-  // rst_n alone: the registers return to their reset values. An access in flight stays requested on
-  // the csr_clk side and is served after the reset, against the reset values; a write served just
-  // before the reset is then applied again. The csr_clk side sees the clk reset through a
-  // synchronizer and ignores an acknowledge while it is up, which needs rst_n to last longer than
-  // two csr_clk cycles.
+  // rst_n alone: the registers return to their reset values. An access that the clk side served
+  // before its reset keeps its acknowledge, and the csr_clk side completes it with the result from
+  // before the reset. Any other access in flight stays requested on the csr_clk side and is served
+  // after the reset, against the reset values.
   logic cross_request;
   logic cross_write;
   logic [7:0] cross_address;
@@ -879,7 +879,6 @@ module rtu_top
     .csr_addr,
     .csr_wdata,
     .csr_rdata,
-    .core_reset(rst_core),
     .cross_request,
     .cross_write,
     .cross_address,

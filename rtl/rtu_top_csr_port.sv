@@ -14,7 +14,6 @@ module rtu_top_csr_port (
   output logic [31:0] csr_rdata,
 
   // crossing to the clk domain
-  input  logic        core_reset,
   output logic        cross_request,
   output logic        cross_write,
   output logic [7:0]  cross_address,
@@ -31,7 +30,6 @@ module rtu_top_csr_port (
 
   port_state_e state;
   logic acknowledge_seen;
-  logic core_reset_seen;
   logic answer;
 
   // Bring the acknowledge over
@@ -44,23 +42,15 @@ module rtu_top_csr_port (
     .data_out(acknowledge_seen)
   );
 
-  // Watch the clk side's reset
-  // An acknowledge that arrives while the clk side is in reset belongs to an access served before
-  // it; the request stays up and is served again after the reset, on the reset values.
-  rtu_sync #(.WIDTH(1)) u_reset_sync (
-    .clk(csr_clk),
-    .rst(1'b0),
-    .data_in(core_reset),
-    .data_out(core_reset_seen)
-  );
-
-  assign answer = (state == PORT_WAIT) & acknowledge_seen & ~core_reset_seen;
+  assign answer = (state == PORT_WAIT) & acknowledge_seen;
 
   // Run the four-phase handshake on both sides of the crossing
   // A new request waits until the clk side has dropped the acknowledge of the previous one, so the
-  // held address and data never change while the clk side may sample them.
+  // held address and data never change while the clk side may sample them. The request falls with
+  // the reset synchronizer's output, one cycle before the registered reset, so that with both resets
+  // applied together its fall has crossed before the clk side leaves reset.
   always_ff @(posedge csr_clk) begin
-    if (rst) begin
+    if (rst | rst_early) begin
       state <= PORT_IDLE;
       cross_request <= 1'b0;
     end else begin

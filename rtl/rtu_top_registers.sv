@@ -70,15 +70,16 @@ module rtu_top_registers
   );
 
   // Serve each request once and hold the read value until the request drops
-  assign access = request_seen & ~cross_acknowledge;
+  // No access is served in reset. The acknowledge of an access served before the reset stays up
+  // through it until the request drops, so the read value is held while the csr_clk side may
+  // capture it and the access is not served again after the reset.
+  assign access = request_seen & ~cross_acknowledge & ~rst;
   assign writing = access & cross_write;
   assign start = writing & (cross_address == 8'h10) & cross_wdata[0];
   assign activity_snapshot = writing & (cross_address == 8'h28) & cross_wdata[0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cross_acknowledge <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       cross_acknowledge <= 1'b1;
     end else if (~request_seen) begin
       cross_acknowledge <= 1'b0;

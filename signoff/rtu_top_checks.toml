@@ -126,12 +126,6 @@ modes = ["bist"]
 from = ["rst_n", "csr_rst_n"]
 reason = "outside pins, each sampled by a two-flop synchronizer of its own clock; BIST holds scan_en low, so the synchronizers are as in func"
 
-[[crossing]]
-scheme = "reset"
-modes = ["func", "bist"]
-from = ["rst_lane[0]"]
-reason = "the clk side's registered reset (rst_core in the RTL, which synthesis merges with the equal rst_lane registers), watched in csr_clk through the two-flop synchronizer u_csr_port.u_reset_sync"
-
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -151,7 +145,7 @@ reason = "held from before the request rises until the acknowledge is seen, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.cross_rdata*"]
-reason = "held from before the acknowledge rises until the next request, and captured in csr_clk only when the synchronized acknowledge is seen"
+reason = "loaded only when an access is served, which needs the acknowledge low and the clk side out of reset; the acknowledge stays high, also through a clk reset, until the request drops, and csr_clk captures the data only when the synchronized acknowledge is seen, before it drops the request"
 
 
 # constant outputs and unread inputs of the final netlist

@@ -98,7 +98,7 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks csr_clk] -to [
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 
 # Bound the paths from clk into csr_clk by one clk period, because the clocks are asynchronous.
-# The acknowledge passes a two-flop synchronizer and the read data is held until the next request, so it settles first.
+# The acknowledge passes a two-flop synchronizer and the read data is held until the request drops, so it settles first.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
 # Check no hold from clk into csr_clk, because no fixed phase relates the two edges.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
