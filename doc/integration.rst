@@ -178,9 +178,11 @@ flight are abandoned, and a transfer accepted up to five cycles after ``rst_n`` 
 triangle unit and the L1 port must be reset by the same ``rst_n`` and must discard their pending hit
 responses and R beats before ``rst_n`` rises, because a ray launched after the reset may reuse the
 ray ID of an old response. The 32 cycles include the time that they get for it. A register access
-in flight during ``rst_n`` is served after the reset on the reset values. During ``csr_rst_n``
-``csr_ack`` is low, and an access that the ``clk`` side had already seen completes there without an
-acknowledge.
+that the ``clk`` side served before ``rst_n`` reached it can still be acknowledged up to six ``clk``
+cycles and three ``csr_clk`` cycles after ``rst_n`` falls, with its result from before the reset.
+Every other access in flight during ``rst_n`` is served after the reset on the reset values. During
+``csr_rst_n`` ``csr_ack`` is low, and an access that the ``clk`` side had already seen completes
+there without an acknowledge.
 
 Modes
 =====
@@ -273,8 +275,8 @@ of its level in parallel at 937.5 MHz. A run takes 2,562 ``clk`` cycles (2.73 us
 read it through the register port:
 
 1. Hold ``rst_n`` low, set ``mbist_en`` to 1, and release ``rst_n``. 2. Read ``BIST_STATUS`` until
-   busy is 0, then write 1 to bit 0 of ``BIST_CONTROL``. 3. Wait for done in ``BIST_STATUS``, or for
-   ``mbist_done`` to rise. ``mbist_fail`` and bit 1 of ``BIST_STATUS`` give the overall result. 4.
+   busy is 0, then write 1 to bit 0 of ``BIST_CONTROL``. 3. Wait for done in ``BIST_STATUS``, which
+   rises 2,566 ``clk`` cycles after the write is served, or for ``mbist_done`` one cycle later. ``mbist_fail`` and bit 1 of ``BIST_STATUS`` give the overall result. 4.
    Read ``BIST_FAIL_LANES`` and ``BIST_FAIL_OTHER`` for the failing macros. 5. Hold ``rst_n`` low,
    set ``mbist_en`` to 0, and release ``rst_n`` to return to the functional mode.
 

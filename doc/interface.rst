@@ -222,7 +222,7 @@ Top-level records
    * - [191:96]
      - inverse direction x, y, z, FP32, 1/d rounded toward zero
    * - [223:192]
-     - t_min, FP32
+     - t_min, FP32, as launched
    * - [255:224]
      - t_max, FP32, the value that the lane held when it made the request
    * - [287:256]
@@ -244,9 +244,9 @@ Top-level records
    * - [15:10]
      - zero
    * - [47:16]
-     - t, FP32, with t_min <= t <= t_max of the record
+     - t, FP32, with t_min <= t <= t_max of the record, ignored when hit = 0
    * - [79:48]
-     - prim
+     - prim, ignored when hit = 0
 
 The triangle unit returns exactly one response per leaf record, in any order. When some
 primitive of the leaf meets the ray at t with t_min <= t <= t_max of the record, the response has
@@ -273,7 +273,13 @@ Rules seen at the top-level ports
   each of its leaf records has been accepted on ``hit_``.
 * Each leaf record carries a ray ID that is in flight, and its t_max is never below the t of the
   ray's stored hit at the time of the request.
-* Every ready and acknowledge output is low while the logic behind it is in reset.
+* Every ready and acknowledge output is low while the logic behind it is in reset, except
+  ``csr_ack`` for a register access that the ``clk`` side served before ``rst_n`` reached it (see
+  the table of outcomes below).
+* The top takes at most one launch every nine ``clk`` cycles. ``launch_ready`` can stay low longer
+  while the queue or the finish port is busy.
+* A ray can wait in a short queue while fuller treelets are granted, at the latest until the
+  launches stop at the next use of its sequence half and the queues drain.
 
 Partition ports
 ===============
@@ -804,7 +810,10 @@ you see. Where the order is free, the testbench must accept any order.
      - cannot occur: the triangle unit and the L1 port are reset by ``rst_n``
    * - register access in flight and ``rst_n``
      - register block
-     - the access is served after the reset, on the reset values
+     - an access that the ``clk`` side served before the reset reached it can be acknowledged
+       up to six ``clk`` cycles and three ``csr_clk`` cycles after ``rst_n`` falls, with its
+       result from before the reset; every other access is served after the reset, on the reset
+       values
    * - register access in flight and ``csr_rst_n``
      - register block
      - a write already seen by the ``clk`` side takes effect once, with no acknowledge; the next

@@ -114,8 +114,8 @@ A ray passes through the unit as follows.
 
 1. Launch. The top accepts the launch record, checks it against the launch rules, takes the
    lowest free ray ID, computes the inverse direction and writes both ray store words. A valid ray
-   is appended to the queue of treelet 0 at node 0. An invalid launch is finished at once with
-   the error flag.
+   is appended to the queue of treelet 0 at node 0. An invalid launch goes to the finish port
+   with the error flag without entering a queue.
 2. Queue. ``rtu_queue`` keeps a linked list of (ray ID, entry node) per treelet. A lane asks for
    work when one node-buffer half and at least 32 of its 64 slots are free. The queue grants it
    the fullest treelet and pops the granted rays one per cycle into the dispatch stream.
@@ -135,6 +135,8 @@ A ray passes through the unit as follows.
 
 Numbers and formats
 ===================
+
+FP32 values are compared by value, so -0 equals +0 and denormals are ordered by magnitude.
 
 Scene space and launch rules
 ----------------------------
@@ -513,8 +515,9 @@ synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The top
 synchronized reset once for its own logic and once for each partition. A partition registers it
 at the port and resets its logic from a second register, so that nothing but the port register
 loads ``rst``. Ready and acknowledge flops take the reset one stage earlier, so they are low in
-every cycle in which the logic behind them is in reset. No port accepts a transfer while the logic
-behind it is in reset.
+every cycle in which the logic behind them is in reset. The one exception is the acknowledge of a
+register access that was served before ``rst_n`` reached the register block (below). No port
+accepts a transfer while the logic behind it is in reset.
 
 ``rst_n`` alone
    Every flop of the ``clk`` domain is reset at every level: all rays and their IDs, the sequence
@@ -525,15 +528,20 @@ behind it is in reset.
    abandoned: ``arvalid`` and ``rready`` are low during the reset. The L1 port and the triangle
    unit must be reset by the same ``rst_n`` and must discard their pending R beats and hit
    responses within the reset, so that nothing from before the reset reaches a ray launched after
-   it. A register access in flight is held on the ``csr_clk`` side and served again after the
-   reset, so it acts on the reset values (a write of ``BIST_CONTROL`` then starts a BIST run).
-   ``csr_ack`` is not asserted for it until then.
+   it. An access that the ``clk`` side served before the reset reached it can still be
+   acknowledged during the reset, up to six ``clk`` cycles and three ``csr_clk`` cycles after
+   ``rst_n`` falls, with its result from before the reset (a read returns the value before the
+   reset, and a write has taken effect before the reset, which then clears it). Every other
+   register access in flight is held on the ``csr_clk`` side and served again after the reset, so
+   it acts on the reset values (a write of ``BIST_CONTROL`` then starts a BIST run).
 ``csr_rst_n`` alone
    Only the ``csr_clk`` side of the register port is reset. Rays in flight and the registers are
    not affected. ``csr_ack`` is low during the reset and requests are not accepted. An access
    that the ``clk`` side has already seen is completed there once, so a write in flight may or may
    not take effect, but it gets no acknowledge. After the reset, the port waits until the ``clk``
    side has dropped its acknowledge of the old access before it takes a new request.
+   ``csr_rst_n`` also resets the requester, which drops ``csr_req``. A request still high after
+   the reset is taken as a new access.
 
 .. list-table:: Minimum reset lengths (derived from the reset distribution, confirm at first simulation)
    :header-rows: 1
@@ -546,14 +554,17 @@ behind it is in reset.
      - 2 synchronizer cycles and 3 registers (one in the top, two in a partition) put every
        flop in reset; one reset
        cycle clears the logic, because every valid, state and count flop has a synchronous reset.
-       The rest of the 32 cycles is the time that the triangle unit and the L1 port get to drop
-       their pending responses.
+       With both resets applied together, the ``clk`` side must also stay in reset until the
+       ``csr_clk`` side's request has fallen (3 ``csr_clk`` cycles, 30 ns) and the fall has
+       crossed (3 ``clk`` cycles). The ``clk`` side leaves reset 2 cycles after the release at the
+       earliest, so this needs 30 cycles. The rest of the 32 cycles is the time that the
+       triangle unit and the L1 port get to drop their pending responses.
    * - ``csr_rst_n``
      - 8 ``csr_clk`` cycles, ``csr_clk`` running
-     - 2 synchronizer cycles and 1 register put the ``csr_clk`` side in reset. The ``clk`` side
-       then needs at most 6 ``clk`` cycles (less than one ``csr_clk`` cycle) to finish an access
-       and drop its acknowledge, which takes 2 more ``csr_clk`` cycles to cross back. 8 cycles
-       leave margin over these 6.
+     - 2 synchronizer cycles put the request and ``csr_ack`` of the ``csr_clk`` side in reset,
+       and 1 register the rest of it. The ``clk`` side then needs at most 6 ``clk`` cycles (less
+       than one ``csr_clk`` cycle) to finish an access and drop its acknowledge, which takes 2
+       more ``csr_clk`` cycles to cross back. 8 cycles leave margin over these 5.
 
 You can apply both resets together. Each must meet its own minimum. The testbench applies each
 reset alone in mid-traffic and both together, at the minimum length, from a random start state
@@ -586,6 +597,8 @@ Performance
 
 Throughput is lanes x ``BOX_UNITS`` / 4 ray-node steps per cycle, which is 1 with one unit, or
 1,000 steps per 1,000 cycles. It is sustained while each lane's chosen queue holds 64 rays. The
+figure holds for the workload's mix of about one leaf request per three steps, with the shader, the
+triangle unit and the L1 always ready. The
 sign-off limit is 1,000 steps per 1,000 cycles for each unit of a lane, so with one unit it asks for
 the peak.
 
@@ -913,7 +926,8 @@ up(r0), which drives all collars of that level in parallel at 937.5 MHz. The eng
 largest macro, and collars of smaller macros ignore addresses beyond their depth. A run takes
 10 x depth + 2 cycles, which is 2,562 cycles for the top and the queue (depth 256) and 642 for a
 lane (depth 64). The top's sequencer starts all engines from ``BIST_CONTROL`` and collects their
-done and per-macro fail bits. All 35 pass/fail bits, done and busy are in the register map, and
+done and per-macro fail bits. Done in ``BIST_STATUS`` rises 2,566 ``clk`` cycles after the
+``BIST_CONTROL`` write is served, and ``mbist_done`` one cycle later. All 35 pass/fail bits, done and busy are in the register map, and
 ``mbist_done`` and ``mbist_fail`` mirror them. One full run is simulated in the testbench.
 
 Sizes and margins
