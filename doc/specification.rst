@@ -522,8 +522,10 @@ accepts a transfer while the logic behind it is in reset.
 ``rst_n`` alone
    Every flop of the ``clk`` domain is reset at every level: all rays and their IDs, the sequence
    counter, the queues and counts, the lanes' slots and loaders, the BIST engines and every
-   register of the register map. Macro contents are kept but no longer used. All ready and valid
-   outputs of the ``clk`` domain are low during the reset. A transfer accepted before the reset
+   register of the register map. Macro contents are kept but no longer used. The register
+   block's acknowledge is not cleared by the reset. It falls when the request does, so that an
+   access served before the reset is neither lost nor served twice. All ready and valid outputs of
+   the ``clk`` domain are low during the reset. A transfer accepted before the reset
    reaches its logic (up to five cycles after ``rst_n`` falls) is lost. AXI4 bursts in flight are
    abandoned: ``arvalid`` and ``rready`` are low during the reset. The L1 port and the triangle
    unit must be reset by the same ``rst_n`` and must discard their pending R beats and hit

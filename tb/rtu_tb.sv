@@ -966,6 +966,108 @@ module rtu_tb;
     end
   endtask
 
+  // rst_n falling at each ns of an access to TREELET_BASE_LO
+  localparam int SWEEP_NS = 40;
+  localparam logic [31:0] SWEEP_VALUE = 32'hAAAA_0800;
+
+  int sweep_cases [string];
+
+  function automatic real ack_window_ns();
+    return ACK_WINDOW_CYCLES * period_ns + ACK_WINDOW_CSR_CYCLES * csr_period_ns;
+  endfunction
+
+  // Drop rst_n `delay` ns after csr_req rises and hold it for its minimum. An access acknowledged
+  // before the fall or within the window acts on the values from before the reset, and a later one
+  // on the reset values.
+  task automatic sweep_point(bit write, int delay);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit ok;
+    bit early;
+    realtime fall_ns;
+    realtime rise_ns;
+    realtime ack_ns;
+    realtime distance_ns;
+    string kind;
+    string side;
+    string taken;
+
+    // Set the register for a read, pick a value for a write
+    data = '0;
+    if (write) begin
+      data = {21'($urandom) | 21'h1, 11'h0};
+    end else begin
+      u_csr.write(REG_BASE_LO, SWEEP_VALUE);
+    end
+
+    // Raise the request at a falling csr_clk edge, then drop rst_n
+    @(negedge csr_clk);
+    fall_ns = $realtime + delay;
+    fork
+      u_csr.access(write, REG_BASE_LO, data, value, ok);
+      begin
+        #(delay);
+        rst_n = 1'b0;
+        clk_cycles(RESET_CYCLES);
+        @(negedge clk);
+        rst_n = 1'b1;
+        rise_ns = $realtime;
+      end
+    join
+    ack_ns = u_csr.ack_rise_ns;
+
+    // Sort the acknowledge against the reset
+    if (ack_ns < fall_ns) begin
+      taken = "before the reset";
+    end else if (ack_ns <= fall_ns + ack_window_ns()) begin
+      taken = "inside the window";
+    end else if (ack_ns > rise_ns) begin
+      taken = "after the reset";
+    end else begin
+      taken = "late in the reset";
+    end
+    early = ack_ns <= fall_ns + ack_window_ns();
+    side = "after";
+    distance_ns = ack_ns - fall_ns;
+    if (ack_ns < fall_ns) begin
+      side = "before";
+      distance_ns = fall_ns - ack_ns;
+    end
+
+    // Read a write back after the reset
+    if (write) begin
+      kind = "write";
+      u_csr.read(REG_BASE_LO, value);
+      expected = early ? 32'h0 : data;
+    end else begin
+      kind = "read";
+      expected = early ? SWEEP_VALUE : 32'h0;
+    end
+    $display("reset sweep: %s, rst_n %0d ns after csr_req, acknowledged %0.1f ns %s the fall, %s, TREELET_BASE_LO %h",
+             kind, delay, distance_ns, side, taken, value);
+    sweep_cases[{kind, "s ", taken}]++;
+    if (!ok || taken == "late in the reset" || value != expected) begin
+      fail($sformatf("%s of TREELET_BASE_LO with rst_n %0d ns after csr_req: ok %0d, acknowledged %s, %h where %h was due",
+                     kind, delay, ok, taken, value, expected));
+    end
+  endtask
+
+  task automatic reset_sweep();
+    $display("reset sweep: rst_n 0 to %0d ns after csr_req, window %0.1f ns", SWEEP_NS, ack_window_ns());
+    for (int delay = 0; delay <= SWEEP_NS; delay++) begin
+      sweep_point(0, delay);
+      sweep_point(1, delay);
+    end
+    foreach (sweep_cases[taken]) begin
+      $display("reset sweep: %0d %s", sweep_cases[taken], taken);
+    end
+
+    // Leave the treelet base at zero for the traffic
+    u_csr.write(REG_BASE_LO, 32'h0);
+    u_csr.expect_value(REG_BASE_LO, 32'hFFFF_FFFF, 32'h0, "TREELET_BASE_LO after the reset sweep");
+  endtask
+
   task automatic test_resets(int count);
     logic [31:0] value;
     bit ok;
@@ -974,6 +1076,7 @@ module rtu_tb;
     longint start;
     int chunk;
     chunk = count / 8;
+    reset_sweep();
     launch_in_reset = 1;
     set_moderate();
 

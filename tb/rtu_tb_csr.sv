@@ -22,6 +22,7 @@ module rtu_tb_csr
   bit rst_seen = 1;
   int transfer_cycles = 0;
   int last_transfer_cycles = 0;
+  realtime ack_rise_ns = 0;
 
   initial begin
     csr_req = 1'b0;
@@ -105,6 +106,11 @@ module rtu_tb_csr
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
     end
   endtask
+
+  // Note when the acknowledge last rose
+  always @(posedge csr_ack) begin
+    ack_rise_ns = $realtime;
+  end
 
   // Check the four-phase protocol and the reset behavior of the acknowledge
   always @(posedge csr_clk) begin

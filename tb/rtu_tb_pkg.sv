@@ -21,6 +21,11 @@ package rtu_tb_pkg;
   localparam int CSR_RESET_CYCLES = 8;
   localparam int CSR_RESET_ENTRY = 3;
 
+  // An access that the clk side served before rst_n reached it may still be acknowledged this many
+  // clk cycles plus csr_clk cycles after rst_n falls
+  localparam int ACK_WINDOW_CYCLES = 6;
+  localparam int ACK_WINDOW_CSR_CYCLES = 3;
+
   // CAPABILITY fields
   localparam logic [15:0] CAPABILITY_ID = 16'h0B57;
 

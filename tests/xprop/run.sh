@@ -63,22 +63,42 @@ if ! iverilog -g2012 -s xprop_tb -o "$work/xprop.vvp" rtl/rtu_pkg.sv "$work/rtu_
   echo "xprop ($variant): FAIL, the build failed, see $work/build.log"
   exit 1
 fi
-echo "== xprop ($variant): running"
-vvp -n "$work/xprop.vvp" > "$work/run.log" 2>&1
-grep -e '^xprop' -e '^ERROR' -e '^XPROP' "$work/run.log"
 
-# Judge the run
+# Run the RTL with the first csr_clk edge at five points of its period, the bad copy at one
+# Whether the csr_clk side's reset reaches the request flop before the clk side leaves reset depends
+# on that phase.
 if [ $variant = rtl ]; then
-  if grep -q '^XPROP PASS' "$work/run.log" && ! grep -q '^ERROR' "$work/run.log"; then
-    echo "xprop: PASS"
+  phases="1000 4000 7000 9000 9900"
+else
+  phases=5000
+fi
+failed=""
+for phase in $phases; do
+  echo "== xprop ($variant): running, first csr_clk edge at $phase ps"
+  log="$work/run_$phase.log"
+  vvp -n "$work/xprop.vvp" +csr_phase_ps=$phase > "$log" 2>&1
+  grep -e '^xprop' -e '^ERROR' -e '^XPROP' "$log"
+  if [ $variant = rtl ]; then
+    if ! grep -q '^XPROP PASS' "$log" || grep -q '^ERROR' "$log"; then
+      failed="$failed $phase"
+    fi
+  elif ! grep -q '^XPROP FAIL' "$log" || ! grep -q '^ERROR .*finish_valid is x' "$log"; then
+    failed="$failed $phase"
+  fi
+done
+
+# Judge the runs
+if [ $variant = rtl ]; then
+  if [ -z "$failed" ]; then
+    echo "xprop: PASS at first csr_clk edges $phases ps"
     exit 0
   fi
-  echo "xprop: FAIL, see $work/run.log"
+  echo "xprop: FAIL at first csr_clk edges$failed ps, see $work/run_*.log"
   exit 1
 fi
-if grep -q '^XPROP FAIL' "$work/run.log" && grep -q '^ERROR .*finish_valid is x' "$work/run.log"; then
+if [ -z "$failed" ]; then
   echo "xprop (bad): the bench failed on finish_valid, as it must: PASS"
   exit 0
 fi
-echo "xprop (bad): the bench did not flag finish_valid: FAIL, see $work/run.log"
+echo "xprop (bad): the bench did not flag finish_valid: FAIL, see $work/run_5000.log"
 exit 1

@@ -18,7 +18,20 @@ module xprop_tb;
   logic csr_rst_n = 1'b0;
 
   always #(CLK_PS / 2) clk = ~clk;
-  always #(CSR_PS / 2) csr_clk = ~csr_clk;
+
+  // Start csr_clk with its first rising edge at +csr_phase_ps
+  int csr_phase_ps = CSR_PS / 2;
+
+  initial begin
+    void'($value$plusargs("csr_phase_ps=%d", csr_phase_ps));
+    #(csr_phase_ps);
+    forever begin
+      csr_clk = 1'b1;
+      #(CSR_PS / 2);
+      csr_clk = 1'b0;
+      #(CSR_PS / 2);
+    end
+  end
 
   // Idle sources: valids low, readies high, every data input unknown
   logic launch_valid = 1'b0;
@@ -133,6 +146,25 @@ module xprop_tb;
     csr_wdata <= 'x;
   endtask
 
+  // Read the registers that a served write can change, unknown bits included
+  // TREELET_BASE_LO and _HI, BIST_STATUS, ERROR_STATUS and the snapshot of the cycle count must read 0.
+  localparam int CHECKED = 5;
+  localparam logic [8*CHECKED-1:0] CHECKED_ADDRESS = {8'h2C, 8'h20, 8'h14, 8'h08, 8'h04};
+  int wrong = 0;
+
+  task automatic expect_reset_values();
+    logic [31:0] read_data;
+    for (int i = 0; i < CHECKED; i++) begin
+      access(1'b0, CHECKED_ADDRESS[8*i +: 8], 32'h0, read_data);
+      if (read_data !== 32'h0) begin
+        wrong++;
+        $display("ERROR %0t ps: register 0x%02h reads 0x%08h after reset, expected 0x00000000", $time,
+                 CHECKED_ADDRESS[8*i +: 8], read_data);
+      end
+    end
+    $display("xprop: %0d registers read after reset, %0d not at their reset value", CHECKED, wrong);
+  endtask
+
   // Hold each reset for exactly its minimum, then release it between edges
   initial begin
     repeat (RST_CYCLES) @(posedge clk);
@@ -144,13 +176,14 @@ module xprop_tb;
 
   initial begin
     logic [31:0] read_data;
-    $display("xprop: all state unknown, both resets asserted");
+    $display("xprop: all state unknown, both resets asserted, first csr_clk edge at %0d ps", csr_phase_ps);
     repeat (CSR_RST_CYCLES) @(posedge csr_clk);
     @(negedge csr_clk);
     csr_rst_n = 1'b1;
     csr_checked = 1'b1;
     $display("xprop: csr_rst_n released at %0t ps after %0d csr_clk cycles", $time, CSR_RST_CYCLES);
 
+    expect_reset_values();
     access(1'b0, 8'h00, 32'h0, read_data);
     $display("xprop: CAPABILITY reads 0x%08h", read_data);
     access(1'b1, 8'h04, 32'h0000_0800, read_data);
@@ -159,7 +192,7 @@ module xprop_tb;
 
     repeat (RUN_CYCLES) @(posedge clk);
     $display("xprop: %0d samples of 15 control outputs, %0d unknown", samples, unknown);
-    if (unknown == 0 && samples > 0)
+    if (unknown == 0 && wrong == 0 && samples > 0)
       $display("XPROP PASS");
     else
       $display("XPROP FAIL");
