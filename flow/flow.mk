@@ -12,9 +12,11 @@ FLOW_PARTITIONS := rtu_lane rtu_queue
 CLOCK_REPORT_VARIANT ?= eco
 
 # thread count per level
+# The top runs alone once both partitions' ECO rounds are done, so it takes 12 threads from the
+# eighth pass on; its earlier passes ran at 8.
 FLOW_THREADS_rtu_lane ?= 8
 FLOW_THREADS_rtu_queue ?= 4
-FLOW_THREADS_rtu_top ?= 8
+FLOW_THREADS_rtu_top ?= 12
 
 # The platform assigns DONT_USE_CELLS with '=', so the list goes on make's command line.
 # DFFHQx4 has no scan twin.
@@ -227,7 +229,7 @@ ECO_ROUNDS_rtu_top ?= 1
 # thread count of a round, pinned per level
 ECO_THREADS_rtu_lane ?= 3
 ECO_THREADS_rtu_queue ?= 3
-ECO_THREADS_rtu_top ?= 8
+ECO_THREADS_rtu_top ?= 12
 
 flow_eco_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \

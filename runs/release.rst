@@ -130,6 +130,9 @@ extraction of the base database, with no slew or capacitance miss, as in the sev
 Steps left
 ----------
 
-The full run of ``signoff/rtu_top_eco.toml`` and the own checks
-(``make signoff-scripts``) remain. In the release folder, ``git pull --ff-only`` and ``make signoff``
-go on from the stamps, and ``make release-summary`` lists every step.
+The full run of ``signoff/rtu_top_eco.toml`` and the own checks (``make signoff-scripts``) did not
+run. The session stopped while the ECO configuration's run had just started, and the machine's
+build folder was not kept, so the release run starts again from a clean checkout. Since a14d3f6
+changed the top's register port, the next release run builds the eighth pass's top
+(``pass8.rst``). The partitions' RTL is unchanged, and their flows and ECO rounds were rebuilt once
+more in the eighth pass with every recorded figure unchanged.
