@@ -116,7 +116,7 @@ def package_constants():
     return values
 
 
-def flow_settings(level, names):
+def flow_settings(level, names, view_variant):
     """Values of the flow's make variables for one level."""
     config = os.path.join(ROOT, "flow", level, "config.mk")
     rules = "".join(f"\t@echo '{name}=$({name})'\n" for name in names)
@@ -124,7 +124,7 @@ def flow_settings(level, names):
     result = subprocess.run(
         ["make", "--no-print-directory", "-s", "-f", "-", "print_settings"],
         input=makefile, capture_output=True, text=True, cwd=ROOT,
-        env=dict(os.environ, PROJECT_ROOT=ROOT))
+        env=dict(os.environ, PROJECT_ROOT=ROOT, FLOW_VIEW_VARIANT=view_variant))
     if result.returncode != 0:
         raise SystemExit(f"check_floorplan: reading {config} failed:\n{result.stderr}")
     settings = {}
@@ -327,7 +327,9 @@ def check_scan(level, rules, design, settings, constants):
     partition_names = {macro["name"] for macro in design["macros"] if macro["master"].startswith("rtu_")}
     left = [name for name in flops if name not in on_chain and "first_stage" not in name]
     check("scan", not left, f"{len(left)} flops are on no chain, such as {left[:3]}")
-    for driver in list(followers) + list(ends):
+    # A partition's own chain runs from a scan input port to a scan output port, so only a top flop
+    # that follows a partition's scan output is a top-level chain through it.
+    for driver in followers:
         if driver.startswith("inst:") and driver[5:] in partition_names:
             check("scan", False, f"a top-level chain passes through partition {driver[5:]}")
     for pin, driver in design["macro_scan_inputs"].items():
@@ -355,8 +357,10 @@ def main():
         design = json.load(stream)
     check("level", design["block"] == arguments.level, f"the database holds {design['block']}, not {arguments.level}")
 
+    # The top's outline follows the lane's LEF, which a routed top reads from the lane's ECO round.
+    view_variant = os.environ.get("FLOW_VIEW_VARIANT") or ("eco" if arguments.routed else "base")
     settings = flow_settings(arguments.level, ["MAX_ROUTING_LAYER", "DIE_AREA", "CORE_AREA",
-                                               "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"])
+                                               "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"], view_variant)
     constants = package_constants()
     print(f"check_floorplan: {arguments.level}, {len(design['cells'])} cells, {len(design['macros'])} macros, "
           f"{len(design['flops'])} flops", flush=True)
