@@ -680,3 +680,41 @@ repair (``lane_hold_cells.rst``).
      - 
      - 
      - 
+
+Eighth pass
+-----------
+
+The register port's mend for its resets (``register_port_resets.rst``), the partitions rebuilt from
+a clean build folder, and the top built again from its RTL (``pass8.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - slew pins
+   * - rtu_lane and rtu_queue, flows and ECO rounds
+     - SIGNOFF PASS (30 checks each), every recorded figure equal to the records
+     - +14.2, +104.0
+     - +5.7, +5.9
+     - 0
+     - 0 (signoff drc)
+     - 0
+   * - rtu_top flow to GDS (12 threads)
+     - routed to no violation, 860,933 um; sign-off in part: hold and slew misses for the ECO round
+     - +26.3
+     - -2.9
+     - 0
+     - 0 (router)
+     - 2
+   * - rtu_top ECO round (12 threads)
+     - three ``--only`` runs: every check passes but the throughput goal
+     - +17.3
+     - +4.7
+     - 
+     - 0 (router); signoff drc in pass8.rst
+     - 0
