@@ -111,7 +111,8 @@ that the function checks could run while the partitions were still being built:
      SIGNOFF PARTIAL rtu_top_eco (not signed off): 28 passed; open: goals; not applicable:
      antenna, faults, record; not run: mutants, drc
 
-- ``--only drc -j 2`` beside it (``excerpts/pass8_top_eco_drc.txt``).
+- ``--only drc``, first at 2 jobs beside it, which did about two of its 251 windows a minute and
+  was stopped, then at 8 jobs (``excerpts/pass8_top_eco_drc.txt``).
 
 Setup is +17.3 ps (``u_leaf.parked[0]`` to ``u_table.group_ray[0][10]``), hold +4.7 ps at the fast
 corner, and shift setup +5,426.8 ps (an output). ``crossings`` passes with 12 items: the
