@@ -716,5 +716,5 @@ a clean build folder, and the top built again from its RTL (``pass8.rst``).
      - +17.3
      - +4.7
      - 
-     - 0 (router); signoff drc in pass8.rst
+     - 0 (signoff drc)
      - 0

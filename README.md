@@ -28,8 +28,7 @@ a14d3f6, whose register port keeps to the specification's rules under its resets
 ([runs/register_port_resets.rst](runs/register_port_resets.rst)). After its ECO round
 (`signoff/rtu_top_eco.toml`) every check that sign-off makes passes but the throughput goal (980
 against 1,000 steps per kilocycle per unit), which is the one item left in
-[signoff/pending](signoff/pending) for that configuration, and drc, whose run on the eighth-pass
-top had not finished at this commit. These checks ran in three `--only` runs
+[signoff/pending](signoff/pending) for that configuration. These checks ran in three `--only` runs
 of the same build rather than in one run ([runs/pass8.rst](runs/pass8.rst)), so the top has no
 verdict of a whole run in this pass.
 
