@@ -156,7 +156,11 @@ Resets
 
 Both resets are active low and asynchronous to their clocks. Each passes a two-flop synchronizer in
 the top, so its assertion and release take effect two clock edges after the pin changes. You can
-apply them together, each for its own minimum length.
+apply them together, each for its own minimum length with its own clock running, and start the
+clocks in either order. ``csr_rst_n`` also passes a synchronizer on ``clk``, which keeps the
+register block from serving an access while the ``csr_clk`` side is in reset. After power-up, make
+the first register access only once ``rst_n`` has been released, because until then the register
+block holds its power-up state.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +368,8 @@ slow figures on the same build. Hold at the fast corner is +4.8 ps over the whol
      - 29.6 ps
      - 202.2 ps
 
-``rst_n`` and ``csr_rst_n`` are bounded to their synchronizers by one period of their clock with
-``-ignore_clock_latency``, and their hold is not checked.
+``rst_n`` and ``csr_rst_n`` are bounded to their synchronizers by one period of the
+synchronizer's clock with ``-ignore_clock_latency``, and their hold is not checked.
 
 Views
 =====

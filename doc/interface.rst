@@ -816,8 +816,9 @@ you see. Where the order is free, the testbench must accept any order.
        values
    * - register access in flight and ``csr_rst_n``
      - register block
-     - a write already seen by the ``clk`` side takes effect once, with no acknowledge; the next
-       access waits until the old one has been dropped on the ``clk`` side
+     - a write that the ``clk`` side served before it saw ``csr_rst_n`` low takes effect once, with
+       no acknowledge, and any other is dropped; the next access waits until the old one has been
+       dropped on the ``clk`` side
    * - ``TREELET_BASE`` write while rays are in flight
      - lanes' loaders
      - not allowed; loads then use either value

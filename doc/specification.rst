@@ -539,11 +539,13 @@ accepts a transfer while the logic behind it is in reset.
 ``csr_rst_n`` alone
    Only the ``csr_clk`` side of the register port is reset. Rays in flight and the registers are
    not affected. ``csr_ack`` is low during the reset and requests are not accepted. An access
-   that the ``clk`` side has already seen is completed there once, so a write in flight may or may
-   not take effect, but it gets no acknowledge. After the reset, the port waits until the ``clk``
+   that the ``clk`` side served before it saw ``csr_rst_n`` low is completed there once, and any
+   other is dropped, so a write in flight may or may not take effect, but it gets no acknowledge. After the reset, the port waits until the ``clk``
    side has dropped its acknowledge of the old access before it takes a new request.
    ``csr_rst_n`` also resets the requester, which drops ``csr_req``. A request still high after
-   the reset is taken as a new access.
+   the reset is taken as a new access. The ``clk`` side samples ``csr_rst_n`` through a
+   synchronizer of its own and serves no access while it sees the pin low, so a request flop that
+   holds its power-up value before ``csr_clk`` runs is never served.
 
 .. list-table:: Minimum reset lengths (derived from the reset distribution, confirm at first simulation)
    :header-rows: 1
@@ -556,19 +558,21 @@ accepts a transfer while the logic behind it is in reset.
      - 2 synchronizer cycles and 3 registers (one in the top, two in a partition) put every
        flop in reset; one reset
        cycle clears the logic, because every valid, state and count flop has a synchronous reset.
-       With both resets applied together, the ``clk`` side must also stay in reset until the
-       ``csr_clk`` side's request has fallen (3 ``csr_clk`` cycles, 30 ns) and the fall has
-       crossed (3 ``clk`` cycles). The ``clk`` side leaves reset 2 cycles after the release at the
-       earliest, so this needs 30 cycles. The rest of the 32 cycles is the time that the
-       triangle unit and the L1 port get to drop their pending responses.
+       The rest of the 32 cycles is the time that the triangle unit and the L1 port get to drop
+       their pending responses.
    * - ``csr_rst_n``
      - 8 ``csr_clk`` cycles, ``csr_clk`` running
      - 2 synchronizer cycles put the request and ``csr_ack`` of the ``csr_clk`` side in reset,
        and 1 register the rest of it. The ``clk`` side then needs at most 6 ``clk`` cycles (less
        than one ``csr_clk`` cycle) to finish an access and drop its acknowledge, which takes 2
-       more ``csr_clk`` cycles to cross back. 8 cycles leave margin over these 5.
+       more ``csr_clk`` cycles to cross back. 8 cycles leave margin over these 5. The request
+       falls at the third cycle, so the ``clk`` side has seen it low before it sees the release.
 
-You can apply both resets together. Each must meet its own minimum. The testbench applies each
+You can apply both resets together and start the two clocks in either order. Each reset must
+meet its own minimum with its own clock running. After power-up, make the first register access
+only once ``rst_n`` has been released. Before ``clk`` has run through that reset, the register
+block holds its power-up state and can serve an access before the reset reaches it, with a result
+from before the reset. The testbench applies each
 reset alone in mid-traffic and both together, at the minimum length, from a random start state
 and in each cycle of a register-port crossing, and it makes an access in the first cycle after
 each reset ends.

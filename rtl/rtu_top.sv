@@ -106,17 +106,18 @@ module rtu_top
   // own registers one more. One asserted cycle clears the top, because every valid, state and
   // count flop has a synchronous reset and no top pipeline or handshake has to drain: reads and
   // writes in flight carry no valid after it, and the register-port request held on the csr_clk
-  // side is served after the reset. The register port adds one term when both resets are applied
-  // together: the csr_clk side drops its request at the third csr_clk edge after the fall (30 ns),
-  // and the clk side sees the drop two or three clk cycles later, which must come before rst_core
-  // falls, at least two clk cycles after the release. The top therefore needs rst_n low for 30 clk
-  // cycles; the partitions, the triangle unit and the L1 port add their own terms, and the
-  // specification takes the largest.
+  // side is served after the reset. The partitions, the triangle unit and the L1 port add their own
+  // terms, and the specification takes the largest.
   // csr_rst_n: two csr_clk cycles reach the csr_clk flops as for rst_n. The request flop then falls,
   // and the clk side has to finish any access that it already saw and drop its acknowledge, which
   // takes at most 6 clk cycles (less than one csr_clk cycle at the functional clocks), after which
   // the acknowledge needs 2 csr_clk cycles through its synchronizer. The csr_clk side must stay in
-  // reset until then, so csr_rst_n needs 4 csr_clk cycles.
+  // reset until then, so csr_rst_n needs 4 csr_clk cycles. The clk side also samples csr_rst_n and
+  // serves no access while it is low, so that a request flop still holding its power-up value
+  // (csr_clk not yet running) is never served. The flop falls at the third csr_clk edge of the
+  // reset, at least 5 csr_clk cycles before csr_rst_n may rise, and the clk side sees its fall
+  // within 3 clk cycles, so the request that it sees after csr_rst_n is a new one. rst_n gets no
+  // term from the register port.
   logic reset_sync;
   logic rst_core;
   logic rst_queue;
@@ -134,6 +135,16 @@ module rtu_top
     .clk(csr_clk),
     .rst_n(csr_rst_n),
     .rst(csr_reset_sync)
+  );
+
+  // The clk side samples csr_rst_n as well, so that the register block serves no access while the
+  // csr_clk side is in reset, whether csr_clk runs or not.
+  logic csr_reset_seen;
+
+  rtu_reset_sync u_csr_reset_seen (
+    .clk,
+    .rst_n(csr_rst_n),
+    .rst(csr_reset_seen)
   );
 
   // Register the reset for the top and for each partition, which registers it again
@@ -907,6 +918,7 @@ module rtu_top
   rtu_top_registers u_registers (
     .clk,
     .rst(rst_core),
+    .csr_reset(csr_reset_seen),
     .cross_request,
     .cross_write,
     .cross_address,

@@ -5,6 +5,7 @@ module rtu_top_registers
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  csr_reset,
 
   // crossing from the csr_clk domain
   input  logic                  cross_request,
@@ -73,7 +74,10 @@ module rtu_top_registers
   // No access is served in reset. The acknowledge of an access served before the reset stays up
   // through it until the request drops, so the read value is held while the csr_clk side may
   // capture it and the access is not served again after the reset.
-  assign access = request_seen & ~cross_acknowledge & ~rst;
+  // No access is served either while csr_rst_n is seen low, because the request flop clears only
+  // at csr_clk edges and may hold its power-up value until csr_clk runs. csr_rst_n lasts until the
+  // request has fallen and the fall has crossed, so the first request seen after it is a new one.
+  assign access = request_seen & ~cross_acknowledge & ~rst & ~csr_reset;
   assign writing = access & cross_write;
   assign start = writing & (cross_address == 8'h10) & cross_wdata[0];
   assign activity_snapshot = writing & (cross_address == 8'h28) & cross_wdata[0];

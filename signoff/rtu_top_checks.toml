@@ -118,13 +118,13 @@ reason = "scan_en is held low in func and bist, so every scan flop takes its fun
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "csr_rst_n"]
-reason = "outside pins, each sampled by a two-flop synchronizer of its own clock"
+reason = "outside pins, each sampled by a two-flop synchronizer of its own clock, and csr_rst_n by one on clk as well, which only stops the register block from serving an access"
 
 [[crossing]]
 scheme = "reset"
 modes = ["bist"]
 from = ["rst_n", "csr_rst_n"]
-reason = "outside pins, each sampled by a two-flop synchronizer of its own clock; BIST holds scan_en low, so the synchronizers are as in func"
+reason = "outside pins, each sampled by a two-flop synchronizer of its own clock, and csr_rst_n by one on clk as well; BIST holds scan_en low, so the synchronizers are as in func"
 
 # register port handshake
 [[crossing]]

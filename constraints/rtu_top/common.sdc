@@ -85,9 +85,12 @@ set_output_delay {*}$register_clock -max $register_test_budget [get_ports {scan_
 set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[12]}]
 
 # reset of the csr_clk domain
-# Bound csr_rst_n to its synchronizer by one period, because the pin is asynchronous to csr_clk.
+# Bound csr_rst_n to its synchronizers by one period of each, because the pin is asynchronous to both
+# clocks: one synchronizer on csr_clk resets that side, one on clk keeps the register block from
+# serving an access while that side is in reset.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports csr_rst_n]
-# Check no hold on csr_rst_n, because its two-flop synchronizer absorbs an edge at any time.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports csr_rst_n] -to [get_clocks clk]
+# Check no hold on csr_rst_n, because each two-flop synchronizer absorbs an edge at any time.
 set_false_path -hold -from [get_ports csr_rst_n]
 
 # clock domain crossings

@@ -13,6 +13,8 @@ module power_up_tb;
   localparam int PRINTED = 10;
 
   // Outputs may keep their power-up value until the reset has passed the synchronizers
+  // Both limits count cycles of the output's own clock from that clock's first edge, because either
+  // clock may start long after the other.
   localparam int RESET_ENTRY = 8;
   localparam int CSR_RESET_ENTRY = 3;
 
@@ -20,19 +22,36 @@ module power_up_tb;
   logic csr_clk = 1'b0;
   logic rst_n = 1'b0;
   logic csr_rst_n = 1'b0;
-  real csr_phase_ns = 9.0;
+  real csr_start_ns = 9.0;
+  real csr_spread_ns = 0.0;
+  real clk_start_ns = 0.0;
+  real clk_spread_ns = 0.0;
   int errors = 0;
 
+  // Start clk at time 0, or +clk_start_ns after the first csr_clk edge, plus up to +clk_spread_ns
   initial begin
+    if ($value$plusargs("clk_start_ns=%f", clk_start_ns)) begin
+      void'($value$plusargs("clk_spread_ns=%f", clk_spread_ns));
+      clk_start_ns += clk_spread_ns * real'($urandom_range(999)) / 1000.0;
+      @(posedge csr_clk);
+      #(clk_start_ns);
+      clk = 1'b1;
+      $display("power-up: first clk edge at %0.3f ns, %0.3f ns after the first csr_clk edge", $realtime,
+               clk_start_ns);
+    end
     forever begin
       #(CLK_NS / 2.0) clk = ~clk;
     end
   end
 
-  // Start csr_clk with its first rising edge at +csr_phase_ns
+  // Start csr_clk with its first rising edge at +csr_start_ns, plus up to +csr_spread_ns
+  // The offset is drawn from +verilator+seed, so the seed alone still repeats a run.
   initial begin
-    void'($value$plusargs("csr_phase_ns=%f", csr_phase_ns));
-    #(csr_phase_ns);
+    void'($value$plusargs("csr_start_ns=%f", csr_start_ns));
+    void'($value$plusargs("csr_spread_ns=%f", csr_spread_ns));
+    csr_start_ns += csr_spread_ns * real'($urandom_range(999)) / 1000.0;
+    $display("power-up: both resets low, first csr_clk edge at %0.3f ns", csr_start_ns);
+    #(csr_start_ns);
     forever begin
       csr_clk = 1'b1;
       #(CSR_NS / 2.0);
@@ -135,6 +154,26 @@ module power_up_tb;
     end
   end
 
+  // Name the registers in messages
+  function automatic string register_name(logic [7:0] address);
+    case (address)
+      8'h00: return "CAPABILITY";
+      8'h04: return "TREELET_BASE_LO";
+      8'h08: return "TREELET_BASE_HI";
+      8'h10: return "BIST_CONTROL";
+      8'h14: return "BIST_STATUS";
+      8'h18: return "BIST_FAIL_LANES";
+      8'h1C: return "BIST_FAIL_OTHER";
+      8'h20: return "ERROR_STATUS";
+      8'h24: return "RAYS_IN_FLIGHT";
+      8'h28: return "ACTIVITY_CONTROL";
+      8'h2C: return "ACTIVITY_CYCLES";
+      8'h30, 8'h38, 8'h40, 8'h48: return $sformatf("STEPS_LANE%0d", (address - 8'h30) / 8);
+      8'h34, 8'h3C, 8'h44, 8'h4C: return $sformatf("BUSY_LANE%0d", (address - 8'h34) / 8);
+      default: return "an unmapped address";
+    endcase
+  endfunction
+
   // Run one four-phase read, starting at a falling csr_clk edge
   task automatic read(input logic [7:0] address, output logic [31:0] data);
     int waited;
@@ -150,7 +189,7 @@ module power_up_tb;
     end while (!csr_ack && waited < TIMEOUT);
     data = csr_rdata;
     if (!csr_ack) begin
-      fail($sformatf("read of %h got no acknowledge in %0d csr_clk cycles", address, TIMEOUT));
+      fail($sformatf("read of %s got no acknowledge in %0d csr_clk cycles", register_name(address), TIMEOUT));
     end
     @(negedge csr_clk);
     csr_req = 1'b0;
@@ -160,37 +199,43 @@ module power_up_tb;
       waited++;
     end while (csr_ack && waited < TIMEOUT);
     if (csr_ack) begin
-      fail($sformatf("read of %h: csr_ack stays high after the request fell", address));
+      fail($sformatf("read of %s: csr_ack stays high after the request fell", register_name(address)));
     end
   endtask
 
   initial begin
     logic [31:0] value;
     logic [31:0] expected;
-    $display("power-up: both resets low, first csr_clk edge at %0.1f ns", csr_phase_ns);
 
-    // Release each reset after its minimum length
+    // Release each reset 1 ps after the last edge of its minimum length
+    // Its synchronizer then samples it low on the minimum number of edges and no more, which is the
+    // shortest reset that the specification allows.
     fork
       begin
         repeat (RST_CYCLES) @(posedge clk);
-        @(negedge clk);
+        #0.001;
         rst_n = 1'b1;
+        $display("power-up: rst_n released at %0.3f ns, after %0d clk cycles", $realtime, RST_CYCLES);
       end
       begin
         repeat (CSR_RST_CYCLES) @(posedge csr_clk);
-        @(negedge csr_clk);
+        #0.001;
         csr_rst_n = 1'b1;
+        $display("power-up: csr_rst_n released at %0.3f ns, after %0d csr_clk cycles", $realtime,
+                 CSR_RST_CYCLES);
       end
     join
-    $display("power-up: rst_n released after %0d clk cycles, csr_rst_n after %0d csr_clk cycles, at %0.1f ns",
-             RST_CYCLES, CSR_RST_CYCLES, $realtime);
 
     // Read every address of the map, from the first csr_clk cycle after the reset
     for (int address = 8'h00; address <= 8'h4C; address += 4) begin
       expected = address == 0 ? {16'h0B57, 8'(SLOTS), 4'(LANES), 4'(BOX_UNITS)} : 32'h0;
       read(8'(address), value);
+      if (address == 8'h14 && value[2]) begin
+        fail("BIST_STATUS reads busy, so a BIST run was started with no request made");
+      end
       if (value != expected) begin
-        fail($sformatf("register %h reads %h after reset, expected %h", 8'(address), value, expected));
+        fail($sformatf("%s (%h) reads %h after reset, expected %h", register_name(8'(address)), 8'(address),
+                       value, expected));
       end
     end
     $display("power-up: %0d registers read, mbist_done %0d, mbist_fail %0d, %0d errors", 8'h4C / 4 + 1, mbist_done,

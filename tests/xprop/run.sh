@@ -3,8 +3,9 @@
 set -u
 cd "$(dirname "$0")/../.."
 out=${OUT:-build/xprop}
+source_dir=${RTL_DIR:-rtl}
 
-# Choose the variant: rtl/ must pass, and "bad" must fail on finish_valid
+# Choose the variant: the RTL must pass, and "bad" must fail on finish_valid
 case "${1:-}" in
   "") variant=rtl ;;
   bad) variant=bad ;;
@@ -14,13 +15,19 @@ work="$out/$variant"
 rm -rf "$work"
 mkdir -p "$work"
 
+# Take the RTL from RTL_DIR, which holds every RTL file
+if [ ! -f "$source_dir/rtu_pkg.sv" ]; then
+  echo "xprop ($variant): FAIL, no rtu_pkg.sv in $source_dir"
+  exit 1
+fi
+
 # Make the bad copy
-# Every rtl/ file is copied, and the finish register's reset assignment becomes a hold.
-sources=rtl
+# Every RTL file is copied, and the finish register's reset assignment becomes a hold.
+sources=$source_dir
 if [ $variant = bad ]; then
   sources="$work/rtl"
   mkdir -p "$sources"
-  cp rtl/*.sv "$sources/"
+  cp "$source_dir"/*.sv "$sources/"
   python3 - "$sources/rtu_top_finish.sv" <<'PYTHON' || exit 1
 import sys
 path = sys.argv[1]
@@ -58,39 +65,48 @@ fi
 
 # Build and run under Icarus
 echo "== xprop ($variant): building with Icarus"
-if ! iverilog -g2012 -s xprop_tb -o "$work/xprop.vvp" rtl/rtu_pkg.sv "$work/rtu_top_rtl.v" $models \
+if ! iverilog -g2012 -s xprop_tb -o "$work/xprop.vvp" "$sources/rtu_pkg.sv" "$work/rtu_top_rtl.v" $models \
     tests/xprop/xprop_tb.sv > "$work/build.log" 2>&1; then
   echo "xprop ($variant): FAIL, the build failed, see $work/build.log"
   exit 1
 fi
 
-# Run the RTL with the first csr_clk edge at five points of its period, the bad copy at one
+# Run the RTL with the first csr_clk edge at five points of its first period and three late ones
 # Whether the csr_clk side's reset reaches the request flop before the clk side leaves reset depends
-# on that phase.
+# on that phase. The clk side leaves reset about 37 ns after clk starts, and with a first edge at
+# 20 ns or later the request flop has not been cleared by then and still holds its unknown power-up
+# value. The bad copy runs at one edge.
 if [ $variant = rtl ]; then
-  phases="1000 4000 7000 9000 9900"
+  edges="1000 4000 7000 9000 9900 20000 40000 60000"
 else
-  phases=5000
+  edges=5000
 fi
 failed=""
-for phase in $phases; do
-  echo "== xprop ($variant): running, first csr_clk edge at $phase ps"
-  log="$work/run_$phase.log"
-  vvp -n "$work/xprop.vvp" +csr_phase_ps=$phase > "$log" 2>&1
+for edge in $edges; do
+  echo "== xprop ($variant): running, first csr_clk edge at $edge ps"
+  log="$work/run_$edge.log"
+  started=$(date +%s)
+  timeout 300 vvp -n "$work/xprop.vvp" +csr_phase_ps=$edge > "$log" 2>&1
+  status=$?
   grep -e '^xprop' -e '^ERROR' -e '^XPROP' "$log"
+  verdict=PASS
   if [ $variant = rtl ]; then
     if ! grep -q '^XPROP PASS' "$log" || grep -q '^ERROR' "$log"; then
-      failed="$failed $phase"
+      verdict=FAIL
     fi
   elif ! grep -q '^XPROP FAIL' "$log" || ! grep -q '^ERROR .*finish_valid is x' "$log"; then
-    failed="$failed $phase"
+    verdict=FAIL
   fi
+  if [ $verdict = FAIL ]; then
+    failed="$failed $edge"
+  fi
+  echo "xprop ($variant): first csr_clk edge at $edge ps, $verdict, vvp status $status, $(($(date +%s) - started)) s"
 done
 
 # Judge the runs
 if [ $variant = rtl ]; then
   if [ -z "$failed" ]; then
-    echo "xprop: PASS at first csr_clk edges $phases ps"
+    echo "xprop: PASS at first csr_clk edges $edges ps"
     exit 0
   fi
   echo "xprop: FAIL at first csr_clk edges$failed ps, see $work/run_*.log"
