@@ -5,7 +5,7 @@ This record covers three faults of the register port under its resets. The first
 after the seventh pass, and commit a14d3f6 mends both in ``rtu_top_registers``,
 ``rtu_top_csr_port`` and ``rtu_top``. Their tests were written against the RTL of commit 4044423
 first and were seen to fail there. The third, with ``csr_clk`` starting late, remained in the RTL
-of the eighth pass (commit bc9fa05), and the working tree's RTL on top of that commit mends it
+of the eighth pass (commit bc9fa05), and the RTL of commit ad8b1ab mends it
 (last section).
 
 Faults
@@ -93,7 +93,7 @@ than about 15 ns after ``clk``, the request flop ``cross_request`` could still h
 value at that time, which the register block served as an access with whatever the write, address
 and data flops held.
 
-The working tree's RTL on top of commit bc9fa05 mends it in ``rtu_top`` and
+The RTL of commit ad8b1ab mends it in ``rtu_top`` and
 ``rtu_top_registers``. A second synchronizer of ``csr_rst_n``, on ``clk`` (``u_csr_reset_seen``),
 gates ``access``, so the register block serves no access while it sees ``csr_rst_n`` low. The
 request flop falls at the third ``csr_clk`` edge of that reset, five edges before the reset may end,
@@ -104,7 +104,7 @@ The power-up bench now also starts ``csr_clk`` late. Its first edge falls at 10,
 point, besides the six edges inside the first period. Both resets are released 1 ps after the last
 edge of their minimum length, and the bench checks that BIST_STATUS is not busy. The script was
 run with ``JOBS=3`` on the RTL of bc9fa05 (``RTL_DIR`` pointing to a copy with that commit's
-``rtu_top.sv`` and ``rtu_top_registers.sv``) and on the working tree's RTL.
+``rtu_top.sv`` and ``rtu_top_registers.sv``) and on the RTL of ad8b1ab.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ run with ``JOBS=3`` on the RTL of bc9fa05 (``RTL_DIR`` pointing to a copy with t
    * - First ``csr_clk`` edge
      - Runs
      - bc9fa05
-     - working tree
+     - ad8b1ab
    * - 1, 3, 5, 7, 9 and 9.9 ns
      - 600
      - 0 fail
@@ -199,7 +199,7 @@ them changed a register that the ports show::
 
 Because either clock may start first, the bench also starts ``clk`` 10 to 100 ns after ``csr_clk``
 (last four rows), with the offset drawn from the seed and the first access after both resets.
-These points pass on bc9fa05, and on a copy of the working tree's RTL without ``~csr_reset`` in
+These points pass on bc9fa05, and on a copy of the RTL of ad8b1ab without ``~csr_reset`` in
 ``access`` (which fails the same 173 runs as bc9fa05), because the ``csr_clk`` side clears
 ``cross_request`` at its third edge, well before the ``clk`` side leaves reset. They are seen to
 fail on a copy whose ``cross_request`` has no reset, in 402 of their 800 runs (1,641 of the 3,400
@@ -218,7 +218,7 @@ after its five edges inside the first period. On bc9fa05 the unknown request flo
 access with unknown write, address and data, so ``mbist_done``, ``mbist_fail`` and four of the five
 registers that the test reads turn unknown, and each late run fails. The script was run with
 ``RTL_DIR`` pointing to a copy of the RTL with bc9fa05's ``rtu_top.sv`` and
-``rtu_top_registers.sv``, and on the working tree's RTL, both at once with other jobs on the
+``rtu_top_registers.sv``, and on the RTL of ad8b1ab, both at once with other jobs on the
 machine.
 
 .. list-table::
@@ -226,7 +226,7 @@ machine.
 
    * - ``tests/xprop``, first ``csr_clk`` edge
      - bc9fa05
-     - working tree
+     - ad8b1ab
    * - 1, 4, 7, 9 and 9.9 ns
      - 5 pass
      - 5 pass
@@ -253,7 +253,7 @@ Not covered:
   with its first access after both resets. A copy of the power-up bench that starts ``clk``
   100 ns after ``csr_clk`` and reads TREELET_BASE_LO as soon as ``csr_rst_n`` is released, while
   ``rst_n`` is still low and ``clk`` has not started, got a power-up value back in 6 of 400 runs on
-  the working tree's RTL (``returns f5614000``). The register block serves the held request in the
+  the RTL of ad8b1ab (``returns f5614000``). The register block serves the held request in the
   first ``clk`` cycles, before its reset has reached it, and its acknowledge stays up through the
   reset. The same copy without the early read passed all 400 runs.
 - The bench sees most served accesses only at ``dut.cross_acknowledge`` inside the design.
