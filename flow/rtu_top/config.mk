@@ -79,6 +79,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export GRT_SLEW_MARGIN = 30
 export GRT_CAP_MARGIN = 20
 export GRT_SETUP_MARGIN = 20
+# layer adjustment of the route after clock tree synthesis (global_route_pre.tcl)
+export GRT_LAYER_ADJUSTMENT = 0.11
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc_top.tcl

@@ -31,6 +31,15 @@ set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 
+# lower the layer adjustment for the route itself
+# The floorplan stores the adjustment that placement's congestion estimate reads (fastroute_top.tcl
+# at the top). The top's ninth build still overflowed by 568 at 17%, at the bank macro's west edge
+# and the lanes' corners by the channels, and the router asked for 11%, so the top routes at that.
+if { [env_var_exists_and_non_empty GRT_LAYER_ADJUSTMENT] } {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(GRT_LAYER_ADJUSTMENT)
+}
+
 # keep M7 clear along the partitions' vertical edges, at the top only
 if { [env_var_exists_and_non_empty PARTITION_EDGE_KEEPOUT] } {
   source [file join [file dirname [info script]] partition_edge_blockage.tcl]
