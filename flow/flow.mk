@@ -184,6 +184,12 @@ ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_CLOCK_SLEW_rtu_lane ?= 50
 ECO_CLOCK_SLEW_rtu_queue ?= 55
 ECO_CLOCK_SLEW_rtu_top ?= 55
+# 1 also moves slow clock pins that hang on a branch net of the tree (eco.tcl). The ninth-pass top had
+# two registers on branch nets at 125.6 ps at the typical corner; the partitions' recorded rounds
+# ran without it.
+ECO_CLOCK_BRANCH_rtu_lane ?= 0
+ECO_CLOCK_BRANCH_rtu_queue ?= 0
+ECO_CLOCK_BRANCH_rtu_top ?= 1
 # extracted slew excess over the driver's, in ps, above which a net's far loads get buffers of their
 # own, and the cluster size in um; empty skips the step, as in the partitions' rounds. A lane round with
 # ECO_WIRE_SLEW=100 (95 buffers on 25 nets) stopped in its detailed route: DRT-1231 on untouched
@@ -246,6 +252,7 @@ flow_eco_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 flow_eco_settings = ECO_MODES='$(ECO_MODES)' \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$(or $(ECO_CLOCK_SLEW),$(ECO_CLOCK_SLEW_$(1))) \
+  ECO_CLOCK_BRANCH=$(or $(ECO_CLOCK_BRANCH),$(ECO_CLOCK_BRANCH_$(1))) \
   ECO_WIRE_SLEW=$(or $(ECO_WIRE_SLEW),$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$(ECO_WIRE_BOX) \
   ECO_WIRE_LIMIT=$(or $(ECO_WIRE_LIMIT),$(ECO_WIRE_LIMIT_$(1))) \
   ECO_INSERT_PAD=$(or $(ECO_INSERT_PAD),$(ECO_INSERT_PAD_$(1))) \

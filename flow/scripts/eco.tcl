@@ -91,7 +91,10 @@ foreach net [$block getNets] {
 # The router can reach a register's clock pin by a long detour round a macro, and its clock edge is
 # then slow at every corner (sign-off holds clock pins to 60 ps at the typical corner). Such a pin
 # moves to the nearest other leaf buffer of its clock, and both leaf nets are routed again.
+# With ECO_CLOCK_BRANCH, a register that the clock tree hung on a branch net above the leaves moves
+# the same way, since the branch wire is long and its edge slow.
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set clock_branch [expr { [info exists ::env(ECO_CLOCK_BRANCH)] && $::env(ECO_CLOCK_BRANCH) == 1 }]
 read_mode [lindex $modes 0]
 set leaf_buffers {}
 foreach inst [$block getInsts] {
@@ -106,7 +109,11 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
-  if { $net eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> clock_name] } {
+  if { $net eq "NULL" } {
+    continue
+  }
+  if { ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> clock_name] && \
+       !($clock_branch && [regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_(.*)$} [$net getName] -> clock_name]) } {
     continue
   }
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
