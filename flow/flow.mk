@@ -190,6 +190,11 @@ ECO_CLOCK_SLEW_rtu_top ?= 55
 ECO_CLOCK_BRANCH_rtu_lane ?= 0
 ECO_CLOCK_BRANCH_rtu_queue ?= 0
 ECO_CLOCK_BRANCH_rtu_top ?= 1
+# 1 starts the incremental global route before the round's first edit (eco.tcl), so that every net
+# the round makes gets a guide; the partitions' recorded rounds started it after the wire splits
+ECO_INCREMENTAL_FIRST_rtu_lane ?= 0
+ECO_INCREMENTAL_FIRST_rtu_queue ?= 0
+ECO_INCREMENTAL_FIRST_rtu_top ?= 1
 # extracted slew excess over the driver's, in ps, above which a net's far loads get buffers of their
 # own, and the cluster size in um; empty skips the step, as in the partitions' rounds. A lane round with
 # ECO_WIRE_SLEW=100 (95 buffers on 25 nets) stopped in its detailed route: DRT-1231 on untouched
@@ -253,6 +258,7 @@ flow_eco_settings = ECO_MODES='$(ECO_MODES)' \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_CLOCK_SLEW=$(or $(ECO_CLOCK_SLEW),$(ECO_CLOCK_SLEW_$(1))) \
   ECO_CLOCK_BRANCH=$(or $(ECO_CLOCK_BRANCH),$(ECO_CLOCK_BRANCH_$(1))) \
+  ECO_INCREMENTAL_FIRST=$(or $(ECO_INCREMENTAL_FIRST),$(ECO_INCREMENTAL_FIRST_$(1))) \
   ECO_WIRE_SLEW=$(or $(ECO_WIRE_SLEW),$(ECO_WIRE_SLEW_$(1))) ECO_WIRE_BOX=$(ECO_WIRE_BOX) \
   ECO_WIRE_LIMIT=$(or $(ECO_WIRE_LIMIT),$(ECO_WIRE_LIMIT_$(1))) \
   ECO_INSERT_PAD=$(or $(ECO_INSERT_PAD),$(ECO_INSERT_PAD_$(1))) \

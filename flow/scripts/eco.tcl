@@ -87,6 +87,16 @@ foreach net [$block getNets] {
   }
 }
 
+# start the incremental global route ahead of the round's edits, with ECO_INCREMENTAL_FIRST=1
+# A net that the round makes before the incremental route starts, and that no later step moves or
+# changes, gets no guide, and the detailed router leaves it without wires. The ninth-pass top's round
+# left two wire-split nets so, whose buffers legalization did not move (runs/pass9.rst).
+set incremental_first [expr { [env_var_exists_and_non_empty ECO_INCREMENTAL_FIRST] \
+  && $::env(ECO_INCREMENTAL_FIRST) }]
+if { $incremental_first } {
+  log_cmd global_route -start_incremental
+}
+
 # move clock pins off slow leaf wires
 # The router can reach a register's clock pin by a long detour round a macro, and its clock edge is
 # then slow at every corner (sign-off holds clock pins to 60 ps at the typical corner). Such a pin
@@ -294,7 +304,9 @@ note "wire-split buffers $wire_splits"
 # from the guides of a routed database (RSZ-0074). The source fell back to those guides between
 # repairs, so it is set again before each one. Buffer removal is skipped, because a removed cell
 # counts against the frozen placement.
-log_cmd global_route -start_incremental
+if { !$incremental_first } {
+  log_cmd global_route -start_incremental
+}
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 foreach mode $modes {
