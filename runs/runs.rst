@@ -718,3 +718,63 @@ a clean build folder, and the top built again from its RTL (``pass8.rst``).
      - 
      - 0 (signoff drc)
      - 0
+
+Ninth pass
+----------
+
+The top built again from the register port's power-up mend (ad8b1ab), on the partitions'
+eighth-pass ECO views (``pass9.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - slew pins
+   * - rtu_top flow, route after clock tree synthesis at 17% (12 threads)
+     - failed in global route
+     -
+     -
+     - 568
+     -
+     -
+   * - rtu_top route again, adjustment set in fastroute_top.tcl
+     - failed in global route: the floorplan's 17% still held
+     -
+     -
+     - 568
+     -
+     -
+   * - rtu_top route at 11% (global_route_pre.tcl) to GDS
+     - routed to no violation, 856,815 um; sign-off in part: clocks, hold and slew misses for the
+       ECO round
+     - +6.2
+     - -2.4
+     - 0
+     - 0 (router)
+     - 3
+   * - rtu_top ECO round, first
+     - stopped: no clock pin moved (branch nets)
+     -
+     -
+     -
+     -
+     -
+   * - rtu_top ECO round, second
+     - stopped: two split nets without guides
+     -
+     -
+     -
+     -
+     -
+   * - rtu_top ECO round, third (12 threads)
+     - routed to no violation (the round's own reading)
+     - +3.8
+     - +0.8
+     -
+     - 0 (router)
+     - 0

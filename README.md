@@ -32,6 +32,15 @@ against 1,000 steps per kilocycle per unit), which is the one item left in
 of the same build rather than in one run ([runs/pass8.rst](runs/pass8.rst)), so the top has no
 verdict of a whole run in this pass.
 
+Commit ad8b1ab changed the register port again, so that no access is served while the `clk` side
+sees `csr_rst_n` low, and the top is being built again from it in a ninth pass
+([runs/pass9.rst](runs/pass9.rst)). Its flow routed with no violation after its route was given an
+11% layer adjustment, and its ECO round routed with no violation after two fixes of the round's
+script (clock pins on branch nets, guides for its split nets). The round's sign-off had not finished
+at this commit, so the table below still gives the eighth pass's top, built from the RTL of
+a14d3f6; the function checks of the top (design, bench, coverage and mutants) already pass on
+ad8b1ab.
+
 The figures are those of the eighth pass ([runs/pass8.rst](runs/pass8.rst)): the top built from the
 RTL of a14d3f6 and its ECO round, and the partitions' rebuilds, which repeat the lane's second ECO
 round of the sixth pass ([runs/pass6.rst](runs/pass6.rst)) and the queue's ECO round of the fourth
@@ -69,13 +78,15 @@ derate, so every timing figure that touches a macro is an estimate.
 
 - `signoff run` gives SIGNOFF PASS on the lane's ECO round and the queue's, rebuilt in the eighth
   pass with every recorded figure unchanged, and `--release` passed on both in the release run.
-- The register port under its resets (a14d3f6): no access is served in the `clk` side's reset, the
-  acknowledge of an access served before it stays up until the request drops, and the `csr_clk`
-  side's request falls with its reset synchronizer. The bench's `resets` run sweeps `rst_n` over a
-  read and a write, `tests/power_up` starts the top from 600 random states over six `csr_clk`
-  phases, and the four-state test runs at five phases; each failed on the RTL before the mend
-  ([runs/register_port_resets.rst](runs/register_port_resets.rst)). The read data's crossing reason
-  and its SDC comment hold again, and `signoff crossings` passes on the eighth-pass top.
+- The register port under its resets (a14d3f6, ad8b1ab): no access is served in the `clk` side's
+  reset or while that side sees `csr_rst_n` low, the acknowledge of an access served before the
+  reset stays up until the request drops, and the `csr_clk` side's request falls with its reset
+  synchronizer. Both resets may be applied together with the clocks started in either order. The
+  bench's `resets` run sweeps `rst_n` over a read and a write, `tests/power_up` starts the top from
+  3,400 random states with the first `csr_clk` edge up to 60 ns after `clk` or `clk` up to 100 ns
+  after `csr_clk`, and the four-state test runs at eight first `csr_clk` edges up to 60 ns. Each
+  failed on the RTL before its mend
+  ([runs/register_port_resets.rst](runs/register_port_resets.rst)).
 - The top's mutants: the paced round of run stalls holds a fixed stimulus to the RTL's cycle and
   latency figures and catches two timing-only survivors ([tb/README.rst](tb/README.rst)). On the
   RTL and bench of the eighth pass the check gives 27 of 30 and 16 of 20 control mutants.
@@ -107,6 +118,8 @@ bench items are in [tb/README.rst](tb/README.rst).
   builds were not kept ([runs/release.rst](runs/release.rst)). The hand-off views (`make views`)
   and `make views-check` were not run on the eighth pass, so the port budget row gives an earlier
   top's figures.
+- The top of the ninth pass (RTL ad8b1ab) has no sign-off of its ECO round at this commit
+  ([runs/pass9.rst](runs/pass9.rst)).
 - The top's static drop is 1.36 and 1.59%, with the worst point at `u_lane2`, within the top's
   2.0% but twice the sixth pass's figure, and the cause of that rise was not traced.
 
@@ -119,7 +132,7 @@ Python module in `$PYTHON_EXE` for the layout pictures.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off lock, design, bench and coverage of every level, the top's mutants, unit benches, model tests, the four-state reset test at five `csr_clk` phases, the power-up reset bench, the lane through placement with its checks, early sign-off of every level |
+| `make ci` | the test command that CI runs: sign-off lock, design, bench and coverage of every level, the top's mutants, unit benches, model tests, the four-state reset test at eight first `csr_clk` edges, the power-up reset bench, the lane through placement with its checks, early sign-off of every level |
 | `tb/run.sh`, `tb/queue/run.sh` | build the top-level or the queue partition's testbench and run all its runs |
 | `make place-rtu_lane` (also `rtu_queue`) | the flow through placement, results under `build/LEVEL/` |
 | `make final-rtu_lane` (also `rtu_queue`, `rtu_top`) | the flow to GDS, for the top after it writes the partitions' views from their routed databases |
