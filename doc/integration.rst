@@ -420,10 +420,9 @@ Open items
 The block is not signed off. The lane and the queue are signed off (``signoff/rtu_lane_eco.toml``
 and ``signoff/rtu_queue_eco.toml``, SIGNOFF PASS, also with ``--release``). On the top's ECO round
 every check that sign-off makes passes but one, which stands in ``signoff/pending``: throughput is
-980 ray-node steps per kilocycle per unit against 1,000. These checks ran in three ``--only`` runs
-of one build, not in one whole run, on the top built from the RTL of a14d3f6 (``runs/pass8.rst``).
-The top built from the current RTL (ad8b1ab, ``runs/pass9.rst``) has routed through its ECO round,
-and its sign-off is not recorded yet.
+980 ray-node steps per kilocycle per unit against 1,000. These checks ran in ``--only`` runs of one
+build, not in one whole run, on the top built from the RTL of ad8b1ab (``runs/pass9.rst``). Its
+setup slack is +3.8 ps at the slow corner.
 
 The project's own check of the partitions' utilization also misses: the lane's routed utilization
 is 56.14% against at most 56.0%. The top's static drop is 1.36% and 1.59% against 0.72% and 0.74%

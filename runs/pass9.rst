@@ -48,6 +48,8 @@ the last overflowing cells at the west pin edge of bank 0's state macro (x = 150
 227 um), where the macro leaves 6 or 7 tracks a cell, and at the north-east corner of lane 2 beside
 the channel between the southern lanes (x = 158 um, y = 107 to 111 um). The cell counts around both
 spots are within 5% of the eighth pass's placement, so the overflow is not a change of the logic.
+The layout picture (``rtu_top_final_pass9.png``) shows the top's logic spread further east along the
+north band of the strip than in the eighth pass.
 The eighth pass had needed 12 extra iterations at the same setting.
 
 A first retry with the adjustment lowered in ``fastroute_top.tcl`` changed nothing, because the
@@ -100,7 +102,7 @@ round was stopped, and ``ECO_INCREMENTAL_FIRST`` (209152e) now starts the increm
 of the round's first edit at the top. The partitions' recorded rounds keep the old order.
 
 The third round (``make eco-rtu_top ECO_SPEF=build/signoff_spef/rtu_top/parasitics``, 12 threads,
-about 3,400 s) made the same edits, and its router read 635,070 guides and routed every net::
+3,592 s) made the same edits, and its router read 635,070 guides and routed every net::
 
    eco: cells inserted 31, resized 0, removed 0
    eco:   inserted 4 x BUFx6f_ASAP7_75t_L
@@ -113,13 +115,117 @@ about 3,400 s) made the same edits, and its router read 635,070 guides and route
 Sign-off of the round
 ---------------------
 
-The round's checks run in three ``--only`` runs of one build, as in the eighth pass: the function
-checks (design, bench, coverage and mutants) on the RTL of ad8b1ab, which ran while the flow did
-(1,439 s at 3 jobs), drc at 8 jobs, and every other check with ``--record`` at 5 jobs. The function
-checks pass, with 27 of 30 mutants (90%) and 16 of 20 control mutants (80%), the same survivors as
-in the eighth pass, coverage and the bench's 16 items::
+The round's checks ran in three ``--only`` runs of one build, as in the eighth pass:
 
-   PASS  design       14 of 14 items passed, 3 s
-   PASS  coverage     5 of 5 items passed, 174 s
-   PASS  bench        16 of 16 items passed, 180 s
-   PASS  mutants      2 of 2 items passed, 1438 s
+- ``--only design,bench,coverage,mutants -j 3`` on the RTL of ad8b1ab while the flow ran (1,439 s,
+  ``excerpts/pass9_top_func.txt``): 27 of 30 mutants (90%) and 16 of 20 control mutants (80%), the
+  same seven survivors as in the eighth pass, and coverage of 99.65% of lines and 99.49% of
+  branches;
+- every other check but drc, ``--record -j 5`` (2,064 s, ``excerpts/pass9_top_eco_checks.txt``)::
+
+     SIGNOFF FAIL rtu_top_eco (not signed off): 27 passed; failed: levels; open: goals; not
+     applicable: antenna, faults, record; not run: mutants, drc
+
+- ``--only drc -j 8`` beside it (2,463 s, ``excerpts/pass9_top_eco_drc.txt``): drc passes on 251
+  of the die's 1,254 windows, with 176,571 markers in the 18 rules that stock blocks break too.
+
+Setup is +3.8 ps at the slow corner (``g_lane_port[3].u_port.report_held`` to
+``u_done.done_ray[7]``), against +17.3 ps in the eighth pass, and hold +0.8 ps at the fast corner
+(``u_table.count[1][576]`` to ``u_table.state[268][0]``). Shift setup is +5,409.5 ps (``u_lane3`` to
+``scan_out[57]``). Electrical and clocks pass, so the round repaired the three slew pins and the two
+clock pins of the base database. ``crossings`` passes with 12 items, the new synchronizer
+``u_csr_reset_seen`` under the reset entries. Power is 312.9 mW and the static drop 1.36% on
+``VDD`` and 1.59% on ``VSS``, as in the eighth pass. Synthesis gives 52,070 cells, 24 more than the
+eighth pass's RTL.
+
+``levels`` failed because the lane's sign-off predates the RTL change::
+
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail rtu_lane: build/signoff/rtu_lane_eco/report.json says PASS, but changed since: rtl/rtu_top.sv, rtl/rtu_top_registers.sv
+
+The lane has no bench of its own: it is tested where it stands, by the top's bench, so every change
+of the top's RTL makes its sign-off stale. ``signoff run signoff/rtu_lane_eco.toml -j 4`` was run
+again on the unchanged lane database (1,375 s, ``excerpts/pass9_lane_eco_signoff.txt``). It gives
+SIGNOFF PASS with 30 checks, and its record check passes, so every recorded figure of the lane is
+unchanged. ``--only levels`` on the top afterwards passes (``excerpts/pass9_top_levels.txt``), so
+every check of the top's ECO round passes but the throughput goal.
+
+Own checks
+----------
+
+``make scan-shift`` passes on all 85 chains (``excerpts/pass9_scan_shift.txt``). ``make
+check-targets`` (``excerpts/pass9_check_targets.txt``) passes every target but the lane's
+utilization (56.14%); the chip's static drop is 1.904% on ``VDD`` and 2.106% on ``VSS`` of the 3%.
+``make floorplan-final-rtu_top`` passes (13 chains, 7,807 flops on them, 5 off: the first stages of
+the synchronizers, ``u_csr_reset_seen`` among them). The first ``make flat-timing`` ran while the
+lane's sign-off was emptying its folder and stopped on the missing lane SPEF::
+
+   Error: flat_timing.tcl, 394 couldn't open "/work/main/build/signoff/rtu_lane_eco/parasitics/FF.spef": no such file or directory
+
+Run again after the lane's sign-off (``FLAT_JOBS=4 make flat-timing``, 459 s,
+``excerpts/pass9_flat_timing.txt``), flat timing fails setup in func and bist by 2.3 ps on one
+path, where the eighth pass had passed at +1.9 ps::
+
+   mode   corner   WNS (ps)     TNS (ps)  hold (ps)  result
+   func   slow        -2.3         -2.3       22.3  FAIL
+   func   fast       191.4          0.0        0.8  PASS
+   shift  slow      5357.7          0.0       22.3  PASS
+
+The path runs from lane 3's last scan-chain flop (``u_lane3/g_unit[0].u_unit.side2[7]``) through
+the lane's output buffer and the top's wire buffers (``wire17663``, a ``BUFx16f`` with 244.5 ps of
+wire behind it) to ``scan_out[57]``, which the SDC holds to the test outputs' budget of 40% of the
+``clk`` period in every mode. The top's sign-off, which times the lane by its slow Liberty view,
+passes it, and that view reads the lane's outputs up to 25.2 ps optimistic (``views.rst``). The
+miss stands in ``signoff/pending`` and was not repaired in this pass.
+
+Closure table
+-------------
+
+Sign-off's figures of the top, slow corner for setup and fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top, eighth pass (ECO round)
+     - top, ninth pass (before its ECO round)
+     - top, ninth pass (ECO round)
+   * - setup WNS (ps)
+     - +17.3
+     - +6.2
+     - +3.8
+   * - hold WNS (ps)
+     - +4.7
+     - -2.4 (4 endpoints)
+     - +0.8
+   * - slew pins
+     - 0
+     - 3 (slow)
+     - 0
+   * - clock pins over 60 ps (typical)
+     - 0
+     - 2
+     - 0
+   * - routed wire length (um)
+     - 861,301
+     - 856,815
+     - 856,600
+   * - crossings
+     - pass (12 items)
+     - not run
+     - pass (12 items)
+   * - drc
+     - pass
+     - not run
+     - pass
+   * - verdict
+     - PARTIAL (--only runs): open on goals alone
+     - FAIL (--only): clocks, with slack and electrical open
+     - PARTIAL (--only runs): open on goals alone
+
+Not run
+-------
+
+A whole run of ``signoff/rtu_top_eco.toml``, ``--release`` on the top, ``make views`` and
+``make views-check``, the clock report of the round, and the release run (``make signoff`` from a
+clean checkout).

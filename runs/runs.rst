@@ -772,9 +772,16 @@ eighth-pass ECO views (``pass9.rst``).
      -
      -
    * - rtu_top ECO round, third (12 threads)
-     - routed to no violation (the round's own reading)
+     - ``--only`` runs: every check passes but the throughput goal
      - +3.8
      - +0.8
      -
-     - 0 (router)
+     - 0 (signoff drc)
+     - 0
+   * - rtu_lane ECO round, signed off again on the top's new RTL
+     - SIGNOFF PASS (30 checks), every recorded figure unchanged
+     - +14.2
+     - +5.7
+     -
+     - 0 (signoff drc)
      - 0
