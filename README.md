@@ -91,9 +91,10 @@ derate, so every timing figure that touches a macro is an estimate.
 - The top's route after clock tree synthesis overflowed at the floorplan's 17% layer adjustment in
   the ninth pass and routes at 11% (`GRT_LAYER_ADJUSTMENT`), and the ECO round's script now moves
   clock pins off branch nets and gives its split nets guides ([runs/pass9.rst](runs/pass9.rst)).
-- CI passed in 831 s on bc9fa05. On the RTL of ad8b1ab, the lock, design and bench check of the
-  top, the power-up bench, the four-state test and the top's early sign-off passed in a clean clone;
-  the whole of `.ci/run` was not run on this pass's commits before they landed.
+- CI passed in 831 s on bc9fa05. `.ci/run` in a clean clone of 4658783 (empty HOME, `CI_JOBS=3`,
+  `CI_MUTANT_JOBS=4`) took 1,138 s and failed only the lane's four placed-constraint checks, because
+  that run was started with an emptied environment that lacked `FLOW_HOME`; `make ci-checks` in the
+  same clone with the machine's environment then passed them and the failing cases.
 
 ### Open
 
