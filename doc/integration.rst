@@ -185,8 +185,8 @@ ray ID of an old response. The 32 cycles include the time that they get for it. 
 that the ``clk`` side served before ``rst_n`` reached it can still be acknowledged up to six ``clk``
 cycles and three ``csr_clk`` cycles after ``rst_n`` falls, with its result from before the reset.
 Every other access in flight during ``rst_n`` is served after the reset on the reset values. During
-``csr_rst_n`` ``csr_ack`` is low, and an access that the ``clk`` side had already seen completes
-there without an acknowledge.
+``csr_rst_n`` ``csr_ack`` is low, and an access that the ``clk`` side served before it saw the
+reset completes there without an acknowledge; any other is dropped.
 
 Modes
 =====
