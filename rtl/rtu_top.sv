@@ -867,8 +867,9 @@ module rtu_top
   // Register port
 
   // csr_rst_n alone: the csr_clk side drops an access in flight without acknowledging it. A write
-  // that the clk side already saw takes effect once; the next access waits until the clk side has
-  // dropped its acknowledge. The registers keep their values.
+  // that the clk side served before it saw csr_rst_n low takes effect once; the clk side serves no
+  // request while it sees csr_rst_n low, so any other access is dropped. The next access waits until
+  // the clk side has dropped its acknowledge. The registers keep their values.
   // rst_n alone: the registers return to their reset values. An access that the clk side served
   // before its reset keeps its acknowledge, and the csr_clk side completes it with the result from
   // before the reset. Any other access in flight stays requested on the csr_clk side and is served
