@@ -6,10 +6,10 @@ Bowsaw-RTU is delivered as one hard block, ``rtu_top``, which holds the ray stor
 ``rtu_lane`` partitions and the ``rtu_queue`` partition. You place one per streaming multiprocessor.
 What the ports carry and the register map are in *Bowsaw-RTU interface*.
 
-Figures are from the seventh pass: the top's ECO round on the lane's final views, with the lane's
-second ECO round (sixth pass) and the queue's ECO round (fourth pass), as recorded in
-``runs/pass7.rst``, and the views written from those databases (``runs/views.rst``, section Seventh
-pass). The block is not signed off (section Open items). Figures that rest on the SRAM macros' Liberty are
+Figures are from the tenth pass: the top's second ECO round, with the lane's second ECO round
+(sixth pass) and the queue's ECO round (fourth pass), both rebuilt in the eighth pass, as recorded
+in ``runs/pass10.rst``, and the views written from those databases (``runs/views.rst``, section
+Tenth pass). The block is not signed off (section Open items). Figures that rest on the SRAM macros' Liberty are
 estimates, because the kit gives those macros a typical view only.
 
 Outline and pins
@@ -78,10 +78,10 @@ odd. That is 195 bumps, 98 ``VDD`` and 97 ``VSS``, and each pad feeds its own ra
 The static IR-drop limit of 3% per rail is counted from the bump pads and belongs to the block
 alone: 2.0% from the bumps to the partitions' pins and 1.0% inside each partition. Every pad was an
 ideal source in the analysis, so none of the 3% is left to the chip, and your package and bump
-connection must hold the supply at the pads. The seventh pass uses 2.106% of it on the worst path
+connection must hold the supply at the pads. The tenth pass uses 2.106% of it on the worst path
 (``VSS``), so 0.894% stays unused.
 
-.. list-table:: Static IR drop, seventh pass (``signoff ir``, summed by ``scripts/check_targets.py``)
+.. list-table:: Static IR drop, tenth pass (``signoff ir``, summed by ``scripts/check_targets.py``)
    :header-rows: 1
 
    * - Part
@@ -106,7 +106,7 @@ connection must hold the supply at the pads. The seventh pass uses 2.106% of it 
      - 2.106%
 
 The top's full sign-off run gives 312.9 mW on the testbench's workload, of which 29.8 mW is drawn by
-the top's own cells and macros (the sum of its ``power/instances.tsv``). The partitions' own runs give 61.5 mW for a lane
+the top's own cells and macros (the sum of its ``power/instances.tsv``). The partitions' own runs give 61.6 mW for a lane
 and 22.6 mW for the queue.
 
 Clocks
@@ -126,29 +126,29 @@ Clocks
      - ``clk``
      - 1,066.7 ps (937.5 MHz)
      - 10 ns
-     - 370.2, 415.0, 449.3 ps
-     - 254.3 ps
-     - 79.1 ps
+     - 384.0, 439.5, 487.6 ps
+     - 273.6 ps
+     - 103.6 ps
    * - register clock
      - ``csr_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 75.7, 76.6, 77.5 ps
-     - 43.9 ps
-     - 1.8 ps
+     - 74.4, 77.3, 79.7 ps
+     - 45.2 ps
+     - 5.3 ps
 
 The insertion delays are those of ``make -f flow/flow.mk clock-report-rtu_top`` on the top's ECO
-round, with the flow's extraction (``runs/excerpts/pass7_clock_report.txt``). The partitions' clock
-pins are reached at 241.3 ps (slow) and 150.5 ps (fast) on average, and the four state and origin
-macros at 439.3 and 267.5 ps. The SDC gives both clocks 32 ps of setup and 10 ps of hold uncertainty.
+round, with the flow's extraction (``runs/excerpts/pass10_clock_report.txt``). The partitions' clock
+pins are reached at 238.5 ps (slow) and 148.2 ps (fast) on average, and the four state and origin
+macros at 461.5 and 286.9 ps. The SDC gives both clocks 32 ps of setup and 10 ps of hold uncertainty.
 
 Every port budget counts from the clock at a register near the mean arrival of the top's registers,
-which the hand-off SDC names as its reference pin (``g_bank[0].u_bank.read_word[76]`` for ``clk``,
-``u_csr_port.cross_address[3]`` for ``csr_clk``). The mean arrival is 389.1 ps at the slow corner and
-232.5 ps at the fast one for ``clk``, and 70.5 and 38.6 ps for ``csr_clk``, midway between early and
+which the hand-off SDC names as its reference pin (``u_leaf.slot[0][44]`` for ``clk``,
+``u_csr_reset_sync.first_stage`` for ``csr_clk``). The mean arrival is 411.9 ps at the slow corner and
+250.2 ps at the fast one for ``clk``, and 71.0 and 38.6 ps for ``csr_clk``, midway between early and
 late, as the views' SDC writer reports them (``runs/views.rst``). Your tree must clock the partner registers that much later than the
 block's clock pins, so balance each pin as a sink with that insertion delay. The slow Liberty view
-gives ``clk`` a clock tree path of 147.5 to 215.7 ps, which is not the registers' insertion delay,
+gives ``clk`` a clock tree path of 214.3 to 472.9 ps, which is not the registers' insertion delay,
 so do not balance on it.
 
 Resets
@@ -231,9 +231,9 @@ The block has 67 scan chains, each with its own bit of ``scan_in`` and ``scan_ou
 at 100 MHz on ``clk`` and ``csr_clk`` with ``scan_en`` at 1. Chains stay inside their level and on
 one clock, and the scan pins reach the partitions' chains without passing a top-level flop. Each
 stage is an SDFH, whose inverting output inverts the shifted bit, so a chain of odd length returns
-the complement of what you shift in. The longest chain takes 6.4 us to load at 100 MHz.
+the complement of what you shift in. The longest chain takes 6.45 us to load at 100 MHz.
 
-.. list-table:: Chains (``scripts/scan_shift/scan_shift.py`` on the final netlists, ``runs/excerpts/pass7_scan_shift.txt``)
+.. list-table:: Chains (``scripts/scan_shift/scan_shift.py`` on the final netlists, ``runs/excerpts/pass10_scan_shift.txt``)
    :header-rows: 1
 
    * - Bits of ``scan_in``, ``scan_out``
@@ -241,7 +241,12 @@ the complement of what you shift in. The longest chain takes 6.4 us to load at 1
      - Clock
      - Length (flops)
      - Output
-   * - [11:0]
+   * - [0]
+     - ``rtu_top``
+     - ``clk``
+     - 645
+     - inverted
+   * - [11:1]
      - ``rtu_top``
      - ``clk``
      - 644 each
@@ -249,8 +254,8 @@ the complement of what you shift in. The longest chain takes 6.4 us to load at 1
    * - [12]
      - ``rtu_top``
      - ``csr_clk``
-     - 79
-     - inverted
+     - 78
+     - true
    * - [13], [18:14]
      - ``rtu_queue``
      - ``clk``
@@ -311,10 +316,10 @@ minimum of 0. Every input is driven by ``BUFx2_ASAP7_75t_R``, and every output s
 AXI4). Setup is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV on cells and nets and 10%
 more on the SRAM macros, and hold at every corner. The slack is that of the reference session of
 ``make views-check`` at the slow corner (``runs/views.rst``), which reproduces sign-off's
-slow figures on the same build. Hold at the fast corner is +4.8 ps over the whole block
-(``signoff run signoff/rtu_top_eco.toml``).
+slow figures on the same build. Hold at the fast corner is +5.4 ps over the whole block
+(``signoff run signoff/rtu_top_eco.toml``) and +3.3 ps in flat timing.
 
-.. list-table:: Budgets in func and bist, and the worst slack of the seventh pass
+.. list-table:: Budgets in func and bist, and the worst slack of the tenth pass
    :header-rows: 1
 
    * - Ports
@@ -325,48 +330,48 @@ slow figures on the same build. Hold at the fast corner is +4.8 ps over the whol
    * - shader inputs (``launch_valid``, ``launch_data``, ``finish_ready``)
      - ``clk``
      - 430 ps
-     - 46.9 ps
-     - 47.7 ps
+     - 43.1 ps
+     - 49.6 ps
    * - shader outputs (``launch_ready``, ``finish_valid``, ``finish_data``)
      - ``clk``
      - 430 ps
-     - 171.8 ps
-     - 91.5 ps
+     - 194.5 ps
+     - 83.1 ps
    * - triangle unit inputs (``leaf_ready``, ``hit_valid``, ``hit_data``)
      - ``clk``
      - 430 ps
-     - 51.1 ps
-     - 36.8 ps
+     - 70.1 ps
+     - 28.1 ps
    * - triangle unit outputs (``leaf_valid``, ``leaf_data``, ``hit_ready``)
      - ``clk``
      - 430 ps
-     - 382.7 ps
-     - 77.0 ps
+     - 389.8 ps
+     - 83.8 ps
    * - AXI4 inputs
      - ``clk``
      - 530 ps
-     - 225.4 ps
-     - 29.5 ps
+     - 203.4 ps
+     - 35.5 ps
    * - AXI4 outputs
      - ``clk``
      - 530 ps
-     - 233.1 ps
-     - 159.9 ps
+     - 258.2 ps
+     - 138.0 ps
    * - register port inputs
      - ``csr_clk``
      - 4 ns
-     - 5,589.3 ps
-     - 37.6 ps
+     - 5,636.7 ps
+     - 44.8 ps
    * - register port outputs
      - ``csr_clk``
      - 4 ns
-     - 5,822.7 ps
-     - 94.9 ps
+     - 5,816.5 ps
+     - 93.5 ps
    * - ``mbist_done``, ``mbist_fail``, ``scan_out``
      - ``clk`` (``scan_out[12]``: ``csr_clk``)
      - 426.7 ps (4 ns)
-     - 29.6 ps
-     - 202.2 ps
+     - 87.8 ps
+     - 202.8 ps
 
 ``rst_n`` and ``csr_rst_n`` are bounded to their synchronizers by one period of the
 synchronizer's clock with ``-ignore_clock_latency``, and their hold is not checked.
@@ -408,21 +413,27 @@ The views leave these out:
   extraction.
 * The Liberty views carry timing only, no power. Their arcs are written at nominal delay, so the
   chip's OCV derate applies to their delay arcs but not to their setup and hold checks. On the top's
-  slow view the input checks read up to 39.8 ps optimistic in setup and 24.3 ps in hold against the
-  routed top, and the outputs up to 25.2 ps (``runs/views.rst``, section Seventh pass).
+  slow view the input checks read up to 40.6 ps optimistic in setup and 24.2 ps in hold against the
+  routed top, and the outputs up to 14.7 ps (``runs/views.rst``, section Tenth pass).
+* A view's clock-to-output arc is indexed by the load alone and lumps the level's own wire behind
+  the pin into it, so it reads a path through an output optimistic where that wire is long. The
+  top's sign-off reads the path from lane 3's ``scan_out[2]`` (38 fF of the lane's wire) 44.4 ps
+  better than flat timing does (``runs/pass10.rst``). Keep that much room on paths from the top's
+  outputs that you time on the top's view, or time them flat.
 * The view folds the synchronizer's insertion delay into the arcs of ``rst_n`` and ``csr_rst_n``, so
-  a bound set with ``-ignore_clock_latency`` reads about 367 ps too loose on it.
+  a bound set with ``-ignore_clock_latency`` reads about 383 ps too loose on it.
 
 
 Open items
 ==========
 
 The block is not signed off. The lane and the queue are signed off (``signoff/rtu_lane_eco.toml``
-and ``signoff/rtu_queue_eco.toml``, SIGNOFF PASS, also with ``--release``). On the top's ECO round
-every check that sign-off makes passes but one, which stands in ``signoff/pending``: throughput is
-980 ray-node steps per kilocycle per unit against 1,000. These checks ran in ``--only`` runs of one
-build, not in one whole run, on the top built from the RTL of ad8b1ab (``runs/pass9.rst``). Its
-setup slack is +3.8 ps at the slow corner.
+and ``signoff/rtu_queue_eco.toml``, SIGNOFF PASS, also with ``--release``). On the top's second ECO
+round every check that sign-off makes passes but one, which stands in ``signoff/pending``:
+throughput is 980 ray-node steps per kilocycle per unit against 1,000. These checks ran in
+``--only`` runs of one build, not in one whole run (``runs/pass10.rst``). Setup slack is +7.6 ps at
+the slow corner and hold +5.4 ps at the fast corner, and flat timing across the levels passes in
+every mode (+7.6 ps setup, +3.3 ps hold).
 
 The project's own check of the partitions' utilization also misses: the lane's routed utilization
 is 56.14% against at most 56.0%. The top's static drop is 1.36% and 1.59% against 0.72% and 0.74%

@@ -109,24 +109,24 @@ chains in ``build/LEVEL/scan_chains.txt``.
    * - ``rtu_top``
      - ``clk``
      - 12
-     - 644
-     - 7,728
-     - true
+     - 1 x 645, 11 x 644
+     - 7,729
+     - 645: inverted, 644: true
    * - ``rtu_top``
      - ``csr_clk``
      - 1
-     - 79
-     - 79
-     - inverted
+     - 78
+     - 78
+     - true
    * - chip
      - 
      - 67
-     - at most 644
+     - at most 645
      - 36,210
      - 
 
 The limit is 800 flops per chain. At 100 MHz a full load or unload of the longest chain takes
-644 cycles, 6.44 us.
+645 cycles, 6.45 us.
 
 Memory BIST
 ===========
@@ -140,13 +140,14 @@ Figures
 =======
 
 Slack is in ps: the worst setup slack at the slow corner and the worst hold slack at the fast
-corner (hold is smallest there at every level). The figures come from the full ``signoff run`` of
-each level's ECO configuration (``signoff/rtu_lane_eco.toml`` in the sixth pass,
-``signoff/rtu_queue_eco.toml`` renewed in the seventh on the fourth pass's database, and
-``signoff/rtu_top_eco.toml`` in the seventh pass), read from its timing tables
-(``timing/MODE/CORNER/sta.tsv``). The flat figures come from ``scripts/flat_timing.tcl`` on what
-those runs wrote (``runs/pass7.rst``). Figures that touch the SRAM macros rest on their
-typical-only views and are estimates.
+corner (hold is smallest there at every level). The figures come from the sign-off runs of each
+level's ECO configuration, read from their timing tables (``timing/MODE/CORNER/sta.tsv``):
+``signoff/rtu_lane_eco.toml`` (the sixth pass's second round, rebuilt in the eighth and signed off
+again in the tenth), ``signoff/rtu_queue_eco.toml`` (the fourth pass's round, rebuilt in the eighth)
+and ``signoff/rtu_top_eco.toml`` (the tenth pass's second round, in ``--only`` runs of one build,
+``runs/pass10.rst``). The flat figures come from ``scripts/flat_timing.tcl`` on what those runs
+wrote (``runs/pass10.rst``). Figures that touch the SRAM macros rest on their typical-only views and
+are estimates.
 
 .. list-table:: Sign-off and flat timing of the final levels, setup (slow) / hold (fast)
    :header-rows: 1
@@ -159,24 +160,34 @@ typical-only views and are estimates.
    * - func
      - +14.2 / +5.7
      - +104.0 / +5.9
-     - +21.5 / +4.8
-     - +14.3 / +5.6
+     - +7.6 / +5.4
+     - +7.6 / +3.3
    * - bist
      - +14.2 / +6.6
      - +104.0 / +5.9
-     - +21.5 / +4.8
-     - +14.3 / +5.6
+     - +7.6 / +5.4
+     - +7.6 / +3.3
    * - shift
      - +4,572.9 / +5.7
      - +4,573.9 / +5.9
-     - +5,390.0 / +4.8
-     - +5,395.5 / +5.6
+     - +5,446.4 / +5.4
+     - +5,382.2 / +3.3
 
 TNS is 0 in every mode at every level and in the flat run. Hold at the slow corner is at least
-+7.8 ps at every level and +20.4 ps flat. The top's worst hold endpoints are the lanes' AXI read
-data inputs, which the top's ECO round repaired from -5.7 ps with 333 buffers.
++22.1 ps at every level and +22.3 ps flat. The top's worst setup path runs from the ray table to
+``u_leaf.check_full``, and its worst hold endpoints lie on the ray table's scan path, which the
+top's ECO rounds repaired from -2.4 ps with 31 buffers. Flat timing's worst hold, +3.3 ps at the
+fast corner, runs from the AXI4 read data input ``axi1_rdata[112]`` through the top into lane 1's
+loader, a path that the top's sign-off ends at the lane's hold check on its input pin.
 
-.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``), seventh pass
+The top's sign-off times each partition by its Liberty view, and a view reads a path through a
+partition's output optimistic where the partition's own wire behind the pin is long, since the view
+lumps that wire into the pin. Lane 3's ``scan_out[2]`` drives 38 fF of the lane's wire, and the
+path from it to ``scan_out[57]`` reads 44.4 ps better in the top's sign-off than flat. The top's
+second ECO round repaired the paths through the partitions' outputs with their cells derated by
+1.17 against the SDC's 1.05, so that flat timing passes with the same margin.
+
+.. list-table:: Scan shift simulation (``scripts/scan_shift/scan_shift.py``), tenth pass
    :header-rows: 1
 
    * - Level
@@ -189,7 +200,7 @@ data inputs, which the top's ECO round repaired from -5.7 ps with 333 buffers.
      - routed, ECO round (``eco/6_final.v``)
      - 6 of 6
    * - ``rtu_top``, partitions as chain models
-     - routed, ECO round (``eco/6_final.v``), with the partitions' ECO netlists for the models
+     - routed, second ECO round (``eco/6_final.v``), with the partitions' ECO netlists for the models
      - 67 of 67 (13 own, 54 through a partition)
 
 Running the checks

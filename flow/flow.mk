@@ -234,9 +234,17 @@ ECO_KEEP_GUIDES_rtu_top ?= 1
 # The fifth pass's lane round moved two clock pins off leaf net clknet_leaf_469_clk, and the leaf's
 # new route left a third pin on it at 69.9 ps at the typical corner (limit 60), which only sign-off's
 # extraction of the routed round showed (runs/pass6_lane_eco.rst).
+# The top's second round repairs the paths through the partitions' outputs with a late derate on the
+# partitions' cells, because their views read such a path up to 51.3 ps better than flat timing does
+# where a partition's own output wire is long (runs/pass10.rst).
 ECO_ROUNDS_rtu_lane ?= 2
 ECO_ROUNDS_rtu_queue ?= 1
-ECO_ROUNDS_rtu_top ?= 1
+ECO_ROUNDS_rtu_top ?= 2
+# late cell-delay derate of the partitions' instances in a level's second round (eco.tcl), in place of
+# the SDC's 1.05; empty leaves the SDC's. The first rounds run without it.
+ECO_ROUND2_PARTITION_DERATE_rtu_lane ?=
+ECO_ROUND2_PARTITION_DERATE_rtu_queue ?=
+ECO_ROUND2_PARTITION_DERATE_rtu_top ?= 1.17
 # thread count of a round, pinned per level
 ECO_THREADS_rtu_lane ?= 3
 ECO_THREADS_rtu_queue ?= 3
@@ -286,7 +294,8 @@ eco-round2-$(1):
 	$$(call flow_eco_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco_round2 \
 	  ECO_DATABASE=$(call flow_eco_results,$(1))/6_final.odb \
 	  ECO_SDC=$(call flow_eco_results,$(1))/6_final.sdc \
-	  ECO_SPEF=$(FLOW_BUILD)/signoff_spef/$(1)_eco/parasitics $$(call flow_eco_settings,$(1))
+	  ECO_SPEF=$(FLOW_BUILD)/signoff_spef/$(1)_eco/parasitics $$(call flow_eco_settings,$(1)) \
+	  ECO_PARTITION_DERATE=$$(ECO_ROUND2_PARTITION_DERATE_$(1)) ECO_PARTITION_MASTERS='$(FLOW_PARTITIONS)'
 	$$(call flow_eco_orfs,$(1)) do-6_report do-gds
 	cp $(call flow_eco_results,$(1))/6_1_fill.sdc $(call flow_eco_results,$(1))/6_final.sdc
 

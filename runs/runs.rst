@@ -785,3 +785,41 @@ eighth-pass ECO views (``pass9.rst``).
      -
      - 0 (signoff drc)
      - 0
+
+Tenth pass
+----------
+
+A second ECO round on the ninth pass's top, with the partitions' cells derated for the round, for
+flat timing's miss through lane 3's output (``pass10.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - slew pins
+   * - rtu_lane ECO round, signed off again on the top's RTL of 231ea96
+     - SIGNOFF PASS (30 checks), every recorded figure unchanged
+     - +14.2
+     - +5.7
+     -
+     - 0 (signoff drc)
+     - 0
+   * - rtu_top second ECO round, first attempt (12 threads)
+     - killed by the out-of-memory handler in its detailed route, with the mutant check beside it
+     -
+     -
+     -
+     -
+     -
+   * - rtu_top second ECO round (12 threads, derate 1.17 on the partitions)
+     - ``--only`` runs: every check passes but the throughput goal; flat timing passes (+7.6 / +3.3)
+     - +7.6
+     - +5.4
+     -
+     - 0 (signoff drc)
+     - 0

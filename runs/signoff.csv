@@ -93,17 +93,17 @@ rtu_top_eco,bench_sustained_end_ns,46263
 rtu_top_eco,bench_sustained_start_ns,7063
 rtu_top_eco,bench_treelet_loads,267
 rtu_top_eco,bench_window_cycles,36773
-rtu_top_eco,cell_area_um2,7943.4
+rtu_top_eco,cell_area_um2,7943.71
 rtu_top_eco,core_area_um2,119202
 rtu_top_eco,die_area_um2,120703
 rtu_top_eco,excepted_endpoints,2597
 rtu_top_eco,exceptions,17
-rtu_top_eco,hold_slack_ns,0.000828
+rtu_top_eco,hold_slack_ns,0.005399
 rtu_top_eco,max_delays_ns,11.0667
 rtu_top_eco,node_steps_per_kcycle_per_unit,980
 rtu_top_eco,period_ns,1.0667
 rtu_top_eco,power_mw,312.898
-rtu_top_eco,setup_slack_ns,0.003761
+rtu_top_eco,setup_slack_ns,0.007607
 rtu_top_eco,synth_cells,52070
 rtu_top_eco,timed_endpoints,58251
-rtu_top_eco,wire_length_um,856598
+rtu_top_eco,wire_length_um,856723

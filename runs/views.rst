@@ -221,3 +221,85 @@ The reference session gives setup +21.5 ps and hold +20.4 ps over all paths, sig
 the slow corner on the same database (``pass7.rst``). The differences between view and routed top
 have the same signs and sizes as in the fourth pass, for the reasons given above; the test outputs'
 setup difference grew from 17.3 to 25.2 ps and was not traced. What was not checked is as above.
+
+Tenth pass
+----------
+
+The views were written again after the top's second ECO round (``pass10.rst``): the lane's and the
+queue's from their eighth-pass databases by ``handoff-rtu_lane`` and ``handoff-rtu_queue`` (330 s
+together), and the top's from the round by ``handoff-rtu_top`` (286 s), at 2 threads. ``make
+views-list`` lists all 39 files (``excerpts/pass10_views_list.txt``), and every SPEF is sign-off's,
+copied from the runs of the same databases. ``make views-check`` on these views
+(``excerpts/pass10_views_check.txt``, 57 s), slow corner, func, worst setup / hold in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Routed, reference pin
+     - Routed, from the ports
+     - View, from the ports
+     - View less routed
+   * - shader inputs
+     - 43.1 / 49.6
+     - 483.1 / -334.1
+     - 523.7 / -312.6
+     - +40.6 / +21.5
+   * - shader outputs
+     - 194.5 / 83.1
+     - -245.5 / 466.8
+     - -234.0 / 478.7
+     - +11.5 / +11.9
+   * - triangle unit inputs
+     - 70.1 / 28.1
+     - 510.1 / -355.6
+     - 549.2 / -331.4
+     - +39.1 / +24.2
+   * - triangle unit outputs
+     - 389.8 / 83.8
+     - -50.3 / 467.4
+     - -43.3 / 480.3
+     - +7.0 / +12.9
+   * - AXI4 inputs
+     - 203.4 / 35.5
+     - 643.4 / -348.1
+     - 651.9 / -332.8
+     - +8.5 / +15.3
+   * - AXI4 outputs
+     - 258.2 / 138.0
+     - -181.8 / 521.7
+     - -174.5 / 520.3
+     - +7.3 / -1.4
+   * - register port inputs
+     - 5,636.7 / 44.8
+     - 5,714.1 / -20.1
+     - 5,729.8 / -9.6
+     - +15.7 / +10.5
+   * - register port outputs
+     - 5,816.5 / 93.5
+     - 5,739.0 / 158.3
+     - 5,746.0 / 163.1
+     - +7.0 / +4.8
+   * - ``mbist_done``, ``mbist_fail``, ``scan_out``
+     - 87.8 / 202.8
+     - -352.2 / 472.2
+     - -337.5 / 477.2
+     - +14.7 / +5.0
+   * - ``scan_in`` (hold only in func)
+     - - / 64.1
+     - - / -319.5
+     - - / -295.5
+     - - / +24.0
+   * - ``rst_n``, ``csr_rst_n`` (maximum delay)
+     - 927.7 / -
+     - 927.7 / -
+     - 1,310.7 / -
+     - +383.0 / -
+
+The reference session gives setup +7.6 ps and hold +22.3 ps over all paths, sign-off's figures of
+the slow corner on the same database. The differences between view and routed top have the signs
+and sizes of the earlier passes; the test outputs' setup difference fell from 25.2 to 14.7 ps and,
+like its rise in the seventh pass, was not traced. The routed top in all three sessions times the
+partitions by their own views, so this check does not see what those views leave out: the top's
+sign-off reads the path from lane 3's ``scan_out[2]`` 44.4 ps better than flat timing does
+(``pass10.rst``). What was not checked is as above.

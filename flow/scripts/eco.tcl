@@ -42,11 +42,35 @@ set modes $::env(ECO_MODES)
 if { "flow" in $modes && [llength $modes] > 1 } {
   error "ECO_MODES: flow cannot be mixed with the sign-off modes"
 }
+# With ECO_PARTITION_DERATE, the cell delays of the partitions' instances (masters named in
+# ECO_PARTITION_MASTERS) get that late derate in place of the SDC's, so that the round repairs paths
+# through the partitions' outputs with room for their Liberty views. A view lumps the wire behind
+# each output pin into the pin: on the ninth-pass top, lane 3's scan_out[2] drives 38 fF and 4.8 kOhm
+# of the lane's own wire, and the view read the path to scan_out[57] 51.3 ps better than flat
+# timing, on a clock-to-output arc of 505 ps (runs/pass10.rst). The setting is the round's alone:
+# sign-off reads the SDC's derates.
+set partition_derate [expr { [env_var_exists_and_non_empty ECO_PARTITION_DERATE] ? \
+  $::env(ECO_PARTITION_DERATE) : "" }]
+set partition_cells {}
+if { $partition_derate ne "" } {
+  foreach master $::env(ECO_PARTITION_MASTERS) {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      lappend partition_cells $cell
+    }
+  }
+  if { [llength $partition_cells] == 0 } {
+    error "eco: ECO_PARTITION_DERATE is set, but no instance of $::env(ECO_PARTITION_MASTERS) is found"
+  }
+  note "partitions: late cell-delay derate $partition_derate on [llength $partition_cells] instances"
+}
 proc read_mode { mode } {
   if { $mode eq "flow" } {
     read_sdc $::env(SDC_FILE)
   } else {
     read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
+  }
+  if { $::partition_derate ne "" } {
+    set_timing_derate -late -cell_delay $::partition_derate $::partition_cells
   }
 }
 
