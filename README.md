@@ -102,10 +102,8 @@ derate, so every timing figure that touches a macro is an estimate.
 - The top's route after clock tree synthesis overflowed at the floorplan's 17% layer adjustment in
   the ninth pass and routes at 11% (`GRT_LAYER_ADJUSTMENT`), and the ECO round's script now moves
   clock pins off branch nets and gives its split nets guides ([runs/pass9.rst](runs/pass9.rst)).
-- CI passed in 835 s on cce5d98. `.ci/run` in a clean clone of 4658783 (empty HOME, `CI_JOBS=3`,
-  `CI_MUTANT_JOBS=4`) took 1,138 s and failed only the lane's four placed-constraint checks, because
-  that run was started with an emptied environment that lacked `FLOW_HOME`; `make ci-checks` in the
-  same clone with the machine's environment then passed them and the failing cases.
+- CI passed in 835 s on cce5d98, and `.ci/run` in a clean clone of 89dcbe3 with an empty HOME and
+  the machine's environment passed in 750 s.
 
 ### Open
 
