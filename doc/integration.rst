@@ -430,8 +430,8 @@ Open items
 The block is not signed off. The lane and the queue are signed off (``signoff/rtu_lane_eco.toml``
 and ``signoff/rtu_queue_eco.toml``, SIGNOFF PASS, also with ``--release``). On the top's second ECO
 round every check that sign-off makes passes but one, which stands in ``signoff/pending``:
-throughput is 980 ray-node steps per kilocycle per unit against 1,000. These checks ran in
-``--only`` runs of one build, not in one whole run (``runs/pass10.rst``). Setup slack is +7.6 ps at
+throughput is 980 ray-node steps per kilocycle per unit against 1,000. A whole ``signoff run`` gives
+SIGNOFF OPEN with that item alone open (``runs/pass10.rst``). Setup slack is +7.6 ps at
 the slow corner and hold +5.4 ps at the fast corner, and flat timing across the levels passes in
 every mode (+7.6 ps setup, +3.3 ps hold).
 

@@ -144,8 +144,7 @@ corner (hold is smallest there at every level). The figures come from the sign-o
 level's ECO configuration, read from their timing tables (``timing/MODE/CORNER/sta.tsv``):
 ``signoff/rtu_lane_eco.toml`` (the sixth pass's second round, rebuilt in the eighth and signed off
 again in the tenth), ``signoff/rtu_queue_eco.toml`` (the fourth pass's round, rebuilt in the eighth)
-and ``signoff/rtu_top_eco.toml`` (the tenth pass's second round, in ``--only`` runs of one build,
-``runs/pass10.rst``). The flat figures come from ``scripts/flat_timing.tcl`` on what those runs
+and ``signoff/rtu_top_eco.toml`` (the tenth pass's second round, ``runs/pass10.rst``). The flat figures come from ``scripts/flat_timing.tcl`` on what those runs
 wrote (``runs/pass10.rst``). Figures that touch the SRAM macros rest on their typical-only views and
 are estimates.
 

@@ -208,12 +208,24 @@ Sign-off's figures of the top, slow corner for setup and fast corner for hold; f
      - pass
    * - verdict
      - PARTIAL (--only runs): open on goals alone
-     - PARTIAL (--only runs): open on goals alone
+     - OPEN (whole run): goals alone
+
+Whole run
+---------
+
+Once those checks had passed, ``signoff run signoff/rtu_top_eco.toml -j 3`` ran on the same build
+with nothing beside it (6,916 s, ``excerpts/pass10_top_eco_whole.txt``; the machine peaked at
+46.5 GB used, 47 minutes in)::
+
+   SIGNOFF OPEN rtu_top_eco (not signed off): 31 passed; open: goals; not applicable: antenna, faults
+
+Its record check passes on the figures that the ``--record`` run wrote, so the whole run repeats
+them.
 
 Not run
 -------
 
-A whole run of ``signoff/rtu_top_eco.toml``, ``--release`` on the top (it cannot pass with the
+``--release`` on the top (it cannot pass with the
 throughput goal open), and the release run (``make signoff`` from a clean checkout), which now
 includes the top's second round. The derate of 1.17 was set from the one path that failed (51.3 ps
 on an arc of 505 ps), and no other value was tried. The probe was run on func at the slow corner

@@ -817,7 +817,8 @@ flat timing's miss through lane 3's output (``pass10.rst``).
      -
      -
    * - rtu_top second ECO round (12 threads, derate 1.17 on the partitions)
-     - ``--only`` runs: every check passes but the throughput goal; flat timing passes (+7.6 / +3.3)
+     - whole run SIGNOFF OPEN on the throughput goal alone (31 checks pass); flat timing passes
+       (+7.6 / +3.3)
      - +7.6
      - +5.4
      -

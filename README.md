@@ -32,8 +32,9 @@ ECO round, which repairs the paths through the partitions' outputs with room for
 views leave out ([runs/pass10.rst](runs/pass10.rst)). After it (`signoff/rtu_top_eco.toml`) every
 check that sign-off makes passes but the throughput goal (980 against 1,000 steps per kilocycle per
 unit), which is the one item left in [signoff/pending](signoff/pending) for that configuration, and
-flat timing across the levels passes in every mode. These checks ran in `--only` runs of the same
-build rather than in one run, so the top has no verdict of a whole run.
+flat timing across the levels passes in every mode. A whole `signoff run` of that configuration
+gives SIGNOFF OPEN with 31 checks passed and the goals open, its record check passing on the
+figures below ([runs/pass10.rst](runs/pass10.rst)).
 
 The figures are those of the tenth pass ([runs/pass10.rst](runs/pass10.rst), recorded at d561f5c)
 for the top, built from the RTL of ad8b1ab (231ea96 changed a comment alone), and of the eighth
@@ -118,8 +119,7 @@ bench items are in [tb/README.rst](tb/README.rst).
   `scripts/check_floorplan.py` allow, because its hold repair may use only `BUFx2`. Allowing the
   kit's delay cells gave 55.17% at global route in a trial, which was not adopted
   ([runs/lane_hold_cells.rst](runs/lane_hold_cells.rst)). Every other target of that script passes.
-- The top's checks of the tenth pass ran in `--only` runs of one build, not in one whole run, and
-  `--release` was not run on the top (it cannot pass with the throughput goal open).
+- `--release` was not run on the top (it cannot pass with the throughput goal open).
 - The release run (`make signoff` from a clean checkout) has not been completed: the one started
   in the thirteenth session stopped before the top's ECO configuration and the own checks, and its
   builds were not kept ([runs/release.rst](runs/release.rst)). It now includes the top's second
@@ -164,7 +164,8 @@ the eighth pass the top's checks without the mutant check took 31 minutes at 5 j
 peaked at 42.1 GB with drc, flat timing and a layout picture beside them. In the tenth pass the
 top's mutant check (two Yosys processes of 11.5 and 12.8 GiB) beside the top's ECO round (21.7 GiB
 in its detailed route) ran the machine out of memory, and the kernel killed the round: run the
-mutant check beside no route of the top. The top's drc takes about
+mutant check beside no route of the top. The tenth pass's whole run of the top at 3 jobs, with
+nothing beside it, took 115 minutes and peaked at 46.5 GB used on the machine. The top's drc takes about
 one minute per window and core, so give it 8 or more jobs. Note that `make -n
 signoff` runs sign-off, because its recipe calls make.
 
